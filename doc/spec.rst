@@ -1,0 +1,320 @@
+LODM specification
+==================
+
+LODM is the low-order demultiplexer of one 400G line port. It takes an ODUC4 as four OPUC slices of 16-byte words,
+recovers the 20 tributary slots of each slice, and delivers the ODUk and ODUflex clients carried in them on four
+128-bit fabric ports, each word tagged with its 7-bit client number. It is built in ASAP7 as the slice partition
+``lodm_slice``, placed four times (``u_slice0`` to ``u_slice3``), and the top ``lodm_top``, which holds the slot
+buffer, the justification engines, the read scheduler, the crossbar and the registers.
+
+Ports, registers and the outcome of every conflict seen at them are in the interface document. This document gives
+the function behind them, the clocks and resets, and the derived budgets.
+
+Frame format
+------------
+
+An OTUC frame is 4 rows of 3824 bytes, presented as 239 words a row, 956 words a frame. Byte k of a word
+(``data[127-8k -: 8]``) is column 16w + k + 1 of its row, so word 0 of each row holds the overhead columns 1 to 16
+and words 1 to 238 are payload. The 952 payload words of a frame go to the 20 tributary slots in turn.
+
+Overhead bytes that LODM reads, all in word 0 of a row (ITU-T G.709, OTUCn frame structure and overhead clauses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Byte
+     - Column
+     - Field
+   * - 1
+     - 0 to 5
+     - 1 to 6
+     - FAS, ``F6 F6 F6 28 28 28``
+   * - 1
+     - 6
+     - 7
+     - MFAS, counts frames modulo 256
+   * - 1
+     - 8
+     - 9
+     - SM BIP-8
+   * - 1, 2, 3
+     - 15
+     - 16
+     - JC1, JC2, JC3 of the tributary slot whose TSOH this frame carries
+   * - 4
+     - 14
+     - 15
+     - PSI byte number MFAS
+   * - 4
+     - 15
+     - 16
+     - OMFI, bits 4:0, 0 to 19
+
+Other overhead bytes are ignored. Bytes 14 and 15 of word 0 belong to the OPU area and count in BIP-8.
+
+Slots, rounds and the slot order
+--------------------------------
+
+In the frame whose OMFI is f, payload word p (0 to 951 over the frame, row by row) is word w = 952 f + p of the
+20-frame OPU multiframe. It belongs to slot ts = w mod 20 and round j = w div 20, so the multiframe holds rounds
+j = 0 to 951 and round j is the GMP server word index of every slot. Round 0 of a multiframe starts with the first
+payload word of the frame with OMFI 0.
+
+The 80 slots of the port are the OPUC4 tributary slots TS A.B, A = s + 1 for slice s and B = ts + 1 (ITU-T G.709,
+clause 20.1, OPUCn tributary slot definition). Slot number n = 20 s + ts orders them by TS number, slice first.
+That order is used everywhere a client's slots are ordered: the words of a group leave in ascending n, and the
+client's last slot is its highest n. For example a client on slot 7 of slice 0 (n = 7, TS 1.8) and slot 2 of
+slice 1 (n = 22, TS 2.3) sends the slice 0 word first, and its JC comes from TS 2.3.
+
+The TSOH of slot ts is carried in the frame with OMFI ts (G.709, table 20-1, OPUCn tributary slot OH allocation).
+A client's justification control is carried only in the TSOH of its last slot (G.709, clause 20.2, ODTUCn
+definition); the JC bytes of its other slots are not read.
+
+Justification control
+---------------------
+
+JC1 to JC3 carry Cm as a 14-bit field C1 to C14, C1 first, with the increment and decrement indicators:
+``Cm = {JC1[7:0], JC2[7:2]}``, ``II = JC2[1]``, ``DI = JC2[0]``. JC3 is the CRC-8 of JC1 then JC2, most
+significant bit first, generator x^8 + x^3 + x^2 + 1, register cleared before JC1 (G.709, Annex D, generic mapping
+procedure). A report is good when the CRC matches and Cm is at most 952. Every JC carries the whole Cm, so LODM
+uses Cm alone; II and DI are covered by the CRC and otherwise not used.
+
+Cm received in multiframe k is the Cm of multiframe k + 1. In a multiframe with Cm = c a client's group in round j
+is data when ``acc + c >= 952``, where ``acc`` starts at 0 in round 0 and becomes ``acc + c`` or
+``acc + c - 952``. Group j is therefore data exactly when ``floor((j+1) c / 952) > floor(j c / 952)``, and a
+multiframe holds exactly c data groups. Cm = 952 makes every group data. A data group is one word from each of the
+client's slots of that round, in slot order. A stuffed group sends nothing.
+
+Slice partition
+---------------
+
+Slice clock side
+~~~~~~~~~~~~~~~~
+
+Input register
+  ``in_data``, ``in_valid`` and ``in_sof`` are registered first. Only valid words are counted or used.
+
+Frame tracker
+  A word counter runs 0 to 955 over valid words. Out of frame, the counter restarts at 0 on every word with
+  ``in_sof``. At counter 0 the FAS is checked. Out of frame, two consecutive frames with a good FAS bring the slice
+  in frame. In frame, ``in_sof`` is ignored and five consecutive frames with a bad FAS take it out of frame. Loss of
+  frame is raised after 8 consecutive frame periods out of frame (counted by the free-running counter) and cleared
+  after 8 consecutive frames in frame.
+
+OMFI tracker
+  While in frame, the OMFI of each frame is read in row 4 and compared with the previous frame's plus one,
+  modulo 20. Out of multiframe, two consecutive consistent frames bring the slice in multiframe. In multiframe, five
+  consecutive inconsistent frames take it out; in between, the tracker keeps its own count. Out of frame also means
+  out of multiframe. The OMFI of a frame is known only in its row 4, so each frame is tagged with the predicted OMFI
+  (previous plus one). The slice writes words only from the first frame that starts in multiframe.
+
+Slot and round tags
+  In multiframe, every payload word is tagged with ts and j as above.
+
+BIP-8
+  The XOR of every byte of the OPU area (bytes 14 and 15 of word 0 and all bytes of words 1 to 238, rows 1 to 4)
+  of frame n is compared with the SM BIP-8 byte of frame n + 2. A mismatch counts one errored frame. Frames that are
+  not wholly in frame are not checked.
+
+PSI and MSI
+  The PSI byte of the frame with MFAS m is PSI[m]. PSI[0] is the payload type. PSI[2 + ts], ts = 0 to 19, is the
+  received MSI byte of slot ts (bit 7 occupied, bits 6:0 tributary port number, which LODM takes as the client
+  number). Each received MSI byte is compared with the expected one; a per-slot mismatch bit is set or cleared at
+  every reception, and the slice reports a mismatch while any bit is set. The mismatch is an alarm only.
+
+JC decode
+  At row 3 of a frame in multiframe the JC of slot ts = predicted OMFI is decoded and a report (ts, Cm, good) goes
+  out with the next payload word.
+
+Crossing to the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tagged payload word enters a two-clock FIFO of ``FIFO_DEPTH`` entries in flops, with its ts, its full round j,
+and the JC report that rides with it. The FIFO, its pointer coding and its reset handshake follow the w11 memlib
+two-clock FIFO (fifo_2c_dram) and are described in the crossing notes below. Its read-first RAM is not carried
+over. Configuration and status cross as held data on a synchronized toggle and are reset through the FIFO's reset
+handshake.
+
+Core clock side
+~~~~~~~~~~~~~~~
+
+Bank writer
+  It pops at most one entry a cycle and writes bank ``2s + j[0]`` of the slot buffer at address ``{j[2:1], ts}``
+  through ``bw_we``, ``bw_addr`` and ``bw_data``. Round slots repeat every 8 rounds, which divides 952, so every slice
+  maps round j to the same word and a slice that recovers realigns by itself. 80 of the 128 words of each bank are
+  used.
+
+Round publication
+  ``rd_round`` becomes j in the cycle after the bank write of slot 19 of round j leaves the partition, so the macro
+  has sampled every word of round j before any reader can see it.
+
+Live state and stall timeout
+  ``rd_live`` rises when the writer has written slots 0 to 19 of one round in order. It falls at once when a written
+  word is not the expected next one (slot, then round), when no round completes within 64 core cycles, when the
+  crossing's reset handshake runs, or when the slice is disabled. A round normally completes every 25.7 core cycles
+  at one word per slice clock and every 27.5 at line rate, so the timeout detects a slice that simply stops, with
+  its clock or its valid, without reset or a status change.
+
+JC reports and status
+  Each JC report leaves on ``jc_*`` for one cycle, in the cycle its word is written. Status (in frame, loss of frame,
+  in multiframe, MSI mismatch, payload type, BIP-8 error count) is registered on ``sts_*``. While the crossing's
+  reset handshake runs, ``sts_`` reports the slice down (not in frame, loss of frame, not in multiframe).
+
+Configuration
+  ``cfg_msi`` and ``cfg_enable`` are loaded into a held register and sent across with a fresh toggle on
+  ``cfg_load`` and again whenever the crossing's reset handshake completes, so a reset of either side alone never
+  leaves the slice on stale or default settings. Until the first transfer after a handshake arrives, the slice clock
+  side treats its configuration as invalid and writes nothing.
+
+Top
+---
+
+Slot buffer
+  Eight banks of 128 words by 128 bits, each two ``rf_128x64`` side by side (bits 63:0 and 127:64). Bank 2s holds
+  even rounds of slice s, bank 2s + 1 odd rounds. The write port belongs to slice s and the read port to the
+  scheduler, both on ``clk_core``. A bank is never read and written at one address in one cycle by design of the
+  round gating; no result of such a collision is relied on.
+
+Slot lists
+  The slot map (80 entries, client and used bit) and the client enables are programmed over APB. A list builder
+  turns them into one slot list per engine: the used slots of each enabled client of that engine, clients in
+  ascending number, each client's slots in ascending n. It also marks each client's last slot, counts the slots of
+  each port, and gives each engine the set of slices that its enabled clients use. A port is accepted with up to
+  26 slots. A port whose clients have more is flagged in its status and carries nothing until it is fixed. Any
+  write to the slot map or a client enable starts a rebuild of every list, which takes at most 2,600 core cycles.
+  An engine takes a new list at its next round boundary after the rebuild ends. Clients whose slots or enable
+  changed are squelched and lose their JC-valid state, so they restart like new clients; the others go on without
+  a gap.
+
+Justification engines
+  Engine p serves clients 32p to 32p + 31 and fabric port p. Its ``rf_32x46`` holds each client's context: Cm,
+  next Cm and the GMP accumulator. Per round j the engine performs one context operation for each released client
+  in list order: read the context, take ``acc = 0`` and ``Cm = next Cm`` when j = 0, add, compare with 952, and write
+  the result back. A data group then issues one read request per slot of the client, in slot order. A stuffed group
+  issues none. Operations are decoupled from the requests by a small queue, so a stuffed group costs one cycle.
+
+  The context read, the forwarding select, the add, the wrap compare and the write-back form a loop that takes one
+  operation every cycle, also for one client in consecutive rounds. A read of the entry that is being written, or
+  was written in the previous cycle, is served by forwarding from the result and write registers, never by the
+  macro. A JC report is an operation of its own, a read-modify-write that changes only next Cm, forwarded like any
+  other update, so it never races a write-back. It takes priority over group operations.
+
+  A JC report is routed by its slot n = 20s + ts to the slot map's client. It is used only when n is that client's
+  last slot and the client is enabled. A good report writes next Cm and sets the client's JC-valid bit. A bad one
+  leaves next Cm unchanged and counts on the port's JC error counter. Because a report arrives in row 3 of the frame
+  with OMFI ts, it reaches the engine at least 17 rounds after the engine's round 0 and at least 23 rounds before
+  its next round 0, so next Cm always becomes Cm at the right multiframe.
+
+Release and squelch
+  A client is released at its operation in round 0 when it is enabled, its JC-valid bit is set and every slice it
+  uses is live. A released client stays released until one of its slices stops being live, it is disabled or
+  changed, or its engine overruns. JC-valid is cleared by the core reset, by a slice of the client not being live,
+  and by a change of the client. A newly enabled or recovered client is therefore released at the first multiframe
+  start after a good JC report, with next Cm from that report. A squelched client performs no operations and sends
+  nothing.
+
+Request queues and credits
+  Each engine writes its read requests (bank, address, client, round) into a queue. Each port has a credit counter
+  that starts at the output buffer depth. A credit is taken when a request enters the queue and returned when a word
+  leaves the port, and the engine requests only while the registered count allows it. The output buffer therefore
+  never overflows, and no word is dropped when ``fpN_ready`` falls.
+
+Scheduler
+  For each engine the scheduler sees the oldest request of each of the first K distinct clients in its queue
+  (K = 2), so a client's own words are never reordered. It grants up to four reads a cycle, at most one per engine,
+  on distinct banks. Engines are ranked by the round of their oldest candidate, older first, ties in engine order
+  0 to 3. In that order each engine takes its oldest candidate if the bank is free, else its other candidate if that
+  bank is free, else nothing. The candidates and the ranking are registered a cycle ahead, so the one-cycle loop
+  holds only the bank arbitration and the replacement of granted candidates.
+
+Read pipeline
+  Edge 1 registers the grants and the per-bank read commands. Edge 2 is the macro's sampling edge. Edge 3 registers
+  the crossbar output of each port. Edge 4 writes the output buffer, whose head drives ``fpN_*``. Pick to port is
+  3 cycles with an empty buffer, against the limit of 7.
+
+Output buffers
+  One per port, ``OB_DEPTH`` entries of data and tag, head registered onto ``fpN_data``, ``fpN_tag`` and
+  ``fpN_valid``.
+
+Round gating and overrun
+  Round arithmetic is modulo 952: a is at or after b when ``(a - b) mod 952 < 476``. An engine's gating set is the
+  slices that its enabled clients use and that are live. The engine starts round j only when every slice of the set
+  has published a round at or after j. Slices that are in reset, out of frame, out of multiframe, stalled or
+  disabled are not live and leave the set at once. A slice that becomes live joins it at once.
+
+  The oldest read of an engine is the round of its oldest operation result or request that has not yet reached its
+  macro, or the engine's current round when there is none. An overrun is declared when a slice of the gating set has
+  published a round 6 or more after the oldest read. The macro word of round r is overwritten by round r + 8, and the
+  writer starts round r + 8 at the earliest one cycle after it completes r + 7; the published round lags that by
+  up to two cycles, so a published lead of 6 is the last one at which every outstanding read is still safe. On an
+  overrun the engine counts it, raises its interrupt cause, drops its queued operations and requests (returning their
+  credits), squelches all its clients and resynchronizes: it waits until a slice of its gating set publishes round
+  951, then restarts at round 0. Reads already granted still reach the port.
+
+APB bridge and registers
+  The bridge runs on ``clk_apb`` and passes each access to the register file on ``clk_core`` by a four-phase
+  request and acknowledge handshake. A flag that the core reset sets asynchronously, released through a synchronizer
+  on ``clk_apb``, makes the bridge complete every access at once with ``apb_pslverr`` high and ``apb_prdata`` zero
+  while the core is in reset, and drop a pending request.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - ``clk_sl0`` .. ``clk_sl3`` (``clk_sl`` in the partition)
+     - 875 MHz
+     - 1142.9 ps
+     - input register to FIFO write side of one slice
+   * - ``clk_core``
+     - 1.125 GHz
+     - 888.9 ps
+     - FIFO read side, bank writer, slot buffer, engines, scheduler, crossbar, output buffers, register file
+   * - ``clk_apb``
+     - 100 MHz
+     - 10 ns
+     - APB bridge
+
+All clocks are asynchronous to each other. Setup uncertainty is 3% of the period and hold uncertainty 8 ps. In the
+``shift`` mode every clock runs at 200 MHz with ``scan_en`` high, and the clock gates are held open through their
+test enable. In ``func`` ``scan_en`` is low.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a synchronizer of two flops
+in its domain. Every other register uses a synchronous reset. The raw core and slice resets go into each partition,
+which synchronizes them itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Alone, it clears
+     - Other domains see
+   * - ``rst_slN_n``
+     - slice N's trackers, counters and FIFO write side
+     - the FIFO handshake empties both sides; slice N's status reads down and ``rd_live`` falls; clients on slice N
+       are squelched and lose JC-valid; configuration is sent again when the handshake ends
+   * - ``rst_core_n``
+     - registers, engines, queues, output buffers, every slice's core side
+     - every slice's FIFO handshake runs and stops its writes; APB accesses end at once with an error;
+       configuration returns to its reset values, so every slice and client is disabled
+   * - ``rst_apb_n``
+     - the APB bridge
+     - an access in progress gets no response; whether it takes effect in the core is not defined
+
+No port accepts a transfer while the logic behind it is in reset: slice input words are dropped during a slice
+reset and its handshake, ``fpN_valid`` is low during a core reset, and APB accesses get an error response during a
+core reset and no response during an APB reset.
+
+Each reset's minimum length is four cycles of its own clock (``rst_slN_n`` 4.6 ns, ``rst_core_n`` 3.6 ns,
+``rst_apb_n`` 40 ns). Assertion is asynchronous and the synchronized reset lasts two more cycles after release;
+the FIFO handshake and the core-in-reset flag run to completion by themselves once started, so no longer pulse is
+needed for them.
