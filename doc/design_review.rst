@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and
+the plan. Each finding below was shown with a failing case. A second reading of the plan against the requirements
+added the cases S1 to S6. The table keeps the result: the case, its severity, what changed, and the test or run
+that covers it. Run names are the testbench's ``+test=`` values, the model's sweep, and the flow's stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A two-slot client carries its JC in its last slot; taking the first slot's reserved JC bytes gives Cm 0 or a
+       CRC error.
+     - high
+     - Next Cm takes the JC of the client's last slot in the slot order.
+     - bench ``gmp`` (first slots carry zero JC bytes), ``workload`` (multi-slot clients)
+   * - R2
+     - A rotating tie-break lets two ports on the same round alternate on one bank and fall behind without limit.
+     - high
+     - Oldest round first, ties in fixed engine order, K distinct-client candidates per queue.
+     - model sweep (runs/model_sweep.rst), bench ``r2map``
+   * - R3
+     - An output buffer of 4 returns credits too slowly for a 20-slot port.
+     - high
+     - Credit taken at queue entry, returned at the port; depth from the round trip and the measured queue wait.
+     - model sweep, bench ``workload`` and ``ready``
+   * - R4
+     - A 26-slot port cannot take one word per slice clock (1132.8 against 1125 Mword/s).
+     - medium
+     - 26 slots accepted and sustained at line rate; 25 at one word per slice clock; overruns counted.
+     - bench ``port26``, model sweep
+   * - R5
+     - A JC report written straight into the context macro races the loop's write-back.
+     - medium
+     - The report is a read-modify-write operation of the loop, forwarded like any other.
+     - bench ``gmp`` (reports during the client's group)
+   * - R6
+     - Overruns were neither prevented nor detected.
+     - high
+     - Round gating, overrun at a published lead of 6 on the oldest outstanding read, resynchronization.
+     - bench ``ready`` (ready held low), ``sliceloss``
+   * - R7
+     - Configuration and status crossings not reset as a pair leave a reset slice disabled.
+     - high
+     - Both reset through the FIFO's handshake; configuration re-sent when it completes.
+     - bench ``resets`` (slice reset after even and odd numbers of writes)
+   * - R8
+     - FIFO depths 6 and 7 drop words; a plain Gray count modulo 12 changes three bits at the wrap.
+     - medium
+     - Even depths 8 to 16; reflected-Gray window for other depths.
+     - FIFO unit test at every usable depth; depth 6 seen to drop
+   * - R9
+     - An APB access during a core reset hangs the bus.
+     - medium
+     - Core-in-reset flag, error response, pending request dropped.
+     - bench ``resets``
+   * - R10
+     - The outline does not hold the utilizations around the keep-out.
+     - high
+     - Utilization per level, outline from the summed areas, keep-out placed first, overlap check in the floorplan.
+     - floorplan check, seen to fail on a bad floorplan
+   * - R11
+     - The top estimate cannot hold the listed units.
+     - medium
+     - Top estimated bottom-up, outline after the first synthesis.
+     - first synthesis counted per unit (runs/)
+   * - R12
+     - Early pick registers took time from the deepest stage.
+     - medium
+     - Pick registers only late; macro read clocks early only where the read convergence needs it.
+     - placed and routed timing per read stage, offset table (not run yet)
+   * - S1
+     - A slice that stops sending without reset freezes its round; every client of the engines that use it
+       overruns without end.
+     - high
+     - Stall timeout of 64 core cycles per slice on completed rounds; the slice leaves the gating and only its
+       clients are squelched.
+     - bench ``sliceloss`` (valid stopped, clock stopped)
+   * - S2
+     - A recovered or new client is released with an old or undefined Cm for a whole multiframe.
+     - high
+     - JC-valid bit per client; release only at the first round 0 after a good JC report.
+     - bench ``sliceloss`` and ``gmp``
+   * - S3
+     - The overrun check on the engine's current round misses queued reads whose words were overwritten.
+     - high
+     - Check the oldest read that has not reached its macro, with the publication delay in the limit (lead 6).
+     - bench ``ready``; model sweep
+   * - S4
+     - The order of a client's slots across slices, which also selects the JC, was undefined.
+     - high
+     - Slice-first TS A.B order from the line standard, with a typed-in example.
+     - bench ``gmp`` (slot 7 of slice 0 with slot 2 of slice 1); model self-test
+   * - S5
+     - The top's IR check had no current for the four partitions.
+     - medium
+     - Each partition counts at the top with the power of its own sign-off run, the default of the sign-off
+       command for a hardened block; the top mesh is sized for that load; the 3% limit is split 1% and 2%.
+     - top sign-off ``ir`` (not run yet)
+   * - S6
+     - Scheduled skew can't help the pick, which is a one-cycle loop.
+     - medium
+     - Candidates and ranking registered a cycle ahead; the loop keeps only bank arbitration and candidate
+       replacement, closed at one period without offsets.
+     - placed top timing of the pick loop (not run yet)
