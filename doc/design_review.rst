@@ -54,8 +54,10 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
    * - R8
      - FIFO depths 6 and 7 drop words; a plain Gray count modulo 12 changes three bits at the wrap.
      - medium
-     - Even depths 8 to 16; reflected-Gray window for other depths.
-     - FIFO unit test at every usable depth; depth 6 seen to drop
+     - Even depths 8 to 16; reflected-Gray window for other depths. The built FIFO's writer sees at most 5
+       entries in use, one fewer than the plan counted, so 6 is the exact minimum; 8 to 16 keeps two entries of
+       margin.
+     - FIFO unit test at every usable depth; depth 5 seen to drop
    * - R9
      - An APB access during a core reset hangs the bus.
      - medium
