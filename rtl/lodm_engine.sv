@@ -1,0 +1,662 @@
+// Justification engine of one fabric port.
+module lodm_engine
+  import lodm_pkg::*;
+#(
+  parameter int OUTPUT_DEPTH = OB_DEPTH,
+  parameter int LEAD_LIMIT = OVERRUN_LEAD,
+  parameter int OPERATION_DEPTH = 4
+) (
+  input  logic                   clk_core,
+  input  logic                   rst_core_n_sync,
+  input  logic                   scan_en,
+
+  // slice rounds
+  input  logic [3:0][9:0]        rd_round,
+  input  logic [3:0]             rd_live,
+
+  // routed JC reports
+  input  logic                   jc_valid,
+  input  logic [4:0]             jc_client,
+  input  logic [9:0]             jc_cm,
+  input  logic                   jc_ok,
+
+  // slot list from the builder
+  input  logic                   list_ready,
+  input  logic [25:0][6:0]       list_slot,
+  input  logic [31:0][4:0]       list_first,
+  input  logic [31:0][4:0]       list_count,
+  input  logic [31:0][3:0]       list_slices,
+  input  logic [3:0]             list_used_slices,
+  input  logic                   list_accepted,
+  input  logic [31:0]            list_dirty,
+  output logic                   list_take,
+
+  // read requests
+  output logic                   request_valid,
+  output logic [2:0]             request_bank,
+  output logic [6:0]             request_address,
+  output logic [4:0]             request_client,
+  output logic [9:0]             request_round,
+  output logic                   queue_flush,
+  input  logic                   queue_valid,
+  input  logic [9:0]             queue_round,
+  input  logic [3:0]             queue_dropped,
+  input  logic                   credit_return,
+
+  // status
+  output logic                   overrun_pulse,
+  output logic [15:0]            overrun_count,
+  output logic                   jc_error_pulse,
+  output logic [15:0]            jc_error_count
+);
+
+  localparam int CLIENTS = CLIENTS_PER_PORT;
+  localparam logic [9:0] LAST_ROUND = 10'(ROUNDS - 1);
+  localparam logic [10:0] ROUNDS_WIDE = 11'(ROUNDS);
+  localparam logic [9:0] HALF = 10'(HALF_ROUNDS);
+  localparam logic [9:0] LEAD = 10'(LEAD_LIMIT);
+  localparam int CREDIT_BITS = $clog2(OUTPUT_DEPTH + 1);
+  localparam int POINTER_BITS = $clog2(OPERATION_DEPTH);
+  localparam int COUNT_BITS = $clog2(OPERATION_DEPTH + 1);
+
+  // (later - earlier) modulo the multiframe
+  function automatic logic [9:0] round_distance(input logic [9:0] later, input logic [9:0] earlier);
+    logic [10:0] difference;
+    difference = {1'b0, later} - {1'b0, earlier};
+    if (difference[10]) begin
+      difference = difference + ROUNDS_WIDE;
+    end
+    return difference[9:0];
+  endfunction
+
+  function automatic logic [9:0] round_after(input logic [9:0] value);
+    return (value == LAST_ROUND) ? 10'd0 : value + 10'd1;
+  endfunction
+
+  // lowest set bit, as a binary tree; bit 31 needs no look
+  function automatic logic [4:0] lowest_index(input logic [30:0] bits);
+    logic [4:0]  index;
+    logic [14:0] half;
+    logic [6:0]  quarter;
+    logic [2:0]  eighth;
+    logic        pair_low;
+    index[4] = ~|bits[15:0];
+    half = index[4] ? bits[30:16] : bits[14:0];
+    index[3] = ~|half[7:0];
+    quarter = index[3] ? half[14:8] : half[6:0];
+    index[2] = ~|quarter[3:0];
+    eighth = index[2] ? quarter[6:4] : quarter[2:0];
+    index[1] = ~|eighth[1:0];
+    pair_low = index[1] ? eighth[2] : eighth[0];
+    index[0] = ~pair_low;
+    return index;
+  endfunction
+
+  // more than one bit set, as a tree
+  function automatic logic several_bits(input logic [31:0] bits);
+    logic [15:0] any2;
+    logic [15:0] many2;
+    logic [7:0]  any4;
+    logic [7:0]  many4;
+    logic [3:0]  any8;
+    logic [3:0]  many8;
+    logic [1:0]  any16;
+    logic [1:0]  many16;
+    for (int i = 0; i < 16; i++) begin
+      any2[i] = bits[2*i] | bits[2*i+1];
+      many2[i] = bits[2*i] & bits[2*i+1];
+    end
+    for (int i = 0; i < 8; i++) begin
+      any4[i] = any2[2*i] | any2[2*i+1];
+      many4[i] = many2[2*i] | many2[2*i+1] | (any2[2*i] & any2[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      any8[i] = any4[2*i] | any4[2*i+1];
+      many8[i] = many4[2*i] | many4[2*i+1] | (any4[2*i] & any4[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      any16[i] = any8[2*i] | any8[2*i+1];
+      many16[i] = many8[2*i] | many8[2*i+1] | (any8[2*i] & any8[2*i+1]);
+    end
+    return many16[0] | many16[1] | (any16[0] & any16[1]);
+  endfunction
+
+  // INPUT REGISTERS
+  logic [3:0][9:0] round_in;
+  logic [3:0]      live_in;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      round_in <= '0;
+      live_in <= '0;
+    end else begin
+      round_in <= rd_round;
+      live_in <= rd_live;
+    end
+  end
+
+  // ACTIVE SLOT LIST
+  // The list is loaded only between rounds with the pipeline empty, so a
+  // client's slots never change under a group that is being expanded.
+  logic                list_clock;
+  logic [25:0][6:0]    active_slot;
+  logic [31:0][4:0]    active_first;
+  logic [31:0][4:0]    active_count;
+  logic [31:0][3:0]    active_slices;
+  logic [3:0]          active_used;
+  logic                active_accepted;
+
+  lodm_clock_gate u_list_gate (
+    .clk         (clk_core),
+    .enable      (list_take),
+    .test_enable (scan_en),
+    .gated_clock (list_clock)
+  );
+
+  always_ff @(posedge list_clock) begin
+    active_slot <= list_slot;
+    active_first <= list_first;
+    active_count <= list_count;
+    active_slices <= list_slices;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      active_used <= '0;
+      active_accepted <= 1'b0;
+    end else if (list_take) begin
+      active_used <= list_used_slices;
+      active_accepted <= list_accepted;
+    end
+  end
+
+  // CLIENT STATE
+  logic [CLIENTS-1:0] present;
+  logic [CLIENTS-1:0] list_present;
+  logic [CLIENTS-1:0] client_live;
+  logic [CLIENTS-1:0] released;
+  logic [CLIENTS-1:0] released_next;
+  logic [CLIENTS-1:0] jc_seen;
+  logic [CLIENTS-1:0] jc_seen_next;
+  logic [CLIENTS-1:0] release_set;
+  logic [3:0]         gate_set;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      present[c] = active_accepted & (active_count[c] != 5'd0);
+      list_present[c] = list_accepted & (list_count[c] != 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      client_live <= '0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        client_live[c] <= &(live_in | ~active_slices[c]);
+      end
+    end
+  end
+
+  assign release_set = present & jc_seen & client_live;
+  assign gate_set = active_used & live_in;
+
+  // ROUND GATING
+  // Gate results are one cycle old, so they are ignored in the cycle after
+  // the round or the list changes.
+  logic       running;
+  logic       round_open;
+  logic [9:0] round;
+  logic [9:0] round_next;
+  logic       gate_current;
+  logic       gate_following;
+  logic       gate_stale;
+  logic       gate_empty;
+  logic       resync_hit;
+  logic       gate_current_ok;
+  logic       gate_following_ok;
+
+  assign round_next = round_after(round);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      gate_current <= 1'b0;
+      gate_following <= 1'b0;
+      gate_empty <= 1'b1;
+      resync_hit <= 1'b0;
+    end else begin
+      gate_current <= 1'b1;
+      gate_following <= 1'b1;
+      resync_hit <= 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (gate_set[s] && (round_distance(round_in[s], round) >= HALF)) begin
+          gate_current <= 1'b0;
+        end
+        if (gate_set[s] && (round_distance(round_in[s], round_next) >= HALF)) begin
+          gate_following <= 1'b0;
+        end
+        if (gate_set[s] && (round_in[s] == LAST_ROUND)) begin
+          resync_hit <= 1'b1;
+        end
+      end
+      gate_empty <= (gate_set == 4'd0);
+    end
+  end
+
+  assign gate_current_ok = gate_current & ~gate_stale;
+  assign gate_following_ok = gate_following & ~gate_stale;
+
+  // ISSUE
+  logic [CLIENTS-1:0] remaining;
+  logic [CLIENTS-1:0] remaining_next;
+  logic [CLIENTS-1:0] mask;
+  logic [CLIENTS-1:0] mask_rest;
+  logic [4:0]         lowest;
+  logic               jc_apply;
+  logic               group_ready;
+  logic               group_issue;
+  logic               operation_issue;
+  logic [4:0]         issue_client;
+  logic               round_done;
+  logic               open_following;
+  logic               open_current;
+  logic               overrun_now;
+  logic               drained;
+  logic               operation_space;
+  logic               stop_running;
+  logic               start_running;
+
+  assign jc_apply = jc_valid & jc_ok;
+  assign mask = remaining & released;
+  assign lowest = lowest_index(mask[30:0]);
+  assign mask_rest = mask & ~(32'd1 << lowest);
+  assign group_ready = running & round_open & operation_space;
+  assign group_issue = group_ready & (|mask) & ~jc_apply;
+  assign operation_issue = jc_apply | group_issue;
+  assign issue_client = jc_apply ? jc_client : lowest;
+
+  // round boundaries
+  assign round_done = running & round_open & (~(|mask) | (group_issue & ~several_bits(mask)));
+  assign open_following = round_done & gate_following_ok & ~list_ready;
+  assign open_current = running & ~round_open & ~list_ready & gate_current_ok;
+  assign list_take = list_ready & ~round_open & drained & ~overrun_now;
+  assign stop_running = overrun_now | (running & gate_empty);
+  assign start_running = ~running & resync_hit & drained;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      running <= 1'b0;
+      round_open <= 1'b0;
+      round <= '0;
+      gate_stale <= 1'b1;
+    end else begin
+      gate_stale <= round_done | list_take | start_running;
+      if (stop_running) begin
+        running <= 1'b0;
+        round_open <= 1'b0;
+      end else if (start_running) begin
+        running <= 1'b1;
+        round_open <= 1'b0;
+        round <= '0;
+      end else if (round_done) begin
+        round <= round_next;
+        round_open <= open_following;
+      end else if (open_current) begin
+        round_open <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    remaining_next = remaining;
+    released_next = released & client_live;
+    if (group_issue) begin
+      remaining_next = mask_rest;
+    end
+    if (open_following) begin
+      if (round_next == 10'd0) begin
+        remaining_next = release_set;
+        released_next = release_set;
+      end else begin
+        remaining_next = released & client_live;
+      end
+    end
+    if (open_current) begin
+      if (round == 10'd0) begin
+        remaining_next = release_set;
+        released_next = release_set;
+      end else begin
+        remaining_next = released & client_live;
+      end
+    end
+    if (list_take) begin
+      released_next = released_next & list_present & ~list_dirty;
+    end
+    if (overrun_now) begin
+      released_next = '0;
+    end
+  end
+
+  always_comb begin
+    jc_seen_next = jc_seen;
+    if (jc_apply) begin
+      jc_seen_next[jc_client] = 1'b1;
+    end
+    jc_seen_next = jc_seen_next & client_live;
+    if (list_take) begin
+      jc_seen_next = jc_seen_next & ~list_dirty;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      remaining <= '0;
+      released <= '0;
+      jc_seen <= '0;
+    end else begin
+      remaining <= remaining_next;
+      released <= released_next;
+      jc_seen <= jc_seen_next;
+    end
+  end
+
+  // CONTEXT LOOP
+  // A read of an entry written in this or the previous cycle takes the
+  // result or write register instead of the macro, whose same-address
+  // read and write in one cycle is undefined.
+  typedef struct packed {
+    logic [9:0] cm;
+    logic [9:0] next_cm;
+    logic [9:0] accumulator;
+  } context_t;
+
+  logic        stage_valid;
+  logic        stage_group;
+  logic        stage_first;
+  logic [4:0]  stage_client;
+  logic [9:0]  stage_round;
+  logic [9:0]  stage_cm;
+  logic        stage_from_result;
+  logic        stage_from_write;
+  logic        result_valid;
+  logic        result_data;
+  logic [4:0]  result_client;
+  logic [9:0]  result_round;
+  context_t    result_context;
+  context_t    write_context;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [45:0] context_read_data;          // bits 45:30 spare
+  // verilator lint_on UNUSEDSIGNAL
+  context_t    context_read;
+  context_t    context_in;
+  context_t    context_out;
+  logic [9:0]  cm_used;
+  logic [9:0]  accumulator_in;
+  logic [10:0] sum;
+  logic [10:0] sum_wrapped;
+  logic        wrap;
+  logic        read_collision;
+
+  assign read_collision = result_valid & (result_client == issue_client);
+
+  rf_32x46 u_context (
+    .write_clock   (clk_core),
+    .write_enable  (result_valid),
+    .write_address (result_client),
+    .write_data    ({16'd0, result_context}),
+    .read_clock    (clk_core),
+    .read_enable   (operation_issue & ~read_collision),
+    .read_address  (issue_client),
+    .read_data     (context_read_data)
+  );
+
+  assign context_read = context_read_data[29:0];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      stage_valid <= 1'b0;
+      stage_group <= 1'b0;
+      stage_from_result <= 1'b0;
+      stage_from_write <= 1'b0;
+    end else begin
+      stage_valid <= operation_issue;
+      stage_group <= group_issue;
+      stage_from_result <= stage_valid & (stage_client == issue_client);
+      stage_from_write <= read_collision;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    stage_client <= issue_client;
+    stage_round <= round;
+    stage_first <= (round == 10'd0);
+    stage_cm <= jc_cm;
+  end
+
+  // forward, add, wrap
+  always_comb begin
+    if (stage_from_result) begin
+      context_in = result_context;
+    end else if (stage_from_write) begin
+      context_in = write_context;
+    end else begin
+      context_in = context_read;
+    end
+    cm_used = stage_first ? context_in.next_cm : context_in.cm;
+    accumulator_in = stage_first ? 10'd0 : context_in.accumulator;
+    sum = {1'b0, accumulator_in} + {1'b0, cm_used};
+    sum_wrapped = sum - ROUNDS_WIDE;
+    wrap = ~sum_wrapped[10];
+    if (stage_group) begin
+      context_out.cm = cm_used;
+      context_out.next_cm = context_in.next_cm;
+      context_out.accumulator = wrap ? sum_wrapped[9:0] : sum[9:0];
+    end else begin
+      context_out.cm = context_in.cm;
+      context_out.next_cm = stage_cm;
+      context_out.accumulator = context_in.accumulator;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      result_valid <= 1'b0;
+      result_data <= 1'b0;
+    end else begin
+      result_valid <= stage_valid;
+      result_data <= stage_valid & stage_group & wrap;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    result_client <= stage_client;
+    result_round <= stage_round;
+    result_context <= context_out;
+    write_context <= result_context;
+  end
+
+  // OPERATION QUEUE
+  logic [OPERATION_DEPTH-1:0][4:0] operation_client;
+  logic [OPERATION_DEPTH-1:0][9:0] operation_round;
+  logic [POINTER_BITS-1:0]         operation_write;
+  logic [POINTER_BITS-1:0]         operation_read;
+  logic [COUNT_BITS-1:0]           operation_count;
+  logic [COUNT_BITS+1:0]           operation_load;
+  logic                            operation_push;
+  logic                            operation_pop;
+  logic                            expand_valid;
+  logic                            expand_finish;
+
+  assign operation_push = result_data & running & ~overrun_now;
+  assign operation_load = (COUNT_BITS+2)'(operation_count) + (COUNT_BITS+2)'(stage_group) + (COUNT_BITS+2)'(result_data);
+  assign operation_space = operation_load < (COUNT_BITS+2)'(OPERATION_DEPTH);
+  assign operation_pop = (~expand_valid | expand_finish) & (operation_count != '0) & ~overrun_now;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      operation_write <= '0;
+      operation_read <= '0;
+      operation_count <= '0;
+    end else if (overrun_now) begin
+      operation_write <= '0;
+      operation_read <= '0;
+      operation_count <= '0;
+    end else begin
+      if (operation_push) begin
+        operation_write <= operation_write + 1'b1;
+      end
+      if (operation_pop) begin
+        operation_read <= operation_read + 1'b1;
+      end
+      operation_count <= operation_count + COUNT_BITS'(operation_push) - COUNT_BITS'(operation_pop);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (operation_push) begin
+      operation_client[operation_write] <= result_client;
+      operation_round[operation_write] <= result_round;
+    end
+  end
+
+  // REQUEST EXPANDER
+  logic [4:0]             expand_client;
+  logic [9:0]             expand_round;
+  logic [4:0]             expand_index;
+  logic [4:0]             expand_left;
+  logic                   expand_drop;
+  logic                   request_load;
+  logic [6:0]             expand_slot;
+  logic [31:0][6:0]       slot_table;          // entries 26 to 31 never used
+  logic [4:0]             head_client;
+  logic [CREDIT_BITS-1:0] credit;
+  logic                   credit_ok;
+
+  assign head_client = operation_client[operation_read];
+  assign expand_drop = ~released[expand_client];
+  assign credit_ok = credit != '0;
+  assign request_load = expand_valid & ~expand_drop & credit_ok & ~overrun_now;
+  assign expand_finish = expand_valid & (expand_drop | (request_load & (expand_left == 5'd1)));
+  assign slot_table = {42'd0, active_slot};
+  assign expand_slot = slot_table[expand_index];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      expand_valid <= 1'b0;
+    end else if (overrun_now) begin
+      expand_valid <= 1'b0;
+    end else if (operation_pop) begin
+      expand_valid <= 1'b1;
+    end else if (expand_finish) begin
+      expand_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (operation_pop) begin
+      expand_client <= head_client;
+      expand_round <= operation_round[operation_read];
+      expand_index <= active_first[head_client];
+      expand_left <= active_count[head_client];
+    end else if (request_load) begin
+      expand_index <= expand_index + 5'd1;
+      expand_left <= expand_left - 5'd1;
+    end
+  end
+
+  // request register, taken by the queue every cycle
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= request_load;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (request_load) begin
+      request_bank <= {expand_slot[6:5], expand_round[0]};
+      request_address <= {expand_round[2:1], expand_slot[4:0]};
+      request_client <= expand_client;
+      request_round <= expand_round;
+    end
+  end
+
+  // credits: taken at the request register, back at the port or on a flush
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      credit <= CREDIT_BITS'(OUTPUT_DEPTH);
+    end else begin
+      credit <= credit - CREDIT_BITS'(request_load) + CREDIT_BITS'(credit_return) + CREDIT_BITS'(queue_dropped);
+    end
+  end
+
+  assign drained = ~stage_valid & ~result_valid & (operation_count == '0) & ~expand_valid;
+
+  // OVERRUN
+  logic [9:0] oldest_round;
+  logic       oldest_valid;
+  logic       overrun_detect;
+  logic [3:0][9:0] lead;
+  logic [3:0] slice_ahead;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      oldest_valid <= 1'b0;
+      oldest_round <= '0;
+    end else begin
+      oldest_valid <= running & ~overrun_now;
+      if (queue_valid) begin
+        oldest_round <= queue_round;
+      end else if (request_valid) begin
+        oldest_round <= request_round;
+      end else if (expand_valid) begin
+        oldest_round <= expand_round;
+      end else if (operation_count != '0) begin
+        oldest_round <= operation_round[operation_read];
+      end else if (result_data) begin
+        oldest_round <= result_round;
+      end else if (stage_group) begin
+        oldest_round <= stage_round;
+      end else begin
+        oldest_round <= round;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      lead[s] = round_distance(round_in[s], oldest_round);
+      slice_ahead[s] = gate_set[s] & (lead[s] >= LEAD) & (lead[s] < HALF);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      overrun_detect <= 1'b0;
+    end else begin
+      overrun_detect <= oldest_valid & (|slice_ahead);
+    end
+  end
+
+  assign overrun_now = running & overrun_detect;
+  assign queue_flush = overrun_now;
+  assign overrun_pulse = overrun_now;
+  assign jc_error_pulse = jc_valid & ~jc_ok;
+
+  // COUNTERS
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      overrun_count <= '0;
+      jc_error_count <= '0;
+    end else begin
+      if (overrun_now) begin
+        overrun_count <= overrun_count + 16'd1;
+      end
+      if (jc_error_pulse) begin
+        jc_error_count <= jc_error_count + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,117 @@
+// Output buffer of one fabric port.
+module lodm_outbuf
+  import lodm_pkg::*;
+#(
+  parameter int DEPTH = OB_DEPTH
+) (
+  input  logic         clk_core,
+  input  logic         rst_core_n_sync,
+  input  logic         scan_en,
+
+  // words from the crossbar
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  input  logic [6:0]   in_tag,
+
+  // fabric port
+  output logic         fabric_valid,
+  output logic [127:0] fabric_data,
+  output logic [6:0]   fabric_tag,
+  input  logic         fabric_ready,
+
+  // one credit per word that left
+  output logic         credit_return
+);
+
+  // the head register is the last of the DEPTH words
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE);
+  localparam int COUNT_BITS = $clog2(STORE + 1);
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(STORE - 1);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   store_count;
+  logic                    store_empty;
+  logic                    head_free;
+  logic                    write_store;
+  logic                    read_store;
+  logic [STORE-1:0][134:0] store_word;
+  logic [STORE-1:0]        entry_clock;
+  logic [(1<<POINTER_BITS)-1:0][134:0] store_table;   // unused codes read zero
+
+  assign store_table = {{((1<<POINTER_BITS)-STORE){135'd0}}, store_word};
+  assign store_empty = store_count == '0;
+  assign head_free = ~fabric_valid | fabric_ready;
+  assign write_store = in_valid & ~(head_free & store_empty);
+  assign read_store = head_free & ~store_empty;
+
+  // STORE ENTRIES
+  // The entry under the write pointer is written on every input word, also
+  // when the word goes straight to the head; that entry is always free then,
+  // and the gate enable stays off the late fabric ready.
+  for (genvar i = 0; i < STORE; i++) begin : g_entry
+    lodm_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (in_valid & (write_pointer == POINTER_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock[i])
+    );
+
+    logic [134:0] word;
+
+    always_ff @(posedge entry_clock[i]) begin
+      word <= {in_tag, in_data};
+    end
+
+    assign store_word[i] = word;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      store_count <= '0;
+    end else begin
+      if (write_store) begin
+        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
+      end
+      if (read_store) begin
+        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
+      end
+      store_count <= store_count + COUNT_BITS'(write_store) - COUNT_BITS'(read_store);
+    end
+  end
+
+  // HEAD
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      fabric_valid <= 1'b0;
+    end else if (head_free) begin
+      fabric_valid <= ~store_empty | in_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (head_free) begin
+      if (store_empty) begin
+        fabric_data <= in_data;
+        fabric_tag <= in_tag;
+      end else begin
+        {fabric_tag, fabric_data} <= store_table[read_pointer];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= fabric_valid & fabric_ready;
+    end
+  end
+
+  // CHECKS
+  assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(write_store && !read_store && (store_count == COUNT_BITS'(STORE))));
+
+endmodule

@@ -1,0 +1,275 @@
+// Read request queue of one engine with its two distinct-client candidates.
+module lodm_request_queue
+  import lodm_pkg::*;
+#(
+  parameter int DEPTH = OB_DEPTH
+) (
+  input  logic       clk_core,
+  input  logic       rst_core_n_sync,
+
+  // from the engine
+  input  logic       enqueue_valid,
+  input  logic [2:0] enqueue_bank,
+  input  logic [6:0] enqueue_address,
+  input  logic [4:0] enqueue_client,
+  input  logic [9:0] enqueue_round,
+  input  logic       flush,
+  output logic [3:0] dropped,
+
+  // candidates
+  output logic       head_valid,
+  output logic [7:0] head_bank,
+  output logic [6:0] head_address,
+  output logic [4:0] head_client,
+  output logic [9:0] head_round,
+  output logic       second_valid,
+  output logic [7:0] second_bank,
+  output logic [6:0] second_address,
+  output logic [4:0] second_client,
+
+  // head round after this cycle, kept or advanced
+  output logic [9:0] stay_round,
+  output logic [9:0] advance_round,
+
+  // grants of this cycle
+  input  logic       grant_head,
+  input  logic       grant_second
+);
+
+  localparam int POSITION_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  typedef struct packed {
+    logic [2:0] bank;
+    logic [6:0] address;
+    logic [4:0] client;
+    logic [9:0] round;
+  } request_t;
+
+  request_t                 entry [DEPTH];
+  request_t                 entry_next [DEPTH];
+  request_t                 incoming;
+  logic [COUNT_BITS-1:0]    count;
+  logic [POSITION_BITS-1:0] second_position;
+  logic                     removed;
+
+  assign incoming = '{bank: enqueue_bank, address: enqueue_address, client: enqueue_client, round: enqueue_round};
+  assign removed = grant_head | grant_second;
+
+  // COUNT SIDE FLAGS
+  logic [COUNT_BITS-1:0] count_less_one;
+  logic                  holds_one;
+  logic                  holds_two;
+
+  assign count_less_one = count - 1'b1;
+  assign holds_one = count != '0;
+  assign holds_two = count > COUNT_BITS'(1);
+
+  // ENTRIES
+  // Every entry from the removed position on moves down by one, and the new
+  // request lands just behind the last kept one.
+  logic [DEPTH-1:0] at_count;
+  logic [DEPTH-1:0] at_count_less_one;
+  logic [DEPTH-1:0] from_second;
+  logic [DEPTH-1:0] shift;
+  logic [DEPTH-1:0] land;
+  request_t         entry_above [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      entry_above[i] = entry[i + 1];
+    end
+    entry_above[DEPTH-1] = entry[DEPTH-1];
+    for (int i = 0; i < DEPTH; i++) begin
+      at_count[i] = count == COUNT_BITS'(i);
+      at_count_less_one[i] = count_less_one == COUNT_BITS'(i);
+      from_second[i] = POSITION_BITS'(i) >= second_position;
+      shift[i] = grant_head | (grant_second & from_second[i]);
+      land[i] = enqueue_valid & (removed ? at_count_less_one[i] : at_count[i]);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (land[i]) begin
+        entry_next[i] = incoming;
+      end else if (shift[i]) begin
+        entry_next[i] = entry_above[i];
+      end else begin
+        entry_next[i] = entry[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry[i] <= entry_next[i];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      count <= '0;
+      dropped <= '0;
+    end else if (flush) begin
+      count <= '0;
+      dropped <= 4'(count) - 4'(removed) + 4'(enqueue_valid);
+    end else begin
+      count <= count - COUNT_BITS'(removed) + COUNT_BITS'(enqueue_valid);
+      dropped <= '0;
+    end
+  end
+
+  // HEAD
+  logic [7:0] head_bank_stay;
+  logic [7:0] head_bank_advance;
+
+  assign head_bank_stay = holds_one ? head_bank : (8'd1 << enqueue_bank);
+  assign head_bank_advance = holds_two ? (8'd1 << entry[1].bank) : (8'd1 << enqueue_bank);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      head_valid <= 1'b0;
+    end else if (flush) begin
+      head_valid <= 1'b0;
+    end else if (removed) begin
+      head_valid <= holds_two | enqueue_valid;
+    end else begin
+      head_valid <= holds_one | enqueue_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    head_bank <= grant_head ? head_bank_advance : head_bank_stay;
+  end
+
+  assign head_address = entry[0].address;
+  assign head_client = entry[0].client;
+  assign head_round = entry[0].round;
+  assign stay_round = holds_one ? entry[0].round : enqueue_round;
+  assign advance_round = holds_two ? entry[1].round : enqueue_round;
+
+  // SECOND CANDIDATE
+  // Its replacement is prepared for each outcome of the pick before the
+  // grant is known: nothing taken, head taken, or second taken.
+  typedef struct packed {
+    logic                     valid;
+    logic [POSITION_BITS-1:0] position;
+    logic [7:0]               bank;
+    logic [6:0]               address;
+    logic [4:0]               client;
+  } candidate_t;
+
+  logic [DEPTH-1:0] after_head_taken;
+  logic [DEPTH-1:0] after_second_taken;
+  logic [DEPTH-1:0] first_after_head;
+  logic [DEPTH-1:0] first_after_second;
+  logic             new_second_differs;
+  logic             new_head_differs;
+  candidate_t       enqueued;
+  candidate_t       found_after_head;
+  candidate_t       found_after_second;
+  candidate_t       second_keep;
+  candidate_t       second_head_taken;
+  candidate_t       second_second_taken;
+  candidate_t       second_next;
+  candidate_t       second;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      after_head_taken[i] = (i >= 2) && (COUNT_BITS'(i) < count) && (entry[i].client != entry[1].client);
+      after_second_taken[i] = (POSITION_BITS'(i) > second_position) && (COUNT_BITS'(i) < count) && (entry[i].client != entry[0].client);
+    end
+    first_after_head[0] = after_head_taken[0];
+    first_after_second[0] = after_second_taken[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      first_after_head[i] = after_head_taken[i] & ~|(after_head_taken & DEPTH'((1 << i) - 1));
+      first_after_second[i] = after_second_taken[i] & ~|(after_second_taken & DEPTH'((1 << i) - 1));
+    end
+  end
+
+  assign new_second_differs = enqueue_client != entry[0].client;
+  assign new_head_differs = enqueue_client != entry[1].client;
+
+  // one-hot selects of the first differing entry
+  always_comb begin
+    enqueued.valid = enqueue_valid;
+    enqueued.position = POSITION_BITS'(count_less_one);
+    enqueued.bank = 8'd1 << enqueue_bank;
+    enqueued.address = enqueue_address;
+    enqueued.client = enqueue_client;
+    found_after_head = '0;
+    found_after_second = '0;
+    for (int i = 1; i < DEPTH; i++) begin
+      if (first_after_head[i]) begin
+        found_after_head = found_after_head | {1'b1, POSITION_BITS'(i - 1), 8'd1 << entry[i].bank, entry[i].address, entry[i].client};
+      end
+      if (first_after_second[i]) begin
+        found_after_second = found_after_second | {1'b1, POSITION_BITS'(i - 1), 8'd1 << entry[i].bank, entry[i].address, entry[i].client};
+      end
+    end
+  end
+
+  always_comb begin
+    // nothing taken
+    second_keep = second;
+    if (!second.valid) begin
+      second_keep = enqueued;
+      second_keep.valid = enqueue_valid & holds_one & new_second_differs;
+      second_keep.position = POSITION_BITS'(count);
+    end
+
+    // head taken, entry 1 becomes the head
+    if (found_after_head.valid) begin
+      second_head_taken = found_after_head;
+    end else begin
+      second_head_taken = enqueued;
+      second_head_taken.valid = enqueue_valid & new_head_differs;
+    end
+    second_head_taken.valid = second_head_taken.valid & holds_two;
+
+    // second taken, the head stays
+    if (found_after_second.valid) begin
+      second_second_taken = found_after_second;
+    end else begin
+      second_second_taken = enqueued;
+      second_second_taken.valid = enqueue_valid & new_second_differs;
+    end
+
+    // late select by the grant
+    if (grant_head) begin
+      second_next = second_head_taken;
+    end else if (grant_second) begin
+      second_next = second_second_taken;
+    end else begin
+      second_next = second_keep;
+    end
+    if (flush) begin
+      second_next.valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      second.valid <= 1'b0;
+    end else begin
+      second.valid <= second_next.valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    second.position <= second_next.position;
+    second.bank <= second_next.bank;
+    second.address <= second_next.address;
+    second.client <= second_next.client;
+  end
+
+  assign second_valid = second.valid;
+  assign second_bank = second.bank;
+  assign second_address = second.address;
+  assign second_client = second.client;
+  assign second_position = second.position;
+
+  // CHECKS
+  assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(enqueue_valid && !removed && (count == COUNT_BITS'(DEPTH))));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(grant_head && !head_valid));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(grant_second && !second_valid));
+
+endmodule

@@ -1,0 +1,268 @@
+// Read scheduler granting up to four bank-disjoint reads a cycle.
+module lodm_scheduler
+  import lodm_pkg::*;
+#(
+  parameter int DEPTH = OB_DEPTH
+) (
+  input  logic                  clk_core,
+  input  logic                  rst_core_n_sync,
+
+  // engine requests
+  input  logic [3:0]            enqueue_valid,
+  input  logic [3:0][2:0]       enqueue_bank,
+  input  logic [3:0][6:0]       enqueue_address,
+  input  logic [3:0][4:0]       enqueue_client,
+  input  logic [3:0][9:0]       enqueue_round,
+  input  logic [3:0]            flush,
+  output logic [3:0]            queue_valid,
+  output logic [3:0][9:0]       queue_round,
+  output logic [3:0][3:0]       queue_dropped,
+
+  // bank read commands
+  output logic [7:0]            bank_read_enable,
+  output logic [7:0][6:0]       bank_read_address,
+
+  // crossbar selects, one cycle after the read command
+  output logic [3:0]            crossbar_valid,
+  output logic [3:0][7:0]       crossbar_select,
+  output logic [3:0][6:0]       crossbar_tag
+);
+
+  localparam logic [10:0] ROUNDS_WIDE = 11'(ROUNDS);
+  localparam logic [9:0] HALF = 10'(HALF_ROUNDS);
+
+  // first round is at or before the second, modulo the multiframe
+  function automatic logic not_later(input logic [9:0] first, input logic [9:0] second);
+    logic [10:0] difference;
+    difference = {1'b0, second} - {1'b0, first};
+    if (difference[10]) begin
+      difference = difference + ROUNDS_WIDE;
+    end
+    return difference[9:0] < HALF;
+  endfunction
+
+  // REQUEST QUEUES
+  logic [3:0]      head_valid;
+  logic [3:0][7:0] head_bank;
+  logic [3:0][6:0] head_address;
+  logic [3:0][4:0] head_client;
+  logic [3:0]      second_valid;
+  logic [3:0][7:0] second_bank;
+  logic [3:0][6:0] second_address;
+  logic [3:0][4:0] second_client;
+  logic [3:0][9:0] stay_round;
+  logic [3:0][9:0] advance_round;
+  logic [3:0]      grant_head;
+  logic [3:0]      grant_second;
+
+  for (genvar e = 0; e < 4; e++) begin : g_queue
+    lodm_request_queue #(
+      .DEPTH (DEPTH)
+    ) u_queue (
+      .clk_core        (clk_core),
+      .rst_core_n_sync (rst_core_n_sync),
+      .enqueue_valid   (enqueue_valid[e]),
+      .enqueue_bank    (enqueue_bank[e]),
+      .enqueue_address (enqueue_address[e]),
+      .enqueue_client  (enqueue_client[e]),
+      .enqueue_round   (enqueue_round[e]),
+      .flush           (flush[e]),
+      .dropped         (queue_dropped[e]),
+      .head_valid      (head_valid[e]),
+      .head_bank       (head_bank[e]),
+      .head_address    (head_address[e]),
+      .head_client     (head_client[e]),
+      .head_round      (queue_round[e]),
+      .second_valid    (second_valid[e]),
+      .second_bank     (second_bank[e]),
+      .second_address  (second_address[e]),
+      .second_client   (second_client[e]),
+      .stay_round      (stay_round[e]),
+      .advance_round   (advance_round[e]),
+      .grant_head      (grant_head[e]),
+      .grant_second    (grant_second[e])
+    );
+  end
+
+  assign queue_valid = head_valid;
+
+  // RANKING
+  // above[e][f]: engine e picks before engine f. It is registered from the
+  // head rounds that the queues will show after this cycle's grants, so the
+  // pick itself only reads it.
+  logic [3:0][3:0] above;
+  logic [3:0][3:0] above_me;
+  logic [5:0][3:0] before_option;
+  logic [5:0]      rank_pairs;
+  logic [5:0]      rank_pairs_next;
+
+  // order of engines e and f for each pair of head outcomes
+  function automatic logic [3:0] order_options(input logic [9:0] stay_first, input logic [9:0] advance_first,
+                                               input logic [9:0] stay_second, input logic [9:0] advance_second);
+    logic [3:0] options;
+    options[0] = not_later(stay_first, stay_second);
+    options[1] = not_later(advance_first, stay_second);
+    options[2] = not_later(stay_first, advance_second);
+    options[3] = not_later(advance_first, advance_second);
+    return options;
+  endfunction
+
+  assign before_option[0] = order_options(stay_round[0], advance_round[0], stay_round[1], advance_round[1]);
+  assign before_option[1] = order_options(stay_round[0], advance_round[0], stay_round[2], advance_round[2]);
+  assign before_option[2] = order_options(stay_round[0], advance_round[0], stay_round[3], advance_round[3]);
+  assign before_option[3] = order_options(stay_round[1], advance_round[1], stay_round[2], advance_round[2]);
+  assign before_option[4] = order_options(stay_round[1], advance_round[1], stay_round[3], advance_round[3]);
+  assign before_option[5] = order_options(stay_round[2], advance_round[2], stay_round[3], advance_round[3]);
+
+  assign rank_pairs_next[0] = before_option[0][{grant_head[1], grant_head[0]}];
+  assign rank_pairs_next[1] = before_option[1][{grant_head[2], grant_head[0]}];
+  assign rank_pairs_next[2] = before_option[2][{grant_head[3], grant_head[0]}];
+  assign rank_pairs_next[3] = before_option[3][{grant_head[2], grant_head[1]}];
+  assign rank_pairs_next[4] = before_option[4][{grant_head[3], grant_head[1]}];
+  assign rank_pairs_next[5] = before_option[5][{grant_head[3], grant_head[2]}];
+
+  // ties go to the lower engine
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      rank_pairs <= '1;
+    end else begin
+      rank_pairs <= rank_pairs_next;
+    end
+  end
+
+  always_comb begin
+    above = '0;
+    above[0][1] = rank_pairs[0];
+    above[0][2] = rank_pairs[1];
+    above[0][3] = rank_pairs[2];
+    above[1][2] = rank_pairs[3];
+    above[1][3] = rank_pairs[4];
+    above[2][3] = rank_pairs[5];
+    above[1][0] = ~rank_pairs[0];
+    above[2][0] = ~rank_pairs[1];
+    above[3][0] = ~rank_pairs[2];
+    above[2][1] = ~rank_pairs[3];
+    above[3][1] = ~rank_pairs[4];
+    above[3][2] = ~rank_pairs[5];
+    for (int e = 0; e < 4; e++) begin
+      for (int f = 0; f < 4; f++) begin
+        above_me[e][f] = above[f][e];
+      end
+    end
+  end
+
+  // PICK
+  // In rank order each engine takes its head if the bank is free, else its
+  // second candidate if that bank is free. The rank order is applied by
+  // repeating the step four times: after step k the engine ranked k-th and
+  // every engine above it have their final choice.
+  logic [3:0][3:0] same_head_head;
+  logic [3:0][3:0] same_head_second;
+  logic [3:0][3:0] same_second_head;
+  logic [3:0][3:0] same_second_second;
+  logic [7:0]      step_one;
+  logic [7:0]      step_two;
+  logic [7:0]      step_three;
+  logic [7:0]      step_four;
+
+  // one pass of the pick: {second taken, head taken} of every engine
+  function automatic logic [7:0] pick_step(input logic [7:0] previous, input logic [3:0][3:0] above_column,
+                                           input logic [3:0] head_ready, input logic [3:0] second_ready,
+                                           input logic [3:0][3:0] head_head, input logic [3:0][3:0] head_second,
+                                           input logic [3:0][3:0] second_head, input logic [3:0][3:0] second_second);
+    logic [3:0] head_taken;
+    logic [3:0] second_taken;
+    logic       head_blocked;
+    logic       second_blocked;
+    for (int e = 0; e < 4; e++) begin
+      head_blocked = |(above_column[e] & ((previous[3:0] & head_head[e]) | (previous[7:4] & head_second[e])));
+      second_blocked = |(above_column[e] & ((previous[3:0] & second_head[e]) | (previous[7:4] & second_second[e])));
+      head_taken[e] = head_ready[e] & ~head_blocked;
+      second_taken[e] = ~head_taken[e] & second_ready[e] & ~second_blocked;
+    end
+    return {second_taken, head_taken};
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      for (int f = 0; f < 4; f++) begin
+        same_head_head[e][f] = |(head_bank[e] & head_bank[f]);
+        same_head_second[e][f] = |(head_bank[e] & second_bank[f]);
+        same_second_head[e][f] = |(second_bank[e] & head_bank[f]);
+        same_second_second[e][f] = |(second_bank[e] & second_bank[f]);
+      end
+    end
+  end
+
+  assign step_one = pick_step(8'd0, above_me, head_valid, second_valid, same_head_head, same_head_second, same_second_head, same_second_second);
+  assign step_two = pick_step(step_one, above_me, head_valid, second_valid, same_head_head, same_head_second, same_second_head, same_second_second);
+  assign step_three = pick_step(step_two, above_me, head_valid, second_valid, same_head_head, same_head_second, same_second_head, same_second_second);
+  assign step_four = pick_step(step_three, above_me, head_valid, second_valid, same_head_head, same_head_second, same_second_head, same_second_second);
+
+  assign grant_head = step_four[3:0];
+  assign grant_second = step_four[7:4];
+
+  // READ COMMANDS
+  logic [3:0][7:0] granted_bank;
+  logic [3:0][6:0] granted_address;
+  logic [3:0][4:0] granted_client;
+  logic [7:0]      read_enable_next;
+  logic [7:0][6:0] read_address_next;
+
+  always_comb begin
+    read_enable_next = '0;
+    read_address_next = '0;
+    for (int e = 0; e < 4; e++) begin
+      granted_bank[e] = ({8{grant_head[e]}} & head_bank[e]) | ({8{grant_second[e]}} & second_bank[e]);
+      granted_address[e] = grant_head[e] ? head_address[e] : second_address[e];
+      granted_client[e] = grant_head[e] ? head_client[e] : second_client[e];
+      read_enable_next = read_enable_next | granted_bank[e];
+      for (int b = 0; b < 8; b++) begin
+        read_address_next[b] = read_address_next[b] | ({7{granted_bank[e][b]}} & granted_address[e]);
+      end
+    end
+  end
+
+  // edge 1: grants and read commands
+  logic [3:0]      picked_valid;
+  logic [3:0][7:0] picked_bank;
+  logic [3:0][6:0] picked_tag;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      bank_read_enable <= '0;
+      picked_valid <= '0;
+    end else begin
+      bank_read_enable <= read_enable_next;
+      picked_valid <= grant_head | grant_second;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    bank_read_address <= read_address_next;
+    for (int e = 0; e < 4; e++) begin
+      picked_bank[e] <= granted_bank[e];
+      picked_tag[e] <= {2'(e), granted_client[e]};
+    end
+  end
+
+  // edge 2: selects wait for the macro read data
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      crossbar_valid <= '0;
+    end else begin
+      crossbar_valid <= picked_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    crossbar_select <= picked_bank;
+    crossbar_tag <= picked_tag;
+  end
+
+  // CHECKS
+  for (genvar b = 0; b < 8; b++) begin : g_check
+    assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) $onehot0({granted_bank[3][b], granted_bank[2][b], granted_bank[1][b], granted_bank[0][b]}));
+  end
+
+endmodule
