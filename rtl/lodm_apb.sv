@@ -1,0 +1,106 @@
+// APB bridge that passes each access to the register file by a request and acknowledge handshake.
+module lodm_apb (
+  input  logic        clk_apb,
+  input  logic        rst_apb_n,            // synchronized
+  input  logic        rst_core_n,           // raw, sets the core-in-reset flag
+
+  // APB
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] apb_paddr,          // bits 1:0 ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        apb_irq,
+
+  // REGISTER FILE
+  output logic        request,
+  output logic [9:0]  request_address,      // word address
+  output logic        request_write,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data,
+  input  logic        response_error,
+  input  logic        irq_pending
+);
+
+  logic core_running;
+  logic core_in_reset;
+  logic acknowledge_sync;
+  logic busy;
+  logic setup;
+  logic active;
+  logic raise;
+  logic finish_error;
+  logic finish_ok;
+
+  // CORE RESET FLAG
+  lodm_reset_sync u_reset_sync_core_flag (
+    .clock       (clk_apb),
+    .reset_in_n  (rst_core_n),
+    .reset_out_n (core_running)
+  );
+
+  // The flag falls asynchronously, so the answers below take this sampled
+  // copy. It keeps sampling during the APB reset, so the first access after
+  // that reset sees the true state.
+  always_ff @(posedge clk_apb) begin
+    core_in_reset <= !core_running;
+  end
+
+  // CROSSINGS FROM THE CORE
+  lodm_sync u_sync_acknowledge (
+    .clock    (clk_apb),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  lodm_sync u_sync_irq (
+    .clock    (clk_apb),
+    .data_in  (irq_pending),
+    .data_out (apb_irq)
+  );
+
+  // ACCESS CONTROL
+  assign setup = apb_psel && !apb_penable;
+  assign active = setup || busy;
+  assign finish_error = active && core_in_reset;
+  assign finish_ok = busy && request && acknowledge_sync && !core_in_reset;
+
+  // A new request waits until the acknowledge of the previous one has fallen.
+  // It also takes the unsampled flag, so that no request rises after a short
+  // core reset that the core has already left when the sampled flag refuses it.
+  assign raise = active && !request && !acknowledge_sync && !core_in_reset && core_running;
+
+  always_ff @(posedge clk_apb) begin
+    if (!rst_apb_n) begin
+      busy <= 1'b0;
+      request <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      busy <= active && !finish_error && !finish_ok;
+      request <= (request || raise) && !finish_error && !finish_ok;
+      apb_pready <= finish_error || finish_ok;
+      apb_pslverr <= finish_error || (finish_ok && response_error);
+      apb_prdata <= finish_ok ? response_data : '0;
+    end
+  end
+
+  // HELD ACCESS
+  // Loaded in the setup phase and held until the next one, so the core side
+  // samples a stable address and data whenever it sees the request.
+  always_ff @(posedge clk_apb) begin
+    if (setup) begin
+      request_address <= apb_paddr[11:2];
+      request_write <= apb_pwrite;
+      request_data <= apb_pwdata;
+    end
+  end
+
+endmodule
