@@ -1,0 +1,138 @@
+FLOW_HOME ?= /opt/orfs/flow
+include tools/tools.mk
+
+NUM_CORES ?= 8
+
+# SLICE PARTITION
+SLICE_TOP ?= lodm_slice
+SLICE_BUILD ?= build/lodm_slice
+SLICE_DESIGN ?= designs/lodm_slice.json
+SLICE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
+SLICE_SDC ?= constraints/lodm_slice.func.sdc
+SLICE_SDC_FILES ?= $(SLICE_SDC) $(wildcard constraints/lodm_slice.common.sdc)
+SLICE_CLOCKS ?= clk_sl clk_core
+SLICE_SCAN_OUTPUTS ?= scan_out
+FIFO_DEPTH ?=
+SLICE_PARAMS = $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
+
+SB := $(abspath $(SLICE_BUILD))
+SLICE_RESULTS := $(SB)/orfs/results/asap7/lodm_slice/base
+SLICE_CONFIG := $(CURDIR)/flow/lodm_slice/config.mk
+
+# The stock flow runs its steps by their do- targets, so that our own content keys decide what is redone.
+# Its cells list is given here because the platform overwrites one from the design's configuration.
+# RVT is barred as in synthesis, or placement turns half the cells to RVT where slack allows and LVT is no
+# longer the main flavour.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) DESIGN_NAME=$(SLICE_TOP) WORK_HOME=$(SB)/orfs \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  SLICE_BUILD=$(SB) SLICE_NETLIST=$(SB)/synth/netlist.v SLICE_SDC=$(abspath $(SLICE_SDC))
+
+.PHONY: synth-slice place-slice ci-flow equiv-slice check-floorplan test-check-floorplan FORCE
+FORCE:
+
+# CONTENT KEYS
+# A key file holds digests of a stage's inputs and is rewritten only when they change, so a stage reruns on
+# a change of content and never on a touched file. $(1) files, $(2) settings.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) ; echo '$(2)' ; } > $@.$$$$ ; \
+	  if cmp -s $@.$$$$ $@ ; then rm $@.$$$$ ; else mv $@.$$$$ $@ ; echo "key changed: $(notdir $@)" ; fi
+endef
+
+# SYNTHESIS
+$(SB)/synth.key: FORCE
+	$(call content_key,$(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl tools/tools.mk,$(SLICE_TOP) $(SLICE_PARAMS))
+
+$(SB)/synth/netlist.v: $(SB)/synth.key
+	@mkdir -p $(SB)/synth
+	SYNTH_TOP=$(SLICE_TOP) SYNTH_RTL='$(abspath $(SLICE_RTL))' SYNTH_SDC=$(abspath $(SLICE_SDC)) \
+	  SYNTH_OUT=$(SB)/synth SYNTH_PARAMS='$(SLICE_PARAMS)' NUM_CORES=$(NUM_CORES) \
+	  $(SYNTH_CMD) > $(SB)/synth/synth.log 2>&1 || { tail -20 $(SB)/synth/synth.log ; exit 1 ; }
+	cp $(SB)/synth/synth_cells.txt $(SB)/synth_cells.txt
+	@cat $(SB)/synth_cells.txt
+
+synth-slice: $(SB)/synth/netlist.v
+
+# FLOORPLAN
+$(SB)/outline.mk: $(SB)/synth/netlist.v flow/lodm_slice/outline.tcl
+	tclsh flow/lodm_slice/outline.tcl $(SB)/synth/cell_area.txt $@
+
+$(SB)/floorplan.key: $(SB)/synth/netlist.v $(SB)/outline.mk FORCE
+	$(call content_key,$(SB)/synth.key $(SB)/synth/netlist.v $(SB)/outline.mk $(SLICE_CONFIG) \
+	  flow/common/floorplan.tcl flow/common/scan_common.tcl flow/common/tapcell.tcl flow/common/pdn.tcl,$(FLOW_DONT_USE))
+
+$(SB)/floorplan.done: $(SB)/floorplan.key
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SB)/synth/netlist.v $(SLICE_RESULTS)/1_2_yosys.v
+	echo 'source $(abspath $(SLICE_SDC))' > $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) do-1_synth do-floorplan
+	cp $< $@
+
+# GLOBAL PLACEMENT (the CI flow ends here)
+$(SB)/global_place.key: $(SB)/floorplan.done FORCE
+	$(call content_key,$(SB)/floorplan.key flow/common/scan_stitch.tcl flow/common/pins.tcl \
+	  flow/common/global_place.tcl flow/common/ci_checks.tcl)
+
+$(SB)/global_place.done: $(SB)/global_place.key
+	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(SLICE_RESULTS)/3_3_place_gp.def $(SB)/lodm_slice_gp.def
+	cp $< $@
+
+ci-flow: $(SB)/global_place.done
+
+# DETAILED PLACEMENT
+$(SB)/place.key: $(SB)/global_place.done FORCE
+	$(call content_key,$(SB)/global_place.key flow/common/detail_place.tcl flow/common/timing_report.tcl)
+
+$(SB)/place.done: $(SB)/place.key
+	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(SLICE_RESULTS)/3_5_place_dp.def $(SB)/lodm_slice_placed.def
+	cp $(SB)/orfs/reports/asap7/lodm_slice/base/3_place_setup.rpt $(SB)/place_setup.rpt
+	@head -4 $(SB)/place_setup.rpt
+	cp $< $@
+
+place-slice: $(SB)/place.done
+
+# EQUIVALENCE
+# The last netlist of the CI flow, scan stitched, against the RTL. The checker wants its real folder and
+# the inputs one folder below it.
+EQUIV_DIR := $(realpath $(dir $(SB)))/$(notdir $(SB))/equiv
+
+$(SB)/equiv.key: $(SB)/global_place.done FORCE
+	$(call content_key,$(SB)/global_place.key flow/common/write_netlist.tcl tools/equiv_job.tcl,$(EQUIV_BUDGET_S))
+
+$(SB)/equiv.pass: $(SB)/equiv.key
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp -r $(SB)/synth/stages $(EQUIV_DIR)/in/stages
+	OUTPUT_PORTS='$(SLICE_SCAN_OUTPUTS)' ODB=$(SLICE_RESULTS)/3_3_place_gp.odb NETLIST=$(EQUIV_DIR)/in/net.v \
+	  $(PNR_CMD) flow/common/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1
+	$(call equiv_reference,$(EQUIV_DIR),$(SLICE_TOP),$(abspath $(SLICE_RTL)),$(SLICE_PARAMS),$(SLICE_SCAN_OUTPUTS))
+	$(call equiv_run,$(EQUIV_DIR),$(SLICE_TOP),$(SLICE_CLOCKS))
+	cp $< $@
+
+equiv-slice: $(SB)/equiv.pass
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_DB ?= $(SLICE_RESULTS)/3_3_place_gp.odb
+
+CHECK_SLICE = LEVEL=lodm_slice ODB=$(CHECK_DB) CHAIN_FILE=$(SB)/scan_chains.txt \
+  SYNC_FILE=$(SB)/synth/sync_instances.txt FLOW_CONFIG=$(SLICE_CONFIG) OUTLINE=$(SB)/outline.mk \
+  $(PNR_CMD) scripts/check_floorplan.tcl
+
+check-floorplan: $(SB)/global_place.done
+	$(CHECK_SLICE)
+
+# Each case spoils the placed design in memory, and the check must fail with the fault named in the case.
+test-check-floorplan: $(SB)/global_place.done
+	@for case in tests/cases/check_floorplan/*.tcl ; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
+	  if CHECK_MUTATE=$(CURDIR)/$$case $(CHECK_SLICE) > $(SB)/test_$$(basename $$case .tcl).log 2>&1 ; then \
+	    echo "FAIL $$case: the check passed" ; exit 1 ; \
+	  elif ! grep -q "$$expected" $(SB)/test_$$(basename $$case .tcl).log ; then \
+	    echo "FAIL $$case: no fault '$$expected'" ; exit 1 ; \
+	  else \
+	    echo "ok   $$case: $$expected" ; \
+	  fi ; \
+	done

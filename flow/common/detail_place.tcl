@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] timing_report.tcl]
+
+# OUTPUTS
+write_def $::env(RESULTS_DIR)/3_5_place_dp.def
+
+# TIMING AT SS
+estimate_parasitics -placement
+report_setup_by_clock $::env(REPORTS_DIR)/3_place_setup.rpt
+report_tns
+report_wns

@@ -1,0 +1,163 @@
+source [file join [file dirname [info script]] floorplan_plan.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [from_dbu [$core xMin]]
+set core_y0 [from_dbu [$core yMin]]
+set core_x1 [from_dbu [$core xMax]]
+set core_y1 [from_dbu [$core yMax]]
+
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc instance_size {inst} {
+  set master [$inst getMaster]
+  return [list [from_dbu [$master getWidth]] [from_dbu [$master getHeight]]]
+}
+
+# KEEP-OUT
+# The process and thermal monitor goes in first. No cell may stand there and no wire below M6 may cross it,
+# so its rows are cut, and it gets a placement blockage and routing obstructions on M1 to M5.
+lassign [keepout_box $block] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set blockage [odb::dbBlockage_create $block [to_dbu $keepout_x0] [to_dbu $keepout_y0] \
+  [to_dbu $keepout_x1] [to_dbu $keepout_y1]]
+foreach layer_name $::plan::keepout_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+    [to_dbu $keepout_x0] [to_dbu $keepout_y0] [to_dbu $keepout_x1] [to_dbu $keepout_y1]
+}
+
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [to_dbu $keepout_y0] || [$box yMin] >= [to_dbu $keepout_y1]} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set left_sites [expr {([to_dbu $keepout_x0] - $row_x) / $site_width}]
+  set right_x [expr {$row_x + int(ceil(double([to_dbu $keepout_x1] - $row_x) / $site_width)) * $site_width}]
+  set right_sites [expr {([$box xMax] - $right_x) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $site_width
+  odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $site_width
+  incr cut
+}
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f, %d rows cut" \
+  $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1 $cut]
+
+# PARTITIONS
+# Slices 0 to 3 from north to south in a column on the west edge, centred in height.
+set partitions [instances_by_number $block lodm_slice {u_slice(\d+)$}]
+set count [expr {[llength $partitions] / 2}]
+lassign [instance_size [lindex $partitions 1]] slice_width slice_height
+set column_height [expr {$count * $slice_height + ($count - 1) * $::plan::partition_channel}]
+set column_top [snap_row [expr {$core_y1 - ($core_y1 - $core_y0 - $column_height) / 2}]]
+set partition_x [snap_site [expr {$core_x0 + $::plan::west_strip}]]
+set slice_centre {}
+foreach {number inst} $partitions {
+  set y [expr {$column_top - ($number + 1) * $slice_height - $number * $::plan::partition_channel}]
+  place_fixed $inst $partition_x $y R0
+  lappend slice_centre [expr {$y + $slice_height / 2}]
+}
+set partition_east [expr {$partition_x + $slice_width}]
+
+# BANKS
+# Two macros side by side make a bank. Even-round banks stand beside their slice, mirrored so that their
+# pins face east. The pin side gets a wide halo for the hold buffers of the macro inputs.
+set macros [instances_by_number $block fakeregfile_128x64 {u_bank(\d+)_(lo|hi)}]
+lassign [instance_size [lindex $macros 1]] bank_width bank_height
+set bank_pitch [expr {$bank_width + $::plan::pin_halo + $::plan::halo}]
+
+proc bank_macros {macros bank} {
+  set found {}
+  foreach {number inst} $macros {
+    if {$number == $bank} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set even_x [snap_site [expr {$partition_east + $::plan::partition_gap + $::plan::halo}]]
+foreach slice {0 1 2 3} {
+  set y [snap_row [expr {[lindex $slice_centre $slice] - $bank_height / 2}]]
+  set x $even_x
+  foreach inst [bank_macros $macros [expr {2 * $slice}]] {
+    place_fixed $inst $x $y MY
+    set x [snap_site [expr {$x + $bank_pitch}]]
+  }
+}
+set even_east [expr {$even_x + 2 * $bank_pitch - $::plan::halo}]
+
+# Odd-round banks take a second column east of the keep-out, pins facing west, where the width holds both
+# macros, the halo between them and the east port strip. The halo of the western macro may lie beside the
+# keep-out, because the banks are moved off the keep-out's rows.
+set odd_x [snap_site $keepout_x1]
+set odd_east [expr {$odd_x + 2 * $bank_width + $::plan::pin_halo + $::plan::halo}]
+set odd_column [expr {$odd_east + $::plan::port_strip <= $core_x1}]
+if {$odd_column} {
+  puts [format "floorplan: odd banks east of the keep-out, %.2f um of %.2f um used" \
+    [expr {$odd_east + $::plan::port_strip - $keepout_x1}] [expr {$core_x1 - $keepout_x1}]]
+  foreach slice {0 1 2 3} {
+    set y [expr {[lindex $slice_centre $slice] - $bank_height / 2}]
+    set y [snap_row $y]
+    if {$y - $::plan::halo < $keepout_y1 && $y + $bank_height + $::plan::halo > $keepout_y0} {
+      if {[lindex $slice_centre $slice] > ($keepout_y0 + $keepout_y1) / 2} {
+        set y [snap_row_up [expr {$keepout_y1 + $::plan::halo}]]
+      } else {
+        set y [snap_row_down [expr {$keepout_y0 - $::plan::halo - $bank_height}]]
+      }
+    }
+    set x $odd_x
+    foreach inst [bank_macros $macros [expr {2 * $slice + 1}]] {
+      place_fixed $inst $x $y R0
+      set x [snap_site [expr {$x + $bank_pitch}]]
+    }
+  }
+} else {
+  # Too narrow: two odd banks north and two south of the keep-out, in its own column.
+  puts [format "floorplan: odd banks north and south of the keep-out, %.2f um east of it is too narrow" \
+    [expr {$core_x1 - $keepout_x1}]]
+  set x0 [snap_site [expr {($keepout_x0 + $keepout_x1) / 2 - $bank_pitch + $::plan::pin_halo / 2}]]
+  set places [list \
+    [expr {$keepout_y1 + $::plan::halo + $bank_height + 2 * $::plan::halo}] \
+    [expr {$keepout_y1 + $::plan::halo}] \
+    [expr {$keepout_y0 - $::plan::halo - $bank_height}] \
+    [expr {$keepout_y0 - 3 * $::plan::halo - 2 * $bank_height}]]
+  foreach slice {0 1 2 3} y $places {
+    set x $x0
+    foreach inst [bank_macros $macros [expr {2 * $slice + 1}]] {
+      place_fixed $inst $x [snap_row $y] R0
+      set x [snap_site [expr {$x + $bank_pitch}]]
+    }
+  }
+}
+
+# CONTEXT MACROS
+# One per engine, in the middle of the band between the even banks and the keep-out, in port order from
+# north to south like the fabric ports, pins facing west.
+set contexts [instances_by_number $block fakeregfile_32x46 {u_engine(\d+)}]
+lassign [instance_size [lindex $contexts 1]] context_width context_height
+set context_x [snap_site [expr {($even_east + $keepout_x0) / 2 - $context_width / 2}]]
+set quarter [expr {($core_y1 - $core_y0) / 4}]
+foreach {number inst} $contexts {
+  set y [snap_row [expr {$core_y1 - ($number + 0.5) * $quarter - $context_height / 2}]]
+  place_fixed $inst $context_x $y R0
+}
+
+# HALOS
+# The pin side of every register file is kept free of logic in global placement, so the hold buffers of its
+# inputs find room there later.
+foreach inst [$block getInsts] {
+  if {![regexp {^fakeregfile_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [pin_halo_box $inst] x0 y0 x1 y1
+  set soft [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+  $soft setSoft
+}
