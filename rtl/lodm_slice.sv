@@ -2,7 +2,7 @@
 module lodm_slice
   import lodm_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 16
 ) (
   input  logic                 clk_sl,
   input  logic                 clk_core,
