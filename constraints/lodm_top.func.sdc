@@ -1,0 +1,20 @@
+# CLOCKS
+create_clock -name clk_core -period 888.9 [get_ports clk_core]
+foreach slice {0 1 2 3} {
+  create_clock -name clk_sl$slice -period 1142.9 [get_ports clk_sl$slice]
+}
+create_clock -name clk_apb -period 10000 [get_ports clk_apb]
+set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
+set_clock_uncertainty -setup 34.3 [get_clocks clk_sl*]
+set_clock_uncertainty -setup 300 [get_clocks clk_apb]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# SCAN
+# scan_en is held low in functional operation, so every scan flop takes its D input and every clock gate
+# follows its own enable. The shift mode times the other value.
+set_case_analysis 0 [get_ports scan_en]
+
+# The chains carry nothing in this mode, and are timed like the other ports of their clock.
+set scan_budget 400
+
+source [file join [file dirname [info script]] lodm_top.common.sdc]
