@@ -136,3 +136,6 @@ test-check-floorplan: $(SB)/global_place.done
 	    echo "ok   $$case: $$expected" ; \
 	  fi ; \
 	done
+
+# TOP LEVEL
+include flow/lodm_top/top.mk

@@ -189,7 +189,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend loads {*}[scan_loads [$output getNet]]

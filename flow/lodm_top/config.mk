@@ -29,7 +29,7 @@ include $(TOP_BUILD)/outline.mk
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)floorplan_check.tcl
-export MACRO_PLACE_HALO = 3 3
+export MACRO_PLACE_HALO = 0.5 0.5
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(FLOW_COMMON)/tapcell.tcl

@@ -28,10 +28,13 @@ foreach layer_name $::plan::keepout_layers {
     [to_dbu $keepout_x0] [to_dbu $keepout_y0] [to_dbu $keepout_x1] [to_dbu $keepout_y1]
 }
 
+# A row whose rail only touches the keep-out is cut too, since the grid would lose that rail over it and
+# leave the row's taps unconnected.
+set rail_margin [to_dbu 0.02]
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [to_dbu $keepout_y0] || [$box yMin] >= [to_dbu $keepout_y1]} {
+  if {[$box yMax] + $rail_margin <= [to_dbu $keepout_y0] || [$box yMin] - $rail_margin >= [to_dbu $keepout_y1]} {
     continue
   }
   set name [$row getName]

@@ -1,6 +1,7 @@
 # READ PIPELINE AND LOOP PATHS
-# The stages to watch, each reported apart: the scheduler's pick, the engines' context loop, the read
-# address fanning out to the eight banks, and the read data converging on the crossbar.
+# The stages to watch, each reported apart: the scheduler's pick, the engines' context loop (its registers,
+# then its macro read), the read address fanning out to the eight banks, and the read data converging on
+# the crossbar.
 
 proc ::register_pins {pattern pin} {
   return [get_pins -quiet "$pattern/$pin"]
@@ -23,7 +24,8 @@ proc ::watched_paths {} {
   set crossbar_data [register_pins u_crossbar.* D]
   return [list \
     pick [list -from [register_pins u_scheduler.* CLK] -to [register_pins u_scheduler.* D]] \
-    context [list -from [concat [register_pins u_engine*.* CLK] $context_clock] -to [register_pins u_engine*.* D]] \
+    context [list -from [register_pins u_engine*.* CLK] -to [register_pins u_engine*.* D]] \
+    context_read [list -from $context_clock -to [register_pins u_engine*.* D]] \
     address [list -to $bank_address] \
     read [list -from $bank_clock -to $crossbar_data]]
 }

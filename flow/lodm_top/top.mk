@@ -15,30 +15,37 @@ TOP_MACRO_LIBS := $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib $(ASAP7_DIR)/lib/
 
 # The partition is seen through views of its latest layout; the placed one until it is routed.
 SLICE_VIEW_SOURCE ?= $(firstword $(wildcard $(SLICE_RESULTS)/6_final.odb) $(SLICE_RESULTS)/3_place.odb)
-SLICE_VIEW_LIBS := $(foreach vt,LVT RVT SLVT, \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# $(1) SS or FF
+slice_view_libs = $(foreach vt,LVT RVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) DESIGN_NAME=lodm_top WORK_HOME=$(TB)/orfs \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   TOP_BUILD=$(TB) TOP_NETLIST=$(TB)/synth/netlist.v TOP_SDC=$(abspath $(TOP_SDC)) TOP_SLICE_VIEWS=$(TOP_VIEWS)
 
-.PHONY: slice-views synth-top floorplan-top place-top picture-top test-floorplan-top
+.PHONY: slice-views synth-top floorplan-top place-top picture-top test-floorplan-top check-floorplan-top \
+  test-check-floorplan-top
 
 # SLICE VIEWS
 $(TB)/slice_views.key: FORCE
 	$(call content_key,$(SLICE_VIEW_SOURCE) $(SLICE_SDC_FILES) flow/lodm_top/slice_abstract.tcl)
 
+# One session a corner; the slow one also writes the LEF.
 $(TOP_VIEWS)/lodm_slice.lef: $(TB)/slice_views.key
 	@mkdir -p $(TOP_VIEWS)
-	SLICE_ODB=$(SLICE_VIEW_SOURCE) SLICE_SDC=$(abspath $(SLICE_SDC)) VIEW_LIBS='$(SLICE_VIEW_LIBS)' \
+	SLICE_ODB=$(SLICE_VIEW_SOURCE) SLICE_SDC=$(abspath $(SLICE_SDC)) VIEW_LIBS='$(call slice_view_libs,SS)' \
 	  VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=slow PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(PNR_CMD) -threads $(NUM_CORES) flow/lodm_top/slice_abstract.tcl > $(TOP_VIEWS)/slow.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/slow.log ; exit 1 ; }
+	SLICE_ODB=$(SLICE_VIEW_SOURCE) SLICE_SDC=$(abspath $(SLICE_SDC)) VIEW_LIBS='$(call slice_view_libs,FF)' \
+	  VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=fast PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(PNR_CMD) -threads $(NUM_CORES) flow/lodm_top/slice_abstract.tcl > $(TOP_VIEWS)/fast.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/fast.log ; exit 1 ; }
 
 slice-views: $(TOP_VIEWS)/lodm_slice.lef
 
@@ -51,7 +58,7 @@ $(TB)/synth/netlist.v: $(TB)/synth.key
 	@mkdir -p $(TB)/synth
 	SYNTH_TOP=lodm_top SYNTH_RTL='$(abspath $(TOP_RTL))' SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_OUT=$(TB)/synth \
 	  SYNTH_PARAMS= SYNTH_BLOCKS=lodm_slice SYNTH_MACRO_LIBS='$(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_slow.lib' \
-	  LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_SDC_HELPER_DIR=$(SDC_HELPER_DIR) NUM_CORES=$(NUM_CORES) \
+	  LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_SDC_PROC_DIR=$(SDC_PROC_DIR) NUM_CORES=$(NUM_CORES) \
 	  $(SYNTH_EXE) $(TOOLS_DIR)/synth_top.tcl > $(TB)/synth/synth.log 2>&1 || { tail -20 $(TB)/synth/synth.log ; exit 1 ; }
 	@cat $(TB)/synth/synth_cells.txt
 
@@ -120,6 +127,26 @@ test-floorplan-top: $(TB)/floorplan.done
 	  if ODB=$(TOP_RESULTS)/2_2_floorplan_macro.odb CASE=$(CURDIR)/$$case \
 	    $(PNR_CMD) flow/lodm_top/floorplan_case.tcl > $$log 2>&1 ; then \
 	    echo "FAIL $$case: the floorplan check passed" ; exit 1 ; \
+	  elif ! grep -q "$$expected" $$log ; then \
+	    echo "FAIL $$case: no fault '$$expected'" ; exit 1 ; \
+	  else \
+	    echo "ok   $$case: $$expected" ; \
+	  fi ; \
+	done
+
+# FLOORPLAN AND SCAN CHECK OF THE PLACED TOP
+CHECK_TOP = ODB=$(TOP_RESULTS)/3_place.odb CHAIN_FILE=$(TB)/scan_chains.txt SYNC_FILE=$(TB)/synth/sync_instances.txt \
+  FLOW_CONFIG=$(TOP_CONFIG) OUTLINE=$(TB)/outline.mk TOP_PARTITION_CHANNEL=12.0 $(PNR_CMD) scripts/check_floorplan_top.tcl
+
+check-floorplan-top: $(TB)/place.done
+	$(CHECK_TOP)
+
+test-check-floorplan-top: $(TB)/place.done
+	@for case in tests/cases/check_floorplan_top/*.tcl ; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
+	  log=$(TB)/test_$$(basename $$case .tcl).log ; \
+	  if CHECK_MUTATE=$(CURDIR)/$$case $(CHECK_TOP) > $$log 2>&1 ; then \
+	    echo "FAIL $$case: the check passed" ; exit 1 ; \
 	  elif ! grep -q "$$expected" $$log ; then \
 	    echo "FAIL $$case: no fault '$$expected'" ; exit 1 ; \
 	  else \
