@@ -20,21 +20,26 @@ module lodm_engine
   input  logic [9:0]             jc_cm,
   input  logic                   jc_ok,
 
-  // slot list from the builder
-  input  logic                   list_ready,
-  input  logic [25:0][6:0]       list_slot,
-  input  logic [31:0][4:0]       list_first,
-  input  logic [31:0][4:0]       list_count,
-  input  logic [31:0][3:0]       list_slices,
-  input  logic [3:0]             list_used_slices,
-  input  logic                   list_accepted,
-  input  logic [31:0]            list_dirty,
-  output logic                   list_take,
+  // slot list writes from the builder
+  input  logic                   list_request,
+  output logic                   list_held,
+  input  logic                   list_done,
+  input  logic                   entry_write,
+  input  logic [4:0]             entry_index,
+  input  logic [6:0]             entry_slot,
+  input  logic                   entry_last,
+  input  logic                   client_write,
+  input  logic [4:0]             client_index,
+  input  logic [4:0]             client_first,
+  input  logic                   client_present,
+  input  logic [3:0]             client_slices,
+  input  logic                   client_changed,
+  input  logic                   port_accepted,
+  input  logic [3:0]             port_slices,
 
   // read requests
   output logic                   request_valid,
-  output logic [2:0]             request_bank,
-  output logic [6:0]             request_address,
+  output logic [6:0]             request_slot,
   output logic [4:0]             request_client,
   output logic [9:0]             request_round,
   output logic                   queue_flush,
@@ -135,44 +140,67 @@ module lodm_engine
     end
   end
 
-  // ACTIVE SLOT LIST
-  // The list is loaded only between rounds with the pipeline empty, so a
-  // client's slots never change under a group that is being expanded.
-  logic                list_clock;
-  logic [25:0][6:0]    active_slot;
-  logic [31:0][4:0]    active_first;
-  logic [31:0][4:0]    active_count;
-  logic [31:0][3:0]    active_slices;
-  logic [3:0]          active_used;
-  logic                active_accepted;
+  // SLOT LIST
+  // Written only while the engine is held between rounds with its pipeline
+  // empty, so a client's slots never change under a group being expanded.
+  logic [25:0][7:0]    entry;               // {last, slice, ts}
+  logic [31:0][4:0]    first;
+  logic [31:0]         present_bit;
+  logic [31:0][3:0]    slices;
 
-  lodm_clock_gate u_list_gate (
-    .clk         (clk_core),
-    .enable      (list_take),
-    .test_enable (scan_en),
-    .gated_clock (list_clock)
-  );
+  for (genvar i = 0; i < 26; i++) begin : g_entry
+    logic entry_clock;
 
-  always_ff @(posedge list_clock) begin
-    active_slot <= list_slot;
-    active_first <= list_first;
-    active_count <= list_count;
-    active_slices <= list_slices;
+    lodm_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (entry_write & (entry_index == 5'(i))),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    logic [7:0] word;
+
+    always_ff @(posedge entry_clock) begin
+      word <= {entry_last, entry_slot};
+    end
+
+    assign entry[i] = word;
   end
 
+  for (genvar c = 0; c < 32; c++) begin : g_client
+    logic client_clock;
+
+    lodm_clock_gate u_client_gate (
+      .clk         (clk_core),
+      .enable      (client_write & (client_index == 5'(c))),
+      .test_enable (scan_en),
+      .gated_clock (client_clock)
+    );
+
+    logic [4:0] start;
+    logic [3:0] used;
+
+    always_ff @(posedge client_clock) begin
+      start <= client_first;
+      used <= client_slices;
+    end
+
+    assign first[c] = start;
+    assign slices[c] = used;
+  end
+
+  // A client that a pass does not visit keeps its cleared present bit.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
-      active_used <= '0;
-      active_accepted <= 1'b0;
-    end else if (list_take) begin
-      active_used <= list_used_slices;
-      active_accepted <= list_accepted;
+      present_bit <= '0;
+    end else if (client_write) begin
+      present_bit[client_index] <= client_present;
     end
   end
 
   // CLIENT STATE
   logic [CLIENTS-1:0] present;
-  logic [CLIENTS-1:0] list_present;
+  logic [CLIENTS-1:0] changed;
   logic [CLIENTS-1:0] client_live;
   logic [CLIENTS-1:0] released;
   logic [CLIENTS-1:0] released_next;
@@ -181,25 +209,21 @@ module lodm_engine
   logic [CLIENTS-1:0] release_set;
   logic [3:0]         gate_set;
 
-  always_comb begin
-    for (int c = 0; c < CLIENTS; c++) begin
-      present[c] = active_accepted & (active_count[c] != 5'd0);
-      list_present[c] = list_accepted & (list_count[c] != 5'd0);
-    end
-  end
+  assign present = {CLIENTS{port_accepted}} & present_bit;
+  assign changed = (client_write & client_changed) ? (32'd1 << client_index) : 32'd0;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       client_live <= '0;
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
-        client_live[c] <= &(live_in | ~active_slices[c]);
+        client_live[c] <= &(live_in | ~slices[c]);
       end
     end
   end
 
   assign release_set = present & jc_seen & client_live;
-  assign gate_set = active_used & live_in;
+  assign gate_set = port_slices & live_in;
 
   // ROUND GATING
   // Gate results are one cycle old, so they are ignored in the cycle after
@@ -265,6 +289,7 @@ module lodm_engine
   logic               operation_space;
   logic               stop_running;
   logic               start_running;
+  logic               hold_start;
 
   assign jc_apply = jc_valid & jc_ok;
   assign mask = remaining & released;
@@ -277,9 +302,9 @@ module lodm_engine
 
   // round boundaries
   assign round_done = running & round_open & (~(|mask) | (group_issue & ~several_bits(mask)));
-  assign open_following = round_done & gate_following_ok & ~list_ready;
-  assign open_current = running & ~round_open & ~list_ready & gate_current_ok;
-  assign list_take = list_ready & ~round_open & drained & ~overrun_now;
+  assign open_following = round_done & gate_following_ok & ~list_request & ~list_held;
+  assign open_current = running & ~round_open & ~list_request & ~list_held & gate_current_ok;
+  assign hold_start = list_request & ~list_held & ~round_open & drained & ~overrun_now;
   assign stop_running = overrun_now | (running & gate_empty);
   assign start_running = ~running & resync_hit & drained;
 
@@ -290,7 +315,7 @@ module lodm_engine
       round <= '0;
       gate_stale <= 1'b1;
     end else begin
-      gate_stale <= round_done | list_take | start_running;
+      gate_stale <= round_done | list_done | start_running;
       if (stop_running) begin
         running <= 1'b0;
         round_open <= 1'b0;
@@ -307,9 +332,20 @@ module lodm_engine
     end
   end
 
+  // list hold, from a round boundary until the builder is done
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      list_held <= 1'b0;
+    end else if (list_done) begin
+      list_held <= 1'b0;
+    end else if (hold_start) begin
+      list_held <= 1'b1;
+    end
+  end
+
   always_comb begin
     remaining_next = remaining;
-    released_next = released & client_live;
+    released_next = released & client_live & present;
     if (group_issue) begin
       remaining_next = mask_rest;
     end
@@ -329,9 +365,7 @@ module lodm_engine
         remaining_next = released & client_live;
       end
     end
-    if (list_take) begin
-      released_next = released_next & list_present & ~list_dirty;
-    end
+    released_next = released_next & ~changed;
     if (overrun_now) begin
       released_next = '0;
     end
@@ -342,10 +376,7 @@ module lodm_engine
     if (jc_apply) begin
       jc_seen_next[jc_client] = 1'b1;
     end
-    jc_seen_next = jc_seen_next & client_live;
-    if (list_take) begin
-      jc_seen_next = jc_seen_next & ~list_dirty;
-    end
+    jc_seen_next = jc_seen_next & client_live & ~changed;
   end
 
   always_ff @(posedge clk_core) begin
@@ -523,11 +554,11 @@ module lodm_engine
   logic [4:0]             expand_client;
   logic [9:0]             expand_round;
   logic [4:0]             expand_index;
-  logic [4:0]             expand_left;
   logic                   expand_drop;
   logic                   request_load;
   logic [6:0]             expand_slot;
-  logic [31:0][6:0]       slot_table;          // entries 26 to 31 never used
+  logic                   expand_last;
+  logic [31:0][7:0]       entry_table;         // entries 26 to 31 never used
   logic [4:0]             head_client;
   logic [CREDIT_BITS-1:0] credit;
   logic                   credit_ok;
@@ -536,9 +567,9 @@ module lodm_engine
   assign expand_drop = ~released[expand_client];
   assign credit_ok = credit != '0;
   assign request_load = expand_valid & ~expand_drop & credit_ok & ~overrun_now;
-  assign expand_finish = expand_valid & (expand_drop | (request_load & (expand_left == 5'd1)));
-  assign slot_table = {42'd0, active_slot};
-  assign expand_slot = slot_table[expand_index];
+  assign expand_finish = expand_valid & (expand_drop | (request_load & expand_last));
+  assign entry_table = {48'd0, entry};
+  assign {expand_last, expand_slot} = entry_table[expand_index];
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
@@ -556,11 +587,9 @@ module lodm_engine
     if (operation_pop) begin
       expand_client <= head_client;
       expand_round <= operation_round[operation_read];
-      expand_index <= active_first[head_client];
-      expand_left <= active_count[head_client];
+      expand_index <= first[head_client];
     end else if (request_load) begin
       expand_index <= expand_index + 5'd1;
-      expand_left <= expand_left - 5'd1;
     end
   end
 
@@ -575,8 +604,7 @@ module lodm_engine
 
   always_ff @(posedge clk_core) begin
     if (request_load) begin
-      request_bank <= {expand_slot[6:5], expand_round[0]};
-      request_address <= {expand_round[2:1], expand_slot[4:0]};
+      request_slot <= expand_slot;
       request_client <= expand_client;
       request_round <= expand_round;
     end

@@ -9,8 +9,7 @@ module lodm_request_queue
 
   // from the engine
   input  logic       enqueue_valid,
-  input  logic [2:0] enqueue_bank,
-  input  logic [6:0] enqueue_address,
+  input  logic [6:0] enqueue_slot,
   input  logic [4:0] enqueue_client,
   input  logic [9:0] enqueue_round,
   input  logic       flush,
@@ -39,12 +38,16 @@ module lodm_request_queue
   localparam int POSITION_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
+  // bank {slice, round[0]} and address {round[2:1], ts} follow from the slot and round
   typedef struct packed {
-    logic [2:0] bank;
-    logic [6:0] address;
+    logic [6:0] slot;
     logic [4:0] client;
     logic [9:0] round;
   } request_t;
+
+  function automatic logic [7:0] bank_of(input logic [1:0] slice, input logic round_odd);
+    return 8'd1 << {slice, round_odd};
+  endfunction
 
   request_t                 entry [DEPTH];
   request_t                 entry_next [DEPTH];
@@ -53,7 +56,7 @@ module lodm_request_queue
   logic [POSITION_BITS-1:0] second_position;
   logic                     removed;
 
-  assign incoming = '{bank: enqueue_bank, address: enqueue_address, client: enqueue_client, round: enqueue_round};
+  assign incoming = '{slot: enqueue_slot, client: enqueue_client, round: enqueue_round};
   assign removed = grant_head | grant_second;
 
   // COUNT SIDE FLAGS
@@ -121,8 +124,8 @@ module lodm_request_queue
   logic [7:0] head_bank_stay;
   logic [7:0] head_bank_advance;
 
-  assign head_bank_stay = holds_one ? head_bank : (8'd1 << enqueue_bank);
-  assign head_bank_advance = holds_two ? (8'd1 << entry[1].bank) : (8'd1 << enqueue_bank);
+  assign head_bank_stay = holds_one ? head_bank : bank_of(enqueue_slot[6:5], enqueue_round[0]);
+  assign head_bank_advance = holds_two ? bank_of(entry[1].slot[6:5], entry[1].round[0]) : bank_of(enqueue_slot[6:5], enqueue_round[0]);
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
@@ -140,7 +143,7 @@ module lodm_request_queue
     head_bank <= grant_head ? head_bank_advance : head_bank_stay;
   end
 
-  assign head_address = entry[0].address;
+  assign head_address = {entry[0].round[2:1], entry[0].slot[4:0]};
   assign head_client = entry[0].client;
   assign head_round = entry[0].round;
   assign stay_round = holds_one ? entry[0].round : enqueue_round;
@@ -192,17 +195,17 @@ module lodm_request_queue
   always_comb begin
     enqueued.valid = enqueue_valid;
     enqueued.position = POSITION_BITS'(count_less_one);
-    enqueued.bank = 8'd1 << enqueue_bank;
-    enqueued.address = enqueue_address;
+    enqueued.bank = bank_of(enqueue_slot[6:5], enqueue_round[0]);
+    enqueued.address = {enqueue_round[2:1], enqueue_slot[4:0]};
     enqueued.client = enqueue_client;
     found_after_head = '0;
     found_after_second = '0;
     for (int i = 1; i < DEPTH; i++) begin
       if (first_after_head[i]) begin
-        found_after_head = found_after_head | {1'b1, POSITION_BITS'(i - 1), 8'd1 << entry[i].bank, entry[i].address, entry[i].client};
+        found_after_head = found_after_head | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].round[0]), {entry[i].round[2:1], entry[i].slot[4:0]}, entry[i].client};
       end
       if (first_after_second[i]) begin
-        found_after_second = found_after_second | {1'b1, POSITION_BITS'(i - 1), 8'd1 << entry[i].bank, entry[i].address, entry[i].client};
+        found_after_second = found_after_second | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].round[0]), {entry[i].round[2:1], entry[i].slot[4:0]}, entry[i].client};
       end
     end
   end

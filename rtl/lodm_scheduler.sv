@@ -9,8 +9,7 @@ module lodm_scheduler
 
   // engine requests
   input  logic [3:0]            enqueue_valid,
-  input  logic [3:0][2:0]       enqueue_bank,
-  input  logic [3:0][6:0]       enqueue_address,
+  input  logic [3:0][6:0]       enqueue_slot,
   input  logic [3:0][4:0]       enqueue_client,
   input  logic [3:0][9:0]       enqueue_round,
   input  logic [3:0]            flush,
@@ -62,8 +61,7 @@ module lodm_scheduler
       .clk_core        (clk_core),
       .rst_core_n_sync (rst_core_n_sync),
       .enqueue_valid   (enqueue_valid[e]),
-      .enqueue_bank    (enqueue_bank[e]),
-      .enqueue_address (enqueue_address[e]),
+      .enqueue_slot    (enqueue_slot[e]),
       .enqueue_client  (enqueue_client[e]),
       .enqueue_round   (enqueue_round[e]),
       .flush           (flush[e]),

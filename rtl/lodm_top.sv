@@ -420,20 +420,25 @@ module lodm_top
   logic [SLICES*SLOTS-1:0][6:0]  map_client;
   logic [PORTS*CLIENTS_PER_PORT-1:0] client_enable;
   logic                          rebuild;
-  logic [PORTS-1:0]              list_take;
-  logic [PORTS-1:0]              list_ready;
-  logic [PORTS-1:0][25:0][6:0]   list_slot;
-  logic [PORTS-1:0][31:0][4:0]   list_first;
-  logic [PORTS-1:0][31:0][4:0]   list_count;
-  logic [PORTS-1:0][31:0][3:0]   list_slices;
-  logic [PORTS-1:0][3:0]         list_used_slices;
-  logic [PORTS-1:0]              list_accepted;
-  logic [PORTS-1:0][31:0]        list_dirty;
-  logic [SLICES*SLOTS-1:0]       jc_target;
-  logic [SLICES*SLOTS-1:0][6:0]  jc_client;
+  logic [PORTS-1:0]              list_request;
+  logic [PORTS-1:0]              list_held;
+  logic [PORTS-1:0]              list_done;
+  logic [PORTS-1:0]              entry_write;
+  logic [4:0]                    entry_index;
+  logic [6:0]                    entry_slot;
+  logic                          entry_last;
+  logic [PORTS-1:0]              client_write;
+  logic [4:0]                    client_index;
+  logic [4:0]                    client_first;
+  logic                          client_present;
+  logic [3:0]                    client_slices;
+  logic                          client_changed;
   logic [PORTS-1:0]              port_accepted;
+  logic [PORTS-1:0][3:0]         port_slices;
   logic [PORTS-1:0]              port_rebuilding;
   logic [PORTS-1:0][4:0]         port_slot_count;
+  logic [SLICES*SLOTS-1:0]       jc_target;
+  logic [SLICES*SLOTS-1:0][6:0]  jc_client;
 
   lodm_slotlist u_slotlist (
     .clk_core         (clk_core),
@@ -443,20 +448,25 @@ module lodm_top
     .map_client       (map_client),
     .client_enable    (client_enable),
     .rebuild          (rebuild),
-    .list_take        (list_take),
-    .list_ready       (list_ready),
-    .list_slot        (list_slot),
-    .list_first       (list_first),
-    .list_count       (list_count),
-    .list_slices      (list_slices),
-    .list_used_slices (list_used_slices),
-    .list_accepted    (list_accepted),
-    .list_dirty       (list_dirty),
-    .jc_target        (jc_target),
-    .jc_client        (jc_client),
+    .list_request     (list_request),
+    .list_held        (list_held),
+    .list_done        (list_done),
+    .entry_write      (entry_write),
+    .entry_index      (entry_index),
+    .entry_slot       (entry_slot),
+    .entry_last       (entry_last),
+    .client_write     (client_write),
+    .client_index     (client_index),
+    .client_first     (client_first),
+    .client_present   (client_present),
+    .client_slices    (client_slices),
+    .client_changed   (client_changed),
     .port_accepted    (port_accepted),
+    .port_slices      (port_slices),
+    .port_slot_count  (port_slot_count),
     .port_rebuilding  (port_rebuilding),
-    .port_slot_count  (port_slot_count)
+    .jc_target        (jc_target),
+    .jc_client        (jc_client)
   );
 
   // JC ROUTING
@@ -482,8 +492,7 @@ module lodm_top
 
   // JUSTIFICATION ENGINES
   logic [PORTS-1:0]              enqueue_valid;
-  logic [PORTS-1:0][2:0]         enqueue_bank;
-  logic [PORTS-1:0][6:0]         enqueue_address;
+  logic [PORTS-1:0][6:0]         enqueue_slot;
   logic [PORTS-1:0][4:0]         enqueue_client;
   logic [PORTS-1:0][9:0]         enqueue_round;
   logic [PORTS-1:0]              queue_flush;
@@ -506,18 +515,23 @@ module lodm_top
     .jc_client        (engine_jc_client[0]),
     .jc_cm            (engine_jc_cm[0]),
     .jc_ok            (engine_jc_ok[0]),
-    .list_ready       (list_ready[0]),
-    .list_slot        (list_slot[0]),
-    .list_first       (list_first[0]),
-    .list_count       (list_count[0]),
-    .list_slices      (list_slices[0]),
-    .list_used_slices (list_used_slices[0]),
-    .list_accepted    (list_accepted[0]),
-    .list_dirty       (list_dirty[0]),
-    .list_take        (list_take[0]),
+    .list_request     (list_request[0]),
+    .list_held        (list_held[0]),
+    .list_done        (list_done[0]),
+    .entry_write      (entry_write[0]),
+    .entry_index      (entry_index),
+    .entry_slot       (entry_slot),
+    .entry_last       (entry_last),
+    .client_write     (client_write[0]),
+    .client_index     (client_index),
+    .client_first     (client_first),
+    .client_present   (client_present),
+    .client_slices    (client_slices),
+    .client_changed   (client_changed),
+    .port_accepted    (port_accepted[0]),
+    .port_slices      (port_slices[0]),
     .request_valid    (enqueue_valid[0]),
-    .request_bank     (enqueue_bank[0]),
-    .request_address  (enqueue_address[0]),
+    .request_slot     (enqueue_slot[0]),
     .request_client   (enqueue_client[0]),
     .request_round    (enqueue_round[0]),
     .queue_flush      (queue_flush[0]),
@@ -541,18 +555,23 @@ module lodm_top
     .jc_client        (engine_jc_client[1]),
     .jc_cm            (engine_jc_cm[1]),
     .jc_ok            (engine_jc_ok[1]),
-    .list_ready       (list_ready[1]),
-    .list_slot        (list_slot[1]),
-    .list_first       (list_first[1]),
-    .list_count       (list_count[1]),
-    .list_slices      (list_slices[1]),
-    .list_used_slices (list_used_slices[1]),
-    .list_accepted    (list_accepted[1]),
-    .list_dirty       (list_dirty[1]),
-    .list_take        (list_take[1]),
+    .list_request     (list_request[1]),
+    .list_held        (list_held[1]),
+    .list_done        (list_done[1]),
+    .entry_write      (entry_write[1]),
+    .entry_index      (entry_index),
+    .entry_slot       (entry_slot),
+    .entry_last       (entry_last),
+    .client_write     (client_write[1]),
+    .client_index     (client_index),
+    .client_first     (client_first),
+    .client_present   (client_present),
+    .client_slices    (client_slices),
+    .client_changed   (client_changed),
+    .port_accepted    (port_accepted[1]),
+    .port_slices      (port_slices[1]),
     .request_valid    (enqueue_valid[1]),
-    .request_bank     (enqueue_bank[1]),
-    .request_address  (enqueue_address[1]),
+    .request_slot     (enqueue_slot[1]),
     .request_client   (enqueue_client[1]),
     .request_round    (enqueue_round[1]),
     .queue_flush      (queue_flush[1]),
@@ -576,18 +595,23 @@ module lodm_top
     .jc_client        (engine_jc_client[2]),
     .jc_cm            (engine_jc_cm[2]),
     .jc_ok            (engine_jc_ok[2]),
-    .list_ready       (list_ready[2]),
-    .list_slot        (list_slot[2]),
-    .list_first       (list_first[2]),
-    .list_count       (list_count[2]),
-    .list_slices      (list_slices[2]),
-    .list_used_slices (list_used_slices[2]),
-    .list_accepted    (list_accepted[2]),
-    .list_dirty       (list_dirty[2]),
-    .list_take        (list_take[2]),
+    .list_request     (list_request[2]),
+    .list_held        (list_held[2]),
+    .list_done        (list_done[2]),
+    .entry_write      (entry_write[2]),
+    .entry_index      (entry_index),
+    .entry_slot       (entry_slot),
+    .entry_last       (entry_last),
+    .client_write     (client_write[2]),
+    .client_index     (client_index),
+    .client_first     (client_first),
+    .client_present   (client_present),
+    .client_slices    (client_slices),
+    .client_changed   (client_changed),
+    .port_accepted    (port_accepted[2]),
+    .port_slices      (port_slices[2]),
     .request_valid    (enqueue_valid[2]),
-    .request_bank     (enqueue_bank[2]),
-    .request_address  (enqueue_address[2]),
+    .request_slot     (enqueue_slot[2]),
     .request_client   (enqueue_client[2]),
     .request_round    (enqueue_round[2]),
     .queue_flush      (queue_flush[2]),
@@ -611,18 +635,23 @@ module lodm_top
     .jc_client        (engine_jc_client[3]),
     .jc_cm            (engine_jc_cm[3]),
     .jc_ok            (engine_jc_ok[3]),
-    .list_ready       (list_ready[3]),
-    .list_slot        (list_slot[3]),
-    .list_first       (list_first[3]),
-    .list_count       (list_count[3]),
-    .list_slices      (list_slices[3]),
-    .list_used_slices (list_used_slices[3]),
-    .list_accepted    (list_accepted[3]),
-    .list_dirty       (list_dirty[3]),
-    .list_take        (list_take[3]),
+    .list_request     (list_request[3]),
+    .list_held        (list_held[3]),
+    .list_done        (list_done[3]),
+    .entry_write      (entry_write[3]),
+    .entry_index      (entry_index),
+    .entry_slot       (entry_slot),
+    .entry_last       (entry_last),
+    .client_write     (client_write[3]),
+    .client_index     (client_index),
+    .client_first     (client_first),
+    .client_present   (client_present),
+    .client_slices    (client_slices),
+    .client_changed   (client_changed),
+    .port_accepted    (port_accepted[3]),
+    .port_slices      (port_slices[3]),
     .request_valid    (enqueue_valid[3]),
-    .request_bank     (enqueue_bank[3]),
-    .request_address  (enqueue_address[3]),
+    .request_slot     (enqueue_slot[3]),
     .request_client   (enqueue_client[3]),
     .request_round    (enqueue_round[3]),
     .queue_flush      (queue_flush[3]),
@@ -645,8 +674,7 @@ module lodm_top
     .clk_core          (clk_core),
     .rst_core_n_sync   (rst_core_n_sync),
     .enqueue_valid     (enqueue_valid),
-    .enqueue_bank      (enqueue_bank),
-    .enqueue_address   (enqueue_address),
+    .enqueue_slot      (enqueue_slot),
     .enqueue_client    (enqueue_client),
     .enqueue_round     (enqueue_round),
     .flush             (queue_flush),
