@@ -301,7 +301,7 @@ Where requests meet
    * - Several slices report JC for one engine in one cycle
      - All are queued and applied in slice order.
    * - Slot map or client change during traffic
-     - Unchanged clients go on without a gap. Changed clients are squelched and return like new clients, at the first
+     - Unchanged clients go on with no word lost, delayed by at most the list wait (55 cycles). Changed clients are squelched and return like new clients, at the first
        round 0 after a good JC report received after the change.
    * - Read of a round that the writers are overwriting (overrun)
      - Counted in ``OVERRUN_COUNT``, ``IRQ_STATUS`` bit p. The engine drops its queued requests, squelches its

@@ -182,10 +182,12 @@ Slot lists
   ascending number, each client's slots in ascending n. It also marks each client's last slot, counts the slots of
   each port, and gives each engine the set of slices that its enabled clients use. A port is accepted with up to
   26 slots. A port whose clients have more is flagged in its status and carries nothing until it is fixed. Any
-  write to the slot map or a client enable starts a rebuild of every list, which takes at most 2,600 core cycles.
-  An engine takes a new list at its next round boundary after the rebuild ends. Clients whose slots or enable
-  changed are squelched and lose their JC-valid state, so they restart like new clients; the others go on without
-  a gap.
+  write to the slot map or a client enable starts a rebuild. Every client is first checked against the lists in
+  place, in 129 core cycles, and each further write restarts the check. Then each engine with a changed client has
+  its list rewritten while it waits at a round boundary with its pipeline empty, for at most 55 core cycles, and
+  at most 29 when no client loses all its slots. Other engines are not held. Clients whose slots or enable changed
+  are squelched and lose their JC-valid state, so they restart like new clients; the others go on with no word
+  lost, delayed only by that wait.
 
 Justification engines
   Engine p serves clients 32p to 32p + 31 and fabric port p. Its ``rf_32x46`` holds each client's context: Cm,
@@ -200,7 +202,7 @@ Justification engines
   macro. A JC report is an operation of its own, a read-modify-write that changes only next Cm, forwarded like any
   other update, so it never races a write-back. It takes priority over group operations.
 
-  A JC report is routed by its slot n = 20s + ts to the slot map's client. It is used only when n is that client's
+  A JC report is routed by its slot n = 20s + ts to the client whose list holds slot n. It is used only when n is that client's
   last slot and the client is enabled. A good report writes next Cm and sets the client's JC-valid bit. A bad one
   leaves next Cm unchanged and counts on the port's JC error counter. Because a report arrives in row 3 of the frame
   with OMFI ts, it reaches the engine at least 17 rounds after the engine's round 0 and at least 23 rounds before
