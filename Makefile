@@ -139,3 +139,30 @@ test-check-floorplan: $(SB)/global_place.done
 
 # TOP LEVEL
 include flow/lodm_top/top.mk
+
+# CONTINUOUS INTEGRATION
+# Two independent chains run side by side: the function checks of both levels, and the slice through
+# global and detailed placement followed by the top's synthesis, with the early sign-off of both levels.
+CI_OUT := build/ci
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-function ci-layout ci-unit
+
+ci:
+	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-unit:
+	python3 -m unittest discover -s tests/model -t . -q
+	$(MAKE) --no-print-directory -f tools/fifo_test.mk fifo-test
+
+ci-function: ci-unit
+	$(SIGNOFF) run signoff/lodm_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/lodm_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equiv-slice check-floorplan test-check-floorplan
+	$(SIGNOFF) run signoff/lodm_slice.toml --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
+	$(MAKE) --no-print-directory place-slice synth-top test-floorplan-top
+	$(SIGNOFF) run signoff/lodm_top.toml --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
