@@ -58,20 +58,41 @@ module lodm_engine
   localparam int CLIENTS = CLIENTS_PER_PORT;
   localparam logic [9:0] LAST_ROUND = 10'(ROUNDS - 1);
   localparam logic [10:0] ROUNDS_WIDE = 11'(ROUNDS);
-  localparam logic [9:0] HALF = 10'(HALF_ROUNDS);
-  localparam logic [9:0] LEAD = 10'(LEAD_LIMIT);
   localparam int CREDIT_BITS = $clog2(OUTPUT_DEPTH + 1);
   localparam int POINTER_BITS = $clog2(OPERATION_DEPTH);
   localparam int COUNT_BITS = $clog2(OPERATION_DEPTH + 1);
 
-  // (later - earlier) modulo the multiframe
-  function automatic logic [9:0] round_distance(input logic [9:0] later, input logic [9:0] earlier);
-    logic [10:0] difference;
-    difference = {1'b0, later} - {1'b0, earlier};
+  // Round order is tested on the plain difference of two rounds, -951 to 951, against two windows, which
+  // is (later - earlier) mod 952 in the given range without a second adder.
+  localparam logic [10:0] NEGATIVE_HALF = 11'(2048 - (ROUNDS - HALF_ROUNDS) - 1);
+  localparam logic [10:0] NEGATIVE_LEAD = 11'(2048 - ROUNDS + LEAD_LIMIT);
+
+  function automatic logic [10:0] round_difference(input logic [9:0] later, input logic [9:0] earlier);
+    return {1'b0, later} - {1'b0, earlier};
+  endfunction
+
+  // distance 0 to 475: at or after
+  function automatic logic reached(input logic [10:0] difference);
     if (difference[10]) begin
-      difference = difference + ROUNDS_WIDE;
+      return difference <= NEGATIVE_HALF;
     end
-    return difference[9:0];
+    return difference < 11'(HALF_ROUNDS);
+  endfunction
+
+  // distance 1 to 476: at or after the round that follows
+  function automatic logic reached_following(input logic [10:0] difference);
+    if (difference[10]) begin
+      return difference <= NEGATIVE_HALF + 11'd1;
+    end
+    return (difference != 11'd0) && (difference <= 11'(HALF_ROUNDS));
+  endfunction
+
+  // distance LEAD_LIMIT to 475: an overrun
+  function automatic logic ahead(input logic [10:0] difference);
+    if (difference[10]) begin
+      return (difference >= NEGATIVE_LEAD) && (difference <= NEGATIVE_HALF);
+    end
+    return (difference >= 11'(LEAD_LIMIT)) && (difference < 11'(HALF_ROUNDS));
   endfunction
 
   function automatic logic [9:0] round_after(input logic [9:0] value);
@@ -226,21 +247,37 @@ module lodm_engine
   assign gate_set = port_slices & live_in;
 
   // ROUND GATING
-  // Gate results are one cycle old, so they are ignored in the cycle after
-  // the round or the list changes.
-  logic       running;
-  logic       round_open;
-  logic [9:0] round;
-  logic [9:0] round_next;
-  logic       gate_current;
-  logic       gate_following;
-  logic       gate_stale;
-  logic       gate_empty;
-  logic       resync_hit;
-  logic       gate_current_ok;
-  logic       gate_following_ok;
+  // The published rounds are compared in two steps, a difference per slice and
+  // then its window, so gate results are two cycles old and are ignored for two
+  // cycles after the round or the list changes.
+  logic             running;
+  logic             round_open;
+  logic [9:0]       round;
+  logic [9:0]       round_next;
+  logic [3:0][10:0] round_lead;               // published minus current round
+  logic [3:0]       slice_gated;
+  logic             gate_current;
+  logic             gate_following;
+  logic             gate_stale;
+  logic             gate_stale_first;
+  logic             gate_empty;
+  logic             resync_hit;
+  logic             gate_current_ok;
+  logic             gate_following_ok;
 
   assign round_next = round_after(round);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      round_lead <= '0;
+      slice_gated <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        round_lead[s] <= round_difference(round_in[s], round);
+      end
+      slice_gated <= gate_set;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
@@ -253,10 +290,10 @@ module lodm_engine
       gate_following <= 1'b1;
       resync_hit <= 1'b0;
       for (int s = 0; s < 4; s++) begin
-        if (gate_set[s] && (round_distance(round_in[s], round) >= HALF)) begin
+        if (slice_gated[s] && !reached(round_lead[s])) begin
           gate_current <= 1'b0;
         end
-        if (gate_set[s] && (round_distance(round_in[s], round_next) >= HALF)) begin
+        if (slice_gated[s] && !reached_following(round_lead[s])) begin
           gate_following <= 1'b0;
         end
         if (gate_set[s] && (round_in[s] == LAST_ROUND)) begin
@@ -313,9 +350,11 @@ module lodm_engine
       running <= 1'b0;
       round_open <= 1'b0;
       round <= '0;
+      gate_stale_first <= 1'b1;
       gate_stale <= 1'b1;
     end else begin
-      gate_stale <= round_done | list_done | start_running;
+      gate_stale_first <= round_done | list_done | start_running;
+      gate_stale <= round_done | list_done | start_running | gate_stale_first;
       if (stop_running) begin
         running <= 1'b0;
         round_open <= 1'b0;
@@ -507,8 +546,20 @@ module lodm_engine
   end
 
   // OPERATION QUEUE
+  logic [31:0][7:0]                entry_table;       // entries 26 to 31 never used
+  logic [31:0]                     last_table;
+
+  assign entry_table = {48'd0, entry};
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      last_table[i] = entry_table[i][7];
+    end
+  end
+
   logic [OPERATION_DEPTH-1:0][4:0] operation_client;
   logic [OPERATION_DEPTH-1:0][9:0] operation_round;
+  logic [OPERATION_DEPTH-1:0]      operation_single;   // first slot is the last
   logic [POINTER_BITS-1:0]         operation_write;
   logic [POINTER_BITS-1:0]         operation_read;
   logic [COUNT_BITS-1:0]           operation_count;
@@ -547,6 +598,7 @@ module lodm_engine
     if (operation_push) begin
       operation_client[operation_write] <= result_client;
       operation_round[operation_write] <= result_round;
+      operation_single[operation_write] <= last_table[first[result_client]];
     end
   end
 
@@ -558,7 +610,8 @@ module lodm_engine
   logic                   request_load;
   logic [6:0]             expand_slot;
   logic                   expand_last;
-  logic [31:0][7:0]       entry_table;         // entries 26 to 31 never used
+  logic [4:0]             first_index;
+  logic [4:0]             following_index;
   logic [4:0]             head_client;
   logic [CREDIT_BITS-1:0] credit;
   logic                   credit_ok;
@@ -568,8 +621,9 @@ module lodm_engine
   assign credit_ok = credit != '0;
   assign request_load = expand_valid & ~expand_drop & credit_ok & ~overrun_now;
   assign expand_finish = expand_valid & (expand_drop | (request_load & expand_last));
-  assign entry_table = {48'd0, entry};
-  assign {expand_last, expand_slot} = entry_table[expand_index];
+  assign expand_slot = entry_table[expand_index][6:0];
+  assign first_index = first[head_client];
+  assign following_index = expand_index + 5'd1;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
@@ -583,13 +637,18 @@ module lodm_engine
     end
   end
 
+  // The last flag is looked up with the index it belongs to, at the push for
+  // the first slot, so the pop does not wait for the slot list read. Lists
+  // change only while the engine is drained.
   always_ff @(posedge clk_core) begin
     if (operation_pop) begin
       expand_client <= head_client;
       expand_round <= operation_round[operation_read];
-      expand_index <= first[head_client];
+      expand_index <= first_index;
+      expand_last <= operation_single[operation_read];
     end else if (request_load) begin
-      expand_index <= expand_index + 5'd1;
+      expand_index <= following_index;
+      expand_last <= last_table[following_index];
     end
   end
 
@@ -622,11 +681,13 @@ module lodm_engine
   assign drained = ~stage_valid & ~result_valid & (operation_count == '0) & ~expand_valid;
 
   // OVERRUN
-  logic [9:0] oldest_round;
-  logic       oldest_valid;
-  logic       overrun_detect;
-  logic [3:0][9:0] lead;
-  logic [3:0] slice_ahead;
+  // The oldest read is compared in the same two steps as the gating.
+  logic [9:0]       oldest_round;
+  logic             oldest_valid;
+  logic [3:0][10:0] oldest_lead;              // published minus oldest read
+  logic             lead_valid;
+  logic             overrun_detect;
+  logic [3:0]       slice_ahead;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
@@ -652,10 +713,21 @@ module lodm_engine
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      lead_valid <= 1'b0;
+      oldest_lead <= '0;
+    end else begin
+      lead_valid <= oldest_valid & ~overrun_now;
+      for (int s = 0; s < 4; s++) begin
+        oldest_lead[s] <= round_difference(round_in[s], oldest_round);
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      lead[s] = round_distance(round_in[s], oldest_round);
-      slice_ahead[s] = gate_set[s] & (lead[s] >= LEAD) & (lead[s] < HALF);
+      slice_ahead[s] = slice_gated[s] & ahead(oldest_lead[s]);
     end
   end
 
@@ -663,7 +735,7 @@ module lodm_engine
     if (!rst_core_n_sync) begin
       overrun_detect <= 1'b0;
     end else begin
-      overrun_detect <= oldest_valid & (|slice_ahead);
+      overrun_detect <= lead_valid & (|slice_ahead);
     end
   end
 

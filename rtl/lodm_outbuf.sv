@@ -25,23 +25,21 @@ module lodm_outbuf
 
   // the head register is the last of the DEPTH words
   localparam int STORE = DEPTH - 1;
-  localparam int POINTER_BITS = $clog2(STORE);
-  localparam int COUNT_BITS = $clog2(STORE + 1);
-  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(STORE - 1);
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   store_count;
+  // The store keeps one-hot pointers and a thermometer count, so the late
+  // fabric ready reaches each of their registers through one select.
+  logic [STORE-1:0]        write_slot;
+  logic [STORE-1:0]        read_slot;
+  logic [STORE-1:0]        filled;               // bit k: more than k words stored
   logic                    store_empty;
   logic                    head_free;
   logic                    write_store;
   logic                    read_store;
   logic [STORE-1:0][134:0] store_word;
   logic [STORE-1:0]        entry_clock;
-  logic [(1<<POINTER_BITS)-1:0][134:0] store_table;   // unused codes read zero
+  logic [134:0]            store_head;
 
-  assign store_table = {{((1<<POINTER_BITS)-STORE){135'd0}}, store_word};
-  assign store_empty = store_count == '0;
+  assign store_empty = ~filled[0];
   assign head_free = ~fabric_valid | fabric_ready;
   assign write_store = in_valid & ~(head_free & store_empty);
   assign read_store = head_free & ~store_empty;
@@ -53,7 +51,7 @@ module lodm_outbuf
   for (genvar i = 0; i < STORE; i++) begin : g_entry
     lodm_clock_gate u_entry_gate (
       .clk         (clk_core),
-      .enable      (in_valid & (write_pointer == POINTER_BITS'(i))),
+      .enable      (in_valid & write_slot[i]),
       .test_enable (scan_en),
       .gated_clock (entry_clock[i])
     );
@@ -67,19 +65,31 @@ module lodm_outbuf
     assign store_word[i] = word;
   end
 
+  always_comb begin
+    store_head = '0;
+    for (int i = 0; i < STORE; i++) begin
+      store_head = store_head | ({135{read_slot[i]}} & store_word[i]);
+    end
+  end
+
+  // POINTERS AND COUNT
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      store_count <= '0;
+      write_slot <= STORE'(1);
+      read_slot <= STORE'(1);
+      filled <= '0;
     end else begin
       if (write_store) begin
-        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
+        write_slot <= {write_slot[STORE-2:0], write_slot[STORE-1]};
       end
       if (read_store) begin
-        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
+        read_slot <= {read_slot[STORE-2:0], read_slot[STORE-1]};
       end
-      store_count <= store_count + COUNT_BITS'(write_store) - COUNT_BITS'(read_store);
+      if (write_store && !read_store) begin
+        filled <= {filled[STORE-2:0], 1'b1};
+      end else if (read_store && !write_store) begin
+        filled <= {1'b0, filled[STORE-1:1]};
+      end
     end
   end
 
@@ -98,7 +108,7 @@ module lodm_outbuf
         fabric_data <= in_data;
         fabric_tag <= in_tag;
       end else begin
-        {fabric_tag, fabric_data} <= store_table[read_pointer];
+        {fabric_tag, fabric_data} <= store_head;
       end
     end
   end
@@ -112,6 +122,6 @@ module lodm_outbuf
   end
 
   // CHECKS
-  assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(write_store && !read_store && (store_count == COUNT_BITS'(STORE))));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(write_store && !read_store && filled[STORE-1]));
 
 endmodule

@@ -27,17 +27,11 @@ module lodm_scheduler
   output logic [3:0][6:0]       crossbar_tag
 );
 
-  localparam logic [10:0] ROUNDS_WIDE = 11'(ROUNDS);
-  localparam logic [9:0] HALF = 10'(HALF_ROUNDS);
-
-  // first round is at or before the second, modulo the multiframe
+  // First round is at or before the second, modulo the multiframe, from their
+  // ranks {half, round mod 476}: within one half the lower one is earlier, and
+  // across the halves the higher one is.
   function automatic logic not_later(input logic [9:0] first, input logic [9:0] second);
-    logic [10:0] difference;
-    difference = {1'b0, second} - {1'b0, first};
-    if (difference[10]) begin
-      difference = difference + ROUNDS_WIDE;
-    end
-    return difference[9:0] < HALF;
+    return (first[9] ^ second[9]) ^ (second[8:0] >= first[8:0]);
   endfunction
 
   // REQUEST QUEUES
@@ -49,8 +43,8 @@ module lodm_scheduler
   logic [3:0][7:0] second_bank;
   logic [3:0][6:0] second_address;
   logic [3:0][4:0] second_client;
-  logic [3:0][9:0] stay_round;
-  logic [3:0][9:0] advance_round;
+  logic [3:0][9:0] stay_rank;
+  logic [3:0][9:0] advance_rank;
   logic [3:0]      grant_head;
   logic [3:0]      grant_second;
 
@@ -75,8 +69,8 @@ module lodm_scheduler
       .second_bank     (second_bank[e]),
       .second_address  (second_address[e]),
       .second_client   (second_client[e]),
-      .stay_round      (stay_round[e]),
-      .advance_round   (advance_round[e]),
+      .stay_rank       (stay_rank[e]),
+      .advance_rank    (advance_rank[e]),
       .grant_head      (grant_head[e]),
       .grant_second    (grant_second[e])
     );
@@ -105,12 +99,12 @@ module lodm_scheduler
     return options;
   endfunction
 
-  assign before_option[0] = order_options(stay_round[0], advance_round[0], stay_round[1], advance_round[1]);
-  assign before_option[1] = order_options(stay_round[0], advance_round[0], stay_round[2], advance_round[2]);
-  assign before_option[2] = order_options(stay_round[0], advance_round[0], stay_round[3], advance_round[3]);
-  assign before_option[3] = order_options(stay_round[1], advance_round[1], stay_round[2], advance_round[2]);
-  assign before_option[4] = order_options(stay_round[1], advance_round[1], stay_round[3], advance_round[3]);
-  assign before_option[5] = order_options(stay_round[2], advance_round[2], stay_round[3], advance_round[3]);
+  assign before_option[0] = order_options(stay_rank[0], advance_rank[0], stay_rank[1], advance_rank[1]);
+  assign before_option[1] = order_options(stay_rank[0], advance_rank[0], stay_rank[2], advance_rank[2]);
+  assign before_option[2] = order_options(stay_rank[0], advance_rank[0], stay_rank[3], advance_rank[3]);
+  assign before_option[3] = order_options(stay_rank[1], advance_rank[1], stay_rank[2], advance_rank[2]);
+  assign before_option[4] = order_options(stay_rank[1], advance_rank[1], stay_rank[3], advance_rank[3]);
+  assign before_option[5] = order_options(stay_rank[2], advance_rank[2], stay_rank[3], advance_rank[3]);
 
   assign rank_pairs_next[0] = before_option[0][{grant_head[1], grant_head[0]}];
   assign rank_pairs_next[1] = before_option[1][{grant_head[2], grant_head[0]}];
