@@ -243,13 +243,15 @@ Round gating and overrun
   Round arithmetic is modulo 952: a is at or after b when ``(a - b) mod 952 < 476``. An engine's gating set is the
   slices that its enabled clients use and that are live. The engine starts round j only when every slice of the set
   has published a round at or after j. Slices that are in reset, out of frame, out of multiframe, stalled or
-  disabled are not live and leave the set at once. A slice that becomes live joins it at once.
+  disabled are not live and leave the set at once. A slice that becomes live joins it three cycles after ``rd_live`` rises.
 
   The oldest read of an engine is the round of its oldest operation result or request that has not yet reached its
   macro, or the engine's current round when there is none. An overrun is declared when a slice of the gating set has
   published a round 6 or more after the oldest read. The macro word of round r is overwritten by round r + 8, and the
-  writer starts round r + 8 at the earliest one cycle after it completes r + 7; the published round lags that by
-  up to two cycles, so a published lead of 6 is the last one at which every outstanding read is still safe. On an
+  writer starts round r + 8 at the earliest one cycle after it completes r + 7; the engine compares the published
+  round with the oldest read three cycles after the writer completes its round, and reads in flight reach their
+  macro within two more, far less than the 20 cycles the writer needs to complete round r + 7. A published lead
+  of 6 is therefore the last one at which every outstanding read is still safe. On an
   overrun the engine counts it, raises its interrupt cause, drops its queued operations and requests (returning their
   credits), squelches all its clients and resynchronizes: it waits until a slice of its gating set publishes round
   951, then restarts at round 0. Reads already granted still reach the port.
