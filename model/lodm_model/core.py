@@ -1,0 +1,406 @@
+from collections import deque
+
+from .arith import (SLICES, SLOTS, PORTS, ROUNDS, HALF_ROUNDS, OVERRUN_LEAD,
+                    gmp_step)
+
+OB_DEPTH = 12
+K = 2
+OP_QUEUE = 2
+STALL_TIMEOUT = 64
+# a credit returned at a port transfer can be spent two steps later (credit register, then count)
+CREDIT_DELAY = 2
+
+
+class Client:
+    __slots__ = ('number', 'slots', 'slices', 'last', 'cm', 'next_cm', 'acc', 'jc_valid', 'released')
+
+    def __init__(self, number, slots, cm=None):
+        self.number = number
+        self.slots = slots
+        self.slices = sorted({s for s, _ in slots})
+        self.last = SLOTS * slots[-1][0] + slots[-1][1]
+        self.cm = cm or 0
+        self.next_cm = cm or 0
+        self.acc = 0
+        self.jc_valid = cm is not None
+        self.released = False
+
+
+class Engine:
+    def __init__(self, port, entries, ob_depth, preset_cm):
+        self.port = port
+        self.clients = [Client(number, slots, preset_cm.get(number) if preset_cm else None)
+                        for number, slots in entries]
+        self.slices = sorted({s for client in self.clients for s in client.slices})
+        self.state = 'resync'
+        self.target = ROUNDS - 1
+        self.round = 0
+        self.index = 0
+        self.op_queue = deque()
+        self.op_slot = 0
+        self.queue = []
+        self.credits = ob_depth
+        self.jc_pending = deque()
+        self.granted_prev = None
+        self.granted_now = None
+        # statistics
+        self.overruns = 0
+        self.first_overrun = None
+        self.worst_lead = -99
+        self.worst_gate_lag = -99
+        self.worst_wait = 0
+        self.jc_errors = 0
+        self.requests = 0
+
+
+class Writer:
+    """Core side of one slice: bank writes, published round, live state."""
+
+    def __init__(self, index, events):
+        self.index = index
+        self.events = events
+        self.pointer = 0
+        self.last_abs = None
+        self.expect = None
+        self.run_start = None
+        self.published = -10 ** 6
+        self.live = False
+        self.last_complete = 0
+        self.enabled = True
+
+
+class Core:
+    def __init__(self, slot_map, slice_events, ob_depth=OB_DEPTH, k=K, rotate=False,
+                 ready=None, preset_cm=None, record=False, window=0, stagger=False):
+        self.slot_map = slot_map
+        self.ob_depth = ob_depth
+        self.k = k
+        self.rotate = rotate
+        self.stagger = stagger
+        # window > 0: any of the first `window` requests may be picked, and the output buffer
+        # restores queue order from an entry reserved with the credit
+        self.window = window
+        self.reserved = [{} for _ in range(PORTS)]
+        self.head = [0] * PORTS
+        self.tail = [0] * PORTS
+        self.ready = ready
+        self.record = record
+        lists = slot_map.engine_lists()
+        self.engines = [Engine(p, lists[p] or [], ob_depth, preset_cm) for p in range(PORTS)]
+        self.refused = [lists[p] is None for p in range(PORTS)]
+        self.client_of_slot = {}
+        for engine in self.engines:
+            for client in engine.clients:
+                for s, ts in client.slots:
+                    self.client_of_slot[SLOTS * s + ts] = (engine, client)
+        self.writers = [Writer(s, slice_events[s]) for s in range(SLICES)]
+        self.banks = [[None] * 128 for _ in range(2 * SLICES)]
+        self.obs = [deque() for _ in range(PORTS)]
+        self.in_flight = deque()
+        self.returns = deque()
+        self.rotation = 0
+        self.outputs = [[] for _ in range(PORTS)]
+        self.sent = [0] * PORTS
+        self.worst_pick_to_port = [0] * PORTS
+        self.corrupt_reads = 0
+        self.collisions = 0
+        self.step_count = 0
+
+    # SLICE WRITERS
+    def unwrap(self, writer, j):
+        reference = writer.last_abs
+        if reference is None:
+            known = [w.last_abs for w in self.writers if w.last_abs is not None]
+            if not known:
+                return j
+            reference = max(known)
+        delta = (j - reference) % ROUNDS
+        if delta >= HALF_ROUNDS:
+            delta -= ROUNDS
+        return reference + delta
+
+    def apply_writes(self, t):
+        for writer in self.writers:
+            events = writer.events
+            while writer.pointer < len(events) and events[writer.pointer][0] <= t:
+                edge, ts, j, data, jc = events[writer.pointer]
+                writer.pointer += 1
+                self.write_word(writer, edge, ts, j, data, jc)
+            if writer.live and t - writer.last_complete > STALL_TIMEOUT:
+                self.set_live(writer, False)
+
+    def write_word(self, writer, edge, ts, j, data, jc):
+        absolute = self.unwrap(writer, j)
+        writer.last_abs = absolute
+        s = writer.index
+        self.banks[2 * s + (j & 1)][((j >> 1) & 3) << 5 | ts] = (absolute, ts, data, edge)
+        if writer.expect != (absolute, ts):
+            if writer.live:
+                self.set_live(writer, False)
+            writer.run_start = None
+        if ts == 0 and writer.run_start is None:
+            writer.run_start = absolute
+        writer.expect = (absolute, ts + 1) if ts < SLOTS - 1 else (absolute + 1, 0)
+        if ts == SLOTS - 1 and writer.run_start is not None and writer.run_start <= absolute:
+            writer.published = absolute
+            writer.last_complete = edge
+            if not writer.live and writer.enabled:
+                self.set_live(writer, True)
+        if jc is not None:
+            self.route_jc(s, jc[0], jc[1:])
+
+    def set_live(self, writer, live):
+        writer.live = live
+        if live:
+            return
+        writer.run_start = None
+        for engine in self.engines:
+            for client in engine.clients:
+                if writer.index in client.slices:
+                    client.released = False
+                    client.jc_valid = False
+
+    def route_jc(self, s, ts, report):
+        n = SLOTS * s + ts
+        found = self.client_of_slot.get(n)
+        if found is None:
+            return
+        engine, client = found
+        if client.last == n:
+            engine.jc_pending.append((client, report[0], report[1]))
+
+    # ENGINE HELPERS
+    def gate(self, engine):
+        return [s for s in engine.slices if self.writers[s].live]
+
+    def oldest_read(self, engine):
+        oldest = engine.round
+        if engine.op_queue:
+            oldest = min(oldest, engine.op_queue[0][1])
+        if engine.queue:
+            oldest = min(oldest, engine.queue[0][3])
+        if engine.granted_prev is not None:
+            oldest = min(oldest, engine.granted_prev)
+        return oldest
+
+    def overrun(self, engine, t, newest):
+        engine.overruns += 1
+        if engine.first_overrun is None:
+            engine.first_overrun = t
+        engine.credits += len(engine.queue)
+        for request in engine.queue:
+            self.reserved[engine.port][request[7]] = None
+        engine.queue = []
+        engine.op_queue.clear()
+        engine.op_slot = 0
+        for client in engine.clients:
+            client.released = False
+        self.resync(engine, newest)
+
+    def resync(self, engine, newest):
+        engine.state = 'resync'
+        engine.target = newest + 1 + (ROUNDS - 1 - (newest + 1)) % ROUNDS
+
+    # ONE CORE CYCLE: STEP t COMPUTES EDGE t + 1
+    def step(self, t):
+        self.apply_writes(t)
+        writers = self.writers
+        engines = self.engines
+
+        # port transfers
+        for p in range(PORTS):
+            ob = self.obs[p]
+            if self.window:
+                reserved = self.reserved[p]
+                while self.head[p] in reserved and reserved[self.head[p]] is None:
+                    del reserved[self.head[p]]
+                    self.head[p] += 1
+                if self.head[p] in reserved:
+                    ob.append(reserved.pop(self.head[p]))
+                    self.head[p] += 1
+            if ob and (self.ready is None or self.ready(p, t)):
+                word = ob.popleft()
+                self.sent[p] += 1
+                if t - word[6] > self.worst_pick_to_port[p]:
+                    self.worst_pick_to_port[p] = t - word[6]
+                if self.record:
+                    self.outputs[p].append((t + 1,) + word)
+                self.returns.append((t + CREDIT_DELAY, p))
+
+        # output buffer writes
+        in_flight = self.in_flight
+        while in_flight and in_flight[0][0] <= t:
+            _, p, word, sequence = in_flight.popleft()
+            if self.window:
+                self.reserved[p][sequence] = word
+            else:
+                self.obs[p].append(word)
+
+        # macro reads of the grants made last step
+        for engine in engines:
+            request = engine.granted_now
+            engine.granted_now = None
+            engine.granted_prev = None if request is None else request[3]
+            if request is not None:
+                self.read(engine, request, t)
+
+        # credit returns
+        returns = self.returns
+        while returns and returns[0][0] <= t:
+            _, p = returns.popleft()
+            engines[p].credits += 1
+
+        # overrun check
+        for engine in engines:
+            if engine.state != 'run':
+                continue
+            gate = self.gate(engine)
+            if not gate:
+                continue
+            published = [writers[s].published for s in gate]
+            oldest = self.oldest_read(engine)
+            lead = max(published) - oldest
+            if lead > engine.worst_lead:
+                engine.worst_lead = lead
+            lag = min(published) - oldest
+            if lag > engine.worst_gate_lag:
+                engine.worst_gate_lag = lag
+            if lead >= OVERRUN_LEAD:
+                self.overrun(engine, t, max(published))
+
+        self.schedule(t)
+
+        for engine in engines:
+            self.expand(engine, t)
+            self.operate(engine, t)
+        self.step_count = t + 1
+
+    def read(self, engine, request, t):
+        client, s, ts, r, bank, address, _, sequence = request
+        stored = self.banks[bank][address]
+        ok = stored is not None and stored[0] == r and stored[1] == ts
+        writer = self.writers[s]
+        if writer.pointer < len(writer.events):
+            edge, next_ts, next_j = writer.events[writer.pointer][:3]
+            if edge == t + 1 and 2 * s + (next_j & 1) == bank and (((next_j >> 1) & 3) << 5 | next_ts) == address:
+                self.collisions += 1
+                ok = False
+        if not ok:
+            self.corrupt_reads += 1
+        data = stored[2] if stored is not None else None
+        self.in_flight.append((t + 2, engine.port, (client.number, data, r, s, ts, ok, t), sequence))
+
+    # SCHEDULER
+    def schedule(self, t):
+        ranked = []
+        for engine in self.engines:
+            if not engine.queue:
+                continue
+            candidates = []
+            seen = set()
+            for request in engine.queue:
+                if self.window:
+                    candidates.append(request)
+                    if len(candidates) == self.window:
+                        break
+                    continue
+                number = request[0].number
+                if number not in seen:
+                    seen.add(number)
+                    candidates.append(request)
+                    if len(candidates) == self.k:
+                        break
+            order = (engine.port - self.rotation) % PORTS if self.rotate else engine.port
+            ranked.append((candidates[0][3], order, engine, candidates))
+        if self.rotate:
+            self.rotation = (self.rotation + 1) % PORTS
+        ranked.sort(key=lambda item: (item[0], item[1]))
+        busy = set()
+        for _, _, engine, candidates in ranked:
+            for request in candidates:
+                if request[4] not in busy:
+                    busy.add(request[4])
+                    engine.queue.remove(request)
+                    engine.granted_now = request
+                    wait = t - request[6] - 1
+                    if wait > engine.worst_wait:
+                        engine.worst_wait = wait
+                    break
+
+    # REQUEST EXPANSION
+    def expand(self, engine, t):
+        if not engine.op_queue or engine.credits <= 0:
+            return
+        client, r = engine.op_queue[0]
+        s, ts = client.slots[engine.op_slot]
+        bank = 2 * s + (r & 1)
+        address = ((r % ROUNDS >> 1) & 3) << 5 | ts
+        engine.queue.append((client, s, ts, r, bank, address, t, self.tail[engine.port]))
+        self.tail[engine.port] += 1
+        engine.credits -= 1
+        engine.requests += 1
+        engine.op_slot += 1
+        if engine.op_slot == len(client.slots):
+            engine.op_queue.popleft()
+            engine.op_slot = 0
+
+    # CONTEXT OPERATIONS
+    def operate(self, engine, t):
+        if engine.jc_pending:
+            client, cm, good = engine.jc_pending.popleft()
+            if good:
+                client.next_cm = cm
+                # JC-valid is held clear while any slice of the client is not live
+                client.jc_valid = all(self.writers[s].live for s in client.slices)
+            else:
+                engine.jc_errors += 1
+            return
+
+        gate = self.gate(engine)
+        if engine.state == 'resync':
+            if not gate:
+                return
+            newest = max(self.writers[s].published for s in gate)
+            if newest >= engine.target:
+                engine.state = 'run'
+                engine.round = engine.target + 1
+                engine.index = 0
+            else:
+                return
+        elif not gate:
+            # nothing left to gate on: wait for the slices as after an overrun, without counting one
+            self.resync(engine, engine.round)
+            return
+
+        if len(engine.op_queue) >= OP_QUEUE:
+            return
+        if engine.index == len(engine.clients):
+            engine.round += 1
+            engine.index = 0
+        r = engine.round
+        # staggered gating: odd engines start a round one round later, so neighbours use opposite banks
+        offset = engine.port & 1 if self.stagger else 0
+        for s in gate:
+            if self.writers[s].published < r + offset:
+                return
+        j = r % ROUNDS
+        clients = engine.clients
+        while engine.index < len(clients):
+            client = clients[engine.index]
+            engine.index += 1
+            if j == 0 and not client.released:
+                client.released = (client.jc_valid
+                                   and all(self.writers[s].live for s in client.slices))
+            if not client.released:
+                continue
+            if j == 0:
+                client.acc = 0
+                client.cm = client.next_cm
+            data, client.acc = gmp_step(client.acc, client.cm)
+            if data:
+                engine.op_queue.append((client, r))
+            return
+
+    def run(self, steps, start=0):
+        for t in range(start, start + steps):
+            self.step(t)
