@@ -237,12 +237,18 @@ Read pipeline
 
 Output buffers
   One per port, ``OB_DEPTH`` entries of data and tag, head registered onto ``fpN_data``, ``fpN_tag`` and
-  ``fpN_valid``.
+  ``fpN_valid``. A credit comes back 7 cycles after it is taken (queue entry, pick, macro, crossbar register,
+  output buffer, port, credit register), so one word a cycle needs 7 entries. The deeper buffer also lets the
+  K = 2 lookahead see past blocked heads: in the model's sweep 11 entries sustained every map and 10 did not, so
+  ``OB_DEPTH`` is 12.
 
 Round gating and overrun
   Round arithmetic is modulo 952: a is at or after b when ``(a - b) mod 952 < 476``. An engine's gating set is the
   slices that its enabled clients use and that are live. The engine starts round j only when every slice of the set
-  has published a round at or after j. Slices that are in reset, out of frame, out of multiframe, stalled or
+  has published a round at or after j, and engines 1 and 3 only when it has published j + 1. With every engine on
+  one round, only the four banks of that round's parity are read and in-order queue heads block each other; the
+  one-round stagger shares each bank parity between two engines. The model's sweep overran 3 of 103 full-rate maps
+  without it and none with it (scheduler sweep record). Slices that are in reset, out of frame, out of multiframe, stalled or
   disabled are not live and leave the set at once. A slice that becomes live joins it three cycles after ``rd_live`` rises.
 
   The oldest read of an engine is the round of its oldest operation result or request that has not yet reached its

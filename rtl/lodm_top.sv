@@ -545,7 +545,11 @@ module lodm_top
     .jc_error_count   (jc_error_count[0])
   );
 
-  lodm_engine u_engine1 (
+  // Odd engines gate one round later, so that each bank parity is shared by two engines
+  // and in-order queue heads of engines on one round do not block each other.
+  lodm_engine #(
+    .GATE_DELAY (1)
+  ) u_engine1 (
     .clk_core         (clk_core),
     .rst_core_n_sync  (rst_core_n_sync),
     .scan_en          (scan_en),
@@ -625,7 +629,11 @@ module lodm_top
     .jc_error_count   (jc_error_count[2])
   );
 
-  lodm_engine u_engine3 (
+  // Odd engines gate one round later, so that each bank parity is shared by two engines
+  // and in-order queue heads of engines on one round do not block each other.
+  lodm_engine #(
+    .GATE_DELAY (1)
+  ) u_engine3 (
     .clk_core         (clk_core),
     .rst_core_n_sync  (rst_core_n_sync),
     .scan_en          (scan_en),
