@@ -32,7 +32,7 @@ module lodm_apb (
   logic core_in_reset;
   logic acknowledge_sync;
   logic busy;
-  logic setup;
+  logic start;
   logic active;
   logic raise;
   logic finish_error;
@@ -66,8 +66,10 @@ module lodm_apb (
   );
 
   // ACCESS CONTROL
-  assign setup = apb_psel && !apb_penable;
-  assign active = setup || busy;
+  // An access starts in its setup phase, or in its access phase when its setup
+  // phase fell in the last cycles of the bridge's own reset.
+  assign start = apb_psel && !busy && !apb_pready;
+  assign active = start || busy;
   assign finish_error = active && core_in_reset;
   assign finish_ok = busy && request && acknowledge_sync && !core_in_reset;
 
@@ -93,10 +95,10 @@ module lodm_apb (
   end
 
   // HELD ACCESS
-  // Loaded in the setup phase and held until the next one, so the core side
+  // Loaded when the access starts and held until the next one, so the core side
   // samples a stable address and data whenever it sees the request.
   always_ff @(posedge clk_apb) begin
-    if (setup) begin
+    if (start) begin
       request_address <= apb_paddr[11:2];
       request_write <= apb_pwrite;
       request_data <= apb_pwdata;
