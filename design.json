@@ -29,20 +29,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_sl0", "period_ns": 1.1429, "target_ns": 1.1429},
-    {"port": "clk_sl1", "period_ns": 1.1429, "target_ns": 1.1429},
-    {"port": "clk_sl2", "period_ns": 1.1429, "target_ns": 1.1429},
-    {"port": "clk_sl3", "period_ns": 1.1429, "target_ns": 1.1429},
-    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_sl0",
+      "period_ns": 1.1429,
+      "target_ns": 1.1429
+    },
+    {
+      "port": "clk_sl1",
+      "period_ns": 1.1429,
+      "target_ns": 1.1429
+    },
+    {
+      "port": "clk_sl2",
+      "period_ns": 1.1429,
+      "target_ns": 1.1429
+    },
+    {
+      "port": "clk_sl3",
+      "period_ns": 1.1429,
+      "target_ns": 1.1429
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_sl0_n", "active": "low", "sync": false},
-    {"port": "rst_sl1_n", "active": "low", "sync": false},
-    {"port": "rst_sl2_n", "active": "low", "sync": false},
-    {"port": "rst_sl3_n", "active": "low", "sync": false},
-    {"port": "rst_apb_n", "active": "low", "sync": false}
+    {
+      "port": "rst_sl0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_sl1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_sl2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_sl3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lodm_tb",
@@ -54,19 +102,40 @@
       "tb/lodm_tb.sv"
     ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=port26",
+      "+test=r2",
+      "+test=gmp",
+      "+test=alarms",
+      "+test=ready",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resetsweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lodm_model",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46", "lodm_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "lodm_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": ["constraints/lodm_top.func.sdc"]
+    "sdc": [
+      "constraints/lodm_top.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_out_gbps", "claimed": null},
+  "goal": {
+    "figure": "bench_out_gbps",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["w11 memlib two-clock FIFO (fifo_2c_dram)", "ITU-T G.709"]
+    "documents": [
+      "w11 memlib two-clock FIFO (fifo_2c_dram)",
+      "ITU-T G.709"
+    ]
   }
 }

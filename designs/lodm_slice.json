@@ -17,12 +17,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_sl", "period_ns": 1.1429, "target_ns": 1.1429}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_sl",
+      "period_ns": 1.1429,
+      "target_ns": 1.1429
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_sl_n", "active": "low", "sync": false}
+    {
+      "port": "rst_sl_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lodm_tb",
@@ -47,7 +63,16 @@
     ],
     "inc": [],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=port26",
+      "+test=r2",
+      "+test=gmp",
+      "+test=alarms",
+      "+test=ready",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resetsweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lodm_model",
@@ -55,11 +80,19 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/lodm_slice/config.mk",
-    "sdc": ["constraints/lodm_slice.func.sdc"]
+    "sdc": [
+      "constraints/lodm_slice.func.sdc"
+    ]
   },
-  "goal": {"figure": "cell_area_um2", "claimed": null},
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["w11 memlib two-clock FIFO (fifo_2c_dram)", "ITU-T G.709"]
+    "documents": [
+      "w11 memlib two-clock FIFO (fifo_2c_dram)",
+      "ITU-T G.709"
+    ]
   }
 }
