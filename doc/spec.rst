@@ -328,3 +328,95 @@ Each reset's minimum length is four cycles of its own clock (``rst_slN_n`` 4.6 n
 ``rst_apb_n`` 40 ns). Assertion is asynchronous and the synchronized reset lasts two more cycles after release;
 the FIFO handshake and the core-in-reset flag run to completion by themselves once started, so no longer pulse is
 needed for them.
+
+Crossing notes
+--------------
+
+.. include:: crossing.rst
+   :start-line: 3
+
+Derived budgets
+---------------
+
+Throughput
+~~~~~~~~~~
+
+A slice at one word per slice clock carries 875 MHz x 238/239 = 871.3 Mword/s of payload, 43.57 Mword/s a slot,
+so a round lasts 22.95 ns, 25.8 core cycles. At line rate (valid duty 0.9398) a round lasts 24.42 ns, 27.5 core
+cycles. All 80 slots at one word per slice clock deliver 446.1 Gb/s of client payload at Cm = 952, against the
+required 421; the four ports can carry 576 Gb/s. An engine issues one request a cycle, so a port sustains
+25 slots at one word per slice clock (0.968 words a cycle) and 26 at line rate (0.946); 26 at one word per slice
+clock needs 1.008 and overruns within about one multiframe, which ``OVERRUN_COUNT`` shows. The register file
+accepts up to 26 slots per port.
+
+Slice skew and fabric ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot buffer holds 8 rounds and an overrun is declared at a published lead of 6. In the model's sweep (scheduler
+sweep record) the gating tolerated a skew of 3 rounds between slices (69 ns at one word per slice clock, 73 ns at
+line rate); 3.5 rounds overran one run in 14. A port of 25 slots at one word per slice clock tolerates a fabric
+ready duty of 0.97 and a port of 26 at line rate 0.95, both just above their demand. A single ready-low stall of
+100 core cycles is tolerated with no skew, and 40 with 3 rounds of skew.
+
+Output buffer and request queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``OB_DEPTH`` is 12 (see Output buffers above): 7 entries cover the credit round trip, and the sweep needed 11 to
+let the two-candidate lookahead pass blocked heads on every map. The request queue has the same depth, since it
+never holds more requests than the port has credits.
+
+Two-clock FIFO
+~~~~~~~~~~~~~~
+
+The writer sees at most 5 entries in use at one word per slice clock (crossing notes, minimum depth), so 6 is the
+exact minimum and 5 drops words. The usable range is the even depths 8 to 16. ``FIFO_DEPTH`` is 16, the depth
+nearest the planned partition size (first synthesis record).
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets follow from the top's. Every core clock output leaves from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``in_*``
+     - input 480 ps after ``clk_sl``
+     - the top's 460 ps, plus 15 ps for the top's BUFx2 port buffer into the partition pin at SS with the 5% derate,
+       plus 5 ps for the wire from the west edge
+   * - ``bw_*``, ``rd_*``, ``jc_*``, ``sts_*``
+     - output 600 ps before ``clk_core``
+     - leaves 262 ps inside the partition (888.9 - 26.7 - 600) for clock to output, wire to the east edge and the
+       pin; the top gets 600 ps for its wire to the banks and engines
+   * - ``cfg_*``
+     - input 500 ps after ``clk_core``
+     - a top register's clock to output (about 52 ps) and up to about 200 um of buffered wire, with margin
+   * - ``scan_*``
+     - 400 ps in and out in ``func``, 2 ns in ``shift``
+     - the tester drives 2 ns after the 200 MHz edge and strobes 2 ns before the next one
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+Utilization is counted per level. A partition's is its cells over its own core; the top's is its own standard
+cells and SRAM macros over the die core less the partition footprints and their channels, so the partitions count
+only at their own level. Cells are counted with every flop as the scan flop (SDFHx1, 0.3645 um2) that it becomes.
+
+- Partition: 6,627 cells and 1,607 um2 at ``FIFO_DEPTH`` 16, at 58% a core of 2,771 um2. The height is set by the
+  top's west column (four partitions with three 12 um channels), and the width follows.
+- Top: about 49,300 cells of its own and 4,903 um2 of macros (16 x 8.36 x 33.6 and 4 x 6.08 x 16.8 um). At 52%
+  the top's own share of the core is (cells + macros) / 0.52, and the core is that plus the partition column,
+  at a width to height ratio of 1 to 1.1.
+
+The flow computes both outlines from the synthesized areas; the run records give the figures of each run.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The 3% limit per rail is split between the levels because their drops add: 1.0% inside a partition, measured from
+its M6 supply pins, and 2.0% at the top, from the M9 bumps (a 50 um pitch for each rail) to every cell, macro and
+partition pin. At the top each partition counts with the power of its own sign-off run at the workload's activity,
+and the bank and context macros count 2.0 and 0.6 mW.
