@@ -24,7 +24,7 @@ SLICE_CONFIG := $(CURDIR)/flow/lodm_slice/config.mk
 # RVT is barred as in synthesis, or placement turns half the cells to RVT where slack allows and LVT is no
 # longer the main flavour.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
-SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) DESIGN_NAME=$(SLICE_TOP) WORK_HOME=$(SB)/orfs \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   SLICE_BUILD=$(SB) SLICE_NETLIST=$(SB)/synth/netlist.v SLICE_SDC=$(abspath $(SLICE_SDC))
@@ -148,12 +148,18 @@ SIGNOFF ?= signoff
 
 .PHONY: ci ci-function ci-layout ci-unit
 
+# The stock flow's steps must run one at a time, so the chains are two plain makes rather than one parallel one.
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$! ; \
+	  $(MAKE) --no-print-directory ci-layout ; layout_status=$$? ; \
+	  wait $$function_pid ; function_status=$$? ; \
+	  echo "---- function checks" ; cat $(CI_OUT)/function.log ; \
+	  echo "ci: layout chain exit $$layout_status, function chain exit $$function_status" ; \
+	  [ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ]
 
 ci-unit:
-	python3 -m unittest discover -s tests/model -t . -q
+	python3 -m unittest discover -s tests/model -q
 	$(MAKE) --no-print-directory -f tools/fifo_test.mk fifo-test
 
 ci-function: ci-unit

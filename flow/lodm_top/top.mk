@@ -23,7 +23,7 @@ slice_view_libs = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) DESIGN_NAME=lodm_top WORK_HOME=$(TB)/orfs \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   TOP_BUILD=$(TB) TOP_NETLIST=$(TB)/synth/netlist.v TOP_SDC=$(abspath $(TOP_SDC)) TOP_SLICE_VIEWS=$(TOP_VIEWS)
