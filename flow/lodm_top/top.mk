@@ -110,10 +110,13 @@ place-top: $(TB)/place.done
 
 # PICTURE
 # The layout tool draws none, so the open one reads the placed DEF.
+PICTURE_LEF_FILES = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS) \
+  $(TOP_VIEWS)/lodm_slice.lef
+
 $(TB)/place.png: $(TB)/place.done flow/lodm_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS) \
-	  $(TOP_VIEWS)/lodm_slice.lef' PICTURE_DEF=$(TB)/lodm_top_placed.def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(strip $(PICTURE_LEF_FILES))' \
+	  PICTURE_DEF=$(TB)/lodm_top_placed.def PICTURE=$@ \
 	  openroad -exit -no_splash flow/lodm_top/picture.tcl > $(TB)/picture.log 2>&1 || { tail $(TB)/picture.log ; exit 1 ; }
 
 picture-top: $(TB)/place.png
