@@ -220,7 +220,8 @@ Registers
 
 Addresses are byte addresses in ``apb_paddr``; every register is 32 bits wide. Reserved bits read 0 and ignore
 writes. An address that is not listed completes with ``apb_pslverr`` high and ``apb_prdata`` zero, and writes
-nothing. Writes to read-only registers are ignored without an error. Every register resets to 0 on ``rst_core_n``.
+nothing. Writes to read-only registers are ignored without an error. Every register resets to 0 on ``rst_core_n``. An access
+takes four ``clk_apb`` access cycles when the core is running.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +239,9 @@ nothing. Writes to read-only registers are ignored without an error. Every regis
      - ``IRQ_STATUS``
      - W1C
      - bit p (0-3) overrun on port p; bit 4+s loss of frame raised on slice s; bit 8+s MSI mismatch raised on
-       slice s; bit 12+p bad JC report on port p; bit 16+s slice s stopped being live
+       slice s; bit 12+p bad JC report on port p; bit 16+s slice s stopped being live. Each bit is set by the event (an edge of the
+       condition), not by its level, and stays set until written with 1; a cause that arrives in the cycle of its
+       clearing write stays set.
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
@@ -267,7 +270,8 @@ nothing. Writes to read-only registers are ignored without an error. Every regis
    * - 0x600 + 4p
      - ``PORT_STATUS[p]``
      - RO
-     - bit 0 slot list accepted (at most 26 slots), bit 1 rebuild in progress, bits 12:8 slots on the port
+     - bit 0 slot list accepted (at most 26 slots; 0 until the first rebuild after reset), bit 1 rebuild in progress,
+       bits 12:8 slots on the port, saturating at 31
    * - 0x610 + 4p
      - ``OVERRUN_COUNT[p]``
      - RO

@@ -104,7 +104,8 @@ Frame tracker
 
 OMFI tracker
   While in frame, the OMFI of each frame is read in row 4 and compared with the previous frame's plus one,
-  modulo 20. Out of multiframe, two consecutive consistent frames bring the slice in multiframe. In multiframe, five
+  modulo 20. Out of multiframe, two consecutive frames whose OMFI each equal the previous frame's plus one bring the slice
+  in multiframe, so three OMFI readings are needed. Values 20 to 31 are never consistent. In multiframe, five
   consecutive inconsistent frames take it out; in between, the tracker keeps its own count. Out of frame also means
   out of multiframe. The OMFI of a frame is known only in its row 4, so each frame is tagged with the predicted OMFI
   (previous plus one). The slice writes words only from the first frame that starts in multiframe.
@@ -150,9 +151,11 @@ Round publication
   has sampled every word of round j before any reader can see it.
 
 Live state and stall timeout
-  ``rd_live`` rises when the writer has written slots 0 to 19 of one round in order. It falls at once when a written
-  word is not the expected next one (slot, then round), when no round completes within 64 core cycles, when the
-  crossing's reset handshake runs, or when the slice is disabled. A round normally completes every 25.7 core cycles
+  ``rd_live`` rises when the writer has written slots 0 to 19 of one round in order while the status reports the
+  slice in frame and in multiframe. It falls at once when a written word is not the expected next one (slot, then
+  round), when no slot 19 is written within 64 consecutive core cycles, when the crossing's reset handshake runs,
+  when the status reports the slice out of frame or multiframe, or when ``cfg_enable`` falls. Words already in the
+  FIFO when the slice is disabled are still written. A round normally completes every 25.8 core cycles
   at one word per slice clock and every 27.5 at line rate, so the timeout detects a slice that simply stops, with
   its clock or its valid, without reset or a status change.
 
@@ -162,8 +165,8 @@ JC reports and status
   reset handshake runs, ``sts_`` reports the slice down (not in frame, loss of frame, not in multiframe).
 
 Configuration
-  ``cfg_msi`` and ``cfg_enable`` are loaded into a held register and sent across with a fresh toggle on
-  ``cfg_load`` and again whenever the crossing's reset handshake completes, so a reset of either side alone never
+  ``cfg_msi`` and ``cfg_enable`` are taken into a held register when a transfer starts, and a transfer is
+  started after ``cfg_load`` and again whenever the crossing's reset handshake completes, so a reset of either side alone never
   leaves the slice on stale or default settings. Until the first transfer after a handshake arrives, the slice clock
   side treats its configuration as invalid and writes nothing.
 
@@ -213,8 +216,9 @@ Release and squelch
   uses is live. A released client stays released until one of its slices stops being live, it is disabled or
   changed, or its engine overruns. JC-valid is cleared by the core reset, by a slice of the client not being live,
   and by a change of the client. A newly enabled or recovered client is therefore released at the first multiframe
-  start after a good JC report, with next Cm from that report. A squelched client performs no operations and sends
-  nothing.
+  start after a good JC report, with next Cm from that report. A squelched client performs no operations and issues no
+  requests; requests that it had queued before (all of rounds its slices had completed) still leave the port.
+  Release is decided at the client's list position in round 0.
 
 Request queues and credits
   Each engine writes its read requests (bank, address, client, round) into a queue. Each port has a credit counter
@@ -253,12 +257,12 @@ Round gating and overrun
 
   The oldest read of an engine is the round of its oldest operation result or request that has not yet reached its
   macro, or the engine's current round when there is none. An overrun is declared when a slice of the gating set has
-  published a round 6 or more after the oldest read. The macro word of round r is overwritten by round r + 8, and the
+  published a round 6 or more after the oldest read, before any outstanding word can be overwritten. The macro word of round r is overwritten by round r + 8, and the
   writer starts round r + 8 at the earliest one cycle after it completes r + 7; the engine compares the published
   round with the oldest read three cycles after the writer completes its round, and reads in flight reach their
-  macro within two more, far less than the 20 cycles the writer needs to complete round r + 7. A published lead
-  of 6 is therefore the last one at which every outstanding read is still safe. On an
-  overrun the engine counts it, raises its interrupt cause, drops its queued operations and requests (returning their
+  macro within two more, far less than the 20 cycles the writer needs to complete round r + 7. At a published lead of 6 every outstanding read
+  is therefore still unharmed, and the overrun is declared before any damage. The engine also waits in this way after the core reset and whenever its gating set is empty, without counting
+  an overrun. On an overrun the engine counts it, raises its interrupt cause, drops its queued operations and requests (returning their
   credits), squelches all its clients and resynchronizes: it waits until a slice of its gating set publishes round
   951, then restarts at round 0. Reads already granted still reach the port.
 
