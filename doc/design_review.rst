@@ -25,7 +25,7 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - A rotating tie-break lets two ports on the same round alternate on one bank and fall behind without limit.
      - high
      - Oldest round first, ties in fixed engine order, K distinct-client candidates per queue.
-     - model sweep (runs/model_sweep.rst), bench ``r2map``
+     - model sweep (runs/model_sweep.rst), bench ``r2``
    * - R3
      - An output buffer of 4 returns credits too slowly for a 20-slot port.
      - high
@@ -45,12 +45,12 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - Overruns were neither prevented nor detected.
      - high
      - Round gating, overrun at a published lead of 6 on the oldest outstanding read, resynchronization.
-     - bench ``ready`` (ready held low), ``sliceloss``
+     - bench ``ready`` (ready held low), ``alarms`` (loss of frame, stall)
    * - R7
      - Configuration and status crossings not reset as a pair leave a reset slice disabled.
      - high
      - Both reset through the FIFO's handshake; configuration re-sent when it completes.
-     - bench ``resets`` (slice reset after even and odd numbers of writes)
+     - bench ``resets`` (slice reset after even and odd numbers of writes, status read during a slice reset), ``resetsweep``
    * - R8
      - FIFO depths 6 and 7 drop words; a plain Gray count modulo 12 changes three bits at the wrap.
      - medium
@@ -62,7 +62,7 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - An APB access during a core reset hangs the bus.
      - medium
      - Core-in-reset flag, error response, pending request dropped.
-     - bench ``resets``
+     - bench ``resetsweep`` (access during a core reset), ``resets`` (access in the first cycle after each reset)
    * - R10
      - The outline does not hold the utilizations around the keep-out.
      - high
@@ -84,12 +84,12 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - high
      - Stall timeout of 64 core cycles per slice on completed rounds; the slice leaves the gating and only its
        clients are squelched.
-     - bench ``sliceloss`` (valid stopped, clock stopped)
+     - bench ``alarms`` (slice 2 stalled while clients of other slices are checked)
    * - S2
      - A recovered or new client is released with an old or undefined Cm for a whole multiframe.
      - high
      - JC-valid bit per client; release only at the first round 0 after a good JC report.
-     - bench ``sliceloss`` and ``gmp``
+     - bench ``alarms`` (recovery with a new Cm) and ``gmp`` (undefined-Cm check)
    * - S3
      - The overrun check on the engine's current round misses queued reads whose words were overwritten.
      - high
@@ -111,4 +111,11 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - medium
      - Candidates and ranking registered a cycle ahead; the loop keeps only bank arbitration and candidate
        replacement, closed at one period without offsets.
-     - placed top timing of the pick loop (not run yet)
+     - placed top timing of the pick loop: +21.6 ps without offsets (run T2)
+   * - S7
+     - With every engine on one round only the four banks of that round's parity are read, and in-order queue
+       heads block each other; the specified scheduler overran 3 of 103 random full-rate maps in the model.
+     - high
+     - Engines 1 and 3 gate one round later, so each bank parity is shared by two engines; K = 2 and 12 output
+       entries kept.
+     - model sweep (all 156 maps sustained), bench ``workload``, ``r2``
