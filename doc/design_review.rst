@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and
-the plan. Each finding below was shown with a failing case. A second reading of the plan against the requirements
-added the cases S1 to S6. The table keeps the result: the case, its severity, what changed, and the test or run
+the plan. Each finding below was shown with a failing case. A second reading of the plan against the requirements added the cases S1 to S6, and the
+model's scheduler sweep added S7, which changed the round gating. The table keeps the result: the case, its severity, what changed, and the test or run
 that covers it. Run names are the testbench's ``+test=`` values, the model's sweep, and the flow's stages.
 
 .. list-table::
