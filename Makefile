@@ -137,6 +137,9 @@ test-check-floorplan: $(SB)/global_place.done
 	  fi ; \
 	done
 
+# SLICE BACK END
+include flow/lodm_slice/backend.mk
+
 # TOP LEVEL
 include flow/lodm_top/top.mk
 

@@ -29,10 +29,12 @@ foreach clock [dict keys $by_clock] {
   }
 }
 
-# ORDER BY LOCATION
-# A clock with several chains is split at equal counts from west to east. Each part is walked in vertical
-# stripes, up the first and down the next, with an even count so that the chain ends on the south side near
-# its scan pins.
+# ORDER BY CLOCK BRANCH AND LOCATION
+# Flops behind one clock gate share their clock path down to the gate, so a link between two of them leaves
+# only the last levels of the tree uncommon to its hold check. Each clock's flops are taken group by group,
+# a group being the flops on one clock net before the tree, the groups from west to east by their mean x.
+# Each group is walked in vertical stripes, up the first and down the next, and a clock with several chains
+# is split at equal counts along that order.
 proc ::serpentine {flops dbu} {
   set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
   set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
@@ -51,16 +53,34 @@ proc ::serpentine {flops dbu} {
   return [lmap item $ordered {lindex $item 2}]
 }
 
+proc ::branch_order {flops dbu} {
+  set groups [dict create]
+  foreach flop $flops {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $flop
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set xs [lmap member $members {lindex $member 1}]
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $name]
+  }
+  set order {}
+  foreach item [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    lappend order {*}[serpentine [dict get $groups [lindex $item 1]] $dbu]
+  }
+  return $order
+}
+
 set chain_order [dict create]
 dict for {clock flops} $by_clock {
   set numbers [dict get $chains_of $clock]
   set parts [llength $numbers]
-  set flops [lsort -integer -index 1 $flops]
-  set count [llength $flops]
+  set order [branch_order $flops $dbu]
+  set count [llength $order]
   for {set part 0} {$part < $parts} {incr part} {
     set first [expr {$part * $count / $parts}]
     set last [expr {($part + 1) * $count / $parts - 1}]
-    dict set chain_order [lindex $numbers $part] [serpentine [lrange $flops $first $last] $dbu]
+    dict set chain_order [lindex $numbers $part] [lrange $order $first $last]
   }
 }
 
