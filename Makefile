@@ -166,8 +166,8 @@ ci-unit:
 	$(MAKE) --no-print-directory -f tools/fifo_test.mk fifo-test
 
 ci-function: ci-unit
-	$(SIGNOFF) run signoff/lodm_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
-	$(SIGNOFF) run signoff/lodm_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/lodm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/lodm_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
