@@ -175,3 +175,6 @@ ci-layout:
 	$(SIGNOFF) run signoff/lodm_slice.toml --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
 	$(MAKE) --no-print-directory place-slice synth-top test-floorplan-top
 	$(SIGNOFF) run signoff/lodm_top.toml --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
+
+# SIGN-OFF
+include flow/signoff.mk
