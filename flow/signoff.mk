@@ -141,9 +141,13 @@ own-utilization_lodm_top:
 own_corner_libs = $(call slice_view_libs,$(1)) $(TOP_MACRO_LIBS)
 OWN_FLAT = TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v SLICE_NETLIST=$(SLICE_SIGNOFF)/layout/final.v \
   REPORT_DIR=$(REPORTS)
+# The mode's constraint files, as the sign-off configuration lists them.
+OWN_SDC_func := constraints/lodm_top.func.sdc
+OWN_SDC_shift := constraints/lodm_top.shift.sdc constraints/lodm_top.shift_ports.sdc
+
 # $(1) mode, $(2) corner
 own_flat_spef = TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef SLICE_SPEF=$(SLICE_SIGNOFF)/parasitics/$(2).spef \
-  LIBS='$(call own_corner_libs,$(2))' SDC=constraints/lodm_top.$(1).sdc
+  LIBS='$(call own_corner_libs,$(2))' SDC='$(OWN_SDC_$(1))'
 
 # $(1) mode, $(2) corner
 define own_flat_timing

@@ -43,7 +43,9 @@ if {[file exists $::env(SLICE_SPEF)]} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+foreach sdc_file $::env(SDC) {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 
 # PARTITION CROSSINGS

@@ -16,7 +16,7 @@ sdc = ["constraints/lodm_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lodm_top.shift.sdc"]
+sdc = ["constraints/lodm_top.shift.sdc", "constraints/lodm_top.shift_ports.sdc"]
 
 # PORT BUDGETS
 # The functional budgets hold in the shift mode too.
@@ -41,8 +41,8 @@ load_ff = 10
 [[timing.port]]
 name = "apb_*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
