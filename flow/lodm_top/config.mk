@@ -57,3 +57,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE, REPAIR, ROUTING AND FINAL
+# The stages from the clock tree on take their settings from back_end.mk. Only the make targets of those
+# stages set TOP_BACK_END, so the placed design never depends on them.
+ifeq ($(TOP_BACK_END),1)
+include $(TOP_FLOW_DIR)back_end.mk
+endif

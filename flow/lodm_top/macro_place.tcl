@@ -7,8 +7,26 @@ set core_y0 [from_dbu [$core yMin]]
 set core_x1 [from_dbu [$core xMax]]
 set core_y1 [from_dbu [$core yMax]]
 
+# The placer moves each macro by a few nm so that its pins lie on the routing tracks, without which the
+# router finds no access to them. A macro whose halo that move pushes onto the keep-out is stepped away from
+# it until it clears.
 proc place_fixed {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  lassign [keepout_box [ord::get_db_block]] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+  set halo $::plan::halo
+  for {set step 0} {$step < 40} {incr step} {
+    set box [$inst getBBox]
+    set x0 [expr {[from_dbu [$box xMin]] - $halo}]
+    set y0 [expr {[from_dbu [$box yMin]] - $halo}]
+    set x1 [expr {[from_dbu [$box xMax]] + $halo}]
+    set y1 [expr {[from_dbu [$box yMax]] + $halo}]
+    if {$x1 <= $keepout_x0 || $x0 >= $keepout_x1 || $y1 <= $keepout_y0 || $y0 >= $keepout_y1} {
+      break
+    }
+    set y [expr {($y0 + $y1) < ($keepout_y0 + $keepout_y1) ? $y - 0.006 : $y + 0.006}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -62,9 +80,23 @@ set column_height [expr {$count * $slice_height + ($count - 1) * $::plan::partit
 set column_top [snap_row [expr {$core_y1 - ($core_y1 - $core_y0 - $column_height) / 2}]]
 set partition_x [snap_site [expr {$core_x0 + $::plan::west_strip}]]
 set slice_centre {}
+# Track alignment may widen a channel by a few nm, so a partition that ends too far below the one above is
+# moved up a step at a time until its channel is back within the plan.
+set above_y ""
 foreach {number inst} $partitions {
   set y [expr {$column_top - ($number + 1) * $slice_height - $number * $::plan::partition_channel}]
   place_fixed $inst $partition_x $y R0
+  for {set step 0} {$above_y ne "" && $step < 40} {incr step} {
+    set placed_y [from_dbu [lindex [$inst getLocation] 1]]
+    if {$above_y - ($placed_y + $slice_height) <= $::plan::partition_channel + 1e-6} {
+      break
+    }
+    set y [expr {$y + 0.006}]
+    $inst setPlacementStatus PLACED
+    place_fixed $inst $partition_x $y R0
+  }
+  set y [from_dbu [lindex [$inst getLocation] 1]]
+  set above_y $y
   lappend slice_centre [expr {$y + $slice_height / 2}]
 }
 set partition_east [expr {$partition_x + $slice_width}]
@@ -96,6 +128,37 @@ foreach slice {0 1 2 3} {
   }
 }
 set even_east [expr {$even_x + 2 * $bank_pitch - $::plan::halo}]
+
+# CHANNELS
+# The channels between the partitions and the strip between them and the even banks carry the partitions'
+# pins out. Soft blockages keep global placement from filling them with logic, which overflowed the routes
+# there, while buffers may still be placed in them.
+set channel_boxes {}
+set partition_boxes [lmap {number inst} $partitions {$inst getBBox}]
+for {set i 1} {$i < [llength $partition_boxes]} {incr i} {
+  set upper [lindex $partition_boxes [expr {$i - 1}]]
+  set lower [lindex $partition_boxes $i]
+  lappend channel_boxes [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+}
+set column_bottom [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMin}]]
+set column_top_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box yMax}]]
+lappend channel_boxes [list [[lindex $partition_boxes 0] xMax] $column_bottom [to_dbu [expr {$even_x - $::plan::halo}]] \
+  $column_top_edge]
+
+# The strips between the column and the north and south edges of the core too, or the logic that the
+# channels no longer take crowds into them.
+set column_x0 [[lindex $partition_boxes 0] xMin]
+set column_x1 [to_dbu [expr {$even_x - $::plan::halo}]]
+lappend channel_boxes [list $column_x0 $column_top_edge $column_x1 [$core yMax]]
+lappend channel_boxes [list $column_x0 [$core yMin] $column_x1 $column_bottom]
+
+# And the west strip, which is left to the slice inputs' port buffers.
+lappend channel_boxes [list [$core xMin] [$core yMin] $column_x0 [$core yMax]]
+foreach box $channel_boxes {
+  set channel_blockage [odb::dbBlockage_create $block {*}$box]
+  $channel_blockage setSoft
+}
+puts "floorplan: [llength $channel_boxes] channel blockages"
 
 # Odd-round banks take a second column east of the keep-out, pins facing west, where the width holds both
 # macros, the halo between them and the east port strip. The halo of the western macro may lie beside the

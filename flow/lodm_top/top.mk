@@ -32,18 +32,25 @@ TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   test-check-floorplan-top
 
 # SLICE VIEWS
-$(TB)/slice_views.key: FORCE
-	$(call content_key,$(SLICE_VIEW_SOURCE) $(SLICE_SDC_FILES) flow/lodm_top/slice_abstract.tcl)
+# The extracted wires of a routed partition go into its views; a placed one has none.
+SLICE_VIEW_SPEF = $(wildcard $(basename $(SLICE_VIEW_SOURCE)).spef)
 
-# One session a corner; the slow one also writes the LEF.
+$(TB)/slice_views.key: FORCE
+	$(call content_key,$(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SPEF) $(SLICE_SDC_FILES) flow/lodm_top/slice_abstract.tcl)
+
+# One session a corner; the slow one also writes the LEF. The constraints are read without their port
+# drivers, so that no driver is counted into the arcs.
 $(TOP_VIEWS)/lodm_slice.lef: $(TB)/slice_views.key
-	@mkdir -p $(TOP_VIEWS)
-	SLICE_ODB=$(SLICE_VIEW_SOURCE) SLICE_SDC=$(abspath $(SLICE_SDC)) VIEW_LIBS='$(call slice_view_libs,SS)' \
-	  VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=slow PLATFORM_DIR=$(ASAP7_DIR) \
+	@mkdir -p $(TOP_VIEWS)/view_sdc
+	for file in $(SLICE_SDC_FILES) ; do \
+	  sed '/set_driving_cell/d' $$file > $(TOP_VIEWS)/view_sdc/$$(basename $$file) ; \
+	done
+	SLICE_ODB=$(SLICE_VIEW_SOURCE) SLICE_SPEF=$(SLICE_VIEW_SPEF) VIEW_SDC=$(TOP_VIEWS)/view_sdc/$(notdir $(SLICE_SDC)) \
+	  VIEW_LIBS='$(call slice_view_libs,SS)' VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=slow PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(PNR_CMD) -threads $(NUM_CORES) flow/lodm_top/slice_abstract.tcl > $(TOP_VIEWS)/slow.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/slow.log ; exit 1 ; }
-	SLICE_ODB=$(SLICE_VIEW_SOURCE) SLICE_SDC=$(abspath $(SLICE_SDC)) VIEW_LIBS='$(call slice_view_libs,FF)' \
-	  VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=fast PLATFORM_DIR=$(ASAP7_DIR) \
+	SLICE_ODB=$(SLICE_VIEW_SOURCE) SLICE_SPEF=$(SLICE_VIEW_SPEF) VIEW_SDC=$(TOP_VIEWS)/view_sdc/$(notdir $(SLICE_SDC)) \
+	  VIEW_LIBS='$(call slice_view_libs,FF)' VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=fast PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(PNR_CMD) -threads $(NUM_CORES) flow/lodm_top/slice_abstract.tcl > $(TOP_VIEWS)/fast.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/fast.log ; exit 1 ; }
 
@@ -150,6 +157,117 @@ test-check-floorplan-top: $(TB)/place.done
 	  log=$(TB)/test_$$(basename $$case .tcl).log ; \
 	  if CHECK_MUTATE=$(CURDIR)/$$case $(CHECK_TOP) > $$log 2>&1 ; then \
 	    echo "FAIL $$case: the check passed" ; exit 1 ; \
+	  elif ! grep -q "$$expected" $$log ; then \
+	    echo "FAIL $$case: no fault '$$expected'" ; exit 1 ; \
+	  else \
+	    echo "ok   $$case: $$expected" ; \
+	  fi ; \
+	done
+
+# BACK END
+# Clock tree, repair, routing, fill, the final database and GDS, each stage behind its own content key. The
+# back-end settings (back_end.mk) reach the flow only through these targets.
+TOP_LOGS := $(TB)/orfs/logs/asap7/lodm_top/base
+TOP_SHIFT_SDC ?= constraints/lodm_top.shift.sdc
+SLICE_GDS_SOURCE ?= $(SLICE_RESULTS)/6_final.gds
+TOP_BACK_FLOW = $(TOP_FLOW) TOP_BACK_END=1 TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) TOP_SLICE_GDS=$(SLICE_GDS_SOURCE)
+TOP_BACK_FILES = flow/lodm_top/back_end.mk tools/top_clock_tree.mk flow/lodm_top/clock_offsets.tcl \
+  flow/lodm_top/reports.tcl
+
+.PHONY: cts-top grt-top route-top final-top offset-table-top test-offset-table-top bumps-top
+
+# CLOCK TREE, OFFSETS AND REPAIR
+$(TB)/cts.key: $(TB)/place.done FORCE
+	$(call content_key,$(TB)/place.key $(TOP_BACK_FILES) $(TOP_SHIFT_SDC) flow/lodm_top/cts_setup.tcl \
+	  flow/lodm_top/cts_repair.tcl flow/lodm_top/offsets.txt $(TOP_VIEWS)/lodm_slice_slow.lib \
+	  $(TOP_VIEWS)/lodm_slice_fast.lib)
+
+$(TB)/cts.done: $(TB)/cts.key
+	$(TOP_BACK_FLOW) do-4_1_cts do-4_cts
+	cp $(TOP_REPORTS)/4_cts_summary.rpt $(TOP_REPORTS)/4_clock_tree.rpt $(TOP_REPORTS)/4_offsets.rpt $(TB)/
+	@head -16 $(TB)/4_cts_summary.rpt
+	@head -12 $(TB)/4_clock_tree.rpt
+	cp $< $@
+
+cts-top: $(TB)/cts.done
+
+# GLOBAL ROUTE
+$(TB)/grt.key: $(TB)/cts.done FORCE
+	$(call content_key,$(TB)/cts.key flow/lodm_top/global_route.tcl tools/top_route_setup.tcl)
+
+$(TB)/grt.done: $(TB)/grt.key
+	$(TOP_BACK_FLOW) do-5_1_grt
+	cp $(TOP_REPORTS)/5_grt_summary.rpt $(TOP_REPORTS)/5_clock_tree.rpt $(TOP_REPORTS)/5_offsets.rpt $(TB)/
+	@head -16 $(TB)/5_grt_summary.rpt
+	@grep -i 'overflow' $(TOP_LOGS)/5_1_grt.log | tail -3
+	cp $< $@
+
+grt-top: $(TB)/grt.done
+
+# DETAILED ROUTE AND FILLERS
+$(TB)/route.key: $(TB)/grt.done FORCE
+	$(call content_key,$(TB)/grt.key)
+
+$(TB)/route.done: $(TB)/route.key
+	$(TOP_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@tail -3 $(TOP_REPORTS)/5_route_drc.rpt 2>/dev/null || true
+	cp $< $@
+
+route-top: $(TB)/route.done
+
+# FINAL DATABASE, DEF, NETLIST AND GDS
+# The flow's own DEF has the routing obstructions removed, the keep-out's among them, so the DEF for sign-off
+# is written again from the final database by the layout tool.
+$(TB)/final.key: $(TB)/route.done FORCE
+	$(call content_key,$(TB)/route.key flow/lodm_top/final_setup.tcl flow/lodm_top/final_report.tcl \
+	  flow/lodm_top/write_final.tcl $(SLICE_GDS_SOURCE))
+
+$(TB)/final.done: $(TB)/final.key
+	$(TOP_BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_BACK_FLOW) do-gds
+	ODB=$(TOP_RESULTS)/6_final.odb DEF=$(TB)/final.def $(PNR_CMD) flow/lodm_top/write_final.tcl \
+	  > $(TB)/write_final.log 2>&1 || { tail $(TB)/write_final.log ; exit 1 ; }
+	cp $(TOP_RESULTS)/6_1_merged.gds $(TB)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TB)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TB)/final.spef
+	cp $(TOP_REPORTS)/6_final_summary.rpt $(TOP_REPORTS)/6_clock_tree.rpt $(TOP_REPORTS)/6_offsets.rpt $(TB)/
+	@head -16 $(TB)/6_final_summary.rpt
+	cp $< $@
+
+final-top: $(TB)/final.done
+
+# BUMPS
+$(TB)/power_sources.toml: $(TB)/final.done flow/lodm_top/bumps.tcl
+	ODB=$(TOP_RESULTS)/6_final.odb SOURCES=$@ $(PNR_CMD) flow/lodm_top/bumps.tcl > $(TB)/bumps.log 2>&1 \
+	  || { tail $(TB)/bumps.log ; exit 1 ; }
+	@grep bumps: $(TB)/bumps.log
+
+bumps-top: $(TB)/power_sources.toml
+
+# OFFSET TABLE
+# Every sink of the offset list with its intended and achieved latency on the routed and extracted top.
+OFFSET_TABLE = ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TB)/final.spef SDC=$(abspath $(TOP_SDC)) \
+  SLOW_LIBS='$(call slice_view_libs,SS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_slow.lib' \
+  FAST_LIBS='$(call slice_view_libs,FF) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_fast.lib' \
+  SYNC_FILE=$(TB)/synth/sync_instances.txt PLATFORM_DIR=$(ASAP7_DIR) $(PNR_CMD) -threads $(NUM_CORES) \
+  scripts/offset_table.tcl
+
+$(TB)/offset_table.txt: $(TB)/final.done flow/lodm_top/offsets.txt scripts/offset_table.tcl flow/lodm_top/clock_offsets.tcl
+	OFFSETS=flow/lodm_top/offsets.txt TABLE=$@.new $(OFFSET_TABLE) > $(TB)/offset_table.log 2>&1 \
+	  || { grep -v '^read' $(TB)/offset_table.log | tail -40 ; exit 1 ; }
+	mv $@.new $@
+	@cat $@
+
+offset-table-top: $(TB)/offset_table.txt
+
+# Each case is an offset list that the routed top cannot meet; the table must refuse it with the fault named
+# in the case.
+test-offset-table-top: $(TB)/final.done
+	@for case in tests/cases/offset_table/*.txt ; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
+	  log=$(TB)/test_offset_$$(basename $$case .txt).log ; \
+	  if OFFSETS=$$case TABLE=$(TB)/test_offset_$$(basename $$case .txt).txt $(OFFSET_TABLE) > $$log 2>&1 ; then \
+	    echo "FAIL $$case: the offset table passed" ; exit 1 ; \
 	  elif ! grep -q "$$expected" $$log ; then \
 	    echo "FAIL $$case: no fault '$$expected'" ; exit 1 ; \
 	  else \

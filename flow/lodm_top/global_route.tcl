@@ -1,0 +1,113 @@
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] path_report.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_SOURCE)
+estimate_parasitics -global_routing
+
+# OFFSETS ON GLOBAL ROUTES
+# The routed clock wires move the offset sinks against the registers' mean by more than the placement
+# estimate of the tree step showed. A group that sizing on the routes cannot bring back is attached again
+# on placement estimates, to its target less the difference between the two estimates, in up to two rounds,
+# each followed by an incremental route and a measure on the routes.
+set offsets [offset_sinks $::env(TOP_OFFSETS)]
+proc ::offset_groups {offsets} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match offset_buf* [$inst getName]]} {
+      continue
+    }
+    set iterms {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [dict exists $offsets [get_full_name [sta_pin $iterm]]]} {
+        lappend iterms $iterm
+      }
+    }
+    if {[llength $iterms] > 0} {
+      lappend groups [$inst getName] $iterms [dict get $offsets [get_full_name [sta_pin [lindex $iterms 0]]]]
+    }
+  }
+  return $groups
+}
+
+proc ::group_errors {groups} {
+  set mean [mean_of [dict values [domain_latencies clk_core slow]]]
+  set errors {}
+  foreach {buffer iterms offset} $groups {
+    set pins [lmap iterm $iterms {sta_pin $iterm}]
+    lappend errors [expr {[attach::group_latency $pins slow] - $mean - $offset}]
+  }
+  return [list $mean $errors]
+}
+
+set groups [offset_groups $offsets]
+
+# A group off its target on the routes is first sized again on the routes themselves, which keeps its
+# wires.
+lassign [group_errors $groups] routed_mean routed_errors
+set resized 0
+foreach {buffer iterms offset} $groups routed $routed_errors {
+  if {abs($routed) > $::attach::tolerance} {
+    unset_dont_touch $buffer
+    set pins [lmap iterm $iterms {sta_pin $iterm}]
+    attach::size_buffer $buffer $pins [expr {$routed_mean + $offset}] -global_routing
+    set_dont_touch $buffer
+    incr resized
+  }
+}
+puts "offsets: $resized groups sized again on the routes"
+
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [group_errors $groups] routed_mean routed_errors
+  set worst [tcl::mathfunc::max {*}[lmap error $routed_errors {expr {abs($error)}}]]
+  puts [format "offsets: round %d, mean %.1f ps on global routes, largest error %.1f ps" $round $routed_mean $worst]
+  if {$worst <= $::attach::tolerance} {
+    break
+  }
+  global_route -start_incremental
+  estimate_parasitics -placement
+  lassign [group_errors $groups] placed_mean placed_errors
+  set tree [tree_nets clk_core]
+  set moved 0
+  foreach {buffer iterms offset} $groups routed $routed_errors placed $placed_errors {
+    if {abs($routed) <= $::attach::tolerance} {
+      continue
+    }
+    set bias [expr {$routed - $placed}]
+    lassign [attach::group $tree $iterms [expr {$placed_mean + $offset - $bias}] $buffer] error net cell
+    puts [format "offsets: %-40s routed error %+5.1f ps, bias %+5.1f ps, %s from %s" \
+      [get_full_name [sta_pin [lindex $iterms 0]]] $routed $bias $cell $net]
+    incr moved
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_$round.rpt
+  estimate_parasitics -global_routing
+  puts "offsets: round $round attached $moved groups again"
+}
+
+# REPAIR ON GLOBAL ROUTES
+# As after the tree: setup, then hold at SS and FF with the kit's hold buffers freed, then hold under the
+# shift constraints, then the functional constraints again and setup around the new hold buffers.
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+set hold_cells [get_lib_cells {*/HB*_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+read_sdc $::env(TOP_SHIFT_SDC)
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+read_sdc $::env(FLOW_SDC_SOURCE)
+set_dont_use $hold_cells
+
+# A hold buffer before a register file's read enable left that path 5 ps short at SS, so setup is
+# repaired once more around the hold buffers.
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+
+# REPORTS ON GLOBAL ROUTES
+report_stage $::env(REPORTS_DIR)/5_grt_summary.rpt "global route"
+report_clock_tree $::env(REPORTS_DIR)/5_clock_tree.rpt $::env(TOP_OFFSETS)
+report_offsets $::env(REPORTS_DIR)/5_offsets.rpt $::env(TOP_OFFSETS)

@@ -1,0 +1,4 @@
+# SIGN-OFF DEF
+# From the final database, with the keep-out's routing obstructions kept.
+read_db $::env(ODB)
+write_def $::env(DEF)

@@ -1,0 +1,111 @@
+source [file join [file dirname [info script]] .. flow lodm_top clock_offsets.tcl]
+
+# ROUTED TOP
+# Both corners with the extracted wires, the tree propagated and the port budgets at the mean arrival.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+# PORT REGISTERS AND SYNCHRONIZERS
+# A port register launches to an output port or captures from an input port through logic alone. A
+# synchronizer is any flop under an instance that the synthesis list names, or whose name marks it as one.
+set port_registers [dict create]
+foreach inst [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $inst] 1
+}
+set sync_prefixes {}
+if {[info exists ::env(SYNC_FILE)] && $::env(SYNC_FILE) ne ""} {
+  set channel [open $::env(SYNC_FILE) r]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+      lappend sync_prefixes [string trim $line]
+    }
+  }
+  close $channel
+}
+proc synchronizer {name prefixes} {
+  if {[regexp {(^|\.)u_(reset_)?sync_} $name]} {
+    return 1
+  }
+  foreach prefix $prefixes {
+    if {[string first $prefix. $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# TABLE
+# Latency at a pin against the mean register arrival of clk_core at the same corner. The intent holds at SS;
+# the FF column is given for the hold that it moves.
+set limit 120.0
+set tolerance 20.0
+set faults {}
+set sinks [offset_sinks $::env(OFFSETS)]
+set means [dict create]
+foreach scene {slow fast} {
+  dict set means $scene [mean_of [dict values [domain_latencies clk_core $scene]]]
+}
+set lines {}
+lappend lines [format "mean register arrival of clk_core: %.1f ps at SS, %.1f ps at FF" \
+  [dict get $means slow] [dict get $means fast]]
+lappend lines [format "%-44s %10s %12s %9s %12s" sink intent_ps achieved_ps error_ps achieved_ff_ps]
+dict for {name intent} $sinks {
+  set pin [get_pins $name]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set slow [pin_latency $pin clk_core slow]
+  set fast [pin_latency $pin clk_core fast]
+  if {$slow eq "" || $fast eq ""} {
+    lappend faults "$name: clk_core does not reach it"
+    lappend lines [format "%-44s %10.1f %12s" $name $intent "none"]
+    continue
+  }
+  set achieved [expr {$slow - [dict get $means slow]}]
+  set error [expr {$achieved - $intent}]
+  lappend lines [format "%-44s %10.1f %12.1f %9.1f %12.1f" $name $intent $achieved $error \
+    [expr {$fast - [dict get $means fast]}]]
+  if {abs($intent) > $limit} {
+    lappend faults [format "%s: intent %.1f ps is outside +-%.0f ps" $name $intent $limit]
+  }
+  if {abs($achieved) > $limit} {
+    lappend faults [format "%s: achieved %.1f ps is outside +-%.0f ps" $name $achieved $limit]
+  }
+  if {abs($error) > $tolerance} {
+    lappend faults [format "%s: achieved %.1f ps is off its intent %.1f ps by more than %.0f ps" \
+      $name $achieved $intent $tolerance]
+  }
+  if {[dict exists $port_registers $cell]} {
+    lappend faults "$name: offset on a port register"
+  }
+  if {[synchronizer $cell $sync_prefixes]} {
+    lappend faults "$name: offset on a synchronizer"
+  }
+}
+
+set channel [open $::env(TABLE) w]
+puts $channel [join $lines \n]
+foreach fault $faults {
+  puts $channel "FAULT $fault"
+}
+close $channel
+puts [join $lines \n]
+foreach fault $faults {
+  puts "offset table: FAULT $fault"
+}
+if {[llength $faults] > 0} {
+  puts "offset table: [llength $faults] faults in [dict size $sinks] sinks"
+  exit 1
+}
+puts "offset table: [dict size $sinks] sinks, all within $tolerance ps of their intent"
