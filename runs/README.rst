@@ -81,7 +81,45 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 
      - 9,415
+   * - B13
+     - slice
+     - routed, signed off
+     - +97.7 / +364.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 1,754
+   * - G3
+     - top
+     - global route, failed
+     - 
+     - 
+     - 
+     - 881
+     - 
+     - 
+   * - G7
+     - top
+     - global route
+     - +15.8
+     - 0
+     - +10.0
+     - 52
+     - 
+     - 12,108
+   * - F2
+     - top
+     - routed
+     - +27.2 / +183.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 12,118
 
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
-the top's area (``top_area.rst``) and the top's placed timing (``top_placement.rst``). C1 to C8 and D16 are runs of
-``make place-slice``; P7 and T0 to T2 of ``make place-top``.
+the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
+(``top_backend.rst``) and the slice's sign-off (``slice_signoff.rst``). C1 to C8 and D16 are runs of
+``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7 and F2 of the top
+back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.
