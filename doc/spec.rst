@@ -424,3 +424,25 @@ The 3% limit per rail is split between the levels because their drops add: 1.0% 
 its M6 supply pins, and 2.0% at the top, from the M9 bumps (a 50 um pitch for each rail) to every cell, macro and
 partition pin. At the top each partition counts with the power of its own sign-off run at the workload's activity,
 and the bank and context macros count 2.0 and 0.6 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen from the landing that carries this section. The outlines are frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width x height
+     - Core
+   * - ``lodm_slice``
+     - 74.466 x 40.500 um
+     - 72.306 x 38.340 um, 58% at the start, 63.6% routed
+   * - ``lodm_top``
+     - 198.450 x 218.160 um
+     - the top's own 27,662 um2 (core less the partition column), 52% at the start, 62.4% routed
+
+From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Every
+bench run together covers 99.0% of the lines and 98.5% of the branches at the top (99.4% and 99.3% of the
+partition's), and coverage runs in CI.
