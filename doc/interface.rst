@@ -319,6 +319,9 @@ Where requests meet
    * - APB access in the first cycle after the core reset ends
      - Completes with an error until the core-in-reset flag falls, at most 3 ``clk_apb`` cycles after
        ``rst_core_n`` rises; later accesses complete normally.
+   * - APB access during a slice reset
+     - Completes normally; ``SLICE_STATUS`` of that slice reads it down until its crossing's handshake ends and it
+       is in frame again.
    * - APB access during an APB reset
      - No response. The access may or may not take effect in the core.
    * - Configuration write while the slice's crossing handshake runs

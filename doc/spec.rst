@@ -339,6 +339,31 @@ Crossing notes
 .. include:: crossing.rst
    :start-line: 3
 
+Floorplan and clock trees
+-------------------------
+
+The die is about 1 wide by 1.1 high. The four partitions stand in a column on the west edge, slice 0 north, with
+channels of 12 um at most between them, so each slice's inputs enter on the west side of its partition and its
+bank writes leave on the east side. The even-round banks stand in a column just east of the partitions, each bank
+beside its slice and mirrored so that its pins face east. The keep-out of the process and thermal monitor (25 x
+25 um, centred at 80% of the width and 45% of the height) is placed first: no cells, and no routing below M6. The
+odd-round banks stand in a column east of it with their pins facing west, and the read logic (scheduler,
+crossbar, engines with their context memories, output buffers, register file) fills the strip between the two
+bank columns, which the pins of both face. Fabric ports leave on the east edge, APB, ``clk_core``, ``clk_apb``
+and the core and APB resets enter on the north edge, scan on the south edge. Partitions route on M1 to M6 with
+their supply pins on M6; the top routes signals on M1 to M7 and carries its power mesh on M8 and M9, fed at M9
+bumps 50 um apart for each rail. Macros, pins and blockages are placed by query from the synthesized design, and
+the floorplan script refuses any overlap of the keep-out, macros, halos, partitions and channels, or a channel over
+12 um.
+
+``clk_core`` enters on the north edge and reaches the top's registers, the register files and each partition's
+``clk_core`` pin on its east edge; the top's tree is balanced against the insertion that each partition's view
+reports, so that the flat domain stays within 100 ps of skew. The register files' clock pins are taken off the
+tree during its synthesis and hung back on it at their intended latency. Each ``clk_slN`` goes straight from its
+west port to its partition. Scheduled offsets are allowed within 120 ps either way, never on port registers or
+synchronizers, and each is achieved within 20 ps of its intent; pick registers may only be made late, and macro
+read clocks early only where the read convergence needs it. The routed top needed none (top back-end record).
+
 Derived budgets
 ---------------
 
