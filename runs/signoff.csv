@@ -16,3 +16,20 @@ lodm_slice,setup_slack_ns,0.113364
 lodm_slice,synth_cells,6627
 lodm_slice,timed_endpoints,14390
 lodm_slice,wire_length_um,53780.3
+lodm_top,bench_cycles,33830
+lodm_top,bench_measure_from_ns,27583
+lodm_top,bench_measure_to_ns,29605
+lodm_top,bench_out_gbps,446.3
+lodm_top,cell_area_um2,12117.6
+lodm_top,core_area_um2,42398.6
+lodm_top,die_area_um2,43293.9
+lodm_top,excepted_endpoints,372
+lodm_top,exceptions,16
+lodm_top,hold_slack_ns,0.009088
+lodm_top,max_delays_ns,0.8889
+lodm_top,period_ns,0.8889
+lodm_top,power_mw,181.066
+lodm_top,setup_slack_ns,0.037932
+lodm_top,synth_cells,49767
+lodm_top,timed_endpoints,71080
+lodm_top,wire_length_um,689294
