@@ -120,6 +120,6 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
 
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
-(``top_backend.rst``) and the slice's sign-off (``slice_signoff.rst``). C1 to C8 and D16 are runs of
+(``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``) and the top's sign-off (``top_signoff.rst``). C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7 and F2 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.
