@@ -12,6 +12,8 @@ TOP_SIGNOFF := $(SIGNOFF_OUT)/lodm_top
 SIGNOFF_LOGS := $(OWN_OUT)/signoff_logs
 SIGNOFF_SUMMARY := $(REPORTS)/signoff_summary.txt
 SIGNOFF_PENDING ?= signoff/pending
+# Flags of both sign-off runs: the release run gives --release --record.
+SIGNOFF_RUN_FLAGS ?=
 
 SIGNOFF_MAKE ?= $(MAKE) --no-print-directory
 SIGNOFF_SLICE_TARGETS ?= final-slice views-slice
@@ -52,9 +54,9 @@ endef
 signoff:
 	@mkdir -p $(REPORTS) && rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_lodm_slice,$(SIGNOFF_MAKE) $(SIGNOFF_SLICE_TARGETS))
-	$(call signoff_step,signoff_lodm_slice,$(SIGNOFF) run signoff/lodm_slice.toml --out $(SLICE_SIGNOFF))
+	$(call signoff_step,signoff_lodm_slice,$(SIGNOFF) run signoff/lodm_slice.toml $(SIGNOFF_RUN_FLAGS) --out $(SLICE_SIGNOFF))
 	$(call signoff_step,build_lodm_top,$(SIGNOFF_MAKE) $(SIGNOFF_TOP_TARGETS))
-	$(call signoff_step,signoff_lodm_top,$(SIGNOFF) run signoff/lodm_top.toml --out $(TOP_SIGNOFF))
+	$(call signoff_step,signoff_lodm_top,$(SIGNOFF) run signoff/lodm_top.toml $(SIGNOFF_RUN_FLAGS) --out $(TOP_SIGNOFF))
 	$(call signoff_step,offset_table,$(SIGNOFF_MAKE) $(SIGNOFF_OFFSET_TARGETS))
 	$(run_own_checks)
 	@$(SIGNOFF_MAKE) own-summary
