@@ -94,6 +94,81 @@ dict for {name intent} $sinks {
   }
 }
 
+# REASONS
+# Each offset sink with the path class that set its offset; a sink with no reason is a fault.
+set reasons {}
+if {![info exists ::env(REASONS)] || ![file readable $::env(REASONS)]} {
+  lappend faults "no reason file: [expr {[info exists ::env(REASONS)] ? $::env(REASONS) : {REASONS unset}}]"
+} else {
+  set channel [open $::env(REASONS) r]
+  foreach line [split [read $channel] \n] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(.+)$} $line -> pattern class text]} {
+      lappend faults "reason line is not a pattern, a class and a reason: $line"
+      continue
+    }
+    lappend reasons [list $pattern $class $text]
+  }
+  close $channel
+}
+set table_lines [lrange $lines 0 1]
+set index 2
+lset table_lines 1 "[lindex $table_lines 1]  class"
+dict for {name intent} $sinks {
+  set line [lindex $lines $index]
+  incr index
+  set class ""
+  foreach reason $reasons {
+    lassign $reason pattern reason_class text
+    if {[string match $pattern $name]} {
+      set class $reason_class
+      break
+    }
+  }
+  if {$class eq ""} {
+    lappend faults "$name: no reason for its offset"
+    set class none
+  }
+  lappend table_lines "$line  $class"
+}
+set lines $table_lines
+
+# SINKS AT THE MEAN
+# Every register clock pin that the list does not name stays at the mean of its domain. The register files'
+# pins are the ones listed above; the partitions' registers sit behind their views and have no offset list.
+lappend lines ""
+foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
+  set at_mean 0
+  set offset 0
+  foreach pin [domain_register_pins $clock] {
+    set name [get_full_name $pin]
+    if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[dict exists $sinks $name] && [dict get $sinks $name] != 0} {
+      incr offset
+    } else {
+      incr at_mean
+    }
+  }
+  lappend lines [format "%-8s %6d register clock pins of the top at the mean, %d offset" $clock $at_mean $offset]
+}
+lappend lines "partitions: no offset list; their registers, every clk_slN register among them, stay at the mean of their own tree"
+set offset_pins 0
+dict for {name intent} $sinks {
+  if {$intent != 0} {
+    incr offset_pins
+  }
+}
+lappend lines [format "register files: %d clock pins listed above, %d of them offset" [dict size $sinks] $offset_pins]
+foreach reason $reasons {
+  lassign $reason pattern class text
+  lappend lines "why $pattern ($class): $text"
+}
+
 set channel [open $::env(TABLE) w]
 puts $channel [join $lines \n]
 foreach fault $faults {

@@ -284,13 +284,13 @@ path-classes-top: $(TB)/path_classes.txt
 
 # OFFSET TABLE
 # Every sink of the offset list with its intended and achieved latency on the routed and extracted top.
-OFFSET_TABLE = ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TB)/final.spef SDC=$(abspath $(TOP_SDC)) \
+OFFSET_TABLE = REASONS=flow/lodm_top/offset_reasons.txt ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TB)/final.spef SDC=$(abspath $(TOP_SDC)) \
   SLOW_LIBS='$(call slice_view_libs,SS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_slow.lib' \
   FAST_LIBS='$(call slice_view_libs,FF) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_fast.lib' \
   SYNC_FILE=$(TB)/synth/sync_instances.txt PLATFORM_DIR=$(ASAP7_DIR) $(PNR_CMD) -threads $(NUM_CORES) \
   scripts/offset_table.tcl
 
-$(TB)/offset_table.txt: $(TB)/final.done flow/lodm_top/offsets.txt scripts/offset_table.tcl flow/lodm_top/clock_offsets.tcl
+$(TB)/offset_table.txt: $(TB)/final.done flow/lodm_top/offsets.txt flow/lodm_top/offset_reasons.txt scripts/offset_table.tcl flow/lodm_top/clock_offsets.tcl
 	OFFSETS=flow/lodm_top/offsets.txt TABLE=$@.new $(OFFSET_TABLE) > $(TB)/offset_table.log 2>&1 \
 	  || { grep -v '^read' $(TB)/offset_table.log | tail -40 ; exit 1 ; }
 	mv $@.new $@
