@@ -12,7 +12,8 @@ TOP_SIGNOFF := $(SIGNOFF_OUT)/lodm_top
 SIGNOFF_LOGS := $(OWN_OUT)/signoff_logs
 SIGNOFF_SUMMARY := $(REPORTS)/signoff_summary.txt
 SIGNOFF_PENDING ?= signoff/pending
-# Flags of both sign-off runs: the release run gives --release --record.
+# Flags of both sign-off runs: the release run gives --release, which compares the figures with the record
+# (runs/signoff.csv) and refuses --record.
 SIGNOFF_RUN_FLAGS ?=
 
 SIGNOFF_MAKE ?= $(MAKE) --no-print-directory
@@ -60,6 +61,16 @@ signoff:
 	$(call signoff_step,offset_table,$(SIGNOFF_MAKE) $(SIGNOFF_OFFSET_TARGETS))
 	$(run_own_checks)
 	@$(SIGNOFF_MAKE) own-summary
+
+# RELEASE RUN
+# From a clean checkout: make signoff with the sign-off command at the release bars, then the hand-off views
+# with their read-back checks. The command's thread count is pinned so that the run repeats.
+RELEASE_SIGNOFF_FLAGS ?= --release -j 12
+
+.PHONY: release
+release:
+	$(SIGNOFF_MAKE) signoff SIGNOFF_RUN_FLAGS='$(RELEASE_SIGNOFF_FLAGS)'
+	$(SIGNOFF_MAKE) handoff
 
 # SUMMARY
 # Each step with its verdict, the sign-off command's last line and figures, and each own check's figures. A
