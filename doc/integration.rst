@@ -1,16 +1,16 @@
 LODM integration notes
 ======================
 
-LODM is delivered as the hardened block ``lodm_top`` (197.586 x 217.620 um, run F7), which holds four copies of the
-hardened partition ``lodm_slice`` (72.252 x 40.500 um, run B14) in a column on its west edge and 20 register files. Chip
+LODM is delivered as the hardened block ``lodm_top`` (197.586 x 217.620 um), which holds four copies of the
+hardened partition ``lodm_slice`` (72.252 x 40.500 um) in a column on its west edge and 20 register files. Chip
 integration sees ``lodm_top`` only. The partition's views are handed off as well, because the top's flat
 netlist, its GDS and any flat timing run need them.
 
 Ports, registers and the behaviour at them are specified in the interface document, and the function, clocks
-and resets in the specification. These notes give what placing and timing the block needs. Figures name the run
-that made them: F2 is the earlier routed top and B13 the earlier routed partition, "hand-off" is ``make handoff``
-on those two layouts, and F7 and B14 are the present layouts. A figure marked *(refresh)* comes from F2 or B13
-and has not yet been taken again from F7 and B14.
+and resets in the specification. These notes give what placing and timing the block needs. Every figure here
+comes from the release run R3 (release record): ``make signoff`` and ``make handoff`` from a clean checkout,
+which rebuilt both levels to the same layouts as the sign-off runs B14 (partition) and F10 (top). "Hand-off"
+names the read-back checks of ``make handoff`` in that run.
 
 Pins and budgets
 ----------------
@@ -74,7 +74,7 @@ is part of the budget (see Clocks). Inputs are constrained with a BUFx2 driver a
      - held at 0
      - held at 1
 
-The edges hold 528 (west), 548 (east), 86 (north) and 35 (south) signal pins, 1,197 in all (hand-off, F2). The
+The edges hold 528 (west), 548 (east), 86 (north) and 35 (south) signal pins, 1,197 in all (hand-off). The
 minimum delay of every budget is 0. ``apb_paddr[1:0]`` and ``apb_penable`` are not read (the interface
 document, top ports); their pins stand at the north-east and north-west corners.
 
@@ -88,31 +88,39 @@ Clocks
    * - Clock
      - Period
      - Entry
-     - Insertion SS (hand-off)
-     - Insertion TT / FF (hand-off)
+     - Insertion SS (timing model)
+     - Insertion TT / FF (timing model)
      - Limit
    * - ``clk_core``
      - 888.9 ps
      - north edge
-     - 262.5 to 323.4 ps *(refresh)*
-     - 194.2 to 236.3 / 154.4 to 186.0 ps
+     - 268.0 to 341.0 ps
+     - 196.9 to 247.5 / 156.4 to 195.0 ps
      - 595 ps
    * - ``clk_sl0`` .. ``clk_sl3``
      - 1142.9 ps
      - west edge, at the slice
-     - 163.2 to 191.7 ps *(refresh)*
-     - 117.8 to 139.9 / 92.0 to 111.2 ps
+     - 162.0 to 185.6 ps
+     - 118.3 to 135.8 / 93.2 to 107.5 ps
      - 350 ps
    * - ``clk_apb``
      - 10 ns
      - north edge
-     - 58.4 to 63.4 ps *(refresh)*
-     - 43.7 to 47.2 / 35.4 to 38.1 ps
+     - 108.4 to 116.2 ps
+     - 80.6 to 88.3 / 64.5 to 72.4 ps
      - 
 
-The insertion columns are the clock tree paths of the timing models at an ideal input slew, without derates. With
-the 5% derate, flat timing of F2 reaches the last ``clk_core`` sink in 352.1 ps at SS (own check
-``clock_skew_lodm_top``), with 48.6 ps of skew. The clocks are asynchronous to each other, and every crossing is
+The insertion columns are the minimum and maximum clock tree paths of the timing models at the smallest input
+slew of their tables, without derates. With the 5% derate, flat timing reaches the last ``clk_core`` sink in
+366.6 ps at SS with 62.6 ps of skew net of offsets, and every slice clock's last sink in 203.1 to 203.3 ps from its
+port with 10.8 ps of skew (own check ``clock_skew_lodm_top``). Sign-off measured 43.1 ps of ``clk_core`` skew and
+16.5 ps of port skew at SS.
+
+The write clocks of the 20 register files are scheduled 60 ps ahead of the mean register arrival of ``clk_core``,
+for the hold that the register files want at their inputs; their read clocks and every register stay at the
+mean. The offset table (``offset_table.txt`` in the hand-off) lists each of the 40 register-file clock pins with
+its intent, its achieved latency at SS and FF, and the reason. Achieved at SS: write clocks -65.9 to -46.7 ps,
+read clocks -5.3 to +8.2 ps, every pin within 13.3 ps of its intent. The clocks are asynchronous to each other, and every crossing is
 inside the block. In ``shift`` every clock runs at 200 MHz (5 ns).
 
 Resets
@@ -170,15 +178,20 @@ bumps to every cell, macro and partition pin.
      - Run
    * - ``lodm_slice``
      - 1.0%
-     - 0.23% (1.43 mV)
-     - sign-off, B13
+     - VDD 0.40% (2.51 mV), VSS 0.32% (2.02 mV)
+     - sign-off
    * - ``lodm_top``
      - 2.0%
-     - VDD 9.15%, VSS 8.10%, open *(refresh)*
-     - sign-off, F2
+     - VDD 1.69% (10.6 mV), VSS 1.11% (6.98 mV)
+     - sign-off
+   * - ``lodm_top`` at the specification's macro power
+     - 2.0%, 3.0% with a partition's own drop
+     - VDD 1.01%, VSS 0.86%; at most 0.55% at a partition (the top's drop at its pins plus its own)
+     - own check ``ir_check_lodm_top``
 
-The top's drop is open: the kit's typical-only views of the register files carry internal power of their own,
-on top of the specification's 2.0 and 0.6 mW a macro (top sign-off record).
+The sign-off figure counts the register files' own Liberty power (the kit's typical-only views) on top of the
+specification's 2.0 and 0.6 mW a macro, 181 mW for the whole top. The own check gives every register file exactly
+the specification's figure and every other instance its power in the workload.
 
 Scan
 ----
@@ -194,26 +207,59 @@ are stitched after placement, each on one clock.
      - Flops each
    * - 3s and 3s + 1 (partition s)
      - ``clk_sls``
-     - 1,532
+     - 1,377
    * - 3s + 2 (partition s)
      - ``clk_core``
-     - 404
+     - 451
    * - 12 to 15
      - ``clk_core``
-     - 3,960 or 3,961
+     - 3,967 or 3,968
    * - 16
      - ``clk_apb``
      - 80
 
-Chain lengths are from the chain files of B13 and F2 *(refresh)*. The tester drives ``scan_in`` 2 ns after the
+Chain lengths are from the chain files of the release run; its own check ``scan_shift`` shifted through all 3 + 17
+chains (28,770 flops). The tester drives ``scan_in`` 2 ns after the
 edge and strobes ``scan_out`` 2 ns before the next one. The APB ports take the same 2 ns budgets in ``shift``.
 
 Registers
 ---------
 
-The APB address map, the fields and the outcome of conflicting requests are in the interface document
-(Registers, Where requests meet). Every register is 32 bits wide at a byte address, bits 1:0 are ignored, and an
-access takes four ``clk_apb`` cycles while the core runs.
+The fields and the outcome of conflicting requests are in the interface document (Registers, Where requests
+meet). Every register is 32 bits wide at a byte address, bits 1:0 are ignored, and an access takes four
+``clk_apb`` cycles while the core runs. An address that is not listed completes with ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10
+
+   * - Address
+     - Register
+     - Access
+   * - 0x000
+     - ``ID`` (0x4C4F444D)
+     - RO
+   * - 0x010, 0x014
+     - ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - W1C, RW
+   * - 0x020 + 4s, 0x030 + 4s
+     - ``SLICE_CTRL[s]``, ``SLICE_STATUS[s]``
+     - RW, RO
+   * - 0x040 + 32s + 4w
+     - ``EXPECTED_MSI[s][w]``, w = 0 to 4
+     - RW
+   * - 0x054, 0x058, 0x05C + 32s
+     - ``MSI_SELECT[s]``, ``ACCEPTED_MSI[s]``, ``MSI_MISMATCH[s]``
+     - RW, RO, RO
+   * - 0x100 + 4n
+     - ``SLOT_MAP[n]``, n = 0 to 79
+     - RW
+   * - 0x400 + 4c
+     - ``CLIENT[c]``, c = 0 to 127
+     - RW
+   * - 0x600, 0x610, 0x620 + 4p
+     - ``PORT_STATUS[p]``, ``OVERRUN_COUNT[p]``, ``JC_ERROR_COUNT[p]``
+     - RO
 
 Cell mix
 --------
@@ -223,16 +269,16 @@ Cell mix
 
    * - Figure
      - Limit
-     - ``lodm_slice`` (B13)
-     - ``lodm_top`` (F2)
+     - ``lodm_slice``
+     - ``lodm_top``
    * - hold buffers, share of standard-cell area
      - 8% partition, 10% top
-     - 2.07% *(refresh)*
-     - 8.42% *(refresh)*
+     - 1.91% (377 cells)
+     - 1.80% (2,845 cells)
    * - SLVT share of cells
      - 28%
-     - 0.14% *(refresh)*
-     - 0.9% *(refresh)*
+     - 0.16% (13 of 8,148)
+     - 1.33% (936 of 70,363)
 
 Views
 -----
@@ -292,7 +338,7 @@ The constraint files source the sign-off command's ``sdc.tcl`` for ``at_mean_arr
 timer needs in the same place or replaced by a fixed reference. ``MANIFEST.sha256`` lists every view with its
 digest.
 
-Results of the read-back on F2 and B13 (hand-off, 45 s on 4 threads) *(refresh)*:
+Results of the read-back in the release run (``make handoff``, 48 s on 8 threads):
 
 .. list-table::
    :header-rows: 1
@@ -304,14 +350,14 @@ Results of the read-back on F2 and B13 (hand-off, 45 s on 4 threads) *(refresh)*
    * - LEF and Liberty, top
      - pass, 1,197 signal pins and 2,396 arc sets at each corner
    * - LEF and Liberty, partition
-     - pass, 496 signal pins and 994 arc sets at each corner
+     - pass, 545 signal pins and 1,092 arc sets at each corner
    * - netlists against the databases
-     - pass, with 81,136 instances and 84,048 nets (top), 113,240 and 115,620 (flat), 8,027 and 8,389
+     - pass, with 70,387 instances and 73,476 nets (top), 102,975 and 105,392 (flat), 8,148 and 8,524
        (partition)
    * - top model against flat timing, SS / TT / FF
-     - pass at 1,181 ports, setup within 0.88 / 0.90 / 0.86 ps, hold within 0.70 / 0.82 / 0.71 ps
+     - pass at 1,181 ports, setup within 0.98 / 1.20 / 1.01 ps, hold within 1.00 / 1.05 / 0.88 ps
    * - partition model against flat timing, SS / TT / FF
-     - pass at 491 ports, setup within 0.25 / 0.16 / 0.14 ps, hold within 0.17 / 0.10 / 0.12 ps
+     - pass at 540 ports, setup within 0.21 / 0.15 / 0.15 ps, hold within 0.14 / 0.08 / 0.10 ps
 
 The models' port checks carry the block's 5% derate already, while their clock-to-output arcs and clock tree
 paths carry none and take the integrator's derate like any cell delay. With the block's derates applied on both
@@ -323,9 +369,9 @@ most ports (case ``model_fast_from_slow``), so 5 ps separates the two.
 Open
 ----
 
-- The top is not signed off. Its static IR drop and its mutant score (25 of 30 caught, against 26) stand open
-  (top sign-off record). Every figure
-  marked *(refresh)* is taken again from the final layouts.
+- Both levels are signed off (SIGNOFF PASS at the release bars in R3). The top's hold slack at FF is +3.4 ps
+  (sign-off) and +9.5 ps in flat timing across the hierarchy, a small margin for the integrator's own derates.
+- A JC report that steps Cm by 2 through inversion is counted as bad and not decoded (specification, JC decode).
 - The register files are the kit's stand-ins, with a typical view only and no layout, so the GDS holds empty
   cells in their place and their timing is the typical view derated by 10% either way at every corner.
 - No timing model of the ``shift`` mode is written, and the hand-off checks read the ``shift`` constraints only
@@ -333,4 +379,5 @@ Open
 - The models carry the reset bounds as clock checks (see Resets).
 - The top's abstract obstructs M1 to M5 over the keep-out like the rest of the die. If the chip places the
   monitor's cells or wiring there, the abstract needs the keep-out cut out of those obstructions.
-- DRC and LVS of the handed-off GDS are sign-off's (F2: 0 and pass); the hand-off checks do not repeat them.
+- DRC and LVS of the handed-off GDS are sign-off's (R3: 0 violations and pass at both levels); the hand-off checks
+  do not repeat them.

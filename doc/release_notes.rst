@@ -1,0 +1,79 @@
+LODM release notes
+==================
+
+Release 1.0
+-----------
+
+Tag ``v1.0``. The release run R3 (release record) built everything below from a clean checkout of commit
+RELEASE_RUN_COMMIT with ``make release`` (flow on 8 threads, the sign-off command on 12); the commits after it
+up to the tag change only the run record, these notes and the README.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The block ``lodm_top`` (197.586 x 217.620 um) with four copies of the partition ``lodm_slice``
+  (72.252 x 40.500 um) and 20 register files, in ASAP7 at 1.125 GHz (``clk_core``), 875 MHz (``clk_sl0`` to
+  ``clk_sl3``) and 100 MHz (``clk_apb``).
+- RTL (one module per file), the self-checking testbench with its 12 runs, the Python reference model, the
+  constraints of both modes (``func``, ``shift``) at both levels, and the flow from RTL to GDS.
+- Hand-off views, built by ``make handoff`` into ``build/handoff``: GDS of both levels (the top merged with the
+  partitions; the register files are empty cells, as the kit has no layout for them), LEF abstracts of both
+  levels, Liberty timing models of both levels at SS, TT and FF, the final netlists (the top with the partitions
+  as black boxes, and flat), SPEF of both levels, the SDC of both modes as signed off, and the offset table. Each
+  view is read back once by ``make handoff``; ``make test-handoff-checks`` shows each read-back failing on a
+  spoiled view. The digests of the views of R3 are in the release record.
+- Documents: the specification, the interface, the crossing notes, the design review table, the integration
+  notes, and the run records.
+
+Verdicts
+~~~~~~~~
+
+From R3, the sign-off command at its release bars (``--release``), with an empty pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``lodm_slice``
+     - SIGNOFF PASS: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   * - ``lodm_top``
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check of ``make signoff`` passed in the same run: flat timing across the hierarchy in both modes at SS
+and FF, scan shift through all 3 + 17 chains, the four-state run of the control outputs, insertion and skew net
+of offsets, hold-buffer, SLVT and utilization shares at both levels, and the static IR drop at the
+specification's macro power. The hand-off read-back passed for every view.
+
+Main figures (R3)
+~~~~~~~~~~~~~~~~~
+
+- Client payload at the fabric ports 446.3 Gb/s (at least 421).
+- Setup at SS with 5% OCV: top +42.3 ps, partition +115.0 ps; hold at FF: top +3.4 ps, partition +7.3 ps; flat
+  across the hierarchy +41.9 ps setup at SS and +9.5 ps hold at FF.
+- ``clk_core`` insertion 366.6 ps (at most 595), skew 62.6 ps net of offsets (at most 100); slice clocks
+  203.1 to 203.3 ps (at most 350), skew 10.8 ps.
+- Static IR drop: partition 0.40%; top 1.69% VDD and 1.11% VSS with the register files' own Liberty power, and
+  1.01% and 0.86% at the specification's macro power (own check).
+- Hold buffers 1.91% and 1.80% of standard-cell area; SLVT 0.16% and 1.33% of cells.
+- Mutants 26 of 30 and 17 of 20 at both levels; coverage 100% / 100% (partition) and 99.2% / 98.8% (top), lines
+  and branches.
+- Die area 2,926 um2 (at most 3,351) and 42,999 um2 (at most 43,294).
+
+Open items
+~~~~~~~~~~
+
+- A JC report that steps Cm by +2 or -2 through inversion is not decoded: it is counted as bad and the slot keeps
+  its Cm until the next report without a step, so a client runs on a wrong Cm meanwhile. The inversion
+  patterns of the line standard's table could not be read here (specification, JC decode).
+- The top's hold slack at FF is +3.4 ps at sign-off (+9.5 ps in flat timing across the hierarchy), a small margin
+  for any derate that the chip adds.
+- The register files are the kit's stand-ins: a typical view only, derated 10% either way at every corner, and no
+  layout. Every figure that rests on them (register-file timing, power, the top's IR drop at sign-off) is an
+  estimate.
+- No timing model of the ``shift`` mode is written; the ``shift`` constraints are read by sign-off only.
+- The timing models carry the reset bounds as clock checks, which are tighter than the block's constraints
+  (integration notes, Resets).
+- The top's abstract obstructs every layer over the whole die, the monitor keep-out included.
+- The slice-data inputs keep 1,210 hold cells (hold classes of F10, the layout that R3 rebuilt), because the
+  specification gives those ports no input hold budget.
