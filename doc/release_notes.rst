@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Tag ``v1.0``. The release run R3 (release record) built everything below from a clean checkout of commit
-RELEASE_RUN_COMMIT with ``make release`` (flow on 8 threads, the sign-off command on 12); the commits after it
+2324090 with ``make release`` (flow on 8 threads, the sign-off command on 12); the commits after it
 up to the tag change only the run record, these notes and the README.
 
 What the release holds

@@ -1,0 +1,225 @@
+Release run of 1.0
+==================
+
+The release run builds everything from a clean checkout: a fresh clone of the commit in a folder beside the
+working copy, with an empty build folder, then ``make release NUM_CORES=8`` (``make signoff`` with the sign-off
+command at its release bars, ``--release -j 12``, then ``make handoff``), then the failing cases of the hand-off
+read-back and of the offset table (``make test-handoff-checks test-offset-table-top``). Three runs were made; R3
+is the release.
+
+R1 and R2
+---------
+
+- R1, commit 597aaf7, ``make signoff`` with ``--release --record``: both levels were rebuilt from the RTL to GDS
+  in under six minutes, and their final DEFs equal those of B14 and F10 line for line, comment lines aside.
+  The sign-off command refused both runs at once (``SIGNOFF ERROR: CI and releases compare figures with the
+  record; write it in a run of your own``), so the own checks that read its outputs (flat timing, scan shift,
+  clock skew, IR) could not run and failed. The release flags are now ``--release`` alone; the release bars
+  compare the figures with ``runs/signoff.csv`` themselves.
+- R2, commit 597aaf7, ``make signoff`` with ``--release -j 12`` and ``make handoff``: SIGNOFF PASS at both levels,
+  every own check passed, every hand-off read-back passed; 44 min 41 s for ``make signoff``, 47 s for the
+  hand-off. The offset table then gave no reason for its offsets and did not count the sinks at the mean, so the
+  table was extended before the release run, together with the ``release`` target and the documents.
+
+R3, the release
+---------------
+
+Commit 2324090, started 2026-12-23 19:33 UTC; ``make release`` took 47 min 28 s and the failing
+cases 1 min 5 s.
+
+Verdicts (the sign-off command's last lines)::
+
+    SIGNOFF PASS lodm_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lodm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ==== 0 failed steps
+
+The release bars' record check passed its 19 items at each level: the 17 recorded figures equal those in
+``runs/signoff.csv`` (B14 and F10), so the run changes no recorded figure.
+
+Sign-off excerpts, partition::
+
+    setup/func/SS        0.20497 ns, u_fifo.read_address_q[2]$_DFFE_PP_/QN to u_writer.jc_ok_q$_DFF_P_/D
+    output_setup/func/SS 0.11499 ns, u_writer.bw_addr_q[4]$_DFF_P_/QN to bw_addr[4]
+    hold/func/FF         0.007288 ns, cfg_msi[42] to u_config.config_hold_q[42]$_DFF_P_/D
+    port_skew/func/SS    clk_sl 3.6 ps, clk_core 3.2 ps
+    ir                   VDD 0.39905 %, 2.51 mV; VSS 0.32032 %, 2.02 mV (at most 1)
+    drc / lvs            258 rules, 0 violations / 0 shorts, 0 of 8526 nets open
+    mutants              26 of 30, control 17 of 20; coverage 417 of 417 lines, 177 of 177 branches
+    size                 6812 cells, buffers and ties aside (synthesis 6817); placed 8148
+
+Sign-off excerpts, top::
+
+    setup/func/SS        0.042285 ns, u_scheduler.g_queue[0].u_queue.head_bank[3]/QN to u_scheduler.rank_pairs[2]/D
+    output_setup/func/SS 0.080636 ns, u_outbuf0.fabric_data[6]/QN to fp0_data[6]
+    hold/func/FF         0.00342 ns, sl0_data[4] to u_slice0/in_data[4]
+    clocks               latency 316.5 ps, skew 43.1 ps, port skew clk_core 16.5 ps at SS (at most 44.4)
+    ir                   VDD 1.6886 %, 10.6 mV; VSS 1.1073 %, 6.98 mV (at most 2), 181 mW
+    drc / lvs            258 rules, 0 violations / 0 shorts, 0 of 73478 nets open
+    mutants              26 of 30 (1 more proved equivalent), control 17 of 20
+    coverage             1359 of 1370 lines, 505 of 511 branches
+    size                 49938 cells, buffers and ties aside (synthesis 50060); placed 70363; all levels 77186
+
+The top's worst hold path is the slice data from its input port to the partition's pin, the class that the
+specification's zero input hold budget leaves to hold cells.
+
+Own checks (``make signoff`` summary):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+   * - ``flat_timing_func_SS`` / ``_FF``
+     - ``clk_core`` setup +41.9 ps at SS, hold +9.5 ps at FF; slice clocks setup +208.3 ps or more, hold +9.2 ps;
+       ``clk_apb`` setup +710.6 ps, hold +10.5 ps
+   * - ``flat_timing_shift_SS`` / ``_FF``
+     - ``clk_core`` setup +579.2 ps, hold +9.5 ps; every clock meets
+   * - ``clock_skew_lodm_top``
+     - ``clk_core`` 366.6 ps, skew 62.6 ps, 17,798 sinks, 40 of them offset; ``clk_sl0`` to ``clk_sl3`` 203.1 to
+       203.3 ps, skew 10.8 ps
+   * - ``scan_shift_lodm_slice`` / ``_top``
+     - 3 chains and 3,205 flops; 17 chains and 28,770 flops; none failed
+   * - ``four_state_lodm_top``
+     - 349,610 control samples, none unknown
+   * - ``hold_share_*``
+     - 1.91% (377 cells), 1.80% (2,845 cells)
+   * - ``slvt_share_*``
+     - 0.16%, 1.33%
+   * - ``utilization_*``
+     - placed 60.81% and 58.25%, final 63.57% and 59.66%
+   * - ``ir_check_lodm_top``
+     - VDD 1.008% (6.35 mV), VSS 0.860%; partitions at most 0.554% (``u_slice1`` VDD)
+
+Offset table (``make offset-table-top``, copied into the hand-off)::
+
+    mean register arrival of clk_core: 316.8 ps at SS, 181.6 ps at FF
+    sink                                          intent_ps  achieved_ps  error_ps achieved_ff_ps  class
+    u_bank0_hi.u_macro/wclk                           -60.0        -56.0       4.0        -29.5  write
+    u_bank0_lo.u_macro/wclk                           -60.0        -57.5       2.5        -31.1  write
+    u_bank1_hi.u_macro/wclk                           -60.0        -57.9       2.1        -35.2  write
+    u_bank1_lo.u_macro/wclk                           -60.0        -52.2       7.8        -35.6  write
+    u_bank2_hi.u_macro/wclk                           -60.0        -61.1      -1.1        -32.1  write
+    u_bank2_lo.u_macro/wclk                           -60.0        -65.6      -5.6        -40.5  write
+    u_bank3_hi.u_macro/wclk                           -60.0        -65.9      -5.9        -39.4  write
+    u_bank3_lo.u_macro/wclk                           -60.0        -65.6      -5.6        -39.0  write
+    u_bank4_hi.u_macro/wclk                           -60.0        -64.1      -4.1        -41.3  write
+    u_bank4_lo.u_macro/wclk                           -60.0        -63.7      -3.7        -40.8  write
+    u_bank5_hi.u_macro/wclk                           -60.0        -62.5      -2.5        -33.9  write
+    u_bank5_lo.u_macro/wclk                           -60.0        -61.2      -1.2        -32.8  write
+    u_bank6_hi.u_macro/wclk                           -60.0        -46.7      13.3        -30.5  write
+    u_bank6_lo.u_macro/wclk                           -60.0        -48.9      11.1        -31.6  write
+    u_bank7_hi.u_macro/wclk                           -60.0        -59.2       0.8        -33.7  write
+    u_bank7_lo.u_macro/wclk                           -60.0        -59.8       0.2        -32.1  write
+    u_bank0_hi.u_macro/rclk                             0.0         -3.9      -3.9         -2.3  read
+    u_bank0_lo.u_macro/rclk                             0.0         -3.2      -3.2         -3.3  read
+    u_bank1_hi.u_macro/rclk                             0.0          0.4       0.4         -3.7  read
+    u_bank1_lo.u_macro/rclk                             0.0          0.4       0.4         -0.7  read
+    u_bank2_hi.u_macro/rclk                             0.0         -1.2      -1.2          0.0  read
+    u_bank2_lo.u_macro/rclk                             0.0         -1.0      -1.0          0.4  read
+    u_bank3_hi.u_macro/rclk                             0.0          8.2       8.2          2.4  read
+    u_bank3_lo.u_macro/rclk                             0.0          3.5       3.5         -1.0  read
+    u_bank4_hi.u_macro/rclk                             0.0         -4.4      -4.4         -3.3  read
+    u_bank4_lo.u_macro/rclk                             0.0         -5.3      -5.3         -4.1  read
+    u_bank5_hi.u_macro/rclk                             0.0          3.0       3.0          5.9  read
+    u_bank5_lo.u_macro/rclk                             0.0          6.3       6.3          9.2  read
+    u_bank6_hi.u_macro/rclk                             0.0          0.2       0.2          0.5  read
+    u_bank6_lo.u_macro/rclk                             0.0          0.4       0.4          2.9  read
+    u_bank7_hi.u_macro/rclk                             0.0         -5.3      -5.3         -1.6  read
+    u_bank7_lo.u_macro/rclk                             0.0         -3.0      -3.0         -1.5  read
+    u_engine0.u_context.u_macro/wclk                  -60.0        -49.6      10.4        -31.6  write
+    u_engine1.u_context.u_macro/wclk                  -60.0        -60.6      -0.6        -31.9  write
+    u_engine2.u_context.u_macro/wclk                  -60.0        -61.5      -1.5        -33.3  write
+    u_engine3.u_context.u_macro/wclk                  -60.0        -47.9      12.1        -31.6  write
+    u_engine0.u_context.u_macro/rclk                    0.0         -2.1      -2.1         -2.6  read
+    u_engine1.u_context.u_macro/rclk                    0.0         -1.8      -1.8         -1.2  read
+    u_engine2.u_context.u_macro/rclk                    0.0          2.6       2.6          2.7  read
+    u_engine3.u_context.u_macro/rclk                    0.0          1.7       1.7          4.1  read
+
+    clk_apb      88 register clock pins of the top at the mean, 0 offset
+    clk_core  15874 register clock pins of the top at the mean, 0 offset
+    clk_sl0       0 register clock pins of the top at the mean, 0 offset
+    clk_sl1       0 register clock pins of the top at the mean, 0 offset
+    clk_sl2       0 register clock pins of the top at the mean, 0 offset
+    clk_sl3       0 register clock pins of the top at the mean, 0 offset
+    partitions: no offset list; their registers, every clk_slN register among them, stay at the mean of their own tree
+    register files: 40 clock pins listed above, 20 of them offset
+    why u_bank*_*.u_macro/wclk (write): hold at the register-file inputs (50 ps at every corner): 1,150 hold cells with the write clock at the mean; the writes had at least 381 ps of setup at SS
+    why u_engine*.u_context.u_macro/wclk (write): hold at the register-file inputs (50 ps at every corner): 1,150 hold cells with the write clock at the mean; the writes had at least 381 ps of setup at SS
+    why u_bank*_*.u_macro/rclk (read): at the mean: the bank read convergence had 242 ps of setup at placement, so no class gains from moving it
+    why u_engine*.u_context.u_macro/rclk (read): at the mean: an earlier read clock gives the context loop (21.0 ps) what it takes from the read enable (36.0 ps)
+
+Hand-off read-back (``make handoff``)::
+
+    handoff_gds_check: PASS lodm_slice: 72.252 x 40.500 um, 95 cells placed
+    handoff_gds_check: PASS lodm_top: 197.586 x 217.620 um, 272 cells placed, lodm_slice x 4, fakeregfile_128x64 x 16 (empty), fakeregfile_32x46 x 4 (empty)
+    handoff_views_check: lodm_slice abstract: 545 signal pins, supplies VDD on M6, VSS on M6, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 RVTN RVTP SLVTN SLVTP
+    handoff_views_check: lodm_slice SS timing view: 545 pins, 1092 arc sets, 0.63 V, 100.0 C
+    handoff_views_check: lodm_slice TT timing view: 545 pins, 1092 arc sets, 0.70 V, 25.0 C
+    handoff_views_check: lodm_slice FF timing view: 545 pins, 1092 arc sets, 0.77 V, 0.0 C
+    handoff_views_check: PASS lodm_slice
+    handoff_views_check: lodm_top abstract: 1197 signal pins, supplies VDD on M9, VSS on M9, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+    handoff_views_check: lodm_top SS timing view: 1197 pins, 2396 arc sets, 0.63 V, 100.0 C
+    handoff_views_check: lodm_top TT timing view: 1197 pins, 2396 arc sets, 0.70 V, 25.0 C
+    handoff_views_check: lodm_top FF timing view: 1197 pins, 2396 arc sets, 0.77 V, 0.0 C
+    handoff_views_check: PASS lodm_top
+    handoff_netlist_check: PASS lodm_slice.v: 8148 instances, 8524 nets, the same in the netlist and the routed database
+    handoff_netlist_check: PASS lodm_top.v: 70387 instances, 73476 nets, the same in the netlist and the routed database
+    handoff_netlist_check: PASS lodm_top_flat.v: 102975 instances, 105392 nets, the same in the netlist and the routed database
+    handoff_model_check: PASS lodm_slice_slow: 540 ports, setup within -0.21 ps, hold within -0.14 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_slow: 1181 ports, setup within -0.98 ps, hold within +1.00 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_slice_typical: 540 ports, setup within -0.15 ps, hold within -0.08 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_typical: 1181 ports, setup within -1.20 ps, hold within +1.05 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_slice_fast: 540 ports, setup within -0.15 ps, hold within -0.10 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_fast: 1181 ports, setup within -1.01 ps, hold within +0.88 ps (tolerance 5 ps)
+
+Failing cases (``make test-handoff-checks test-offset-table-top``)::
+
+    ok   tests/cases/handoff/flat_without_partition.sh: netlist_lodm_top_flat: instances missing from the netlist
+    ok   tests/cases/handoff/gds_partition_missing.sh: gds_lodm_top: placements of lodm_slice
+    ok   tests/cases/handoff/lef_without_power_pin.sh: views_lodm_top: no POWER pin
+    ok   tests/cases/handoff/lib_cut_short.sh: views_lodm_top: TT timing view does not read
+    ok   tests/cases/handoff/model_fast_from_slow.sh: model_lodm_top_fast: faults over
+    ok   tests/cases/handoff/model_pin_renamed.sh: model_lodm_slice_slow: in the model
+    ok   tests/cases/handoff/netlist_swapped_pins.sh: netlist_lodm_top: nets of the database not in the netlist
+    ok   tests/cases/offset_table/beyond_limit.txt: outside +-120 ps
+    ok   tests/cases/offset_table/missed_intent.txt: off its intent
+    ok   tests/cases/offset_table/no_reason.txt: no reason for its offset
+    ok   tests/cases/offset_table/port_register.txt: offset on a port register
+    ok   tests/cases/offset_table/synchronizer.txt: offset on a synchronizer
+
+Views of R3 (``MANIFEST.sha256``, written by ``make handoff``). The GDS files carry the time that they were
+written, so their digests differ from run to run; every other view of R3 equals that of R2 but the offset table, which gained its
+reasons::
+
+    2f82ba627bebd5d50798cc5ff87a107a0f4b20afea888dfd3837db6c2512ad23  lodm_slice.gds
+    bae4f94c0e8b81da3fd0c449a247a7114e8bd4d0e6ab63799be276579faa81cc  lodm_top.gds
+    e62cf532ded039c0157ad2fdf38545e9e42c911a946233c4c9f55ea52e901523  lodm_slice.lef
+    20f5515c10f7ce63ec642789b038c2855333616ebec129edc55c766f462db62d  lodm_top.lef
+    69c839386de6c4a5c660f4b466de2ccb4abaa1de15b472329b27d9000b2beea3  lodm_slice_slow.lib
+    6a560805f819e737843b1a84f68f64b86fc7417baa398d54bf5c0cad43b751f4  lodm_top_slow.lib
+    02fba6c0fb2d7d630df360440d36e640b7f28383eff26de91a625a0a639c2d6b  lodm_slice_typical.lib
+    6e520e9a77ebf742ba7debbb4ad801044e1958f1f51963cadc9cbd5cf50c9636  lodm_top_typical.lib
+    02cef9f610ff0022e6f1dea81a525cd85b2cd50ac6593ad239975917efc85739  lodm_slice_fast.lib
+    05e01afb8109cefe47a995c5dd15cb55a380aed442889ad250d522423e44fa49  lodm_top_fast.lib
+    f6dbc0340f2b73a587cd658fd782d03d2d87546245d8d8d8fafae9bdf351dfe5  lodm_slice.v
+    43ccae79b4f97743906529783e10f66055b4df2acc8d059c3f47851dcad117d8  lodm_top.v
+    6379450fb3588e71cbaec18f8a78b406c97c1069fd91eebcb5abcd3df3454d94  lodm_top_flat.v
+    b241249a5236849cd213fbbe8e4b4f17366ffdd321593d54f8e3813c66bd4e05  lodm_slice.spef
+    f8bedda58a8224896fda320e3fc8dd7ebd8256de49a5b7d778b29fa2a8deef1c  lodm_top.spef
+    c8bbf794e4df360f4467751d732f8728a00bb2ce9f6999c8e57c88af1715eda3  offset_table.txt
+    245731015aa7cc7233b3dc600454b005d6252298964fdccaeb274ccbff3e6458  sdc/lodm_slice.func.sdc
+    7930ec86b6a296eaf7ec2c8f50d2cac2e3017cd3238210b16b6170293d3e8c9d  sdc/lodm_slice.common.sdc
+    27c7df9e475f82ccf77a5a3a334832df05a9c9c3787b96a20700d569808423f2  sdc/lodm_slice.shift.sdc
+    7618f03787a7b0eb47ce0a8c568a5cfa607f82103a3825f010a316b3584be9f3  sdc/lodm_top.func.sdc
+    b169f1c8fdf64a7bd39d2c917598b43115508a7a66fc85dd36e5ccb97441efe3  sdc/lodm_top.common.sdc
+    172d2cd2cca83b5e62a85a7f264a0e8f0a28840db42b0f121d6dd7ad4d2b3db0  sdc/lodm_top.shift.sdc
+    762fe2cb429b69f7b22cd1972e802389d42867f9016b3c209e9e343692959f7e  sdc/lodm_top.shift_ports.sdc
+
+Against the README
+------------------
+
+Every figure in the README's table and text was compared with R3's summary, its sign-off reports and its offset
+table, and each one is equal (the README was written from R2, whose summary equals R3's in every figure but the
+bench's simulation time). The integration notes' insertion figures, pin counts and read-back results were taken
+from R2's views and checks, and R3's views carry the same digests and its checks the same results. No difference
+was found, so nothing was changed before the tag.
