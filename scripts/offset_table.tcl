@@ -49,7 +49,7 @@ proc synchronizer {name prefixes} {
 
 # TABLE
 # Latency at a pin against the mean register arrival of clk_core at the same corner. The intent holds at SS;
-# the FF column is given for the hold that it moves.
+# at FF it is scaled by the ratio of the mean arrivals, and both corners are held to the same tolerance.
 set limit 120.0
 set tolerance 20.0
 set faults {}
@@ -59,9 +59,13 @@ foreach scene {slow fast} {
   dict set means $scene [mean_of [dict values [domain_latencies clk_core $scene]]]
 }
 set lines {}
-lappend lines [format "mean register arrival of clk_core: %.1f ps at SS, %.1f ps at FF" \
-  [dict get $means slow] [dict get $means fast]]
-lappend lines [format "%-44s %10s %12s %9s %12s" sink intent_ps achieved_ps error_ps achieved_ff_ps]
+# The intent holds at SS. At FF the tree is faster by the ratio of the mean arrivals, and so is the intent.
+set ff_scale [expr {[dict get $means fast] / [dict get $means slow]}]
+lappend lines [format "mean register arrival of clk_core: %.1f ps at SS, %.1f ps at FF; FF intent = SS intent x %.3f" \
+  [dict get $means slow] [dict get $means fast] $ff_scale]
+lappend lines "offsets in ps against the mean; latency_* is the achieved latency from the clock port"
+lappend lines [format "%-40s %7s %8s %6s %9s %11s %8s %10s %10s" sink intent achieved error intent_ff achieved_ff \
+  error_ff latency_ss latency_ff]
 dict for {name intent} $sinks {
   set pin [get_pins $name]
   set cell [get_full_name [get_cells -of_objects $pin]]
@@ -69,13 +73,20 @@ dict for {name intent} $sinks {
   set fast [pin_latency $pin clk_core fast]
   if {$slow eq "" || $fast eq ""} {
     lappend faults "$name: clk_core does not reach it"
-    lappend lines [format "%-44s %10.1f %12s" $name $intent "none"]
+    lappend lines [format "%-40s %7.1f %8s" $name $intent "none"]
     continue
   }
   set achieved [expr {$slow - [dict get $means slow]}]
   set error [expr {$achieved - $intent}]
-  lappend lines [format "%-44s %10.1f %12.1f %9.1f %12.1f" $name $intent $achieved $error \
-    [expr {$fast - [dict get $means fast]}]]
+  set intent_ff [expr {$intent * $ff_scale}]
+  set achieved_ff [expr {$fast - [dict get $means fast]}]
+  set error_ff [expr {$achieved_ff - $intent_ff}]
+  lappend lines [format "%-40s %7.1f %8.1f %6.1f %9.1f %11.1f %8.1f %10.1f %10.1f" $name $intent $achieved $error \
+    $intent_ff $achieved_ff $error_ff $slow $fast]
+  if {abs($error_ff) > $tolerance} {
+    lappend faults [format "%s: achieved %.1f ps at FF is off its intent %.1f ps by more than %.0f ps" \
+      $name $achieved_ff $intent_ff $tolerance]
+  }
   if {abs($intent) > $limit} {
     lappend faults [format "%s: intent %.1f ps is outside +-%.0f ps" $name $intent $limit]
   }
@@ -114,9 +125,9 @@ if {![info exists ::env(REASONS)] || ![file readable $::env(REASONS)]} {
   }
   close $channel
 }
-set table_lines [lrange $lines 0 1]
-set index 2
-lset table_lines 1 "[lindex $table_lines 1]  class"
+set table_lines [lrange $lines 0 2]
+set index 3
+lset table_lines end "[lindex $table_lines end]  class"
 dict for {name intent} $sinks {
   set line [lindex $lines $index]
   incr index
