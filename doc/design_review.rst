@@ -141,3 +141,9 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - Sticky overflow bit in the status, ``SLICE_STATUS`` bit 5, ``IRQ_STATUS`` bit 20+s. ``FIFO_DEPTH`` 8, so
        that the partition with the new state stays within its die.
      - bench runs ``overflow`` and ``drift``
+   * - F4
+     - The specification asked for three OMFI readings to regain multiframe. The tracker keeps its count through
+       a loss of frame, so when that count still agrees it is in multiframe after the second reading.
+     - low
+     - The specification states both cases; the RTL is unchanged.
+     - bench run ``alarms`` (three readings after a wrong kept count); the case of two readings is not tested

@@ -179,11 +179,13 @@ Frame tracker
   after 8 consecutive frames in frame.
 
 OMFI tracker
-  While in frame, the OMFI of each frame is read in row 4 and compared with the previous frame's plus one,
-  modulo 20. Out of multiframe, two consecutive frames whose OMFI each equal the previous frame's plus one bring the slice
-  in multiframe, so three OMFI readings are needed. Values 20 to 31 are never consistent. In multiframe, five
-  consecutive inconsistent frames take it out; in between, the tracker keeps its own count. Out of frame also means
-  out of multiframe. The OMFI of a frame is known only in its row 4, so each frame is tagged with the predicted OMFI
+  While in frame, the OMFI of each frame is read in row 4 and compared with the tracker's own count, which
+  advances by one, modulo 20, at every frame start. Out of multiframe, two consecutive frames whose OMFI equals the
+  count bring the slice in multiframe, and an OMFI that differs becomes the count. Values 20 to 31 are never
+  consistent. In multiframe, five consecutive inconsistent frames take it out; in between, the tracker keeps its
+  own count. Out of frame also means out of multiframe, but the count goes on. After reset, or when the kept count
+  is wrong, three OMFI readings in frame are needed; when the count kept through a loss of frame still agrees, two
+  are enough. The OMFI of a frame is known only in its row 4, so each frame is tagged with the predicted OMFI
   (previous plus one). The slice writes words only from the first frame that starts in multiframe.
 
 Slot and round tags
