@@ -8,7 +8,7 @@ netlist, its GDS and any flat timing run need them.
 
 Ports, registers and the behaviour at them are specified in the interface document, and the function, clocks
 and resets in the specification. These notes give what placing and timing the block needs. Every figure here
-comes from the release run R3 (release record): ``make signoff`` and ``make handoff`` from a clean checkout,
+comes from the release run R5 (release record): ``make signoff`` and ``make handoff`` from a clean checkout,
 which rebuilt both levels to the same layouts as the sign-off runs B14 (partition) and F10 (top). "Hand-off"
 names the read-back checks of ``make handoff`` in that run.
 
@@ -114,14 +114,16 @@ The insertion columns are the minimum and maximum clock tree paths of the timing
 slew of their tables, without derates. With the 5% derate, flat timing reaches the last ``clk_core`` sink in
 366.6 ps at SS with 62.6 ps of skew net of offsets, and every slice clock's last sink in 203.1 to 203.3 ps from its
 port with 10.8 ps of skew (own check ``clock_skew_lodm_top``). Sign-off measured 43.1 ps of ``clk_core`` skew and
-16.5 ps of port skew at SS.
+16.5 ps of port skew at SS. The clocks are asynchronous to each other, and every crossing is inside the block.
+In ``shift`` every clock runs at 200 MHz (5 ns).
 
 The write clocks of the 20 register files are scheduled 60 ps ahead of the mean register arrival of ``clk_core``,
 for the hold that the register files want at their inputs; their read clocks and every register stay at the
 mean. The offset table (``offset_table.txt`` in the hand-off) lists each of the 40 register-file clock pins with
-its intent, its achieved latency at SS and FF, and the reason. Achieved at SS: write clocks -65.9 to -46.7 ps,
-read clocks -5.3 to +8.2 ps, every pin within 13.3 ps of its intent. The clocks are asynchronous to each other, and every crossing is
-inside the block. In ``shift`` every clock runs at 200 MHz (5 ns).
+its intended and achieved offset at SS and at FF (where the intent is scaled by the ratio of the mean arrivals),
+its latency from the clock port at both corners, and the reason. Achieved at SS: write clocks -65.9 to -46.7 ps,
+read clocks -5.3 to +8.2 ps, every pin within 13.3 ps of its intent; at FF, where the intent of the write clocks is
+-34.4 ps, -41.3 to -29.5 ps and -4.1 to +9.2 ps, every pin within 9.2 ps of its intent.
 
 Resets
 ------
@@ -369,7 +371,7 @@ most ports (case ``model_fast_from_slow``), so 5 ps separates the two.
 Open
 ----
 
-- Both levels are signed off (SIGNOFF PASS at the release bars in R3). The top's hold slack at FF is +3.4 ps
+- Both levels are signed off (SIGNOFF PASS at the release bars in R5). The top's hold slack at FF is +3.4 ps
   (sign-off) and +9.5 ps in flat timing across the hierarchy, a small margin for the integrator's own derates.
 - A JC report that steps Cm by 2 through inversion is counted as bad and not decoded (specification, JC decode).
 - The register files are the kit's stand-ins, with a typical view only and no layout, so the GDS holds empty
@@ -379,5 +381,5 @@ Open
 - The models carry the reset bounds as clock checks (see Resets).
 - The top's abstract obstructs M1 to M5 over the keep-out like the rest of the die. If the chip places the
   monitor's cells or wiring there, the abstract needs the keep-out cut out of those obstructions.
-- DRC and LVS of the handed-off GDS are sign-off's (R3: 0 violations and pass at both levels); the hand-off checks
+- DRC and LVS of the handed-off GDS are sign-off's (R5: 0 violations and pass at both levels); the hand-off checks
   do not repeat them.

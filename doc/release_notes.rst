@@ -4,9 +4,9 @@ LODM release notes
 Release 1.0
 -----------
 
-Tag ``v1.0``. The release run R3 (release record) built everything below from a clean checkout of commit
-2324090 with ``make release`` (flow on 8 threads, the sign-off command on 12); the commits after it
-up to the tag change only the run record, these notes and the README.
+Tag ``v1.0``. The release run R5 (release record) built everything below from a clean checkout of commit
+24fdbcc with ``make release`` (flow on 8 threads, the sign-off command on 12); the commits after it
+up to the tag change only the run records, these notes, the integration notes and the README.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -21,14 +21,14 @@ What the release holds
   levels, Liberty timing models of both levels at SS, TT and FF, the final netlists (the top with the partitions
   as black boxes, and flat), SPEF of both levels, the SDC of both modes as signed off, and the offset table. Each
   view is read back once by ``make handoff``; ``make test-handoff-checks`` shows each read-back failing on a
-  spoiled view. The digests of the views of R3 are in the release record.
+  spoiled view. The digests of the views of R5 are in the release record.
 - Documents: the specification, the interface, the crossing notes, the design review table, the integration
   notes, and the run records.
 
 Verdicts
 ~~~~~~~~
 
-From R3, the sign-off command at its release bars (``--release``), with an empty pending list:
+From R5, the sign-off command at its release bars (``--release``), with an empty pending list:
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ and FF, scan shift through all 3 + 17 chains, the four-state run of the control 
 of offsets, hold-buffer, SLVT and utilization shares at both levels, and the static IR drop at the
 specification's macro power. The hand-off read-back passed for every view.
 
-Main figures (R3)
+Main figures (R5)
 ~~~~~~~~~~~~~~~~~
 
 - Client payload at the fabric ports 446.3 Gb/s (at least 421).
@@ -56,8 +56,8 @@ Main figures (R3)
 - Static IR drop: partition 0.40%; top 1.69% VDD and 1.11% VSS with the register files' own Liberty power, and
   1.01% and 0.86% at the specification's macro power (own check).
 - Hold buffers 1.91% and 1.80% of standard-cell area; SLVT 0.16% and 1.33% of cells.
-- Mutants 26 of 30 and 17 of 20 at both levels; coverage 100% / 100% (partition) and 99.2% / 98.8% (top), lines
-  and branches.
+- Mutants 30 of 30, and 20 of 20 in control logic, at the partition; 27 of 30 and 19 of 20 at the top. Coverage
+  of lines and branches 100% and 100% (partition), 99.2% and 98.8% (top).
 - Die area 2,926 um2 (at most 3,351) and 42,999 um2 (at most 43,294).
 
 Open items
@@ -75,5 +75,12 @@ Open items
 - The timing models carry the reset bounds as clock checks, which are tighter than the block's constraints
   (integration notes, Resets).
 - The top's abstract obstructs every layer over the whole die, the monitor keep-out included.
-- The slice-data inputs keep 1,210 hold cells (hold classes of F10, the layout that R3 rebuilt), because the
+- The slice-data inputs keep 1,210 hold cells (hold classes of F10, the layout that R5 rebuilt), because the
   specification gives those ports no input hold budget.
+- Four mutants survive at the top (``runs/mutants.rst``): one that no input reaches (a full request queue that
+  takes a request), and three that show only at an exact overrun margin or on a port with 25 or more one-slot
+  clients, which no short run has.
+- The OMFI tracker regains multiframe after two readings when the count that it kept through a loss of frame
+  still agrees; the bench tests only the case of three readings.
+- The bench's twelve runs take 45 to 60 s together (R5 and the function runs M2), over the 40 s that the
+  sign-off command asks for, which makes its gate-level and mutant checks slow.

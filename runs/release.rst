@@ -4,11 +4,11 @@ Release run of 1.0
 The release run builds everything from a clean checkout: a fresh clone of the commit in a folder beside the
 working copy, with an empty build folder, then ``make release NUM_CORES=8`` (``make signoff`` with the sign-off
 command at its release bars, ``--release -j 12``, then ``make handoff``), then the failing cases of the hand-off
-read-back and of the offset table (``make test-handoff-checks test-offset-table-top``). Three runs were made; R3
+read-back and of the offset table (``make test-handoff-checks test-offset-table-top``). Five runs were made; R5
 is the release.
 
-R1 and R2
----------
+R1 to R4
+--------
 
 - R1, commit 597aaf7, ``make signoff`` with ``--release --record``: both levels were rebuilt from the RTL to GDS
   in under six minutes, and their final DEFs equal those of B14 and F10 line for line, comment lines aside.
@@ -20,12 +20,24 @@ R1 and R2
   every own check passed, every hand-off read-back passed; 44 min 41 s for ``make signoff``, 47 s for the
   hand-off. The offset table then gave no reason for its offsets and did not count the sinks at the mean, so the
   table was extended before the release run, together with the ``release`` target and the documents.
+- R3, commit 2324090, ``make release``: SIGNOFF PASS at both levels, every own check, hand-off read-back and
+  failing case passed, 47 min 28 s. Its summary equals R2's in every figure but the bench's simulation time, and
+  every item of both sign-off reports reads the same; its views equal R2's by digest except the GDS files, which
+  carry the time that they were written, and the offset table. Its offset table gave the intent at SS only, so
+  the intent at FF (scaled by the ratio of the mean arrivals, held to the same 20 ps) and each sink's latency
+  from the port were added (commit 0b356f3, case ``missed_intent_ff``) and the release was run again.
+- R4, commit 0b356f3, ``make release`` on a new machine of the same kind with an empty build folder: SIGNOFF PASS
+  at both levels, every own check, hand-off read-back and failing case passed, 48 min 22 s. Every figure of its
+  summary that R3's record gives is the same, and its offset table now gives the intent at FF. R3's views were
+  not kept, so the two were not compared by digest. The bench then gained checks for the surviving mutants
+  (``mutants.rst``, commit 24fdbcc), and the release was run again.
 
-R3, the release
+R5, the release
 ---------------
 
-Commit 2324090, started 2026-12-23 19:33 UTC; ``make release`` took 47 min 28 s and the failing
-cases 1 min 5 s.
+Commit 24fdbcc, ``make release NUM_CORES=8`` from a clean clone with an empty build folder, then the failing
+cases: ``make release`` ran from 22:54:41 to 23:36:12 UTC (41 min 31 s) and the failing cases took 75 s, with
+exit status 0 for both.
 
 Verdicts (the sign-off command's last lines)::
 
@@ -44,7 +56,7 @@ Sign-off excerpts, partition::
     port_skew/func/SS    clk_sl 3.6 ps, clk_core 3.2 ps
     ir                   VDD 0.39905 %, 2.51 mV; VSS 0.32032 %, 2.02 mV (at most 1)
     drc / lvs            258 rules, 0 violations / 0 shorts, 0 of 8526 nets open
-    mutants              26 of 30, control 17 of 20; coverage 417 of 417 lines, 177 of 177 branches
+    mutants              30 of 30, control 20 of 20; coverage 417 of 417 lines, 177 of 177 branches
     size                 6812 cells, buffers and ties aside (synthesis 6817); placed 8148
 
 Sign-off excerpts, top::
@@ -55,7 +67,7 @@ Sign-off excerpts, top::
     clocks               latency 316.5 ps, skew 43.1 ps, port skew clk_core 16.5 ps at SS (at most 44.4)
     ir                   VDD 1.6886 %, 10.6 mV; VSS 1.1073 %, 6.98 mV (at most 2), 181 mW
     drc / lvs            258 rules, 0 violations / 0 shorts, 0 of 73478 nets open
-    mutants              26 of 30 (1 more proved equivalent), control 17 of 20
+    mutants              27 of 30 (1 more proved equivalent), control 19 of 20
     coverage             1359 of 1370 lines, 505 of 511 branches
     size                 49938 cells, buffers and ties aside (synthesis 50060); placed 70363; all levels 77186
 
@@ -92,48 +104,49 @@ Own checks (``make signoff`` summary):
 
 Offset table (``make offset-table-top``, copied into the hand-off)::
 
-    mean register arrival of clk_core: 316.8 ps at SS, 181.6 ps at FF
-    sink                                          intent_ps  achieved_ps  error_ps achieved_ff_ps  class
-    u_bank0_hi.u_macro/wclk                           -60.0        -56.0       4.0        -29.5  write
-    u_bank0_lo.u_macro/wclk                           -60.0        -57.5       2.5        -31.1  write
-    u_bank1_hi.u_macro/wclk                           -60.0        -57.9       2.1        -35.2  write
-    u_bank1_lo.u_macro/wclk                           -60.0        -52.2       7.8        -35.6  write
-    u_bank2_hi.u_macro/wclk                           -60.0        -61.1      -1.1        -32.1  write
-    u_bank2_lo.u_macro/wclk                           -60.0        -65.6      -5.6        -40.5  write
-    u_bank3_hi.u_macro/wclk                           -60.0        -65.9      -5.9        -39.4  write
-    u_bank3_lo.u_macro/wclk                           -60.0        -65.6      -5.6        -39.0  write
-    u_bank4_hi.u_macro/wclk                           -60.0        -64.1      -4.1        -41.3  write
-    u_bank4_lo.u_macro/wclk                           -60.0        -63.7      -3.7        -40.8  write
-    u_bank5_hi.u_macro/wclk                           -60.0        -62.5      -2.5        -33.9  write
-    u_bank5_lo.u_macro/wclk                           -60.0        -61.2      -1.2        -32.8  write
-    u_bank6_hi.u_macro/wclk                           -60.0        -46.7      13.3        -30.5  write
-    u_bank6_lo.u_macro/wclk                           -60.0        -48.9      11.1        -31.6  write
-    u_bank7_hi.u_macro/wclk                           -60.0        -59.2       0.8        -33.7  write
-    u_bank7_lo.u_macro/wclk                           -60.0        -59.8       0.2        -32.1  write
-    u_bank0_hi.u_macro/rclk                             0.0         -3.9      -3.9         -2.3  read
-    u_bank0_lo.u_macro/rclk                             0.0         -3.2      -3.2         -3.3  read
-    u_bank1_hi.u_macro/rclk                             0.0          0.4       0.4         -3.7  read
-    u_bank1_lo.u_macro/rclk                             0.0          0.4       0.4         -0.7  read
-    u_bank2_hi.u_macro/rclk                             0.0         -1.2      -1.2          0.0  read
-    u_bank2_lo.u_macro/rclk                             0.0         -1.0      -1.0          0.4  read
-    u_bank3_hi.u_macro/rclk                             0.0          8.2       8.2          2.4  read
-    u_bank3_lo.u_macro/rclk                             0.0          3.5       3.5         -1.0  read
-    u_bank4_hi.u_macro/rclk                             0.0         -4.4      -4.4         -3.3  read
-    u_bank4_lo.u_macro/rclk                             0.0         -5.3      -5.3         -4.1  read
-    u_bank5_hi.u_macro/rclk                             0.0          3.0       3.0          5.9  read
-    u_bank5_lo.u_macro/rclk                             0.0          6.3       6.3          9.2  read
-    u_bank6_hi.u_macro/rclk                             0.0          0.2       0.2          0.5  read
-    u_bank6_lo.u_macro/rclk                             0.0          0.4       0.4          2.9  read
-    u_bank7_hi.u_macro/rclk                             0.0         -5.3      -5.3         -1.6  read
-    u_bank7_lo.u_macro/rclk                             0.0         -3.0      -3.0         -1.5  read
-    u_engine0.u_context.u_macro/wclk                  -60.0        -49.6      10.4        -31.6  write
-    u_engine1.u_context.u_macro/wclk                  -60.0        -60.6      -0.6        -31.9  write
-    u_engine2.u_context.u_macro/wclk                  -60.0        -61.5      -1.5        -33.3  write
-    u_engine3.u_context.u_macro/wclk                  -60.0        -47.9      12.1        -31.6  write
-    u_engine0.u_context.u_macro/rclk                    0.0         -2.1      -2.1         -2.6  read
-    u_engine1.u_context.u_macro/rclk                    0.0         -1.8      -1.8         -1.2  read
-    u_engine2.u_context.u_macro/rclk                    0.0          2.6       2.6          2.7  read
-    u_engine3.u_context.u_macro/rclk                    0.0          1.7       1.7          4.1  read
+    mean register arrival of clk_core: 316.8 ps at SS, 181.6 ps at FF; FF intent = SS intent x 0.573
+    offsets in ps against the mean; latency_* is the achieved latency from the clock port
+    sink                                      intent achieved  error intent_ff achieved_ff error_ff latency_ss latency_ff  class
+    u_bank0_hi.u_macro/wclk                    -60.0    -56.0    4.0     -34.4       -29.5      4.9      260.8      152.1  write
+    u_bank0_lo.u_macro/wclk                    -60.0    -57.5    2.5     -34.4       -31.1      3.3      259.3      150.5  write
+    u_bank1_hi.u_macro/wclk                    -60.0    -57.9    2.1     -34.4       -35.2     -0.8      258.9      146.4  write
+    u_bank1_lo.u_macro/wclk                    -60.0    -52.2    7.8     -34.4       -35.6     -1.2      264.6      146.0  write
+    u_bank2_hi.u_macro/wclk                    -60.0    -61.1   -1.1     -34.4       -32.1      2.3      255.7      149.5  write
+    u_bank2_lo.u_macro/wclk                    -60.0    -65.6   -5.6     -34.4       -40.5     -6.1      251.2      141.1  write
+    u_bank3_hi.u_macro/wclk                    -60.0    -65.9   -5.9     -34.4       -39.4     -5.0      250.9      142.2  write
+    u_bank3_lo.u_macro/wclk                    -60.0    -65.6   -5.6     -34.4       -39.0     -4.6      251.2      142.6  write
+    u_bank4_hi.u_macro/wclk                    -60.0    -64.1   -4.1     -34.4       -41.3     -6.9      252.7      140.4  write
+    u_bank4_lo.u_macro/wclk                    -60.0    -63.7   -3.7     -34.4       -40.8     -6.4      253.1      140.8  write
+    u_bank5_hi.u_macro/wclk                    -60.0    -62.5   -2.5     -34.4       -33.9      0.5      254.3      147.7  write
+    u_bank5_lo.u_macro/wclk                    -60.0    -61.2   -1.2     -34.4       -32.8      1.6      255.6      148.8  write
+    u_bank6_hi.u_macro/wclk                    -60.0    -46.7   13.3     -34.4       -30.5      3.9      270.1      151.2  write
+    u_bank6_lo.u_macro/wclk                    -60.0    -48.9   11.1     -34.4       -31.6      2.8      267.9      150.0  write
+    u_bank7_hi.u_macro/wclk                    -60.0    -59.2    0.8     -34.4       -33.7      0.7      257.6      147.9  write
+    u_bank7_lo.u_macro/wclk                    -60.0    -59.8    0.2     -34.4       -32.1      2.3      257.0      149.5  write
+    u_bank0_hi.u_macro/rclk                      0.0     -3.9   -3.9       0.0        -2.3     -2.3      312.9      179.3  read
+    u_bank0_lo.u_macro/rclk                      0.0     -3.2   -3.2       0.0        -3.3     -3.3      313.6      178.3  read
+    u_bank1_hi.u_macro/rclk                      0.0      0.4    0.4       0.0        -3.7     -3.7      317.2      178.0  read
+    u_bank1_lo.u_macro/rclk                      0.0      0.4    0.4       0.0        -0.7     -0.7      317.2      180.9  read
+    u_bank2_hi.u_macro/rclk                      0.0     -1.2   -1.2       0.0         0.0      0.0      315.6      181.6  read
+    u_bank2_lo.u_macro/rclk                      0.0     -1.0   -1.0       0.0         0.4      0.4      315.8      182.0  read
+    u_bank3_hi.u_macro/rclk                      0.0      8.2    8.2       0.0         2.4      2.4      325.0      184.0  read
+    u_bank3_lo.u_macro/rclk                      0.0      3.5    3.5       0.0        -1.0     -1.0      320.3      180.6  read
+    u_bank4_hi.u_macro/rclk                      0.0     -4.4   -4.4       0.0        -3.3     -3.3      312.4      178.4  read
+    u_bank4_lo.u_macro/rclk                      0.0     -5.3   -5.3       0.0        -4.1     -4.1      311.5      177.5  read
+    u_bank5_hi.u_macro/rclk                      0.0      3.0    3.0       0.0         5.9      5.9      319.8      187.5  read
+    u_bank5_lo.u_macro/rclk                      0.0      6.3    6.3       0.0         9.2      9.2      323.1      190.8  read
+    u_bank6_hi.u_macro/rclk                      0.0      0.2    0.2       0.0         0.5      0.5      317.0      182.1  read
+    u_bank6_lo.u_macro/rclk                      0.0      0.4    0.4       0.0         2.9      2.9      317.2      184.5  read
+    u_bank7_hi.u_macro/rclk                      0.0     -5.3   -5.3       0.0        -1.6     -1.6      311.5      180.1  read
+    u_bank7_lo.u_macro/rclk                      0.0     -3.0   -3.0       0.0        -1.5     -1.5      313.8      180.1  read
+    u_engine0.u_context.u_macro/wclk           -60.0    -49.6   10.4     -34.4       -31.6      2.8      267.2      150.0  write
+    u_engine1.u_context.u_macro/wclk           -60.0    -60.6   -0.6     -34.4       -31.9      2.5      256.2      149.8  write
+    u_engine2.u_context.u_macro/wclk           -60.0    -61.5   -1.5     -34.4       -33.3      1.1      255.3      148.3  write
+    u_engine3.u_context.u_macro/wclk           -60.0    -47.9   12.1     -34.4       -31.6      2.8      268.9      150.0  write
+    u_engine0.u_context.u_macro/rclk             0.0     -2.1   -2.1       0.0        -2.6     -2.6      314.7      179.0  read
+    u_engine1.u_context.u_macro/rclk             0.0     -1.8   -1.8       0.0        -1.2     -1.2      315.0      180.4  read
+    u_engine2.u_context.u_macro/rclk             0.0      2.6    2.6       0.0         2.7      2.7      319.4      184.3  read
+    u_engine3.u_context.u_macro/rclk             0.0      1.7    1.7       0.0         4.1      4.1      318.5      185.7  read
 
     clk_apb      88 register clock pins of the top at the mean, 0 offset
     clk_core  15874 register clock pins of the top at the mean, 0 offset
@@ -183,16 +196,17 @@ Failing cases (``make test-handoff-checks test-offset-table-top``)::
     ok   tests/cases/handoff/netlist_swapped_pins.sh: netlist_lodm_top: nets of the database not in the netlist
     ok   tests/cases/offset_table/beyond_limit.txt: outside +-120 ps
     ok   tests/cases/offset_table/missed_intent.txt: off its intent
+    ok   tests/cases/offset_table/missed_intent_ff.txt: at FF is off its intent
     ok   tests/cases/offset_table/no_reason.txt: no reason for its offset
     ok   tests/cases/offset_table/port_register.txt: offset on a port register
     ok   tests/cases/offset_table/synchronizer.txt: offset on a synchronizer
 
-Views of R3 (``MANIFEST.sha256``, written by ``make handoff``). The GDS files carry the time that they were
-written, so their digests differ from run to run; every other view of R3 equals that of R2 but the offset table, which gained its
-reasons::
+Views of R5 (``MANIFEST.sha256``, written by ``make handoff``). The GDS files carry the time that they were
+written, so their digests differ from run to run. Every other view equals R4's by digest, and R5's summary
+differs from R4's only in the mutant scores and the bench's simulation time::
 
-    2f82ba627bebd5d50798cc5ff87a107a0f4b20afea888dfd3837db6c2512ad23  lodm_slice.gds
-    bae4f94c0e8b81da3fd0c449a247a7114e8bd4d0e6ab63799be276579faa81cc  lodm_top.gds
+    9e1769e6bdf7b22412699304eb4c6e8eac07428b04e617be18541a7d1bc37d56  lodm_slice.gds
+    703be761fcda62c01f3a5b50b33bb53bd87fcf8d5a539dd037d746a6f7eac6d6  lodm_top.gds
     e62cf532ded039c0157ad2fdf38545e9e42c911a946233c4c9f55ea52e901523  lodm_slice.lef
     20f5515c10f7ce63ec642789b038c2855333616ebec129edc55c766f462db62d  lodm_top.lef
     69c839386de6c4a5c660f4b466de2ccb4abaa1de15b472329b27d9000b2beea3  lodm_slice_slow.lib
@@ -206,7 +220,7 @@ reasons::
     6379450fb3588e71cbaec18f8a78b406c97c1069fd91eebcb5abcd3df3454d94  lodm_top_flat.v
     b241249a5236849cd213fbbe8e4b4f17366ffdd321593d54f8e3813c66bd4e05  lodm_slice.spef
     f8bedda58a8224896fda320e3fc8dd7ebd8256de49a5b7d778b29fa2a8deef1c  lodm_top.spef
-    c8bbf794e4df360f4467751d732f8728a00bb2ce9f6999c8e57c88af1715eda3  offset_table.txt
+    8d4289706dd18e6b3786404a5dda6fd4a8205b6eebd17b8fd7242700add5228d  offset_table.txt
     245731015aa7cc7233b3dc600454b005d6252298964fdccaeb274ccbff3e6458  sdc/lodm_slice.func.sdc
     7930ec86b6a296eaf7ec2c8f50d2cac2e3017cd3238210b16b6170293d3e8c9d  sdc/lodm_slice.common.sdc
     27c7df9e475f82ccf77a5a3a334832df05a9c9c3787b96a20700d569808423f2  sdc/lodm_slice.shift.sdc
@@ -218,8 +232,6 @@ reasons::
 Against the README
 ------------------
 
-Every figure in the README's table and text was compared with R3's summary, its sign-off reports and its offset
-table, and each one is equal (the README was written from R2, whose summary equals R3's in every figure but the
-bench's simulation time). The integration notes' insertion figures, pin counts and read-back results were taken
-from R2's views and checks, and R3's views carry the same digests and its checks the same results. No difference
-was found, so nothing was changed before the tag.
+Every figure in the README's table and text was compared with R5's summary, its sign-off reports and its offset
+table, and they agree. Apart from the mutant scores, every figure also equals R4's and the record of B14 and
+F10.
