@@ -109,9 +109,11 @@ HANDOFF_SLICE_VIEW_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(SLICE_SDC_
 handoff_cell_libs = $(call slice_corner_libs,$(call handoff_kit_corner,$(1))) $(TOP_MACRO_LIBS)
 handoff_top_libs = $(call handoff_cell_libs,$(1)) $(HD)/lodm_slice_$(1).lib
 
-$(HD)/lodm_top.lef: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) flow/handoff/top_views.tcl
+$(HD)/lodm_top.lef: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) flow/handoff/top_views.tcl flow/handoff/keepout.tcl \
+  flow/lodm_top/floorplan_plan.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	TOP_ODB=$(HANDOFF_TOP_ODB) VIEW_LEF=$@ $(PNR_CMD) flow/handoff/top_views.tcl > $(HANDOFF_WORK)/lodm_top_lef.log 2>&1 \
+	TOP_ODB=$(HANDOFF_TOP_ODB) VIEW_LEF=$@ KEEPOUT_REPORT=$(HANDOFF_WORK)/keepout.rpt \
+	  $(PNR_CMD) flow/handoff/top_views.tcl > $(HANDOFF_WORK)/lodm_top_lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/lodm_top_lef.log ; exit 1 ; }
 
 $(HD)/lodm_top_%.lib: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) $(HD)/lodm_top.spef $(HD)/lodm_slice_%.lib \
@@ -122,8 +124,50 @@ $(HD)/lodm_top_%.lib: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) $(HD)/lodm_top.spef $
 	  $(PNR_CMD) -threads $(NUM_CORES) flow/handoff/top_views.tcl > $(HANDOFF_WORK)/lodm_top_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/lodm_top_$*.log ; exit 1 ; }
 
+# TIMING MODELS OF THE SHIFT MODE
+# From the same routed databases, with the constraint files that the sign-off configurations name for the
+# shift mode, again without port drivers and one session a corner. The top's partitions are timed by the
+# partition's shift views of the same corner.
+define HANDOFF_MODE_SDC_SCRIPT
+import sys, tomllib
+modes = tomllib.load(open(sys.argv[1], "rb")).get("mode", [])
+print(" ".join(name for mode in modes if mode["name"] == sys.argv[2] for name in mode["sdc"]))
+endef
+export HANDOFF_MODE_SDC_SCRIPT
+handoff_mode_sdc = $(shell python3 -c "$$HANDOFF_MODE_SDC_SCRIPT" signoff/$(1).toml $(2))
+HANDOFF_TOP_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,lodm_top,shift)))
+HANDOFF_SLICE_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,lodm_slice,shift)))
+
+# Static pattern rules, since the functional views' patterns match these names too.
+$(HANDOFF_SLICE_SHIFT_SDC) $(HANDOFF_TOP_SHIFT_SDC): $(HANDOFF_VIEW_SDC)/%.sdc: $(HD)/sdc/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+HANDOFF_SLICE_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HD)/lodm_slice_shift_$(corner).lib)
+HANDOFF_TOP_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HD)/lodm_top_shift_$(corner).lib)
+
+$(HANDOFF_SLICE_SHIFT_LIBS): $(HD)/lodm_slice_shift_%.lib: $(HANDOFF_STAGES) $(HANDOFF_SLICE_ODB) $(HD)/lodm_slice.spef $(HANDOFF_SLICE_SHIFT_SDC) \
+  $(HANDOFF_SLICE_VIEW_SDC) flow/handoff/slice_views.tcl
+	@test -n "$(HANDOFF_SLICE_SHIFT_SDC)" || { echo "handoff: no shift mode in signoff/lodm_slice.toml" ; exit 1 ; }
+	@mkdir -p $(HANDOFF_WORK)
+	SLICE_ODB=$(HANDOFF_SLICE_ODB) SLICE_SPEF=$(HD)/lodm_slice.spef VIEW_SDC='$(HANDOFF_SLICE_SHIFT_SDC)' \
+	  VIEW_LIBS='$(call handoff_cell_libs,$*)' VIEW_LIBRARY=lodm_slice_shift_$* VIEW_LIB=$@ \
+	  $(PNR_CMD) -threads $(NUM_CORES) flow/handoff/slice_views.tcl > $(HANDOFF_WORK)/lodm_slice_shift_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/lodm_slice_shift_$*.log ; exit 1 ; }
+
+$(HANDOFF_TOP_SHIFT_LIBS): $(HD)/lodm_top_shift_%.lib: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) $(HD)/lodm_top.spef $(HD)/lodm_slice_shift_%.lib \
+  $(HANDOFF_TOP_SHIFT_SDC) $(HANDOFF_TOP_VIEW_SDC) flow/handoff/top_views.tcl
+	@test -n "$(HANDOFF_TOP_SHIFT_SDC)" || { echo "handoff: no shift mode in signoff/lodm_top.toml" ; exit 1 ; }
+	@mkdir -p $(HANDOFF_WORK)
+	TOP_ODB=$(HANDOFF_TOP_ODB) TOP_SPEF=$(HD)/lodm_top.spef VIEW_SDC='$(HANDOFF_TOP_SHIFT_SDC)' \
+	  VIEW_LIBS='$(call handoff_cell_libs,$*) $(HD)/lodm_slice_shift_$*.lib' VIEW_CORNER=$* \
+	  VIEW_LIBRARY=lodm_top_shift_$* VIEW_LIB=$@ \
+	  $(PNR_CMD) -threads $(NUM_CORES) flow/handoff/top_views.tcl > $(HANDOFF_WORK)/lodm_top_shift_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/lodm_top_shift_$*.log ; exit 1 ; }
+
 HANDOFF_VIEWS := $(addprefix $(HD)/,lodm_slice.gds lodm_top.gds lodm_slice.lef lodm_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),lodm_slice_$(corner).lib lodm_top_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),lodm_slice_shift_$(corner).lib lodm_top_shift_$(corner).lib) \
   lodm_slice.v lodm_top.v lodm_top_flat.v lodm_slice.spef lodm_top.spef offset_table.txt) $(HANDOFF_SDC)
 
 # An empty list of constraint files means that the sign-off configurations could not be read.
@@ -137,17 +181,20 @@ CHECK_VIEWS ?= $(HD)
 CHECK_OUT ?= $(HD)/checks
 HANDOFF_TOLERANCE_PS ?= 5
 HANDOFF_CHECKS := gds_lodm_slice gds_lodm_top views_lodm_slice views_lodm_top netlist_lodm_slice netlist_lodm_top netlist_lodm_top_flat \
-  $(foreach corner,$(HANDOFF_CORNERS),model_lodm_slice_$(corner) model_lodm_top_$(corner))
+  $(foreach corner,$(HANDOFF_CORNERS),model_lodm_slice_$(corner) model_lodm_top_$(corner)) \
+  $(foreach corner,$(HANDOFF_CORNERS),model_lodm_slice_shift_$(corner) model_lodm_top_shift_$(corner))
 
 HANDOFF_TECH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS)
 HANDOFF_CONDITIONS := {SS 0.63 100} {TT 0.70 25} {FF 0.77 0}
 
-# $(1) level, $(2) routed database, $(3) supply layer, $(4) layers to be obstructed
+# $(1) level, $(2) routed database, $(3) supply layer, $(4) layers to be obstructed, $(5) settings of the
+# keep-out. The timing views of both modes are read.
 define handoff_check_views
 	@mkdir -p $(CHECK_OUT)
-	@NAME=$(1) DATABASE=$(2) LEF=$(CHECK_VIEWS)/$(1).lef CELL=$(1) SUPPLY_LAYER=$(3) OBS_LAYERS='$(4)' \
-	  LIBS='{SS $(CHECK_VIEWS)/$(1)_slow.lib} {TT $(CHECK_VIEWS)/$(1)_typical.lib} {FF $(CHECK_VIEWS)/$(1)_fast.lib}' \
+	@NAME=$(1) DATABASE=$(2) LEF=$(CHECK_VIEWS)/$(1).lef CELL=$(1) SUPPLY_LAYER=$(3) OBS_LAYERS='$(4)' $(5) \
+	  LIBS='{SS $(CHECK_VIEWS)/$(1)_slow.lib} {TT $(CHECK_VIEWS)/$(1)_typical.lib} {FF $(CHECK_VIEWS)/$(1)_fast.lib} \
+	    {SS $(CHECK_VIEWS)/$(1)_shift_slow.lib} {TT $(CHECK_VIEWS)/$(1)_shift_typical.lib} {FF $(CHECK_VIEWS)/$(1)_shift_fast.lib}' \
 	  CONDITIONS='$(HANDOFF_CONDITIONS)' $(PNR_CMD) scripts/handoff_views_check.tcl > $(CHECK_OUT)/views_$(1).log 2>&1 ; \
 	  status=$$? ; grep '^handoff_views_check' $(CHECK_OUT)/views_$(1).log ; \
 	  [ $$status -eq 0 ] || { grep -v '^read ' $(CHECK_OUT)/views_$(1).log | tail -5 ; exit 1 ; }
@@ -156,8 +203,12 @@ endef
 handoff-check-views_lodm_slice:
 	$(call handoff_check_views,lodm_slice,$(HANDOFF_SLICE_ODB),M6,M1 M2 M3 M4 M5 M6)
 
+# The top's abstract leaves the monitor keep-out open below M6, with the cell layers, since the layout holds
+# no cell there.
+HANDOFF_KEEPOUT_OPEN := LVTN LVTP RVTN RVTP SLVTN SLVTP M1 V1 M2 V2 M3 V3 M4 V4 M5 V5
+
 handoff-check-views_lodm_top:
-	$(call handoff_check_views,lodm_top,$(HANDOFF_TOP_ODB),M9,M1 M2 M3 M4 M5 M6 M7 M8 M9)
+	$(call handoff_check_views,lodm_top,$(HANDOFF_TOP_ODB),M9,M1 M2 M3 M4 M5 M6 M7 M8 M9,KEEPOUT_FREE_LAYERS='$(HANDOFF_KEEPOUT_OPEN)')
 
 # Connections written by the layout tool from a database or a netlist. $(1) output, $(2) source settings
 define handoff_connections
@@ -197,15 +248,15 @@ handoff-check-netlist_lodm_top_flat:
 	$(call handoff_netlist_compare,lodm_top_flat.v,$(HANDOFF_CONNECTIONS)/lodm_top_flat_v.txt,$(HANDOFF_CONNECTIONS)/lodm_top_db.txt,$(HANDOFF_FLAT_PARTITIONS))
 
 # Port slacks of the flat routed design and of its timing model at one corner, under the same port
-# constraints, compared port by port. $(1) level, $(2) corner, $(3) netlists, $(4) SPEF files with their
-# instances, $(5) constraint file, $(6) cell libraries
+# constraints, compared port by port. $(1) view, $(2) corner, $(3) netlists, $(4) SPEF files with their
+# instances, $(5) constraint files, $(6) cell libraries, $(7) the level's module
 define handoff_check_model
 	@mkdir -p $(CHECK_OUT)/model_$(1)_$(2)
-	@SIDE=flat CORNER=$(2) LIBS='$(6)' NETLISTS='$(3)' TOP=$(1) SPEFS='$(4)' SDC=$(5) \
+	@SIDE=flat CORNER=$(2) LIBS='$(6)' NETLISTS='$(3)' TOP=$(7) SPEFS='$(4)' SDC='$(5)' \
 	  PORT_SDC=$(CHECK_OUT)/model_$(1)_$(2)/ports.sdc SLACKS=$(CHECK_OUT)/model_$(1)_$(2)/flat.txt \
 	  $(PNR_CMD) -threads $(NUM_CORES) scripts/handoff_port_slacks.tcl > $(CHECK_OUT)/model_$(1)_$(2)/flat.log 2>&1 \
 	  || { grep -v '^read ' $(CHECK_OUT)/model_$(1)_$(2)/flat.log | tail -5 ; exit 1 ; }
-	@SIDE=model CORNER=$(2) LIBS= MODEL_LIB=$(CHECK_VIEWS)/$(1)_$(2).lib NETLIST=$(lastword $(3)) TOP=$(1) \
+	@SIDE=model CORNER=$(2) LIBS= MODEL_LIB=$(CHECK_VIEWS)/$(1)_$(2).lib NETLIST=$(lastword $(3)) TOP=$(7) \
 	  OUT_DIR=$(CHECK_OUT)/model_$(1)_$(2) PORT_SDC=$(CHECK_OUT)/model_$(1)_$(2)/ports.sdc \
 	  SLACKS=$(CHECK_OUT)/model_$(1)_$(2)/model.txt \
 	  $(PNR_CMD) -threads $(NUM_CORES) scripts/handoff_port_slacks.tcl > $(CHECK_OUT)/model_$(1)_$(2)/model.log 2>&1 \
@@ -223,10 +274,17 @@ HANDOFF_SLICE_SPEFS = {$(CHECK_VIEWS)/lodm_slice.spef {}}
 HANDOFF_SLICE_MODEL_SDC = $(HANDOFF_VIEW_SDC)/$(notdir $(SLICE_SDC))
 
 handoff-check-model_lodm_top_%: $(HANDOFF_TOP_VIEW_SDC)
-	$(call handoff_check_model,lodm_top,$*,$(HANDOFF_TOP_NETLISTS),$(HANDOFF_TOP_SPEFS),$(HANDOFF_TOP_MODEL_SDC),$(call handoff_cell_libs,$*))
+	$(call handoff_check_model,lodm_top,$*,$(HANDOFF_TOP_NETLISTS),$(HANDOFF_TOP_SPEFS),$(HANDOFF_TOP_MODEL_SDC),$(call handoff_cell_libs,$*),lodm_top)
 
 handoff-check-model_lodm_slice_%: $(HANDOFF_SLICE_VIEW_SDC)
-	$(call handoff_check_model,lodm_slice,$*,$(CHECK_VIEWS)/lodm_slice.v,$(HANDOFF_SLICE_SPEFS),$(HANDOFF_SLICE_MODEL_SDC),$(call handoff_cell_libs,$*))
+	$(call handoff_check_model,lodm_slice,$*,$(CHECK_VIEWS)/lodm_slice.v,$(HANDOFF_SLICE_SPEFS),$(HANDOFF_SLICE_MODEL_SDC),$(call handoff_cell_libs,$*),lodm_slice)
+
+# The shift models against flat timing of the shift mode; the partitions of the flat top are their netlists.
+handoff-check-model_lodm_top_shift_%: $(HANDOFF_TOP_SHIFT_SDC) $(HANDOFF_TOP_VIEW_SDC)
+	$(call handoff_check_model,lodm_top_shift,$*,$(HANDOFF_TOP_NETLISTS),$(HANDOFF_TOP_SPEFS),$(HANDOFF_TOP_SHIFT_SDC),$(call handoff_cell_libs,$*),lodm_top)
+
+handoff-check-model_lodm_slice_shift_%: $(HANDOFF_SLICE_SHIFT_SDC) $(HANDOFF_SLICE_VIEW_SDC)
+	$(call handoff_check_model,lodm_slice_shift,$*,$(CHECK_VIEWS)/lodm_slice.v,$(HANDOFF_SLICE_SPEFS),$(HANDOFF_SLICE_SHIFT_SDC),$(call handoff_cell_libs,$*),lodm_slice)
 
 # GDS of each level, read back by KLayout. The register files have no layout in the kit and stand as empty
 # cells.

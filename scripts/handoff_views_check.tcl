@@ -110,6 +110,135 @@ puts "handoff_views_check: $::env(NAME) abstract: [dict size $pins] signal pins,
   [join [lmap {type item} $supplies {format "%s on %s" [lindex $item 0] [lindex $item 1]}] {, }], obstructions on\
   [join $obstructed { }]"
 
+# KEEP-OUT
+# With KEEPOUT_FREE_LAYERS given, the abstract must leave the monitor keep-out open on those layers, cover
+# the rest of the die on every layer of OBS_LAYERS as before, and over the keep-out cover each shape that the
+# database holds there by an obstruction, or by a pin shape of the shape's own net. The database must hold
+# no cell and no shape on the open layers there.
+if {[info exists ::env(KEEPOUT_FREE_LAYERS)]} {
+  source [file join [file dirname [info script]] .. flow handoff keepout.tcl]
+  set keepout [keepout_dbu $block]
+  lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
+  set boxes [dict create]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL"} {
+      dict lappend boxes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set pin_boxes [dict create]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          dict lappend pin_boxes "[$mterm getName] [[$box getTechLayer] getName]" \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  foreach layer $::env(KEEPOUT_FREE_LAYERS) {
+    if {![dict exists $boxes $layer]} {
+      continue
+    }
+    set inside 0
+    foreach box [dict get $boxes $layer] {
+      if {[overlaps $box $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+        incr inside
+      }
+    }
+    if {$inside} {
+      fault "obstruction on $layer over the keep-out ($inside boxes)"
+    }
+  }
+
+  # The die outside the keep-out as four rectangles, each of which the union of a layer's boxes must cover.
+  set frame [list [list [$die xMin] [$die yMin] [$die xMax] $keep_y0] [list [$die xMin] $keep_y1 [$die xMax] [$die yMax]] \
+    [list [$die xMin] $keep_y0 $keep_x0 $keep_y1] [list $keep_x1 $keep_y0 [$die xMax] $keep_y1]]
+  foreach layer $::env(OBS_LAYERS) {
+    if {![dict exists $boxes $layer]} {
+      continue
+    }
+    foreach part $frame {
+      lassign $part px0 py0 px1 py1
+      set clipped {}
+      foreach box [dict get $boxes $layer] {
+        if {[overlaps $box $px0 $py0 $px1 $py1]} {
+          lassign $box a b c d
+          lappend clipped [list [expr {max($a, $px0)}] [expr {max($b, $py0)}] [expr {min($c, $px1)}] [expr {min($d, $py1)}]]
+        }
+      }
+      set xs [lsort -integer -unique [concat $px0 $px1 {*}[lmap box $clipped {list [lindex $box 0] [lindex $box 2]}]]]
+      set ys [lsort -integer -unique [concat $py0 $py1 {*}[lmap box $clipped {list [lindex $box 1] [lindex $box 3]}]]]
+      set open 0
+      foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+          set covered 0
+          foreach box $clipped {
+            if {[lindex $box 0] <= $xa && [lindex $box 2] >= $xb && [lindex $box 1] <= $ya && [lindex $box 3] >= $yb} {
+              set covered 1
+              break
+            }
+          }
+          if {!$covered} {
+            set open [expr {$open + double($xb - $xa) * ($yb - $ya)}]
+          }
+        }
+      }
+      if {$open > 0} {
+        fault [format "%s is open over %.3f um2 outside the keep-out" $layer [expr {$open / pow([$block getDbUnitsPerMicron], 2)}]]
+      }
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    set outline [$inst getBBox]
+    if {[overlaps [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+      fault "cell [$inst getName] of the database lies in the keep-out"
+    }
+  }
+  set shapes [keepout_shapes $block $keepout]
+  set uncovered [dict create]
+  foreach shape $shapes {
+    lassign $shape layer net kind x0 y0 x1 y1
+    if {$layer in $::env(KEEPOUT_FREE_LAYERS)} {
+      fault "the database has a $kind of $net on $layer in the keep-out"
+      continue
+    }
+    set x0 [expr {max($x0, $keep_x0)}]
+    set y0 [expr {max($y0, $keep_y0)}]
+    set x1 [expr {min($x1, $keep_x1)}]
+    set y1 [expr {min($y1, $keep_y1)}]
+    if {$x0 >= $x1 || $y0 >= $y1} {
+      continue
+    }
+    set candidates {}
+    if {[dict exists $boxes $layer]} {
+      lappend candidates {*}[dict get $boxes $layer]
+    }
+    if {[dict exists $pin_boxes "$net $layer"]} {
+      lappend candidates {*}[dict get $pin_boxes "$net $layer"]
+    }
+    set covered 0
+    foreach box $candidates {
+      if {[lindex $box 0] <= $x0 && [lindex $box 1] <= $y0 && [lindex $box 2] >= $x1 && [lindex $box 3] >= $y1} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      dict incr uncovered $layer
+    }
+  }
+  dict for {layer count} $uncovered {
+    fault "$count shapes of the database on $layer in the keep-out are neither obstructed nor pins of their net"
+  }
+  set inside_layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+  puts "handoff_views_check: $::env(NAME) keep-out [join [keepout_box $block] { }] um: open on\
+    [join $::env(KEEPOUT_FREE_LAYERS) { }]; [llength $shapes] shapes of the database inside on [join $inside_layers { }]"
+}
+
 # TIMING VIEWS
 # The voltage and temperature are read from the file's header, because the tool keeps no query for them.
 set conditions [dict create]
@@ -171,7 +300,8 @@ foreach item $::env(LIBS) {
   if {abs($volts - $want_volts) > 1e-3 || abs($celsius - $want_celsius) > 1e-3} {
     fault "$corner: the timing view is at $volts V and $celsius C, the corner at $want_volts V and $want_celsius C"
   }
-  puts "handoff_views_check: $::env(NAME) $corner timing view: [dict size $lib_pins] pins, $arcs arc sets, $volts V, $celsius C"
+  puts "handoff_views_check: $::env(NAME) $corner timing view [file tail $file]: [dict size $lib_pins] pins, $arcs arc sets,\
+    $volts V, $celsius C"
 }
 
 if {[llength $faults]} {

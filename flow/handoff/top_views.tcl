@@ -6,9 +6,105 @@
 read_db $::env(TOP_ODB)
 
 # ABSTRACT
-# Pins, the supply pins on the bump straps, and every layer in use obstructed over the die.
+# Pins, the supply pins on the bump straps, and every layer in use obstructed over the die but the monitor
+# keep-out. Over the keep-out the abstract shows what the layout holds: nothing below M6, and above it each
+# wire, via and strap of the block grown by its layer's spacing. The supply straps there stay bare pins,
+# which the chip may tap for the monitor.
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  source [file join [file dirname [info script]] keepout.tcl]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lassign [keepout_dbu $block] keep_x0 keep_y0 keep_x1 keep_y1
+
+  set pin_layers {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pin_layers [list [[$bterm getNet] getName] [[$box getTechLayer] getName]]
+        }
+      }
+    }
+  }
+
+  set tech [[ord::get_db] getTech]
+  set inside [dict create]
+  set shapes [keepout_shapes $block [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]]
+  if {[info exists ::env(KEEPOUT_REPORT)]} {
+    keepout_report $block $shapes $::env(KEEPOUT_REPORT)
+  }
+  foreach shape $shapes {
+    lassign $shape layer net kind x0 y0 x1 y1
+    if {[list $net $layer] in $pin_layers} {
+      continue
+    }
+    set grow [[$tech findLayer $layer] getSpacing]
+    set box [list [expr {max($x0 - $grow, $keep_x0)}] [expr {max($y0 - $grow, $keep_y0)}] \
+      [expr {min($x1 + $grow, $keep_x1)}] [expr {min($y1 + $grow, $keep_y1)}]]
+    if {[lindex $box 0] < [lindex $box 2] && [lindex $box 1] < [lindex $box 3]} {
+      dict lappend inside $layer $box
+    }
+  }
+
+  set whole $::env(VIEW_LEF).whole
+  write_abstract_lef -bloat_occupied_layers $whole
+  set channel [open $whole]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $whole
+
+  proc rect {box} {
+    upvar dbu dbu
+    return "     RECT  [join [lmap value $box {format %.3f [expr {double($value) / $dbu}]}] { }] ;"
+  }
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set frame [list [list [$die xMin] [$die yMin] [$die xMax] $keep_y0] [list [$die xMin] $keep_y1 [$die xMax] [$die yMax]] \
+    [list [$die xMin] $keep_y0 $keep_x0 $keep_y1] [list $keep_x1 $keep_y0 [$die xMax] $keep_y1]]
+
+  # Each layer's rectangle over the die becomes the four around the keep-out, followed by the layer's
+  # shapes inside it. A layer obstructed only inside the keep-out, such as a via layer, comes last.
+  set written {}
+  set in_obstructions 0
+  set layer ""
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend written $layer
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      dict for {extra boxes} $inside {
+        if {$extra in $written} {
+          continue
+        }
+        lappend output "    LAYER $extra ;"
+        foreach box $boxes {
+          lappend output [rect $box]
+        }
+      }
+      set in_obstructions 0
+    } elseif {$in_obstructions && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> a b c d] &&
+      [lmap value [list $a $b $c $d] {expr {round($value * $dbu)}}] eq $die_box} {
+      foreach box $frame {
+        lappend output [rect $box]
+      }
+      if {[dict exists $inside $layer]} {
+        foreach box [dict get $inside $layer] {
+          lappend output [rect $box]
+        }
+      }
+      continue
+    } elseif {$in_obstructions && [regexp {^\s*RECT} $line]} {
+      error "abstract: obstruction on $layer is not the die: $line"
+    }
+    lappend output $line
+  }
+  set channel [open $::env(VIEW_LEF) w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  puts "abstract: keep-out [keepout_box $block] um, obstructed inside on\
+    [join [lmap {layer boxes} $inside {format "%s (%d)" $layer [llength $boxes]}] {, }]"
   exit 0
 }
 
@@ -22,6 +118,9 @@ foreach sdc_file $::env(VIEW_SDC) {
 set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
 
-set name [[ord::get_db_block] getName]
-write_timing_model -library_name ${name}_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+set library [[ord::get_db_block] getName]_$::env(VIEW_CORNER)
+if {[info exists ::env(VIEW_LIBRARY)]} {
+  set library $::env(VIEW_LIBRARY)
+}
+write_timing_model -library_name $library $::env(VIEW_LIB)
 report_clock_latency -digits 1
