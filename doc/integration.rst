@@ -8,9 +8,9 @@ netlist, its GDS and any flat timing run need them.
 
 Ports, registers and the behaviour at them are specified in the interface document, and the function, clocks
 and resets in the specification. These notes give what placing and timing the block needs. Every figure here
-comes from the release run R5 (release record): ``make signoff`` and ``make handoff`` from a clean checkout,
-which rebuilt both levels to the same layouts as the sign-off runs B14 (partition) and F10 (top). "Hand-off"
-names the read-back checks of ``make handoff`` in that run.
+comes from the release run R6 of release 1.0.1 (release record): ``make signoff`` and ``make handoff`` from a
+clean checkout, which rebuilt both levels to the same layouts as release 1.0 (run R5) and the sign-off runs B14
+(partition) and F10 (top). "Hand-off" names the read-back checks of ``make handoff`` in that run.
 
 Pins and budgets
 ----------------
@@ -155,11 +155,56 @@ ports by the constraints.
 Keep-out
 --------
 
-The die's process and thermal monitor sits in a keep-out of 25 x 25 um at (146.26, 85.672) to
-(171.26, 110.672) um in the block's frame, centred at 80% of its width and 45% of its height, among the buffer
-banks. It holds no cells, and M1 to M5 are blocked over it, so only M6 and above pass over it: the block's own
-M6 and M7 signal routes and the M8 and M9 supply mesh. The abstract blocks every layer over the whole die, the
-keep-out included, so the chip routes nothing across the block (see Open).
+The die's process and thermal monitor sits in a keep-out of 25 x 25 um at (145.569, 85.429) to
+(170.569, 110.429) um in the block's frame, centred at 80% of the die's width and 45% of its height, among the
+buffer banks. The layout holds no cell there and no shape on M1 to M5 or on the vias between them. Above M5 the
+block's own routes and its supply mesh cross it (crossing report of the hand-off, written with the abstract):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 44 12 12
+
+   * - Layer
+     - Direction
+     - Shapes of the block over the keep-out
+     - Tracks
+     - Free across it
+   * - M6
+     - horizontal
+     - 567 wire segments of 284 signal nets, 912 via shapes, 5 VDD and 5 VSS straps (0.288 um)
+     - 390
+     - 84
+   * - M7
+     - vertical
+     - 671 wire segments of 308 signal nets, 930 via shapes, 2 VDD and 2 VSS straps (0.544 um)
+     - 390
+     - 23
+   * - M8
+     - horizontal
+     - 4 VDD and 5 VSS mesh straps (2.0 um), 59 via shapes
+     - 312
+     - 88
+   * - M9
+     - vertical
+     - 4 VDD and 5 VSS mesh straps (2.0 um), which are the block's supply pins
+     - 312
+     - 88
+
+A track counts as free when no shape of the block comes closer to it than the layer's spacing over the whole
+25 um. The abstract shows the keep-out as the layout has it. Over the keep-out it obstructs nothing on M1 to
+M5, their vias and the cell layers, and on M6 to M9 and V6 to V8 it obstructs each wire, via and strap of the
+block grown by its layer's spacing. The M9 straps there stay bare supply pins. Everywhere else every layer is
+obstructed over the whole die, as in release 1.0.
+
+The monitor can reach the block's supply but not the chip's routing:
+
+- Supply. If the monitor runs from the block's ``VDD`` and ``VSS``, the chip can drop a via stack from an M9
+  supply pin over the keep-out to M5 wherever M8, M7 and M6 leave room. Under the VDD straps 3,739 crossings of
+  an M7 and an M6 track are free on M6, M7 and M8, and under the VSS straps 4,723 (crossing report, without the
+  cut spacing to the block's own vias).
+- Signals, and a supply of its own. None can reach it. Outside the keep-out every layer is obstructed, so no
+  wire of the chip can come from the block's edge to the keep-out, and the free M6 and M7 tracks end at the
+  keep-out's edge. See Open for what a later layout would need.
 
 Supplies
 --------
@@ -287,8 +332,8 @@ Views
 
 ``make handoff`` writes every view into ``build/handoff`` (``HANDOFF_DIR``, or ``BUILD_DIR``/handoff) after the
 final stages of both levels, then reads each one back; ``make test-handoff-checks`` shows each check failing on
-a spoiled view (cases in ``tests/cases/handoff``). The timing models are of the ``func`` mode. The kit's
-extraction rules hold one process corner, so one SPEF of each level serves SS, TT and FF.
+a spoiled view (cases in ``tests/cases/handoff``). Timing models are written for both modes, ``func`` and
+``shift``. The kit's extraction rules hold one process corner, so one SPEF of each level serves SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +350,11 @@ extraction rules hold one process corner, so one SPEF of each level serves SS, T
      - the partition's final GDS
      - KLayout: one top cell of the abstract's size
    * - ``lodm_top.lef``
-     - abstract written from the routed top; pins, supplies on M9, every layer obstructed
+     - abstract written from the routed top; pins, supplies on M9, every layer obstructed but over the
+       monitor keep-out (see Keep-out)
      - layout tool: size, pins and directions against the routed database, supply shapes on M9, obstructions
-       on M1 to M9
+       on M1 to M9 over the die outside the keep-out, nothing below M6 over the keep-out, and every shape of
+       the database there covered by an obstruction or a pin of its own net
    * - ``lodm_slice.lef``
      - the partition's abstract from its back end; supplies on M6
      - the same, against the partition's database, on M6 and M1 to M6
@@ -319,6 +366,14 @@ extraction rules hold one process corner, so one SPEF of each level serves SS, T
    * - ``lodm_slice_slow.lib``, ``_typical``, ``_fast``
      - the partition's timing views from its back end, written the same way
      - the same, against flat timing of the routed partition
+   * - ``lodm_top_shift_slow.lib``, ``_typical``, ``_fast``
+     - timing model of the routed top in the ``shift`` mode, written the same way from the ``shift``
+       constraints, with the partition's ``shift`` views of the same corner
+     - the same checks, against flat timing of the routed top in the ``shift`` mode
+   * - ``lodm_slice_shift_slow.lib``, ``_typical``, ``_fast``
+     - the partition's timing views in the ``shift`` mode, from its routed database and its ``shift``
+       constraints, one session a corner
+     - the same, against flat timing of the routed partition in the ``shift`` mode
    * - ``lodm_top.v``
      - the top's final netlist, partitions as black boxes
      - connections against the routed top
@@ -334,13 +389,13 @@ extraction rules hold one process corner, so one SPEF of each level serves SS, T
    * - ``sdc/lodm_top.*.sdc``, ``sdc/lodm_slice.*.sdc``
      - the files that the sign-off configurations name for ``func`` and ``shift``, with the files that they
        source
-     - ``func`` read in the model checks; ``shift`` read by sign-off only
+     - read in the model checks of their mode
 
 The constraint files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which the integrator's
 timer needs in the same place or replaced by a fixed reference. ``MANIFEST.sha256`` lists every view with its
 digest.
 
-Results of the read-back in the release run (``make handoff``, 48 s on 8 threads):
+Results of the read-back in the release run (``make handoff``, about 65 s on 8 threads):
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +405,10 @@ Results of the read-back in the release run (``make handoff``, 48 s on 8 threads
    * - GDS, both levels
      - pass, 4 partitions and 16 + 4 register files (empty) placed
    * - LEF and Liberty, top
-     - pass, 1,197 signal pins and 2,396 arc sets at each corner
+     - pass, 1,197 signal pins and 2,396 arc sets at each corner of each mode; over the keep-out nothing below
+       M6, and all 4,183 shapes of the database on M6 to M9 and V6 to V8 covered
    * - LEF and Liberty, partition
-     - pass, 545 signal pins and 1,092 arc sets at each corner
+     - pass, 545 signal pins and 1,092 arc sets at each corner of each mode
    * - netlists against the databases
      - pass, with 70,387 instances and 73,476 nets (top), 102,975 and 105,392 (flat), 8,148 and 8,524
        (partition)
@@ -360,26 +416,39 @@ Results of the read-back in the release run (``make handoff``, 48 s on 8 threads
      - pass at 1,181 ports, setup within 0.98 / 1.20 / 1.01 ps, hold within 1.00 / 1.05 / 0.88 ps
    * - partition model against flat timing, SS / TT / FF
      - pass at 540 ports, setup within 0.21 / 0.15 / 0.15 ps, hold within 0.14 / 0.08 / 0.10 ps
+   * - top ``shift`` model against flat timing, SS / TT / FF
+     - pass at 1,181 ports, setup within 0.98 / 1.20 / 1.01 ps, hold within 1.00 / 1.05 / 0.88 ps
+   * - partition ``shift`` model against flat timing, SS / TT / FF
+     - pass at 540 ports, setup within 0.21 / 0.15 / 0.15 ps, hold within 0.14 / 0.08 / 0.10 ps
 
 The models' port checks carry the block's 5% derate already, while their clock-to-output arcs and clock tree
 paths carry none and take the integrator's derate like any cell delay. With the block's derates applied on both
 sides, the models matched flat timing as above. With no derate applied to the model, the top's output ports
 read up to 31.6 ps more slack at SS than flat timing of the derated block, so the integrator must derate the
 model's cells as the block's constraints do (5% either way). A model holding the wrong corner's delays was off by tens of picoseconds at
-most ports (case ``model_fast_from_slow``), so 5 ps separates the two.
+most ports (case ``model_fast_from_slow``, and ``shift_model_fast_from_slow`` for the partition's ``shift``
+model), so 5 ps separates the two.
+
+The ``shift`` models hold the same cells and wires as the ``func`` ones, so their arcs differ only where the
+modes' constraints differ: the minimum period and pulse width checks at the clock pins, and the reset and
+crossing bounds. They take the ``shift`` constraints of the hand-off, with every clock at 200 MHz and
+``scan_en`` held at 1, and their port checks were compared against flat timing of that mode. Time each mode with
+its own model and constraint files.
 
 Open
 ----
 
-- Both levels are signed off (SIGNOFF PASS at the release bars in R5). The top's hold slack at FF is +3.4 ps
+- Both levels are signed off (SIGNOFF PASS at the release bars in R5 and again in R6). The top's hold slack at FF is +3.4 ps
   (sign-off) and +9.5 ps in flat timing across the hierarchy, a small margin for the integrator's own derates.
 - A JC report that steps Cm by 2 through inversion is counted as bad and not decoded (specification, JC decode).
 - The register files are the kit's stand-ins, with a typical view only and no layout, so the GDS holds empty
   cells in their place and their timing is the typical view derated by 10% either way at every corner.
-- No timing model of the ``shift`` mode is written, and the hand-off checks read the ``shift`` constraints only
-  through sign-off.
 - The models carry the reset bounds as clock checks (see Resets).
-- The top's abstract obstructs M1 to M5 over the keep-out like the rest of the die. If the chip places the
-  monitor's cells or wiring there, the abstract needs the keep-out cut out of those obstructions.
+- The layout of release 1.0 leaves no route from the chip to the monitor keep-out for the monitor's signals or
+  a supply of its own (see Keep-out), and 1.0.1 does not change that layout. A later layout would need a
+  corridor kept free of the block's wires from the keep-out to the nearest edge, the east edge 27.0 um away: for
+  example 16 M6 tracks (1.0 um of height at the 64 nm pitch) from the keep-out's east side to the east edge,
+  and 16 M7 tracks across the keep-out for the monitor's pins, with the abstract open over both. The east
+  edge's fabric pins are on M4 and would not move.
 - DRC and LVS of the handed-off GDS are sign-off's (R5: 0 violations and pass at both levels); the hand-off checks
   do not repeat them.

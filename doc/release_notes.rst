@@ -1,12 +1,54 @@
 LODM release notes
 ==================
 
+Release 1.0.1
+-------------
+
+Run commit 0ff585a, record commit RECORD_COMMIT. Release 1.0.1 changes only hand-off views, their read-back
+checks and the documents. The RTL, the testbench, the constraints and the flow that builds the layouts are
+those of release 1.0, and the release run R6 (release record) rebuilt both levels from a clean checkout of the run
+commit to the same layouts as R5: the final DEF files of both levels are equal to R5's line for line.
+
+What changed
+~~~~~~~~~~~~
+
+- The top's abstract leaves the monitor keep-out open below M6 and on the cell layers, where the layout holds
+  no cell and no wire, and over the keep-out obstructs only the block's own wires, vias and straps on M6 to M9,
+  each grown by its layer's spacing. The supply straps on M9 stay bare pins there. The rest of the die is
+  obstructed on every layer as before. The read-back check of the abstract now fails where the abstract
+  obstructs the keep-out below M6 (case ``lef_keepout_obstructed``) or leaves one of the block's shapes there
+  uncovered (case ``lef_keepout_unrouted``). The integration notes give the keep-out's box, what crosses it on
+  M6 to M9, and how the monitor can be reached.
+- Timing models of the ``shift`` mode for both levels at SS, TT and FF (``lodm_top_shift_*.lib``,
+  ``lodm_slice_shift_*.lib``), written from the same routed databases and the ``shift`` constraints, one session
+  a corner, and read back against flat timing of the ``shift`` mode within 5 ps (case
+  ``shift_model_fast_from_slow`` shows the read-back failing on a model with the wrong corner's delays).
+- Releases are named by their commits, the commit that the release run built and the commit that records it,
+  since a fresh clone holds no tag. Release 1.0 is run commit 24fdbcc and record commit fb30ac7.
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+R6 gave the same verdicts as R5, SIGNOFF PASS at the release bars at both levels with an empty pending list,
+and every figure of its summary equals R5's and the record in ``runs/signoff.csv`` (release record). Every own
+check, every hand-off read-back and every failing case passed. The main figures below under release 1.0 hold
+for 1.0.1 unchanged.
+
+Open items
+~~~~~~~~~~
+
+Those of release 1.0 below, except the two that 1.0.1 closes (no ``shift`` models, the abstract over the
+keep-out). In their place: the layout leaves no route from the chip to the monitor for its signals or a supply
+of its own, only via stacks from the block's M9 supply pins (integration notes, Keep-out and Open).
+
 Release 1.0
 -----------
 
-Tag ``v1.0``. The release run R5 (release record) built everything below from a clean checkout of commit
-24fdbcc with ``make release`` (flow on 8 threads, the sign-off command on 12); the commits after it
-up to the tag change only the run records, these notes, the integration notes and the README.
+Run commit 24fdbcc, record commit fb30ac7. The release run R5 (release record) built everything below from a
+clean checkout of the run commit with ``make release`` (flow on 8 threads, the sign-off command on 12); the
+commits after it up to the record commit change only the run records, these notes, the integration notes and
+the README. The tag ``v1.0`` that these notes first named does not come with a clone of the repository, so the release
+is named by its commits.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~

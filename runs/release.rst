@@ -1,5 +1,5 @@
-Release run of 1.0
-==================
+Release runs
+============
 
 The release run builds everything from a clean checkout: a fresh clone of the commit in a folder beside the
 working copy, with an empty build folder, then ``make release NUM_CORES=8`` (``make signoff`` with the sign-off
@@ -235,3 +235,92 @@ Against the README
 Every figure in the README's table and text was compared with R5's summary, its sign-off reports and its offset
 table, and they agree. Apart from the mutant scores, every figure also equals R4's and the record of B14 and
 F10.
+
+R6, release 1.0.1
+-----------------
+
+Release 1.0.1 changes the hand-off views of the top's abstract and adds the timing models of the ``shift``
+mode. The release run is the same as R5's: a fresh clone of commit 0ff585a with an empty build folder, ``make
+release NUM_CORES=8``, then ``make test-handoff-checks test-offset-table-top``. ``make release`` ran from
+01:45:42 to 02:30:03 UTC (44 min 21 s, of which ``make handoff`` took about 65 s) and the failing cases took
+75 s, with exit status 0 for both.
+
+Verdicts::
+
+    SIGNOFF PASS lodm_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lodm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ==== 0 failed steps
+
+The layouts are R5's. The final DEF files of both levels equal R5's line for line, comment lines aside
+(231,077 lines for the partition, 2,360,676 for the top), and so does the offset table. R6's summary differs
+from R5's only in the bench's simulation time (47.0 s and 54.9 s against 58.6 s and 45.2 s), so every sign-off
+figure, own check and offset in the R5 record above holds for R6, and the release bars' record check passed
+against ``runs/signoff.csv`` at both levels. Of the views that 1.0 handed off, every one equals R5's by digest
+except the GDS files, which carry the time that they were written, and the top's abstract, which 1.0.1 changed.
+
+Keep-out crossing report, written with the top's abstract (``build/handoff/work/keepout.rpt``)::
+
+    keep-out 145.569 85.429 170.569 110.429 um in the block's frame
+    cells inside 0, shapes below M6 inside 0
+    layer  direction     wires   nets     vias VDD_straps VSS_straps  tracks   free
+    M6     horizontal      567    284      912          5          5     390     84
+    M7     vertical        671    308      930          2          2     390     23
+    M8     horizontal        0      0       59          4          5     312     88
+    M9     vertical          0      0       41          4          5     312     88
+    supply taps from M9 VDD pins down to M5: 3739 track crossings free on M6, M7 and M8
+    supply taps from M9 VSS pins down to M5: 4723 track crossings free on M6, M7 and M8
+
+Hand-off read-back, the lines that 1.0.1 changed or added::
+
+    handoff_views_check: lodm_top abstract: 1197 signal pins, supplies VDD on M9, VSS on M9, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP V6 V7 V8
+    handoff_views_check: lodm_top keep-out 145.569 85.429 170.569 110.429 um: open on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 V1 M2 V2 M3 V3 M4 V4 M5 V5; 4183 shapes of the database inside on M6 M7 M8 M9 V6 V7 V8
+    handoff_views_check: lodm_top SS timing view lodm_top_shift_slow.lib: 1197 pins, 2396 arc sets, 0.63 V, 100.0 C
+    handoff_views_check: lodm_top TT timing view lodm_top_shift_typical.lib: 1197 pins, 2396 arc sets, 0.70 V, 25.0 C
+    handoff_views_check: lodm_top FF timing view lodm_top_shift_fast.lib: 1197 pins, 2396 arc sets, 0.77 V, 0.0 C
+    handoff_views_check: lodm_slice SS timing view lodm_slice_shift_slow.lib: 545 pins, 1092 arc sets, 0.63 V, 100.0 C
+    handoff_views_check: lodm_slice TT timing view lodm_slice_shift_typical.lib: 545 pins, 1092 arc sets, 0.70 V, 25.0 C
+    handoff_views_check: lodm_slice FF timing view lodm_slice_shift_fast.lib: 545 pins, 1092 arc sets, 0.77 V, 0.0 C
+    handoff_model_check: PASS lodm_slice_shift_slow: 540 ports, setup within -0.21 ps, hold within -0.14 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_shift_slow: 1181 ports, setup within -0.98 ps, hold within +1.00 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_slice_shift_typical: 540 ports, setup within -0.15 ps, hold within -0.08 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_shift_typical: 1181 ports, setup within -1.20 ps, hold within +1.05 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_slice_shift_fast: 540 ports, setup within -0.15 ps, hold within -0.10 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_shift_fast: 1181 ports, setup within -1.01 ps, hold within +0.88 ps (tolerance 5 ps)
+
+The ``shift`` models compare with flat timing of the ``shift`` mode as closely as the ``func`` models do with
+the ``func`` mode, and at the same ports, because the largest differences sit at ports whose paths the two
+modes time alike (``scan_out[1]`` and ``scan_in[5]`` at the top). Every other read-back line equals R5's.
+
+The new failing cases, beside R5's, all of which passed again::
+
+    ok   tests/cases/handoff/lef_keepout_obstructed.sh: views_lodm_top: obstruction on M3 over the keep-out
+    ok   tests/cases/handoff/lef_keepout_unrouted.sh: views_lodm_top: on M7 in the keep-out are neither obstructed
+    ok   tests/cases/handoff/shift_model_fast_from_slow.sh: model_lodm_slice_shift_fast: faults over
+
+Views of R6 (``MANIFEST.sha256``; the constraint files equal R5's)::
+
+    e5a6cbeaade304e50c62918b5e20431e2a3744fa00fc55198aace85cdcaf62be  lodm_slice.gds
+    861f13c26a7b0ebfab3259a48b574c610891d6e49bb53f009d290ac63efdc68e  lodm_top.gds
+    e62cf532ded039c0157ad2fdf38545e9e42c911a946233c4c9f55ea52e901523  lodm_slice.lef
+    7236c61f492e32999ae61c9665871a792b6b6ea3e667aa355691663b3835d628  lodm_top.lef
+    69c839386de6c4a5c660f4b466de2ccb4abaa1de15b472329b27d9000b2beea3  lodm_slice_slow.lib
+    6a560805f819e737843b1a84f68f64b86fc7417baa398d54bf5c0cad43b751f4  lodm_top_slow.lib
+    02fba6c0fb2d7d630df360440d36e640b7f28383eff26de91a625a0a639c2d6b  lodm_slice_typical.lib
+    6e520e9a77ebf742ba7debbb4ad801044e1958f1f51963cadc9cbd5cf50c9636  lodm_top_typical.lib
+    02cef9f610ff0022e6f1dea81a525cd85b2cd50ac6593ad239975917efc85739  lodm_slice_fast.lib
+    05e01afb8109cefe47a995c5dd15cb55a380aed442889ad250d522423e44fa49  lodm_top_fast.lib
+    f9ba76a61184f131f05f5ad2629385ab43f169850cb3fd48e20d2a0ea57ba550  lodm_slice_shift_slow.lib
+    7d4e2c087d88d59666ca0c74c80da807e4b77733de943413e3e74673f5828089  lodm_top_shift_slow.lib
+    20e5d8178ec0d98823005b4ee793121eae72df61d41d3246705bf6998ba8dc06  lodm_slice_shift_typical.lib
+    d48dad1946b424a87f398422e27fbb0ba21aaa1e0ffa9b457fbbcebe5bc4b7ab  lodm_top_shift_typical.lib
+    efdea1d6d8d2ddf71383d14b95ec7b227d60f9786a36007b0451e35065a00aa7  lodm_slice_shift_fast.lib
+    ce5e705f52576ef61b956453730aa67cc387f60ce74ec5b6636e0d069ecd7cbf  lodm_top_shift_fast.lib
+    f6dbc0340f2b73a587cd658fd782d03d2d87546245d8d8d8fafae9bdf351dfe5  lodm_slice.v
+    43ccae79b4f97743906529783e10f66055b4df2acc8d059c3f47851dcad117d8  lodm_top.v
+    6379450fb3588e71cbaec18f8a78b406c97c1069fd91eebcb5abcd3df3454d94  lodm_top_flat.v
+    b241249a5236849cd213fbbe8e4b4f17366ffdd321593d54f8e3813c66bd4e05  lodm_slice.spef
+    f8bedda58a8224896fda320e3fc8dd7ebd8256de49a5b7d778b29fa2a8deef1c  lodm_top.spef
+    8d4289706dd18e6b3786404a5dda6fd4a8205b6eebd17b8fd7242700add5228d  offset_table.txt
+
+Not done: the GDS files of R5 and R6 were compared only through their DEF files, not by a layout comparison of
+the streams.
