@@ -4,7 +4,7 @@ LODM release notes
 Release 1.0.1
 -------------
 
-Run commit 0ff585a, record commit RECORD_COMMIT. Release 1.0.1 changes only hand-off views, their read-back
+Run commit 0ff585a, record commit 9ab51d8. Release 1.0.1 changes only hand-off views, their read-back
 checks and the documents. The RTL, the testbench, the constraints and the flow that builds the layouts are
 those of release 1.0, and the release run R6 (release record) rebuilt both levels from a clean checkout of the run
 commit to the same layouts as R5: the final DEF files of both levels are equal to R5's line for line.
