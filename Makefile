@@ -3,13 +3,30 @@ include tools/tools.mk
 
 NUM_CORES ?= 8
 
+# SPEED GRADE
+# GRADE names a faster grade of the same design, whose settings stand in flow/grades (make signoff
+# GRADE=g1200). It builds in a folder of its own and is judged by its own sign-off configurations. Without
+# GRADE the base grade at 1.125 GHz builds in build.
+GRADE ?=
+BUILD_DIR := build
+CONFIG_SUFFIX :=
+TOP_OFFSET_LIST := flow/lodm_top/offsets.txt
+TOP_OFFSET_REASONS := flow/lodm_top/offset_reasons.txt
+ifneq ($(GRADE),)
+include flow/grades/$(GRADE).mk
+else
+unexport CORE_PERIOD_PS CORE_SETUP_UNCERTAINTY_PS
+endif
+SLICE_CONFIG_FILE := signoff/lodm_slice$(CONFIG_SUFFIX).toml
+TOP_CONFIG_FILE := signoff/lodm_top$(CONFIG_SUFFIX).toml
+
 # SLICE PARTITION
 SLICE_TOP ?= lodm_slice
-SLICE_BUILD ?= build/lodm_slice
+SLICE_BUILD ?= $(BUILD_DIR)/lodm_slice
 SLICE_DESIGN ?= designs/lodm_slice.json
 SLICE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 SLICE_SDC ?= constraints/lodm_slice.func.sdc
-SLICE_SDC_FILES ?= $(SLICE_SDC) $(wildcard constraints/lodm_slice.common.sdc)
+SLICE_SDC_FILES ?= $(SLICE_SDC) constraints/lodm_slice.common.sdc constraints/core_clock.sdc
 SLICE_CLOCKS ?= clk_sl clk_core
 SLICE_SCAN_OUTPUTS ?= scan_out
 FIFO_DEPTH ?=
@@ -146,7 +163,7 @@ include flow/lodm_top/top.mk
 # CONTINUOUS INTEGRATION
 # Two independent chains run side by side: the function checks of both levels, and the slice through
 # global and detailed placement followed by the top's synthesis, with the early sign-off of both levels.
-CI_OUT := build/ci
+CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF ?= signoff
 
 .PHONY: ci ci-function ci-layout ci-unit
@@ -166,15 +183,15 @@ ci-unit:
 	$(MAKE) --no-print-directory -f tools/fifo_test.mk fifo-test
 
 ci-function: ci-unit
-	$(SIGNOFF) run signoff/lodm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
-	$(SIGNOFF) run signoff/lodm_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv-slice check-floorplan test-check-floorplan
-	$(SIGNOFF) run signoff/lodm_slice.toml --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
+	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
 	$(MAKE) --no-print-directory place-slice synth-top test-floorplan-top
-	$(SIGNOFF) run signoff/lodm_top.toml --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
+	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
 
 # SIGN-OFF
 include flow/signoff.mk

@@ -52,7 +52,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[2]}]
 # the bench's resets and resetsweep runs assert each reset alone and together, in traffic and across
 # transfers between the clocks.
 set reset_stages [get_cells -hierarchical -filter {full_name =~ *u_reset_sync_*} {*stage_q*}]
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_sl_n rst_core_n}] -to $reset_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_sl_n rst_core_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {rst_sl_n rst_core_n}] -to $reset_stages
 
 # CROSSINGS
@@ -64,9 +64,9 @@ set sync_stages [get_cells -hierarchical -filter {full_name =~ *u_sync_*} {*stag
 # Gray pointers, the FIFO's reset handshake and the configuration and status toggles end on the first stage
 # of a two-flop synchronizer. Sign-off's crossing check proves that each first stage takes one signal of the
 # other clock and feeds only its second stage.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_sl] -to $sync_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_sl] -to $sync_stages
 set_false_path -hold -from [get_clocks clk_sl] -to $sync_stages
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $sync_stages
 set_false_path -hold -from [get_clocks clk_core] -to $sync_stages
 
 # A FIFO entry is written two core cycles or more before the synchronized write pointer lets the read side
@@ -74,7 +74,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $sync_stages
 # reads it only while it holds still. Sign-off's crossing check proves that the read select follows from the
 # synchronized write pointer.
 set fifo_entries [get_cells -hierarchical {*g_entry*data_q*}]
-set_max_delay 888.9 -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_entries -to [get_clocks clk_core]
 set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
 
 # The configuration and the status are held from the request toggle until its acknowledge returns, and the
@@ -82,8 +82,8 @@ set_false_path -hold -from $fifo_entries -to [get_clocks clk_core]
 # enabled from its synchronizer, and the bench's resetsweep run resets the slices across configuration
 # transfers.
 set config_held [get_cells -hierarchical {*config_hold_q*}]
-set_max_delay 888.9 -ignore_clock_latency -from $config_held -to [get_clocks clk_sl]
+set_max_delay $core_period -ignore_clock_latency -from $config_held -to [get_clocks clk_sl]
 set_false_path -hold -from $config_held -to [get_clocks clk_sl]
 set status_held [get_cells -hierarchical {*status_hold_q*}]
-set_max_delay 888.9 -ignore_clock_latency -from $status_held -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $status_held -to [get_clocks clk_core]
 set_false_path -hold -from $status_held -to [get_clocks clk_core]

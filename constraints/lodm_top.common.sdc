@@ -65,13 +65,13 @@ dict for {clock numbers} $chains {
 # those flops alone, and the bench's resets and resetsweep runs assert each reset alone and together, in
 # traffic and across transfers between the clocks.
 set reset_stages [get_cells -hierarchical -filter {full_name =~ *u_reset_sync_*} {*stage_q*}]
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}] -to $reset_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}] -to $reset_stages
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_slice*/rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_slice*/rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_slice*/rst_core_n]
 foreach slice {0 1 2 3} {
   set slice_reset [get_pins u_slice$slice/rst_sl_n]
-  set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_sl${slice}_n] -to $slice_reset
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_sl${slice}_n] -to $slice_reset
   set_false_path -hold -from [get_ports rst_sl${slice}_n] -to $slice_reset
 }
 
@@ -82,9 +82,9 @@ set sync_stages [get_cells -hierarchical -filter {full_name =~ *u_sync_*} {*stag
 
 # The request, the acknowledge and the interrupt end on the first stage of a two-flop synchronizer. Sign-off's
 # crossing check proves each of these stages takes one foreign signal and feeds only its second stage.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to $sync_stages
 set_false_path -hold -from [get_clocks clk_apb] -to $sync_stages
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $sync_stages
 set_false_path -hold -from [get_clocks clk_core] -to $sync_stages
 
 # The bridge holds address, direction and write data from before it raises the request until after the
@@ -92,8 +92,8 @@ set_false_path -hold -from [get_clocks clk_core] -to $sync_stages
 # side captures the other's held data only on its synchronized handshake, which sign-off's crossing check
 # proves, and the bench's APB runs check every access.
 set access_capture [get_cells -hierarchical {*access_address* *access_write* *access_data*}]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_apb] -to $access_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to $access_capture
 set_false_path -hold -from [get_clocks clk_apb] -to $access_capture
 set response_capture [get_cells -hierarchical {*apb_prdata* *apb_pslverr*}]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to $response_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $response_capture
 set_false_path -hold -from [get_clocks clk_core] -to $response_capture

@@ -1,10 +1,11 @@
 # CLOCKS
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
+source [file join [file dirname [info script]] core_clock.sdc]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 foreach slice {0 1 2 3} {
   create_clock -name clk_sl$slice -period 1142.9 [get_ports clk_sl$slice]
 }
 create_clock -name clk_apb -period 10000 [get_ports clk_apb]
-set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 34.3 [get_clocks clk_sl*]
 set_clock_uncertainty -setup 300 [get_clocks clk_apb]
 set_clock_uncertainty -hold 8 [all_clocks]

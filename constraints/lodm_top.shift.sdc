@@ -1,5 +1,6 @@
 # CLOCKS
-# Every clock shifts at 200 MHz.
+# Every clock shifts at 200 MHz. The functional core period still bounds the crossings and resets.
+source [file join [file dirname [info script]] core_clock.sdc]
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 foreach slice {0 1 2 3} {
   create_clock -name clk_sl$slice -period 5000 [get_ports clk_sl$slice]

@@ -52,16 +52,17 @@ set_propagated_clock [all_clocks]
 # The slice clocks cross to the core clock only inside the partitions, whose own constraints bound each
 # crossing to one core period with its hold check cut. Flat, the same bound is set between each slice clock
 # and the core clock, and each raw slice reset is bounded to the reset synchronizers of its own copy.
+source [file join [file dirname [info script]] .. constraints core_clock.sdc]
 foreach slice $slices {
   regexp {(\d+)$} $slice -> number
   set slice_clock [get_clocks clk_sl$number]
   set core_clock [get_clocks clk_core]
-  set_max_delay 888.9 -ignore_clock_latency -from $slice_clock -to $core_clock
+  set_max_delay $core_period -ignore_clock_latency -from $slice_clock -to $core_clock
   set_false_path -hold -from $slice_clock -to $core_clock
-  set_max_delay 888.9 -ignore_clock_latency -from $core_clock -to $slice_clock
+  set_max_delay $core_period -ignore_clock_latency -from $core_clock -to $slice_clock
   set_false_path -hold -from $core_clock -to $slice_clock
   set slice_reset_stages [get_cells -hierarchical -filter "full_name =~ $slice/*u_reset_sync_sl*" *stage_q*]
-  set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_sl${number}_n] -to $slice_reset_stages
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_sl${number}_n] -to $slice_reset_stages
   set_false_path -hold -from [get_ports rst_sl${number}_n] -to $slice_reset_stages
 }
 

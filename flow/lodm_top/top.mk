@@ -1,7 +1,7 @@
 # TOP LEVEL
-TOP_BUILD ?= build/lodm_top
+TOP_BUILD ?= $(BUILD_DIR)/lodm_top
 TOP_SDC ?= constraints/lodm_top.func.sdc
-TOP_SDC_FILES ?= $(TOP_SDC) $(wildcard constraints/lodm_top.common.sdc)
+TOP_SDC_FILES ?= $(TOP_SDC) constraints/lodm_top.common.sdc constraints/core_clock.sdc
 TOP_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 
 TB := $(abspath $(TOP_BUILD))
@@ -185,7 +185,7 @@ TOP_LOGS := $(TB)/orfs/logs/asap7/lodm_top/base
 TOP_SHIFT_SDC ?= constraints/lodm_top.shift.sdc
 SLICE_GDS_SOURCE ?= $(SLICE_RESULTS)/6_final.gds
 TOP_CLOCK_TRUNK ?= 0
-TOP_BACK_FLOW = $(TOP_FLOW) TOP_BACK_END=1 TOP_CLOCK_TRUNK=$(TOP_CLOCK_TRUNK) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) TOP_SLICE_GDS=$(SLICE_GDS_SOURCE)
+TOP_BACK_FLOW = $(TOP_FLOW) TOP_BACK_END=1 TOP_OFFSETS=$(abspath $(TOP_OFFSET_LIST)) TOP_CLOCK_TRUNK=$(TOP_CLOCK_TRUNK) TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) TOP_SLICE_GDS=$(SLICE_GDS_SOURCE)
 TOP_BACK_FILES = flow/lodm_top/back_end.mk tools/top_clock_tree.mk flow/lodm_top/clock_offsets.tcl \
   flow/lodm_top/reports.tcl
 
@@ -196,7 +196,7 @@ $(TB)/cts.key: $(TB)/place.done FORCE
 	$(call content_key,$(TB)/place.key $(TOP_BACK_FILES) $(TOP_SHIFT_SDC) flow/lodm_top/cts_setup.tcl \
 	  flow/lodm_top/cts_repair.tcl flow/lodm_top/scan_restitch.tcl flow/common/scan_common.tcl \
 	  flow/lodm_top/clock_trunk.tcl \
-	  flow/lodm_top/offsets.txt $(TOP_VIEWS)/lodm_slice_slow.lib \
+	  $(TOP_OFFSET_LIST) $(TOP_VIEWS)/lodm_slice_slow.lib \
 	  $(TOP_VIEWS)/lodm_slice_fast.lib,trunk=$(TOP_CLOCK_TRUNK))
 
 $(TB)/cts.done: $(TB)/cts.key
@@ -284,14 +284,14 @@ path-classes-top: $(TB)/path_classes.txt
 
 # OFFSET TABLE
 # Every sink of the offset list with its intended and achieved latency on the routed and extracted top.
-OFFSET_TABLE = REASONS=flow/lodm_top/offset_reasons.txt ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TB)/final.spef SDC=$(abspath $(TOP_SDC)) \
+OFFSET_TABLE = REASONS=$(TOP_OFFSET_REASONS) ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TB)/final.spef SDC=$(abspath $(TOP_SDC)) \
   SLOW_LIBS='$(call slice_view_libs,SS) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_slow.lib' \
   FAST_LIBS='$(call slice_view_libs,FF) $(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_fast.lib' \
   SYNC_FILE=$(TB)/synth/sync_instances.txt PLATFORM_DIR=$(ASAP7_DIR) $(PNR_CMD) -threads $(NUM_CORES) \
   scripts/offset_table.tcl
 
-$(TB)/offset_table.txt: $(TB)/final.done flow/lodm_top/offsets.txt flow/lodm_top/offset_reasons.txt scripts/offset_table.tcl flow/lodm_top/clock_offsets.tcl
-	OFFSETS=flow/lodm_top/offsets.txt TABLE=$@.new $(OFFSET_TABLE) > $(TB)/offset_table.log 2>&1 \
+$(TB)/offset_table.txt: $(TB)/final.done $(TOP_OFFSET_LIST) $(TOP_OFFSET_REASONS) scripts/offset_table.tcl flow/lodm_top/clock_offsets.tcl
+	OFFSETS=$(TOP_OFFSET_LIST) TABLE=$@.new $(OFFSET_TABLE) > $(TB)/offset_table.log 2>&1 \
 	  || { grep -v '^read' $(TB)/offset_table.log | tail -40 ; exit 1 ; }
 	mv $@.new $@
 	@cat $@
