@@ -2,7 +2,6 @@
 # make handoff takes the views of both levels from their final databases into one folder and reads each of
 # them back. The folder follows BUILD_DIR or HANDOFF_DIR. The final stages come first; HANDOFF_STAGES can
 # name other prerequisites where the databases are built elsewhere.
-BUILD_DIR ?= build
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HD := $(abspath $(HANDOFF_DIR))
 HANDOFF_WORK := $(HD)/work
@@ -37,7 +36,7 @@ for config in sys.argv[1:]:
 print(" ".join(found))
 endef
 export HANDOFF_SDC_SCRIPT
-HANDOFF_SDC_SOURCES := $(shell python3 -c "$$HANDOFF_SDC_SCRIPT" signoff/lodm_slice.toml signoff/lodm_top.toml)
+HANDOFF_SDC_SOURCES := $(shell python3 -c "$$HANDOFF_SDC_SCRIPT" $(SLICE_CONFIG_FILE) $(TOP_CONFIG_FILE))
 HANDOFF_SDC := $(addprefix $(HD)/sdc/,$(notdir $(HANDOFF_SDC_SOURCES)))
 
 $(HD)/sdc/%.sdc: constraints/%.sdc
@@ -134,9 +133,9 @@ modes = tomllib.load(open(sys.argv[1], "rb")).get("mode", [])
 print(" ".join(name for mode in modes if mode["name"] == sys.argv[2] for name in mode["sdc"]))
 endef
 export HANDOFF_MODE_SDC_SCRIPT
-handoff_mode_sdc = $(shell python3 -c "$$HANDOFF_MODE_SDC_SCRIPT" signoff/$(1).toml $(2))
-HANDOFF_TOP_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,lodm_top,shift)))
-HANDOFF_SLICE_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,lodm_slice,shift)))
+handoff_mode_sdc = $(shell python3 -c "$$HANDOFF_MODE_SDC_SCRIPT" $(1) $(2))
+HANDOFF_TOP_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,$(TOP_CONFIG_FILE),shift)))
+HANDOFF_SLICE_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,$(SLICE_CONFIG_FILE),shift)))
 
 # Static pattern rules, since the functional views' patterns match these names too.
 $(HANDOFF_SLICE_SHIFT_SDC) $(HANDOFF_TOP_SHIFT_SDC): $(HANDOFF_VIEW_SDC)/%.sdc: $(HD)/sdc/%.sdc
@@ -148,7 +147,7 @@ HANDOFF_TOP_SHIFT_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HD)/lodm_top_shi
 
 $(HANDOFF_SLICE_SHIFT_LIBS): $(HD)/lodm_slice_shift_%.lib: $(HANDOFF_STAGES) $(HANDOFF_SLICE_ODB) $(HD)/lodm_slice.spef $(HANDOFF_SLICE_SHIFT_SDC) \
   $(HANDOFF_SLICE_VIEW_SDC) flow/handoff/slice_views.tcl
-	@test -n "$(HANDOFF_SLICE_SHIFT_SDC)" || { echo "handoff: no shift mode in signoff/lodm_slice.toml" ; exit 1 ; }
+	@test -n "$(HANDOFF_SLICE_SHIFT_SDC)" || { echo "handoff: no shift mode in $(SLICE_CONFIG_FILE)" ; exit 1 ; }
 	@mkdir -p $(HANDOFF_WORK)
 	SLICE_ODB=$(HANDOFF_SLICE_ODB) SLICE_SPEF=$(HD)/lodm_slice.spef VIEW_SDC='$(HANDOFF_SLICE_SHIFT_SDC)' \
 	  VIEW_LIBS='$(call handoff_cell_libs,$*)' VIEW_LIBRARY=lodm_slice_shift_$* VIEW_LIB=$@ \
@@ -157,7 +156,7 @@ $(HANDOFF_SLICE_SHIFT_LIBS): $(HD)/lodm_slice_shift_%.lib: $(HANDOFF_STAGES) $(H
 
 $(HANDOFF_TOP_SHIFT_LIBS): $(HD)/lodm_top_shift_%.lib: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) $(HD)/lodm_top.spef $(HD)/lodm_slice_shift_%.lib \
   $(HANDOFF_TOP_SHIFT_SDC) $(HANDOFF_TOP_VIEW_SDC) flow/handoff/top_views.tcl
-	@test -n "$(HANDOFF_TOP_SHIFT_SDC)" || { echo "handoff: no shift mode in signoff/lodm_top.toml" ; exit 1 ; }
+	@test -n "$(HANDOFF_TOP_SHIFT_SDC)" || { echo "handoff: no shift mode in $(TOP_CONFIG_FILE)" ; exit 1 ; }
 	@mkdir -p $(HANDOFF_WORK)
 	TOP_ODB=$(HANDOFF_TOP_ODB) TOP_SPEF=$(HD)/lodm_top.spef VIEW_SDC='$(HANDOFF_TOP_SHIFT_SDC)' \
 	  VIEW_LIBS='$(call handoff_cell_libs,$*) $(HD)/lodm_slice_shift_$*.lib' VIEW_CORNER=$* \

@@ -4,9 +4,9 @@
 # it. The run fails on any failed step, except an own check whose key stands in signoff/pending.
 include tools/own_checks.mk
 
-REPORTS := build/reports
-OWN_OUT := build/own
-SIGNOFF_OUT := build/signoff
+REPORTS := $(BUILD_DIR)/reports
+OWN_OUT := $(BUILD_DIR)/own
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SLICE_SIGNOFF := $(SIGNOFF_OUT)/lodm_slice
 TOP_SIGNOFF := $(SIGNOFF_OUT)/lodm_top
 SIGNOFF_LOGS := $(OWN_OUT)/signoff_logs
@@ -55,9 +55,9 @@ endef
 signoff:
 	@mkdir -p $(REPORTS) && rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_lodm_slice,$(SIGNOFF_MAKE) $(SIGNOFF_SLICE_TARGETS))
-	$(call signoff_step,signoff_lodm_slice,$(SIGNOFF) run signoff/lodm_slice.toml $(SIGNOFF_RUN_FLAGS) --out $(SLICE_SIGNOFF))
+	$(call signoff_step,signoff_lodm_slice,$(SIGNOFF) run $(SLICE_CONFIG_FILE) $(SIGNOFF_RUN_FLAGS) --out $(SLICE_SIGNOFF))
 	$(call signoff_step,build_lodm_top,$(SIGNOFF_MAKE) $(SIGNOFF_TOP_TARGETS))
-	$(call signoff_step,signoff_lodm_top,$(SIGNOFF) run signoff/lodm_top.toml $(SIGNOFF_RUN_FLAGS) --out $(TOP_SIGNOFF))
+	$(call signoff_step,signoff_lodm_top,$(SIGNOFF) run $(TOP_CONFIG_FILE) $(SIGNOFF_RUN_FLAGS) --out $(TOP_SIGNOFF))
 	$(call signoff_step,offset_table,$(SIGNOFF_MAKE) $(SIGNOFF_OFFSET_TARGETS))
 	$(run_own_checks)
 	@$(SIGNOFF_MAKE) own-summary
@@ -180,7 +180,7 @@ own-flat_timing_shift_FF:
 	$(call own_flat_timing,shift,FF)
 
 own-clock_skew_lodm_top:
-	$(OWN_FLAT) $(call own_flat_spef,func,SS) OFFSETS=flow/lodm_top/offsets.txt CORE_INSERTION_PS=595 \
+	$(OWN_FLAT) $(call own_flat_spef,func,SS) OFFSETS=$(TOP_OFFSET_LIST) CORE_INSERTION_PS=595 \
 	  SLICE_INSERTION_PS=350 SKEW_PS=100 $(OWN_PNR_CMD) scripts/clock_skew.tcl
 
 # SCAN SHIFT
@@ -254,7 +254,7 @@ test-own-flat_timing:
 
 test-own-clock_skew:
 	$(call expect_failures,tests/cases/clock_skew,tcl,CHECK_MUTATE=$$case $(OWN_FLAT) REPORT_DIR=$(CASE_REPORTS) \
-	  $(call own_flat_spef,func,SS) OFFSETS=flow/lodm_top/offsets.txt CORE_INSERTION_PS=595 \
+	  $(call own_flat_spef,func,SS) OFFSETS=$(TOP_OFFSET_LIST) CORE_INSERTION_PS=595 \
 	  SLICE_INSERTION_PS=350 SKEW_PS=100 $(OWN_PNR_CMD) scripts/clock_skew.tcl)
 
 test-own-scan_shift: $(OWN_CELL_MODELS)

@@ -36,8 +36,15 @@ set tech [ord::get_db_tech]
 
 # MACRO POWERS
 # The register files count with the specification's figures, each partition with the power of its own
-# sign-off run, read from that run's report together with its own drop.
-set macro_watts [dict create fakeregfile_128x64 2.0e-3 fakeregfile_32x46 0.6e-3]
+# sign-off run, read from that run's report together with its own drop. MACRO_MW gives each register file's
+# power in mW as {master mW ...}.
+set macro_watts [dict create]
+foreach {master milliwatts} $::env(MACRO_MW) {
+  dict set macro_watts $master [expr {$milliwatts * 1e-3}]
+}
+if {[dict size $macro_watts] != 2} {
+  fail "MACRO_MW gives [dict size $macro_watts] register files, not 2"
+}
 set partition_report [read_text $::env(PARTITION_REPORT) "partition sign-off report"]
 foreach figure {power_mw ir_drop_pct} {
   if {![regexp "\"$figure\": (\[^,\}\]+)" $partition_report -> value]} {

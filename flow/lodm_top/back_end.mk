@@ -15,7 +15,8 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)cts_setup.tcl
 export TOP_CLOCK_TRUNK
 include $(TOP_FLOW_DIR)../../tools/top_clock_tree.mk
 export MIN_CLK_ROUTING_LAYER = M4
-export TOP_OFFSETS = $(TOP_FLOW_DIR)offsets.txt
+TOP_OFFSETS ?= $(TOP_FLOW_DIR)offsets.txt
+export TOP_OFFSETS
 export SCAN_CHAIN_TREE_FILE = $(TOP_BUILD)/scan_chains_tree.txt
 
 # REPAIR AFTER THE TREE
