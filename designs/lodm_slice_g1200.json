@@ -41,7 +41,7 @@
     }
   ],
   "bench": {
-    "top": "lodm_tb",
+    "top": "lodm_tb_grade",
     "files": [
       "rtl/rf_128x64.sv",
       "rtl/rf_32x46.sv",
@@ -59,23 +59,12 @@
       "tb/lodm_tb_source.sv",
       "tb/lodm_tb_port.sv",
       "tb/lodm_tb_apb.sv",
-      "tb/lodm_tb.sv"
+      "tb/lodm_tb_grade.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=port26",
-      "+test=r2",
-      "+test=gmp",
-      "+test=alarms",
-      "+test=ready",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=resetsweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=jcstep",
-      "+test=msi",
-      "+test=overflow",
-      "+test=drift"
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

@@ -18,3 +18,18 @@ vars = { CORE_PERIOD_PS = "833.3", CORE_SETUP_UNCERTAINTY_PS = "25.0" }
 name = "shift"
 sdc = ["constraints/lodm_slice.shift.sdc"]
 vars = { CORE_PERIOD_PS = "833.3", CORE_SETUP_UNCERTAINTY_PS = "25.0" }
+
+# RELEASED BENCH
+# The grade's own bench (designs/lodm_slice_g1200.json) runs the workload at 833.3 ps and gives the bench
+# check and the power workload. The released bench runs at the base grade's clocks, so it is listed here for
+# coverage and mutants of the same RTL, where it counts at every run but a release.
+[[extra_bench]]
+top = "lodm_tb"
+files = ["rtl/rf_128x64.sv", "rtl/rf_32x46.sv", "rtl/lodm_slotlist.sv", "rtl/lodm_jc_router.sv", "rtl/lodm_engine.sv",
+         "rtl/lodm_request_queue.sv", "rtl/lodm_scheduler.sv", "rtl/lodm_crossbar.sv", "rtl/lodm_outbuf.sv",
+         "rtl/lodm_apb.sv", "rtl/lodm_regs.sv", "rtl/lodm_top.sv",
+         "tb/lodm_tb_pkg.sv", "tb/lodm_tb_source.sv", "tb/lodm_tb_port.sv", "tb/lodm_tb_apb.sv", "tb/lodm_tb.sv"]
+plusargs = ["+test=workload", "+test=port26", "+test=r2", "+test=gmp", "+test=alarms", "+test=ready",
+            "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=resetsweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+            "+test=jcstep", "+test=msi", "+test=overflow", "+test=drift"]

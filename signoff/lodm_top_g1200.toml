@@ -20,3 +20,15 @@ vars = { CORE_PERIOD_PS = "833.3", CORE_SETUP_UNCERTAINTY_PS = "25.0" }
 name = "shift"
 sdc = ["constraints/lodm_top.shift.sdc", "constraints/lodm_top.shift_ports.sdc"]
 vars = { CORE_PERIOD_PS = "833.3", CORE_SETUP_UNCERTAINTY_PS = "25.0" }
+
+# RELEASED BENCH
+# The grade's own bench (design_g1200.json) runs the workload at 833.3 ps and gives the bench check, the
+# throughput goal and the power workload. The released bench runs at the base grade's clocks, so it is
+# listed here for coverage and mutants of the same RTL, where it counts at every run but a release.
+[[extra_bench]]
+top = "lodm_tb"
+files = ["tb/lodm_tb_pkg.sv", "tb/lodm_tb_source.sv", "tb/lodm_tb_port.sv", "tb/lodm_tb_apb.sv", "tb/lodm_tb.sv"]
+plusargs = ["+test=workload", "+test=port26", "+test=r2", "+test=gmp", "+test=alarms", "+test=ready",
+            "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=resetsweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+            "+test=jcstep", "+test=msi", "+test=overflow", "+test=drift"]
