@@ -17,6 +17,12 @@ include flow/grades/$(GRADE).mk
 else
 unexport CORE_PERIOD_PS CORE_SETUP_UNCERTAINTY_PS
 endif
+# The path reports of both levels read the routed layouts of this build, or of another build folder named
+# here (a released one timed with this grade's constraints, say), which they only read. PATHS_TIMER can be
+# another timer that takes the same scripts.
+PATHS_FROM ?= $(BUILD_DIR)
+PATHS_TIMER ?= $(PNR_CMD)
+
 SLICE_CONFIG_FILE := signoff/lodm_slice$(CONFIG_SUFFIX).toml
 TOP_CONFIG_FILE := signoff/lodm_top$(CONFIG_SUFFIX).toml
 

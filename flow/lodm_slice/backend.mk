@@ -8,7 +8,7 @@ SLICE_VIEWS := $(SB)/views
 SLICE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SLICE_BACK_FLOW = $(SLICE_FLOW) SLICE_SHIFT_SDC=$(abspath $(SLICE_SHIFT_SDC))
 
-.PHONY: cts-slice grt-slice route-slice final-slice views-slice
+.PHONY: cts-slice grt-slice route-slice final-slice views-slice path-classes-slice
 
 # CLOCK TREE AND REPAIR
 $(SB)/cts.key: $(SB)/place.done FORCE
@@ -104,3 +104,26 @@ $(SLICE_VIEWS)/lodm_slice.lef: $(SB)/views.key
 	@ls $(SLICE_VIEWS)
 
 views-slice: $(SLICE_VIEWS)/lodm_slice.lef
+
+# WORST PATHS BY CLASS
+# As for the top: the routed partition of PATHS_FROM, read only, with this grade's constraints, or another
+# database and extraction of it.
+PATHS_SLICE := $(abspath $(PATHS_FROM))/lodm_slice
+PATHS_SLICE_ODB ?= $(PATHS_SLICE)/orfs/results/asap7/lodm_slice/base/6_final.odb
+PATHS_SLICE_SPEF_SS ?= $(PATHS_SLICE)/orfs/results/asap7/lodm_slice/base/6_final.spef
+PATHS_SLICE_SPEF_FF ?= $(PATHS_SLICE_SPEF_SS)
+PATHS_SLICE_OUT ?= $(SB)/paths
+
+$(PATHS_SLICE_OUT)/paths.key: $(PATHS_SLICE)/final.done FORCE
+	$(call content_key,$(PATHS_SLICE_ODB) $(PATHS_SLICE_SPEF_SS) $(PATHS_SLICE_SPEF_FF) $(SLICE_SDC_FILES) \
+	  flow/common/path_load.tcl,$(PATHS_TIMER) $(CORE_PERIOD_PS) $(CORE_SETUP_UNCERTAINTY_PS))
+
+$(PATHS_SLICE_OUT)/path_classes.txt: $(PATHS_SLICE_OUT)/paths.key flow/lodm_slice/path_classes.tcl
+	ODB=$(PATHS_SLICE_ODB) SDC=$(abspath $(SLICE_SDC)) SLOW_SPEF=$(PATHS_SLICE_SPEF_SS) FAST_SPEF=$(PATHS_SLICE_SPEF_FF) \
+	  SLOW_LIBS='$(call slice_corner_libs,SS)' FAST_LIBS='$(call slice_corner_libs,FF)' \
+	  $(PATHS_TIMER) -threads $(NUM_CORES) flow/lodm_slice/path_classes.tcl > $(PATHS_SLICE_OUT)/path_classes.log 2>&1 \
+	  || { tail $(PATHS_SLICE_OUT)/path_classes.log ; exit 1 ; }
+	grep '^paths:' $(PATHS_SLICE_OUT)/path_classes.log > $@
+	@cat $@
+
+path-classes-slice: $(PATHS_SLICE_OUT)/path_classes.txt

@@ -1,7 +1,7 @@
 # WORST PATHS BY CLASS
 # Every endpoint of clk_core with its worst path, setup at SS and hold at SS and FF, counted under the class of
 # its start and end points: among the 50 worst, among all that fail, and the worst slack and path of each class.
-source [file join [file dirname [info script]] path_load.tcl]
+source [file join [file dirname [info script]] .. common path_load.tcl]
 
 proc ::point_name {pin} {
   set name [get_full_name $pin]

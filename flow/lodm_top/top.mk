@@ -271,24 +271,24 @@ $(TB)/hold_classes.txt: $(TB)/final.done flow/lodm_top/hold_classes.tcl
 hold-classes-top: $(TB)/hold_classes.txt
 
 # WORST PATHS BY CLASS
-# The routed top of this build, or that of another build folder named by PATHS_FROM (a released layout timed
-# with this grade's constraints, say), which is only read. The reports stay in this build. Either corner can
-# take another extraction, such as the sign-off command's (PATHS_TOP_SPEF_SS, PATHS_TOP_SPEF_FF).
-PATHS_FROM ?= $(BUILD_DIR)
+# The routed top of PATHS_FROM (Makefile), read only, with this grade's constraints. Another database and
+# extraction of the same layout can stand in, such as the sign-off command's export, timed by another timer
+# (PATHS_TIMER) into another folder.
 PATHS_TOP := $(abspath $(PATHS_FROM))/lodm_top
+PATHS_TOP_ODB ?= $(PATHS_TOP)/orfs/results/asap7/lodm_top/base/6_final.odb
 PATHS_TOP_SPEF_SS ?= $(PATHS_TOP)/final.spef
 PATHS_TOP_SPEF_FF ?= $(PATHS_TOP)/final.spef
-PATHS_TOP_OUT := $(TB)/paths
-PATHS_TOP_RUN = ODB=$(PATHS_TOP)/orfs/results/asap7/lodm_top/base/6_final.odb SDC=$(abspath $(TOP_SDC)) \
+PATHS_TOP_OUT ?= $(TB)/paths
+PATHS_TOP_RUN = ODB=$(PATHS_TOP_ODB) SDC=$(abspath $(TOP_SDC)) \
   SLOW_SPEF=$(PATHS_TOP_SPEF_SS) FAST_SPEF=$(PATHS_TOP_SPEF_FF) \
   SLOW_LIBS='$(call slice_view_libs,SS) $(TOP_MACRO_LIBS) $(PATHS_TOP)/slice_views/lodm_slice_slow.lib' \
   FAST_LIBS='$(call slice_view_libs,FF) $(TOP_MACRO_LIBS) $(PATHS_TOP)/slice_views/lodm_slice_fast.lib' \
-  $(PNR_CMD) -threads $(NUM_CORES)
+  $(PATHS_TIMER) -threads $(NUM_CORES)
 
 # The period comes from the environment, so it is part of the key.
 $(PATHS_TOP_OUT)/paths.key: $(PATHS_TOP)/final.done FORCE
-	$(call content_key,$(PATHS_TOP)/final.done $(PATHS_TOP_SPEF_SS) $(PATHS_TOP_SPEF_FF) $(TOP_SDC_FILES) \
-	  flow/lodm_top/path_load.tcl,$(PATHS_TOP) $(CORE_PERIOD_PS) $(CORE_SETUP_UNCERTAINTY_PS))
+	$(call content_key,$(PATHS_TOP_ODB) $(PATHS_TOP_SPEF_SS) $(PATHS_TOP_SPEF_FF) $(TOP_SDC_FILES) \
+	  flow/common/path_load.tcl,$(PATHS_TIMER) $(CORE_PERIOD_PS) $(CORE_SETUP_UNCERTAINTY_PS))
 
 $(PATHS_TOP_OUT)/path_classes.txt: $(PATHS_TOP_OUT)/paths.key flow/lodm_top/path_classes.tcl
 	$(PATHS_TOP_RUN) flow/lodm_top/path_classes.tcl > $(PATHS_TOP_OUT)/path_classes.log 2>&1 \

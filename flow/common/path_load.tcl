@@ -1,5 +1,5 @@
-# ROUTED TOP AT BOTH CORNERS
-# The routed database with its extracted wires at SS and FF, the tree propagated and the port budgets at the
+# ROUTED LAYOUT AT BOTH CORNERS
+# A routed database with its extracted wires at SS and FF, the tree propagated and the port budgets at the
 # mean arrival. Each corner may take its own extraction (SLOW_SPEF, FAST_SPEF), else both read SPEF.
 proc ::need_file {file what} {
   if {![file exists $file] || [file size $file] == 0} {
@@ -18,9 +18,6 @@ foreach file $::env(FAST_LIBS) {
   need_file $file "Liberty file"
   read_liberty -corner fast $file
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-
 set spef_files [dict create]
 foreach {corner variable} {slow SLOW_SPEF fast FAST_SPEF} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
@@ -31,10 +28,15 @@ foreach {corner variable} {slow SLOW_SPEF fast FAST_SPEF} {
   need_file [dict get $spef_files $corner] "parasitics at $corner"
   read_spef -corner $corner [dict get $spef_files $corner]
 }
+
+# The port budgets count from a register at the mean clock arrival, which is picked when the constraints are
+# read. The wires are read first, as sign-off does, or that register is picked from latencies without wires.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # A driver without parasitics is allowed only where its net has no load (spare read data, unused carry
-# outputs); an extraction of another layout leaves loaded nets bare, and its figures would mean nothing.
+# outputs). An extraction of another layout leaves loaded nets bare, and its figures would mean nothing.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
