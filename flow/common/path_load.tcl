@@ -53,7 +53,9 @@ foreach line [split $annotation \n] {
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     incr bare_loaded
-    puts "paths: loaded net without parasitics: $name"
+    if {$bare_loaded <= 20} {
+      puts "paths: loaded net without parasitics: $name"
+    }
   }
 }
 if {$bare_loaded > 0} {

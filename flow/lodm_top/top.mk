@@ -189,7 +189,8 @@ TOP_BACK_FLOW = $(TOP_FLOW) TOP_BACK_END=1 TOP_OFFSETS=$(abspath $(TOP_OFFSET_LI
 TOP_BACK_FILES = flow/lodm_top/back_end.mk tools/top_clock_tree.mk flow/lodm_top/clock_offsets.tcl \
   flow/lodm_top/reports.tcl
 
-.PHONY: cts-top grt-top route-top final-top offset-table-top test-offset-table-top bumps-top hold-classes-top path-classes-top
+.PHONY: cts-top grt-top route-top final-top offset-table-top test-offset-table-top bumps-top hold-classes-top path-classes-top \
+  test-path-classes-top path-loops-top
 
 # CLOCK TREE, OFFSETS AND REPAIR
 $(TB)/cts.key: $(TB)/place.done FORCE
@@ -297,6 +298,28 @@ $(PATHS_TOP_OUT)/path_classes.txt: $(PATHS_TOP_OUT)/paths.key flow/lodm_top/path
 	@cat $@
 
 path-classes-top: $(PATHS_TOP_OUT)/path_classes.txt
+
+# A top timed on the partition's extraction leaves its own loaded nets bare, and the report must refuse it.
+test-path-classes-top:
+	@mkdir -p $(TB)
+	@if $(MAKE) --no-print-directory path-classes-top PATHS_TOP_SPEF_SS=$(PATHS_SLICE_SPEF_SS) \
+	  PATHS_TOP_SPEF_FF=$(PATHS_SLICE_SPEF_SS) PATHS_TOP_OUT=$(TB)/paths_foreign > $(TB)/test_paths_foreign.log 2>&1 ; then \
+	  echo "FAIL path classes on a foreign extraction: the report passed" ; exit 1 ; \
+	elif ! grep -q 'loaded nets have no parasitics' $(TB)/test_paths_foreign.log ; then \
+	  echo "FAIL path classes on a foreign extraction: no fault 'loaded nets have no parasitics'" ; exit 1 ; \
+	else \
+	  echo "ok   path classes on a foreign extraction: $$(grep -o '[0-9]* loaded nets have no parasitics' $(TB)/test_paths_foreign.log)" ; \
+	fi
+
+# LOOPS OF REGISTER GROUPS
+# The full table (groups, edges, cycles) goes to path_loops.txt; the log keeps the summary.
+$(PATHS_TOP_OUT)/path_loops.txt: $(PATHS_TOP_OUT)/paths.key flow/lodm_top/path_loops.tcl
+	REPORT=$@.new $(PATHS_TOP_RUN) flow/lodm_top/path_loops.tcl > $(PATHS_TOP_OUT)/path_loops.log 2>&1 \
+	  || { tail $(PATHS_TOP_OUT)/path_loops.log ; exit 1 ; }
+	mv $@.new $@
+	@grep '^loops:' $(PATHS_TOP_OUT)/path_loops.log
+
+path-loops-top: $(PATHS_TOP_OUT)/path_loops.txt
 
 # OFFSET TABLE
 # Every sink of the offset list with its intended and achieved latency on the routed and extracted top.
