@@ -34,6 +34,11 @@ The same scripts timed sign-off's export in OpenROAD, one level at a time, for e
       PATHS_TOP_SPEF_SS=$R5/signoff/lodm_top/parasitics/SS.spef PATHS_TOP_SPEF_FF=$R5/signoff/lodm_top/parasitics/FF.spef \
       PATHS_TOP_OUT=$PWD/build/g1200/lodm_top/paths_signoff PATHS_TIMER='openroad -exit -no_splash' NUM_CORES=4
 
+The same targets with only ``PATHS_TOP_SPEF_SS`` and ``PATHS_TOP_SPEF_FF`` set time the flow's database in the
+layout tool on sign-off's extraction. The tables below name the three readings the flow's (layout tool, flow
+database and extraction), sign-off's extraction (layout tool) and sign-off's export (OpenROAD). The loops took
+20 s in the layout tool and 48 minutes in OpenROAD.
+
 Every session loads SS and FF together, with the extraction read before the constraints. The first version of
 the class script read the constraints first, so the port budgets took their reference register from latencies
 without wires. That cost the port class 9 ps at SS (``fp3_ready``: +34.4 ps then, +43.4 ps now at the base
@@ -169,7 +174,9 @@ among the 50 worst endpoints, the second among those that fail. ``make path-clas
      - -11.6 ps (34, TNS -112.3 ps)
      -
 
-The output buffer's worst path in the flow runs through a chain of seven small repair buffers, where the flow's
+The layout tool on sign-off's extraction reads between the two (worst -12.0 ps, 56 failing endpoints, TNS
+-226.7 ps), so most of the gap on the top is the flow's extraction. The output buffer's worst path in the flow runs
+through a chain of seven small repair buffers, where the flow's
 extraction gives 18 ps more than sign-off's (+2.3 against +20.3 ps in the layout tool). The bank address fan-out
 and the read data convergence, the two pipeline risks of the specification, keep 396 ps and 110 ps. At 833.3 ps
 they are no concern, and the bank read clocks have no reason to move.
@@ -203,98 +210,122 @@ to -15.3 ps, and the loops across two queues to -20.0 ps. The entries feed the c
 bits (-16.5 ps), while the candidate's bank bits lead into the grant (-14.6 to -18.1 ps), and no pair of
 registers loops through both (+55.4 ps at the worst pair). Split by field, the pick has no negative loop.
 
-.. list-table:: Tightest loops at 833.3 ps (setup SS on each edge, the sum, the slack each edge would keep if
-   offsets shared the sum evenly, and hold at FF on each edge)
+.. list-table:: Tightest loops at 833.3 ps: setup at SS on each edge and its sum on the flow's reading, the sum
+   on the other two readings, and hold at FF on each edge (flow)
    :header-rows: 1
 
    * - Loop
      - Setup of its edges
      - Sum
-     - Even share
+     - Sum, sign-off's extraction
+     - Sum, sign-off's export
      - Hold at FF
    * - slot list ``pending_slot`` bank, own feedback
      - -9.7
      - -9.7
-     - 
+     - -1.9
+     - +3.7
      - 49.9
    * - engine 3 issue select, own feedback
      - -3.0
      - -3.0
-     - 
+     - +5.1
+     - +19.8
      - 36.7
    * - engine 2 issue select, own feedback
      - +0.4
      - +0.4
-     - 
+     - +10.7
+     - +16.2
      - 37.9
    * - queue 1 entries, second bank bits, back
      - +8.2, -2.6
      - +5.6
-     - +2.8
+     - +25.4
+     - +31.4
      - 91.8, 131.1
    * - slot list ``pending_slot``, ``port``, back
      - +5.2, +0.7
      - +5.9
-     - +2.9
+     - +23.5
+     - +32.0
      - 162.7, 133.2
    * - queue 3 entries, second bank bits, back
      - +2.6, +7.6
      - +10.2
-     - +5.1
+     - +34.6
+     - +45.4
      - 77.8, 139.3
    * - queue 0 entries, second bank bits, queue 1 entries, second bank bits
      - +12.8, -14.6, +8.2, +4.0
      - +10.4
-     - +2.6
+     - +52.6
+     - +68.4
      - 64.2, 140.0, 91.8, 119.8
    * - engines 0 and 1 issue select, own feedback
      - +11.3 / +12.3
      - 
-     - 
+     - +18.8 / +21.7
+     - +23.5 / +29.9
      - 37.1 / 33.5
    * - queue 2 entries, second bank bits, queue 3 entries, second bank bits
      - +30.4, -1.4, +2.6, -18.1
      - +13.5
-     - +3.4
+     - +57.8
+     - +72.1
      - 84.0, 128.9, 77.8, 130.0
    * - slot list ``pending_slot``, ``scan_client``, back
      - +32.4, -16.8
      - +15.6
-     - +7.8
+     - +32.5
+     - +34.0
      - 144.0, 144.9
    * - queue 3 second bank bits, rank, queue 3 state
      - -3.1, +52.0, +8.2
      - +57.0
-     - +19.0
+     - +81.9
+     - +98.4
      - 108.2, 107.5, 106.0
    * - engine 2 read clock, result, issue select (context read loop)
      - -9.3, +82.4, -13.4
      - +59.7
-     - +19.9
+     - +76.0
+     - +86.6
      - 201.9, 134.4, 42.3
-   * - engine 2 operation queue, issue select, read clock, result
-     - +82.4, -13.4, -9.3, +16.0
-     - +75.7
-     - +18.9
-     - 102.3, 42.3, 201.9, 34.6
    * - rank registers, own feedback
      - +67.4
      - +67.4
-     - 
+     - +73.2
+     - +74.4
      - 76.1
+   * - engine 2 operation queue, issue select, read clock, result
+     - +82.4, -13.4, -9.3, +16.0
+     - +75.7
+     - +98.4
+     - +116.5
+     - 102.3, 42.3, 201.9, 34.6
    * - engine 1, engine 3, engine 0 context read loop
      - -5.8, +95.5, +2.8 / +0.2, +83.0, +12.4 / -4.6, +136.9, +2.0
      - +92.5 / +95.5 / +134.4
-     - +30.8 / +31.8 / +44.8
+     - +115.3 / +111.4 / +152.9
+     - +126.8 / +132.0 / +158.0
      - 
    * - result registers (forwarding select, add, wrap compare), own feedback, engines 0 to 3
      - +35.1 / +83.9 / +78.4 / +84.7
      - 
-     - 
+     - +40.4 / +89.4 / +84.5 / +90.0
+     - +47.6 / +97.0 / +92.5 / +96.7
      - 50.9 / 66.1 / 63.4 / 58.3
 
-The two negative loops are the own feedback of one bank of registers, which a clock offset of the bank cannot
-move. Within each bank no register loops back to itself or through one other register with a negative sum (the
+The even share of a loop, its sum over the number of its edges, is the most that offsets could leave on each of
+its edges. On the flow's reading the tightest pick loops leave +2.6 to +3.4 ps an edge (queue 0 and 1 at +10.4 ps
+over four edges, queues 2 and 3 at +13.5 ps, queue 1 at +5.6 ps over two), on sign-off's export +15.7 to +18.0 ps.
+The readings differ most on the pick loops, where the flow's extraction alone takes 20 ps from the two-edge loop
+and 42 to 44 ps from the four-edge ones.
+
+On the flow's reading two loops are negative, both the own feedback of one bank of registers, which a clock
+offset of the bank cannot move. On sign-off's extraction only ``pending_slot`` stays negative (-1.9 ps), and on
+sign-off's export none is (``pending_slot`` +3.7 ps). Within each bank no register loops back to itself or through one other register with a negative sum (the
 worst register alone keeps +0.8 ps in ``pending_slot`` and +47.5 ps in engine 3's select, the worst pair +43.9 and
 +89.1 ps). Offsets of single flops inside a bank could help only if no longer cycle of its registers is negative,
 which was not searched, and they are no practical plan, so we count both loops as needing a shorter path. The context memory's write port is no part of any loop: its write pins have 356 to 365 ps of setup and
@@ -307,7 +338,8 @@ A later clock on a group adds to the setup of its incoming edges and takes from 
 reverse for hold. Offsets are set at SS. At FF the tree is faster, and R5's offset table scales an intent by the
 ratio of the mean arrivals (181.6 / 316.8 = 0.573), so an offset of 20 ps at SS spends about 11.5 ps of hold at FF.
 
-.. list-table:: Groups of the failing classes (setup SS, hold FF, in ps)
+.. list-table:: Groups of the failing classes: setup at SS on the flow's reading and on sign-off's export
+   (flow / export), hold at FF on the flow's reading, in ps
    :header-rows: 1
 
    * - Group
@@ -317,74 +349,80 @@ ratio of the mean arrivals (181.6 / 316.8 = 0.573), so an offset of 20 ps at SS 
      - Out, hold
      - Own feedback
    * - rank registers
-     - -18.9
-     - +52.0
+     - -18.9 / -11.6
+     - +52.0 / +64.6
      - 77.4
      - 74.5
      - +67.4
    * - queue 0 second candidate, address, client and valid
-     - -16.5
-     - +37.6
+     - -16.5 / +5.2
+     - +37.6 / +44.4
      - 39.8
      - 38.6
      - +102.4
    * - queue 0, 1, 2, 3 entries
-     - +1.3, -17.2, -18.1, -6.3
-     - -16.5, +7.1, +14.9, +0.4
+     - +1.3, -17.2, -18.1, -6.3 / +13.1, -4.2, -6.5, +6.4
+     - -16.5, +7.1, +14.9, +0.4 / +5.2, +21.0, +27.3, +18.7
      - 61.2, 59.1, 62.7, 53.1
      - 49.3, 46.2, 43.4, 43.7
      - 
    * - queue 0, 1, 2, 3 ``head_bank``
-     - +73.8, +73.2, +88.2, +85.4
-     - -18.9, -7.7, -16.7, -11.8
+     - +73.8, +73.2, +88.2, +85.4 / +84.2, +86.7, +102.9, +95.8
+     - -18.9, -7.7, -16.7, -11.8 / -11.6, +0.5, -9.2, -5.8
      - 74.5, 64.0, 61.5, 73.0
      - 46.5, 54.4, 48.8, 41.7
      - 
    * - queue 0, 1, 2, 3 second bank bits
-     - +12.8, +8.2, +30.4, +2.6
-     - -14.6, -4.3, -17.2, -18.1
+     - +12.8, +8.2, +30.4, +2.6 / +25.9, +21.0, +42.9, +25.0
+     - -14.6, -4.3, -17.2, -18.1 / -3.1, +2.8, -10.0, -6.5
      - 64.2, 66.6, 56.0, 64.2
      - 48.6, 54.8, 50.7, 43.2
      - 
    * - queue 2, 3 count state
-     - -16.4, -10.0
-     - -2.3, +2.1
+     - -16.4, -10.0 / -5.3, -1.3
+     - -2.3, +2.1 / +19.8, +19.6
      - 83.0, 78.0
      - 38.1, 53.1
      - 
    * - engine 0, 1, 2 context read clock
-     - +2.0, +2.8, -13.4
-     - -4.6, -5.8, -9.3
+     - +2.0, +2.8, -13.4 / +12.1, +18.7, -5.3
+     - -4.6, -5.8, -9.3 / -2.9, -2.4, -7.8
      - 25.9, 25.8, 42.3
      - 187.1, 201.7, 201.9
      - 
    * - engine 0, 1, 2 result registers
-     - -4.6, -5.8, -9.3
-     - +17.6, +17.8, +16.0
+     - -4.6, -5.8, -9.3 / -2.9, -2.4, -7.8
+     - +17.6, +17.8, +16.0 / +37.1, +29.6, +29.2
      - 25.4, 28.4, 28.4
      - 20.4, 14.8, 18.5
      - 
    * - engine 2 issue select
-     - +4.1
-     - -13.4
+     - +4.1 / +22.3
+     - -13.4 / -5.3
      - 53.6
      - 42.3
-     - +0.4
+     - +0.4 / +16.2
    * - engine 2 round logic
-     - +71.5
-     - +4.1
+     - +71.5 / +85.8
+     - +4.1 / +22.3
      - 30.6
      - 26.8
-     - +54.4
+     - +54.4 / +58.2
    * - slot list ``scan_client``
-     - +32.4
-     - -16.8
+     - +32.4 / +40.7
+     - -16.8 / -6.8
      - 45.9
      - 77.7
-     - +6.1
+     - +6.1 / +12.0
+   * - slot list ``pending_slot``
+     - -16.8 / -6.8
+     - +5.2 / +19.0
+     - 81.5
+     - 34.4
+     - -9.7 / +3.7
    * - output buffer 3 head, 1 control (port registers)
-     - -10.5, -7.7
-     - +102.0, +2.3
+     - -10.5, -7.7 / -4.4, -4.4
+     - +102.0, +2.3 / +140.8, +21.0
      - 24.5, 29.0
      - 38.8, 77.3
      - 
@@ -392,43 +430,48 @@ ratio of the mean arrivals (181.6 / 316.8 = 0.573), so an offset of 20 ps at SS 
 For an offset plan
 ------------------
 
-Shorter paths are needed where no offset reaches:
+Sign-off judges the grade, and on its reading (the export timed by OpenROAD) every failing class but the fabric
+ports has room on the far side of its failing edge. The flow repairs against its own reading, which takes 7 ps
+from the worst path and 20 to 44 ps from the tightest loops. We would set the offsets from sign-off's reading and
+mend by shorter paths what no reading leaves the margin for:
 
-- The slot list builder's ``pending_slot`` bank (-9.7 ps around itself) and engine 3's issue select (-3.0 ps).
-  Engine 2's select keeps +0.4 ps and is the limit of every offset in engine 2's context loop.
-- The fabric ports: ``fp3_ready``, ``fp1_ready`` and ``fp2_ready`` into their output buffers (-10.5, -7.7 and
-  -3.6 ps) and ``u_outbuf0.fabric_data`` to its port (-3.6 ps), 38 endpoints in all. These are port registers,
-  which the specification keeps at the mean.
-- The pick. Its loops are positive, but the tightest leave 2.6 to 3.4 ps an edge even with perfect offsets (queue 0
-  and 1 at +10.4 ps over four edges, queues 2 and 3 at +13.5 ps, queue 1 at +5.6 ps over two). That is less than
-  the error of an achieved offset (up to 13.3 ps in R5, 20 ps allowed), so the bank candidates' grant into the
-  entries and count state of the queues (up to -18.1 ps, 52 of the 64 failing pick endpoints) needs a shorter
-  path.
+- The fabric ports: ``fp3_ready``, ``fp1_ready`` and ``fp2_ready`` into their output buffers and
+  ``u_outbuf0.fabric_data`` to its port (-10.5 ps and 38 endpoints on the flow's reading, -4.4 ps and 14 on
+  sign-off's export). These are port registers, which the specification keeps at the mean.
+- The slot list builder's ``pending_slot`` bank. Its own feedback is -9.7, -1.9 and +3.7 ps on the three readings,
+  and it bounds the offset of ``scan_client`` below.
+- On the flow's reading also engine 3's issue select (-3.0 ps, +19.8 ps on sign-off's export) and the pick's grant
+  from the bank candidates into the entries and count state of the queues (up to -18.1 ps, 52 of the 64 failing
+  pick endpoints), whose loops leave +2.6 ps an edge there. That is less than the error of an achieved offset (up
+  to 13.3 ps in R5, 20 ps allowed), so if the flow's reading must be met as well, these need shorter paths too.
 
-An offset helps where a group has room on the other side:
+The offsets, with what they gain and spend (setup at SS on sign-off's export, hold at FF on the flow's reading with
+the offset scaled by 0.573):
 
-- Rank registers (6 flops) 25 ps late: ``head_bank`` and second bank bits into them go from -18.9 ps to +6.1 ps,
-  their outgoing edges keep +27.0 ps, and their incoming hold at FF falls from 77.4 to about 63 ps. This is the
-  direction the specification allows for pick registers. It clears the 4 failing rank endpoints.
-- Queue 0's second candidate, address, client and valid bits (13 flops) 20 ps late: the entries' compare into
-  them goes from -16.5 ps to +3.5 ps, their outgoing edges keep +17.6 ps, hold in falls from 39.8 to about 28 ps.
-  With queue 2's 10 ps late (-2.3 ps in, +62.5 ps out) this clears the 8 failing endpoints of the candidates.
-- Engine results 10 to 15 ps late, with the operation queue 5 ps late in engine 2: the context memory's read data
-  into the result registers (-9.3, -5.8, -4.6 ps) gains as much, which clears 13 of the 15 failing endpoints of
-  the context loop. Their outgoing edges keep +6.0 to +7.8 ps, and their hold in (25.4 to 28.4 ps at FF) falls by
-  6 to 9 ps.
-- Engine 2's issue select and round logic 18 ps early: the select into the context memory's read enable goes from
-  -13.4 ps to +4.6 ps, the slot list into the select keeps +19.9 ps, and their outgoing hold falls by about 10 ps
-  (42.3 and 26.8 ps now). The specification lets a macro read clock move only early, so the read clock itself
-  cannot take this share: it has -13.4 ps in and -9.3 ps out.
-- Slot list ``scan_client`` 17 ps early: into ``pending_slot`` from -16.8 ps to +0.2 ps, its incoming edges keep
-  +15.4 ps, its outgoing hold at FF falls from 77.7 to about 68 ps. ``pending_slot`` itself still needs the shorter
-  path above.
+- Rank registers (6 flops) 25 ps late: ``head_bank`` and second bank bits into them go from -11.6 ps to +13.4 ps,
+  their outgoing edges keep +39.6 ps, and their incoming hold at FF falls from 77.4 to about 63 ps. This is the
+  direction the specification allows for pick registers. On the flow's reading the same offset gives -18.9 to
+  +6.1 ps.
+- Entries of queues 1 and 2 10 and 12 ps late, count state of queues 2 and 3 12 and 8 ps late: the candidates'
+  grant into them (-4.2, -6.5, -5.3, -1.3 ps) gains as much, their outgoing edges keep +7.8 to +15.3 ps, and their
+  incoming hold at FF (59 to 83 ps) falls by 5 to 7 ps. On the flow's reading these groups have -18.1 ps in and as
+  little as -2.3 ps out, so there the offsets cannot close them.
+- Engine results 10 to 15 ps late (15 in engine 2): the context memory's read data into them (-7.8, -2.4, -2.9 ps)
+  gains as much, their outgoing edges keep +14.2 to +27.1 ps, and their hold in (25.4 to 28.4 ps at FF) falls by 6
+  to 9 ps. On the flow's reading (-9.3, -5.8, -4.6 ps in, +16.0 to +17.8 ps out) engine 2 also needs its operation
+  queue 5 ps late.
+- Engine 2's issue select 12 ps early: the select into the context memory's read enable goes from -5.3 ps to
+  +6.7 ps, the round logic into the select keeps +10.3 ps, its own feedback (+16.2 ps) does not move, and its
+  outgoing hold at FF falls from 42.3 to about 35 ps. The specification lets a macro read clock move only early, so
+  the read clock itself cannot take this share: it has -5.3 ps in and -7.8 ps out.
+- Slot list ``scan_client`` 12 ps early: into ``pending_slot`` from -6.8 ps to +5.2 ps, its incoming edges keep
+  +28.7 ps, its outgoing hold at FF falls from 77.7 to about 71 ps.
 
 None of these moves a port register or a synchronizer, and every one stays inside 120 ps. Each costs scan hold
 too: the groups' worst scan hops at FF have 10 to 26 ps, so the chains must be ordered by leaf again after the
 offsets are set, as in 1.0. The bank read and write clocks, the crossbar and the memory writes have hundreds of
-picoseconds and need no offset for this grade.
+picoseconds and need no offset for this grade. Whether the offsets close the top at sign-off was not timed: the
+figures above add the offset to each edge's slack and do not follow the paths that a moved clock makes worst.
 
 Partition at 833.3 ps
 ---------------------
