@@ -35,7 +35,7 @@ The same scripts timed sign-off's export in OpenROAD, one level at a time, for e
       PATHS_TOP_OUT=$PWD/build/g1200/lodm_top/paths_signoff PATHS_TIMER='openroad -exit -no_splash' NUM_CORES=4
 
 The same targets with only ``PATHS_TOP_SPEF_SS`` and ``PATHS_TOP_SPEF_FF`` set time the flow's database in the
-layout tool on sign-off's extraction. The tables below name the three readings the flow's (layout tool, flow
+layout tool on sign-off's extraction. The tables below call the three readings the flow's (layout tool, flow
 database and extraction), sign-off's extraction (layout tool) and sign-off's export (OpenROAD). The loops took
 20 s in the layout tool and 48 minutes in OpenROAD.
 
@@ -72,8 +72,8 @@ Agreement with sign-off at the base grade
      - +115.4 ps
 
 Every reading of the top has its worst path on the path that sign-off names,
-``u_scheduler.g_queue[0].u_queue.head_bank[3]`` to ``u_scheduler.rank_pairs[2]``. The top's 7.3 ps below
-sign-off come from the flow's extraction alone. On the partition the layout tool stays 10 ps below sign-off with
+``u_scheduler.g_queue[0].u_queue.head_bank[3]`` to ``u_scheduler.rank_pairs[2]``. Of the top's 7.3 ps below
+sign-off, 6.9 ps come from the flow's extraction. On the partition the layout tool stays 10 ps below sign-off with
 sign-off's own extraction. On ``u_fifo.read_address_q[2]`` to ``u_writer.jc_ok_q`` it gives one OA332 gate 87.9 ps
 where OpenROAD gives 78.3 ps. On the outputs it takes another register as the budget's reference and times that
 register's clock with the early derate, where OpenROAD takes the late one. OpenROAD reproduces sign-off within
