@@ -198,6 +198,26 @@ ci-layout:
 	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
 	$(MAKE) --no-print-directory place-slice synth-top test-floorplan-top
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
+	$(MAKE) --no-print-directory ci-grades
+
+# Each faster grade: its lock and design checks, and its early sign-off of both levels on the partition's
+# global placement and the top's synthesized netlist. Its function is the base grade's, checked above.
+CI_GRADES := g1200
+
+.PHONY: ci-grades
+ci-grades:
+	@for grade in $(CI_GRADES) ; do \
+	  $(MAKE) --no-print-directory ci-grade GRADE=$$grade || exit 1 ; \
+	done
+
+.PHONY: ci-grade
+ci-grade:
+	test -n "$(GRADE)"
+	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --only lock,design --out $(CI_OUT)/slice_design
+	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design --out $(CI_OUT)/top_design
+	$(MAKE) --no-print-directory ci-flow place-slice synth-top
+	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
+	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
 
 # SIGN-OFF
 include flow/signoff.mk
