@@ -12,3 +12,11 @@ TOP_OFFSET_REASONS := flow/grades/g1200_offset_reasons.txt
 
 # The register files' power scales with the core clock (the specification's 2.0 and 0.6 mW at 1.125 GHz).
 IR_MACRO_MW := fakeregfile_128x64 2.14 fakeregfile_32x46 0.64
+
+# Offsets on global routes: only the groups off by more than 15 ps are attached again, in up to four rounds.
+export TOP_OFFSET_ROUNDS := 4
+
+# Outlines: the base grade's, from its synthesized areas in um2 (runs of the release 1.0 layouts), so that the
+# grade keeps the die sizes, the partition column and the supply points of the sign-off configurations.
+export SLICE_OUTLINE_AREA := 1558.179
+export TOP_OUTLINE_AREA := 9494.598

@@ -4,6 +4,11 @@ set channel [open $area_file r]
 set cell_area [string trim [read $channel]]
 close $channel
 
+# A speed grade keeps the base grade's outline, from the base grade's synthesized area.
+if {[info exists ::env(SLICE_OUTLINE_AREA)]} {
+  set cell_area $::env(SLICE_OUTLINE_AREA)
+}
+
 # KIT GRID
 set row_height 0.270
 set site_width 0.054

@@ -58,9 +58,17 @@ puts "offsets: $resized groups sized again on the routes"
 
 # Attaching again moves the neighbours of a group too, so a round runs only while some sink is off by more
 # than 15 ps, inside the specification's 20 ps. In F7 a second round took u_bank3_hi's write clock from
-# 9.6 ps to 30.7 ps off.
+# 9.6 ps to 30.7 ps off. With TOP_OFFSET_ROUNDS set, only the groups off by more than 15 ps are attached
+# again, in as many rounds; in the grade's first build a second round of every group off by 6 ps took
+# u_bank6_lo's read clock from 15.5 ps to 39.9 ps off.
 set routed_tolerance 15.0
-for {set round 1} {$round <= 2} {incr round} {
+set offset_rounds 2
+set reattach_error $::attach::tolerance
+if {[info exists ::env(TOP_OFFSET_ROUNDS)]} {
+  set offset_rounds $::env(TOP_OFFSET_ROUNDS)
+  set reattach_error $routed_tolerance
+}
+for {set round 1} {$round <= $offset_rounds} {incr round} {
   lassign [group_errors $groups] routed_mean routed_errors
   set worst [tcl::mathfunc::max {*}[lmap error $routed_errors {expr {abs($error)}}]]
   puts [format "offsets: round %d, mean %.1f ps on global routes, largest error %.1f ps" $round $routed_mean $worst]
@@ -73,7 +81,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set tree [tree_nets clk_core]
   set moved 0
   foreach {buffer iterms offset} $groups routed $routed_errors placed $placed_errors {
-    if {abs($routed) <= $::attach::tolerance} {
+    if {abs($routed) <= $reattach_error} {
       continue
     }
     set bias [expr {$routed - $placed}]

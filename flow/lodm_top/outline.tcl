@@ -28,6 +28,9 @@ foreach {match master} [regexp -all -line -inline {^\s*(\S+)\s+\\?\S+\s+\($} [re
 # The top's own cells (plain flops counted as scan flops) and its register files, at 52% of what the top
 # owns: the core less the partitions and the channels between them.
 set cell_area [string trim [read_text $area_file]]
+if {[info exists ::env(TOP_OUTLINE_AREA)]} {
+  set cell_area $::env(TOP_OUTLINE_AREA)
+}
 set macro_area 0.0
 dict for {master count} $count_of {
   lassign [dict get $size_of $master] width height
