@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and
 the plan. Each finding below was shown with a failing case. A second reading of the plan against the requirements added the cases S1 to S6, and the
 model's scheduler sweep added S7, which changed the round gating. A review of the landed design against the line
-standard found F1 to F3, which changed the slice and the registers after the RTL freeze. The table keeps the result: the case, its severity, what changed, and the test or run
+standard found F1 to F3, which changed the slice and the registers after the RTL freeze. The offset plan of the
+speed grade g1200 was reviewed the same way before it was applied, and SG1 to SG9 changed it. The table keeps the result: the case, its severity, what changed, and the test or run
 that covers it. Run names are the testbench's ``+test=`` values, the model's sweep, and the flow's stages.
 
 .. list-table::
@@ -147,3 +148,64 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - low
      - The specification states both cases; the RTL is unchanged.
      - bench run ``alarms`` (three readings after a wrong kept count); the case of two readings is not tested
+   * - SG1
+     - The plan set the rank registers 25 ps and the engines' result registers 12 ps late for misses of the
+       released layout at 833.3 ps (A1). The grade's first build (N1) has none of them: sign-off setup +36.6 ps
+       at SS, no failing endpoint, the pick +37.4 ps and the context read into the results +45.2 ps, and no loop
+       of one to four register groups below zero. The offsets would only spend hold.
+     - high
+     - Both register offsets dropped. The grade keeps the base grade's offsets alone (write clocks 60 ps
+       early), and the flow's repair at the grade's constraints shortens the paths.
+     - path classes and loops of N1 (grade closure record); sign-off of the grade
+   * - SG2
+     - The flow sets each offset register to the mean plus its offset, so a register already early or late
+       moves by a different amount: the result registers sat -19.1 to +0.4 ps from the mean in N1 and would
+       have moved 11.6 to 31.1 ps, and engine 3's ``result_client[0]`` to ``operation_single[0]`` would have
+       gone from +2.2 ps to -10.8 ps on the flow's reading of A1.
+     - high
+     - No register offset (SG1). A later plan must take each register's shift from its own latency.
+     - none needed with no register offset
+   * - SG3
+     - Hold at FF falls by more than 0.573 times the offset where an offset buffer hangs from a net high in the
+       tree: with the plan attached to N1 in memory, 58 endpoints missed hold at FF before repair
+       (``u_engine2.stage_cm[4]`` to ``result_context[13]/SI`` from +20.3 to -19.3 ps).
+     - medium
+     - No register offset (SG1).
+     - hold at FF in the grade's sign-off; hold-buffer share (own check)
+   * - SG4
+     - The chains are ordered by leaf before the offsets are attached, so hops run between offset registers and
+       registers at the mean (132 hops into the plan's registers in N1); the plan said none would.
+     - medium
+     - No register offset (SG1). The register files' clock pins, which are offset, are no scan flops.
+     - scan shift through every chain (own check); hold at FF in both modes
+   * - SG5
+     - A 12 ps intent lies inside the error with which an offset is achieved (up to 13.3 ps in the base grade):
+       with 13 ps of error either way the result offset made engine 2's edges worse than none.
+     - medium
+     - No intent below twice the achieved error; the result offset dropped (SG1).
+     - the grade's offset table
+   * - SG6
+     - In N1 the read clock of ``u_bank6_lo`` was 33.4 ps off its intent of 0 after routing, over the 20 ps
+       limit: the second round of attachment on the global routes took every group off by more than 6 ps,
+       and moved this one from 15.5 to 39.9 ps off.
+     - high
+     - The grade attaches again only the groups off by more than 15 ps, in up to four rounds on the global
+       routes (N2).
+     - the grade's offset table (N2)
+   * - SG7
+     - The offset table refused the plan's list: the grade's reason file had no line for the two new patterns.
+     - medium
+     - No new pattern (SG1); the grade's reasons cover its four patterns.
+     - the grade's offset table and its failing case ``no_reason``
+   * - SG8
+     - The plan said the ranks' and the results' own feedback would not move; offset buffers on 3 and 49 leaf
+       nets move registers of one group apart (``rank_pairs[2]`` to ``rank_pairs[4]`` from 110.2 to 93.0 ps).
+     - low
+     - No register offset (SG1).
+     - none needed
+   * - SG9
+     - Figures of the plan that A1 does not hold: 8 failing pick endpoints against 6 rank registers, queue
+       entries and count state still failing under the plan, and no A1 row for engine 3's results.
+     - low
+     - The plan's text replaced by the applied one (specification, Scheduled offsets of the grade).
+     - none needed

@@ -639,3 +639,93 @@ were frozen with the RTL and derived again once, when the partition took the JC 
 From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Every
 bench run together covers 99.0% of the lines and 98.5% of the branches at the top (99.4% and 99.3% of the
 partition's), and coverage runs in CI.
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade ``g1200`` is the same design for a chip bin whose clock network runs at 1.2 GHz. ``clk_core`` has a
+period of 833.3 ps and a setup uncertainty of 25.0 ps (3%), and the crossing and reset bounds follow it at one core
+period (833.3 ps). The slice clocks, ``clk_apb``, the shift mode, the 5% derate, the port budgets of the top, the
+outlines and every target are the base grade's. The register files' power scales with the core clock to 2.14 and
+0.64 mW. The grade builds with ``make ... GRADE=g1200`` in ``build/g1200`` and is judged by the sign-off
+configurations ``lodm_slice_g1200`` and ``lodm_top_g1200``.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets are times outside the block (fabric output 400 ps, ready input 445 ps, slice input
+460 ps, APB 5 ns), so they do not scale with the period. Inside the block each of them leaves 55.6 ps less than at
+1.125 GHz, and the fabric ports and ready inputs keep 408.3 and 363.3 ps for clock to output and the path to the
+first register.
+
+The partition's budgets are derived as in Partition port budgets, with the top's shares kept, because the top's
+wires to the banks and engines and its configuration registers do not get shorter with the period. The partition
+takes the whole cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Inside the partition at 833.3 ps
+   * - ``in_*``
+     - input 480 ps after ``clk_sl``
+     - unchanged, since ``clk_sl`` keeps its period
+   * - ``bw_*``, ``rd_*``, ``jc_*``, ``sts_*``
+     - output 600 ps before ``clk_core``
+     - 208.3 ps (833.3 - 25.0 - 600) for clock to output, wire and pin, against 262.2 ps in the base grade
+   * - ``cfg_*``
+     - input 500 ps after ``clk_core``
+     - 308.3 ps to the first register, against 362.2 ps
+   * - ``scan_*``
+     - 400 ps in and out in ``func``, 2 ns in ``shift``
+     - unchanged
+
+The slice clocks set the client payload (446.1 Gb/s, Throughput), so it does not change with the core clock. The
+four ports can carry 614.4 Gb/s. An engine issues one request a core cycle, so a port of 26 slots at one word per
+slice clock needs 1132.8 Mword/s of 1200, 0.944 words a cycle, and the grade sustains 26 slots at one word per
+slice clock (25 at the base grade).
+
+The grade's throughput and its power activity come from a bench top of its own (``tb/lodm_tb_grade.sv``). It
+drives the released bench's sources, port monitors, scoreboard and APB requester with ``clk_core`` at the period
+that sign-off gives it (833.3 ps) and the released slice and APB clocks, runs the released workload with every
+delivered word checked, and fails below 421 Gb/s. Coverage and mutants of the grade come from the released
+testbench at the base grade's clocks, which stands beside it as a second bench of the same RTL.
+
+Scheduled offsets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released layout timed at 833.3 ps (grade baseline record, A1) misses on sign-off's reading in the pick
+(-11.6 ps), the context read data into the engines' result registers (-7.8 ps), the slot list and engine 2's issue
+select (-6.8 and -5.3 ps) and the fabric ports (-4.4 ps). No loop of one to four register groups sums below zero
+there, so every miss but the ports could be moved along its loop by an offset. The first plan set the rank
+registers 25 ps and the result registers 12 ps late. Its review (design review, SG1 to SG9) worked it through the
+grade's first build (N1), in which the flow's repair at the grade's constraints had already shortened those paths:
+setup +36.6 ps at SS on sign-off's reading, the pick +37.4 ps and the context read +45.2 ps on the flow's, and no
+negative loop. The register offsets would then only spend hold at FF, by more than the 0.573 scaling of the mean
+arrivals where their buffers hang from nets high in the tree, would cross scan hops, and a 12 ps intent lies
+inside the error with which an offset is achieved. So the grade keeps the base grade's offsets alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Clock pins
+     - Offset
+     - Reason
+   * - register files' write clocks (``u_bank*_*``, ``u_engine*.u_context``)
+     - -60 ps
+     - hold at every register-file input (50 ps at every corner); the writes keep more than 280 ps of setup
+   * - register files' read clocks
+     - 0
+     - the bank read data into the crossbar has more than 100 ps; the context read clock has the context
+       memory's read enable on one side and the result registers on the other, both met in N1
+   * - every register of the top
+     - 0
+     - every class met at the grade's constraints without an offset (N1)
+
+Port registers and synchronizers stay at the mean, as every register does. The offset list of the grade is
+``flow/grades/g1200_offsets.txt``, and the grade's offset table reports each register-file clock pin with its
+intent and achieved latency at SS and FF. The review also found a read clock 33.4 ps off its intent after
+routing in N1 (SG6), so the grade attaches again, on the global routes, only the groups off by more than 15 ps, in
+up to four rounds.
