@@ -16,6 +16,23 @@ lodm_slice,setup_slack_ns,0.114987
 lodm_slice,synth_cells,6817
 lodm_slice,timed_endpoints,13522
 lodm_slice,wire_length_um,47757.3
+lodm_slice_g1200,bench_cycles,36091
+lodm_slice_g1200,bench_measure_from_ns,27578
+lodm_slice_g1200,bench_measure_to_ns,29605
+lodm_slice_g1200,bench_out_gbps,447
+lodm_slice_g1200,cell_area_um2,1707.74
+lodm_slice_g1200,core_area_um2,2687.33
+lodm_slice_g1200,die_area_um2,2926.21
+lodm_slice_g1200,excepted_endpoints,1692
+lodm_slice_g1200,exceptions,14
+lodm_slice_g1200,hold_slack_ns,0.006501
+lodm_slice_g1200,max_delays_ns,0.8333
+lodm_slice_g1200,period_ns,0.8333
+lodm_slice_g1200,power_mw,2.31721
+lodm_slice_g1200,setup_slack_ns,0.080745
+lodm_slice_g1200,synth_cells,6792
+lodm_slice_g1200,timed_endpoints,13522
+lodm_slice_g1200,wire_length_um,47740.6
 lodm_top,bench_cycles,33830
 lodm_top,bench_measure_from_ns,27583
 lodm_top,bench_measure_to_ns,29605
@@ -33,3 +50,20 @@ lodm_top,setup_slack_ns,0.042285
 lodm_top,synth_cells,50060
 lodm_top,timed_endpoints,71232
 lodm_top,wire_length_um,749470
+lodm_top_g1200,bench_cycles,36091
+lodm_top_g1200,bench_measure_from_ns,27578
+lodm_top_g1200,bench_measure_to_ns,29605
+lodm_top_g1200,bench_out_gbps,447
+lodm_top_g1200,cell_area_um2,11435.7
+lodm_top_g1200,core_area_um2,42106.5
+lodm_top_g1200,die_area_um2,42998.7
+lodm_top_g1200,excepted_endpoints,372
+lodm_top_g1200,exceptions,16
+lodm_top_g1200,hold_slack_ns,0.003281
+lodm_top_g1200,max_delays_ns,0.8333
+lodm_top_g1200,period_ns,0.8333
+lodm_top_g1200,power_mw,192.57
+lodm_top_g1200,setup_slack_ns,0.049882
+lodm_top_g1200,synth_cells,49400
+lodm_top_g1200,timed_endpoints,71232
+lodm_top_g1200,wire_length_um,768888
