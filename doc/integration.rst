@@ -435,6 +435,16 @@ crossing bounds. They take the ``shift`` constraints of the hand-off, with every
 ``scan_en`` held at 1, and their port checks were compared against flat timing of that mode. Time each mode with
 its own model and constraint files.
 
+Speed grade 1.2 GHz
+-------------------
+
+The grade ``g1200`` is the same block for a chip bin whose ``clk_core`` runs at 1.2 GHz (833.3 ps, specification,
+Speed grade 1.2 GHz). Its pins, edges, budgets, resets, keep-out, supplies, scan chains and registers are those
+above, with the core period and the reset and crossing bounds at 833.3 ps. Its outlines are the base grade's, so
+the two grades are placed alike. ``make handoff GRADE=g1200`` writes its views into ``build/g1200/handoff``, with
+the same checks, and its offset table lists the register files' clock pins at the same intents (write clocks
+60 ps early). The grade's figures are in the README and its run records; they are not repeated here.
+
 Open
 ----
 
