@@ -64,7 +64,12 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=alarms",
+      "+test=msi",
+      "+test=singles",
+      "+test=overflow",
+      "+test=ready"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,4 +1,4 @@
-// Sustained workload of lodm_top at the core clock period given by +period_ns, with the released bench's models.
+// Runs of lodm_top at the core clock period given by +period_ns, with the released bench's models.
 `timescale 1ns/1ps
 module lodm_tb_grade;
   import lodm_tb_pkg::*;
@@ -10,6 +10,7 @@ module lodm_tb_grade;
   localparam real DEFAULT_CORE_PERIOD = 0.8333;
   localparam realtime SLICE_HIGH = 0.571;
   localparam realtime SLICE_LOW = 0.572;
+  localparam real SLICE_PERIOD = 1.143;
   localparam realtime APB_HALF = 5.0;
   localparam real REQUIRED_GBPS = 421.0;
 
@@ -22,13 +23,14 @@ module lodm_tb_grade;
 
   real core_period = plusarg_period();
   real core_next = 0.0;
+  bit core_hold = 0;                      // rising edges are skipped, the phase is kept
   logic clk_core = 1'b0;
   logic clk_apb = 1'b0;
   logic clk_sl [SLICES];
 
   always begin
     core_next = core_next + core_period / 2.0;
-    #(core_next - $realtime) clk_core = 1'b1;
+    #(core_next - $realtime) clk_core = !core_hold;
     core_next = core_next + core_period / 2.0;
     #(core_next - $realtime) clk_core = 1'b0;
   end
@@ -229,8 +231,142 @@ module lodm_tb_grade;
       @(posedge clk_apb);
   endtask
 
-  // CASE
-  // The workload case of tests/cases: all 80 slots, 20 a port, Cm 952 in every multiframe.
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // SOURCE CONTROL
+  function automatic void source_start(int s, int first_omfi, int first_mfas);
+    case (s)
+      0: source0.start(first_omfi, first_mfas, 1);
+      1: source1.start(first_omfi, first_mfas, 1);
+      2: source2.start(first_omfi, first_mfas, 1);
+      default: source3.start(first_omfi, first_mfas, 1);
+    endcase
+  endfunction
+
+  function automatic void source_errors(int s, int fas, int omfi, int bip);
+    case (s)
+      0: begin source0.fas_bad_frames = fas; source0.omfi_bad_frames = omfi; source0.bip_bad_frames = bip; end
+      1: begin source1.fas_bad_frames = fas; source1.omfi_bad_frames = omfi; source1.bip_bad_frames = bip; end
+      2: begin source2.fas_bad_frames = fas; source2.omfi_bad_frames = omfi; source2.bip_bad_frames = bip; end
+      default: begin source3.fas_bad_frames = fas; source3.omfi_bad_frames = omfi; source3.bip_bad_frames = bip; end
+    endcase
+  endfunction
+
+  function automatic void source_mfas_cycle(int s, int first, int last);
+    case (s)
+      0: begin source0.mfas_first = first; source0.mfas_last = last; end
+      1: begin source1.mfas_first = first; source1.mfas_last = last; end
+      2: begin source2.mfas_first = first; source2.mfas_last = last; end
+      default: begin source3.mfas_first = first; source3.mfas_last = last; end
+    endcase
+  endfunction
+
+  function automatic void source_msi(int s, int ts, logic [15:0] value);
+    case (s)
+      0: begin source0.msi_override[ts] = value; source0.msi_force[ts] = 1; end
+      1: begin source1.msi_override[ts] = value; source1.msi_force[ts] = 1; end
+      2: begin source2.msi_override[ts] = value; source2.msi_force[ts] = 1; end
+      default: begin source3.msi_override[ts] = value; source3.msi_force[ts] = 1; end
+    endcase
+  endfunction
+
+  function automatic void source_msi_error(int s, int ts, int count);
+    case (s)
+      0: source0.msi_errors[ts] = count;
+      1: source1.msi_errors[ts] = count;
+      2: source2.msi_errors[ts] = count;
+      default: source3.msi_errors[ts] = count;
+    endcase
+  endfunction
+
+  function automatic void source_run(int s, bit on);
+    case (s)
+      0: source0.running = on;
+      1: source1.running = on;
+      2: source2.running = on;
+      default: source3.running = on;
+    endcase
+  endfunction
+
+  function automatic int source_column(int s);
+    case (s)
+      0: return source0.column;
+      1: return source1.column;
+      2: return source2.column;
+      default: return source3.column;
+    endcase
+  endfunction
+
+  function automatic void source_credit(int s, real words);
+    case (s)
+      0: source0.credit = source0.credit + words;
+      1: source1.credit = source1.credit + words;
+      2: source2.credit = source2.credit + words;
+      default: source3.credit = source3.credit + words;
+    endcase
+  endfunction
+
+  function automatic void source_rate(int s, int numerator, int denominator);
+    case (s)
+      0: begin source0.rate_numerator = numerator; source0.rate_denominator = denominator; end
+      1: begin source1.rate_numerator = numerator; source1.rate_denominator = denominator; end
+      2: begin source2.rate_numerator = numerator; source2.rate_denominator = denominator; end
+      default: begin source3.rate_numerator = numerator; source3.rate_denominator = denominator; end
+    endcase
+  endfunction
+
+  // A source is paused between negative edges, so each posedge sees one decision.
+  task automatic emit_payload(int s, int words);
+    int sent = 0;
+    while (sent < words) begin
+      @(negedge clk_sl[s]);
+      if (source_column(s) != 0)
+        sent++;
+      source_run(s, 1'b1);
+    end
+    @(negedge clk_sl[s]);
+    source_run(s, 1'b0);
+  endtask
+
+  // REGISTERS
+  task automatic expect_reg(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    apb.check(address, mask, expected, what);
+  endtask
+
+  // An unlisted address and a write during a core reset must complete with an error.
+  task automatic expect_error(bit write, logic [11:0] address, string what);
+    logic [31:0] value;
+    bit error;
+    int status;
+    apb.access(write, address, 32'hFFFF_FFFF, value, error, status);
+    if (status != 0 || !error || value !== 32'h0)
+      fail($sformatf("%s: access to %03h gave status %0d error %b data %08h, expected an error response", what,
+                     address, status, error, value));
+  endtask
+
+  task automatic read_accepted(int s, int ts, output logic [31:0] value);
+    int reads = 0;
+    apb.write(reg_msi_select(s), 32'(ts));
+    do begin
+      apb.read(reg_accepted_msi(s), value);
+      reads++;
+    end while (int'(value[28:24]) != ts && reads < 8);
+    if (int'(value[28:24]) != ts)
+      fail($sformatf("ACCEPTED_MSI[%0d] echoes slot %0d after %0d reads, selected %0d", s, value[28:24], reads, ts));
+  endtask
+
+  task automatic expect_accepted(int s, int ts, bit valid, logic [15:0] accepted, string what);
+    logic [31:0] value;
+    logic [31:0] expected = valid ? {15'h0, 1'b1, accepted} : 32'h0;
+    read_accepted(s, ts, value);
+    if (value[16:0] !== expected[16:0])
+      fail($sformatf("%s: slice %0d slot %0d ACCEPTED_MSI reads %08h, expected valid %b value %04h", what, s, ts,
+                     value, valid, accepted));
+  endtask
+
+  // CONFIGURATION
   logic [7:0] case_slotmap [SLOTS];
   logic [7:0] case_clients [CLIENTS];
   logic [15:0] case_cm [CLIENTS];
@@ -253,10 +389,13 @@ module lodm_tb_grade;
         cm_plan[client_last[c]] = int'(case_cm[c]);
   endfunction
 
-  // BRING-UP
-  // MFAS starts at 252, so the payload type and the MSI bytes come early. OMFI 15 puts the first multiframe
-  // boundary five frames in, and the clients are released at the first data group of multiframe 3.
-  task automatic bring_up(int first_omfi);
+  function automatic void map_done();
+    map_build_lists();
+    plan_clear();
+    sb_clear();
+  endfunction
+
+  task automatic release_resets();
     #60;
     set_resets(1'b1);
     repeat (4) @(posedge clk_apb);
@@ -264,14 +403,14 @@ module lodm_tb_grade;
     port1.checking = 1;
     port2.checking = 1;
     port3.checking = 1;
-    for (int s = 0; s < SLICES; s++) begin
-      case (s)
-        0: source0.start(first_omfi, 252, 1);
-        1: source1.start(first_omfi, 252, 1);
-        2: source2.start(first_omfi, 252, 1);
-        default: source3.start(first_omfi, 252, 1);
-      endcase
-    end
+  endtask
+
+  task automatic start_sources(int first_omfi, int first_mfas);
+    for (int s = 0; s < SLICES; s++)
+      source_start(s, first_omfi, first_mfas);
+  endtask
+
+  task automatic configure();
     for (int s = 0; s < SLICES; s++)
       apb.write(reg_slice_ctrl(s), 32'h1);
     for (int n = 0; n < SLOTS; n++)
@@ -283,6 +422,21 @@ module lodm_tb_grade;
     check_ports();
     note($sformatf("configuration done at slice 0 OMFI %0d of multiframe %0d", source_omfi[0],
                    source_multiframe[0]));
+  endtask
+
+  // MFAS starts at 252, so the payload type comes early. OMFI 15 puts the first multiframe boundary five
+  // frames in, and the clients are released at the first data group of multiframe 3.
+  task automatic bring_up(int first_omfi);
+    release_resets();
+    start_sources(first_omfi, 252);
+    configure();
+  endtask
+
+  // A long map is written before the sources start, so that no JC of a mapped slot comes before its entry.
+  task automatic bring_up_configured(int first_omfi);
+    release_resets();
+    configure();
+    start_sources(first_omfi, 252);
   endtask
 
   task automatic check_ports();
@@ -337,11 +491,11 @@ module lodm_tb_grade;
       fail($sformatf("client payload %0.1f Gb/s at the fabric ports, below %0.0f", gbps, REQUIRED_GBPS));
   endtask
 
-  task automatic check_counters();
+  task automatic check_counters(logic [3:0] overrun_allowed);
     logic [31:0] value;
     for (int p = 0; p < PORTS; p++) begin
       apb.read(reg_overrun_count(p), value);
-      if (value[15:0] != 0)
+      if (value[15:0] != 0 && !overrun_allowed[p])
         fail($sformatf("OVERRUN_COUNT[%0d] = %0d, no overrun expected", p, value[15:0]));
       apb.read(reg_jc_error_count(p), value);
       if (int'(value[15:0]) != jc_bad_sent[p])
@@ -356,6 +510,547 @@ module lodm_tb_grade;
                        sb_multiframe[c], sb_synced[c], sb_words[c]));
   endtask
 
+  // in frame, no loss of frame, in multiframe, no MSI mismatch, no overflow
+  task automatic check_slices_up(logic [7:0] payload_type, string what);
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(reg_slice_status(s), 32'hFFFF_FF2F, {16'h0, payload_type, 8'h05}, what);
+  endtask
+
+  // WORKLOAD
+  // The workload case of tests/cases: all 80 slots, 20 a port, Cm 952 in every multiframe.
+  task automatic test_workload();
+    watchdog(70000);
+    case_load("workload");
+    $readmemh("tests/cases/workload.frames.hex", model_frames);
+    shadow.start(0, 0, 0);
+    shadow_compare = 1;
+    bring_up(15);
+    wait_release(40);
+    repeat (100) @(posedge clk_core);
+    measure_throughput(2);
+    check_counters(4'b0000);
+    check_delivering();
+  endtask
+
+  // ALARMS
+  // No clients and no slice enabled, so only the overhead checks raise causes.
+  task automatic wait_status(int s, logic [31:0] mask, logic [31:0] expected, int frames, string what);
+    logic [31:0] value;
+    int limit = source0.frames + frames;
+    do
+      apb.read(reg_slice_status(s), value);
+    while ((value & mask) !== (expected & mask) && source0.frames < limit);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: SLICE_STATUS[%0d] reads %08h, expected %08h under mask %08h within %0d frames", what, s,
+                     value, expected, mask, frames));
+  endtask
+
+  // written once as it is and once inverted, so that every bit of every entry takes both values
+  function automatic logic [7:0] slot_pattern(int n);
+    return 8'((n * 37) ^ (n[0] ? 8'h55 : 8'hAA));
+  endfunction
+
+  task automatic check_registers();
+    logic [31:0] value;
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    apb.write(REG_ID, 32'h0);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    expect_error(1'b0, 12'h004, "unlisted address");
+    expect_error(1'b1, 12'h018, "unlisted address");
+    expect_error(1'b0, 12'h0C0, "unlisted address");
+    expect_error(1'b0, 12'h640, "unlisted address");
+    expect_error(1'b1, 12'hFFC, "unlisted address");
+    // SLOT MAP AND CLIENT TABLES
+    for (int n = 0; n < SLOTS; n++)
+      apb.write(reg_slot_map(n), 32'hFFFF_FF00 | 32'(slot_pattern(n)));
+    for (int n = 0; n < SLOTS; n++)
+      expect_reg(reg_slot_map(n), 32'hFFFF_FFFF, 32'(slot_pattern(n)), "SLOT_MAP");
+    for (int n = 0; n < SLOTS; n++)
+      apb.write(reg_slot_map(n), 32'(8'(~slot_pattern(n))));
+    for (int n = 0; n < SLOTS; n++)
+      expect_reg(reg_slot_map(n), 32'hFFFF_FFFF, 32'(8'(~slot_pattern(n))), "SLOT_MAP inverted");
+    for (int c = 0; c < CLIENTS; c += 3)
+      apb.write(reg_client(c), 32'hFFFF_FFFF);
+    for (int c = 0; c < CLIENTS; c += 2)
+      expect_reg(reg_client(c), 32'hFFFF_FFFF, (c % 3 == 0) ? 32'h1 : 32'h0, "CLIENT");
+    for (int c = 0; c < CLIENTS; c += 3)
+      apb.write(reg_client(c), 32'h0);
+    // PER-SLICE REGISTERS
+    for (int s = 0; s < SLICES; s++) begin
+      apb.write(reg_msi_select(s), 32'hFFFF_FFE0 | 32'(s + 17));
+      expect_reg(reg_msi_select(s), 32'hFFFF_FFFF, 32'(s + 17), "MSI_SELECT");
+      apb.write(reg_msi_select(s), 32'h0);
+      for (int w = 0; w < 5; w++) begin
+        apb.write(reg_expected_msi(s, w), 32'h0123_4567 ^ 32'(32'h1111_1111 * (4 * s + w)));
+        expect_reg(reg_expected_msi(s, w), 32'hFFFF_FFFF, 32'h0123_4567 ^ 32'(32'h1111_1111 * (4 * s + w)),
+                   "EXPECTED_MSI");
+      end
+      apb.write(reg_slice_status(s), 32'hFFFF_FFFF);
+      apb.write(reg_msi_mismatch(s), 32'hFFFF_FFFF);
+      expect_reg(reg_msi_mismatch(s), 32'hFFFF_FFFF, 32'h0, "MSI_MISMATCH after a write");
+      expect_reg(reg_slice_ctrl(s), 32'hFFFF_FFFF, 32'h0, "SLICE_CTRL");
+    end
+    apb.write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h00FF_FFFF, "IRQ_ENABLE");
+    apb.write(REG_IRQ_ENABLE, 32'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(reg_overrun_count(p), 32'hFFFF);
+      expect_reg(reg_overrun_count(p), 32'hFFFF_FFFF, 32'h0, "OVERRUN_COUNT");
+      expect_reg(reg_jc_error_count(p), 32'hFFFF_FFFF, 32'h0, "JC_ERROR_COUNT");
+    end
+  endtask
+
+  // reads every slice in turn and fails at the first status that leaves the expected value
+  task automatic hold_status(logic [31:0] mask, logic [31:0] expected [SLICES], int frames, string what);
+    logic [31:0] value;
+    int limit = source0.frames + frames;
+    while (source0.frames < limit)
+      for (int s = 0; s < SLICES; s++) begin
+        apb.read(reg_slice_status(s), value);
+        if ((value & mask) !== (expected[s] & mask)) begin
+          fail($sformatf("%s: SLICE_STATUS[%0d] reads %08h, expected %08h under mask %08h", what, s, value,
+                         expected[s], mask));
+          return;
+        end
+      end
+  endtask
+
+  task automatic test_alarms();
+    logic [31:0] up [SLICES] = '{32'h5, 32'h5, 32'h5, 32'h5};
+    watchdog(80000);
+    map_clear();
+    map_done();
+    release_resets();
+    start_sources(15, 252);
+
+    // ACQUISITION
+    // In frame after two good FAS, loss of frame until eight frames in frame.
+    wait_frames(3);
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(reg_slice_status(s), 32'hFFFF_FFF3, 32'h0000_0003, "in frame, loss of frame not yet cleared");
+    wait_frames(2);
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(reg_slice_status(s), 32'h0000_0003, 32'h0000_0003, "five frames after acquisition");
+    wait_frames(6);
+    check_slices_up(8'h22, "after acquisition");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no cause after acquisition");
+
+    // BIP-8 AND REGISTERS
+    for (int s = 0; s < SLICES; s++)
+      source_errors(s, 0, 0, s + 1);
+    check_registers();
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(reg_slice_status(s), 32'hFFFF_0007, {16'(s + 1), 16'h0005}, "BIP-8 errored frames");
+
+    // FAS AND OMFI BELOW THE THRESHOLD
+    // Slices 0 and 1 take the FAS errors, slices 2 and 3 the OMFI errors.
+    source_errors(0, 4, 0, 0);
+    source_errors(1, 4, 0, 0);
+    source_errors(2, 0, 4, 0);
+    source_errors(3, 0, 4, 0);
+    hold_status(32'h0000_0007, up, 6, "four bad FAS or wrong OMFI");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no cause below the thresholds");
+
+    // ABOVE THE THRESHOLD
+    // Fourteen bad FAS: out of frame after five, loss of frame eight frame periods later. Five wrong OMFI
+    // take a slice out of multiframe, and it returns by itself.
+    apb.write(REG_IRQ_ENABLE, 32'h0000_0030);
+    source_errors(0, 14, 0, 0);
+    source_errors(1, 14, 0, 0);
+    source_errors(2, 0, 5, 0);
+    source_errors(3, 0, 5, 0);
+    wait_status(0, 32'h0000_0007, 32'h0000_0000, 7, "out of frame after five bad FAS");
+    wait_status(1, 32'h0000_0007, 32'h0000_0000, 2, "out of frame after five bad FAS");
+    wait_status(2, 32'h0000_0007, 32'h0000_0001, 2, "out of multiframe after five wrong OMFI");
+    wait_status(3, 32'h0000_0007, 32'h0000_0001, 2, "out of multiframe after five wrong OMFI");
+    wait_status(2, 32'h0000_0007, 32'h0000_0005, 6, "in multiframe again");
+    wait_status(3, 32'h0000_0007, 32'h0000_0005, 2, "in multiframe again");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no cause before loss of frame");
+    wait_status(0, 32'h0000_0003, 32'h0000_0002, 10, "loss of frame");
+    wait_status(1, 32'h0000_0003, 32'h0000_0002, 2, "loss of frame");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0000_0030, "loss of frame causes");
+    if (apb_irq !== 1'b1)
+      fail("apb_irq low with loss of frame causes enabled");
+    apb.write(REG_IRQ_ENABLE, 32'h0000_0010);
+    apb.write(REG_IRQ_STATUS, 32'h0000_0010);
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0000_0020, "loss of frame cause of slice 1 after clearing slice 0");
+    @(posedge clk_apb);
+    if (apb_irq !== 1'b0)
+      fail("apb_irq high with its only pending cause disabled");
+    apb.write(REG_IRQ_STATUS, 32'h00FF_FFFF);
+    apb.write(REG_IRQ_ENABLE, 32'h0);
+
+    // RECOVERY
+    wait_status(0, 32'h0000_0003, 32'h0000_0003, 12, "in frame again, loss of frame held");
+    wait_status(1, 32'h0000_0003, 32'h0000_0003, 2, "in frame again, loss of frame held");
+    wait_status(0, 32'h0000_0007, 32'h0000_0005, 14, "loss of frame cleared");
+    wait_status(1, 32'h0000_0007, 32'h0000_0005, 2, "loss of frame cleared");
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(reg_slice_status(s), 32'hFFFF_0000, {16'(s + 1), 16'h0}, "BIP-8 count after the alarms");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no cause after the recovery");
+  endtask
+
+  // ONE-SLOT CLIENTS
+  // Every slot is the last slot of its own client, so every slot's JC is decoded and used. Slot ts of slice s
+  // goes to port ts mod 4 as client 5s + ts / 4 of that port, so slice 3 carries clients 16 to 19 of each port.
+  function automatic void map_singles();
+    map_clear();
+    for (int s = 0; s < SLICES; s++)
+      for (int ts = 0; ts < SLOTS_PER_SLICE; ts++)
+        map_assign(32 * (ts % 4) + 5 * s + ts / 4, s, ts, 1);
+    map_done();
+  endfunction
+
+  function automatic int singles_base(int n);
+    return 100 + (341 ^ (7 * n)) % 800;
+  endfunction
+
+  // Cm of slot n for the JCs of multiframe m: a step of +1, a step of -1 back, with CRC errors, steps of +2
+  // by inversion and a count above 952 on some slots in multiframe 4.
+  function automatic void singles_plan(int m);
+    for (int n = 0; n < SLOTS; n++) begin
+      int ts = n % 20;
+      case (m)
+        3: cm_plan[n] = singles_base(n) + 1;
+        4: begin
+          cm_plan[n] = singles_base(n);
+          if (ts % 5 == 1)
+            jc_bad_multiframe[n] = 4;
+          if (ts % 5 == 3)
+            cm_plan[n] = singles_base(n) + 3;
+          if (ts % 5 == 4 && n / 20 == 1) begin
+            jc_bad_multiframe[n] = 4;
+            jc_bad_kind[n] = 1;
+          end
+        end
+        default: cm_plan[n] = singles_base(n);
+      endcase
+    end
+  endfunction
+
+  // After every JC3 on slice 0 the source waits five words and gets the credit back, so the report waits for
+  // its payload word while the slot's new Cm is written.
+  bit pause_after_jc3 = 0;
+  int paused_frame = -1;
+
+  always @(negedge clk_sl[0])
+    if (pause_after_jc3 && source0.running && source0.row == 2 && source0.column == 1 &&
+        paused_frame != source0.frames) begin
+      paused_frame = source0.frames;
+      source0.running = 0;
+      repeat (5) @(negedge clk_sl[0]);
+      source0.running = 1;
+      source_credit(0, 5.0 * 16.0 / 17.0);
+    end
+
+  task automatic test_singles();
+    int multiframe;
+    watchdog(110000);
+    map_singles();
+    singles_plan(2);
+    for (int s = 0; s < SLICES; s++)
+      source_rate(s, 16, 17);
+    pause_after_jc3 = 1;
+    bring_up_configured(15);
+
+    // JC STEPS
+    // The plan for multiframe m + 1 is set in the last frame of m, after its JC is sent.
+    for (multiframe = 3; multiframe <= 5; multiframe++) begin
+      while (source_multiframe[0] != multiframe - 1 || source_omfi[0] != 19 || source0.row < 1)
+        @(posedge clk_apb);
+      singles_plan(multiframe);
+      if (multiframe == 3)
+        wait_release(4);
+      if (multiframe == 4) begin
+        wait_frames(2);
+        for (int p = 0; p < PORTS; p++)
+          apb.write(reg_client(32 * p + 20), 32'h0);
+      end
+    end
+
+    // RESULTS
+    // No JC is sent bad in multiframe 5, so the counters are settled.
+    while (source_multiframe[0] != 5 || source_omfi[0] < 4)
+      @(posedge clk_apb);
+    check_counters(4'b0000);
+    check_delivering();
+    check_slices_up(8'h22, "one-slot clients");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0000_F000, "bad JC causes only");
+  endtask
+
+  // FIFO OVERFLOW
+  // Slices enabled and no clients. While the core clock is held the slices keep writing into their FIFOs.
+  task automatic hold_core(realtime length);
+    @(negedge clk_core);
+    core_hold = 1;
+    #(length);
+    core_hold = 0;
+  endtask
+
+  task automatic expect_overflow(logic [3:0] overflow, string what);
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(reg_slice_status(s), 32'h0000_0020, {26'h0, overflow[s], 5'h0}, what);
+  endtask
+
+  // Sources stop and the FIFOs drain, then every slice sends exactly this many payload words into a FIFO that
+  // nobody reads.
+  task automatic fill_fifos(int words);
+    for (int s = 0; s < SLICES; s++)
+      source_run(s, 1'b0);
+    wait_core(40);
+    @(negedge clk_core);
+    core_hold = 1;
+    fork
+      emit_payload(0, words);
+      emit_payload(1, words);
+      emit_payload(2, words);
+      emit_payload(3, words);
+    join
+    #20;
+    core_hold = 0;
+    wait_core(40);
+    for (int s = 0; s < SLICES; s++)
+      source_run(s, 1'b1);
+  endtask
+
+  task automatic reset_slices(realtime length);
+    for (int s = 0; s < SLICES; s++)
+      rst_sl_n[s] = 1'b0;
+    #(length);
+    for (int s = 0; s < SLICES; s++)
+      rst_sl_n[s] = 1'b1;
+  endtask
+
+  task automatic test_overflow();
+    watchdog(60000);
+    map_clear();
+    map_done();
+    release_resets();
+    start_sources(15, 252);
+    for (int s = 0; s < SLICES; s++)
+      apb.write(reg_slice_ctrl(s), 32'h1);
+    for (int s = 0; s < SLICES; s++)
+      wait_status(s, 32'h0000_0017, 32'h0000_0015, 14, "live before the overflow");
+    expect_overflow(4'b0000, "no overflow with the core clock running");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no cause before the overflow");
+
+    // CORE CLOCK HELD
+    hold_core(100);
+    wait_core(20);
+    expect_overflow(4'b1111, "core clock held for 100 ns");
+    expect_reg(REG_IRQ_STATUS, 32'h00F0_0000, 32'h00F0_0000, "overflow causes");
+    apb.write(REG_IRQ_STATUS, 32'h00FF_FFFF);
+    expect_overflow(4'b1111, "overflow after its cause is cleared");
+    rst_sl_n[2] = 1'b0;
+    #(4 * SLICE_PERIOD);
+    rst_sl_n[2] = 1'b1;
+    #300;
+    expect_overflow(4'b1011, "after the reset of slice 2");
+    expect_reg(REG_IRQ_STATUS, 32'h00F0_0000, 32'h0, "no overflow cause from the slice reset");
+
+    // CORE RESET
+    // The slices keep their bits, so the first status after the handshake raises the causes again.
+    rst_core_n = 1'b0;
+    #(4 * core_period);
+    rst_core_n = 1'b1;
+    #300;
+    expect_reg(REG_IRQ_STATUS, 32'h00F0_0000, 32'h00B0_0000, "overflow causes after the core reset");
+    for (int s = 0; s < SLICES; s++)
+      apb.write(reg_slice_ctrl(s), 32'h1);
+
+    // EXACT FILLS
+    // Eight words fit and nine do not, at several phases of the pointers.
+    reset_slices(4 * SLICE_PERIOD);
+    for (int s = 0; s < SLICES; s++)
+      wait_status(s, 32'h0000_0027, 32'h0000_0005, 14, "in multiframe after the slice resets");
+    for (int fill = 0; fill < 5; fill++) begin
+      fill_fifos(8);
+      expect_overflow(4'b0000, $sformatf("fill %0d of eight words", fill));
+      for (int s = 0; s < SLICES; s++)
+        emit_payload(s, 1 + fill);
+    end
+    fill_fifos(9);
+    expect_overflow(4'b1111, "fill of nine words");
+  endtask
+
+  // READY PATTERNS
+  // Client 12 starts at list position 16 of engine 0, behind client 0's sixteen slots. Ports 1 and 2 stall
+  // in bursts and at random, so their request queues and output buffers fill, within the demand that the
+  // specification tolerates.
+  function automatic void map_ready();
+    map_clear();
+    map_assign(0, 0, 0, 16);
+    map_assign(12, 1, 0, 4);
+    map_assign(33, 1, 4, 5);
+    map_assign(40, 2, 0, 5);
+    map_assign(64, 2, 5, 5);
+    map_assign(70, 3, 0, 5);
+    map_assign(100, 3, 5, 15);
+    map_assign(101, 0, 16, 4);
+    map_done();
+  endfunction
+
+  task automatic test_ready();
+    watchdog(60000);
+    map_ready();
+    bring_up(15);
+    wait_release(40);
+    port1.ready_mode = 2;
+    port1.ready_percent = 60;
+    port2.ready_mode = 1;
+    port2.ready_percent = 50;
+    port3.ready_mode = 1;
+    port3.ready_percent = 90;
+    wait_frames(6);
+    port1.ready_mode = 0;
+    port2.ready_mode = 0;
+    port3.ready_mode = 0;
+    wait_core(100);
+    check_counters(4'b0000);
+    check_delivering();
+  endtask
+
+  // MSI
+  // MFAS runs 6 to 23, so slots 2 to 10 are received every 18 frames. Slot 3 is sent unavailable, slot 4
+  // unoccupied and slot 5 + s with port number bits, so these three mismatch the expected bytes once accepted.
+  localparam int MSI_FIRST_SLOT = 2;
+  localparam int MSI_LAST_SLOT = 10;
+
+  function automatic logic [15:0] msi_sent_value(int s, int ts);
+    logic [7:0] first = 8'h80;
+    logic [7:0] second = {1'b1, 7'(16 * s + ts)};
+    if (ts == 3)
+      first = 8'h00;
+    if (ts == 5 + s)
+      first = 8'h91;
+    if (ts == 4)
+      second[7] = 1'b0;
+    return {first, second};
+  endfunction
+
+  function automatic bit msi_mismatching(int s, int ts);
+    return ts == 3 || ts == 4 || ts == 5 + s;
+  endfunction
+
+  function automatic int fewest_receptions(int received [20]);
+    int fewest = received[MSI_FIRST_SLOT];
+    for (int ts = MSI_FIRST_SLOT; ts <= MSI_LAST_SLOT; ts++)
+      if (received[ts] < fewest)
+        fewest = received[ts];
+    return fewest;
+  endfunction
+
+  task automatic check_msi_state(int received [20], string what);
+    logic [31:0] mismatch [SLICES];
+    logic [31:0] causes = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      mismatch[s] = '0;
+      for (int ts = MSI_FIRST_SLOT; ts <= MSI_LAST_SLOT; ts++)
+        if (received[ts] >= 3 && msi_mismatching(s, ts))
+          mismatch[s][ts] = 1'b1;
+      if (mismatch[s] != 0)
+        causes[8 + s] = 1'b1;
+      expect_reg(reg_msi_mismatch(s), 32'hFFFF_FFFF, mismatch[s], what);
+      expect_reg(reg_slice_status(s), 32'h0000_0008, {28'h0, mismatch[s] != 0, 3'b000}, what);
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h0000_0F00, causes, what);
+  endtask
+
+  task automatic test_msi();
+    int received [20];
+    int switch_frame;
+    int mfas;
+    int frame;
+    int ts;
+    logic [31:0] value;
+    watchdog(90000);
+    map_clear();
+    map_done();
+    for (int s = 0; s < SLICES; s++) begin
+      source_mfas_cycle(s, 6, 23);
+      for (int t = 0; t < 20; t++)
+        source_msi(s, t, msi_sent_value(s, t) ^ 16'h0101);
+    end
+    for (int t = 0; t < 20; t++)
+      received[t] = 0;
+    release_resets();
+    start_sources(15, 6);
+    for (int s = 0; s < SLICES; s++)
+      for (int w = 0; w < 5; w++)
+        apb.write(reg_expected_msi(s, w), {1'b1, 7'(16 * s + 4 * w + 3), 1'b1, 7'(16 * s + 4 * w + 2),
+                                           1'b1, 7'(16 * s + 4 * w + 1), 1'b1, 7'(16 * s + 4 * w)});
+
+    // NOTHING ACCEPTED AFTER RESET
+    for (int t = 0; t < 20; t++)
+      expect_accepted(0, t, 1'b0, 16'h0, "after reset");
+    for (int s = 1; s < SLICES; s++)
+      foreach (received[t])
+        if (t < 4 || t == 10 || t == 11)
+          expect_accepted(s, t, 1'b0, 16'h0, "after reset");
+    for (int s = 0; s < SLICES; s++)
+      expect_accepted(s, 25, 1'b0, 16'h0, "select 25");
+
+    // THREE RECEPTIONS IN MULTIFRAME
+    // The values are switched from their decoys at a frame start once every slice is in multiframe, and a
+    // slot counts its receptions from the first frame that carries both bytes.
+    for (int s = 0; s < SLICES; s++)
+      wait_status(s, 32'h0000_0007, 32'h0000_0005, 8, "in multiframe before the MSI");
+    frame = source0.frames;
+    while (source0.frames == frame)
+      @(posedge clk_apb);
+    for (int s = 0; s < SLICES; s++)
+      for (int t = 0; t < 20; t++)
+        source_msi(s, t, msi_sent_value(s, t));
+    // MFAS of frame f is 6 + f mod 18, as the sources started at MFAS 6.
+    switch_frame = source0.frames;
+    frame = switch_frame;
+    while (fewest_receptions(received) < 3) begin
+      while (source0.frames <= frame)
+        @(posedge clk_apb);
+      mfas = 6 + frame % 18;
+      frame++;
+      if (mfas % 2 == 0 || frame - 2 < switch_frame)
+        continue;
+      ts = (mfas - 2) / 2;
+      received[ts]++;
+      #100;
+      for (int s = 0; s < SLICES; s++)
+        expect_accepted(s, ts, received[ts] >= 3, msi_sent_value(s, ts),
+                        $sformatf("after reception %0d", received[ts]));
+      if (received[ts] >= 2)
+        check_msi_state(received, $sformatf("slot %0d after reception %0d", ts, received[ts]));
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int t = MSI_FIRST_SLOT; t <= MSI_LAST_SLOT; t += 4)
+        expect_accepted(s, t, 1'b1, msi_sent_value(s, t), "after the last reception");
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(reg_slice_status(s), 32'h0000_FF00, 32'h0, "payload type without MFAS 0");
+
+    // SLICE RESETS
+    // Slices 0 and 2 lose their accepted values and raise no MSI cause. The others keep theirs.
+    apb.write(REG_IRQ_STATUS, 32'h00FF_FFFF);
+    rst_sl_n[0] = 1'b0;
+    rst_sl_n[2] = 1'b0;
+    #200;
+    expect_reg(reg_accepted_msi(0), 32'hFFFF_FFFF, 32'h1F00_0000, "ACCEPTED_MSI during the slice reset");
+    expect_reg(reg_slice_status(0), 32'hFFFF_FFFF, 32'h0000_0002, "SLICE_STATUS during the slice reset");
+    expect_reg(reg_msi_mismatch(2), 32'hFFFF_FFFF, 32'h0, "MSI_MISMATCH during the slice reset");
+    rst_sl_n[0] = 1'b1;
+    rst_sl_n[2] = 1'b1;
+    #300;
+    for (int s = 0; s < SLICES; s += 2) begin
+      for (int t = MSI_FIRST_SLOT; t <= MSI_LAST_SLOT; t++)
+        expect_accepted(s, t, 1'b0, 16'h0, "after the slice reset");
+      expect_reg(reg_msi_mismatch(s), 32'hFFFF_FFFF, 32'h0, "MSI_MISMATCH after the slice reset");
+      expect_reg(reg_slice_status(s), 32'h0000_FF08, 32'h0, "payload type and mismatch after the slice reset");
+    end
+    for (int s = 1; s < SLICES; s += 2) begin
+      expect_accepted(s, 3, 1'b1, msi_sent_value(s, 3), "slice not reset");
+      expect_reg(reg_msi_mismatch(s), 32'hFFFF_FFFF, 32'h18 | (32'h1 << (5 + s)), "slice not reset");
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h0000_0F00, 32'h0, "no MSI cause from the slice resets");
+  endtask
+
   // MAIN
   string test_name = "workload";
   int seed = 1;
@@ -365,26 +1060,21 @@ module lodm_tb_grade;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    random_state = random_state ^ 32'(seed * 2654435761);
     $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
     // every reset is asserted at time 0, after a rising edge so that its fall is seen from any start state
     set_resets(1'b1);
     #0 set_resets(1'b0);
     #1;
-    if (test_name != "workload")
-      fail($sformatf("unknown test %s", test_name));
-    else begin
-      watchdog(70000);
-      case_load("workload");
-      $readmemh("tests/cases/workload.frames.hex", model_frames);
-      shadow.start(0, 0, 0);
-      shadow_compare = 1;
-      bring_up(15);
-      wait_release(40);
-      repeat (100) @(posedge clk_core);
-      measure_throughput(2);
-      check_counters();
-      check_delivering();
-    end
+    case (test_name)
+      "workload": test_workload();
+      "alarms": test_alarms();
+      "msi": test_msi();
+      "singles": test_singles();
+      "overflow": test_overflow();
+      "ready": test_ready();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
