@@ -510,6 +510,14 @@ module lodm_tb_grade;
                        sb_multiframe[c], sb_synced[c], sb_words[c]));
   endtask
 
+  // every client has sent a word of the current multiframe and was never restarted
+  task automatic check_current();
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_enable[c] && (!sb_synced[c] || sb_multiframe[c] != line_multiframe() || sb_releases[c] != 1))
+        fail($sformatf("client %0d: last word in multiframe %0d, synced %0d, releases %0d, at multiframe %0d", c,
+                       sb_multiframe[c], sb_synced[c], sb_releases[c], line_multiframe()));
+  endtask
+
   // in frame, no loss of frame, in multiframe, no MSI mismatch, no overflow
   task automatic check_slices_up(logic [7:0] payload_type, string what);
     for (int s = 0; s < SLICES; s++)
@@ -759,10 +767,8 @@ module lodm_tb_grade;
       while (source_multiframe[0] != multiframe - 1 || source_omfi[0] != 19 || source0.row < 1)
         @(posedge clk_apb);
       singles_plan(multiframe);
-      if (multiframe == 3)
+      if (multiframe == 3) begin
         wait_release(4);
-      if (multiframe == 4) begin
-        wait_frames(2);
         for (int p = 0; p < PORTS; p++)
           apb.write(reg_client(32 * p + 20), 32'h0);
       end
@@ -773,7 +779,7 @@ module lodm_tb_grade;
     while (source_multiframe[0] != 5 || source_omfi[0] < 4)
       @(posedge clk_apb);
     check_counters(4'b0000);
-    check_delivering();
+    check_current();
     check_slices_up(8'h22, "one-slot clients");
     expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0000_F000, "bad JC causes only");
   endtask
@@ -835,10 +841,13 @@ module lodm_tb_grade;
     expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no cause before the overflow");
 
     // CORE CLOCK HELD
+    // The last access before the hold clears every cause, so a bridge that repeats an access would clear
+    // the overflow causes again.
+    apb.write(REG_IRQ_STATUS, 32'h00FF_FFFF);
     hold_core(100);
-    wait_core(20);
-    expect_overflow(4'b1111, "core clock held for 100 ns");
+    #300;
     expect_reg(REG_IRQ_STATUS, 32'h00F0_0000, 32'h00F0_0000, "overflow causes");
+    expect_overflow(4'b1111, "core clock held for 100 ns");
     apb.write(REG_IRQ_STATUS, 32'h00FF_FFFF);
     expect_overflow(4'b1111, "overflow after its cause is cleared");
     rst_sl_n[2] = 1'b0;
@@ -874,38 +883,66 @@ module lodm_tb_grade;
   endtask
 
   // READY PATTERNS
-  // Client 12 starts at list position 16 of engine 0, behind client 0's sixteen slots. Ports 1 and 2 stall
-  // in bursts and at random, so their request queues and output buffers fill, within the demand that the
-  // specification tolerates.
+  // Every port has clients on all four slices, and client 12 starts at list position 16 of engine 0, behind
+  // client 0's sixteen slots. Ports 1 to 3 first stall in bursts and at random. Then ports 0 and 3 stall
+  // with port 1 or 2 for 90 cycles, within the 100 that the specification tolerates, and catch up on older
+  // rounds, so the engine of the port left ready loses banks to them and its request queue fills.
   function automatic void map_ready();
     map_clear();
-    map_assign(0, 0, 0, 16);
-    map_assign(12, 1, 0, 4);
-    map_assign(33, 1, 4, 5);
-    map_assign(40, 2, 0, 5);
-    map_assign(64, 2, 5, 5);
-    map_assign(70, 3, 0, 5);
-    map_assign(100, 3, 5, 15);
-    map_assign(101, 0, 16, 4);
+    map_assign(0, 0, 0, 8);
+    map_assign(0, 1, 0, 8);
+    map_assign(12, 2, 0, 2);
+    map_assign(12, 3, 0, 2);
+    map_assign(33, 0, 8, 3);
+    map_assign(33, 1, 8, 3);
+    map_assign(40, 2, 2, 3);
+    map_assign(40, 3, 2, 3);
+    map_assign(64, 0, 11, 3);
+    map_assign(64, 2, 5, 3);
+    map_assign(70, 1, 11, 3);
+    map_assign(70, 3, 5, 3);
+    map_assign(100, 0, 14, 4);
+    map_assign(100, 1, 14, 4);
+    map_assign(101, 2, 8, 4);
+    map_assign(101, 3, 8, 4);
     map_done();
   endfunction
 
   task automatic test_ready();
-    watchdog(60000);
+    watchdog(70000);
     map_ready();
     bring_up(15);
     wait_release(40);
+
+    // BURSTS AND RANDOM READY
     port1.ready_mode = 2;
     port1.ready_percent = 60;
     port2.ready_mode = 1;
     port2.ready_percent = 50;
     port3.ready_mode = 1;
-    port3.ready_percent = 90;
-    wait_frames(6);
+    port3.ready_percent = 80;
+    wait_frames(4);
     port1.ready_mode = 0;
     port2.ready_mode = 0;
     port3.ready_mode = 0;
-    wait_core(100);
+
+    // STALLS OF THREE PORTS
+    // The port left ready alternates between 1 and 2.
+    for (int stall = 0; stall < 8; stall++) begin
+      wait_core(150 + 37 * stall);
+      port0.ready_mode = 3;
+      port3.ready_mode = 3;
+      if (stall % 2 == 0)
+        port2.ready_mode = 3;
+      else
+        port1.ready_mode = 3;
+      wait_core(90);
+      port0.ready_mode = 0;
+      port1.ready_mode = 0;
+      port2.ready_mode = 0;
+      port3.ready_mode = 0;
+    end
+    wait_frames(1);
     check_counters(4'b0000);
     check_delivering();
   endtask
