@@ -700,12 +700,19 @@ module lodm_tb_grade;
 
   // ONE-SLOT CLIENTS
   // Every slot is the last slot of its own client, so every slot's JC is decoded and used. Slot ts of slice s
-  // goes to port ts mod 4 as client 5s + ts / 4 of that port, so slice 3 carries clients 16 to 19 of each port.
+  // goes to port ts mod 4 as client k = 5s + ts / 4 of that port, so slice 3 carries clients with bit 4 set.
+  // Clients 18 and 19 are numbered 25 and 26 instead, so the last two operations of each round differ in
+  // bit 0 and bit 1 of the client number.
   function automatic void map_singles();
+    int k;
     map_clear();
     for (int s = 0; s < SLICES; s++)
-      for (int ts = 0; ts < SLOTS_PER_SLICE; ts++)
-        map_assign(32 * (ts % 4) + 5 * s + ts / 4, s, ts, 1);
+      for (int ts = 0; ts < SLOTS_PER_SLICE; ts++) begin
+        k = 5 * s + ts / 4;
+        if (k >= 18)
+          k = k + 7;
+        map_assign(32 * (ts % 4) + k, s, ts, 1);
+      end
     map_done();
   endfunction
 
