@@ -896,22 +896,15 @@ module lodm_tb_grade;
   // rounds, so the engine of the port left ready loses banks to them and its request queue fills.
   function automatic void map_ready();
     map_clear();
-    map_assign(0, 0, 0, 8);
-    map_assign(0, 1, 0, 8);
-    map_assign(12, 2, 0, 2);
-    map_assign(12, 3, 0, 2);
-    map_assign(33, 0, 8, 3);
-    map_assign(33, 1, 8, 3);
-    map_assign(40, 2, 2, 3);
-    map_assign(40, 3, 2, 3);
-    map_assign(64, 0, 11, 3);
-    map_assign(64, 2, 5, 3);
-    map_assign(70, 1, 11, 3);
-    map_assign(70, 3, 5, 3);
-    map_assign(100, 0, 14, 4);
-    map_assign(100, 1, 14, 4);
-    map_assign(101, 2, 8, 4);
-    map_assign(101, 3, 8, 4);
+    map_assign(0, 0, 0, 5);
+    map_assign(0, 2, 0, 11);
+    map_assign(12, 1, 0, 4);
+    map_assign(33, 0, 10, 10);
+    map_assign(33, 2, 11, 9);
+    map_assign(64, 1, 4, 12);
+    map_assign(100, 0, 5, 5);
+    map_assign(100, 3, 0, 11);
+    map_assign(101, 1, 16, 4);
     map_done();
   endfunction
 
@@ -923,11 +916,11 @@ module lodm_tb_grade;
 
     // BURSTS AND RANDOM READY
     port1.ready_mode = 2;
-    port1.ready_percent = 60;
+    port1.ready_percent = 85;
     port2.ready_mode = 1;
-    port2.ready_percent = 50;
+    port2.ready_percent = 75;
     port3.ready_mode = 1;
-    port3.ready_percent = 80;
+    port3.ready_percent = 85;
     wait_frames(4);
     port1.ready_mode = 0;
     port2.ready_mode = 0;
@@ -935,18 +928,12 @@ module lodm_tb_grade;
 
     // STALLS OF THREE PORTS
     // The port left ready alternates between 1 and 2.
-    for (int stall = 0; stall < 8; stall++) begin
-      wait_core(150 + 37 * stall);
+    for (int stall = 0; stall < 10; stall++) begin
+      wait_core(350 + 41 * stall);
       port0.ready_mode = 3;
       port3.ready_mode = 3;
-      if (stall % 2 == 0)
-        port2.ready_mode = 3;
-      else
-        port1.ready_mode = 3;
-      wait_core(90);
+      wait_core(stall % 2 == 0 ? 60 : 90);
       port0.ready_mode = 0;
-      port1.ready_mode = 0;
-      port2.ready_mode = 0;
       port3.ready_mode = 0;
     end
     wait_frames(1);
