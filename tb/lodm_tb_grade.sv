@@ -890,10 +890,11 @@ module lodm_tb_grade;
   endtask
 
   // READY PATTERNS
-  // Every port has clients on all four slices, and client 12 starts at list position 16 of engine 0, behind
-  // client 0's sixteen slots. Ports 1 to 3 first stall in bursts and at random. Then ports 0 and 3 stall
-  // with port 1 or 2 for 90 cycles, within the 100 that the specification tolerates, and catch up on older
-  // rounds, so the engine of the port left ready loses banks to them and its request queue fills.
+  // Client 12 starts at list position 16 of engine 0, behind client 0's sixteen slots. Engine 1 has one client
+  // on slots of slices 0 and 2 that engines 0 and 3 also read. Ports 1 to 3 first stall in bursts and at
+  // random. Then ports 0 and 3 stall together for 60 or 90 cycles, within the 100 that the specification
+  // tolerates, and catch up on older rounds, so engine 1 loses the banks of slices 0 and 2 to them and its
+  // request queue fills to all 12 entries.
   function automatic void map_ready();
     map_clear();
     map_assign(0, 0, 0, 5);
@@ -926,8 +927,7 @@ module lodm_tb_grade;
     port2.ready_mode = 0;
     port3.ready_mode = 0;
 
-    // STALLS OF THREE PORTS
-    // The port left ready alternates between 1 and 2.
+    // STALLS OF PORTS 0 AND 3
     for (int stall = 0; stall < 10; stall++) begin
       wait_core(350 + 41 * stall);
       port0.ready_mode = 3;
