@@ -1,6 +1,42 @@
 LODM release notes
 ==================
 
+Release 1.1
+-----------
+
+Run commit 298d4f4, record commit RECORD_COMMIT. Release 1.1 adds the speed grade g1200: the released RTL and
+floorplan closed at ``clk_core`` 1.2 GHz (833.3 ps) for a chip bin whose clock network runs that fast. Release 1.0
+and 1.0.1 stay as they were: ``make signoff`` without a grade rebuilds the base grade at 1.125 GHz to the layouts
+of R5 (run R7, release record).
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade's configurations ``signoff/lodm_slice_g1200.toml`` and ``signoff/lodm_top_g1200.toml`` with their
+  locked limits, its settings (``flow/grades/g1200.mk``: core period and uncertainty, the base grade's outlines,
+  its offset list and reasons, the register files' power of 2.14 and 0.64 mW, and the attachment of offsets on
+  the global routes), and the same constraint files, which read the grade's period.
+- A bench top of the grade (``tb/lodm_tb_grade.sv``), which drives the released bench's models at the grade's
+  clocks in six runs and gives the grade's throughput and power activity; the released testbench stands beside
+  it as a second bench of the same RTL.
+- Hand-off views of the grade (``make handoff GRADE=g1200``, in ``build/g1200/handoff``), with the same read-back
+  checks as the base grade, and the grade's offset table.
+- Records: the grade's baseline (A1), its closure (N1 to N3) and its release runs (R8, R9), the review of its
+  offset plan (design review SG1 to SG9), and the specification's section on the grade.
+
+Verdicts and figures
+~~~~~~~~~~~~~~~~~~~~
+
+R9_VERDICTS
+
+Open items
+~~~~~~~~~~
+
+- Those of release 1.0.1 hold for the grade too (JC steps of +-2, the typical-only register files, the monitor
+  keep-out, the slice-data hold cells). The grade's top hold margin at FF is +3.3 ps at sign-off.
+- The grade bench has no reset sweep or resets in traffic of its own; those are tested only by the released
+  testbench at the base grade's clocks. Its survivors at the release bars are listed in ``tb/lodm_tb_grade.rst``.
+
 Release 1.0.1
 -------------
 

@@ -689,8 +689,10 @@ slice clock (25 at the base grade).
 The grade's throughput and its power activity come from a bench top of its own (``tb/lodm_tb_grade.sv``). It
 drives the released bench's sources, port monitors, scoreboard and APB requester with ``clk_core`` at the period
 that sign-off gives it (833.3 ps) and the released slice and APB clocks, runs the released workload with every
-delivered word checked, and fails below 421 Gb/s. Coverage and mutants of the grade come from the released
-testbench at the base grade's clocks, which stands beside it as a second bench of the same RTL.
+delivered word checked, and fails below 421 Gb/s. Five more runs at the grade's clocks (alarms, MSI, one-slot
+clients with JC steps, FIFO overflow, ready patterns) check the slices, the engines and the registers, so that the
+grade bench alone reaches the mutant bars at both levels. The released testbench, at the base grade's clocks,
+stands beside it as a second bench of the same RTL in normal runs.
 
 Scheduled offsets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -324,3 +324,44 @@ Views of R6 (``MANIFEST.sha256``; the constraint files equal R5's)::
 
 Not done: the GDS files of R5 and R6 were compared only through their DEF files, not by a layout comparison of
 the streams.
+
+R7, release 1.0 rebuilt after the grade's changes
+-------------------------------------------------
+
+The speed grade g1200 changed files that the base grade reads too: the constraints take the core period from one
+file, the sign-off configurations share their port budgets, crossings and supply points through common files, the
+outline scripts and the attachment of offsets on the global routes take a grade's settings, and the own IR check
+reads the common file. To show that release 1.0 still rebuilds unchanged, ``make signoff NUM_CORES=8`` ran from a
+fresh clone of commit 64ec93d with an empty build folder, from 04:20:02 to 05:29:12 UTC (69 min 10 s, beside the
+grade's runs). The grade's later commits change only its own files, the grade bench and documents.
+
+::
+
+    SIGNOFF PASS lodm_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lodm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ==== 0 failed steps
+
+Both sign-off runs passed their record check against ``runs/signoff.csv``. The final DEF files of both levels
+equal R5's line for line, comment lines aside, and every figure of the summary equals R5's but the bench's
+simulation time.
+
+R8, first release run of 1.1 (grade g1200)
+------------------------------------------
+
+Commit afb1bc3, ``make release GRADE=g1200 NUM_CORES=8`` from a fresh clone with an empty build folder, from
+05:04:54 to 05:53:09 UTC, then ``make handoff GRADE=g1200`` and the failing cases. The layouts equal those of
+the recorded run N3 (final DEFs equal), and the record check passed at both levels, but the release bars failed
+on mutants::
+
+    SIGNOFF FAIL lodm_slice_g1200 (not signed off): 27 passed; failed: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lodm_top_g1200 (not signed off): 28 passed; failed: mutants, levels; not applicable: frozen, antenna, rebuilt, faults
+
+At the release bars the sign-off command counts only the design's own bench, which for the grade is the grade
+bench, and not the released testbench that stands beside it as a second bench. With its one workload run the
+grade bench caught 12 of 30 mutants and 8 of 20 in control logic at the partition, and 14 of 30 and 12 of 20 at
+the top (bars 26 and 14). The top's ``levels`` failed because the partition's run did. Every own check, the
+offset table, every hand-off read-back and every failing case passed.
+
+The grade bench then gained five runs at the grade's clocks (``alarms``, ``msi``, ``singles``, ``overflow``,
+``ready``; ``tb/lodm_tb_grade.rst``), which alone catch 27 of 30 and 19 of 20 at the partition and 26 of 30 and
+19 of 20 at the top, and the release was run again.
