@@ -27,7 +27,20 @@ What the release holds
 Verdicts and figures
 ~~~~~~~~~~~~~~~~~~~~
 
-R9_VERDICTS
+From the release run R9 (release record), the sign-off command at its release bars with an empty pending list:
+SIGNOFF PASS ``lodm_slice_g1200`` (28 passed) and SIGNOFF PASS ``lodm_top_g1200`` (30 passed). Every own check,
+the grade's offset table, every hand-off read-back and every failing case passed, on the layouts of the recorded
+run N3. The first release run R8 had failed the release bars on mutants, which count only the grade bench there;
+the bench then gained five runs.
+
+- Client payload 447.0 Gb/s at the grade's clocks (at least 421).
+- Setup at SS: top +49.9 ps, partition +80.7 ps; hold at FF +3.3 and +6.5 ps; flat across the hierarchy +43.6 ps
+  and +9.1 ps.
+- ``clk_core`` insertion 371.2 ps with 62.0 ps of skew net of offsets; slice clocks 202.7 ps with 8.5 ps.
+- Write clocks 60 ps early, achieved within 14.4 ps at SS and 5.1 ps at FF; no register offset.
+- Static IR 0.49% partition, 1.76% VDD and 1.21% VSS at the top; hold buffers 2.63% and 1.90%; SLVT 3.23% and
+  2.32%; the base grade's die areas.
+- Grade bench alone at the release bars: mutants 27 / 19 (partition) and 26 / 19 (top) of 30 / 20.
 
 Open items
 ~~~~~~~~~~

@@ -269,13 +269,40 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - +3.3 top, +6.5 partition
      - 0
      - 0
-     - 11,436 top, 1,710 partition
+     - 11,436 top, 1,708 partition
+   * - R7
+     - both
+     - release 1.0 rebuilt after the grade's changes, signed off, the layouts of R5
+     - sign-off setup: top +42.3, partition +115.0
+     - 0
+     - +3.4 top, +7.3 partition
+     - 0
+     - 0
+     - 11,443 top, 1,698 partition
+   * - R8
+     - both
+     - first release run of 1.1 (g1200), release bars failed on mutants alone
+     - sign-off setup: top +49.9, partition +80.7
+     - 0
+     - +3.3 top, +6.5 partition
+     - 0
+     - 0
+     - 11,436 top, 1,708 partition
+   * - R9
+     - both
+     - release 1.1 (g1200), signed off at the release bars, the layouts of N3
+     - sign-off setup: top +49.9, partition +80.7
+     - 0
+     - +3.3 top, +6.5 partition
+     - 0
+     - 0
+     - 11,436 top, 1,708 partition
 
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and
 clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``), the closure of both levels on the
-changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R6 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
+changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R9 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
 closure N1 to N3 (``g1200_closure.rst``). C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.

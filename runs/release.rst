@@ -365,3 +365,62 @@ offset table, every hand-off read-back and every failing case passed.
 The grade bench then gained five runs at the grade's clocks (``alarms``, ``msi``, ``singles``, ``overflow``,
 ``ready``; ``tb/lodm_tb_grade.rst``), which alone catch 27 of 30 and 19 of 20 at the partition and 26 of 30 and
 19 of 20 at the top, and the release was run again.
+
+R9, release 1.1 (grade g1200)
+-----------------------------
+
+Commit 298d4f4, the same release run as R8 (``make release GRADE=g1200 NUM_CORES=8`` from a fresh clone with an
+empty build folder, the sign-off command at ``--release -j 12``), then ``make handoff GRADE=g1200`` and ``make
+test-handoff-checks test-offset-table-top GRADE=g1200``. The release ran from 05:54:12 to 06:32:36 UTC (38 min
+24 s), the hand-off took 41 s and the failing cases 83 s, each with exit status 0.
+
+::
+
+    SIGNOFF PASS lodm_slice_g1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lodm_top_g1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ==== 0 failed steps
+
+The final DEF files of both levels and the offset table equal those of the recorded run N3, and the release
+bars' record check passed its 19 items at each level against ``runs/signoff.csv``. At the release bars the grade
+bench alone counted: mutants 27 of 30 and 19 of 20 at the partition, 26 of 30 (one more proved equivalent) and
+19 of 20 at the top; coverage 100% and 100% at the partition, 97.9% and 97.5% at the top. Its six runs took 18.3
+and 18.7 s together. Every other figure is N3's (``g1200_closure.rst``): top setup +49.9 ps and hold +3.3 ps,
+partition +80.7 and +6.5 ps, IR 1.76% and 0.49%, 447.0 Gb/s, every own check passed.
+
+Hand-off read-back of the grade (``make handoff GRADE=g1200``), every check passed::
+
+    handoff_gds_check: PASS lodm_top: 197.586 x 217.620 um, 277 cells placed, lodm_slice x 4, fakeregfile_128x64 x 16 (empty), fakeregfile_32x46 x 4 (empty)
+    handoff_netlist_check: PASS lodm_top_flat.v: 103282 instances, 105718 nets, the same in the netlist and the routed database
+    handoff_model_check: PASS lodm_top_slow: 1181 ports, setup within -0.78 ps, hold within -0.71 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_fast: 1181 ports, setup within -0.76 ps, hold within +0.60 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_shift_slow: 1181 ports, setup within -0.78 ps, hold within -0.71 ps (tolerance 5 ps)
+    handoff_model_check: PASS lodm_top_shift_fast: 1181 ports, setup within -0.76 ps, hold within +0.60 ps (tolerance 5 ps)
+
+All 16 failing cases of the hand-off read-back and the offset table failed as they must. Views of R9
+(``MANIFEST.sha256``, constraint files left out)::
+
+    dcb67faf02ec6d7669dafb7059f10e20d3f61c07e8595eb6524eb870dfb27ef2  lodm_slice.gds
+    7ba32695195f0c8cc847d8650658e2449e1b80afd3f6b41d10ca9b31cb5a717c  lodm_top.gds
+    6c5c7f7232d98e4351bda198c7eb404718b6f0a52109808da3ab81834217a02c  lodm_slice.lef
+    034ff396e4ff9ea26fc74885a06518c1ed17ff0a64d8a9882581d22bc2912107  lodm_top.lef
+    414297537f748d8fb386f737dbb9f732c0e1041887036359e9dfad7fe050ad56  lodm_slice_slow.lib
+    d5e7d5becdfd1ed95b8e2988b02571c34d654293feace84c84fd3bd6f3eee003  lodm_top_slow.lib
+    92fa92de496d567b625ad13acd160b680e7aabd2fc66614518ddcd08f161ef07  lodm_slice_typical.lib
+    8e41a5e78cd86164ea76c6c0db6c5073aaec5e5bd675a5283719dca39f3b9242  lodm_top_typical.lib
+    94a5f1246a01dc9eacacecb747c6b146badd23a6f500ad6ead9643698b637cdb  lodm_slice_fast.lib
+    03b62824f0544c2cd4d80c66f6e4fcfaaee1110aae7177a3fd5acb6f32e4ef9c  lodm_top_fast.lib
+    602e4bed19d4582e2c090e683b5a68fc4257846227f39a04a774b0d6be7b89c1  lodm_slice_shift_slow.lib
+    9730f48699d5b1a165f52e64019bd7b2cd9247dd891aee4bd15b8704b0bacf99  lodm_top_shift_slow.lib
+    e450b1ab02ef40f389ef3cfcddded0179be81b6ff2aef0339ce41a3635612f83  lodm_slice_shift_typical.lib
+    9b32149d5b1b338470cf87586f613146d046dbf27abcaf3b7a219198d1a4e80a  lodm_top_shift_typical.lib
+    0c68e6dd31429537b7461c517255c615dba8cd46ce60a980e6ca6c64c9899997  lodm_slice_shift_fast.lib
+    088502d6ac9bbe9c1cf9173ec438a731411aec82c43529e4db8de4eb1c45da84  lodm_top_shift_fast.lib
+    320bdf18bf31acc8f58444554a065054ce5060f5a2bfbf26589522a5f27cc07d  lodm_slice.v
+    6bb09840845bf5c8f6e22eb0708d58bab60a4a793bd86615e7b8a129936a84e9  lodm_top.v
+    60e8a040dbd88872fdb915d452cacf4bcc923d37e01425f419c38062959bc238  lodm_top_flat.v
+    f0ac1d9880505783e41bb92ee542fae7a8c97823b1cd3fca6785578a7f25a8ff  lodm_slice.spef
+    f6d4d903b71ec1c4a890cb169d40194787a6b84c5bc2eefcfec6579136ce09c8  lodm_top.spef
+    b45ea367ba918b190a314a6a299cdefd45d0781667c06e8f613fae53a232aa91  offset_table.txt
+
+Release 1.0's ``make signoff`` for this release is R7 (commit 64ec93d): the grade's commits after it change only
+the grade's bench, its records and documents.
