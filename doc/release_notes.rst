@@ -4,7 +4,7 @@ LODM release notes
 Release 1.1
 -----------
 
-Run commit 298d4f4, record commit RECORD_COMMIT. Release 1.1 adds the speed grade g1200: the released RTL and
+Run commit 298d4f4, record commit 30a8d69. Release 1.1 adds the speed grade g1200: the released RTL and
 floorplan closed at ``clk_core`` 1.2 GHz (833.3 ps) for a chip bin whose clock network runs that fast. Release 1.0
 and 1.0.1 stay as they were: ``make signoff`` without a grade rebuilds the base grade at 1.125 GHz to the layouts
 of R5 (run R7, release record).
