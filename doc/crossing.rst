@@ -78,7 +78,7 @@ Normal operation
 
 - The write side keeps its pointer as a lap bit and an entry address, and registers its Gray code in the same
   cycle as the entry write. A push is taken when the synchronized read pointer does not equal the code that
-  means full. We register that code next to the write pointer (same address, other lap), so full is a plain
+  means full. That code is registered next to the write pointer (same address, other lap), so full is a plain
   equality of two registers.
 - Each entry has its own clock gate, enabled for the one cycle in which it is written. The data inputs of all
   entries are the push data itself, with no multiplexer.
@@ -237,7 +237,7 @@ answered, or while the other side's request is seen, a side clears its pointer.
 - Both resets together, or one during the other's handshake: the two handshakes run side by side. In the unit
   test they ended within the bound of a slice reset alone.
 
-A handshake, once started, runs to its end without a longer reset. We bound its length with each synchronizer
+A handshake, once started, runs to its end without a longer reset. Its length is bounded with each synchronizer
 taking at most two periods of its destination clock, and the reset synchronizer two more cycles of its own clock
 at the release.
 
@@ -294,7 +294,7 @@ Both registers sit behind clock gates, and both toggles are held at 0 while the 
 The readout fields are taken in the slice clock from the select in force and the accepted state at the edge that
 loads the held status, so value, valid bit and slot always belong together.
 
-We bound each transfer with a synchronizer taking at most two periods of its clock, as for the handshake below.
+Each transfer is bounded with a synchronizer taking at most two periods of its clock, as for the handshake below.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,7 @@ Clock gate
 Simulations read the kit's cell model from its own place at run time; both simulators accept it, and one of them
 skips its specify blocks.
 
-We gate the FIFO entries rather than give each flop a load-enable multiplexer, because synthesis of the FIFO at
+The FIFO entries are clock-gated, rather than giving each flop a load-enable multiplexer, because synthesis of the FIFO at
 depth 8 and a width of 162 gave less than half the cells that way. The second row is a one-off run of a copy of
 the RTL with load enables and the same settings as ``fifo-synth``; that copy is not kept.
 
@@ -426,7 +426,7 @@ as instance ``u_macro``. The write masks are tied to all ones, because the desig
 
 - Both clocks are ``clk_core`` in this design. They stay separate inputs, because the read clock will get a
   scheduled offset.
-- The kit's own simulation model has other ports, so ``rtl/macros`` holds our models with the macro's pin names
+- The kit's own simulation model has other ports, so ``rtl/macros`` holds the project's models with the macro's pin names
   and directions. A write happens at a rising ``wclk`` with ``wen_in`` high. A read happens at a rising ``rclk``
   with ``ren_in`` high, and ``rdata_out`` changes only then. Enables are taken as active high.
 - The design forwards a read and a write of the same entry in the same cycle. The models return the inverted

@@ -77,15 +77,15 @@ Justification control
 JC1 to JC3 carry a 14-bit count field C1 to C14, C1 first, with the increment and decrement indicators:
 ``C = {JC1[7:0], JC2[7:2]}``, ``II = JC2[1]``, ``DI = JC2[0]``. JC3 is the CRC-8 of JC1 then JC2, most
 significant bit first, generator x^8 + x^3 + x^2 + 1, register cleared before JC1. This is the 14-bit layout with
-CRC-8 that the requirements give, in the style of ITU-T G.709 clause 19.4. We do not use the OPUCn layout of
-G.709 clause 20.4 (Figure 20-7), which carries a 10-bit count with a CRC-6.
+CRC-8 that the requirements give, in the style of ITU-T G.709 clause 19.4. The OPUCn layout of
+G.709 clause 20.4 (Figure 20-7), which carries a 10-bit count with a CRC-6, is not used.
 
 The count is decoded per tributary slot as in ITU-T G.709, Annex D (Generic mapping procedure), clause D.3
-(Cm(t) encoding and decoding). We read the public 2016 text of that clause. The source sends Cm(t) itself with
+(Cm(t) encoding and decoding), in its public 2016 text. The source sends Cm(t) itself with
 II = DI, as 0 0 when Cm does not change and as 1 1 when it changes by more than 2. For a step of +1 or +2 it
 sends Cm(t-1) with a subset of the C bits inverted and II = 1, DI = 0, and for -1 or -2 another subset with
-II = 0, DI = 1. The patterns of the clause's Table D.2 could not be read, so we use alternating bits and keep
-them as named constants in ``lodm_pkg``:
+II = 0, DI = 1. The patterns of the clause's Table D.2 could not be read, so alternating bits are used, kept
+as named constants in ``lodm_pkg``:
 
 .. list-table::
    :header-rows: 1

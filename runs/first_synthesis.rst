@@ -1,7 +1,7 @@
 First synthesis and the FIFO depth
 ==================================
 
-We synthesized ``lodm_slice`` at the planned ``FIFO_DEPTH`` of 8 and at 16, the top of the usable range, at the
+``lodm_slice`` was synthesized at the planned ``FIFO_DEPTH`` of 8 and at 16, the top of the usable range, at the
 SS corner with LVT as the main flavour, before scan insertion (``make synth-slice``, and ``FIFO_DEPTH=16`` as a
 make override for the second count).
 
@@ -48,5 +48,5 @@ counted about 2,400 um2 of cells, and the synthesized units need 1,043 um2 at de
 scan flops. Nothing was added to reach the estimate.
 
 The specification sets ``FIFO_DEPTH`` within its usable range, the even depths 8 to 16, to come nearest the
-planned size, so we chose 16. A deeper FIFO also leaves ten spare entries over the five that the writer can see in
+planned size, so 16 was chosen. A deeper FIFO also leaves ten spare entries over the five that the writer can see in
 use at full rate (FIFO unit test), which covers a slower core clock phase or a longer synchronizer.

@@ -328,7 +328,7 @@ offset of the bank cannot move. On sign-off's extraction only ``pending_slot`` s
 sign-off's export none is (``pending_slot`` +3.7 ps). Within each bank no register loops back to itself or through one other register with a negative sum (the
 worst register alone keeps +0.8 ps in ``pending_slot`` and +47.5 ps in engine 3's select, the worst pair +43.9 and
 +89.1 ps). Offsets of single flops inside a bank could help only if no longer cycle of its registers is negative,
-which was not searched, and they are no practical plan, so we count both loops as needing a shorter path. The context memory's write port is no part of any loop: its write pins have 356 to 365 ps of setup and
+which was not searched, and they are no practical plan, so both loops count as needing a shorter path. The context memory's write port is no part of any loop: its write pins have 356 to 365 ps of setup and
 14.8 to 20.4 ps of hold at FF, with the write clocks at -60 ps as in 1.0.
 
 What each group could shift
@@ -432,8 +432,8 @@ For an offset plan
 
 Sign-off judges the grade, and on its reading (the export timed by OpenROAD) every failing class but the fabric
 ports has room on the far side of its failing edge. The flow repairs against its own reading, which takes 7 ps
-from the worst path and 20 to 44 ps from the tightest loops. We would set the offsets from sign-off's reading and
-mend by shorter paths what no reading leaves the margin for:
+from the worst path and 20 to 44 ps from the tightest loops. Offsets would be set from sign-off's reading, and
+shorter paths would mend what no reading leaves the margin for:
 
 - The fabric ports: ``fp3_ready``, ``fp1_ready`` and ``fp2_ready`` into their output buffers and
   ``u_outbuf0.fabric_data`` to its port (-10.5 ps and 38 endpoints on the flow's reading, -4.4 ps and 14 on

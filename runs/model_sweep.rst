@@ -1,10 +1,10 @@
 Scheduler sweep
 ===============
 
-We ran the reference model at full load over random fragmented slot maps to set the scheduler's candidate count
+The reference model was run at full load over random fragmented slot maps to set the scheduler's candidate count
 K, the output buffer depth, and the slice skew and fabric ready duty that the round gating tolerates. The scheduler
 of the specification (K = 2, oldest round first, ties in engine order) overruns 3 of 103 maps at one word per
-slice clock, even without skew. We therefore changed the gating to a staggered one: odd engines start a round one
+slice clock, even without skew. The gating was therefore changed to a staggered one: odd engines start a round one
 round later. With K = 2 and ``OB_DEPTH`` 12 it sustains every map.
 
 Run
@@ -107,7 +107,7 @@ Staggering the gating by one round for engines 1 and 3 puts them on the other pa
 two engines. K = 1 still fails two maps, and K = 3 gains nothing over K = 2, so K = 2 stays. A reorder window
 (any of the first three requests, with the output buffer entry reserved at queue entry to restore the order) also
 sustains every map, but a word can then wait for an older one and pick to port reaches 21 cycles against the limit
-of 7, so we rejected it.
+of 7, so it was rejected.
 
 The staggered gating costs the odd engines one round of lead. Worst lead and lag per port with ready high:
 
@@ -182,7 +182,7 @@ sets how far the K = 2 lookahead can see, which is what F105 needs.
      - 4 / 2
      - 20
 
-The smallest depth that sustains every map with ready high is 11. We keep 12, one entry above it.
+The smallest depth that sustains every map with ready high is 11. The design keeps 12, one entry above it.
 
 Fabric ready
 ------------
