@@ -166,6 +166,9 @@ include flow/lodm_slice/backend.mk
 # TOP LEVEL
 include flow/lodm_top/top.mk
 
+# ECOS ON THE ROUTED TOP
+include eco/eco.mk
+
 # CONTINUOUS INTEGRATION
 # Two independent chains run side by side: the function checks of both levels, and the slice through
 # global and detailed placement followed by the top's synthesis, with the early sign-off of both levels.

@@ -10,6 +10,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SLICE_SIGNOFF := $(SIGNOFF_OUT)/lodm_slice
 TOP_SIGNOFF := $(SIGNOFF_OUT)/lodm_top
 SIGNOFF_LOGS := $(OWN_OUT)/signoff_logs
+ECO_SIGNOFF := $(SIGNOFF_OUT)/lodm_top_$(ECO)
 SIGNOFF_SUMMARY := $(REPORTS)/signoff_summary.txt
 SIGNOFF_PENDING ?= signoff/pending
 # Flags of both sign-off runs: the release run gives --release, which compares the figures with the record
@@ -27,8 +28,12 @@ OWN_FLAT_CHECKS := flat_timing_func_SS flat_timing_func_FF flat_timing_shift_SS 
   clock_skew_lodm_top
 OWN_SIM_CHECKS := scan_shift_lodm_slice scan_shift_lodm_top four_state_lodm_top
 OWN_CHECKS := $(OWN_SIM_CHECKS) $(OWN_LEVEL_CHECKS) $(OWN_FLAT_CHECKS)
+# The ECO changes only the top's wires: the checks that read the top's layout run again on the ECO's, with
+# the ECO's corridor check.
+OWN_ECO_CHECKS := $(addsuffix _$(ECO),scan_shift_lodm_top hold_share_lodm_top slvt_share_lodm_top \
+  utilization_lodm_top $(OWN_FLAT_CHECKS)) corridor_lodm_top_$(ECO)
 
-.PHONY: signoff own-checks own-summary $(addprefix own-,$(OWN_CHECKS)) test-own-checks \
+.PHONY: signoff own-checks own-checks-eco own-summary $(addprefix own-,$(OWN_CHECKS)) test-own-checks \
   $(addprefix test-own-,flat_timing scan_shift four_state clock_skew hold_share slvt_share utilization)
 
 # $(1) step name, $(2) command. The step's verdict goes into the summary and make goes on.
@@ -41,9 +46,10 @@ define signoff_step
 endef
 
 # Each own check in turn, its report removed first so that no figure of an earlier run is shown.
+# $(1) the checks, all of OWN_CHECKS if empty
 define run_own_checks
 	@mkdir -p $(SIGNOFF_LOGS) $(REPORTS)
-	@for check in $(OWN_CHECKS) ; do \
+	@for check in $(if $(1),$(1),$(OWN_CHECKS)) ; do \
 	  echo "---- $$check" ; \
 	  rm -f $(REPORTS)/$$check.txt ; \
 	  if $(SIGNOFF_MAKE) own-$$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 ; then status=ok ; else status=failed ; fi ; \
@@ -59,7 +65,11 @@ signoff:
 	$(call signoff_step,build_lodm_top,$(SIGNOFF_MAKE) $(SIGNOFF_TOP_TARGETS))
 	$(call signoff_step,signoff_lodm_top,$(SIGNOFF) run $(TOP_CONFIG_FILE) $(SIGNOFF_RUN_FLAGS) --out $(TOP_SIGNOFF))
 	$(call signoff_step,offset_table,$(SIGNOFF_MAKE) $(SIGNOFF_OFFSET_TARGETS))
-	$(run_own_checks)
+	$(call run_own_checks)
+	$(call signoff_step,build_lodm_top_$(ECO),$(SIGNOFF_MAKE) eco-top)
+	$(call signoff_step,signoff_lodm_top_$(ECO),$(SIGNOFF) run $(ECO_TOP_CONFIG_FILE) $(SIGNOFF_RUN_FLAGS) --out $(ECO_SIGNOFF))
+	$(call signoff_step,offset_table_$(ECO),$(SIGNOFF_MAKE) eco-offset-table-top)
+	$(call run_own_checks,$(OWN_ECO_CHECKS))
 	@$(SIGNOFF_MAKE) own-summary
 
 # RELEASE RUN
@@ -107,15 +117,31 @@ own-summary:
 # All of them on what is built, with the same summary.
 own-checks:
 	@mkdir -p $(REPORTS) && rm -f $(SIGNOFF_SUMMARY)
-	$(run_own_checks)
+	$(call run_own_checks)
 	@$(SIGNOFF_MAKE) own-summary
+
+# The same on the ECO's layout, after its sign-off run.
+own-checks-eco:
+	@mkdir -p $(REPORTS) && rm -f $(SIGNOFF_SUMMARY)
+	$(call run_own_checks,$(OWN_ECO_CHECKS))
+	@$(SIGNOFF_MAKE) own-summary
+
+# A check of the top's layout on the ECO's: the same target with the ECO's DEF and sign-off run, its reports
+# in a folder of their own and then beside the others under the ECO's name.
+own-%_$(ECO):
+	@mkdir -p $(REPORTS)/$(ECO)
+	@$(SIGNOFF_MAKE) own-$* TOP_SIGNOFF=$(ECO_SIGNOFF) OWN_TOP_DEF=$(ECO_DIR)/final.def REPORTS=$(REPORTS)/$(ECO) \
+	  OWN_OUT=$(OWN_OUT)/$(ECO) ; status=$$? ; \
+	  if [ -f $(REPORTS)/$(ECO)/$*.txt ] ; then cp $(REPORTS)/$(ECO)/$*.txt $(REPORTS)/$*_$(ECO).txt ; fi ; \
+	  exit $$status
 
 # LAYOUT OF EACH LEVEL
 # The DEF that sign-off judges, with the LEF files that it was made from.
 OWN_TECH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS)
 OWN_SLICE_LAYOUT = LEVEL=lodm_slice DEF=$(SB)/final.def LEFS='$(OWN_TECH_LEFS)'
-OWN_TOP_LAYOUT = LEVEL=lodm_top DEF=$(TB)/final.def LEFS='$(OWN_TECH_LEFS) $(SB)/views/lodm_slice.lef'
+OWN_TOP_DEF ?= $(TB)/final.def
+OWN_TOP_LAYOUT = LEVEL=lodm_top DEF=$(OWN_TOP_DEF) LEFS='$(OWN_TECH_LEFS) $(SB)/views/lodm_slice.lef'
 
 own-hold_share_lodm_slice:
 	$(OWN_SLICE_LAYOUT) LIMIT_PCT=8 REPORT_DIR=$(REPORTS) $(OWN_PNR_CMD) scripts/hold_share.tcl

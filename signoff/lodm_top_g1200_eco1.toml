@@ -1,0 +1,42 @@
+# ECO 1: THE MONITOR'S CORRIDOR, ON THE RELEASED TOP OF THE GRADE G1200
+# The same locked limits and shared settings as the released top; the layout is the ECO's (make eco-top),
+# judged against the released final layout, which the same build rebuilds.
+include = ["signoff/lodm_top_g1200.limits.toml", "signoff/lodm_top.common.toml"]
+design = "design_g1200.json"
+patience = 3
+
+[vars]
+build = "build/g1200/lodm_top"
+slice = "build/g1200/lodm_slice"
+
+[files]
+synth = "$build/synth/netlist.v"
+def = "$build/eco1/final.def"
+gds = "$build/eco1/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lodm_top.func.sdc"]
+vars = { CORE_PERIOD_PS = "833.3", CORE_SETUP_UNCERTAINTY_PS = "25.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lodm_top.shift.sdc", "constraints/lodm_top.shift_ports.sdc"]
+vars = { CORE_PERIOD_PS = "833.3", CORE_SETUP_UNCERTAINTY_PS = "25.0" }
+
+[frozen]
+start = "$build/final.def"
+keep = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only ECO: the corridor's nets are routed again on the released cells, places, tree, ports and pins"
+
+# RELEASED BENCH
+# The grade's own bench (design_g1200.json) runs the workload at 833.3 ps and gives the bench check, the
+# throughput goal and the power workload. The released bench runs at the base grade's clocks, so it is
+# listed here for coverage and mutants of the same RTL, where it counts at every run but a release.
+[[extra_bench]]
+top = "lodm_tb"
+files = ["tb/lodm_tb_pkg.sv", "tb/lodm_tb_source.sv", "tb/lodm_tb_port.sv", "tb/lodm_tb_apb.sv", "tb/lodm_tb.sv"]
+plusargs = ["+test=workload", "+test=port26", "+test=r2", "+test=gmp", "+test=alarms", "+test=ready",
+            "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=resetsweep +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+            "+test=jcstep", "+test=msi", "+test=overflow", "+test=drift"]
