@@ -201,7 +201,15 @@ ci-layout:
 	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
 	$(MAKE) --no-print-directory place-slice synth-top test-floorplan-top
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
+	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory ci-grades
+
+# The ECO's configuration of the grade: its lock and design checks and its early sign-off on the top's
+# synthesized netlist. The rest needs the routed top, which CI does not build.
+.PHONY: ci-eco
+ci-eco:
+	$(SIGNOFF) run $(ECO_TOP_CONFIG_FILE) --only lock,design --out $(CI_OUT)/top_$(ECO)_design
+	$(SIGNOFF) run $(ECO_TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_$(ECO)_early
 
 # Each faster grade: its lock and design checks, and its early sign-off of both levels on the partition's
 # global placement and the top's synthesized netlist. Its function is the base grade's, checked above.
@@ -221,6 +229,7 @@ ci-grade:
 	$(MAKE) --no-print-directory ci-flow place-slice synth-top
 	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
+	$(MAKE) --no-print-directory ci-eco
 
 # SIGN-OFF
 include flow/signoff.mk

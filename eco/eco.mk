@@ -20,7 +20,7 @@ ECO_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS) \
   $(TOP_VIEWS)/lodm_slice.lef
 
-.PHONY: eco-top eco-route-top eco-corridor-nets test-eco-corridor
+.PHONY: eco-top eco-route-top eco-offset-table-top eco-nets-top eco-pictures-top test-eco-corridor
 
 # REROUTE
 $(ECO_DIR)/reroute.key: $(TB)/final.done FORCE
@@ -116,3 +116,16 @@ eco-nets-top: $(ECO_DIR)/final.done
 	  TABLE=$(ECO_DIR)/nets_after.txt NETS=$(ECO_DIR)/nets_after.list $(ECO_NETS_TIMING) \
 	  > $(ECO_DIR)/nets_after.log 2>&1 || { tail $(ECO_DIR)/nets_after.log ; exit 1 ; }
 	@cat $(ECO_DIR)/nets_before.txt $(ECO_DIR)/nets_after.txt
+
+# PICTURES OF THE CORRIDOR
+# The released and the ECO's layout, where the corridor's tracks cross over the keep-out and where the M6
+# tracks meet the east edge.
+ECO_PICTURES := $(foreach layout,released $(ECO),$(foreach window,cross east,$(ECO_DIR)/corridor_$(layout)_$(window).png))
+
+$(ECO_DIR)/corridor_released_%.png: $(TB)/final.done eco/picture.py $(ECO_CORRIDOR)
+	$(PYTHON_EXE) eco/picture.py $(ECO_CORRIDOR) $(TB)/final.def $@ $* $(ECO_LEFS) > $@.log 2>&1 || { tail $@.log ; exit 1 ; }
+
+$(ECO_DIR)/corridor_$(ECO)_%.png: $(ECO_DIR)/final.done eco/picture.py $(ECO_CORRIDOR)
+	$(PYTHON_EXE) eco/picture.py $(ECO_CORRIDOR) $(ECO_DIR)/final.def $@ $* $(ECO_LEFS) > $@.log 2>&1 || { tail $@.log ; exit 1 ; }
+
+eco-pictures-top: $(ECO_PICTURES)
