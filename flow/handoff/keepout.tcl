@@ -1,5 +1,6 @@
 # Shapes of the routed top over the monitor keep-out, for its abstract and its crossing report.
 source [file join [file dirname [info script]] .. lodm_top floorplan_plan.tcl]
+source [file join [file dirname [info script]] .. .. eco corridor.tcl]
 
 proc ::overlaps {box x0 y0 x1 y1} {
   lassign $box bx0 by0 bx1 by1
@@ -263,4 +264,133 @@ proc ::keepout_report {block shapes file} {
     puts $channel "supply taps from M9 $net pins down to M5: $taps track crossings free on M6, M7 and M8"
   }
   close $channel
+}
+
+# Pin shapes of the block's ports that reach into BOX, as {layer net pin x0 y0 x1 y1}.
+proc ::pin_shapes {block box} {
+  lassign $box x0 y0 x1 y1
+  set shapes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set outline [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+        if {[$pin_box getTechLayer] ne "NULL" && [overlaps $outline $x0 $y0 $x1 $y1]} {
+          lappend shapes [list [[$pin_box getTechLayer] getName] [[$bterm getNet] getName] pin {*}$outline]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# MONITOR CORRIDOR
+# The areas that the abstract leaves open for the monitor's corridor, as {layer x0 y0 x1 y1} in database
+# units: each layer's clear area from the corridor file (the tracks' wires grown by the layer's spacing),
+# cut along the tracks to the keep-out's west side and the die's east edge on M6, and to the keep-out's
+# height on M7. The corridor file must name the layout's own keep-out.
+proc ::corridor_open {block spec} {
+  set keepout [keepout_dbu $block]
+  set named [lmap value [dict get $spec keepout] {to_dbu $value}]
+  if {$named ne $keepout} {
+    error "corridor: the corridor file's keep-out is [dict get $spec keepout] um, the layout's [keepout_box $block] um"
+  }
+  lassign $keepout x0 y0 x1 y1
+  set east [[$block getDieArea] xMax]
+  set open {}
+  foreach area [dict get [corridor_areas $spec] clear] {
+    lassign $area layer a b c d
+    lappend open [list $layer [expr {max($a, $x0)}] [expr {max($b, $y0)}] [expr {min($c, $east)}] [expr {min($d, $y1)}]]
+  }
+  return $open
+}
+
+# The box around the keep-out and the open areas, searched once for the shapes near the corridor.
+proc ::corridor_bounds {block open} {
+  set bounds [keepout_dbu $block]
+  foreach area $open {
+    lassign $area layer a b c d
+    lassign $bounds x0 y0 x1 y1
+    set bounds [list [expr {min($x0, $a)}] [expr {min($y0, $b)}] [expr {max($x1, $c)}] [expr {max($y1, $d)}]]
+  }
+  return $bounds
+}
+
+# BOX on LAYER less the open areas of that layer, as the pieces below, above, left and right of each area.
+proc ::box_minus {layer box open} {
+  set pieces [list $box]
+  foreach area $open {
+    lassign $area area_layer ax0 ay0 ax1 ay1
+    if {$area_layer ne $layer} {
+      continue
+    }
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {![overlaps $piece $ax0 $ay0 $ax1 $ay1]} {
+        lappend next $piece
+        continue
+      }
+      if {$y0 < $ay0} {
+        lappend next [list $x0 $y0 $x1 $ay0]
+      }
+      if {$y1 > $ay1} {
+        lappend next [list $x0 $ay1 $x1 $y1]
+      }
+      set low [expr {max($y0, $ay0)}]
+      set high [expr {min($y1, $ay1)}]
+      if {$x0 < $ax0} {
+        lappend next [list $x0 $low $ax0 $high]
+      }
+      if {$x1 > $ax1} {
+        lappend next [list $ax1 $low $x1 $high]
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# Free tracks of the corridor, appended to the crossing report FILE if one is named: a track is free when no
+# wire, via, strap or pin of the block on its layer comes within the layer's spacing of the track's wire.
+# Returns {layer free tracks ...}.
+proc ::corridor_report {block spec shapes file} {
+  set tech [[ord::get_db] getTech]
+  set channel [open [expr {$file eq "" ? "/dev/null" : $file}] a]
+  set free_counts {}
+  set wires [dict get [corridor_areas $spec] wires]
+  foreach layer_name {M6 M7} key {m6_tracks m7_tracks} {
+    set space [[$tech findLayer $layer_name] getSpacing]
+    set tracks 0
+    set free 0
+    set blocking [dict create]
+    foreach wire $wires {
+      lassign $wire wire_layer x0 y0 x1 y1
+      if {$wire_layer ne $layer_name} {
+        continue
+      }
+      incr tracks
+      set grown [list [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]
+      set blocked 0
+      foreach shape $shapes {
+        lassign $shape shape_layer net kind a b c d
+        if {$shape_layer eq $layer_name && [overlaps [list $a $b $c $d] {*}$grown]} {
+          set blocked 1
+          dict set blocking "$kind of $net" 1
+        }
+      }
+      if {!$blocked} {
+        incr free
+      }
+    }
+    lassign [dict get $spec $key] first last
+    set direction [expr {$layer_name eq "M6" ? "y" : "x"}]
+    puts $channel [format "corridor %s: %d tracks at %s %.3f to %.3f um, %d free" $layer_name $tracks $direction \
+      $first $last $free]
+    foreach item [lrange [dict keys $blocking] 0 9] {
+      puts $channel "corridor $layer_name: blocked by the $item"
+    }
+    lappend free_counts $layer_name $free $tracks
+  }
+  close $channel
+  return $free_counts
 }

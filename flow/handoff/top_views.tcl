@@ -17,6 +17,18 @@ if {[info exists ::env(VIEW_LEF)]} {
   set die [$block getDieArea]
   lassign [keepout_dbu $block] keep_x0 keep_y0 keep_x1 keep_y1
 
+  # MONITOR CORRIDOR
+  # With CORRIDOR (the ECO's layout), M6 stays open over the corridor's tracks from the keep-out's west side
+  # to the east edge, and M7 over its tracks across the keep-out. The opening is each layer's clear area,
+  # the outer tracks' wires grown by the layer's spacing, rather than the wires alone: the chip's router
+  # keeps its own spacing from every obstruction, so an opening only as wide as the wires would leave no
+  # track usable. The layout holds no shape of the block in the clear area (the ECO's corridor check).
+  set open {}
+  if {[info exists ::env(CORRIDOR)]} {
+    set corridor [corridor_read $::env(CORRIDOR)]
+    set open [corridor_open $block $corridor]
+  }
+
   set pin_layers {}
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -31,8 +43,24 @@ if {[info exists ::env(VIEW_LEF)]} {
   set tech [[ord::get_db] getTech]
   set inside [dict create]
   set shapes [keepout_shapes $block [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]]
+  set report ""
   if {[info exists ::env(KEEPOUT_REPORT)]} {
-    keepout_report $block $shapes $::env(KEEPOUT_REPORT)
+    set report $::env(KEEPOUT_REPORT)
+    keepout_report $block $shapes $report
+  }
+
+  # An abstract open over a corridor that the layout still crosses would let the chip's wires short to the
+  # block's, so every track must be free.
+  if {[llength $open]} {
+    set bounds [corridor_bounds $block $open]
+    set free [corridor_report $block $corridor [concat [keepout_shapes $block $bounds] [pin_shapes $block $bounds]] \
+      $report]
+    foreach {layer count tracks} $free {
+      puts "abstract: corridor $layer $count of $tracks tracks free"
+      if {$count < $tracks} {
+        error "abstract: the layout crosses the corridor on $layer ($count of $tracks tracks free)"
+      }
+    }
   }
   foreach shape $shapes {
     lassign $shape layer net kind x0 y0 x1 y1
@@ -43,7 +71,9 @@ if {[info exists ::env(VIEW_LEF)]} {
     set box [list [expr {max($x0 - $grow, $keep_x0)}] [expr {max($y0 - $grow, $keep_y0)}] \
       [expr {min($x1 + $grow, $keep_x1)}] [expr {min($y1 + $grow, $keep_y1)}]]
     if {[lindex $box 0] < [lindex $box 2] && [lindex $box 1] < [lindex $box 3]} {
-      dict lappend inside $layer $box
+      foreach piece [box_minus $layer $box $open] {
+        dict lappend inside $layer $piece
+      }
     }
   }
 
@@ -87,7 +117,9 @@ if {[info exists ::env(VIEW_LEF)]} {
     } elseif {$in_obstructions && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> a b c d] &&
       [lmap value [list $a $b $c $d] {expr {round($value * $dbu)}}] eq $die_box} {
       foreach box $frame {
-        lappend output [rect $box]
+        foreach piece [box_minus $layer $box $open] {
+          lappend output [rect $piece]
+        }
       }
       if {[dict exists $inside $layer]} {
         foreach box [dict get $inside $layer] {
@@ -105,6 +137,11 @@ if {[info exists ::env(VIEW_LEF)]} {
   close $channel
   puts "abstract: keep-out [keepout_box $block] um, obstructed inside on\
     [join [lmap {layer boxes} $inside {format "%s (%d)" $layer [llength $boxes]}] {, }]"
+  foreach area $open {
+    lassign $area layer a b c d
+    puts [format "abstract: %s open over the corridor at %.3f %.3f %.3f %.3f um" $layer \
+      {*}[lmap value [list $a $b $c $d] {expr {double($value) / $dbu}}]]
+  }
   exit 0
 }
 
