@@ -114,9 +114,16 @@ puts "handoff_views_check: $::env(NAME) abstract: [dict size $pins] signal pins,
 # With KEEPOUT_FREE_LAYERS given, the abstract must leave the monitor keep-out open on those layers, cover
 # the rest of the die on every layer of OBS_LAYERS as before, and over the keep-out cover each shape that the
 # database holds there by an obstruction, or by a pin shape of the shape's own net. The database must hold
-# no cell and no shape on the open layers there.
+# no cell and no shape on the open layers there. With CORRIDOR given as well, the corridor's areas on M6 and
+# M7 are left out of the die that must be covered.
 if {[info exists ::env(KEEPOUT_FREE_LAYERS)]} {
   source [file join [file dirname [info script]] .. flow handoff keepout.tcl]
+  set corridor {}
+  if {[info exists ::env(CORRIDOR)]} {
+    if {[catch {corridor_open $block [corridor_read $::env(CORRIDOR)]} corridor]} {
+      fail "the corridor does not read: $corridor"
+    }
+  }
   set keepout [keepout_dbu $block]
   lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
   set boxes [dict create]
@@ -163,7 +170,13 @@ if {[info exists ::env(KEEPOUT_FREE_LAYERS)]} {
     foreach part $frame {
       lassign $part px0 py0 px1 py1
       set clipped {}
-      foreach box [dict get $boxes $layer] {
+      set candidates [dict get $boxes $layer]
+      foreach area $corridor {
+        if {[lindex $area 0] eq $layer} {
+          lappend candidates [lrange $area 1 4]
+        }
+      }
+      foreach box $candidates {
         if {[overlaps $box $px0 $py0 $px1 $py1]} {
           lassign $box a b c d
           lappend clipped [list [expr {max($a, $px0)}] [expr {max($b, $py0)}] [expr {min($c, $px1)}] [expr {min($d, $py1)}]]
@@ -237,6 +250,75 @@ if {[info exists ::env(KEEPOUT_FREE_LAYERS)]} {
   set inside_layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
   puts "handoff_views_check: $::env(NAME) keep-out [join [keepout_box $block] { }] um: open on\
     [join $::env(KEEPOUT_FREE_LAYERS) { }]; [llength $shapes] shapes of the database inside on [join $inside_layers { }]"
+
+  # MONITOR CORRIDOR
+  # The abstract must hold no obstruction and no pin shape over the corridor's open areas, and the database
+  # no wire, via, strap or pin there, nor a cell with shapes on the area's layer. A box counts when it
+  # overlaps an area by more than an edge.
+  if {[llength $corridor]} {
+    set bounds [corridor_bounds $block $corridor]
+    set nearby [concat [keepout_shapes $block $bounds] [pin_shapes $block $bounds]]
+    set found [dict create M6 0 M7 0]
+    foreach area $corridor {
+      lassign $area layer ax0 ay0 ax1 ay1
+      set count 0
+      if {[dict exists $boxes $layer]} {
+        foreach box [dict get $boxes $layer] {
+          if {[overlaps $box $ax0 $ay0 $ax1 $ay1]} {
+            incr count
+          }
+        }
+      }
+      if {$count} {
+        fault "obstruction on $layer over the corridor ($count boxes)"
+      }
+      dict for {key pin_list} $pin_boxes {
+        lassign $key pin pin_layer
+        foreach box $pin_list {
+          if {$pin_layer eq $layer && [overlaps $box $ax0 $ay0 $ax1 $ay1]} {
+            fault "pin $pin of the abstract on $layer over the corridor"
+          }
+        }
+      }
+      set area_box [list $ax0 $ay0 $ax1 $ay1]
+      foreach shape $nearby {
+        lassign $shape shape_layer net kind x0 y0 x1 y1
+        if {$shape_layer eq $layer && [overlaps [list $x0 $y0 $x1 $y1] $ax0 $ay0 $ax1 $ay1]} {
+          fault "the database has a $kind of $net on $layer in the corridor"
+          dict incr found $layer
+        }
+      }
+      foreach inst [$block getInsts] {
+        set outline [$inst getBBox]
+        if {![overlaps [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] $ax0 $ay0 $ax1 $ay1]} {
+          continue
+        }
+        set master [$inst getMaster]
+        set master_layers [lmap box [$master getObstructions] {
+          if {[$box getTechLayer] eq "NULL"} continue
+          [$box getTechLayer] getName
+        }]
+        foreach mterm [$master getMTerms] {
+          foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+              if {[$box getTechLayer] ne "NULL"} {
+                lappend master_layers [[$box getTechLayer] getName]
+              }
+            }
+          }
+        }
+        if {$layer in $master_layers} {
+          fault "cell [$inst getName] with shapes on $layer lies under the corridor"
+          dict incr found $layer
+        }
+      }
+      puts [format "handoff_views_check: %s corridor %s open at %.3f %.3f %.3f %.3f um: %d obstructions, %d shapes of the database" \
+        $::env(NAME) $layer {*}[lmap value $area_box {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+        $count [dict get $found $layer]]
+    }
+  }
+} elseif {[info exists ::env(CORRIDOR)]} {
+  fail "a corridor is given without the keep-out's layers"
 }
 
 # TIMING VIEWS
