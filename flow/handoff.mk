@@ -5,7 +5,35 @@
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HD := $(abspath $(HANDOFF_DIR))
 HANDOFF_WORK := $(HD)/work
+
+# TOP LAYOUT
+# The top's views come from the ECO's layout (eco/eco.mk): its final database, GDS, netlist, parasitics and
+# offset table, the constraint files of its sign-off configuration, and an abstract open over its corridor.
+# HANDOFF_TOP_LAYOUT=released writes the released top's views as before. The partition's views are the same
+# for both.
+HANDOFF_TOP_LAYOUT ?= eco
+ifeq ($(HANDOFF_TOP_LAYOUT),eco)
+HANDOFF_TOP_DIR := $(ECO_DIR)
+HANDOFF_TOP_ODB = $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_CONFIG_FILE := $(ECO_TOP_CONFIG_FILE)
+HANDOFF_CORRIDOR := $(ECO_CORRIDOR)
+HANDOFF_STAGES ?= $(SB)/final.done $(SLICE_VIEWS)/lodm_slice.lef $(TB)/final.done $(ECO_DIR)/final.done \
+  $(ECO_DIR)/offset_table.txt
+else ifeq ($(HANDOFF_TOP_LAYOUT),released)
+HANDOFF_TOP_DIR := $(TB)
+HANDOFF_TOP_ODB = $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_CONFIG_FILE := $(TOP_CONFIG_FILE)
+HANDOFF_CORRIDOR :=
 HANDOFF_STAGES ?= $(SB)/final.done $(SLICE_VIEWS)/lodm_slice.lef $(TB)/final.done
+else
+$(error HANDOFF_TOP_LAYOUT is eco or released, not '$(HANDOFF_TOP_LAYOUT)')
+endif
+
+# The top's views are written again when the layout they come from changes.
+HANDOFF_TOP_KEY := $(HD)/top_layout.key
+
+$(HANDOFF_TOP_KEY): FORCE
+	$(call content_key,$(HANDOFF_TOP_CONFIG_FILE) $(HANDOFF_CORRIDOR),$(HANDOFF_TOP_LAYOUT) $(HANDOFF_TOP_DIR))
 
 HANDOFF_CORNERS := slow typical fast
 # $(1) slow, typical or fast
@@ -13,7 +41,6 @@ handoff_kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,
 
 # The routed databases and what the back ends wrote from them.
 HANDOFF_SLICE_ODB = $(SLICE_RESULTS)/6_final.odb
-HANDOFF_TOP_ODB = $(TOP_RESULTS)/6_final.odb
 
 .PHONY: handoff handoff-views handoff-checks test-handoff-checks
 
@@ -36,7 +63,7 @@ for config in sys.argv[1:]:
 print(" ".join(found))
 endef
 export HANDOFF_SDC_SCRIPT
-HANDOFF_SDC_SOURCES := $(shell python3 -c "$$HANDOFF_SDC_SCRIPT" $(SLICE_CONFIG_FILE) $(TOP_CONFIG_FILE))
+HANDOFF_SDC_SOURCES := $(shell python3 -c "$$HANDOFF_SDC_SCRIPT" $(SLICE_CONFIG_FILE) $(HANDOFF_TOP_CONFIG_FILE))
 HANDOFF_SDC := $(addprefix $(HD)/sdc/,$(notdir $(HANDOFF_SDC_SOURCES)))
 
 $(HD)/sdc/%.sdc: constraints/%.sdc
@@ -51,9 +78,9 @@ $(HD)/lodm_slice.gds: $(HANDOFF_STAGES) $(SB)/final.gds
 	@mkdir -p $(@D)
 	cp $(SB)/final.gds $@
 
-$(HD)/lodm_top.gds: $(HANDOFF_STAGES) $(TB)/final.gds
+$(HD)/lodm_top.gds: $(HANDOFF_STAGES) $(HANDOFF_TOP_KEY) $(HANDOFF_TOP_DIR)/final.gds
 	@mkdir -p $(@D)
-	cp $(TB)/final.gds $@
+	cp $(HANDOFF_TOP_DIR)/final.gds $@
 
 $(HD)/lodm_slice.lef: $(HANDOFF_STAGES)
 	@mkdir -p $(@D)
@@ -70,9 +97,9 @@ $(HD)/lodm_slice.v: $(HANDOFF_STAGES) $(SLICE_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $(SLICE_RESULTS)/6_final.v $@
 
-$(HD)/lodm_top.v: $(HANDOFF_STAGES) $(TB)/final.v
+$(HD)/lodm_top.v: $(HANDOFF_STAGES) $(HANDOFF_TOP_KEY) $(HANDOFF_TOP_DIR)/final.v
 	@mkdir -p $(@D)
-	cp $(TB)/final.v $@
+	cp $(HANDOFF_TOP_DIR)/final.v $@
 
 $(HD)/lodm_top_flat.v: $(HD)/lodm_slice.v $(HD)/lodm_top.v
 	cat $^ > $@
@@ -81,15 +108,15 @@ $(HD)/lodm_slice.spef: $(HANDOFF_STAGES) $(SLICE_RESULTS)/6_final.spef
 	@mkdir -p $(@D)
 	cp $(SLICE_RESULTS)/6_final.spef $@
 
-$(HD)/lodm_top.spef: $(HANDOFF_STAGES) $(TB)/final.spef
+$(HD)/lodm_top.spef: $(HANDOFF_STAGES) $(HANDOFF_TOP_KEY) $(HANDOFF_TOP_DIR)/final.spef
 	@mkdir -p $(@D)
-	cp $(TB)/final.spef $@
+	cp $(HANDOFF_TOP_DIR)/final.spef $@
 
 # OFFSET TABLE
 # Every offset sink of the routed top with its intended and achieved latency at SS and FF.
-$(HD)/offset_table.txt: $(HANDOFF_STAGES) $(TB)/offset_table.txt
+$(HD)/offset_table.txt: $(HANDOFF_STAGES) $(HANDOFF_TOP_KEY) $(HANDOFF_TOP_DIR)/offset_table.txt
 	@mkdir -p $(@D)
-	cp $(TB)/offset_table.txt $@
+	cp $(HANDOFF_TOP_DIR)/offset_table.txt $@
 
 # TOP ABSTRACT AND TIMING MODELS
 # Written from the routed top, the model one session a corner, because with several corners loaded the fast
@@ -108,14 +135,19 @@ HANDOFF_SLICE_VIEW_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(SLICE_SDC_
 handoff_cell_libs = $(call slice_corner_libs,$(call handoff_kit_corner,$(1))) $(TOP_MACRO_LIBS)
 handoff_top_libs = $(call handoff_cell_libs,$(1)) $(HD)/lodm_slice_$(1).lib
 
-$(HD)/lodm_top.lef: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) flow/handoff/top_views.tcl flow/handoff/keepout.tcl \
-  flow/lodm_top/floorplan_plan.tcl
+# Over the ECO's layout the abstract is open over the corridor, and the crossing report gives its free tracks.
+HANDOFF_CORRIDOR_ENV := $(if $(HANDOFF_CORRIDOR),CORRIDOR=$(HANDOFF_CORRIDOR))
+
+$(HD)/lodm_top.lef: $(HANDOFF_STAGES) $(HANDOFF_TOP_KEY) $(HANDOFF_TOP_ODB) flow/handoff/top_views.tcl \
+  flow/handoff/keepout.tcl flow/lodm_top/floorplan_plan.tcl eco/corridor.tcl $(HANDOFF_CORRIDOR)
 	@mkdir -p $(HANDOFF_WORK)
-	TOP_ODB=$(HANDOFF_TOP_ODB) VIEW_LEF=$@ KEEPOUT_REPORT=$(HANDOFF_WORK)/keepout.rpt \
+	TOP_ODB=$(HANDOFF_TOP_ODB) VIEW_LEF=$@ KEEPOUT_REPORT=$(HANDOFF_WORK)/keepout.rpt $(HANDOFF_CORRIDOR_ENV) \
 	  $(PNR_CMD) flow/handoff/top_views.tcl > $(HANDOFF_WORK)/lodm_top_lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/lodm_top_lef.log ; exit 1 ; }
+	@grep '^abstract:' $(HANDOFF_WORK)/lodm_top_lef.log
+	@cat $(HANDOFF_WORK)/keepout.rpt
 
-$(HD)/lodm_top_%.lib: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) $(HD)/lodm_top.spef $(HD)/lodm_slice_%.lib \
+$(HD)/lodm_top_%.lib: $(HANDOFF_STAGES) $(HANDOFF_TOP_KEY) $(HANDOFF_TOP_ODB) $(HD)/lodm_top.spef $(HD)/lodm_slice_%.lib \
   $(HANDOFF_TOP_VIEW_SDC) flow/handoff/top_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	TOP_ODB=$(HANDOFF_TOP_ODB) TOP_SPEF=$(HD)/lodm_top.spef VIEW_SDC=$(HANDOFF_VIEW_SDC)/$(notdir $(TOP_SDC)) \
@@ -134,7 +166,7 @@ print(" ".join(name for mode in modes if mode["name"] == sys.argv[2] for name in
 endef
 export HANDOFF_MODE_SDC_SCRIPT
 handoff_mode_sdc = $(shell python3 -c "$$HANDOFF_MODE_SDC_SCRIPT" $(1) $(2))
-HANDOFF_TOP_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,$(TOP_CONFIG_FILE),shift)))
+HANDOFF_TOP_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,$(HANDOFF_TOP_CONFIG_FILE),shift)))
 HANDOFF_SLICE_SHIFT_SDC := $(addprefix $(HANDOFF_VIEW_SDC)/,$(notdir $(call handoff_mode_sdc,$(SLICE_CONFIG_FILE),shift)))
 
 # Static pattern rules, since the functional views' patterns match these names too.
@@ -154,9 +186,9 @@ $(HANDOFF_SLICE_SHIFT_LIBS): $(HD)/lodm_slice_shift_%.lib: $(HANDOFF_STAGES) $(H
 	  $(PNR_CMD) -threads $(NUM_CORES) flow/handoff/slice_views.tcl > $(HANDOFF_WORK)/lodm_slice_shift_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/lodm_slice_shift_$*.log ; exit 1 ; }
 
-$(HANDOFF_TOP_SHIFT_LIBS): $(HD)/lodm_top_shift_%.lib: $(HANDOFF_STAGES) $(HANDOFF_TOP_ODB) $(HD)/lodm_top.spef $(HD)/lodm_slice_shift_%.lib \
+$(HANDOFF_TOP_SHIFT_LIBS): $(HD)/lodm_top_shift_%.lib: $(HANDOFF_STAGES) $(HANDOFF_TOP_KEY) $(HANDOFF_TOP_ODB) $(HD)/lodm_top.spef $(HD)/lodm_slice_shift_%.lib \
   $(HANDOFF_TOP_SHIFT_SDC) $(HANDOFF_TOP_VIEW_SDC) flow/handoff/top_views.tcl
-	@test -n "$(HANDOFF_TOP_SHIFT_SDC)" || { echo "handoff: no shift mode in $(TOP_CONFIG_FILE)" ; exit 1 ; }
+	@test -n "$(HANDOFF_TOP_SHIFT_SDC)" || { echo "handoff: no shift mode in $(HANDOFF_TOP_CONFIG_FILE)" ; exit 1 ; }
 	@mkdir -p $(HANDOFF_WORK)
 	TOP_ODB=$(HANDOFF_TOP_ODB) TOP_SPEF=$(HD)/lodm_top.spef VIEW_SDC='$(HANDOFF_TOP_SHIFT_SDC)' \
 	  VIEW_LIBS='$(call handoff_cell_libs,$*) $(HD)/lodm_slice_shift_$*.lib' VIEW_CORNER=$* \
@@ -203,11 +235,11 @@ handoff-check-views_lodm_slice:
 	$(call handoff_check_views,lodm_slice,$(HANDOFF_SLICE_ODB),M6,M1 M2 M3 M4 M5 M6)
 
 # The top's abstract leaves the monitor keep-out open below M6, with the cell layers, since the layout holds
-# no cell there.
+# no cell there, and over the ECO's layout also the corridor on M6 and M7.
 HANDOFF_KEEPOUT_OPEN := LVTN LVTP RVTN RVTP SLVTN SLVTP M1 V1 M2 V2 M3 V3 M4 V4 M5 V5
 
 handoff-check-views_lodm_top:
-	$(call handoff_check_views,lodm_top,$(HANDOFF_TOP_ODB),M9,M1 M2 M3 M4 M5 M6 M7 M8 M9,KEEPOUT_FREE_LAYERS='$(HANDOFF_KEEPOUT_OPEN)')
+	$(call handoff_check_views,lodm_top,$(HANDOFF_TOP_ODB),M9,M1 M2 M3 M4 M5 M6 M7 M8 M9,KEEPOUT_FREE_LAYERS='$(HANDOFF_KEEPOUT_OPEN)' $(HANDOFF_CORRIDOR_ENV))
 
 # Connections written by the layout tool from a database or a netlist. $(1) output, $(2) source settings
 define handoff_connections
@@ -304,13 +336,15 @@ handoff-checks:
 # FOLDER
 # The views, then every check on them, then a list of the files with their sizes and digests.
 handoff: handoff-views
+	@echo "handoff: the top's views from the $(HANDOFF_TOP_LAYOUT) layout in $(HANDOFF_TOP_DIR)"
 	@$(MAKE) --no-print-directory handoff-checks
 	cd $(HD) && sha256sum $(patsubst $(HD)/%,%,$(HANDOFF_VIEWS)) > MANIFEST.sha256
 	@ls -l $(HANDOFF_VIEWS) | awk '{print $$5, $$9}'
 
 # FAILING CASES
 # Each case copies the folder's views as links, spoils one of them, and names the check that must then
-# fail with the fault on its "expect:" line.
+# fail with the fault on its "expect:" line. A case with "needs: corridor" reads the corridor file from
+# CORRIDOR; the released top has no corridor, so there it is listed as skipped.
 HANDOFF_CASES := $(HD)/cases
 
 test-handoff-checks: handoff-views
@@ -319,9 +353,12 @@ test-handoff-checks: handoff-views
 	    name=$$(basename $$case .sh) ; folder=$(HANDOFF_CASES)/$$name ; \
 	    check=$$(sed -n 's/^# check: //p' $$case) ; expected=$$(sed -n 's/^# expect: //p' $$case) ; \
 	    if [ -z "$$check" ] || [ -z "$$expected" ] ; then echo "FAIL $$case: no check or expect line" ; exit 1 ; fi ; \
+	    if grep -q '^# needs: corridor' $$case && [ -z "$(HANDOFF_CORRIDOR)" ] ; then \
+	      echo "skip $$case: the $(HANDOFF_TOP_LAYOUT) top has no corridor" ; continue ; \
+	    fi ; \
 	    rm -rf $$folder && mkdir -p $$folder/views ; \
 	    for view in $(HANDOFF_VIEWS) ; do ln -s $$view $$folder/views/ ; done ; \
-	    sh $$case $$folder/views || { echo "FAIL $$case: the case did not apply" ; exit 1 ; } ; \
+	    CORRIDOR=$(HANDOFF_CORRIDOR) sh $$case $$folder/views || { echo "FAIL $$case: the case did not apply" ; exit 1 ; } ; \
 	    if $(MAKE) --no-print-directory handoff-check-$$check CHECK_VIEWS=$$folder/views CHECK_OUT=$$folder/out \
 	      > $$folder/check.log 2>&1 ; then \
 	      echo "FAIL $$case: $$check passed" ; exit 1 ; \
