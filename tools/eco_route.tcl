@@ -2,13 +2,20 @@
 # The router's calls for the corridor ECO (eco/reroute.tcl), on a scratch session where only the nets to
 # route are regular nets: global routing, then detailed routing without timing, whose antenna cures use
 # metal alone (no cell may be added). The seed is fixed.
+# Each net is held to its released length plus a tenth and 5 um, the clock nets to their layers.
+dict for {name length} $::eco_lengths {
+  set_net_routing -max_length [format %.1f [expr {1.1 * $length / double($::eco_dbu) + 5.0}]] [get_nets $name]
+}
+if {[llength $::eco_clock_nets]} {
+  set_net_routing -layers $::eco_clock_layers [get_nets $::eco_clock_nets]
+}
 global_route -verbose
 detailed_route -no_timing -bridge_antennas -or_seed 0 -output_drc $::env(OUT_DRC)
 
 # VIOLATIONS LEFT
-# Read from the router's report. One between a held net and a corridor obstruction alone is the
-# obstruction's own (its end or corner, which no wire of the chip needs to match) and is listed; any other,
-# and any that names a routed net, stops the stage.
+# Read from the router's report. An end-of-line or corner violation between a held net and a corridor
+# obstruction alone belongs to the obstruction's end, which no wire of the chip needs to match, and is
+# listed; any other, and any that names a routed net, stops the stage.
 set handle [open $::env(OUT_NETS)]
 set routed [split [string trim [read $handle]] \n]
 close $handle
@@ -22,7 +29,8 @@ foreach entry [lrange [regexp -all -inline -line {^violation type:.*$|^\s*srcs:.
     continue
   }
   set nets [regexp -all -inline {net:\S+} $entry]
-  set held_only [expr {[string match *obstruction:* $entry] && [llength $nets] == 1}]
+  set end_rule [regexp -nocase {corner|endofline} $type]
+  set held_only [expr {$end_rule && [string match *obstruction:* $entry] && [llength $nets] == 1}]
   if {$held_only} {
     set name [string range [lindex $nets 0] 4 end]
     set name [string map {\\ ""} $name]
