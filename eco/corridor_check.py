@@ -4,8 +4,10 @@ corridor_check.py CORRIDOR DEF REPORT LEF...
 
 Reads the layout (DEF with its LEF files) and the corridor file. An M6 track counts as free when no shape
 of the block on M6 (wire, via landing, patch, pin, obstruction or routing blockage) overlaps the track's
-wire of the layer's width, grown by the layer's spacing, from the keep-out's west side to the die's east
-edge; an M7 track likewise over the keep-out's height. Width and spacing come from the technology LEF. The
+wire of the layer's width, grown by the spacing that the shape needs, from the keep-out's west side to the
+die's east edge; an M7 track likewise over the keep-out's height. Width, spacing and the wide-metal
+spacing of the layer's spacing table come from the technology LEF. End-of-line and corner rules are not
+held here. The
 check fails below the corridor's tracks_min on either layer, and on anything it cannot read. The report
 holds FIGURE lines, one MISS line for each layer short of tracks, and the intruding shapes of each track.
 """
@@ -53,6 +55,12 @@ def layer_rules(lef_files):
                 if not found:
                     raise ValueError(f"no {key} for {name} in {path}")
                 values[key] = float(found.group(1))
+            # wide-metal spacing: the rows of the spacing table, as (width above which, spacing)
+            table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*;", body, re.S)
+            values["TABLE"] = []
+            if table:
+                for row in re.findall(r"WIDTH\s+([0-9.]+)\s+([0-9.]+)", table.group(0)):
+                    values["TABLE"].append((float(row[0]), float(row[1])))
             rules[name] = values
     for name in ("M6", "M7"):
         if name not in rules:
@@ -111,14 +119,26 @@ def main():
         count = int(round((last - first) / pitch)) + 1
         return [first + k * pitch for k in range(count)]
 
-    def intruders(layer, area):
-        box = db.Box(int(round(area[0] / dbu)), int(round(area[1] / dbu)), int(round(area[2] / dbu)),
-                     int(round(area[3] / dbu)))
+    def spacing_for(layer, shape_box):
+        width = min(shape_box.width(), shape_box.height()) * dbu
+        space = rules[layer]["SPACING"]
+        for above, table_space in rules[layer]["TABLE"]:
+            if width >= above - 1e-9:
+                space = max(space, table_space)
+        return space
+
+    def intruders(layer, wire):
+        widest = max([rules[layer]["SPACING"]] + [row[1] for row in rules[layer]["TABLE"]])
+        search = db.Box(int(round((wire[0] - widest) / dbu)), int(round((wire[1] - widest) / dbu)),
+                        int(round((wire[2] + widest) / dbu)), int(round((wire[3] + widest) / dbu)))
         found = []
         for index in layers[layer]:
-            shapes = top.begin_shapes_rec_touching(index, box)
+            shapes = top.begin_shapes_rec_touching(index, search)
             while not shapes.at_end():
                 shape_box = shapes.shape().bbox().transformed(shapes.trans())
+                space = spacing_for(layer, shape_box)
+                box = db.Box(int(round((wire[0] - space) / dbu)), int(round((wire[1] - space) / dbu)),
+                             int(round((wire[2] + space) / dbu)), int(round((wire[3] + space) / dbu)))
                 # touching is not overlapping: a shape at exactly the spacing leaves the track free
                 if (shape_box.right > box.left and shape_box.left < box.right and shape_box.top > box.bottom
                         and shape_box.bottom < box.top):
@@ -133,14 +153,13 @@ def main():
             ("M6", tracks(*spec["m6_tracks"], rules["M6"]["PITCH"]), (kx1, east)),
             ("M7", tracks(*spec["m7_tracks"], rules["M7"]["PITCH"]), (ky1, ky2))):
         half = rules[layer]["WIDTH"] / 2
-        space = rules[layer]["SPACING"]
         free = 0
         for centre in centres:
             if layer == "M6":
-                area = (span[0] - space, centre - half - space, span[1] + space, centre + half + space)
+                wire = (span[0], centre - half, span[1], centre + half)
             else:
-                area = (centre - half - space, span[0] - space, centre + half + space, span[1] + space)
-            found = intruders(layer, area)
+                wire = (centre - half, span[0], centre + half, span[1])
+            found = intruders(layer, wire)
             if found:
                 for name, shape_box in found[:5]:
                     lines.append(f"NOTE {layer} track {centre:.3f}: {name} shape {shape_box.to_dtype(dbu)}")

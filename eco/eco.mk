@@ -25,11 +25,12 @@ ECO_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 # REROUTE
 $(ECO_DIR)/reroute.key: $(TB)/final.done FORCE
 	$(call content_key,$(TB)/final.def $(ECO_CORRIDOR) $(ECO_LEFS) eco/corridor.tcl eco/reroute.tcl \
-	  tools/eco_route.tcl,threads=$(ECO_THREADS) M2-M7 M4-M7)
+	  tools/eco_route.tcl,threads=$(ECO_THREADS) M2-M7 M4-M7 M6-M7)
 
 $(ECO_DIR)/reroute.done: $(ECO_DIR)/reroute.key
 	LEFS='$(ECO_LEFS)' DEF=$(TB)/final.def CORRIDOR=$(ECO_CORRIDOR) OUT_NETS=$(ECO_DIR)/nets.txt \
 	  OUT_DRC=$(ECO_DIR)/route_drc.rpt OUT_DEF=$(ECO_DIR)/routed.def SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+	  OUT_LENGTHS=$(ECO_DIR)/lengths.txt ECO_CLOCK_LAYERS=M6-M7 \
 	  ECO_ROUTE_TCL=$(TOOLS_DIR)/eco_route.tcl $(PNR_CMD) -threads $(ECO_THREADS) eco/reroute.tcl \
 	  > $(ECO_DIR)/reroute.log 2>&1 || { tail -20 $(ECO_DIR)/reroute.log ; exit 1 ; }
 	@grep '^eco:' $(ECO_DIR)/reroute.log

@@ -60,14 +60,52 @@ foreach area [dict get $areas wires] {
   lassign $area layer x1 y1 x2 y2
   odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
 }
+# The released length of each net bounds its new route. The scratch session has no constraints, so the
+# router cannot tell a clock net from a signal: the clock nets are named to it, to stay on the upper layers
+# that the released tree used.
+set ::eco_lengths [dict create]
+set ::eco_clock_nets {}
 foreach name $names {
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
+    dict set ::eco_lengths $name [$wire getLength]
     odb::dbWire_destroy $wire
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend ::eco_clock_nets $name
+  }
 }
+set ::eco_dbu [$tech getDbUnitsPerMicron]
+puts "eco: [llength $::eco_clock_nets] clock nets among them"
 
-# The released layers: signals on M2 to M7, clocks on M4 to M7.
+# The released layers: signals on M2 to M7, clocks on M4 to M7, and the clock nets here on M6 and M7.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set ::eco_clock_layers $::env(ECO_CLOCK_LAYERS)
 source $::env(ECO_ROUTE_TCL)
+
+# LENGTHS
+# A net sent the long way round would pass the routing checks and only show in timing, so the stage stops
+# when a net grows by more than a quarter of its released length and 10 um.
+set longest 0
+set report [open $::env(OUT_LENGTHS) w]
+puts $report [format "%-40s %10s %10s %8s" net released_um eco_um change_um]
+foreach name $names {
+  set released [expr {[dict get $::eco_lengths $name] / double($::eco_dbu)}]
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    error "eco: net $name has no wire after routing"
+  }
+  set routed [expr {[$wire getLength] / double($::eco_dbu)}]
+  set change [expr {$routed - $released}]
+  puts $report [format "%-40s %10.1f %10.1f %+8.1f" $name $released $routed $change]
+  if {$change > 10.0 && $change > 0.25 * $released} {
+    incr longest
+    puts "eco: net $name grew from [format %.1f $released] to [format %.1f $routed] um"
+  }
+}
+close $report
+if {$longest > 0} {
+  error "eco: $longest nets routed the long way round, see $::env(OUT_LENGTHS)"
+}
 write_def $::env(OUT_DEF)
