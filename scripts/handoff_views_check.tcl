@@ -18,6 +18,35 @@ proc need_file {file} {
 }
 
 set faults {}
+# Whether the union of BOXES covers BOX: every cell of the grid that their edges draw over BOX lies in one.
+proc union_covers {box boxes} {
+  lassign $box x0 y0 x1 y1
+  set clipped {}
+  foreach other $boxes {
+    lassign $other a b c d
+    if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+      lappend clipped [list [expr {max($a, $x0)}] [expr {max($b, $y0)}] [expr {min($c, $x1)}] [expr {min($d, $y1)}]]
+    }
+  }
+  set xs [lsort -integer -unique [concat $x0 $x1 {*}[lmap other $clipped {list [lindex $other 0] [lindex $other 2]}]]]
+  set ys [lsort -integer -unique [concat $y0 $y1 {*}[lmap other $clipped {list [lindex $other 1] [lindex $other 3]}]]]
+  foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+    foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+      set inside 0
+      foreach other $clipped {
+        if {[lindex $other 0] <= $xa && [lindex $other 2] >= $xb && [lindex $other 1] <= $ya && [lindex $other 3] >= $yb} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc fault {text} {
   lappend ::faults $text
   puts "handoff_views_check: $::env(NAME): $text"
@@ -240,6 +269,10 @@ if {[info exists ::env(KEEPOUT_FREE_LAYERS)]} {
         break
       }
     }
+    # Beside the corridor an obstruction can come in two pieces, one of them at the layer's width.
+    if {!$covered && [union_covers [list $x0 $y0 $x1 $y1] $candidates]} {
+      set covered 1
+    }
     if {!$covered} {
       dict incr uncovered $layer
     }
@@ -271,6 +304,26 @@ if {[info exists ::env(KEEPOUT_FREE_LAYERS)]} {
       }
       if {$count} {
         fault "obstruction on $layer over the corridor ($count boxes)"
+      }
+
+      # An obstruction at the corridor's edge must carry the layer's width as its design-rule width, or the
+      # chip's router keeps an outer track at the wide-metal spacing from it.
+      set tech_layer [[$block getTech] findLayer $layer]
+      set reach [expr {2 * [$tech_layer getSpacing]}]
+      set wide 0
+      foreach box [$master getObstructions] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[overlaps $outline [expr {$ax0 - $reach}] [expr {$ay0 - $reach}] [expr {$ax1 + $reach}] [expr {$ay1 + $reach}]]
+            && [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}] > [$tech_layer getWidth]
+            && ([$box getDesignRuleWidth] <= 0 || [$box getDesignRuleWidth] > [$tech_layer getWidth])} {
+          incr wide
+        }
+      }
+      if {$wide} {
+        fault "$wide obstructions on $layer at the corridor's edge without the layer's design-rule width"
       }
       dict for {key pin_list} $pin_boxes {
         lassign $key pin pin_layer

@@ -132,6 +132,62 @@ if {[info exists ::env(VIEW_LEF)]} {
     }
     lappend output $line
   }
+  # EDGES OF THE CORRIDOR
+  # An obstruction wider than the layer's width is kept at the wide-metal spacing (72 nm on M6 and M7), which
+  # would cost the chip the corridor's outer tracks. Within 80 nm of an opening the obstructions are written
+  # with the layer's width as their design-rule width, so that the chip's wire on an outer track needs only
+  # the spacing of a wire of that width; the block's own shapes beside the corridor are held to the spacing
+  # that they need by the ECO's corridor check.
+  if {[llength $open]} {
+    set halo_grow 80
+    set halos {}
+    foreach area $open {
+      lassign $area layer a b c d
+      lappend halos [list $layer [expr {$a - $halo_grow}] [expr {$b - $halo_grow}] [expr {$c + $halo_grow}] \
+        [expr {$d + $halo_grow}]]
+    }
+    set halo_layers [lsort -unique [lmap area $open {lindex $area 0}]]
+    set edged {}
+    set near [dict create]
+    set in_obstructions 0
+    set layer ""
+    foreach line $output {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstructions 1
+      } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+        dict for {edge_layer boxes} $near {
+          set width [format %.3f [expr {double([[$tech findLayer $edge_layer] getWidth]) / $dbu}]]
+          lappend edged "    LAYER $edge_layer DESIGNRULEWIDTH $width ;"
+          foreach box $boxes {
+            lappend edged [rect $box]
+          }
+        }
+        set in_obstructions 0
+      } elseif {$in_obstructions && $layer in $halo_layers &&
+        [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> a b c d]} {
+        set box [lmap value [list $a $b $c $d] {expr {round($value * $dbu)}}]
+        foreach piece [box_minus $layer $box $halos] {
+          lappend edged [rect $piece]
+        }
+        foreach halo $halos {
+          lassign $halo halo_layer h0 h1 h2 h3
+          lassign $box x0 y0 x1 y1
+          if {$halo_layer eq $layer && [overlaps $box $h0 $h1 $h2 $h3]} {
+            dict lappend near $layer [list [expr {max($x0, $h0)}] [expr {max($y0, $h1)}] \
+              [expr {min($x1, $h2)}] [expr {min($y1, $h3)}]]
+          }
+        }
+        continue
+      }
+      lappend edged $line
+    }
+    set output $edged
+    dict for {edge_layer boxes} $near {
+      puts "abstract: $edge_layer [llength $boxes] obstructions beside the corridor at the layer's width"
+    }
+  }
+
   set channel [open $::env(VIEW_LEF) w]
   puts -nonewline $channel [join $output \n]
   close $channel
