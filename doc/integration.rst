@@ -157,8 +157,10 @@ Keep-out
 
 The die's process and thermal monitor sits in a keep-out of 25 x 25 um at (145.569, 85.429) to
 (170.569, 110.429) um in the block's frame, centred at 80% of the die's width and 45% of its height, among the
-buffer banks. The layout holds no cell there and no shape on M1 to M5 or on the vias between them. Above M5 the
-block's own routes and its supply mesh cross it (crossing report of the hand-off, written with the abstract):
+buffer banks. The layout holds no cell there and no shape on M1 to M5 or on the vias between them. From release
+1.2 the top's layout is ECO 1 of the released layout, which keeps a corridor free of the block's wires from the
+keep-out to the east edge (below). Above M5 the block's own routes and its supply mesh still cross the rest of
+the keep-out (crossing report of the hand-off, written with the abstract, base grade):
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +173,14 @@ block's own routes and its supply mesh cross it (crossing report of the hand-off
      - Free across it
    * - M6
      - horizontal
-     - 567 wire segments of 284 signal nets, 912 via shapes, 5 VDD and 5 VSS straps (0.288 um)
+     - 569 wire segments of 282 signal nets, 925 via shapes, 5 VDD and 5 VSS straps (0.288 um)
      - 390
-     - 84
+     - 81
    * - M7
      - vertical
-     - 671 wire segments of 308 signal nets, 930 via shapes, 2 VDD and 2 VSS straps (0.544 um)
+     - 680 wire segments of 305 signal nets, 943 via shapes, 2 VDD and 2 VSS straps (0.544 um)
      - 390
-     - 23
+     - 37
    * - M8
      - horizontal
      - 4 VDD and 5 VSS mesh straps (2.0 um), 59 via shapes
@@ -191,20 +193,70 @@ block's own routes and its supply mesh cross it (crossing report of the hand-off
      - 88
 
 A track counts as free when no shape of the block comes closer to it than the layer's spacing over the whole
-25 um. The abstract shows the keep-out as the layout has it. Over the keep-out it obstructs nothing on M1 to
-M5, their vias and the cell layers, and on M6 to M9 and V6 to V8 it obstructs each wire, via and strap of the
-block grown by its layer's spacing. The M9 straps there stay bare supply pins. Everywhere else every layer is
-obstructed over the whole die, as in release 1.0.
+25 um. Over the keep-out the abstract obstructs nothing on M1 to M5, their vias and the cell layers, and on M6
+to M9 and V6 to V8 it obstructs each wire, via and strap of the block grown by its layer's spacing. The M9
+straps there stay bare supply pins. Outside the keep-out every layer is obstructed over the whole die, but for
+the corridor.
 
-The monitor can reach the block's supply but not the chip's routing:
+Corridor
+~~~~~~~~
 
-- Supply. If the monitor runs from the block's ``VDD`` and ``VSS``, the chip can drop a via stack from an M9
-  supply pin over the keep-out to M5 wherever M8, M7 and M6 leave room. Under the VDD straps 3,739 crossings of
-  an M7 and an M6 track are free on M6, M7 and M8, and under the VSS straps 4,723 (crossing report, without the
-  cut spacing to the block's own vias).
-- Signals, and a supply of its own. None can reach it. Outside the keep-out every layer is obstructed, so no
-  wire of the chip can come from the block's edge to the keep-out, and the free M6 and M7 tracks end at the
-  keep-out's edge. See Open for what a later layout would need.
+The corridor carries the monitor's signals between the chip and the keep-out. It is kept free of every shape
+of the block in both grades' layouts, and the abstract leaves it open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Layer
+     - Tracks (centre lines, 0.064 um pitch)
+     - Length
+     - Open in the abstract
+   * - M6
+     - 16, y = 105.296 to 106.256 um
+     - from the keep-out's west side (x = 145.569) to the east edge (x = 197.586), 52.0 um, of which 27.0 um
+       east of the keep-out
+     - x 145.569 to 197.586, y 105.248 to 106.304 um
+   * - M7
+     - 16, x = 152.400 to 153.360 um
+     - over the keep-out's height, y = 85.429 to 110.429 um
+     - x 152.352 to 153.408, y 85.429 to 110.429 um
+
+The rows lie between the M6 supply straps at 104.433 to 104.721 and 109.449 to 109.737 um, and the M7 tracks
+west of the M7 straps at 154.000 um. No pin of the block lies on M6 or M7; the nearest fabric pin on M4 at the
+east edge is 2.6 um above the rows. The open area is each layer's clear area: the outer tracks' wires grown by
+the layer's spacing (0.032 um). Within 80 nm of it the abstract writes its obstructions with the layer's width
+(0.032 um) as their design-rule width, so that the chip's router keeps only the minimum spacing from them; the
+block's shapes beside the corridor are held to the spacing that they need, 0.072 um for a shape wider than
+0.033 um (corridor check, ``eco/corridor_check.py``).
+
+The chip's wires may use the corridor as follows:
+
+- M6, on the 16 tracks, at the layer's width, in the preferred direction and on the track grid, from the east
+  edge to any point along the rows, over the keep-out included. Inside the keep-out a VIA56 can drop from any
+  track to M5, and M1 to M5 are open over the whole keep-out, so every pin of the monitor can be reached from
+  the rows.
+- M7, on the 16 tracks over the keep-out, joined to the M6 tracks by VIA67 where the two cross
+  (x 152.400 to 153.360, y 105.296 to 106.256 um). Elsewhere over the keep-out a drop from M7 needs a free M6
+  spot, which the layout leaves in places (81 free M6 tracks across the keep-out) but does not keep.
+- At the corridor's ends (its west end at x = 145.569 and the M7 tracks' ends at the keep-out's edges), the
+  chip's wires must meet the end-of-line and corner rules against the obstructions there.
+- The block is to be placed unrotated, with its origin on the chip's M6 and M7 track grid (tracks at 16 nm plus
+  a multiple of 64 nm), so that the corridor's tracks are the chip's. Its sides (197.586 and 217.620 um) are no
+  multiples of 64 nm, so a mirrored placement moves the tracks off the grid.
+
+Coupling. Sign-off timed the block with the corridor empty: it sees only the block's own wires. The corridor's
+outer tracks have block wires at the minimum spacing on the next tracks over parts of their length (18.6 um on
+M6 at y = 105.232 in the base grade, a fabric port net among them; 17.6 um at y = 106.320 in g1200, a
+clock-gate net among them), and block nets cross under the rows on M5 and over them on M7. The block assumes
+that the corridor carries the monitor's quasi-static control and readout, whose switching is rare and slow
+against ``clk_core``. For faster signals the chip should tie the outer track on each side to ``VSS`` as a
+shield, which leaves 14 tracks, and time the block's neighbouring nets with its own wires in place.
+
+The monitor's supply stays as before: if the monitor runs from the block's ``VDD`` and ``VSS``, the chip can
+drop a via stack from an M9 supply pin over the keep-out to M5 wherever M8, M7 and M6 leave room. Under the VDD
+straps 3,646 crossings of an M7 and an M6 track are free on M6, M7 and M8, and under the VSS straps 5,195
+(crossing report of the base grade, without the cut spacing to the block's own vias).
 
 Supplies
 --------
@@ -454,11 +506,7 @@ Open
 - The register files are the kit's stand-ins, with a typical view only and no layout, so the GDS holds empty
   cells in their place and their timing is the typical view derated by 10% either way at every corner.
 - The models carry the reset bounds as clock checks (see Resets).
-- The layout of release 1.0 leaves no route from the chip to the monitor keep-out for the monitor's signals or
-  a supply of its own (see Keep-out), and 1.0.1 does not change that layout. A later layout would need a
-  corridor kept free of the block's wires from the keep-out to the nearest edge, the east edge 27.0 um away: for
-  example 16 M6 tracks (1.0 um of height at the 64 nm pitch) from the keep-out's east side to the east edge,
-  and 16 M7 tracks across the keep-out for the monitor's pins, with the abstract open over both. The east
-  edge's fabric pins are on M4 and would not move.
+- The corridor's use by the chip (end rules at its ends, the coupling assumption and the placement on the
+  track grid) is stated above and not verified here: no chip wire was drawn into the corridor and checked.
 - DRC and LVS of the handed-off GDS are sign-off's (R5: 0 violations and pass at both levels); the hand-off checks
   do not repeat them.
