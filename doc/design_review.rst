@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the plan. Each finding below was shown with a failing case. A second reading of the plan against the requirements added the cases S1 to S6, and the
 model's scheduler sweep added S7, which changed the round gating. A review of the landed design against the line
 standard found F1 to F3, which changed the slice and the registers after the RTL freeze. The offset plan of the
-speed grade g1200 was reviewed the same way before it was applied, and SG1 to SG9 changed it. The table keeps the result: the case, its severity, what changed, and the test or run
+speed grade g1200 was reviewed the same way before it was applied, and SG1 to SG9 changed it. The plan of ECO 1,
+the monitor's corridor, was reviewed the same way on its first layouts, and EC1 to EC8 changed the ECO, the
+abstract or the integration notes. The table keeps the result: the case, its severity, what changed, and the test or run
 that covers it. Run names are the testbench's ``+test=`` values, the model's sweep, and the flow's stages.
 
 .. list-table::
@@ -208,4 +210,62 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
        entries and count state still failing under the plan, and no A1 row for engine 3's results.
      - low
      - The plan's text replaced by the applied one (specification, Scheduled offsets of the grade).
+     - none needed
+   * - EC1
+     - The scratch session of the reroute has no constraints, so the router took the four clock-gate nets of
+       g1200 that cross the corridor for signals and moved them from M6 and M7 to M4 and M5 (30 to 42% more
+       resistance); the flow's worst ``clk_core`` hold at FF fell from +9.2 to +7.3 ps, on an output buffer
+       scan path under those nets.
+     - high
+     - The clock nets among the rerouted nets are held to M6 and M7; the flow's reading is back at +9.2 ps.
+     - sign-off of ``lodm_top_g1200_eco1``, its ``clock_skew`` and offset table (runs/eco1.rst)
+   * - EC2
+     - Nothing in the ECO noticed a net sent the long way round; the largest growth was 7.1 um (base) and
+       5.9 um (g1200), seen only by reading.
+     - medium
+     - Each rerouted net is held to its released length plus a tenth and 5 um, and the stage stops when one
+       grows by more than a quarter and 10 um (``lengths.txt``); ``make signoff`` times every rerouted net
+       before and after on both sign-off extractions.
+     - the ECO stage and ``nets_eco1`` of ``make signoff``
+   * - EC3
+     - The abstract's obstructions beside the corridor are wider than the layer's width, so a chip router keeps
+       the 72 nm wide-metal spacing from them and loses outer tracks: 12 or 13 of 16 usable on M6 and 12 on M7.
+     - high
+     - Within 80 nm of the corridor the obstructions carry the layer's width as their design-rule width; the
+       read-back fails on an edge without it.
+     - hand-off read-back, case ``lef_corridor_edge_wide``
+   * - EC4
+     - A drop from an M7 track to M5 needs a free M6 spot, which the corridor keeps only at its M6 rows, so the
+       M7 tracks add no reach that the rows lack.
+     - medium
+     - The integration notes say how the monitor is reached: from the M6 rows by VIA56 anywhere over the
+       keep-out, and from the M7 tracks by VIA67 where they cross the rows; the M7 tracks stay as the chip
+       asked for them.
+     - integration notes, Keep-out (no run)
+   * - EC5
+     - The corridor check held every shape to the layer's spacing, so a wide shape 48 nm from a track passed
+       where 72 nm is needed; the router's filter left every held-wire violation against an obstruction
+       uncounted, whatever its rule.
+     - medium
+     - The check takes each shape's spacing from the layer's spacing table; the filter leaves only end-of-line
+       and corner violations at an obstruction's end. End-of-line and corner rules at the corridor's ends are
+       not held by the check and are stated for the chip.
+     - ``make test-eco-corridor``, case ``wide_strap_beside_m6``
+   * - EC6
+     - Block wires run at the minimum spacing on the tracks beside the corridor (18.6 um of them in the base
+       grade, a clock-gate net in g1200), and sign-off sees none of the chip's wires.
+     - medium
+     - The integration notes state the coupling assumption (quasi-static signals in the corridor, or shields
+       on its outer tracks).
+     - integration notes, Keep-out (no run bounds the coupling)
+   * - EC7
+     - The corridor lies on the block's own track grid, and the die's sides are no multiples of the 64 nm
+       pitch, so a mirrored placement moves it off the chip's tracks; the notes did not say so.
+     - medium
+     - The integration notes ask for an unrotated placement with the origin on the chip's track grid.
+     - integration notes, Keep-out
+   * - EC8
+     - The plan gave the straps beside the corridor as one 0.7 um strap each; they are pairs of 0.288 um straps.
+     - low
+     - The corridor file and the notes give the straps' edges.
      - none needed
