@@ -1,6 +1,49 @@
 LODM release notes
 ==================
 
+Release 1.2 (in preparation)
+----------------------------
+
+Release 1.2 is ECO 1 on both released tops: a corridor for the die monitor's signals, 16 M6 tracks from the
+monitor keep-out's west side to the east edge and 16 M7 tracks across the keep-out, cleared by wires and vias
+alone. It is not released yet: its release runs (``make release`` and ``make release GRADE=g1200`` from a
+clean clone) have not been made. The layouts of release 1.0 and 1.1 are unchanged, and ``make`` still rebuilds
+them (final DEFs of both grades rebuilt equal to R6's and R9's at the start of the work).
+
+What it holds
+~~~~~~~~~~~~~
+
+- The ECO's scripts and make targets in ``eco/`` (``make eco-top``, with ``GRADE=g1200``), run by
+  ``make signoff`` after the released top, with their own sign-off configurations
+  ``signoff/lodm_top_eco1.toml`` and ``signoff/lodm_top_g1200_eco1.toml``: the same locked limits and a
+  ``[frozen]`` table against the released final layout (netlist, placement, base layers, clock tree, ports,
+  pins, pin order, outline).
+- The corridor check (``eco/corridor_check.py``), with three failing cases (``make test-eco-corridor``).
+- The offset table and the own checks of the top run again on the ECO's layout, and the rerouted nets timed
+  before and after.
+- Hand-off views of the top from the ECO's layout, with the abstract open over the corridor, its edges at the
+  layer's design-rule width, and two more failing cases of the read-back.
+- Integration notes, Keep-out: the corridor, what the chip's wires may use, and the coupling assumption.
+- Record ``runs/eco1.rst`` (E0 to E2) and design review rows EC1 to EC8.
+
+Figures (development runs E1 and E2, ``runs/eco1.rst``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Base grade, E1: SIGNOFF PASS of ``lodm_top_eco1`` (30 checks), 46 nets rerouted, no cell added, removed,
+  resized or moved; setup +41.3 ps at SS (released +42.3), hold +3.4 ps at FF (unchanged).
+- g1200, E2: every check passed but ``levels``, which passed with ``power`` when run again beside the grade's
+  partition run; 49 nets rerouted, no cell changed; setup +50.6 ps (released +49.9), hold +3.3 ps (unchanged).
+- Corridor check: 16 of 16 M6 and M7 tracks free on both ECO layouts, against 3 / 0 (base) and 2 / 3 (g1200)
+  on the released ones. Own checks of the top on the ECO's layouts all passed.
+
+Open
+~~~~
+
+- The release runs of 1.2, which must give SIGNOFF PASS at the release bars for the partition, the released
+  top and its ECO in each grade.
+- No chip wire was drawn into the corridor and checked; the end rules at the corridor's ends and the coupling
+  to the block's wires beside it rest on the integration notes' assumptions.
+
 Release 1.1
 -----------
 
