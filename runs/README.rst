@@ -297,12 +297,66 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 0
      - 0
      - 11,436 top, 1,708 partition
+   * - E0
+     - top
+     - ECO 1 on both released tops, flow extraction only; the router took g1200's clock-gate nets for signals
+     - 
+     - 
+     - flow +7.3 g1200 (released +9.2)
+     - 0
+     - 0
+     - unchanged
+   * - E1
+     - top
+     - ECO 1, base grade, signed off against the released layout (``[frozen]``), 46 nets rerouted
+     - sign-off setup: top +41.3
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 11,443 (no cell changed)
+   * - E2
+     - top
+     - ECO 1, g1200, signed off against the released layout (``[frozen]``), 49 nets rerouted
+     - sign-off setup: top +50.6
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 11,436 (no cell changed)
+   * - R10
+     - both
+     - release 1.2, base grade: released layouts of R6 and ECO 1's layout of E1, all three signed off at the release bars
+     - sign-off setup: top +42.3, ECO +41.3, partition +115.0
+     - 0
+     - +3.4 top and ECO, +7.3 partition
+     - 0
+     - 0
+     - 11,443 top, 1,698 partition
+   * - R11
+     - both
+     - first release run of 1.2 (g1200), the ECO's sign-off killed for memory beside R10
+     - sign-off setup: top +49.9, partition +80.7
+     - 0
+     - +3.3 top, +6.5 partition
+     - 0
+     - 0
+     - 11,436 top, 1,708 partition
+   * - R12
+     - both
+     - release 1.2, g1200: released layouts of R9 and ECO 1's layout of E2, all three signed off at the release bars
+     - sign-off setup: top +49.9, ECO +50.6, partition +80.7
+     - 0
+     - +3.3 top and ECO, +6.5 partition
+     - 0
+     - 0
+     - 11,436 top, 1,708 partition
 
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and
 clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``), the closure of both levels on the
-changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R9 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
-closure N1 to N3 (``g1200_closure.rst``). C1 to C8 and D16 are runs of
+changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R12 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
+closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``). C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.

@@ -163,6 +163,15 @@ Rerouted nets, worst slack on the sign-off extraction of each layout (``make eco
 The longest growth of a rerouted net was 6.4 um in base and 7.0 um in g1200 (``lengths.txt``); the four clock
 nets of g1200 changed by -2.7 to +2.9 um on 162 to 193 um.
 
+Release runs
+------------
+
+The release runs of 1.2 (release record) built the ECO from a clean clone of commit 7847966 inside ``make
+release``: R10 (base grade) and R12 (g1200) each gave SIGNOFF PASS at the release bars for the partition, the
+released top and the ECO's configuration, with ``[frozen]`` at 0 changes in each item. Their ECO final DEF files
+equal E1's and E2's line for line, and so do the rerouted nets' tables before and after. In R12, run as
+``make signoff`` puts it, ``levels`` and ``power`` of the g1200 ECO passed at once (192.6 mW).
+
 Open
 ----
 

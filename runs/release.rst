@@ -4,8 +4,9 @@ Release runs
 The release run builds everything from a clean checkout: a fresh clone of the commit in a folder beside the
 working copy, with an empty build folder, then ``make release NUM_CORES=8`` (``make signoff`` with the sign-off
 command at its release bars, ``--release -j 12``, then ``make handoff``), then the failing cases of the hand-off
-read-back and of the offset table (``make test-handoff-checks test-offset-table-top``). Five runs were made; R5
-is the release.
+read-back and of the offset table (``make test-handoff-checks test-offset-table-top``, from release 1.2 also
+``test-eco-corridor``). R5 is release 1.0, R6 release 1.0.1, R9 release 1.1 (grade g1200), R10 and R12 release
+1.2 (base grade and g1200).
 
 R1 to R4
 --------
@@ -424,3 +425,203 @@ All 16 failing cases of the hand-off read-back and the offset table failed as th
 
 Release 1.0's ``make signoff`` for this release is R7 (commit 64ec93d): the grade's commits after it change only
 the grade's bench, its records and documents.
+
+R10, release 1.2 (base grade)
+-----------------------------
+
+Release 1.2 adds ECO 1, the monitor's corridor (``eco1.rst``), to both grades. Commit 7847966, ``make release
+NUM_CORES=8`` from a fresh clone with an empty build folder, then ``make test-handoff-checks
+test-offset-table-top test-eco-corridor NUM_CORES=8``. ``make release`` now runs, after the released levels,
+their own checks and offset table, the ECO's build, the sign-off of ``signoff/lodm_top_eco1.toml``, the ECO's
+offset table, the rerouted nets' timing and the own checks on the ECO's layout, and then the hand-off from the
+ECO's layout. It ran from 15:21:03 to 16:55:44 UTC (94 min 41 s, beside R11, with two sign-off runs of 12
+threads sharing 15 cores), and the failing cases took 2 min 16 s, each with exit status 0.
+
+::
+
+    SIGNOFF PASS lodm_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lodm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lodm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    ==== 0 failed steps
+
+The released layouts are R6's: the final DEF files of both levels equal R6's line for line, comment lines
+aside, and the release bars' record check passed its 19 items at each of the three sign-off runs against
+``runs/signoff.csv``. The ECO's final DEF equals that of the development run E1 line for line, and so do its
+offset table, the flat timing, clock and corridor reports (the corridor report but for the path that it
+names). The ECO's sign-off, beside the released one (``build/signoff/lodm_top_eco1``)::
+
+    frozen     netlist, placement, base_layers, clock_tree, ports, pins, pin_order, outline: 0 changes each
+               cells added 0, removed 0, resized 0, moved 0; nets rerouted 46
+    setup      +41.3 ps SS (released +42.3), +162.2 TT, +215.2 FF; shift +665.3 SS
+    hold       +3.4 ps FF (released +3.4), +11.8 TT, +24.2 SS
+    clock      skew 43.1 ps, port skew 16.5 ps, slew 24.7 ps; drc 0 violations; router violations 0
+    IR         10.64 mV, 1.69%; power 181.0 mW; wire 749,276 um (M6 124,207, M7 75,226)
+    bench      446.3 Gb/s; mutants 27 of 30, control 19 of 20; lines 99.2%, branches 98.8%
+
+Own checks on the ECO's layout, all passed: flat timing ``func`` +41.0 ps setup at SS and +9.5 ps hold at FF
+(``shift`` the same hold), ``clk_core`` insertion 366.6 ps and skew 62.6 ps net of offsets, slice clocks 203.1
+to 203.3 ps with 10.8 ps of skew, scan shift 17 chains of 28,770 flops, hold buffers 1.80%, SLVT 1.33%,
+utilization 59.66%, and the corridor::
+
+    corridor: PASS M6 16 of 16 free, M7 16 of 16 free (16 wanted)
+
+The 46 rerouted nets timed before and after (``make eco-nets-top``, ``build/lodm_top/eco1/nets_before.txt``
+and ``nets_after.txt``, equal to E1's): worst setup at SS 68.8 ps before and 66.3 ps after, worst hold at FF
+28.8 and 26.0 ps. The worst net, before and after::
+
+    net                                layers class          setup_SS   hold_FF length_um  worst setup path
+    net14191                           M6     port               68.8     130.9   53.8  u_outbuf0.fabric_data[24]$_DFFE_PP_/QN -> fp0_data[24]
+    net14191                           -      port               66.3     133.9   55.9  u_outbuf0.fabric_data[24]$_DFFE_PP_/QN -> fp0_data[24]
+
+Hand-off from the ECO's layout (``make handoff`` inside ``make release``), the lines that 1.2 changed or
+added; every other read-back line equals R6's, the top's models included (within 0.98 / 1.20 / 1.01 ps setup
+and 1.00 / 1.05 / 0.88 ps hold of flat timing at 1,181 ports)::
+
+    handoff: the top's views from the eco layout in build/lodm_top/eco1
+    abstract: corridor M6 16 of 16 tracks free
+    abstract: corridor M7 16 of 16 tracks free
+    abstract: M6 10 obstructions beside the corridor at the layer's width
+    abstract: M7 25 obstructions beside the corridor at the layer's width
+    abstract: M6 open over the corridor at 145.569 105.248 197.586 106.304 um
+    abstract: M7 open over the corridor at 152.352 85.429 153.408 110.429 um
+    handoff_gds_check: PASS lodm_top: 197.586 x 217.620 um, 272 cells placed, lodm_slice x 4, fakeregfile_128x64 x 16 (empty), fakeregfile_32x46 x 4 (empty)
+    handoff_views_check: lodm_top keep-out 145.569 85.429 170.569 110.429 um: open on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 V1 M2 V2 M3 V3 M4 V4 M5 V5; 4233 shapes of the database inside on M6 M7 M8 M9 V6 V7 V8
+    handoff_views_check: lodm_top corridor M6 open at 145.569 105.248 197.586 106.304 um: 0 obstructions, 0 shapes of the database
+    handoff_views_check: lodm_top corridor M7 open at 152.352 85.429 153.408 110.429 um: 0 obstructions, 0 shapes of the database
+
+Keep-out crossing report of the ECO's layout (``build/handoff/work/keepout.rpt``)::
+
+    layer  direction     wires   nets     vias VDD_straps VSS_straps  tracks   free
+    M6     horizontal      569    282      925          5          5     390     81
+    M7     vertical        680    305      943          2          2     390     37
+    M8     horizontal        0      0       59          4          5     312     88
+    M9     vertical          0      0       41          4          5     312     88
+    supply taps from M9 VDD pins down to M5: 3646 track crossings free on M6, M7 and M8
+    supply taps from M9 VSS pins down to M5: 5195 track crossings free on M6, M7 and M8
+    corridor M6: 16 tracks at y 105.296 to 106.256 um, 16 free
+    corridor M7: 16 tracks at x 152.400 to 153.360 um, 16 free
+
+Failing cases, all 21 passed (they fail as they must), among them the new ones::
+
+    ok   tests/cases/handoff/lef_corridor_edge_wide.sh: views_lodm_top: at the corridor's edge without the layer's design-rule width
+    ok   tests/cases/handoff/lef_corridor_obstructed.sh: views_lodm_top: obstruction on M6 over the corridor
+    ok   tests/cases/corridor/released_layout.sh: FAIL M6 [0-9] of 16 free, M7 [0-9] of 16 free
+    ok   tests/cases/corridor/wide_strap_beside_m6.sh: M6 15 of 16 free
+    ok   tests/cases/corridor/wire_across_m7.sh: M7 15 of 16 free
+
+Views of R10 (``MANIFEST.sha256``, constraint files left out; they equal R6's). The partition's views equal R6's
+but its GDS, which carries the time that it was written. The top's views all changed, since they come from the
+ECO's layout; its netlist holds the same instances and connections as R6's (read-back), written from the ECO's
+database::
+
+    5766fae9b9a4189dafc2528fec2820fe890f5e9c9a02898e0293a27677a01bcc  lodm_slice.gds
+    6b04c34a794f8f8b2158aefb6612856cfb587e7b8937264b38503f931c9e3b7f  lodm_top.gds
+    e62cf532ded039c0157ad2fdf38545e9e42c911a946233c4c9f55ea52e901523  lodm_slice.lef
+    6ed3da6ff1bd64e7852d677e9592ec57070d5a3cb84a2d46d355a004a4d9c09f  lodm_top.lef
+    69c839386de6c4a5c660f4b466de2ccb4abaa1de15b472329b27d9000b2beea3  lodm_slice_slow.lib
+    a233f1b55a9b3058f16aa3436ce588a2351ee6c31b353884fcbaa0fb1b70a336  lodm_top_slow.lib
+    02fba6c0fb2d7d630df360440d36e640b7f28383eff26de91a625a0a639c2d6b  lodm_slice_typical.lib
+    db72721b779a5703280d4b58cec51f82c179e47bb0afee7ceb198ac5708d6b71  lodm_top_typical.lib
+    02cef9f610ff0022e6f1dea81a525cd85b2cd50ac6593ad239975917efc85739  lodm_slice_fast.lib
+    3bef88dfae89d007b3c923e9d993e951831113a3ee82fa73596678b7749e3181  lodm_top_fast.lib
+    f9ba76a61184f131f05f5ad2629385ab43f169850cb3fd48e20d2a0ea57ba550  lodm_slice_shift_slow.lib
+    d9adb514b0952b19e39821bd08d4423af0ee57877ea30bed05889aa20284183e  lodm_top_shift_slow.lib
+    20e5d8178ec0d98823005b4ee793121eae72df61d41d3246705bf6998ba8dc06  lodm_slice_shift_typical.lib
+    fbeeb8d99c66dc39178daa864debf571f8a0b57d6b9e6e53c4aff17476e92dbf  lodm_top_shift_typical.lib
+    efdea1d6d8d2ddf71383d14b95ec7b227d60f9786a36007b0451e35065a00aa7  lodm_slice_shift_fast.lib
+    821b62d1ef7a3c55784f363f2e253400d5f77bfbb69869f0c449da1c186ff20b  lodm_top_shift_fast.lib
+    f6dbc0340f2b73a587cd658fd782d03d2d87546245d8d8d8fafae9bdf351dfe5  lodm_slice.v
+    73877dc9a932984c618065a6f20908df0d9e8b9eca42ba1c16643f4438f06bcf  lodm_top.v
+    138db8597b3cbb89c49e7f83c1ea4f817205f4ba44faae41613d85503cdd5103  lodm_top_flat.v
+    b241249a5236849cd213fbbe8e4b4f17366ffdd321593d54f8e3813c66bd4e05  lodm_slice.spef
+    297e6f4147a3a517793f9377a41e4c66e3fc58a386ceee00c9a33f22d4757718  lodm_top.spef
+    51c468166c0f36e5b595c08458c2312c7b734d4cd747d5659d3139c4613ef388  offset_table.txt
+
+``make handoff HANDOFF_TOP_LAYOUT=released`` writes the top's views of release 1.0.1 from the released layout
+instead; it was not run in R10.
+
+R11, first release run of 1.2 (grade g1200), killed
+---------------------------------------------------
+
+Commit 7847966, ``make release GRADE=g1200 NUM_CORES=8`` from a fresh clone, started with R10 at 15:21:03 UTC.
+The partition and the released top gave SIGNOFF PASS (``lodm_slice_g1200`` 28 passed, ``lodm_top_g1200`` 30
+passed, record check 19 of 19 at each), every own check and the offset table passed, and the ECO's final DEF
+equalled E2's. The sign-off of ``signoff/lodm_top_g1200_eco1.toml`` was then stopped by the machine's memory
+limit (the kernel killed the sign-off command's process at 10 GB, while R10's ECO sign-off ran beside it), so
+the summary listed ``signoff_lodm_top_eco1`` as failed and ``make release`` ended with status 2 at 16:38:12 UTC.
+The release was run again alone (R12). Two sign-off runs of a top do not fit side by side in 48 GB.
+
+R12, release 1.2 (grade g1200)
+------------------------------
+
+Commit 7847966, the same run as R11, alone on the machine: ``make release GRADE=g1200 NUM_CORES=8`` from a fresh
+clone with an empty build folder, then ``make test-handoff-checks test-offset-table-top test-eco-corridor
+GRADE=g1200 NUM_CORES=8``. ``make release`` ran from 16:58:32 to 18:08:28 UTC (69 min 56 s) and the failing cases
+took 1 min 47 s, each with exit status 0.
+
+::
+
+    SIGNOFF PASS lodm_slice_g1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lodm_top_g1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lodm_top_g1200_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    ==== 0 failed steps
+
+The released layouts are R9's (final DEF files of both levels equal line for line, comment lines aside), the
+ECO's final DEF equals that of E2, and the release bars' record check passed its 19 items at each of the three
+sign-off runs. ``levels`` and ``power`` of the ECO's configuration passed in the release run itself, which puts
+the ECO's sign-off beside the grade's partition run (``build/g1200/signoff/lodm_top_eco1``)::
+
+    frozen     netlist, placement, base_layers, clock_tree, ports, pins, pin_order, outline: 0 changes each
+               cells added 0, removed 0, resized 0, moved 0; nets rerouted 49
+    setup      +50.6 ps SS (released +49.9), +137.2 TT, +179.1 FF; shift +599.4 SS
+    hold       +3.3 ps FF (released +3.3), +13.7 TT, +22.4 SS
+    clock      skew 62.0 ps, port skew 21.6 ps, slew 23.8 ps; drc 0 violations; router violations 0
+    IR         11.08 mV, 1.76%; power 192.6 mW; wire 768,863 um (M6 120,397, M7 73,725)
+    bench      447.0 Gb/s; mutants 26 of 30, control 19 of 20; lines 97.9%, branches 97.5% (grade bench)
+
+Own checks on the ECO's layout, all passed: flat timing ``clk_core`` +38.6 ps setup at SS and +9.1 ps hold at FF,
+insertion 372.8 ps and skew 63.5 ps net of offsets, slice clocks 202.7 ps with 8.5 ps of skew, hold buffers
+1.90%, SLVT 2.32%, utilization 59.64%, and the corridor (M6 16 of 16, M7 16 of 16 free). The 49 rerouted nets
+(equal to E2's table): worst setup at SS 59.5 ps before and 63.9 ps after (``net14063``, a fabric port net,
+``u_outbuf0.fabric_data[106]`` to ``fp0_data[106]``), worst hold at FF 28.2 and 28.3 ps.
+
+Hand-off from the ECO's layout: every read-back check passed, the abstract open over the corridor (M6 18 and
+M7 20 obstructions beside it at the layer's width), the netlists equal to the routed databases (top 69,994
+instances, flat 103,282), the top's models within 0.78 / 0.83 / 0.76 ps setup and 0.67 / 0.63 / 0.60 ps hold of
+flat timing at 1,181 ports. Keep-out crossing report of the grade's ECO layout::
+
+    layer  direction     wires   nets     vias VDD_straps VSS_straps  tracks   free
+    M6     horizontal      637    308     1012          5          5     390     53
+    M7     vertical        721    335     1030          2          2     390     32
+    M8     horizontal        0      0       59          4          5     312     88
+    M9     vertical          0      0       41          4          5     312     88
+    supply taps from M9 VDD pins down to M5: 3369 track crossings free on M6, M7 and M8
+    supply taps from M9 VSS pins down to M5: 4075 track crossings free on M6, M7 and M8
+    corridor M6: 16 tracks at y 105.296 to 106.256 um, 16 free
+    corridor M7: 16 tracks at x 152.400 to 153.360 um, 16 free
+
+All 21 failing cases failed as they must. Views of R12 (``MANIFEST.sha256``, constraint files left out); the
+partition's equal R9's but its GDS::
+
+    ef4f5845fe274652ddeddc02e709a5d5bd8c22e0176841e76399de0a72ba4527  lodm_slice.gds
+    71b149ecb644d9365dba3dbb809ff6e0103de76add904d519a1e908a5e423237  lodm_top.gds
+    6c5c7f7232d98e4351bda198c7eb404718b6f0a52109808da3ab81834217a02c  lodm_slice.lef
+    5337f83b3b4082e79e743cbe5f08690ec1bf7021ef29468a903f35a8f87355e1  lodm_top.lef
+    414297537f748d8fb386f737dbb9f732c0e1041887036359e9dfad7fe050ad56  lodm_slice_slow.lib
+    5a1de96f4f0349fcb6f7d4f780cce1767a2e18fca02fe62f11cbdec5251682dc  lodm_top_slow.lib
+    92fa92de496d567b625ad13acd160b680e7aabd2fc66614518ddcd08f161ef07  lodm_slice_typical.lib
+    c85d9fb15398b88018dd8b1b80931b2a29ac9f458e260be09c337e55097e8c28  lodm_top_typical.lib
+    94a5f1246a01dc9eacacecb747c6b146badd23a6f500ad6ead9643698b637cdb  lodm_slice_fast.lib
+    296a4bd09765b61da82a78df6501924dcf8d7dce299eaf1607a5b669aa9f740d  lodm_top_fast.lib
+    602e4bed19d4582e2c090e683b5a68fc4257846227f39a04a774b0d6be7b89c1  lodm_slice_shift_slow.lib
+    69d7ebf3324c12e7348001a9a46ad1d7614e51aa6eb0ecfbb6f07b46a1977cb0  lodm_top_shift_slow.lib
+    e450b1ab02ef40f389ef3cfcddded0179be81b6ff2aef0339ce41a3635612f83  lodm_slice_shift_typical.lib
+    802674186095727399c3bca696d8941d258e2c244e205a8e9ee12c527b8a2c19  lodm_top_shift_typical.lib
+    0c68e6dd31429537b7461c517255c615dba8cd46ce60a980e6ca6c64c9899997  lodm_slice_shift_fast.lib
+    49149f56e8cb573ad1e4a9700d423639c7a2cc616d04fef46741200d7236a696  lodm_top_shift_fast.lib
+    320bdf18bf31acc8f58444554a065054ce5060f5a2bfbf26589522a5f27cc07d  lodm_slice.v
+    1cad66d3f2b3775dbcdb89ed3261005b88f4bae7afffa52ba2e62ebcab51e23a  lodm_top.v
+    2fc8f93518aa7db789640acf6df91f7502d19f8d36fba3b62108c5ee445656b7  lodm_top_flat.v
+    f0ac1d9880505783e41bb92ee542fae7a8c97823b1cd3fca6785578a7f25a8ff  lodm_slice.spef
+    dfa5ee7470ce525df893838465231bf67587210097f2decea3317a41507cf697  lodm_top.spef
+    4b99fdff12ef25ecc8cdcb64fddaa6a840bfdb9d1453d9d1339447a598984804  offset_table.txt
