@@ -8,9 +8,12 @@ netlist, its GDS and any flat timing run need them.
 
 Ports, registers and the behaviour at them are specified in the interface document, and the function, clocks
 and resets in the specification. These notes give what placing and timing the block needs. Every figure here
-comes from the release run R6 of release 1.0.1 (release record): ``make signoff`` and ``make handoff`` from a
-clean checkout, which rebuilt both levels to the same layouts as release 1.0 (run R5) and the sign-off runs B14
-(partition) and F10 (top). "Hand-off" names the read-back checks of ``make handoff`` in that run.
+comes from the release run R10 of release 1.2 (release record): ``make release`` from a clean checkout, which
+rebuilt both levels to the same layouts as release 1.0 (run R5, sign-off runs B14 and F10), signed them off
+again, and then made and signed off ECO 1 on the top, whose layout the hand-off now comes from (see Keep-out).
+The ECO changed wires and vias only, so every figure of the cells, the clock tree and the pins is the released
+layout's; where a timing figure differs, both are given. "Hand-off" names the read-back checks of ``make
+handoff`` in that run.
 
 Pins and budgets
 ----------------
@@ -383,7 +386,9 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff`` (``HANDOFF_DIR``, or ``BUILD_DIR``/handoff) after the
-final stages of both levels, then reads each one back; ``make test-handoff-checks`` shows each check failing on
+final stages of both levels, then reads each one back. From release 1.2 the top's views come from the ECO's
+layout (``build/lodm_top/eco1``); ``make handoff HANDOFF_TOP_LAYOUT=released`` writes them from the released
+layout, as release 1.0.1 handed them off. The partition's views are the same either way; ``make test-handoff-checks`` shows each check failing on
 a spoiled view (cases in ``tests/cases/handoff``). Timing models are written for both modes, ``func`` and
 ``shift``. The kit's extraction rules hold one process corner, so one SPEF of each level serves SS, TT and FF.
 
@@ -403,10 +408,12 @@ a spoiled view (cases in ``tests/cases/handoff``). Timing models are written for
      - KLayout: one top cell of the abstract's size
    * - ``lodm_top.lef``
      - abstract written from the routed top; pins, supplies on M9, every layer obstructed but over the
-       monitor keep-out (see Keep-out)
+       monitor keep-out and the corridor (see Keep-out)
      - layout tool: size, pins and directions against the routed database, supply shapes on M9, obstructions
-       on M1 to M9 over the die outside the keep-out, nothing below M6 over the keep-out, and every shape of
-       the database there covered by an obstruction or a pin of its own net
+       on M1 to M9 over the die outside the keep-out, nothing below M6 over the keep-out, every shape of
+       the database there covered by an obstruction or a pin of its own net, and over the corridor no
+       obstruction and no shape of the database on M6 and M7, with the obstructions at its edges written at
+       the layer's design-rule width
    * - ``lodm_slice.lef``
      - the partition's abstract from its back end; supplies on M6
      - the same, against the partition's database, on M6 and M1 to M6
@@ -447,7 +454,7 @@ The constraint files source the sign-off command's ``sdc.tcl`` for ``at_mean_arr
 timer needs in the same place or replaced by a fixed reference. ``MANIFEST.sha256`` lists every view with its
 digest.
 
-Results of the read-back in the release run (``make handoff``, about 65 s on 8 threads):
+Results of the read-back in the release run R10 (``make handoff`` on 8 threads, from the ECO's layout):
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +465,9 @@ Results of the read-back in the release run (``make handoff``, about 65 s on 8 t
      - pass, 4 partitions and 16 + 4 register files (empty) placed
    * - LEF and Liberty, top
      - pass, 1,197 signal pins and 2,396 arc sets at each corner of each mode; over the keep-out nothing below
-       M6, and all 4,183 shapes of the database on M6 to M9 and V6 to V8 covered
+       M6, and all 4,233 shapes of the database on M6 to M9 and V6 to V8 covered; over the corridor on M6
+       (145.569, 105.248 to 197.586, 106.304 um) and M7 (152.352, 85.429 to 153.408, 110.429 um) no
+       obstruction and no shape of the database
    * - LEF and Liberty, partition
      - pass, 545 signal pins and 1,092 arc sets at each corner of each mode
    * - netlists against the databases
@@ -500,8 +509,9 @@ the same checks, and its offset table lists the register files' clock pins at th
 Open
 ----
 
-- Both levels are signed off (SIGNOFF PASS at the release bars in R5 and again in R6). The top's hold slack at FF is +3.4 ps
-  (sign-off) and +9.5 ps in flat timing across the hierarchy, a small margin for the integrator's own derates.
+- Both levels are signed off (SIGNOFF PASS at the release bars in R5, again in R6, and in R10 with the ECO's
+  layout beside the released one). The top's hold slack at FF is +3.4 ps
+  (sign-off, released and ECO) and +9.5 ps in flat timing across the hierarchy, a small margin for the integrator's own derates.
 - A JC report that steps Cm by 2 through inversion is counted as bad and not decoded (specification, JC decode).
 - The register files are the kit's stand-ins, with a typical view only and no layout, so the GDS holds empty
   cells in their place and their timing is the typical view derated by 10% either way at every corner.

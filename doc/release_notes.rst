@@ -1,14 +1,15 @@
 LODM release notes
 ==================
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 is ECO 1 on both released tops: a corridor for the die monitor's signals, 16 M6 tracks from the
-monitor keep-out's west side to the east edge and 16 M7 tracks across the keep-out, cleared by wires and vias
-alone. It is not released yet: its release runs (``make release`` and ``make release GRADE=g1200`` from a
-clean clone) have not been made. The layouts of release 1.0 and 1.1 are unchanged, and ``make`` still rebuilds
-them (final DEFs of both grades rebuilt equal to R6's and R9's at the start of the work).
+Run commit 7847966, record commit de3b358, release runs R10 (base grade) and R12 (g1200), recorded in the
+release record. Release 1.2 is ECO 1 on both released tops: a corridor for the die monitor's signals, 16 M6
+tracks from the monitor keep-out's west side to the east edge and 16 M7 tracks across the keep-out, cleared by
+wires and vias alone. The layouts of release 1.0 and 1.1 are unchanged: ``make signoff`` still rebuilds them,
+and R10 and R12 gave final DEF files equal to R6's and R9's line for line. The top's hand-off views now come
+from the ECO's layout; ``make handoff HANDOFF_TOP_LAYOUT=released`` writes the views of the released layout.
 
 What it holds
 ~~~~~~~~~~~~~
@@ -24,25 +25,30 @@ What it holds
 - Hand-off views of the top from the ECO's layout, with the abstract open over the corridor, its edges at the
   layer's design-rule width, and two more failing cases of the read-back.
 - Integration notes, Keep-out: the corridor, what the chip's wires may use, and the coupling assumption.
-- Record ``runs/eco1.rst`` (E0 to E2) and design review rows EC1 to EC8.
+- Records: ``runs/eco1.rst`` (E0 to E2), the release runs R10 to R12, and design review rows EC1 to EC8.
 
-Figures (development runs E1 and E2, ``runs/eco1.rst``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures (release runs R10 and R12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Base grade, E1: SIGNOFF PASS of ``lodm_top_eco1`` (30 checks), 46 nets rerouted, no cell added, removed,
-  resized or moved; setup +41.3 ps at SS (released +42.3), hold +3.4 ps at FF (unchanged).
-- g1200, E2: every check passed but ``levels``, which passed with ``power`` when run again beside the grade's
-  partition run; 49 nets rerouted, no cell changed; setup +50.6 ps (released +49.9), hold +3.3 ps (unchanged).
+- Base grade, R10: SIGNOFF PASS at the release bars of ``lodm_slice``, ``lodm_top`` and ``lodm_top_eco1``
+  (31 checks, ``[frozen]`` 0 changes in each of its 8 items); 46 nets rerouted, no cell added, removed, resized
+  or moved; setup +41.3 ps at SS (released +42.3), hold +3.4 ps at FF (unchanged); IR 1.69%, 181.0 mW.
+- g1200, R12: SIGNOFF PASS of ``lodm_slice_g1200``, ``lodm_top_g1200`` and ``lodm_top_g1200_eco1`` (31 checks,
+  ``[frozen]`` 0 changes); 49 nets rerouted, no cell changed; setup +50.6 ps (released +49.9), hold +3.3 ps
+  (unchanged); IR 1.76%, 192.6 mW.
 - Corridor check: 16 of 16 M6 and M7 tracks free on both ECO layouts, against 3 / 0 (base) and 2 / 3 (g1200)
-  on the released ones. Own checks of the top on the ECO's layouts all passed.
+  on the released ones. Own checks of the top on the ECO's layouts all passed: flat timing +41.0 / +9.5 ps
+  (base) and +38.6 / +9.1 ps (g1200), ``clk_core`` skew net of offsets 62.6 and 63.5 ps.
+- Hand-off read-back from the ECO's layouts: every check and all 21 failing cases passed in both grades.
+- The first release run of the grade, R11, was killed for memory while R10's ECO sign-off ran beside it; R12
+  ran alone. Two top sign-off runs do not fit side by side on a machine of 48 GB.
 
 Open
 ~~~~
 
-- The release runs of 1.2, which must give SIGNOFF PASS at the release bars for the partition, the released
-  top and its ECO in each grade.
 - No chip wire was drawn into the corridor and checked; the end rules at the corridor's ends and the coupling
   to the block's wires beside it rest on the integration notes' assumptions.
+- The open items of release 1.0.1 and 1.1 below stand.
 
 Release 1.1
 -----------
