@@ -17,6 +17,24 @@ include flow/grades/$(GRADE).mk
 else
 unexport CORE_PERIOD_PS CORE_SETUP_UNCERTAINTY_PS
 endif
+
+# VARIANT
+# VARIANT names a derivative of the same design on other floorplans, whose settings stand in flow/variants
+# (make signoff VARIANT=compact). Like a grade it builds in a folder of its own and is judged by its own
+# sign-off configurations. Its settings reach the outlines, which write them into the floorplans' keys.
+VARIANT ?=
+VARIANT_MK :=
+FLOORPLAN_SUFFIX :=
+ifneq ($(VARIANT),)
+ifneq ($(GRADE),)
+$(error a grade and a variant are not built together)
+endif
+VARIANT_MK := flow/variants/$(VARIANT).mk
+include $(VARIANT_MK)
+else
+unexport SLICE_START_UTILIZATION SLICE_PLACE_DENSITY TOP_START_UTILIZATION TOP_CORE_SHAPE TOP_PIN_HALO \
+  TOP_ODD_BANKS TOP_NORTH_PINS TOP_CORRIDOR_TRACKS
+endif
 # The path reports of both levels read the routed layouts of this build, or of another build folder named
 # here (a released one timed with this grade's constraints, say), which they only read. PATHS_TIMER can be
 # another timer that takes the same scripts.
@@ -79,7 +97,7 @@ $(SB)/synth/netlist.v: $(SB)/synth.key
 synth-slice: $(SB)/synth/netlist.v
 
 # FLOORPLAN
-$(SB)/outline.mk: $(SB)/synth/netlist.v flow/lodm_slice/outline.tcl
+$(SB)/outline.mk: $(SB)/synth/netlist.v flow/lodm_slice/outline.tcl $(VARIANT_MK)
 	tclsh flow/lodm_slice/outline.tcl $(SB)/synth/cell_area.txt $@
 
 $(SB)/floorplan.key: $(SB)/synth/netlist.v $(SB)/outline.mk FORCE
@@ -140,7 +158,7 @@ equiv-slice: $(SB)/equiv.pass
 # FLOORPLAN AND SCAN CHECK
 CHECK_DB ?= $(SLICE_RESULTS)/3_3_place_gp.odb
 
-CHECK_SLICE = LEVEL=lodm_slice ODB=$(CHECK_DB) CHAIN_FILE=$(SB)/scan_chains.txt \
+CHECK_SLICE = LEVEL=lodm_slice$(FLOORPLAN_SUFFIX) ODB=$(CHECK_DB) CHAIN_FILE=$(SB)/scan_chains.txt \
   SYNC_FILE=$(SB)/synth/sync_instances.txt FLOW_CONFIG=$(SLICE_CONFIG) OUTLINE=$(SB)/outline.mk \
   $(PNR_CMD) scripts/check_floorplan.tcl
 

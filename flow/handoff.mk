@@ -25,8 +25,16 @@ HANDOFF_TOP_ODB = $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_CONFIG_FILE := $(TOP_CONFIG_FILE)
 HANDOFF_CORRIDOR :=
 HANDOFF_STAGES ?= $(SB)/final.done $(SLICE_VIEWS)/lodm_slice.lef $(TB)/final.done
+else ifeq ($(HANDOFF_TOP_LAYOUT),designed)
+# A variant whose floorplan designs the corridor in (flow/variants): its own routed top, with the corridor
+# file that its floorplan wrote.
+HANDOFF_TOP_DIR := $(TB)
+HANDOFF_TOP_ODB = $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_CONFIG_FILE := $(TOP_CONFIG_FILE)
+HANDOFF_CORRIDOR := $(TB)/corridor.txt
+HANDOFF_STAGES ?= $(SB)/final.done $(SLICE_VIEWS)/lodm_slice.lef $(TB)/final.done $(TB)/offset_table.txt
 else
-$(error HANDOFF_TOP_LAYOUT is eco or released, not '$(HANDOFF_TOP_LAYOUT)')
+$(error HANDOFF_TOP_LAYOUT is eco, released or designed, not '$(HANDOFF_TOP_LAYOUT)')
 endif
 
 # The top's views are written again when the layout they come from changes.

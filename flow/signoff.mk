@@ -66,11 +66,13 @@ signoff:
 	$(call signoff_step,signoff_lodm_top,$(SIGNOFF) run $(TOP_CONFIG_FILE) $(SIGNOFF_RUN_FLAGS) --out $(TOP_SIGNOFF))
 	$(call signoff_step,offset_table,$(SIGNOFF_MAKE) $(SIGNOFF_OFFSET_TARGETS))
 	$(call run_own_checks)
+ifneq ($(ECO),)
 	$(call signoff_step,build_lodm_top_$(ECO),$(SIGNOFF_MAKE) eco-top)
 	$(call signoff_step,signoff_lodm_top_$(ECO),$(SIGNOFF) run $(ECO_TOP_CONFIG_FILE) $(SIGNOFF_RUN_FLAGS) --out $(ECO_SIGNOFF))
 	$(call signoff_step,offset_table_$(ECO),$(SIGNOFF_MAKE) eco-offset-table-top)
 	$(call signoff_step,nets_$(ECO),$(SIGNOFF_MAKE) eco-nets-top)
 	$(call run_own_checks,$(OWN_ECO_CHECKS))
+endif
 	@$(SIGNOFF_MAKE) own-summary
 
 # RELEASE RUN

@@ -14,6 +14,8 @@ set targets [dict create \
     chain_clocks {clk_sl clk_sl clk_core} \
     keepouts {} \
     macro_orientations {}]]
+# The compact derivative starts at 68% (specification, Compact derivative), all else as the base.
+dict set targets lodm_slice_compact [dict replace [dict get $targets lodm_slice] utilization 68]
 
 set level $::env(LEVEL)
 set target [dict get $targets $level]

@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] .. flow lodm_top floorplan_plan.t
 # channels between them, with a window for the buffers that placement adds. Pin sides are the first matching
 # pattern of each port.
 set utilization_target 52
+# The compact derivative starts at 60% of the top's own area (specification, Compact derivative).
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "lodm_top_compact"} {
+  set utilization_target 60
+}
 set utilization_below 3
 set utilization_above 8
 set top_layer M7

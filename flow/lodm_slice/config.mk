@@ -46,7 +46,8 @@ export SCAN_CHAIN_FILE = $(SLICE_BUILD)/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.66
+# A variant's outline may name a density of its own (above its starting utilization).
+export PLACE_DENSITY = $(or $(SLICE_PLACE_DENSITY),0.66)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/global_place.tcl

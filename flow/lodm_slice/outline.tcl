@@ -27,6 +27,10 @@ set slice_height [expr {($column_height - ($slices - 1) * $channel_width) / $sli
 # The core keeps four rows clear at the top and bottom edges and the same on the sides for the pins.
 # It holds an even number of rows, so both rails of the grid end at its edges.
 set utilization 0.58
+# A variant sets its own starting utilization and the placement density above it.
+if {[info exists ::env(SLICE_START_UTILIZATION)]} {
+  set utilization $::env(SLICE_START_UTILIZATION)
+}
 set core_margin [expr {4 * $row_height}]
 set core_height [expr {floor(($slice_height - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -47,6 +51,9 @@ set text ""
 append text [format "export DIE_AREA = 0 0 %.3f %.3f\n" $die_width $die_height]
 append text [format "export CORE_AREA = %.3f %.3f %.3f %.3f\n" $core_margin $core_margin $core_x1 $core_y1]
 append text [format "export SLICE_UTILIZATION = %.0f\n" [expr {100 * $utilization}]]
+if {[info exists ::env(SLICE_PLACE_DENSITY)]} {
+  append text [format "export SLICE_PLACE_DENSITY = %.2f\n" $::env(SLICE_PLACE_DENSITY)]
+}
 
 # Rewrite only on a change, so make sees the floorplan's inputs by content.
 set old ""

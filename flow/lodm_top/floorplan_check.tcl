@@ -122,6 +122,83 @@ for {set i 0} {$i < [llength $items]} {incr i} {
   }
 }
 
+# MONITOR CORRIDOR
+# Where the plan designs the corridor in, each of its tracks on M6 and M7 holds a routing obstruction over the
+# corridor's length: M6 from the keep-out's west side to the east edge inside the keep-out's rows, M7 over
+# the keep-out's full height inside its columns.
+if {[info exists ::env(TOP_CORRIDOR_TRACKS)] && $::env(TOP_CORRIDOR_TRACKS) > 0} {
+  lassign $keepout kx0 ky0 kx1 ky1
+  set east [from_dbu [[$block getDieArea] xMax]]
+  set m6 0
+  set m7 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL"} {
+      continue
+    }
+    lassign [dbu_box $box] x0 y0 x1 y1
+    switch [[$box getTechLayer] getName] {
+      M6 {
+        if {$x0 <= $kx0 + 1e-6 && $x1 >= $east - 1e-6 && $y0 >= $ky0 - 1e-6 && $y1 <= $ky1 + 1e-6} {
+          incr m6
+        }
+      }
+      M7 {
+        if {$y0 <= $ky0 + 1e-6 && $y1 >= $ky1 - 1e-6 && $x0 >= $kx0 - 1e-6 && $x1 <= $kx1 + 1e-6} {
+          incr m7
+        }
+      }
+    }
+  }
+  if {$m6 < $::env(TOP_CORRIDOR_TRACKS) || $m7 < $::env(TOP_CORRIDOR_TRACKS)} {
+    fault "the corridor holds $m6 M6 and $m7 M7 track obstructions, $::env(TOP_CORRIDOR_TRACKS) of each wanted"
+  } else {
+    puts "floorplan: corridor of $m6 M6 and $m7 M7 track obstructions"
+  }
+}
+
+# AREA LEFT TO LOGIC
+# The rows' area outside every partition, register file and placement blockage, hard or soft (the keep-out,
+# channels, strips, pin halos and the flow's own macro halos), found row by row as the union of what covers
+# each row's middle line, against the standard cells in the design so far.
+set covers_rows {}
+foreach blockage [$block getBlockages] {
+  lappend covers_rows [dbu_box [$blockage getBBox]]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(fakeregfile_|lodm_slice$)} [$master getName]]} {
+    lappend covers_rows [box_of $inst]
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + [from_dbu [$master getWidth]] * [from_dbu [$master getHeight]]}]
+  }
+}
+set logic_area 0.0
+foreach row [$block getRows] {
+  lassign [dbu_box [$row getBBox]] rx0 ry0 rx1 ry1
+  set middle [expr {($ry0 + $ry1) / 2}]
+  set spans {}
+  foreach box $covers_rows {
+    lassign $box x0 y0 x1 y1
+    if {$y0 < $middle && $y1 > $middle && $x1 > $rx0 && $x0 < $rx1} {
+      lappend spans [list [expr {max($x0, $rx0)}] [expr {min($x1, $rx1)}]]
+    }
+  }
+  set covered 0.0
+  set reach $rx0
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span x0 x1
+    if {$x1 > $reach} {
+      set covered [expr {$covered + $x1 - max($x0, $reach)}]
+      set reach $x1
+    }
+  }
+  set logic_area [expr {$logic_area + ($rx1 - $rx0 - $covered) * ($ry1 - $ry0)}]
+}
+puts [format "floorplan: area left to logic %.1f um2, standard cells %.1f um2, %.1f%%" \
+  $logic_area $cell_area [expr {100 * $cell_area / $logic_area}]]
+
 if {[llength $::faults] > 0} {
   puts "floorplan: [llength $::faults] faults, the floorplan is refused"
   exit 1

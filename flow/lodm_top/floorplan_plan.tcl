@@ -20,6 +20,19 @@ namespace eval ::plan {
 if {[info exists ::env(TOP_PARTITION_CHANNEL)]} {
   set ::plan::partition_channel $::env(TOP_PARTITION_CHANNEL)
 }
+# A variant may trim the pin halos.
+if {[info exists ::env(TOP_PIN_HALO)]} {
+  set ::plan::pin_halo $::env(TOP_PIN_HALO)
+}
+
+# SUPPLY STRAPS OF THE STANDARD-CELL GRID
+# M6 and M7 as {width spacing pitch offset} in um, the offset from the core's edge; the grid (pdn.tcl) and the
+# monitor's corridor, which must lie between them, read them here.
+namespace eval ::plan {
+  variable straps [dict create \
+    M6 [list 0.288 0.096 [expr {20 * 0.270}] 0.513] \
+    M7 [list 0.544 0.2 10.8 2.0]]
+}
 
 proc ::to_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -71,6 +71,12 @@ foreach row [$block getRows] {
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f, %d rows cut" \
   $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1 $cut]
 
+# The monitor's corridor, where the plan designs it in.
+if {[info exists ::env(TOP_CORRIDOR_TRACKS)] && $::env(TOP_CORRIDOR_TRACKS) > 0} {
+  source [file join [file dirname [info script]] corridor_plan.tcl]
+  corridor_design $block $::env(TOP_CORRIDOR_TRACKS) $::env(TOP_CORRIDOR_FILE)
+}
+
 # PARTITIONS
 # Slices 0 to 3 from north to south in a column on the west edge, centred in height.
 set partitions [instances_by_number $block lodm_slice {u_slice(\d+)$}]
@@ -163,9 +169,18 @@ puts "floorplan: [llength $channel_boxes] channel blockages"
 # Odd-round banks take a second column east of the keep-out, pins facing west, where the width holds both
 # macros, the halo between them and the east port strip. The halo of the western macro may lie beside the
 # keep-out, because the banks are moved off the keep-out's rows.
+# A variant's plan may set the arrangement instead of the width test.
 set odd_x [snap_site $keepout_x1]
 set odd_east [expr {$odd_x + 2 * $bank_width + $::plan::pin_halo + $::plan::halo}]
 set odd_column [expr {$odd_east + $::plan::port_strip <= $core_x1}]
+if {[info exists ::env(TOP_ODD_BANKS)]} {
+  switch $::env(TOP_ODD_BANKS) {
+    east { set odd_column 1 }
+    north_south { set odd_column 0 }
+    default { error "floorplan: TOP_ODD_BANKS is $::env(TOP_ODD_BANKS), not east or north_south" }
+  }
+  puts "floorplan: odd banks $::env(TOP_ODD_BANKS) of the keep-out by the plan"
+}
 if {$odd_column} {
   puts [format "floorplan: odd banks east of the keep-out, %.2f um of %.2f um used" \
     [expr {$odd_east + $::plan::port_strip - $keepout_x1}] [expr {$core_x1 - $keepout_x1}]]
@@ -186,19 +201,22 @@ if {$odd_column} {
     }
   }
 } else {
-  # Too narrow: two odd banks north and two south of the keep-out, in its own column.
-  puts [format "floorplan: odd banks north and south of the keep-out, %.2f um east of it is too narrow" \
+  # Two odd banks north and two south of the keep-out, in its own column, slices 0 and 1 to the north. The
+  # banks of a stack stand a pitch of whole rows apart, rounded up, so that their halos never overlap; the
+  # first bank of each stack starts at the first row clear of the keep-out with its halo.
+  puts [format "floorplan: odd banks north and south of the keep-out (%.2f um east of it)" \
     [expr {$core_x1 - $keepout_x1}]]
   set x0 [snap_site [expr {($keepout_x0 + $keepout_x1) / 2 - $bank_pitch + $::plan::pin_halo / 2}]]
-  set places [list \
-    [expr {$keepout_y1 + $::plan::halo + $bank_height + 2 * $::plan::halo}] \
-    [expr {$keepout_y1 + $::plan::halo}] \
-    [expr {$keepout_y0 - $::plan::halo - $bank_height}] \
-    [expr {$keepout_y0 - 3 * $::plan::halo - 2 * $bank_height}]]
+  set stack_pitch [snap_row_up [expr {$bank_height + 2 * $::plan::halo}]]
+  set north [snap_row_up [expr {$keepout_y1 + $::plan::halo}]]
+  set south [snap_row_down [expr {$keepout_y0 - $::plan::halo - $bank_height}]]
+  set places [list [expr {$north + $stack_pitch}] $north $south [expr {$south - $stack_pitch}]]
+  puts [format "floorplan: odd-bank stacks at %.3f um pitch (%d rows)" $stack_pitch \
+    [expr {round($stack_pitch / $::plan::row_height)}]]
   foreach slice {0 1 2 3} y $places {
     set x $x0
     foreach inst [bank_macros $macros [expr {2 * $slice + 1}]] {
-      place_fixed $inst $x [snap_row $y] R0
+      place_fixed $inst $x $y R0
       set x [snap_site [expr {$x + $bank_pitch}]]
     }
   }

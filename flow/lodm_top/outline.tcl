@@ -40,6 +40,9 @@ dict for {master count} $count_of {
   puts [format "outline: %2d x %-20s %7.3f x %7.3f um" $count $master $width $height]
 }
 set utilization 0.52
+if {[info exists ::env(TOP_START_UTILIZATION)]} {
+  set utilization $::env(TOP_START_UTILIZATION)
+}
 set top_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # PARTITION COLUMN
@@ -60,6 +63,14 @@ set core_width [expr {sqrt($core_area / 1.1)}]
 set core_height [expr {1.1 * $core_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+# A variant whose column is taller than that core sets the core height from the column and a margin of 1 um
+# at each end, on whole row pairs, and gives the rest of the area to the width.
+set core_shape "1:1.1"
+if {[info exists ::env(TOP_CORE_SHAPE)] && $::env(TOP_CORE_SHAPE) eq "column" && $core_height < $column_height + 2.0} {
+  set core_height [expr {ceil(($column_height + 2.0) / (2 * $row_height) - 1e-9) * 2 * $row_height}]
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+  set core_shape [format "1:%.3f from the column" [expr {$core_height / $core_width}]]
+}
 if {$core_height < $column_height + 2.0} {
   error "outline: the partition column of $column_height um does not fit a core of $core_height um"
 }
@@ -72,8 +83,8 @@ puts [format "outline: (%.1f + %.1f) / %.2f = %.1f um2 for the top's own use" \
   $cell_area $macro_area $utilization $top_area]
 puts [format "outline: partitions %d x %.3f x %.3f um with %d channels of %.1f um: %.1f um2, column %.2f um high" \
   $slices $slice_width $slice_height [expr {$slices - 1}] $channel $column_area $column_height]
-puts [format "outline: core sqrt(%.1f / 1.1) = %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_area $core_width $core_height $die_width $die_height]
+puts [format "outline: core of %.1f um2 at %s: %.3f x %.3f um, die %.3f x %.3f um (%.1f um2)" \
+  $core_area $core_shape $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 puts [format "outline: top utilization %.1f%% of %.1f um2" \
   [expr {100 * ($cell_area + $macro_area) / $own_area}] $own_area]
 
@@ -83,6 +94,15 @@ append text [format "export CORE_AREA = %.3f %.3f %.3f %.3f\n" $core_margin $cor
   [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 append text [format "export TOP_UTILIZATION = %.0f\n" [expr {100 * $utilization}]]
 append text [format "export TOP_PARTITION_CHANNEL = %.1f\n" $channel]
+# A variant's floorplan settings, so that the floorplan's key follows them.
+foreach name {TOP_PIN_HALO TOP_ODD_BANKS TOP_NORTH_PINS TOP_CORRIDOR_TRACKS} {
+  if {[info exists ::env($name)]} {
+    append text "export $name = $::env($name)\n"
+  }
+}
+if {[info exists ::env(TOP_CORRIDOR_TRACKS)]} {
+  append text "export TOP_CORRIDOR_FILE = [file join [file dirname [file normalize $outline_file]] corridor.txt]\n"
+}
 
 # Rewrite only on a change, so make sees the floorplan's inputs by content.
 set old ""

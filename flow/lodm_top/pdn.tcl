@@ -7,13 +7,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 # Rails on M1 with M2 over them, M5 and M6 straps every 20 rows as in the partitions, and M7 every 10.8 um:
 # the top's own cells draw about 23 mA over the whole core, so these layers stay light for signal routing.
+source [file join [file dirname [info script]] floorplan_plan.tcl]
 set strap_pitch [expr {20 * 0.270}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
+foreach layer {M6 M7} {
+  lassign [dict get $::plan::straps $layer] width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 
 # MESH
 # M8 and M9 carry power alone, so both are filled as far as the rules allow: straps of 2.0 um (the largest

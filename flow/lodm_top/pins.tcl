@@ -42,5 +42,19 @@ foreach port {0 1 2 3} {
   constrain_pins [format "right:%.3f-%.3f" $y0 $y1] [list fp${port}_*]
 }
 
-constrain_pins top:* {apb_* clk_core clk_apb rst_core_n rst_apb_n}
+# Where the partition column stands nearly as tall as the core, a variant's plan puts the north edge's pins
+# east of the column, so that none stands over a partition.
+if {[info exists ::env(TOP_NORTH_PINS)] && $::env(TOP_NORTH_PINS) eq "east_of_column"} {
+  set column_east 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lodm_slice"} {
+      set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+    }
+  }
+  set width [expr {double([$die dx]) / $dbu}]
+  constrain_pins [format "top:%.3f-%.3f" [expr {double($column_east) / $dbu + 2.0}] [expr {$width - 2.0}]] \
+    {apb_* clk_core clk_apb rst_core_n rst_apb_n}
+} else {
+  constrain_pins top:* {apb_* clk_core clk_apb rst_core_n rst_apb_n}
+}
 constrain_pins bottom:* {scan_*}

@@ -73,7 +73,7 @@ synth-top: $(TB)/synth/netlist.v
 
 # FLOORPLAN
 # The outline is derived from the synthesized area, the register files and the partition views.
-$(TB)/outline.mk: $(TB)/synth/netlist.v flow/lodm_top/outline.tcl
+$(TB)/outline.mk: $(TB)/synth/netlist.v flow/lodm_top/outline.tcl $(VARIANT_MK)
 	tclsh flow/lodm_top/outline.tcl $(TB)/synth/cell_area.txt $(TB)/synth/netlist.v $@ \
 	  $(TOP_VIEWS)/lodm_slice.lef $(TOP_MACRO_LEFS) | tee $(TB)/outline.log
 
@@ -159,7 +159,7 @@ test-floorplan-top: $(TB)/floorplan.done
 	done
 
 # FLOORPLAN AND SCAN CHECK OF THE PLACED TOP
-CHECK_TOP = ODB=$(TOP_RESULTS)/3_place.odb CHAIN_FILE=$(TB)/scan_chains.txt SYNC_FILE=$(TB)/synth/sync_instances.txt \
+CHECK_TOP = LEVEL=lodm_top$(FLOORPLAN_SUFFIX) ODB=$(TOP_RESULTS)/3_place.odb CHAIN_FILE=$(TB)/scan_chains.txt SYNC_FILE=$(TB)/synth/sync_instances.txt \
   FLOW_CONFIG=$(TOP_CONFIG) OUTLINE=$(TB)/outline.mk TOP_PARTITION_CHANNEL=12.0 $(PNR_CMD) scripts/check_floorplan_top.tcl
 
 check-floorplan-top: $(TB)/place.done

@@ -1,0 +1,39 @@
+# COMPACT DERIVATIVE
+# The same RTL, constraints, clocks and targets as the base grade on smaller outlines (specification,
+# Compact derivative). The outlines read these settings and write them into their output, so a change here
+# redoes the floorplans that use it.
+BUILD_DIR := build/compact
+CONFIG_SUFFIX := _compact
+TOP_OFFSET_LIST := flow/variants/compact_offsets.txt
+TOP_OFFSET_REASONS := flow/variants/compact_offset_reasons.txt
+
+# Outlines from the released synthesized areas in um2 (runs of the release 1.0 layouts), as the grade does,
+# so that a slightly different top synthesis over the compact partition's views cannot move the outlines.
+export SLICE_OUTLINE_AREA := 1558.179
+export TOP_OUTLINE_AREA := 9494.598
+
+# PARTITION
+# 68% at the start on the released 142-row height, since the east edge carries 405 pins at two M4 tracks;
+# the area comes from the width. Placement density above the starting utilization.
+export SLICE_START_UTILIZATION := 0.68
+export SLICE_PLACE_DENSITY := 0.74
+
+# TOP
+# 60% of the top's own area at the start. The 198 um partition column is taller than a 1 to 1.1 core of that
+# area, so the core height follows the column and its margin and the width takes the rest of the area.
+export TOP_START_UTILIZATION := 0.60
+export TOP_CORE_SHAPE := column
+# Pin halos of 2.0 um in place of 3.0 (the strips and halos that take no logic are trimmed).
+export TOP_PIN_HALO := 2.0
+# Odd-round banks north and south of the keep-out by the plan, stacked at whole rows rounded up.
+export TOP_ODD_BANKS := north_south
+# With the column nearly as tall as the core, the north edge's pins stand east of the column.
+export TOP_NORTH_PINS := east_of_column
+# The monitor's corridor, designed in: 16 M6 and 16 M7 tracks held by routing blockages from the floorplan.
+export TOP_CORRIDOR_TRACKS := 16
+FLOORPLAN_SUFFIX := _compact
+
+# No ECO: the corridor that ECO 1 cleared on the released tops is part of this floorplan, and the hand-off
+# views come from the variant's own routed top with the corridor file that its floorplan writes.
+ECO :=
+HANDOFF_TOP_LAYOUT := designed
