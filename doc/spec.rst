@@ -731,3 +731,113 @@ Port registers and synchronizers stay at the mean, as every register does. The o
 intent and achieved latency at SS and FF. The review also found a read clock 33.4 ps off its intent after
 routing in N1 (SG6), so the grade attaches again, on the global routes, only the groups off by more than 15 ps, in
 up to four rounds.
+
+Compact derivative
+------------------
+
+The chip carries twelve of these ports, so every square micron of the block counts twelve times. The compact
+derivative is the same design on smaller outlines: the same RTL, testbench, constraints, clocks, modes, ports,
+port budgets and every target of this specification at the base grade, with floorplans of its own for both
+levels. Its levels are ``lodm_slice_compact`` and ``lodm_top_compact``, with die-area goals of at most 2,560 um2
+and 38,000 um2. It builds with ``make ... VARIANT=compact`` in ``build/compact`` from the settings in
+``flow/variants/compact.mk``; the base grade, the grade g1200 and ECO 1 are untouched by it.
+
+Outlines
+~~~~~~~~
+
+Both outlines are derived, as the base grade's are, from the released synthesized areas: 1,558.179 um2 of cells
+in the partition and 9,494.598 um2 of the top's own cells, every flop counted as a scan flop, with 4,902.9 um2 of
+register files (16 x 8.36 x 33.6 and 4 x 6.08 x 16.8 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Partition
+     - Top
+   * - starting utilization
+     - 68% of its core
+     - 60% of its own area (core less partitions and the channels between them)
+   * - core
+     - 142 rows (38.340 um) x 59.778 um, 2,291.9 um2
+     - own area (9,494.6 + 4,902.9) / 0.60 = 23,995.9 um2, plus the column of 12,263.7 um2: 181.008 x
+       200.340 um
+   * - die (four rows of margin on each side)
+     - 61.938 x 40.500 um, 2,508.5 um2
+     - 183.168 x 202.500 um, 37,091.5 um2
+   * - against the release
+     - 72.252 x 40.500 um, 2,926.2 um2: 14.3% less
+     - 197.586 x 217.620 um, 42,998.7 um2: 13.7% less
+   * - die-area goal
+     - 2,560 um2, which holds down to a start of about 66.6%
+     - 38,000 um2
+
+- Partition. The east edge carries 405 pins (``bw_*``, ``rd_*``, ``jc_*``, ``sts_*``, ``cfg_*``, ``clk_core``) on
+  M4 at two tracks (0.096 um), which need the released 40.5 um: a 37.26 um edge holds 372 with the corner
+  clearance. So the partition keeps its 142-row height and takes the area from its width. Its placement density
+  is 0.74, above the starting utilization, since global placement cannot pack cells denser than its density.
+- Top. The column of four 40.5 um partitions and three 12 um channels is 198 um high, taller than a 1 to 1.1 core
+  of the top's area allows with a margin of 1 um at each end (199.7 um). The core height therefore follows the
+  column and its margin on whole row pairs (371 pairs, 200.340 um), about 1 to 1.107, and the width takes the
+  rest of the area. The channels stay at 12 um.
+- Area left to logic. Of the top's own area, the register files, their halos, the keep-out and the soft-blocked
+  strips take no logic. The floorplan counts the rows' area outside all of them: 17,418 um2 in the released
+  floorplan (54.8% at the start) and 15,447 um2 in the compact one (61.6%), where the pin halos are trimmed from
+  3.0 to 2.0 um and the strips north and south of the column shrink with the margin. The routed logic density
+  there is the figure to watch.
+
+Floorplan
+~~~~~~~~~
+
+- Partitions in one column on the west edge, 4 um from the core's west side, slice 0 north, 12 um channels,
+  centred in height; the even-round banks beside their slices, pins east, as in the base grade.
+- Keep-out 25 x 25 um centred at 80% of the die width and 45% of its height: 134.034 to 159.034 um by 78.625 to
+  103.625 um, 23.1 um from the core's east side.
+- Odd-round banks north and south of the keep-out, set by the plan and not by a test of the width east of it
+  (which would take an east column too narrow for two macros, their halos and the port strip, and leave banks
+  over 30 um from a bump column). Two stacks in the keep-out's own columns, pins west, slices 0 and 1 north and
+  2 and 3 south; the banks of a stack stand 34.830 um apart (129 rows: 33.6 um of macro and two 0.5 um halos,
+  rounded up to whole rows), and the first bank of each stack takes the first row clear of the keep-out and its
+  halo. The read address fan-out and the read data convergence keep their stages; the odd banks are nearer the
+  read logic than in the release.
+- Context memories between the even banks and the keep-out, in port order from north, as in the base grade.
+- Pins: the slices' inputs beside their partitions on the west edge, fabric port p in the p-th quarter of the
+  east edge, scan on the south edge; APB, clocks and the core and APB resets on the north edge east of the column,
+  since the column leaves about 1 um above it.
+
+Monitor corridor
+~~~~~~~~~~~~~~~~
+
+The corridor that ECO 1 cleared in the released tops is part of this floorplan: 16 M6 tracks inside the keep-out's
+rows from its west side to the east edge, and 16 M7 tracks across the keep-out's full height, each held by a routing
+obstruction of the layer's width from the floorplan on. Each layer's tracks are the 16 routing tracks nearest the
+middle of the gap between two pairs of supply straps of the standard-cell grid nearest the keep-out's centre, so
+the straps stay clear of them: the M6 tracks 90.576 to 91.536 um between straps at 88.665 and 93.393 um, the M7
+tracks 149.072 to 150.032 um between straps at 144.768 and 154.280 um. The floorplan writes the corridor in the
+format that the corridor check reads, and the floorplan check refuses a floorplan without the 32 obstructions.
+The top's abstract is open over the keep-out below M6 and over the corridor on M6 and M7.
+
+Power grid and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base grade's, laid out again by the same scripts on the new core: M1 and M2 rails, M5 and M6
+straps every 5.4 um, M7 every 10.8 um, the M8 and M9 mesh, stacks over each register file and M7 straps over each
+partition. The load figures (2.0 and 0.6 mW a macro, the partitions at their own sign-off power) and the split of
+the IR limit (1.0% in a partition, 2.0% at the top) are the same. The bumps (16 um, 50 um pitch for each rail,
+the rails half a pitch apart) are centred on the new core: VDD columns at 16.6, 66.6, 116.6 and 166.6 um and VSS
+columns at 41.6, 91.6 and 141.6 um, so each bank lies within about 21 um of a bump column of each rail.
+
+The clock trees keep the base grade's structure and rules. The register files' write clocks are scheduled early
+by an intent derived again from the compact placement; the offset list is ``flow/variants/compact_offsets.txt``,
+and the offset table is written from the routed compact top.
+
+Closure order
+~~~~~~~~~~~~~
+
+Both levels are judged at global placement and global route first, at SS with scan flops, clock gates, OCV and
+uncertainty in: the overflow map, the worst paths by class and the routed logic density. The top steps back from
+60% only for a reason read from those reports, and stays within the die-area goal. The risks are congestion where
+the eight read-data buses converge on the crossbar at a logic density above the release's, hold at FF with shorter
+wires against the 8% and 10% hold-buffer shares, the fabric port strip on a shorter east edge, and IR over a mesh
+with fewer bumps.
