@@ -221,6 +221,7 @@ ci-layout:
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
 	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory ci-grades
+	$(MAKE) --no-print-directory ci-variants
 
 # The ECO's configuration of the grade: its lock and design checks and its early sign-off on the top's
 # synthesized netlist. The rest needs the routed top, which CI does not build.
@@ -249,9 +250,30 @@ ci-grade:
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
 	$(MAKE) --no-print-directory ci-eco
 
+# Each variant: its lock and design checks, the partition's floorplan, pin and scan check with its failing
+# cases, the top's floorplan with its failing cases, and the early sign-off of both levels on the partition's
+# global placement and the top's synthesized netlist. Its function is the base grade's, checked above.
+CI_VARIANTS := compact
+
+.PHONY: ci-variants ci-variant
+ci-variants:
+	@for variant in $(CI_VARIANTS) ; do \
+	  $(MAKE) --no-print-directory ci-variant VARIANT=$$variant || exit 1 ; \
+	done
+
+ci-variant:
+	test -n "$(VARIANT)"
+	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --only lock,design --out $(CI_OUT)/slice_design
+	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design --out $(CI_OUT)/top_design
+	$(MAKE) --no-print-directory ci-flow check-floorplan test-check-floorplan
+	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
+	$(MAKE) --no-print-directory place-slice synth-top test-floorplan-top
+	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
+
 # SIGN-OFF
 include flow/signoff.mk
 include flow/ir_check.mk
+include flow/corridor.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk

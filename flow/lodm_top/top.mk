@@ -144,8 +144,11 @@ pictures-top: $(TB)/place_units.png $(TB)/routed.png
 
 # FLOORPLAN CHECK CASES
 # Each case spoils the placed floorplan in memory; the check must refuse it with the fault named in the case.
+# A variant's floorplan has cases of its own beside them.
+FLOORPLAN_TOP_CASES = $(wildcard tests/cases/floorplan_top/*.tcl $(if $(FLOORPLAN_SUFFIX),tests/cases/floorplan_top$(FLOORPLAN_SUFFIX)/*.tcl))
+
 test-floorplan-top: $(TB)/floorplan.done
-	@for case in tests/cases/floorplan_top/*.tcl ; do \
+	@for case in $(FLOORPLAN_TOP_CASES) ; do \
 	  expected=$$(sed -n 's/^# expect: //p' $$case) ; \
 	  log=$(TB)/test_$$(basename $$case .tcl).log ; \
 	  if ODB=$(TOP_RESULTS)/2_2_floorplan_macro.odb CASE=$(CURDIR)/$$case \
