@@ -241,12 +241,15 @@ route-top: $(TB)/route.done
 # is written again from the final database by the layout tool.
 $(TB)/final.key: $(TB)/route.done FORCE
 	$(call content_key,$(TB)/route.key flow/lodm_top/final_setup.tcl flow/lodm_top/final_report.tcl \
-	  flow/lodm_top/write_final.tcl $(SLICE_GDS_SOURCE))
+	  flow/lodm_top/write_final.tcl $(SLICE_GDS_SOURCE),$(WRITE_FINAL_CORRIDOR))
+
+# A variant's corridor obstructions are left out of the sign-off DEF (write_final.tcl).
+WRITE_FINAL_CORRIDOR := $(if $(filter-out 0,$(TOP_CORRIDOR_TRACKS)),CORRIDOR_TRACKS=$(TOP_CORRIDOR_TRACKS))
 
 $(TB)/final.done: $(TB)/final.key
 	$(TOP_BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_BACK_FLOW) do-gds
-	ODB=$(TOP_RESULTS)/6_final.odb DEF=$(TB)/final.def $(PNR_CMD) flow/lodm_top/write_final.tcl \
+	ODB=$(TOP_RESULTS)/6_final.odb DEF=$(TB)/final.def $(WRITE_FINAL_CORRIDOR) $(PNR_CMD) flow/lodm_top/write_final.tcl \
 	  > $(TB)/write_final.log 2>&1 || { tail $(TB)/write_final.log ; exit 1 ; }
 	cp $(TOP_RESULTS)/6_1_merged.gds $(TB)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TB)/final.v
