@@ -269,3 +269,129 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - low
      - The corridor file and the notes give the straps' edges.
      - none needed
+
+Compact derivative
+------------------
+
+The plan of the compact derivative was reviewed the same way, D1 to D4 on the plan's text and C1 to C4 on the
+compact partition's first routed layout and on the compact top's floorplan and first global placement. Figures
+were read from those databases with the layout tool. Rows whose cover is a run not yet made say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The partition's east edge carries 405 pins on M4 at two tracks (0.096 um). A 37.26 um edge gives 372
+       positions with the corner clearance, so pin placement stops at the height that a square core would take.
+     - high
+     - The partition keeps its 142 rows (40.5 um edge) and takes the area from its width (61.938 um). The
+       198 um column then sets the top's core height.
+     - compact partition's first routed layout: 405 east pins from 0.780 to 39.660 um, 405 of 406 positions
+   * - D2
+     - The released bank placement, run on the compact core, takes the east column because 22.9 um passes its
+       22.2 um width test. Bank 5 then drops onto bank 7 (0.42 um apart against 1.0 um of halos), and the north
+       and south stacking pitch rounds down to 128 rows, so halos overlap by 0.04 um.
+     - medium
+     - The variant sets the odd banks north and south of the keep-out, with the stacking pitch rounded up to
+       whole rows.
+     - floorplan check on the compact floorplan (28 items, no overlap); sign-off IR of the compact top, to be
+       covered by its first routed run
+   * - D3
+     - Of the top's own area about 9,450 um2 takes no logic. At 62% own area the logic starts at 68% of what is
+       left and would route near 84%, against 65% in the release.
+     - medium
+     - The top starts at 60% of its own area, with pin halos trimmed to 2.0 um and the strips shrunk with the
+       margin, and the routed logic density is the figure to watch. The 38,000 um2 goal is kept.
+     - to be covered by the compact top's global placement and global route record (logic density, overflow
+       map, worst paths by class)
+   * - D4
+     - A placement density of 0.66 below the partition's 68% start stops global placement.
+     - low
+     - The compact partition's placement density is 0.74.
+     - compact partition's global placement (minimum feasible density 0.7117) and route (74.9% of the core)
+   * - C1
+     - The bumps centred on the compact core give VDD 16 bumps (columns at 16.6, 66.6, 116.6, 166.6 um, rows at
+       13.8, 63.8, 113.8, 163.8 um) and VSS 12 (columns at 41.6, 91.6, 141.6 um), against 20 and 16 in the
+       release, for the same load. The released top's sign-off drop was VDD 1.69% (10.6 mV) at 181 mW.
+       Scaled by the current a bump carries, the compact top's drop is about 2.1% VDD and 1.5% VSS, against
+       2.0%. This is an estimate, not a run. The plan's "within about 21 um of a bump column" holds only for a
+       bank's near edge: the odd banks' western macros span 20.0 to 28.4 um from the VDD column at 116.6 um.
+       In the style of the specification's mesh figure their column costs 6.34 mA x 1.2 ohm x 24.2 / (2 x
+       34.83) = 2.6 mV (0.42%), against 2.3 mV in the release.
+     - high
+     - Measure the static IR on the compact floorplan with the release's sign-off power before placement. If
+       VDD is above 2.0%, change the bump pattern or the grid (for example an offset that gives VDD the rows and
+       columns nearest the east-edge loads) and state the count per rail in the specification.
+     - to be covered by an IR analysis of the compact floorplan and by the sign-off IR check of the compact top
+   * - C2
+     - The top's placement density stays at 0.60 while the compact top's movable cells fill 62.7% of the core
+       that the placer counts. The placer raised the target itself (to 0.63, then 0.7257) and reports a minimum
+       feasible density of 0.7152, against 0.6333 in the release. The plan's start of 61.6% over the area left
+       to logic therefore understates the density at placement by about 10 points. The die-area goal leaves
+       908 um2, so the top can step back only to 57.8% of its own area (core at most 185.5 um wide), which
+       still leaves a placement density of about 67%.
+     - medium
+     - Set the compact top's placement density in the variant above the minimum feasible density, as D4 did
+       for the partition, and judge the logic density from the placer's free area. The closure order names
+       57.8% as the lowest start within the goal.
+     - compact top's first global placement; to be covered by its global route record
+   * - C3
+     - The floorplan check prints the area left to logic but holds it to no bound. The recorded floorplan log of
+       the compact top shows -505.7 um2 (-1881.4%) and still ends with "no overlap". Its wording differs from
+       the committed check's, so the log was not written by this commit. The committed check reads 15,378.3 um2
+       (61.9%) on the same database, not the specification's 15,447 um2 (61.6%), and 17,357.6 um2 (55.0%) on
+       the released floorplan, not 17,418 um2.
+     - medium
+     - The check fails when the area left to logic is not positive or when the cells take more of it than the
+       plan's start allows. The specification takes both figures from the check's output.
+     - floorplan check on the compact and released floorplans, to be covered by a case with a negative area
+   * - C4
+     - The corridor is set between straps modelled from the plan's pitch and offset, not read from the grid.
+       In the database the M6 straps beside the corridor end at 88.521 um and start at 93.249 um (not 88.665
+       and 93.393 um). On M7 the register-file stacks' straps reach into the keep-out's rows: 145.600 to
+       146.912 um by 4.6 um from each side, and 147.756 to 148.300 um and 150.456 to 151.000 um by 0.545 um.
+       The clear span on M7 beside the corridor is 2.156 um, not 9.5 um. Every obstruction is still clear of
+       every strap, by at least 1.697 um on M6 and 0.408 um on M7.
+     - low
+     - The floorplan check tests the 32 obstructions against the M6 and M7 supply shapes of the database after
+       the grid. The corridor file and the specification give the straps' edges read from the database.
+     - to be covered by the corridor check on the compact routed top
+
+Checked and found correct
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Outlines. The partition's die is 61.938 x 40.500 um (2,508.5 um2, goal 2,560 um2, which holds down to a 66.6%
+  start) and the top's 183.168 x 202.500 um (37,091.5 um2, goal 38,000 um2).
+- Pins of the partition, from its routed layout. The east edge holds 405 on M4 from 0.780 to 39.660 um at
+  0.096 um, the west edge 131 on M4 over the same span, and the south edge 9 on M5.
+- Pins of the top, from its first global placement. Each slice's 132 lie on M4 within its partition's span
+  (slice 0 from 159.852 to 199.500 um). Each fabric port's 137 lie on M4 at 0.096 um within its quarter, using at
+  most 47.2 of its 50.6 um. The 86 north pins lie on M5 from 69.036 to 181.164 um, east of the column, and the 35
+  scan pins on M5 from 8.556 to 176.844 um.
+- Keep-out at 134.034 to 159.034 um by 78.625 to 103.625 um, 23.05 um from the core's east side, with a hard
+  placement blockage, obstructions on M1 to M5 and 93 rows cut.
+- Column. The partitions stand at x = 5.088 um with channels of 11.964 um. The core keeps 1.080 um above slice 0
+  and 1.368 um below slice 3, where slice 3's nine south pins leave on M5.
+- Halos. The floorplan check passes on the compact floorplan with pin halos of 2.0 um (28 items, no overlap). The
+  odd-bank stacks leave 1.200 um (banks 1 and 3) and 1.248 um (banks 5 and 7) between macros against 1.0 um of
+  halos, and their halos clear the keep-out by 0.131 um (bank 3) and 0.221 um (bank 5). After the M5-track moves
+  (16 register files moved) the stack pitch is 34.800 and 34.848 um, not exactly the planned 34.830 um, with
+  every halo still clear.
+- Corridor extent. The 16 M6 obstructions run from 134.034 um to the east edge inside the keep-out's rows, and the
+  16 M7 obstructions span 78.625 to 103.625 um.
+- Hold. The compact partition routed with 486 hold cells, 40.3 um2, 2.36% of its cell area (release 377, 1.91%),
+  against 8%, and hold slack of +9.0 ps (``clk_core``) and +9.6 ps (``clk_sl``) at FF. In the released top 195 hold
+  cells (11.5 um2) sit on the 2,720 register-file inputs, at most 70 on one macro and two in a chain, well within a
+  2.0 um pin halo (67.2 um2 a bank macro). At the partition's ratio of 1.24 the compact top would use about 2.2%
+  of its cell area for hold against 10%, an estimate from the released top's 1.80%.
+
+Not worked through: the top's abstract over the keep-out and the corridor (not yet built), the write-clock offsets
+of the compact placement, the crossbar's congestion (no global route yet), and the grid's warnings on the compact
+floorplan (rails without vias up beside 8 register files, as beside 12 in the release, M2 to M5 vias removed at
+110.158 um beside bank 2, no M5 to M6 via at 145.872, 104.050 um, and no M7 VDD strap in the strip below slice 3).
