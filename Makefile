@@ -33,7 +33,7 @@ VARIANT_MK := flow/variants/$(VARIANT).mk
 include $(VARIANT_MK)
 else
 unexport SLICE_START_UTILIZATION SLICE_PLACE_DENSITY TOP_START_UTILIZATION TOP_CORE_SHAPE TOP_PIN_HALO \
-  TOP_ODD_BANKS TOP_NORTH_PINS TOP_CORRIDOR_TRACKS
+  TOP_ODD_BANKS TOP_NORTH_PINS TOP_CORRIDOR_TRACKS TOP_PLACE_DENSITY TOP_LOGIC_START_MAX
 endif
 # The path reports of both levels read the routed layouts of this build, or of another build folder named
 # here (a released one timed with this grade's constraints, say), which they only read. PATHS_TIMER can be
@@ -267,7 +267,7 @@ ci-variant:
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design --out $(CI_OUT)/top_design
 	$(MAKE) --no-print-directory ci-flow check-floorplan test-check-floorplan
 	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --early $(SB)/lodm_slice_gp.def --out $(CI_OUT)/slice_early
-	$(MAKE) --no-print-directory place-slice synth-top test-floorplan-top
+	$(MAKE) --no-print-directory place-slice synth-top test-floorplan-top test-corridor-straps
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --early $(TB)/synth/netlist.v --out $(CI_OUT)/top_early
 
 # SIGN-OFF

@@ -782,10 +782,13 @@ register files (16 x 8.36 x 33.6 and 4 x 6.08 x 16.8 um).
   column and its margin on whole row pairs (371 pairs, 200.340 um), about 1 to 1.107, and the width takes the
   rest of the area. The channels stay at 12 um.
 - Area left to logic. Of the top's own area, the register files, their halos, the keep-out and the soft-blocked
-  strips take no logic. The floorplan counts the rows' area outside all of them: 17,418 um2 in the released
-  floorplan (54.8% at the start) and 15,447 um2 in the compact one (61.6%), where the pin halos are trimmed from
-  3.0 to 2.0 um and the strips north and south of the column shrink with the margin. The routed logic density
-  there is the figure to watch.
+  strips take no logic. The floorplan check counts the rows' area outside all of them and refuses a floorplan
+  where none is left, or where the compact top's cells take more than 64% of it. The pin halos are trimmed from
+  3.0 to 2.0 um, and the strips north and south of the column shrink with the margin; the figures of each
+  floorplan stand in the compact baseline record. The routed logic density there is the figure to watch.
+- Placement density. Global placement packs the top's movable cells to 62.7% of the core that it counts, and
+  its minimum feasible density on the compact floorplan is 0.715 (design review, C2), so the compact top places at
+  a density of 0.73, as the partition places at 0.74 above its 68%.
 
 Floorplan
 ~~~~~~~~~
@@ -812,10 +815,14 @@ Monitor corridor
 The corridor that ECO 1 cleared in the released tops is part of this floorplan: 16 M6 tracks inside the keep-out's
 rows from its west side to the east edge, and 16 M7 tracks across the keep-out's full height, each held by a routing
 obstruction of the layer's width from the floorplan on. Each layer's tracks are the 16 routing tracks nearest the
-middle of the gap between two pairs of supply straps of the standard-cell grid nearest the keep-out's centre, so
-the straps stay clear of them: the M6 tracks 90.576 to 91.536 um between straps at 88.665 and 93.393 um, the M7
-tracks 149.072 to 150.032 um between straps at 144.768 and 154.280 um. The floorplan writes the corridor in the
-format that the corridor check reads, and the floorplan check refuses a floorplan without the 32 obstructions.
+middle of the gap between two pairs of supply straps of the standard-cell grid nearest the keep-out's centre, as
+the plan's strap pitch and offset place them. Once the grid stands, a check reads every M6 and M7 supply shape of
+the database, the macro stacks' among them, and refuses the floorplan if one comes within the layer's spacing of
+a track. The floorplan writes the corridor in the format that the corridor check reads, and the floorplan check
+refuses a floorplan without the 32 obstructions. In the first compact floorplan the M6 tracks run at 90.576 to
+91.536 um between supply edges at 88.521 and 93.249 um, and the M7 tracks at 149.072 to 150.032 um between the
+edges of two register-file stacks' straps at 148.300 and 150.456 um, which reach 0.545 um into the keep-out's
+rows (design review, C4).
 The top's abstract is open over the keep-out below M6 and over the corridor on M6 and M7.
 
 Power grid and clocks

@@ -51,7 +51,8 @@ export TOP_SCAN_CHAINS = 12:clk_core 13:clk_core 14:clk_core 15:clk_core 16:clk_
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# A variant's outline may name a density of its own (above its minimum feasible density).
+export PLACE_DENSITY = $(or $(TOP_PLACE_DENSITY),0.60)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place.tcl

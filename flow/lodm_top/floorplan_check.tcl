@@ -196,8 +196,18 @@ foreach row [$block getRows] {
   }
   set logic_area [expr {$logic_area + ($rx1 - $rx0 - $covered) * ($ry1 - $ry0)}]
 }
-puts [format "floorplan: area left to logic %.1f um2, standard cells %.1f um2, %.1f%%" \
-  $logic_area $cell_area [expr {100 * $cell_area / $logic_area}]]
+if {$logic_area <= 0} {
+  fault [format "the area left to logic is %.1f um2" $logic_area]
+} else {
+  set logic_start [expr {100 * $cell_area / $logic_area}]
+  puts [format "floorplan: area left to logic %.1f um2, standard cells %.1f um2, %.1f%%" \
+    $logic_area $cell_area $logic_start]
+  # A plan that names a bound on that start (TOP_LOGIC_START_MAX, in percent) is held to it.
+  if {[info exists ::env(TOP_LOGIC_START_MAX)] && $logic_start > $::env(TOP_LOGIC_START_MAX)} {
+    fault [format "standard cells take %.1f%% of the area left to logic, more than the plan's %s%%" \
+      $logic_start $::env(TOP_LOGIC_START_MAX)]
+  }
+}
 
 if {[llength $::faults] > 0} {
   puts "floorplan: [llength $::faults] faults, the floorplan is refused"

@@ -95,7 +95,7 @@ append text [format "export CORE_AREA = %.3f %.3f %.3f %.3f\n" $core_margin $cor
 append text [format "export TOP_UTILIZATION = %.0f\n" [expr {100 * $utilization}]]
 append text [format "export TOP_PARTITION_CHANNEL = %.1f\n" $channel]
 # A variant's floorplan settings, so that the floorplan's key follows them.
-foreach name {TOP_PIN_HALO TOP_ODD_BANKS TOP_NORTH_PINS TOP_CORRIDOR_TRACKS} {
+foreach name {TOP_PLACE_DENSITY TOP_LOGIC_START_MAX TOP_PIN_HALO TOP_ODD_BANKS TOP_NORTH_PINS TOP_CORRIDOR_TRACKS} {
   if {[info exists ::env($name)]} {
     append text "export $name = $::env($name)\n"
   }

@@ -88,9 +88,20 @@ $(TB)/floorplan.done: $(TB)/floorplan.key
 	cp $(TB)/synth/netlist.v $(TOP_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(TOP_SDC))' > $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
+	$(if $(filter-out 0,$(TOP_CORRIDOR_TRACKS)),$(CORRIDOR_STRAPS) > $(TB)/corridor_straps.log 2>&1 \
+	  || { tail $(TB)/corridor_straps.log ; exit 1 ; } ; grep '^corridor:' $(TB)/corridor_straps.log)
 	cp $< $@
 
 floorplan-top: $(TB)/floorplan.done
+
+# A floorplan with a designed corridor: its tracks against the supply shapes of the grid.
+CORRIDOR_STRAPS = ODB=$(TOP_RESULTS)/2_floorplan.odb CORRIDOR=$(TB)/corridor.txt $(PNR_CMD) flow/lodm_top/corridor_straps.tcl
+
+# Its failing case: a corridor file with the tracks on the straps, read against the same floorplan.
+.PHONY: test-corridor-straps
+test-corridor-straps: $(TB)/floorplan.done
+	$(call expect_failures,tests/cases/corridor_straps,corridor,ODB=$(TOP_RESULTS)/2_floorplan.odb \
+	  CORRIDOR=$$case $(PNR_CMD) flow/lodm_top/corridor_straps.tcl)
 
 # PLACEMENT
 $(TB)/global_place.key: $(TB)/floorplan.done FORCE

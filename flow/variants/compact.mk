@@ -22,6 +22,11 @@ export SLICE_PLACE_DENSITY := 0.74
 # 60% of the top's own area at the start. The 198 um partition column is taller than a 1 to 1.1 core of that
 # area, so the core height follows the column and its margin and the width takes the rest of the area.
 export TOP_START_UTILIZATION := 0.60
+# Placement density above the minimum that the placer finds feasible on this floorplan (0.715 at the first
+# global placement, design review C2), as for the partition.
+export TOP_PLACE_DENSITY := 0.73
+# The floorplan check refuses a start above this share of the area left to logic (plan: about 62%).
+export TOP_LOGIC_START_MAX := 64
 export TOP_CORE_SHAPE := column
 # Pin halos of 2.0 um in place of 3.0 (the strips and halos that take no logic are trimmed).
 export TOP_PIN_HALO := 2.0
