@@ -798,13 +798,17 @@ Floorplan
 - Keep-out 25 x 25 um centred at 80% of the die width and 45% of its height: 134.034 to 159.034 um by 78.625 to
   103.625 um, 23.1 um from the core's east side.
 - Odd-round banks north and south of the keep-out, set by the plan and not by a test of the width east of it
-  (which would take an east column too narrow for two macros, their halos and the port strip, and leave banks
-  over 30 um from a bump column). Two stacks in the keep-out's own columns, pins west, slices 0 and 1 north and
-  2 and 3 south; the banks of a stack stand 34.830 um apart (129 rows: 33.6 um of macro and two 0.5 um halos,
-  rounded up to whole rows), and the first bank of each stack takes the first row clear of the keep-out and its
-  halo. The read address fan-out and the read data convergence keep their stages; the odd banks are nearer the
-  read logic than in the release.
-- Context memories between the even banks and the keep-out, in port order from north, as in the base grade.
+  (which would take an east column too narrow for two macros, their halos and the port strip). Each pair stands
+  side by side in one row of macros, pins west, on the first row clear of the keep-out and its halo: north of it
+  the bank of slice 1 in the keep-out's own columns and the bank of slice 0 to its west, south of it slice 2's
+  and then slice 3's. The western bank keeps four sites between its last halo and the nearer bank's pin halo.
+  The first plan stacked each pair in the keep-out's columns at a pitch of whole rows rounded up (129 rows);
+  with the keep-out between them the stacks made a wall from 9 to 173 um of the core's height between the read
+  logic and the east edge, and the first global route overflowed by 1,705 tracks where the output buffers'
+  nets crossed it, against 135 with the rows (compact baseline record). The read address fan-out and the read
+  data convergence keep their stages.
+- Context memories in the middle of the band between the even banks and the odd rows' pin halos, in port order
+  from north.
 - Pins: the slices' inputs beside their partitions on the west edge, fabric port p in the p-th quarter of the
   east edge, scan on the south edge; APB, clocks and the core and APB resets on the north edge east of the column,
   since the column leaves about 1 um above it.
@@ -833,7 +837,8 @@ straps every 5.4 um, M7 every 10.8 um, the M8 and M9 mesh, stacks over each regi
 partition. The load figures (2.0 and 0.6 mW a macro, the partitions at their own sign-off power) and the split of
 the IR limit (1.0% in a partition, 2.0% at the top) are the same. The bumps (16 um, 50 um pitch for each rail,
 the rails half a pitch apart) are centred on the new core: VDD columns at 16.6, 66.6, 116.6 and 166.6 um and VSS
-columns at 41.6, 91.6 and 141.6 um, so each bank lies within about 21 um of a bump column of each rail.
+columns at 41.6, 91.6 and 141.6 um, 16 VDD and 12 VSS bumps against 20 and 16 on the released die. A VDD column
+(66.6 or 116.6 um) and a VSS column (91.6 or 141.6 um) cross or pass within 3 um of every bank column and row.
 
 The clock trees keep the base grade's structure and rules. The register files' write clocks are scheduled early
 by an intent derived again from the compact placement; the offset list is ``flow/variants/compact_offsets.txt``,

@@ -173,11 +173,16 @@ puts "floorplan: [llength $channel_boxes] channel blockages"
 set odd_x [snap_site $keepout_x1]
 set odd_east [expr {$odd_x + 2 * $bank_width + $::plan::pin_halo + $::plan::halo}]
 set odd_column [expr {$odd_east + $::plan::port_strip <= $core_x1}]
+set odd_rows 0
 if {[info exists ::env(TOP_ODD_BANKS)]} {
   switch $::env(TOP_ODD_BANKS) {
     east { set odd_column 1 }
     north_south { set odd_column 0 }
-    default { error "floorplan: TOP_ODD_BANKS is $::env(TOP_ODD_BANKS), not east or north_south" }
+    north_south_rows {
+      set odd_column 0
+      set odd_rows 1
+    }
+    default { error "floorplan: TOP_ODD_BANKS is $::env(TOP_ODD_BANKS), not east, north_south or north_south_rows" }
   }
   puts "floorplan: odd banks $::env(TOP_ODD_BANKS) of the keep-out by the plan"
 }
@@ -200,6 +205,29 @@ if {$odd_column} {
       set x [snap_site [expr {$x + $bank_pitch}]]
     }
   }
+} elseif {$odd_rows} {
+  # Two odd banks north and two south of the keep-out, each pair side by side in one row of macros: the bank
+  # of slice 1 (north) or 2 (south) in the keep-out's own columns beside it, the bank of slice 0 or 3 to its
+  # west, its last halo a few sites clear of the nearer bank's pin halo. Stacked in the keep-out's columns the
+  # four banks made a wall 164 um high between the read logic and the east edge, and global routing overflowed
+  # where the output buffers' nets crossed it (compact baseline record); in rows they leave the core's north
+  # and south bands free for wires to the east.
+  puts [format "floorplan: odd banks in rows north and south of the keep-out (%.2f um east of it)" \
+    [expr {$core_x1 - $keepout_x1}]]
+  set near_x [snap_site [expr {($keepout_x0 + $keepout_x1) / 2 - $bank_pitch + $::plan::pin_halo / 2}]]
+  set far_x [expr {floor(($near_x - 2 * $bank_pitch - 4 * $::plan::site_width) / $::plan::site_width + 1e-6) * \
+    $::plan::site_width}]
+  set north [snap_row_up [expr {$keepout_y1 + $::plan::halo}]]
+  set south [snap_row_down [expr {$keepout_y0 - $::plan::halo - $bank_height}]]
+  set places [list [list $far_x $north] [list $near_x $north] [list $near_x $south] [list $far_x $south]]
+  foreach slice {0 1 2 3} place $places {
+    lassign $place x y
+    foreach inst [bank_macros $macros [expr {2 * $slice + 1}]] {
+      place_fixed $inst $x $y R0
+      set x [snap_site [expr {$x + $bank_pitch}]]
+    }
+  }
+  set odd_west [expr {$far_x - $::plan::pin_halo}]
 } else {
   # Two odd banks north and two south of the keep-out, in its own column, slices 0 and 1 to the north. The
   # banks of a stack stand a pitch of whole rows apart, rounded up, so that their halos never overlap; the
@@ -227,7 +255,9 @@ if {$odd_column} {
 # north to south like the fabric ports, pins facing west.
 set contexts [instances_by_number $block fakeregfile_32x46 {u_engine(\d+)}]
 lassign [instance_size [lindex $contexts 1]] context_width context_height
-set context_x [snap_site [expr {($even_east + $keepout_x0) / 2 - $context_width / 2}]]
+# With the odd banks in rows west of the keep-out's columns, the band ends at their pin halos.
+set band_east [expr {$odd_rows ? $odd_west : $keepout_x0}]
+set context_x [snap_site [expr {($even_east + $band_east) / 2 - $context_width / 2}]]
 set quarter [expr {($core_y1 - $core_y0) / 4}]
 foreach {number inst} $contexts {
   set y [snap_row [expr {$core_y1 - ($number + 0.5) * $quarter - $context_height / 2}]]

@@ -95,4 +95,5 @@ def main():
     print(f"picture: {count} components in {len(UNITS)} units")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -145,6 +145,11 @@ $(TB)/place_units.png: $(TB)/place.done flow/lodm_top/picture_units.py
 	PICTURE_LEFS='$(strip $(PICTURE_LEF_FILES))' PICTURE_DEF=$(TB)/lodm_top_placed.def PICTURE=$@ \
 	  $(PYTHON_EXE) flow/lodm_top/picture_units.py
 
+# The global route's overflow map over the placed register files and partitions.
+$(TB)/congestion.png: $(TB)/grt.done flow/lodm_top/picture_congestion.py flow/lodm_top/picture_units.py
+	PICTURE_LEFS='$(strip $(PICTURE_LEF_FILES))' PICTURE_DEF=$(TB)/lodm_top_placed.def \
+	  CONGESTION=$(TOP_REPORTS)/congestion.rpt PICTURE=$@ $(PYTHON_EXE) flow/lodm_top/picture_congestion.py
+
 $(TB)/routed.png: $(TB)/final.done flow/lodm_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(strip $(PICTURE_LEF_FILES))' \
 	  PICTURE_DEF=$(TB)/final.def PICTURE=$@ PICTURE_WIDTH=600 \

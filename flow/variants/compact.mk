@@ -30,8 +30,10 @@ export TOP_LOGIC_START_MAX := 64
 export TOP_CORE_SHAPE := column
 # Pin halos of 2.0 um in place of 3.0 (the strips and halos that take no logic are trimmed).
 export TOP_PIN_HALO := 2.0
-# Odd-round banks north and south of the keep-out by the plan, stacked at whole rows rounded up.
-export TOP_ODD_BANKS := north_south
+# Odd-round banks north and south of the keep-out by the plan, not by a width test: each pair side by side in
+# one row of macros, on the first row clear of the keep-out (a stack in the keep-out's columns walled off the
+# east edge; compact baseline record).
+export TOP_ODD_BANKS := north_south_rows
 # With the column nearly as tall as the core, the north edge's pins stand east of the column.
 export TOP_NORTH_PINS := east_of_column
 # The monitor's corridor, designed in: 16 M6 and 16 M7 tracks held by routing blockages from the floorplan.
