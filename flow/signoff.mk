@@ -162,8 +162,11 @@ own-slvt_share_lodm_top:
 # layout. The final layout's figure is reported beside it.
 OWN_SLICE_PLACED = LEVEL=lodm_slice ODB=$(SLICE_RESULTS)/3_place.odb
 OWN_TOP_PLACED = LEVEL=lodm_top ODB=$(TOP_RESULTS)/3_place.odb
-OWN_SLICE_WINDOW = TARGET_PCT=58 BELOW_PCT=3 ABOVE_PCT=8 REPORT_DIR=$(REPORTS)
-OWN_TOP_WINDOW = TARGET_PCT=52 BELOW_PCT=3 ABOVE_PCT=8 REPORT_DIR=$(REPORTS)
+# A variant sets its own start values.
+OWN_SLICE_START_PCT ?= 58
+OWN_TOP_START_PCT ?= 52
+OWN_SLICE_WINDOW = TARGET_PCT=$(OWN_SLICE_START_PCT) BELOW_PCT=3 ABOVE_PCT=8 REPORT_DIR=$(REPORTS)
+OWN_TOP_WINDOW = TARGET_PCT=$(OWN_TOP_START_PCT) BELOW_PCT=3 ABOVE_PCT=8 REPORT_DIR=$(REPORTS)
 
 # $(1) placed layout, $(2) final layout, $(3) window
 define own_utilization

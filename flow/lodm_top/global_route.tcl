@@ -112,6 +112,15 @@ repair_timing_helper -setup
 set hold_cells [get_lib_cells {*/HB*_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing_helper -hold
+# A variant may give the slice inputs more hold margin here (TOP_SLICE_INPUT_HOLD_MARGIN_PS): on the compact
+# top a slice input kept 17.9 ps of hold at FF on global routes and missed by 4.2 ps once routed (compact
+# closure record), so its estimate is not trusted to the flow's 10 ps. The slice clocks' hold uncertainty is
+# raised by that much for one more repair; at the top they time only paths to and from the partitions'
+# slice-clock pins. The constraints are read again below.
+if {[info exists ::env(TOP_SLICE_INPUT_HOLD_MARGIN_PS)]} {
+  set_clock_uncertainty -hold [expr {8 + $::env(TOP_SLICE_INPUT_HOLD_MARGIN_PS)}] [get_clocks clk_sl*]
+  repair_timing_helper -hold
+}
 read_sdc $::env(TOP_SHIFT_SDC)
 estimate_parasitics -global_routing
 repair_timing_helper -hold

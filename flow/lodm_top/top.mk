@@ -230,7 +230,7 @@ cts-top: $(TB)/cts.done
 
 # GLOBAL ROUTE
 $(TB)/grt.key: $(TB)/cts.done FORCE
-	$(call content_key,$(TB)/cts.key flow/lodm_top/global_route.tcl tools/top_route_setup.tcl)
+	$(call content_key,$(TB)/cts.key flow/lodm_top/global_route.tcl tools/top_route_setup.tcl,$(TOP_SLICE_INPUT_HOLD_MARGIN_PS))
 
 $(TB)/grt.done: $(TB)/grt.key
 	$(TOP_BACK_FLOW) do-5_1_grt

@@ -38,7 +38,13 @@ export TOP_ODD_BANKS := north_south_rows
 export TOP_NORTH_PINS := east_of_column
 # The monitor's corridor, designed in: 16 M6 and 16 M7 tracks held by routing blockages from the floorplan.
 export TOP_CORRIDOR_TRACKS := 16
+# The slice inputs' hold is repaired on global routes with 15 ps more margin than the flow's 10 ps, since one
+# of them lost 22 ps from global to detailed routing (compact closure record).
+export TOP_SLICE_INPUT_HOLD_MARGIN_PS := 15
 FLOORPLAN_SUFFIX := _compact
+# The own utilization check's start values (its window is the floorplan check's, -3 to +8 points).
+OWN_SLICE_START_PCT := 68
+OWN_TOP_START_PCT := 60
 
 # No ECO: the corridor that ECO 1 cleared on the released tops is part of this floorplan, and the hand-off
 # views come from the variant's own routed top with the corridor file that its floorplan writes.
