@@ -4,7 +4,7 @@
 # register files count with 2.0 and 0.6 mW, each partition with its own run's power, and every other
 # instance with its power at the workload from the top's sign-off power run. The drop is judged at the SS
 # supply of that run.
-IR_SOURCES ?= signoff/lodm_top.common.toml
+IR_SOURCES ?= signoff/lodm_top.sources.toml
 IR_MACRO_MW ?= fakeregfile_128x64 2.0 fakeregfile_32x46 0.6
 OWN_IR_CHECK = $(OWN_TOP_LAYOUT) VOLTS=0.63 LIMIT_PCT=2 PARTITION_LIMIT_PCT=3 MACRO_MW='$(IR_MACRO_MW)' \
   PARTITION_REPORT=$(SLICE_SIGNOFF)/report.json INSTANCE_POWER=$(TOP_SIGNOFF)/power/instances.tsv \

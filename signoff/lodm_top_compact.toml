@@ -1,4 +1,4 @@
-include = ["signoff/lodm_top_compact.limits.toml", "signoff/lodm_top.common.toml"]
+include = ["signoff/lodm_top_compact.limits.toml", "signoff/lodm_top.common.toml", "signoff/lodm_top_compact.sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 # ECO 1: THE MONITOR'S CORRIDOR, ON THE RELEASED TOP OF THE BASE GRADE
 # The same locked limits and shared settings as the released top; the layout is the ECO's (make eco-top),
 # judged against the released final layout, which the same build rebuilds.
-include = ["signoff/lodm_top.limits.toml", "signoff/lodm_top.common.toml"]
+include = ["signoff/lodm_top.limits.toml", "signoff/lodm_top.common.toml", "signoff/lodm_top.sources.toml"]
 design = "design.json"
 patience = 3
 

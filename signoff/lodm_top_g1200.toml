@@ -1,4 +1,4 @@
-include = ["signoff/lodm_top_g1200.limits.toml", "signoff/lodm_top.common.toml"]
+include = ["signoff/lodm_top_g1200.limits.toml", "signoff/lodm_top.common.toml", "signoff/lodm_top.sources.toml"]
 design = "design_g1200.json"
 patience = 3
 

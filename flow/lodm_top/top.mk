@@ -277,10 +277,16 @@ $(TB)/final.done: $(TB)/final.key
 final-top: $(TB)/final.done
 
 # BUMPS
+# A variant whose sign-off configuration carries feed points written by this script (BUMPS_CHECK_SOURCES)
+# fails here when they differ from the layout's. The base grade's committed points lie 9 nm further along the
+# same straps than those that this script writes from the released layout (2.080 against 2.071 um for the
+# first); its record stands on the committed points, so it is not compared.
 $(TB)/power_sources.toml: $(TB)/final.done flow/lodm_top/bumps.tcl
 	ODB=$(TOP_RESULTS)/6_final.odb SOURCES=$@ $(PNR_CMD) flow/lodm_top/bumps.tcl > $(TB)/bumps.log 2>&1 \
 	  || { tail $(TB)/bumps.log ; exit 1 ; }
 	@grep bumps: $(TB)/bumps.log
+	$(if $(BUMPS_CHECK_SOURCES),@grep '^sources\.' $(IR_SOURCES) | cmp -s - $@ \
+	  || { echo "bumps: the feed points differ from those in $(IR_SOURCES)" ; rm -f $@ ; exit 1 ; })
 
 bumps-top: $(TB)/power_sources.toml
 

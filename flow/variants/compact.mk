@@ -50,3 +50,5 @@ OWN_TOP_START_PCT := 60
 # views come from the variant's own routed top with the corridor file that its floorplan writes.
 ECO :=
 HANDOFF_TOP_LAYOUT := designed
+IR_SOURCES := signoff/lodm_top_compact.sources.toml
+BUMPS_CHECK_SOURCES := 1
