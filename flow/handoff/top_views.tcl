@@ -28,6 +28,14 @@ if {[info exists ::env(VIEW_LEF)]} {
     set corridor [corridor_read $::env(CORRIDOR)]
     set open [corridor_open $block $corridor]
   }
+  # A floorplan that designed the corridor in holds its tracks with M6 and M7 routing obstructions, which kept
+  # the block's router off them; they are left out here as in the sign-off DEF, since the tracks are the chip's.
+  foreach obstruction [$block getObstructions] {
+    set obstruction_layer [[$obstruction getBBox] getTechLayer]
+    if {$obstruction_layer ne "NULL" && [$obstruction_layer getName] in {M6 M7}} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
 
   set pin_layers {}
   foreach bterm [$block getBTerms] {
