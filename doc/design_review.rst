@@ -298,18 +298,19 @@ were read from those databases with the layout tool. Rows whose cover is a run n
        22.2 um width test. Bank 5 then drops onto bank 7 (0.42 um apart against 1.0 um of halos), and the north
        and south stacking pitch rounds down to 128 rows, so halos overlap by 0.04 um.
      - medium
-     - The variant sets the odd banks north and south of the keep-out, with the stacking pitch rounded up to
-       whole rows.
-     - floorplan check on the compact floorplan (28 items, no overlap); sign-off IR of the compact top, to be
-       covered by its first routed run
+     - The variant sets the odd banks north and south of the keep-out by the plan. The stacking pitch was
+       rounded up to whole rows (Q1); after the first global route the pairs stand in rows instead (C5), each
+       row's western bank four sites clear of its neighbour's pin halo.
+     - floorplan check on the compact floorplan (28 items, no overlap); case ``odd_row_crowded`` (a row
+       crowded by 0.5 um, refused); sign-off IR of the compact top (Q3)
    * - D3
      - Of the top's own area about 9,450 um2 takes no logic. At 62% own area the logic starts at 68% of what is
        left and would route near 84%, against 65% in the release.
      - medium
      - The top starts at 60% of its own area, with pin halos trimmed to 2.0 um and the strips shrunk with the
        margin, and the routed logic density is the figure to watch. The 38,000 um2 goal is kept.
-     - to be covered by the compact top's global placement and global route record (logic density, overflow
-       map, worst paths by class)
+     - compact baseline record: Q1 and Q2 (area left to logic 15,382.9 um2, 72.1% placed and 73.7% routed,
+       overflow map, stages at placement)
    * - D4
      - A placement density of 0.66 below the partition's 68% start stops global placement.
      - low
@@ -328,7 +329,8 @@ were read from those databases with the layout tool. Rows whose cover is a run n
      - Measure the static IR on the compact floorplan with the release's sign-off power before placement. If
        VDD is above 2.0%, change the bump pattern or the grid (for example an offset that gives VDD the rows and
        columns nearest the east-edge loads) and state the count per rail in the specification.
-     - to be covered by an IR analysis of the compact floorplan and by the sign-off IR check of the compact top
+     - sign-off IR of the compact top and the own check at the specification's macro power (Q3; README,
+       Compact derivative). No IR analysis was run on the floorplan before placement.
    * - C2
      - The top's placement density stays at 0.60 while the compact top's movable cells fill 62.7% of the core
        that the placer counts. The placer raised the target itself (to 0.63, then 0.7257) and reports a minimum
@@ -340,7 +342,8 @@ were read from those databases with the layout tool. Rows whose cover is a run n
      - Set the compact top's placement density in the variant above the minimum feasible density, as D4 did
        for the partition, and judge the logic density from the placer's free area. The closure order names
        57.8% as the lowest start within the goal.
-     - compact top's first global placement; to be covered by its global route record
+     - the compact top places at a density of 0.73 (``flow/variants/compact.mk``); Q1 and Q2 placed without
+       the placer raising it; routed logic density in the compact baseline record
    * - C3
      - The floorplan check prints the area left to logic but holds it to no bound. The recorded floorplan log of
        the compact top shows -505.7 um2 (-1881.4%) and still ends with "no overlap". Its wording differs from
@@ -350,7 +353,8 @@ were read from those databases with the layout tool. Rows whose cover is a run n
      - medium
      - The check fails when the area left to logic is not positive or when the cells take more of it than the
        plan's start allows. The specification takes both figures from the check's output.
-     - floorplan check on the compact and released floorplans, to be covered by a case with a negative area
+     - floorplan check: cases ``no_area_left`` (no area left, refused) and ``logic_start_over_plan`` (a
+       start over the compact plan's 64%, refused)
    * - C4
      - The corridor is set between straps modelled from the plan's pitch and offset, not read from the grid.
        In the database the M6 straps beside the corridor end at 88.521 um and start at 93.249 um (not 88.665
@@ -361,7 +365,19 @@ were read from those databases with the layout tool. Rows whose cover is a run n
      - low
      - The floorplan check tests the 32 obstructions against the M6 and M7 supply shapes of the database after
        the grid. The corridor file and the specification give the straps' edges read from the database.
-     - to be covered by the corridor check on the compact routed top
+     - the corridor's tracks against every M6 and M7 supply shape of the floorplan's grid
+       (``flow/lodm_top/corridor_straps.tcl``, run with every compact floorplan; case ``m6_on_strap``
+       refused); the corridor check on the compact routed top (Q3)
+   * - C5
+     - Found at the first global route of the compact top (Q1), after the review: with the keep-out between
+       them, the two odd-bank stacks made one wall from 9 to 173 um of the core's height, 22 um wide, between
+       the read logic and the east edge. Over the register files only M6 runs horizontally, between their
+       supply straps, so the output buffers' nets to the fabric ports overflowed there: 1,705 tracks, 1,291 of
+       them on M6, against 234 in the release.
+     - high
+     - Each pair of odd banks stands side by side in one row on the first row clear of the keep-out, north
+       and south of it, which leaves the core's south 43 um and north 63 um free across.
+     - compact baseline record, Q2: overflow 135 tracks; routed with 0 DRC markers
 
 Checked and found correct
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,6 +406,9 @@ Checked and found correct
   cells (11.5 um2) sit on the 2,720 register-file inputs, at most 70 on one macro and two in a chain, well within a
   2.0 um pin halo (67.2 um2 a bank macro). At the partition's ratio of 1.24 the compact top would use about 2.2%
   of its cell area for hold against 10%, an estimate from the released top's 1.80%.
+
+The halo and stack figures above are those of the stacked floorplan (Q1); the rows that replaced the stacks (C5)
+are held by the same floorplan check.
 
 Not worked through: the top's abstract over the keep-out and the corridor (not yet built), the write-clock offsets
 of the compact placement, the crossbar's congestion (no global route yet), and the grid's warnings on the compact
