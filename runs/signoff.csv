@@ -16,6 +16,23 @@ lodm_slice,setup_slack_ns,0.114987
 lodm_slice,synth_cells,6817
 lodm_slice,timed_endpoints,13522
 lodm_slice,wire_length_um,47757.3
+lodm_slice_compact,bench_cycles,33830
+lodm_slice_compact,bench_measure_from_ns,27583
+lodm_slice_compact,bench_measure_to_ns,29605
+lodm_slice_compact,bench_out_gbps,446.3
+lodm_slice_compact,cell_area_um2,1705.67
+lodm_slice_compact,core_area_um2,2291.89
+lodm_slice_compact,die_area_um2,2508.49
+lodm_slice_compact,excepted_endpoints,1692
+lodm_slice_compact,exceptions,14
+lodm_slice_compact,hold_slack_ns,0.008616
+lodm_slice_compact,max_delays_ns,0.8889
+lodm_slice_compact,period_ns,0.8889
+lodm_slice_compact,power_mw,2.16043
+lodm_slice_compact,setup_slack_ns,0.122235
+lodm_slice_compact,synth_cells,6817
+lodm_slice_compact,timed_endpoints,13522
+lodm_slice_compact,wire_length_um,45874.6
 lodm_slice_g1200,bench_cycles,36091
 lodm_slice_g1200,bench_measure_from_ns,27578
 lodm_slice_g1200,bench_measure_to_ns,29605
@@ -50,6 +67,23 @@ lodm_top,setup_slack_ns,0.042285
 lodm_top,synth_cells,50060
 lodm_top,timed_endpoints,71232
 lodm_top,wire_length_um,749470
+lodm_top_compact,bench_cycles,33830
+lodm_top_compact,bench_measure_from_ns,27583
+lodm_top_compact,bench_measure_to_ns,29605
+lodm_top_compact,bench_out_gbps,446.3
+lodm_top_compact,cell_area_um2,11355.3
+lodm_top_compact,core_area_um2,36263.1
+lodm_top_compact,die_area_um2,37091.5
+lodm_top_compact,excepted_endpoints,372
+lodm_top_compact,exceptions,16
+lodm_top_compact,hold_slack_ns,0.008728
+lodm_top_compact,max_delays_ns,0.8889
+lodm_top_compact,period_ns,0.8889
+lodm_top_compact,power_mw,180.545
+lodm_top_compact,setup_slack_ns,0.038142
+lodm_top_compact,synth_cells,49356
+lodm_top_compact,timed_endpoints,71232
+lodm_top_compact,wire_length_um,714776
 lodm_top_eco1,bench_cycles,33830
 lodm_top_eco1,bench_measure_from_ns,27583
 lodm_top_eco1,bench_measure_to_ns,29605
