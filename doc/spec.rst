@@ -840,9 +840,14 @@ the rails half a pitch apart) are centred on the new core: VDD columns at 16.6, 
 columns at 41.6, 91.6 and 141.6 um, 16 VDD and 12 VSS bumps against 20 and 16 on the released die. A VDD column
 (66.6 or 116.6 um) and a VSS column (91.6 or 141.6 um) cross or pass within 3 um of every bank column and row.
 
-The clock trees keep the base grade's structure and rules. The register files' write clocks are scheduled early
-by an intent derived again from the compact placement; the offset list is ``flow/variants/compact_offsets.txt``,
-and the offset table is written from the routed compact top.
+The clock trees keep the base grade's structure and rules. The offsets are derived again from the compact
+placement (compact baseline record, Q1): the register files' write clocks 60 ps early, as the writes keep at
+least 546 ps of setup while every register-file input needs 50 ps of hold; the context memories' read clocks
+30 ps early, since the context read data into the engines' result registers kept only 5.0 ps where the read
+enables into the same macros kept 130.9 ps; bank read clocks and every register at the mean. The offset list is
+``flow/variants/compact_offsets.txt``, and the offset table is written from the routed compact top.
+The slice inputs' hold is repaired on global routes with 15 ps more margin than the flow's 10 ps, since detailed
+routing took up to 22 ps from their global-route estimate (compact closure record).
 
 Closure order
 ~~~~~~~~~~~~~
