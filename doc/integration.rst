@@ -506,6 +506,99 @@ the two grades are placed alike. ``make handoff GRADE=g1200`` writes its views i
 the same checks, and its offset table lists the register files' clock pins at the same intents (write clocks
 60 ps early). The grade's figures are in the README and its run records; they are not repeated here.
 
+Compact derivative
+------------------
+
+The compact derivative (specification, Compact derivative) is the same block on smaller outlines: the same
+ports, budgets, clocks, resets, scan chains, registers and interface as above, with its own floorplan. ``make
+handoff VARIANT=compact`` writes its views into ``build/compact/handoff`` with the same read-back checks; its
+top's views come from its own routed layout, with the monitor's corridor designed into the floorplan. Figures
+are from the recorded run Q3 (commit aa40b14) unless named otherwise.
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+- Top die 183.168 x 202.500 um (37,091.5 um2), origin at its south-west corner. Its M6 and M7 tracks start
+  0.016 um from the origin at a 0.064 um pitch (3,164 rows on M6, 2,862 columns on M7). A mirrored placement
+  moves them off the grid in either direction (the height is no multiple of the pitch, and the width's
+  tracks would land half a pitch off), so the block is placed unrotated and unmirrored, with the chip's M6
+  and M7 tracks at the same offsets from its origin.
+- Partition (placed four times by the top) 61.938 x 40.500 um, at x = 5.088 um in the top's frame, 12 um
+  channels (11.964 um between the placed instances), slice 0 north.
+
+Pins by edge
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Positions in the top's frame
+   * - west
+     - 528: each slice's 130 data and control inputs, its clock and its reset beside its partition
+     - M4
+     - slice 0 y = 159.852 to 199.500 um, slice 1 107.436 to 146.988, slice 2 54.924 to 94.572, slice 3
+       2.508 to 42.060
+   * - east
+     - 548: 137 for each fabric port, port p in the p-th quarter of the edge from the north
+     - M4
+     - port 0 y = 151.884 to 164.940 um, port 1 101.292 to 114.348, port 2 50.700 to 63.756, port 3 36.012
+       to 50.604
+   * - north
+     - 86: APB, ``clk_core``, ``clk_apb``, ``rst_core_n``, ``rst_apb_n``, east of the partition column
+     - M5
+     - x = 69.036 to 181.164 um (``clk_core`` at 132.396)
+   * - south
+     - 35: scan
+     - M5
+     - x = 8.556 to 175.020 um
+
+The pins' positions are those of the routed layout of Q3; the hand-off LEF gives every pin.
+
+Keep-out and corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out is 25 x 25 um at (134.034, 78.625) to (159.034, 103.625) um, centred at 80% of the die's width and
+45% of its height. No cell stands there and no shape on M1 to M5. The corridor is part of the floorplan and
+free of every shape of the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Layer
+     - Tracks (centre lines, 0.064 um pitch)
+     - Length
+     - Nearest supply shapes
+   * - M6
+     - 16, y = 90.576 to 91.536 um
+     - from the keep-out's west side (x = 134.034) to the east edge (x = 183.168), 49.1 um
+     - M6 straps of the grid ending at 88.521 and starting at 93.249 um
+   * - M7
+     - 16, x = 149.072 to 150.032 um
+     - over the keep-out's height, y = 78.625 to 103.625 um
+     - register-file M7 straps at 148.300 and 150.456 um, which reach 0.545 um into the keep-out's rows
+
+The abstract is open over each layer's clear area, as for the base grade's corridor (above), and the same rules
+of use hold. The corridor check on Q3's sign-off DEF found 16 of 16 M6 tracks and 16 of 16 M7 tracks free, and the
+hand-off's crossing report the same on the abstract's layout.
+
+Supplies
+~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on the M9 straps, fed by 16 um bumps 50 um apart for each rail, the joint array
+centred on the core: VDD at x = 16.584, 66.584, 116.584, 166.584 and y = 13.750, 63.750, 113.750, 163.750 um
+(16 bumps, 320 feed points), VSS at x = 41.584, 91.584, 141.584 and y = 38.750, 88.750, 138.750, 188.750 um
+(12 bumps, 224 feed points). The feed points are in ``signoff/lodm_top_compact.sources.toml``. The split of the
+IR limit is the base grade's: the partition's own drop within 1.0% (0.41% VDD, 0.23% VSS in its sign-off), the top's
+within 2.0%. Q3's top drop in sign-off is 1.97% VDD and 1.67% VSS at 180.6 mW with the register files' Liberty
+power added, its worst VDD point at (97.6, 133.7) um; at the specification's macro power (own check) 1.49% VDD and
+1.35% VSS, and at most 0.657% at a partition (the top's drop at its pins plus its own). The VDD margin of 0.03%
+in sign-off is the derivative's thinnest; a chip-level bump pattern that differs from the one above must be
+analysed again.
+
 Open
 ----
 
