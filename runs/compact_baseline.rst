@@ -102,6 +102,12 @@ engines (blue) the north half:
 .. image:: ../doc/images/lodm_top_compact_q1_units.png
    :width: 420
 
+The overflow map of Q1, register files and partitions in grey, gcell edges over capacity in yellow (1 track),
+orange (2 or 3) and red (4 or more):
+
+.. image:: ../doc/images/lodm_top_compact_q1_congestion.png
+   :width: 420
+
 With the keep-out between them, the two stacks made one wall from y = 9 to 173 um of the core's 201 um, 22 um
 wide, between the read logic and the east edge. The register files block M1 to M4 and carry a supply stack on M5
 to M7, so the horizontal wires to the fabric ports had M6 alone over the wall, between the macros' M6 straps,
@@ -123,6 +129,7 @@ resolve (Q2: 0 DRC markers after detailed routing).
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- Q1's overflow map: Q1's build was overwritten before its picture was drawn; its figures above are from its
-  logs and congestion report, kept beside this record's run.
+- Q1's overflow map was drawn from a rebuild of Q1's floorplan at commit 95860fb with 3 threads
+  (``make VARIANT=compact TOP_BUILD=build/compact/lodm_top_q1 TOP_ODD_BANKS=north_south``), whose global route
+  overflowed by the same 1,705 tracks on 1,652 gcell edges; the figures above are from Q1 itself.
 - No run tried a lower starting utilization of the top; none was needed.

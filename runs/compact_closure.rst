@@ -91,7 +91,7 @@ Q3's figures
      - 2.27% (3,910 cells), 1.85%
    * - utilization placed / routed (own check)
      - 71.3% / 74.9%
-     - 67.6% / 68.7% of the top's own area, macros counted
+     - 67.6% / 68.7% of the top's own area, macros counted; 73.8% routed over the area left to logic
    * - scan shift, four-state run (own checks)
      - 3 chains, 3,205 flops
      - 17 chains, 28,770 flops; 349,610 control samples, none unknown
