@@ -129,7 +129,7 @@ resolve (Q2: 0 DRC markers after detailed routing).
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- Q1's overflow map was drawn from a rebuild of Q1's floorplan at commit 95860fb with 3 threads
+- Q1's overflow map was drawn from a rebuild of Q1's floorplan at commit f6de5ff with 3 threads
   (``make VARIANT=compact TOP_BUILD=build/compact/lodm_top_q1 TOP_ODD_BANKS=north_south``), whose global route
   overflowed by the same 1,705 tracks on 1,652 gcell edges; the figures above are from Q1 itself.
 - No run tried a lower starting utilization of the top; none was needed.
