@@ -609,6 +609,8 @@ Open
 - The register files are the kit's stand-ins, with a typical view only and no layout, so the GDS holds empty
   cells in their place and their timing is the typical view derated by 10% either way at every corner.
 - The models carry the reset bounds as clock checks (see Resets).
+- The compact derivative's top has 0.03% of VDD margin in sign-off's IR drop (1.97% against 2.0%, Compact
+  derivative, Supplies); its other figures are in the README.
 - The corridor's use by the chip (end rules at its ends, the coupling assumption and the placement on the
   track grid) is stated above and not verified here: no chip wire was drawn into the corridor and checked.
 - DRC and LVS of the handed-off GDS are sign-off's (R5: 0 violations and pass at both levels); the hand-off checks

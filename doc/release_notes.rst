@@ -1,6 +1,63 @@
 LODM release notes
 ==================
 
+Release 1.3
+-----------
+
+Run commit 300e336, release runs R13 (the compact derivative's ``make release VARIANT=compact``) and R14 (the base
+grade's ``make signoff`` at the release bars from the same clone), recorded in the release record. R13 gave
+SIGNOFF PASS at the release bars for both compact levels; R14 rebuilt the base grade's released layouts and ECO 1
+to R6's and E1's final DEF files and signed them off again with the record check passing.
+
+Release 1.3 is the compact derivative: the same RTL, testbench, constraints, clocks, modes, ports, budgets and
+targets on smaller outlines (specification, Compact derivative), judged by the locked configurations
+``lodm_slice_compact`` and ``lodm_top_compact`` with die-area goals of 2,560 and 38,000 um2. The base grade, the
+grade g1200 and ECO 1 are unchanged.
+
+What it holds
+~~~~~~~~~~~~~
+
+- ``make ... VARIANT=compact`` (``flow/variants/compact.mk``), building in ``build/compact``: the partition at 68%
+  on its 142-row height (61.938 x 40.500 um, 2,508.5 um2), the top at 60% of its own area with its core height
+  set by the partition column (183.168 x 202.500 um, 37,091.5 um2), placement densities of 0.74 and 0.73.
+- A floorplan written by query for the variant: odd-round banks in rows north and south of the keep-out (after the
+  stacked plan walled off the east edge, design review C5), pin halos of 2.0 um, north pins east of the column,
+  the monitor's corridor designed in as 32 track obstructions between the supply straps, with its file, checked
+  against the grid's M6 and M7 shapes; the floorplan check counts the area left to logic and holds the plan's
+  bound.
+- Offsets derived again on the compact placement: write clocks -60 ps, context read clocks -30 ps.
+- The slice inputs' hold repaired on global routes with 15 ps more margin.
+- Supply feed points by outline (``signoff/lodm_top.sources.toml`` for the base grade's four configurations,
+  ``signoff/lodm_top_compact.sources.toml`` for the compact top, checked against the layout by ``make bumps-top``).
+- The sign-off DEF and the top's abstract leave the corridor's obstructions out; the abstract opens the corridor
+  as for ECO 1.
+- Hand-off views of both compact levels with the same read-back checks and failing cases, and an integration
+  notes section (Compact derivative).
+- CI: the compact derivative's lock, design, floorplan and early checks.
+- Records: ``runs/compact_baseline.rst`` (Q0 to Q2), ``runs/compact_closure.rst`` (Q3), the release runs
+  R13 (compact) and R14 (base grade), design review rows D1 to D4 and C1 to C5.
+
+Figures
+~~~~~~~
+
+- Compact, R13 (equal layouts to Q3): SIGNOFF PASS at the release bars of ``lodm_slice_compact`` (28 checks) and
+  ``lodm_top_compact`` (30 checks); die 2,508.5 and 37,091.5 um2 (goals 2,560 and 38,000), 14.3% and 13.7%
+  below the base grade; setup +38.1 ps at SS and hold +8.7 ps at FF at the top, +122.2 and +8.6 ps in the
+  partition; IR 1.97% VDD at the top (180.5 mW), 0.41% in the partition; 446.3 Gb/s.
+- Own checks, all passed: flat timing +37.2 ps setup at SS and +8.7 ps hold at FF, ``clk_core`` insertion
+  354.3 ps and skew 64.6 ps net of offsets, hold buffers 2.36% and 2.27%, SLVT 0.17% and 1.85%, IR at the
+  specification's macro power 1.49% VDD, corridor 16 of 16 free on M6 and M7; offsets within 15.7 ps of intent.
+- Hand-off: 19 read-back checks and 19 failing cases passed.
+
+Open
+~~~~
+
+- The compact top's VDD drop in sign-off is 1.97% against 2.0%, with the register files' Liberty power added; at
+  the specification's macro power it is 1.49%.
+- No chip wire was drawn into either corridor and checked (end rules, coupling), as in release 1.2.
+- The standing items of the base grade (JC +-2 by inversion, typical-only register files, three top mutant
+  survivors, bench time over 40 s) hold for the derivative too.
+
 Release 1.2
 -----------
 

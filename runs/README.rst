@@ -351,12 +351,66 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 0
      - 0
      - 11,436 top, 1,708 partition
-
+   * - Q0
+     - slice
+     - compact partition, floorplan to GDS (68%, density 0.74)
+     - flow, routed: +104.9 / +317.4
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 1,706
+   * - Q1
+     - top
+     - compact top, odd banks stacked, global route
+     - placed -16.0; global route +34.2
+     - -58.6 placed
+     - +10.2
+     - 1,705
+     - 
+     - 
+   * - Q2
+     - top
+     - compact top, odd banks in rows, routed; sign-off tried without recording
+     - placed -43.7; global route +24.4; routed +28.6
+     - -53.4 placed
+     - -4.2 slice input (``clk_sl0``)
+     - 135
+     - 0
+     - 11,337 top
+   * - Q3
+     - both
+     - compact derivative recorded: partition and top signed off (``--record``), own checks and offset table
+     - sign-off setup: top +38.1, partition +122.2
+     - 0
+     - +8.7 top, +8.6 partition
+     - 135
+     - 0
+     - 11,355 top, 1,706 partition
+   * - R13
+     - both
+     - release 1.3, compact derivative: rebuilt to Q3's layouts and signed off at the release bars
+     - sign-off setup: top +38.1, partition +122.2
+     - 0
+     - +8.7 top, +8.6 partition
+     - 135
+     - 0
+     - 11,355 top, 1,706 partition
+   * - R14
+     - both
+     - release 1.3, base grade's make signoff: R6's and E1's layouts rebuilt and signed off at the release bars
+     - sign-off setup: top +42.3, partition +115.0
+     - 0
+     - +3.4 top, +7.3 partition
+     - 
+     - 0
+     - 11,443 top, 1,698 partition
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and
 clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``), the closure of both levels on the
-changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R12 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
-closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``). C1 to C8 and D16 are runs of
+changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R14 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
+closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``), the compact derivative's first placed runs Q0 to Q2
+(``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``). C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.
