@@ -24,6 +24,12 @@ set rtl_options {}
 foreach assignment $::env(SYNTH_PARAMS) {
   lappend rtl_options -parameter $assignment
 }
+# A derivative's defines, from its design file (none for the base design).
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend rtl_options -define $define
+  }
+}
 read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_RTL)
 
 # Registers keep their names and stay one to one with the RTL, so the register-level checks can pair them.

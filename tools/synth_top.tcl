@@ -28,6 +28,12 @@ set rtl_options {}
 foreach assignment $::env(SYNTH_PARAMS) {
   lappend rtl_options -parameter $assignment
 }
+# A derivative's defines, from its design file (none for the base design).
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend rtl_options -define $define
+  }
+}
 foreach block $::env(SYNTH_BLOCKS) {
   lappend rtl_options -blackbox $block
 }

@@ -8,7 +8,7 @@ TOOLS_DIR := $(CURDIR)/tools
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The synthesis script takes its inputs from the environment: SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_OUT,
-# SYNTH_PARAMS, SYNTH_SDC_PROC_DIR, LIB_DIR and NUM_CORES.
+# SYNTH_PARAMS, SYNTH_DEFINES, SYNTH_SDC_PROC_DIR, LIB_DIR and NUM_CORES.
 SDC_PROC_DIR ?= /opt/signoff
 SYNTH_CMD = LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_SDC_PROC_DIR=$(SDC_PROC_DIR) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 
@@ -17,7 +17,7 @@ PNR_CMD = $(PNR_EXE) -exit -no_splash
 
 # EQUIVALENCE
 # Reference from the RTL with the scan outputs removed, then the job file for the checker.
-# $(1) work folder, $(2) top, $(3) RTL files, $(4) parameters, $(5) ports left out.
+# $(1) work folder, $(2) top, $(3) RTL files, $(4) parameters, $(5) ports left out, $(6) defines.
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -26,7 +26,7 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
 define equiv_reference
-	$(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(4)) \
+	$(SYNTH_EXE) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(4)) $(addprefix -D ,$(6)) \
 	  $(addprefix --remove-port ,$(5)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3)
 endef
 
