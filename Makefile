@@ -50,6 +50,11 @@ SLICE_TOP ?= lodm_slice
 SLICE_BUILD ?= $(BUILD_DIR)/lodm_slice
 SLICE_DESIGN ?= designs/lodm_slice.json
 SLICE_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
+# RTL DEFINES
+# A derivative's design file may name defines (the low-power derivative's LODM_LOW_POWER). Synthesis, the
+# equivalence reference and the own RTL simulations take them from there; the base design files name none.
+design_defines = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(1))
+SLICE_DEFINES = $(call design_defines,$(SLICE_DESIGN))
 SLICE_SDC ?= constraints/lodm_slice.func.sdc
 SLICE_SDC_FILES ?= $(SLICE_SDC) constraints/lodm_slice.common.sdc constraints/core_clock.sdc
 SLICE_CLOCKS ?= clk_sl clk_core
@@ -85,12 +90,12 @@ endef
 
 # SYNTHESIS
 $(SB)/synth.key: FORCE
-	$(call content_key,$(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl tools/tools.mk,$(SLICE_TOP) $(SLICE_PARAMS))
+	$(call content_key,$(SLICE_RTL) $(SLICE_SDC_FILES) tools/synth.tcl tools/tools.mk,$(SLICE_TOP) $(SLICE_PARAMS)$(if $(SLICE_DEFINES), defines=$(SLICE_DEFINES)))
 
 $(SB)/synth/netlist.v: $(SB)/synth.key
 	@mkdir -p $(SB)/synth
 	SYNTH_TOP=$(SLICE_TOP) SYNTH_RTL='$(abspath $(SLICE_RTL))' SYNTH_SDC=$(abspath $(SLICE_SDC)) \
-	  SYNTH_OUT=$(SB)/synth SYNTH_PARAMS='$(SLICE_PARAMS)' NUM_CORES=$(NUM_CORES) \
+	  SYNTH_OUT=$(SB)/synth SYNTH_PARAMS='$(SLICE_PARAMS)' SYNTH_DEFINES='$(SLICE_DEFINES)' NUM_CORES=$(NUM_CORES) \
 	  $(SYNTH_CMD) > $(SB)/synth/synth.log 2>&1 || { tail -20 $(SB)/synth/synth.log ; exit 1 ; }
 	cp $(SB)/synth/synth_cells.txt $(SB)/synth_cells.txt
 	@cat $(SB)/synth_cells.txt
@@ -150,7 +155,7 @@ $(SB)/equiv.pass: $(SB)/equiv.key
 	cp -r $(SB)/synth/stages $(EQUIV_DIR)/in/stages
 	OUTPUT_PORTS='$(SLICE_SCAN_OUTPUTS)' ODB=$(SLICE_RESULTS)/3_3_place_gp.odb NETLIST=$(EQUIV_DIR)/in/net.v \
 	  $(PNR_CMD) flow/common/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1
-	$(call equiv_reference,$(EQUIV_DIR),$(SLICE_TOP),$(abspath $(SLICE_RTL)),$(SLICE_PARAMS),$(SLICE_SCAN_OUTPUTS))
+	$(call equiv_reference,$(EQUIV_DIR),$(SLICE_TOP),$(abspath $(SLICE_RTL)),$(SLICE_PARAMS),$(SLICE_SCAN_OUTPUTS),$(SLICE_DEFINES))
 	$(call equiv_run,$(EQUIV_DIR),$(SLICE_TOP),$(SLICE_CLOCKS))
 	cp $< $@
 

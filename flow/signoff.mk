@@ -237,7 +237,7 @@ own-scan_shift_lodm_top: $(OWN_CELL_MODELS)
 	$(OWN_SCAN_TOP) OUT_DIR=$(OWN_OUT)/scan_shift_lodm_top tclsh scripts/scan_shift.tcl
 
 # FOUR-STATE RUN
-OWN_FOUR_STATE = DESIGN=design.json MACRO_MODELS='rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_32x46.sv' \
+OWN_FOUR_STATE = DESIGN=$(TOP_DESIGN) MACRO_MODELS='rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_32x46.sv' \
   SIM_CMD='$(OWN_FOUR_STATE_SIM)' REPORT_DIR=$(REPORTS)
 
 own-four_state_lodm_top:

@@ -40,9 +40,15 @@ if {[info exists ::env(RTL_PATCH)] && $::env(RTL_PATCH) ne ""} {
   set files [lmap file $files {file join $copy $file}]
 }
 
+# A derivative's defines from its design file, as the sign-off command reads them.
+set defines {}
+if {[dict exists $design defines]} {
+  set defines [lmap define [dict get $design defines] {string cat +define+ $define}]
+}
+
 set list [file join $out_dir files.f]
 set channel [open $list w]
-puts $channel [join [concat $files $::env(MACRO_MODELS) [list $bench]] \n]
+puts $channel [join [concat $defines $files $::env(MACRO_MODELS) [list $bench]] \n]
 close $channel
 
 # SIMULATION

@@ -2,7 +2,9 @@
 TOP_BUILD ?= $(BUILD_DIR)/lodm_top
 TOP_SDC ?= constraints/lodm_top.func.sdc
 TOP_SDC_FILES ?= $(TOP_SDC) constraints/lodm_top.common.sdc constraints/core_clock.sdc
-TOP_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+TOP_DESIGN ?= design.json
+TOP_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+TOP_DEFINES = $(call design_defines,$(TOP_DESIGN))
 
 TB := $(abspath $(TOP_BUILD))
 TOP_RESULTS := $(TB)/orfs/results/asap7/lodm_top/base
@@ -59,12 +61,12 @@ slice-views: $(TOP_VIEWS)/lodm_slice.lef
 # SYNTHESIS
 # The slices stay black boxes, timed by their views.
 $(TB)/synth.key: $(TOP_VIEWS)/lodm_slice.lef FORCE
-	$(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth_top.tcl tools/tools.mk $(TOP_VIEWS)/lodm_slice_slow.lib,lodm_top)
+	$(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth_top.tcl tools/tools.mk $(TOP_VIEWS)/lodm_slice_slow.lib,lodm_top$(if $(TOP_DEFINES), defines=$(TOP_DEFINES)))
 
 $(TB)/synth/netlist.v: $(TB)/synth.key
 	@mkdir -p $(TB)/synth
 	SYNTH_TOP=lodm_top SYNTH_RTL='$(abspath $(TOP_RTL))' SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_OUT=$(TB)/synth \
-	  SYNTH_PARAMS= SYNTH_BLOCKS=lodm_slice SYNTH_MACRO_LIBS='$(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_slow.lib' \
+	  SYNTH_PARAMS= SYNTH_DEFINES='$(TOP_DEFINES)' SYNTH_BLOCKS=lodm_slice SYNTH_MACRO_LIBS='$(TOP_MACRO_LIBS) $(TOP_VIEWS)/lodm_slice_slow.lib' \
 	  LIB_DIR=$(ASAP7_LIB_DIR) SYNTH_SDC_PROC_DIR=$(SDC_PROC_DIR) NUM_CORES=$(NUM_CORES) \
 	  $(SYNTH_EXE) $(TOOLS_DIR)/synth_top.tcl > $(TB)/synth/synth.log 2>&1 || { tail -20 $(TB)/synth/synth.log ; exit 1 ; }
 	@cat $(TB)/synth/synth_cells.txt

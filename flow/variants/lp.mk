@@ -1,0 +1,12 @@
+# LOW-POWER DERIVATIVE
+# The compact derivative with its clocks gated by use (specification, Low-power derivative): the same
+# outlines, floorplans, corridor, constraints and targets, with the RTL's low-power gates selected by the
+# define of its own design files. Everything else is the compact derivative's settings.
+include flow/variants/compact.mk
+
+BUILD_DIR := build/lp
+CONFIG_SUFFIX := _lp
+SLICE_DESIGN := designs/lodm_slice_lp.json
+TOP_DESIGN := designs/lodm_top_lp.json
+TOP_OFFSET_LIST := flow/variants/lp_offsets.txt
+TOP_OFFSET_REASONS := flow/variants/lp_offset_reasons.txt

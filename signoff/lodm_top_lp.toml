@@ -1,0 +1,24 @@
+include = ["signoff/lodm_top_lp.limits.toml", "signoff/lodm_top.common.toml", "signoff/lodm_top_compact.sources.toml"]
+design = "designs/lodm_top_lp.json"
+patience = 3
+
+# LOW-POWER DERIVATIVE
+# The compact top with its register-file and flop clocks gated by use (specification, Low-power derivative),
+# selected by the define of its design file and built by make signoff VARIANT=lp into build/lp. The outline,
+# and so the supply feed points, are the compact derivative's.
+[vars]
+build = "build/lp/lodm_top"
+slice = "build/lp/lodm_slice"
+
+[files]
+synth = "$build/synth/netlist.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lodm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lodm_top.shift.sdc", "constraints/lodm_top.shift_ports.sdc"]
