@@ -280,6 +280,7 @@ ci-variant:
 include flow/signoff.mk
 include flow/ir_check.mk
 include flow/corridor.mk
+include tools/lp_gates.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk

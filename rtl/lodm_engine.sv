@@ -474,12 +474,45 @@ module lodm_engine
 
   assign read_collision = result_valid & (result_client == issue_client);
 
+`ifdef LODM_LOW_POWER
+  // CONTEXT MEMORY PORT CLOCKS
+  // The write port is gated by the result register that enables the write. The read enable is decided late
+  // in the issue selection, so the read port is gated by the issue condition without its space and
+  // collision terms, which comes from registers, and the macro keeps its exact enable.
+  logic context_write_clock;
+  logic context_read_clock;
+
+  lodm_clock_gate u_context_write_gate (
+    .clk         (clk_core),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clock (context_write_clock)
+  );
+
+  lodm_clock_gate u_context_read_gate (
+    .clk         (clk_core),
+    .enable      (jc_apply | (running & round_open & (|mask))),
+    .test_enable (scan_en),
+    .gated_clock (context_read_clock)
+  );
+
+  assert property (@(posedge context_read_clock) disable iff (!rst_core_n_sync) (jc_valid & jc_ok) | (running & round_open & (remaining & released) != '0))
+    else $error("low-power gate context_read: clock without enable");
+
+  rf_32x46 u_context (
+    .write_clock   (context_write_clock),
+    .write_enable  (result_valid),
+    .write_address (result_client),
+    .write_data    ({16'd0, result_context}),
+    .read_clock    (context_read_clock),
+`else
   rf_32x46 u_context (
     .write_clock   (clk_core),
     .write_enable  (result_valid),
     .write_address (result_client),
     .write_data    ({16'd0, result_context}),
     .read_clock    (clk_core),
+`endif
     .read_enable   (operation_issue & ~read_collision),
     .read_address  (issue_client),
     .read_data     (context_read_data)

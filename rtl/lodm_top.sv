@@ -274,181 +274,214 @@ module lodm_top
   logic [7:0][6:0]       bank_read_address;
   logic [7:0][127:0]     bank_read_data;
 
+  // REGISTER-FILE PORT CLOCKS
+  // In the low-power derivative each bank port is clocked only on the cycles that its enable is set. The gate
+  // takes the very register that drives the macros' own enables, so the gate and the macros never disagree.
+`ifdef LODM_LOW_POWER
+  logic [7:0] bank_write_clock;
+  logic [7:0] bank_read_clock;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_gate
+    lodm_clock_gate u_write_gate (
+      .clk         (clk_core),
+      .enable      (slice_write_enable[b / 2][b % 2]),
+      .test_enable (scan_en),
+      .gated_clock (bank_write_clock[b])
+    );
+
+    lodm_clock_gate u_read_gate (
+      .clk         (clk_core),
+      .enable      (bank_read_enable[b]),
+      .test_enable (scan_en),
+      .gated_clock (bank_read_clock[b])
+    );
+  end
+
+`define LODM_BANK_WRITE_CLOCK(b) bank_write_clock[b]
+`define LODM_BANK_READ_CLOCK(b) bank_read_clock[b]
+`else
+`define LODM_BANK_WRITE_CLOCK(b) clk_core
+`define LODM_BANK_READ_CLOCK(b) clk_core
+`endif
+
   rf_128x64 u_bank0_lo (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(0)),
     .write_enable  (slice_write_enable[0][0]),
     .write_address (slice_write_address[0]),
     .write_data    (slice_write_data[0][63:0]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(0)),
     .read_enable   (bank_read_enable[0]),
     .read_address  (bank_read_address[0]),
     .read_data     (bank_read_data[0][63:0])
   );
 
   rf_128x64 u_bank0_hi (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(0)),
     .write_enable  (slice_write_enable[0][0]),
     .write_address (slice_write_address[0]),
     .write_data    (slice_write_data[0][127:64]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(0)),
     .read_enable   (bank_read_enable[0]),
     .read_address  (bank_read_address[0]),
     .read_data     (bank_read_data[0][127:64])
   );
 
   rf_128x64 u_bank1_lo (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(1)),
     .write_enable  (slice_write_enable[0][1]),
     .write_address (slice_write_address[0]),
     .write_data    (slice_write_data[0][63:0]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(1)),
     .read_enable   (bank_read_enable[1]),
     .read_address  (bank_read_address[1]),
     .read_data     (bank_read_data[1][63:0])
   );
 
   rf_128x64 u_bank1_hi (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(1)),
     .write_enable  (slice_write_enable[0][1]),
     .write_address (slice_write_address[0]),
     .write_data    (slice_write_data[0][127:64]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(1)),
     .read_enable   (bank_read_enable[1]),
     .read_address  (bank_read_address[1]),
     .read_data     (bank_read_data[1][127:64])
   );
 
   rf_128x64 u_bank2_lo (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(2)),
     .write_enable  (slice_write_enable[1][0]),
     .write_address (slice_write_address[1]),
     .write_data    (slice_write_data[1][63:0]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(2)),
     .read_enable   (bank_read_enable[2]),
     .read_address  (bank_read_address[2]),
     .read_data     (bank_read_data[2][63:0])
   );
 
   rf_128x64 u_bank2_hi (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(2)),
     .write_enable  (slice_write_enable[1][0]),
     .write_address (slice_write_address[1]),
     .write_data    (slice_write_data[1][127:64]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(2)),
     .read_enable   (bank_read_enable[2]),
     .read_address  (bank_read_address[2]),
     .read_data     (bank_read_data[2][127:64])
   );
 
   rf_128x64 u_bank3_lo (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(3)),
     .write_enable  (slice_write_enable[1][1]),
     .write_address (slice_write_address[1]),
     .write_data    (slice_write_data[1][63:0]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(3)),
     .read_enable   (bank_read_enable[3]),
     .read_address  (bank_read_address[3]),
     .read_data     (bank_read_data[3][63:0])
   );
 
   rf_128x64 u_bank3_hi (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(3)),
     .write_enable  (slice_write_enable[1][1]),
     .write_address (slice_write_address[1]),
     .write_data    (slice_write_data[1][127:64]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(3)),
     .read_enable   (bank_read_enable[3]),
     .read_address  (bank_read_address[3]),
     .read_data     (bank_read_data[3][127:64])
   );
 
   rf_128x64 u_bank4_lo (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(4)),
     .write_enable  (slice_write_enable[2][0]),
     .write_address (slice_write_address[2]),
     .write_data    (slice_write_data[2][63:0]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(4)),
     .read_enable   (bank_read_enable[4]),
     .read_address  (bank_read_address[4]),
     .read_data     (bank_read_data[4][63:0])
   );
 
   rf_128x64 u_bank4_hi (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(4)),
     .write_enable  (slice_write_enable[2][0]),
     .write_address (slice_write_address[2]),
     .write_data    (slice_write_data[2][127:64]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(4)),
     .read_enable   (bank_read_enable[4]),
     .read_address  (bank_read_address[4]),
     .read_data     (bank_read_data[4][127:64])
   );
 
   rf_128x64 u_bank5_lo (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(5)),
     .write_enable  (slice_write_enable[2][1]),
     .write_address (slice_write_address[2]),
     .write_data    (slice_write_data[2][63:0]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(5)),
     .read_enable   (bank_read_enable[5]),
     .read_address  (bank_read_address[5]),
     .read_data     (bank_read_data[5][63:0])
   );
 
   rf_128x64 u_bank5_hi (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(5)),
     .write_enable  (slice_write_enable[2][1]),
     .write_address (slice_write_address[2]),
     .write_data    (slice_write_data[2][127:64]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(5)),
     .read_enable   (bank_read_enable[5]),
     .read_address  (bank_read_address[5]),
     .read_data     (bank_read_data[5][127:64])
   );
 
   rf_128x64 u_bank6_lo (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(6)),
     .write_enable  (slice_write_enable[3][0]),
     .write_address (slice_write_address[3]),
     .write_data    (slice_write_data[3][63:0]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(6)),
     .read_enable   (bank_read_enable[6]),
     .read_address  (bank_read_address[6]),
     .read_data     (bank_read_data[6][63:0])
   );
 
   rf_128x64 u_bank6_hi (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(6)),
     .write_enable  (slice_write_enable[3][0]),
     .write_address (slice_write_address[3]),
     .write_data    (slice_write_data[3][127:64]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(6)),
     .read_enable   (bank_read_enable[6]),
     .read_address  (bank_read_address[6]),
     .read_data     (bank_read_data[6][127:64])
   );
 
   rf_128x64 u_bank7_lo (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(7)),
     .write_enable  (slice_write_enable[3][1]),
     .write_address (slice_write_address[3]),
     .write_data    (slice_write_data[3][63:0]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(7)),
     .read_enable   (bank_read_enable[7]),
     .read_address  (bank_read_address[7]),
     .read_data     (bank_read_data[7][63:0])
   );
 
   rf_128x64 u_bank7_hi (
-    .write_clock   (clk_core),
+    .write_clock   (`LODM_BANK_WRITE_CLOCK(7)),
     .write_enable  (slice_write_enable[3][1]),
     .write_address (slice_write_address[3]),
     .write_data    (slice_write_data[3][127:64]),
-    .read_clock    (clk_core),
+    .read_clock    (`LODM_BANK_READ_CLOCK(7)),
     .read_enable   (bank_read_enable[7]),
     .read_address  (bank_read_address[7]),
     .read_data     (bank_read_data[7][127:64])
   );
+
+`undef LODM_BANK_WRITE_CLOCK
+`undef LODM_BANK_READ_CLOCK
 
   // SLOT LISTS
   logic [SLICES*SLOTS-1:0]       map_used;
