@@ -59,6 +59,9 @@ foreach scene {slow fast} {
   dict set means $scene [mean_of [dict values [domain_latencies clk_core $scene]]]
 }
 set lines {}
+# In the low-power derivative every register-file pin must hang on its clock gate.
+set gated_files [expr {[info exists ::env(TOP_REGISTER_FILE_GATES)] && $::env(TOP_REGISTER_FILE_GATES)}]
+set gate_of [dict create]
 # The intent holds at SS. At FF the tree is faster by the ratio of the mean arrivals, and so is the intent.
 set ff_scale [expr {[dict get $means fast] / [dict get $means slow]}]
 lappend lines [format "mean register arrival of clk_core: %.1f ps at SS, %.1f ps at FF; FF intent = SS intent x %.3f" \
@@ -100,6 +103,14 @@ dict for {name intent} $sinks {
   if {[dict exists $port_registers $cell]} {
     lappend faults "$name: offset on a port register"
   }
+  if {$gated_files} {
+    set gate [register_file_gate [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} {
+      lappend faults "$name: not behind a clock gate"
+    } else {
+      dict set gate_of $name [$gate getName]
+    }
+  }
   if {[synchronizer $cell $sync_prefixes]} {
     lappend faults "$name: offset on a synchronizer"
   }
@@ -127,7 +138,7 @@ if {![info exists ::env(REASONS)] || ![file readable $::env(REASONS)]} {
 }
 set table_lines [lrange $lines 0 2]
 set index 3
-lset table_lines end "[lindex $table_lines end]  class"
+lset table_lines end "[lindex $table_lines end]  class[expr {$gated_files ? {  gate} : {}}]"
 dict for {name intent} $sinks {
   set line [lindex $lines $index]
   incr index
@@ -143,7 +154,11 @@ dict for {name intent} $sinks {
     lappend faults "$name: no reason for its offset"
     set class none
   }
-  lappend table_lines "$line  $class"
+  if {$gated_files} {
+    lappend table_lines "$line  $class  [expr {[dict exists $gate_of $name] ? [dict get $gate_of $name] : {no gate}}]"
+  } else {
+    lappend table_lines "$line  $class"
+  }
 }
 set lines $table_lines
 
@@ -194,4 +209,4 @@ if {[llength $faults] > 0} {
   puts "offset table: [llength $faults] faults in [dict size $sinks] sinks"
   exit 1
 }
-puts "offset table: [dict size $sinks] sinks, all within $tolerance ps of their intent"
+puts "offset table: [dict size $sinks] sinks, all within $tolerance ps of their intent[expr {$gated_files ? {, each behind its clock gate} : {}}]"

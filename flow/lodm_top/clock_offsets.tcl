@@ -15,6 +15,45 @@ proc ::register_file_clock_iterms {} {
   return $found
 }
 
+# REGISTER-FILE CLOCK GATES
+# In the low-power derivative a register file's clock pin hangs on a clock gate's output (through the
+# gate's buffer once that is in). The gate that stands behind a pin, or empty where none does.
+proc ::register_file_gate {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUFx* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# {gate {macro clock iterms}} of every gated register-file pin.
+proc ::register_file_gates {} {
+  set gates [dict create]
+  foreach iterm [register_file_clock_iterms] {
+    set gate [register_file_gate $iterm]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] $iterm
+    }
+  }
+  return $gates
+}
+
 # OFFSET LIST
 # Each line holds a pin pattern and its latency against the mean register arrival, in ps; # starts a comment.
 proc ::read_offsets {file} {
@@ -283,8 +322,12 @@ proc ::attach::size_buffer {buffer pins target {estimate -placement}} {
 
 # Returns {error net cell buffer}. The buffer's delay is guessed first, then taken from each trial, and the
 # next net is chosen with it.
-proc ::attach::group {tree iterms target {buffer ""}} {
-  set pins [lmap iterm $iterms {sta_pin $iterm}]
+proc ::attach::group {tree iterms target {buffer ""} {measured ""}} {
+  # A clock gate is attached by its clock pin and judged at the register-file pins behind it.
+  if {$measured eq ""} {
+    set measured $iterms
+  }
+  set pins [lmap iterm $measured {sta_pin $iterm}]
   set xs [lmap iterm $iterms {lindex [iterm_point $iterm] 0}]
   set ys [lmap iterm $iterms {lindex [iterm_point $iterm] 1}]
   set point [list [mean_of $xs] [mean_of $ys]]

@@ -40,10 +40,25 @@ puts [format "offsets: mean register arrival of clk_core %.1f ps at SS" $mean]
 set block [ord::get_db_block]
 set group_offset [dict create]
 set group_iterms [dict create]
+set group_measured [dict create]
 dict for {name offset} $offsets {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   set net [$iterm getNet]
-  if {$net eq "NULL"} {
+  set gate [register_file_gate $iterm]
+  if {$gate ne ""} {
+    # A gated register file: its gate's clock pin is the sink, judged at the pins behind the gate, which
+    # must share one offset.
+    set key [$gate getName]
+    if {[dict exists $group_offset $key] && [dict get $group_offset $key] != $offset} {
+      error "offsets: the pins behind $key have offsets [dict get $group_offset $key] and $offset"
+    }
+    if {![dict exists $group_iterms $key]} {
+      dict set group_iterms $key [list [$gate findITerm CLK]]
+    }
+    dict set group_offset $key $offset
+    dict lappend group_measured $key $iterm
+    continue
+  } elseif {$net eq "NULL"} {
     set key $name
   } elseif {$offset != 0} {
     set key "[$net getName] $offset"
@@ -54,7 +69,8 @@ dict for {name offset} $offsets {
   dict lappend group_iterms $key $iterm
 }
 foreach iterm [register_file_clock_iterms] {
-  if {[$iterm getNet] eq "NULL" && ![dict exists $offsets [get_full_name [sta_pin $iterm]]]} {
+  if {([$iterm getNet] eq "NULL" || [register_file_gate $iterm] ne "") \
+      && ![dict exists $offsets [get_full_name [sta_pin $iterm]]]} {
     error "offsets: [get_full_name [sta_pin $iterm]] is off the tree and has no offset"
   }
 }
@@ -63,10 +79,11 @@ set tree [tree_nets clk_core]
 set attached {}
 dict for {key iterms} $group_iterms {
   set offset [dict get $group_offset $key]
-  lassign [attach::group $tree $iterms [expr {$mean + $offset}]] error net cell buffer
-  lappend attached $buffer $iterms $offset
+  set measured [expr {[dict exists $group_measured $key] ? [dict get $group_measured $key] : $iterms}]
+  lassign [attach::group $tree $iterms [expr {$mean + $offset}] "" $measured] error net cell buffer
+  lappend attached $buffer $iterms $offset $measured
   puts [format "offsets: %-40s %3d sinks, intent %+6.1f ps, error %+5.1f ps, %s from %s" \
-    [get_full_name [sta_pin [lindex $iterms 0]]] [llength $iterms] $offset $error $cell $net]
+    [get_full_name [sta_pin [lindex $measured 0]]] [llength $measured] $offset $error $cell $net]
 }
 
 # PORT BUFFERS
@@ -127,11 +144,11 @@ set mean [mean_of [dict values [domain_latencies clk_core slow]]]
 puts [format "offsets: mean register arrival of clk_core %.1f ps at SS after setup repair" $mean]
 set tree [tree_nets clk_core]
 set moved 0
-foreach {buffer iterms offset} $attached {
-  set pins [lmap iterm $iterms {sta_pin $iterm}]
+foreach {buffer iterms offset measured} $attached {
+  set pins [lmap iterm $measured {sta_pin $iterm}]
   set error [expr {[attach::group_latency $pins slow] - $mean - $offset}]
   if {abs($error) > $::attach::tolerance + 2.0} {
-    lassign [attach::group $tree $iterms [expr {$mean + $offset}] $buffer] error net cell
+    lassign [attach::group $tree $iterms [expr {$mean + $offset}] $buffer $measured] error net cell
     puts [format "offsets: %-40s attached again, error %+5.1f ps, %s from %s" \
       [get_full_name [lindex $pins 0]] $error $cell $net]
     incr moved

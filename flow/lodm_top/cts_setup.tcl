@@ -8,8 +8,36 @@ set_wire_rc -clock -layer M5
 # REGISTER FILES OFF THE TREE
 # The tree builder would put the macros on a tree of their own, clocked apart from the registers. Their clock
 # pins are left open while the tree is built and attached to it at their offsets afterwards.
+# Where a clock gate stands in front of a register file (the low-power derivative), the gate is taken off
+# instead, and the pins stay on the gate's output behind a buffer sized for them, so that every pin keeps
+# its gate. The gate's clock pin then becomes the offset sink. A bank gate drives two macro pins of 25 fF
+# each, a context gate one.
+set gate_buffers {1 BUFx4_ASAP7_75t_L 2 BUFx6f_ASAP7_75t_L}
+set gates [register_file_gates]
+set block [ord::get_db_block]
+set count 0
+dict for {name iterms} $gates {
+  incr count
+  set gate [$block findInst $name]
+  set clock [$gate findITerm CLK]
+  if {[$clock getNet] ne "NULL"} {
+    $clock disconnect
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set xs [lmap iterm $iterms {lindex [iterm_point $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [iterm_point $iterm] 1}]
+  set cell [dict get $gate_buffers [llength $iterms]]
+  set buffer [insert_buffer -buffer_cell $cell -net [$gated getName] \
+    -location [list [mean_of $xs] [mean_of $ys]] -buffer_name rf_gate_buf$count -net_name rf_gate_net$count]
+  set_dont_touch $buffer
+}
+puts "cts: [dict size $gates] register file clock gates taken off clk_core, each with a buffer to its pins"
+
 set detached 0
 foreach iterm [register_file_clock_iterms] {
+  if {[dict size $gates] > 0 && [register_file_gate $iterm] ne ""} {
+    continue
+  }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
     incr detached

@@ -11,19 +11,30 @@ estimate_parasitics -global_routing
 # each followed by an incremental route and a measure on the routes.
 set offsets [offset_sinks $::env(TOP_OFFSETS)]
 proc ::offset_groups {offsets} {
+  set gates [register_file_gates]
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match offset_buf* [$inst getName]]} {
       continue
     }
     set iterms {}
+    set measured {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$iterm isOutputSignal] && [dict exists $offsets [get_full_name [sta_pin $iterm]]]} {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if {[dict exists $gates $name]} {
+        # a register-file gate, judged at the pins behind it
         lappend iterms $iterm
+        lappend measured {*}[dict get $gates $name]
+      } elseif {[dict exists $offsets [get_full_name [sta_pin $iterm]]]} {
+        lappend iterms $iterm
+        lappend measured $iterm
       }
     }
     if {[llength $iterms] > 0} {
-      lappend groups [$inst getName] $iterms [dict get $offsets [get_full_name [sta_pin [lindex $iterms 0]]]]
+      lappend groups [$inst getName] $iterms [dict get $offsets [get_full_name [sta_pin [lindex $measured 0]]]] $measured
     }
   }
   return $groups
@@ -32,8 +43,8 @@ proc ::offset_groups {offsets} {
 proc ::group_errors {groups} {
   set mean [mean_of [dict values [domain_latencies clk_core slow]]]
   set errors {}
-  foreach {buffer iterms offset} $groups {
-    set pins [lmap iterm $iterms {sta_pin $iterm}]
+  foreach {buffer iterms offset measured} $groups {
+    set pins [lmap iterm $measured {sta_pin $iterm}]
     lappend errors [expr {[attach::group_latency $pins slow] - $mean - $offset}]
   }
   return [list $mean $errors]
@@ -45,10 +56,10 @@ set groups [offset_groups $offsets]
 # wires.
 lassign [group_errors $groups] routed_mean routed_errors
 set resized 0
-foreach {buffer iterms offset} $groups routed $routed_errors {
+foreach {buffer iterms offset measured} $groups routed $routed_errors {
   if {abs($routed) > $::attach::tolerance} {
     unset_dont_touch $buffer
-    set pins [lmap iterm $iterms {sta_pin $iterm}]
+    set pins [lmap iterm $measured {sta_pin $iterm}]
     attach::size_buffer $buffer $pins [expr {$routed_mean + $offset}] -global_routing
     set_dont_touch $buffer
     incr resized
@@ -80,14 +91,14 @@ for {set round 1} {$round <= $offset_rounds} {incr round} {
   lassign [group_errors $groups] placed_mean placed_errors
   set tree [tree_nets clk_core]
   set moved 0
-  foreach {buffer iterms offset} $groups routed $routed_errors placed $placed_errors {
+  foreach {buffer iterms offset measured} $groups routed $routed_errors placed $placed_errors {
     if {abs($routed) <= $reattach_error} {
       continue
     }
     set bias [expr {$routed - $placed}]
-    lassign [attach::group $tree $iterms [expr {$placed_mean + $offset - $bias}] $buffer] error net cell
+    lassign [attach::group $tree $iterms [expr {$placed_mean + $offset - $bias}] $buffer $measured] error net cell
     puts [format "offsets: %-40s routed error %+5.1f ps, bias %+5.1f ps, %s from %s" \
-      [get_full_name [sta_pin [lindex $iterms 0]]] $routed $bias $cell $net]
+      [get_full_name [sta_pin [lindex $measured 0]]] $routed $bias $cell $net]
     incr moved
   }
   detailed_placement

@@ -10,3 +10,7 @@ SLICE_DESIGN := designs/lodm_slice_lp.json
 TOP_DESIGN := designs/lodm_top_lp.json
 TOP_OFFSET_LIST := flow/variants/lp_offsets.txt
 TOP_OFFSET_REASONS := flow/variants/lp_offset_reasons.txt
+
+# Every register-file clock pin hangs on its clock gate: the tree attaches the gates at the offsets, and the
+# offset table holds each pin to its gate.
+export TOP_REGISTER_FILE_GATES := 1
