@@ -215,9 +215,15 @@ ci-unit:
 	python3 -m unittest discover -s tests/model -q
 	$(MAKE) --no-print-directory -f tools/fifo_test.mk fifo-test
 
+# The low-power derivative's gate cases, lock, design and early checks follow the function checks, on a
+# chain that is otherwise shorter than the layout one.
 ci-function: ci-unit
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	$(MAKE) --no-print-directory test-lp-gates VARIANT=lp
+	@for variant in $(CI_FUNCTION_VARIANTS) ; do \
+	  $(MAKE) --no-print-directory ci-variant VARIANT=$$variant || exit 1 ; \
+	done
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
@@ -260,6 +266,7 @@ ci-grade:
 # cases, the top's floorplan with its failing cases, and the early sign-off of both levels on the partition's
 # global placement and the top's synthesized netlist. Its function is the base grade's, checked above.
 CI_VARIANTS := compact
+CI_FUNCTION_VARIANTS := lp
 
 .PHONY: ci-variants ci-variant
 ci-variants:

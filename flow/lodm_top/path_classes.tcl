@@ -11,11 +11,18 @@ proc ::point_name {pin} {
   return $name
 }
 
-# The first rule that matches decides. A read address or enable is counted as the fan-out to the banks or
+# The first rule that matches decides. The enables of clock gates are classes of their own, the
+# register-file gates apart from the others. A read address or enable is counted as the fan-out to the banks or
 # as the context loop by the memory that it reaches, and read data by the memory that it leaves.
 proc ::path_class {start end} {
   if {[regexp {/SI$} $end]} {
     return scan_shift
+  }
+  if {[regexp {(g_bank_gate|u_context_(read|write)_gate).*/ENA$} $end]} {
+    return file_gate_enable
+  }
+  if {[regexp {/ENA$} $end]} {
+    return gate_enable
   }
   if {[regexp {u_macro/(waddr_in|wdata_in|wmask_in|wen_in)} $end]} {
     return memory_write
