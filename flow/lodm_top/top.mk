@@ -367,6 +367,21 @@ $(TB)/offset_table.txt: $(TB)/final.done $(TOP_OFFSET_LIST) $(TOP_OFFSET_REASONS
 
 offset-table-top: $(TB)/offset_table.txt
 
+# Held to their gates, the pins of a routed top without register-file gates (the compact derivative's) must
+# each fail: make test-offset-table-gates VARIANT=compact.
+.PHONY: test-offset-table-gates
+test-offset-table-gates: $(TB)/final.done
+	@log=$(TB)/test_offset_gates.log ; \
+	  if TOP_REGISTER_FILE_GATES=1 OFFSETS=$(TOP_OFFSET_LIST) TABLE=$(TB)/test_offset_gates.txt $(OFFSET_TABLE) > $$log 2>&1 ; then \
+	    echo "FAIL the offset table passed pins that have no gate" ; exit 1 ; \
+	  fi ; \
+	  count=$$(grep -c 'FAULT .*: not behind a clock gate' $(TB)/test_offset_gates.txt) ; \
+	  pins=$$(grep -c '^u_.*u_macro/' $(TB)/test_offset_gates.txt) ; \
+	  if [ "$$count" -eq 0 ] || [ "$$count" -ne "$$pins" ] ; then \
+	    echo "FAIL $$count of $$pins pins refused for want of a gate" ; exit 1 ; \
+	  fi ; \
+	  echo "ok   every one of $$pins register-file pins refused: not behind a clock gate"
+
 # Each case is an offset list that the routed top cannot meet; the table must refuse it with the fault named
 # in the case.
 test-offset-table-top: $(TB)/final.done
