@@ -414,3 +414,183 @@ Not worked through: the top's abstract over the keep-out and the corridor (not y
 of the compact placement, the crossbar's congestion (no global route yet), and the grid's warnings on the compact
 floorplan (rails without vias up beside 8 register files, as beside 12 in the release, M2 to M5 vias removed at
 110.158 um beside bank 2, no M5 to M6 via at 145.872, 104.050 um, and no M7 VDD strap in the strip below slice 3).
+
+Low-power derivative
+--------------------
+
+The plan of the low-power derivative was reviewed the same way. P1 to P5 were found on the plan's text and changed
+it before any RTL was written. L1 to L5 were found later, before the first placed top, on the register-file gates
+and their clock tree as they stand at commit 1562247, and on the class-2 gates of the partition, the engines and
+slot list, and the scheduler and output side as far as they had been written. Timing figures come from R13's
+sign-off of the compact top, from its timing facts and activity and from its routed layout read again with the
+timer at SS for the tree's nets and the context read path. Cell figures come from the kit's Liberty tables with
+the wires left out, and are marked as estimates. Rows whose cover is a run not yet made say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - As first planned, the offset setup takes every register-file clock pin off its net and the repair hangs each
+       pin on an ungated buffer of its own. ``u_bank0_lo.u_macro/wclk`` then ends on the free tree, the 24 gates
+       drive nothing and the top stays near 175 mW against the goal of 100 mW. Left on its gate, the kit's smallest
+       gate into a bank's two 25 fF pins takes about 310 ps at SS with a 650 ps transition.
+     - high
+     - Each gate drives its pins through a buffer sized for them. The gates' clock pins are the offset sinks,
+       attached after the tree at the pins' intent and judged at the pins, again after setup repair and on the
+       global routes. The offset table holds every pin to a gate (6fbb392).
+     - offset table of the first routed low-power top (not run yet); gated activity at the macro pins in sign-off
+       power; case ``test-offset-table-gates`` (all 40 pins of the compact top refused, 1562247). The slew at
+       the pins is not covered (L1).
+   * - P2
+     - The context memory's read enable, ``operation_issue & ~read_collision``, comes late out of the issue
+       selection and the result compare (64.2 ps at SS in R13). The issue of one cycle depends on the one before,
+       so a registered copy needs two selections in one cycle or a new stage in the context loop.
+     - high
+     - The read gate takes ``jc_apply | (running & round_open & |mask)``, the issue condition without its space
+       and collision terms, from registers. The macro keeps its exact enable and the loop is unchanged. An
+       assertion beside the gate restates its enable.
+     - ``make test-lp-gates``, case ``context_read`` (caught); the sign-off bench with that case applied (all 12
+       runs stop on the assertion); setup at SS on the gate enable in the first routed low-power top (not run yet)
+   * - P3
+     - The request-queue entries (4 x 12 x 22 = 1,056 flops) load on ``grant_head`` and ``grant_second`` from the
+       four-step pick, which kept 8.5 ps on the compact placement. At a gate that enable is due about 80 ps before
+       it is due at the D pins.
+     - high
+     - Gate enables come from registers, or from a registered superset of the load where the exact one is late
+       (queue entries: ``count != 0 | enqueue_valid``, with the select kept on D). None comes from the pick, the
+       context loop or ``fpN_ready``.
+     - setup at SS on every gate enable by path class, gate enables being classes of their own, in the closure
+       record of the first placed low-power top (not run yet)
+   * - P4
+     - ``client_enable[127:0]`` resets to 0 and loads only on its APB write. Gated by that write alone, it gets no
+       clock during ``rst_core_n``, so a core reset in traffic keeps the old enables and a power-up reset leaves
+       them unknown, while every register resets by the interface specification.
+     - high
+     - Every new enable of a register includes its domain's synchronized reset (``~rst_n_sync | load``).
+     - bench ``resets`` and ``resetsweep``; four-state run on the low-power RTL (passed at 6fbb392, register-file
+       gates only)
+   * - P5
+     - Tying the macros' enables high breaks the macro model, which returns inverted data when an enabled write
+       meets a read of the same entry. Banks 2s and 2s+1 share their slice's write address, so ordinary traffic
+       fails. A checker beside the bench is a bench that the mutant check does not count, with one mutant in hand
+       at the top (27 of 30 against 26).
+     - medium
+     - The macros keep their enables. The bank and context-write gates take the very register that enables the
+       macro (``bw_we``, ``bank_read_enable``, ``result_valid``). A gate with logic of its own has an assertion
+       beside it that restates its enable, and a patch in ``tests/cases/lp_gates/`` that forces the enable on. The
+       derivative is selected by a define in its design file, since the bench sets no parameter.
+     - ``make test-lp-gates``; mutant check on ``lodm_top_lp`` and ``lodm_slice_lp`` (not run in this review)
+   * - L1
+     - The gate's buffer is BUFx6f into a bank's two 25 fF pins, 10.9 um apart, and BUFx4 into a context pin. By
+       the kit's tables (estimate) that gives about 115 ps at SS and 75 ps at TT at a bank's pins, and 89 and 58 ps
+       at a context pin, against sign-off's clock-pin slew limit of 60 ps at TT. Sign-off's slew check counted
+       15,962 pins in R13, the flops alone (15,874 on ``clk_core`` and 88 on ``clk_apb``), and its electrical check
+       holds a macro pin only to the macro view's 227 ps. Nothing holds these pins to 60 ps, although P1 named that
+       limit. In R13, with a buffer for each pin, they reached 81 ps at SS and 53.5 ps at TT.
+     - medium
+     - Size the gate's buffer for its pins at TT (BUFx12 gives about 46 ps at a bank's two pins, BUFx6f about 40 ps
+       at one). The offset table reports every register-file clock pin's slew at TT and fails above 60 ps.
+     - offset table of the first routed low-power top, with the slew column (to be written)
+   * - L2
+     - The attach step sizes only the buffer in front of the gate, which drives the gate's 2 fF clock pin. There the
+       six sizes span 27 to 40 ps at SS, against 44 to 96 ps into a 25 fF macro pin, so the error is left to the tree
+       net tapped. On R13's tree no net within the 70 um radius of banks 4 to 7 and context memories 2 and 3 lies
+       between 66 and 113 ps at SS. With the gate at 37 ps into 2.2 fF and BUFx6f at 71 ps (estimate), a -60 ps write
+       clock there needs a tap at 83 to 96 ps, and the best taps leave errors of about -17 ps, or +17 to +21 ps,
+       against the 6 ps tolerance. In the north the best is +6 ps. The gate's output wire moves the chain as much
+       (ICGx1 takes 37 ps into 2.2 fF, 51 ps into 4.2 fF and 75 ps into 8 fF), and the gate's buffer is put at the
+       pins' mean, which for a bank lies over one of its macros, so the placement of the gate and its buffer decides
+       the error. At FF the chain's cells run at 0.52 of their SS delay (148 to 77 ps) while the table scales the
+       intent by the mean ratio (0.584 in R13), so a gated pin comes about 10 ps early at FF. A write clock 17 ps
+       early at SS is then about 20 ps early at FF. The flow stops on none of this, and only the routed offset table
+       fails.
+     - medium
+     - Place the gate's buffer beside the gate, so that the gate's output wire is short and known. Give the step
+       a delay range for gated groups (the kit's HB1 to HB4 take 56 to 98 ps into the gate's pin at SS, estimate).
+       Judge each gated group at SS and FF, and stop the clock-tree step when a group stays more than 20 ps off
+       its intent at either corner.
+     - attach lines of the first low-power clock tree; offset table of the first routed low-power top at both
+       corners (not run yet)
+   * - L3
+     - As written so far, class 2 puts the launch and capture registers of the closest paths behind different
+       gates. Each request queue's entries, count, head bank and second candidate sit behind that queue's gate and
+       the rank registers behind the pick gate. The output buffers' ``fabric_data`` and ``fabric_tag`` sit behind
+       the hold gate with ``fabric_valid`` free, the engines' ``remaining`` and ``released``, where the context read
+       enable starts, behind the state gate, and in the partition the published round and status registers behind
+       theirs. In R13 at SS these paths kept 38.1 ps (queue 3's head bank into ``rank_pairs[1]``), 43.9 ps (queue
+       0's second candidate into queue 2's entries), 73.4 ps (``fp0_data[3]``) and 64.2 ps. The port registers sat
+       within 26.6 ps of the mean against the 44.4 ps of the port-skew check, and the domain spanned 64.5 ps. The
+       tree builder balances gated branches against free ones only coarsely (sign-off's notes on closing), so a
+       gated branch 40 ps from the free tree turns the pick into a miss and the fabric port into a port-skew
+       failure.
+     - medium
+     - Keep the port registers (``fabric_data``, ``fabric_tag``, and the partition's ``rd_`` and ``sts_``
+       registers) on the free clock, unless the first low-power tree shows them within the port-skew limit at every
+       corner. Before the class-2 RTL freezes, time the pick loop and the context read enable with each gated
+       branch's latency from that tree, and count paths whose ends sit behind different gates as a path class of
+       their own.
+     - sign-off clocks (port skew) and slack of the first routed low-power top and partition; closure record by
+       path class (not run yet)
+   * - L4
+     - The APB bridge's access gate takes ``apb_psel``, an input port, into its enable, where the plan asks for
+       registers. At 100 MHz with the 5 ns input budget (2 ns while shifting) the enable keeps more than 2 ns against
+       the gate's 50 to 80 ps of enable setup, so this breaks the rule without a timing fault.
+     - low
+     - State the exception and its reason with the gate list in the specification. The bridge learns of an access
+       no earlier than its select.
+     - setup on the bridge's gate enable in both modes in the first placed low-power top (not run yet)
+   * - L5
+     - The variant's settings and both of its configurations cite the specification's section on the low-power
+       derivative, which does not exist yet. The derivative's offset reasons are headed and worded as the compact
+       derivative's. Nothing states the 24 register-file gates, their enables and duties and their buffers, or that
+       the offsets are held at the macro pins behind the gates, which the offset table and the hand-off need.
+     - low
+     - Write the section before the first placed top, with the gate list, the offsets behind the gates and the
+       power figures as estimates, and head the reasons file as the derivative's own.
+     - none needed
+
+Checked and found correct
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- References. Without the define, the references of ``lodm_top`` and ``lodm_slice`` are the same files byte for
+  byte before the register-file gates (ee8e029) and after them (6fbb392), 4,075,242 and 304,021 bytes. With the
+  define the top elaborates with 765 clock gates against 741, the 24 of the plan.
+- Gates and their macros. Bank gate b takes ``slice_write_enable[b/2][b%2]`` and ``bank_read_enable[b]``, the very
+  bits that enable its two macros, and each context write gate takes ``result_valid``. The context read gate's
+  enable contains the macro's read enable, because ``operation_issue`` is ``jc_apply`` or a group issue of a running
+  engine in an open round with a live mask.
+- Enable setup at SS. In R13's sign-off the enables kept 479.4 ps at the macros for bank writes (slice 3 into bank 7),
+  461.2 ps for bank reads and 448.1 ps for context writes. A gate sees its clock earlier than its pins by itself and
+  its buffer (about 108 ps at SS, estimate) and needs 50 to 80 ps of enable setup against the macro's 50 ps, so each
+  of these keeps more than 300 ps. The context read enable's worst path at the macro (64.2 ps, engine 0, from
+  ``released[9]``) ends in the lowest-index select and the compare of ``issue_client`` with ``result_client``. The
+  gate's enable leaves both out, and from the same launch (Q at 379.6 ps) its AND, 32-bit OR and two gates leave about
+  250 ps (estimate). P2's 55 ps was the cost of a gate on the exact enable. Should the routed path class show less,
+  ``jc_valid | round_open`` is a superset one gate from registers. ``round_open`` was high on 0.34 to 1.36% of the
+  workload's cycles in R13, against 0.69% for engine 0's read enable.
+- Hold at FF. In R13 the enables held the macros by at least 17.6 ps (bank 7's read enable). At a gate the hold
+  requirement is negative (-16 to -29 ps at FF in the kit's table) and the gate's clock runs about 53 to 57 ps ahead
+  of its pins', so every enable holds its gate by more than it holds the macro. The macro pins keep their latency at
+  SS, so the hold at the macro inputs does not move there (FF in L2).
+- Resets. The register-file gates leave the reset out of their enables, and rightly, because a macro holds no reset
+  state and its enables reset low. Every gate therefore closes at the first core edge of a reset, in traffic or at
+  power-up. The four-state run on the low-power RTL at 6fbb392 passed (349,610 samples of control outputs, none
+  unknown, 1,366 bank writes). Every class-2 enable read includes its domain's synchronized reset.
+- Scan. Every register-file gate takes ``scan_en`` on its test enable, which the shift constraints hold high and the
+  functional ones low. No flop sits behind a register-file gate, and the chain stitching traces a flop's clock back
+  through gates.
+- Assertions. The sign-off bench passes on ``lodm_top_lp`` (12 runs, 446.3 Gb/s out). Built as sign-off builds it, the
+  bench evaluates the design's assertions. With the context read enable forced on (``context_read.patch`` on a copy),
+  all twelve runs stop on that gate's assertion. ``make test-lp-gates`` passes at 6fbb392.
+- Power arithmetic. At the workload's duties (bank writes 33%, reads 3.4%, context ports about 1%) and 3.03 mW for
+  each clock pin, class 1 removes about 32, 47 and 24 mW, as the plan's 79 and 24 mW.
+
+Not worked through: the routed timing, power and IR of the low-power top (no layout yet), synthesis and timing of
+the class-2 units, the mutant check on ``lodm_top_lp`` and ``lodm_slice_lp``, equivalence of the gated netlists (no
+netlist yet), the hold-buffer share after class 2, and the four-state run with the class-2 gates in it.
