@@ -2,6 +2,9 @@
 module lodm_bip (
   input  logic         clk_sl,
   input  logic         reset_n,
+`ifdef LODM_LOW_POWER
+  input  logic         scan_en,
+`endif
 
   input  logic [127:0] word_data,
   input  logic         word_header,
@@ -34,10 +37,40 @@ module lodm_bip (
     end
   end
 
+`ifdef LODM_LOW_POWER
+  // CHECK CLOCK
+  // The received byte is used only in the cycle after word 0 of row 1, and the rest of the check state
+  // loads only in that cycle, so both sit behind one gate that opens for those two cycles and in reset.
+  logic check_enable;
+  logic check_clock;
+
+  assign check_enable = !reset_n || (word_header && word_row == 2'd0) || parity_first_q;
+
+  lodm_clock_gate u_check_gate (
+    .clk         (clk_sl),
+    .enable      (check_enable),
+    .test_enable (scan_en),
+    .gated_clock (check_clock)
+  );
+
+  // An unknown enable, before the reset synchronizer has taken the reset, is no fault.
+  assert property (@(posedge check_clock)
+                   (scan_en || !reset_n || (word_header && word_row == 2'd0) || parity_first_q) !== 1'b0)
+    else $error("low-power gate slice_bip: clock without enable");
+
+  always_ff @(posedge clk_sl) begin
+    parity_q <= parity;
+  end
+
+  always_ff @(posedge check_clock) begin
+    received_q <= word_data[63:56];
+  end
+`else
   always_ff @(posedge clk_sl) begin
     parity_q <= parity;
     received_q <= word_data[63:56];
   end
+`endif
 
   always_ff @(posedge clk_sl) begin
     if (!reset_n) begin
@@ -52,6 +85,23 @@ module lodm_bip (
   // FRAME ACCUMULATION
   // A frame counts only if it was in frame from its FAS on, and the byte that checks it
   // comes two frames later.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge clk_sl) begin
+    if (parity_first_q) begin
+      frame_q <= parity_q;
+    end else if (parity_valid_q) begin
+      frame_q <= frame_q ^ parity_q;
+    end
+  end
+
+  always_ff @(posedge check_clock) begin
+    if (parity_first_q) begin
+      previous_q <= frame_q;
+    end
+  end
+
+  always_ff @(posedge check_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
     if (parity_first_q) begin
       frame_q <= parity_q;
@@ -62,6 +112,7 @@ module lodm_bip (
   end
 
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n) begin
       frame_valid_q <= 1'b0;
       previous_valid_q <= 1'b0;
@@ -72,7 +123,11 @@ module lodm_bip (
   end
 
   // ERRORED FRAMES
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge check_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n) begin
       error_count_q <= '0;
     end else if (parity_first_q && previous_valid_q && in_frame && received_q != previous_q) begin

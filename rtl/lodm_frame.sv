@@ -4,6 +4,9 @@ module lodm_frame
 (
   input  logic         clk_sl,
   input  logic         reset_n,
+`ifdef LODM_LOW_POWER
+  input  logic         scan_en,
+`endif
 
   input  logic [127:0] in_data,
   input  logic         in_valid,
@@ -76,7 +79,30 @@ module lodm_frame
   assign fas_good = data_q[127:80] == FAS;
   assign fas_limit = in_frame_q ? fas_count_q == 3'd4 : fas_count_q == 3'd1;
 
+`ifdef LODM_LOW_POWER
+  // STATE CLOCK
+  // The alignment and loss-of-frame state loads only at a frame check, in the cycle after it and in reset.
+  logic state_enable;
+  logic state_clock;
+
+  assign state_enable = !reset_n || frame_check || period_end_q;
+
+  lodm_clock_gate u_state_gate (
+    .clk         (clk_sl),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
+  // An unknown enable, before the reset synchronizer has taken the reset, is no fault.
+  assert property (@(posedge state_clock)
+                   (scan_en || !reset_n || (header && row == 2'd0) || period_end_q) !== 1'b0)
+    else $error("low-power gate slice_frame: clock without enable");
+
+  always_ff @(posedge state_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n) begin
       in_frame_q <= 1'b0;
       fas_count_q <= '0;
@@ -102,7 +128,11 @@ module lodm_frame
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge state_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n) begin
       loss_of_frame_q <= 1'b1;
       period_count_q <= '0;

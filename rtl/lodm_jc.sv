@@ -60,8 +60,52 @@ module lodm_jc
   logic [SLOTS-1:0] state_valid_q;
   logic [9:0]       state_cm [SLOTS];
 
+`ifdef LODM_LOW_POWER
+  // DECODE CLOCK
+  // The decode registers load at the first three overhead words of a frame, in the cycle after JC2, while
+  // a report waits and in reset. The expected Cm loads with JC2 and is used only in the cycle after it.
+  logic decode_enable;
+  logic decode_clock;
+
+  assign decode_enable = !reset_n || (word_header && word_row != 2'd3) || decode_take_q || pending_q;
+
+  lodm_clock_gate u_decode_gate (
+    .clk         (clk_sl),
+    .enable      (decode_enable),
+    .test_enable (scan_en),
+    .gated_clock (decode_clock)
+  );
+
+  // An unknown enable, before the reset synchronizer has taken the reset, is no fault.
+  assert property (@(posedge decode_clock)
+                   (scan_en || !reset_n || (word_header && word_row == 2'd0)
+                    || (word_header && word_row == 2'd1) || check_take || decode_take_q || pending_q) !== 1'b0)
+    else $error("low-power gate slice_jc_decode: clock without enable");
+
+  // STATE VALID CLOCK
+  logic state_enable;
+  logic state_clock;
+
+  assign state_enable = !reset_n || !in_multiframe || state_write_q;
+
+  lodm_clock_gate u_state_gate (
+    .clk         (clk_sl),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
+  assert property (@(posedge state_clock)
+                   (scan_en || !reset_n || !in_multiframe || state_write_q) !== 1'b0)
+    else $error("low-power gate slice_jc_state: clock without enable");
+`endif
+
   // JC1 AND JC2
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge decode_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (word_header && word_row == 2'd0) begin
       jc1_q <= word_jc;
     end
@@ -97,7 +141,11 @@ module lodm_jc
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge decode_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     expected_q <= expected;
     expected_valid_q <= expected_valid;
   end
@@ -118,7 +166,11 @@ module lodm_jc
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge decode_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (decode_take_q) begin
       slot_q <= frame_omfi;
       cm_q <= cm_next;
@@ -131,14 +183,22 @@ module lodm_jc
   assign crc = crc8(crc8(8'h00, jc1_q), jc2_q);
   assign crc_good = word_jc == crc;
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge decode_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (check_take) begin
       ok_q <= crc_good && decode_ok_q;
     end
   end
 
   // The report waits for the next payload word.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge decode_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n) begin
       pending_q <= 1'b0;
     end else if (check_take) begin
@@ -159,7 +219,11 @@ module lodm_jc
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge state_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n || !in_multiframe) begin
       state_valid_q <= '0;
     end else begin

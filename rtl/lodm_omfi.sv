@@ -4,6 +4,9 @@ module lodm_omfi
 (
   input  logic       clk_sl,
   input  logic       reset_n,
+`ifdef LODM_LOW_POWER
+  input  logic       scan_en,
+`endif
 
   input  logic       word_header,
   input  logic       word_payload,
@@ -49,8 +52,35 @@ module lodm_omfi
   assign omfi_next = (omfi_q == LAST_OMFI) ? 5'd0 : omfi_q + 5'd1;
   assign consistent = word_omfi == omfi_q;
 
+`ifdef LODM_LOW_POWER
+  // STATE CLOCK
+  // Everything but the slot counter loads at the frame start, the OMFI check, the last slot of a round,
+  // out of frame and in reset.
+  logic state_enable;
+  logic state_clock;
+
+  assign state_enable = !reset_n || !in_frame || frame_start || omfi_check || (word_payload && slot_q == LAST_SLOT);
+
+  lodm_clock_gate u_state_gate (
+    .clk         (clk_sl),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
+  // An unknown enable, before the reset synchronizer has taken the reset, is no fault.
+  assert property (@(posedge state_clock)
+                   (scan_en || !reset_n || !in_frame || (word_header && (word_row == 2'd0 || word_row == 2'd3))
+                    || (word_payload && slot_q == 5'(SLOTS - 1))) !== 1'b0)
+    else $error("low-power gate slice_omfi: clock without enable");
+`endif
+
   // Out of multiframe, and on leaving it, the tracker takes the received OMFI as its own.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge state_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n) begin
       omfi_q <= '0;
     end else if (frame_start) begin
@@ -64,7 +94,11 @@ module lodm_omfi
   // The counter holds the consecutive frames whose OMFI disagrees with the state.
   assign omfi_limit = in_multiframe_q ? omfi_count_q == 3'd4 : omfi_count_q == 3'd1;
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge state_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n || !in_frame) begin
       in_multiframe_q <= 1'b0;
       omfi_count_q <= '0;
@@ -81,7 +115,11 @@ module lodm_omfi
   end
 
   // A frame is written only when it starts in multiframe.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge state_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n) begin
       frame_multiframe_q <= 1'b0;
     end else if (frame_start) begin
@@ -100,6 +138,31 @@ module lodm_omfi
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge clk_sl) begin
+    if (!reset_n) begin
+      slot_q <= '0;
+    end else if (frame_start) begin
+      slot_q <= first[14:10];
+    end else if (word_payload) begin
+      if (slot_q == LAST_SLOT) begin
+        slot_q <= '0;
+      end else begin
+        slot_q <= slot_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge state_clock) begin
+    if (!reset_n) begin
+      round_q <= '0;
+    end else if (frame_start) begin
+      round_q <= first[9:0];
+    end else if (word_payload && slot_q == LAST_SLOT) begin
+      round_q <= round_q + 10'd1;
+    end
+  end
+`else
   always_ff @(posedge clk_sl) begin
     if (!reset_n) begin
       slot_q <= '0;
@@ -116,6 +179,7 @@ module lodm_omfi
       end
     end
   end
+`endif
 
   // OUTPUTS
   // The state clears a cycle after the frame is lost, so the output follows the frame at once.

@@ -53,11 +53,38 @@ module lodm_psi
   assign mfas_take = word_header && word_row == 2'd0;
   assign psi_take = word_header && in_frame && word_row == 2'd3;
 
+`ifdef LODM_LOW_POWER
+  // CAPTURE CLOCK
+  // The MFAS, payload type and MSI byte registers load only at the two overhead words of a frame, out of
+  // frame and in reset.
+  logic capture_enable;
+  logic capture_clock;
+
+  assign capture_enable = !reset_n || !in_frame || mfas_take || psi_take;
+
+  lodm_clock_gate u_capture_gate (
+    .clk         (clk_sl),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  // An unknown enable, before the reset synchronizer has taken the reset, is no fault.
+  assert property (@(posedge capture_clock)
+                   (scan_en || !reset_n || !in_frame
+                    || (word_header && (word_row == 2'd0 || word_row == 2'd3))) !== 1'b0)
+    else $error("low-power gate slice_psi: clock without enable");
+`endif
+
   // MFAS
   // MFAS 2 + 2ts and 3 + 2ts both give ts as MFAS[5:1] - 1.
   assign msi_frame = word_mfas >= FIRST_MSI && word_mfas <= LAST_MSI;
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge capture_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (mfas_take) begin
       type_frame_q <= word_mfas == 8'd0;
       first_frame_q <= msi_frame && !word_mfas[0];
@@ -67,7 +94,11 @@ module lodm_psi
   end
 
   // PAYLOAD TYPE
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge capture_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n) begin
       payload_type_q <= '0;
     end else if (psi_take && type_frame_q) begin
@@ -77,13 +108,21 @@ module lodm_psi
 
   // MSI BYTES
   // The first byte is held for one frame, and the value is taken at the second.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge capture_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (psi_take && first_frame_q) begin
       first_byte_q <= word_psi;
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge capture_clock) begin
+`else
   always_ff @(posedge clk_sl) begin
+`endif
     if (!reset_n || !in_frame) begin
       first_seen_q <= 1'b0;
     end else if (psi_take) begin

@@ -85,6 +85,9 @@ module lodm_slice
   lodm_frame u_frame (
     .clk_sl        (clk_sl),
     .reset_n       (rst_sl_sync_n),
+`ifdef LODM_LOW_POWER
+    .scan_en       (scan_en),
+`endif
     .in_data       (in_data),
     .in_valid      (in_valid),
     .in_sof        (in_sof),
@@ -106,6 +109,9 @@ module lodm_slice
   lodm_omfi u_omfi (
     .clk_sl        (clk_sl),
     .reset_n       (rst_sl_sync_n),
+`ifdef LODM_LOW_POWER
+    .scan_en       (scan_en),
+`endif
     .word_header   (word_header),
     .word_payload  (word_payload),
     .word_row      (word_row),
@@ -124,6 +130,9 @@ module lodm_slice
   lodm_bip u_bip (
     .clk_sl      (clk_sl),
     .reset_n     (rst_sl_sync_n),
+`ifdef LODM_LOW_POWER
+    .scan_en     (scan_en),
+`endif
     .word_data   (word_data),
     .word_header  (word_header),
     .word_payload (word_payload),
@@ -255,6 +264,9 @@ module lodm_slice
   lodm_writer u_writer (
     .clk_core                (clk_core),
     .clear                   (core_clear),
+`ifdef LODM_LOW_POWER
+    .scan_en                 (scan_en),
+`endif
     .entry_valid             (entry_valid),
     .entry_data              (entry[159:32]),
     .entry_slot              (entry[31:27]),

@@ -4,6 +4,9 @@ module lodm_writer
 (
   input  logic                   clk_core,
   input  logic                   clear,           // core reset or crossing handshake
+`ifdef LODM_LOW_POWER
+  input  logic                   scan_en,
+`endif
 
   // FIFO HEAD
   input  logic                   entry_valid,
@@ -128,7 +131,28 @@ module lodm_writer
 
   // ROUND PUBLICATION
   // The round is published the cycle after its slot 19 write leaves, when the macro has sampled it.
+`ifdef LODM_LOW_POWER
+  logic round_enable;
+  logic round_clock;
+
+  assign round_enable = clear || round_end;
+
+  lodm_clock_gate u_round_gate (
+    .clk         (clk_core),
+    .enable      (round_enable),
+    .test_enable (scan_en),
+    .gated_clock (round_clock)
+  );
+
+  // An unknown enable, before the reset synchronizer has taken the reset, is no fault.
+  assert property (@(posedge round_clock)
+                   (scan_en || clear || (bw_we_q != 2'b00 && bw_addr_q[4:0] == 5'(SLOTS - 1))) !== 1'b0)
+    else $error("low-power gate slice_round: clock without enable");
+
+  always_ff @(posedge round_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (clear) begin
       rd_round_q <= '0;
     end else if (round_end) begin
@@ -172,7 +196,29 @@ module lodm_writer
   end
 
   // STATUS
+`ifdef LODM_LOW_POWER
+  // The status and its interrupt pulse load when a status arrives, in the cycle after a pulse and while
+  // cleared. Without a status or a pulse the pulse register would load the 0 that it holds.
+  logic status_enable;
+  logic status_clock;
+
+  assign status_enable = clear || status_load || mismatch_raised_q;
+
+  lodm_clock_gate u_status_gate (
+    .clk         (clk_core),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clock (status_clock)
+  );
+
+  assert property (@(posedge status_clock)
+                   (scan_en || clear || status_load || mismatch_raised_q) !== 1'b0)
+    else $error("low-power gate slice_status: clock without enable");
+
+  always_ff @(posedge status_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (clear) begin
       status_q <= STATUS_DOWN;
     end else if (status_load) begin
@@ -183,7 +229,11 @@ module lodm_writer
   // A mismatch bit that rises with a new status raises the slice's interrupt cause.
   assign mismatch_rise = status_data[48:29] & ~status_q[48:29];
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge status_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (clear) begin
       mismatch_raised_q <= 1'b0;
     end else begin
