@@ -55,11 +55,12 @@ module lodm_omfi
 `ifdef LODM_LOW_POWER
   // STATE CLOCK
   // Everything but the slot counter loads at the frame start, the OMFI check, the last slot of a round,
-  // out of frame and in reset.
+  // out of frame and in reset. The round's term is the slot counter alone, a registered superset, because
+  // the payload flag comes late.
   logic state_enable;
   logic state_clock;
 
-  assign state_enable = !reset_n || !in_frame || frame_start || omfi_check || (word_payload && slot_q == LAST_SLOT);
+  assign state_enable = !reset_n || !in_frame || frame_start || omfi_check || slot_q == LAST_SLOT;
 
   lodm_clock_gate u_state_gate (
     .clk         (clk_sl),
@@ -71,7 +72,7 @@ module lodm_omfi
   // An unknown enable, before the reset synchronizer has taken the reset, is no fault.
   assert property (@(posedge state_clock)
                    (scan_en || !reset_n || !in_frame || (word_header && (word_row == 2'd0 || word_row == 2'd3))
-                    || (word_payload && slot_q == 5'(SLOTS - 1))) !== 1'b0)
+                    || slot_q == 5'(SLOTS - 1)) !== 1'b0)
     else $error("low-power gate slice_omfi: clock without enable");
 `endif
 
