@@ -2,6 +2,9 @@
 module lodm_jc_router (
   input  logic                  clk_core,
   input  logic                  rst_core_n_sync,
+`ifdef LODM_LOW_POWER
+  input  logic                  scan_en,
+`endif
 
   // reports from the slices
   input  logic [3:0]            slice_jc_valid,
@@ -73,7 +76,37 @@ module lodm_jc_router (
     end
   end
 
+`ifdef LODM_LOW_POWER
+  // REPORT CLOCKS
+  // The pending reports are clocked only in cycles where a slice reports, and the engine outputs only while a
+  // report waits. Outputs are read by the engines only with their valid, so they may hold a served report.
+  logic pending_clock;
+  logic output_clock;
+
+  lodm_clock_gate u_pending_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | (|slice_jc_valid)),
+    .test_enable (scan_en),
+    .gated_clock (pending_clock)
+  );
+
+  assert property (@(posedge pending_clock) !rst_core_n_sync || (slice_jc_valid != 4'd0))
+    else $error("low-power gate jc_pending: clock without enable");
+
+  lodm_clock_gate u_output_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | (|pending_valid)),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  assert property (@(posedge output_clock) !rst_core_n_sync || (chosen_valid != 4'd0))
+    else $error("low-power gate jc_output: clock without enable");
+
+  always_ff @(posedge pending_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     for (int s = 0; s < 4; s++) begin
       if (slice_jc_valid[s] && used[s]) begin
         pending_client[s] <= owner[s];
@@ -92,7 +125,11 @@ module lodm_jc_router (
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge output_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     for (int e = 0; e < 4; e++) begin
       engine_jc_client[e] <= pending_client[chosen[e]][4:0];
       engine_jc_cm[e] <= pending_cm[chosen[e]];

@@ -201,12 +201,78 @@ module lodm_slotlist
   assign visit_next = next_of_32(visit, {1'b0, scan_client} + 6'd1);
   assign visit_first = next_of_32(visit, 6'd0);
 
+`ifdef LODM_LOW_POWER
+  // PASS CLOCKS
+  // A pass runs from a rebuild request back to IDLE, and all its registers hold in IDLE. The list outputs are
+  // read by the engines only with their write strobes, so they are clocked only while lists are written.
+  logic pass_clock;
+  logic visit_clock;
+  logic port_clock;
+  logic robbed_clock;
+  logic write_clock;
+
+  lodm_clock_gate u_pass_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | rebuild | (phase != IDLE)),
+    .test_enable (scan_en),
+    .gated_clock (pass_clock)
+  );
+
+  assert property (@(posedge pass_clock) !rst_core_n_sync || rebuild || (phase == CHECK) || (phase == PREPARE)
+                   || (phase == WAIT) || (phase == WRITE))
+    else $error("low-power gate slotlist_pass: clock without enable");
+
+  lodm_clock_gate u_visit_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | ((phase == PREPARE) & loaded)),
+    .test_enable (scan_en),
+    .gated_clock (visit_clock)
+  );
+
+  assert property (@(posedge visit_clock) !rst_core_n_sync || (loaded && (phase == PREPARE)))
+    else $error("low-power gate slotlist_visit: clock without enable");
+
+  lodm_clock_gate u_port_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | (writing & ~scan_more)),
+    .test_enable (scan_en),
+    .gated_clock (port_clock)
+  );
+
+  assert property (@(posedge port_clock) !rst_core_n_sync || ((phase == WRITE) && !scan_more))
+    else $error("low-power gate slotlist_port: clock without enable");
+
+  lodm_clock_gate u_robbed_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | (writing & loaded)),
+    .test_enable (scan_en),
+    .gated_clock (robbed_clock)
+  );
+
+  assert property (@(posedge robbed_clock) !rst_core_n_sync || ((phase == WRITE) && loaded))
+    else $error("low-power gate slotlist_robbed: clock without enable");
+
+  lodm_clock_gate u_write_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | writing),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  assert property (@(posedge write_clock) !rst_core_n_sync || (phase == WRITE))
+    else $error("low-power gate slotlist_write: clock without enable");
+`endif
+
   // The compare of a checked client is registered before it marks its port.
   logic       compared;
   logic       compared_differs;
   logic [1:0] compared_port;
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge pass_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       compared <= 1'b0;
     end else begin
@@ -214,7 +280,11 @@ module lodm_slotlist
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge pass_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     compared_differs <= differs | ~port_accepted[owner_port];
     compared_port <= owner_port;
   end
@@ -230,7 +300,11 @@ module lodm_slotlist
     changed_port = lowest_of_four(changed_next);
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge pass_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       phase <= IDLE;
       port <= '0;
@@ -328,14 +402,22 @@ module lodm_slotlist
   // VISITS
   // A pass visits every client that has slots in the list or in the map, so
   // that no stale list entry stays behind the rewritten ones.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge visit_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if ((phase == PREPARE) && loaded) begin
       visit[owner] <= occupied;
     end
   end
 
   // LOADED CLIENT
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge pass_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (holding) begin
       fill <= '0;
       slice_sum <= '0;
@@ -379,7 +461,11 @@ module lodm_slotlist
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge write_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     entry_index <= fill[4:0];
     entry_slot <= {pending_slice, pending_slot};
     entry_last <= ~next_any;
@@ -395,7 +481,11 @@ module lodm_slotlist
 
   assign last_slices = loaded ? mask_slices : 4'd0;
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge port_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       port_accepted <= '0;
       port_slices <= '0;
@@ -428,7 +518,11 @@ module lodm_slotlist
   assign claim_victim = client_row[pending_slot];
   assign claim_taken = listing & valid_row[pending_slot] & (claim_victim != old_id);
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge robbed_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       robbed <= '0;
     end else begin

@@ -546,6 +546,9 @@ module lodm_top
   lodm_jc_router u_jc_router (
     .clk_core         (clk_core),
     .rst_core_n_sync  (rst_core_n_sync),
+`ifdef LODM_LOW_POWER
+    .scan_en          (scan_en),
+`endif
     .slice_jc_valid   (slice_jc_valid),
     .slice_jc_ts      (slice_jc_ts),
     .slice_jc_cm      (slice_jc_cm),
