@@ -211,8 +211,41 @@ module lodm_engine
     assign slices[c] = used;
   end
 
-  // A client that a pass does not visit keeps its cleared present bit.
+`ifdef LODM_LOW_POWER
+  // PRESENCE CLOCK
+  // The live flags follow live_in and the client slices, so they change only in the cycle after rd_live
+  // changes or a client is written. live_refresh marks the cycle after that, when the flags have moved.
+  logic live_update;
+  logic live_refresh;
+  logic presence_clock;
+
   always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      live_update <= 1'b1;
+      live_refresh <= 1'b1;
+    end else begin
+      live_update <= (rd_live != live_in) | client_write;
+      live_refresh <= live_update;
+    end
+  end
+
+  lodm_clock_gate u_presence_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | client_write | live_update),
+    .test_enable (scan_en),
+    .gated_clock (presence_clock)
+  );
+
+  assert property (@(posedge presence_clock) !rst_core_n_sync || client_write || live_update)
+    else $error("low-power gate engine_presence: clock without enable");
+`endif
+
+  // A client that a pass does not visit keeps its cleared present bit.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge presence_clock) begin
+`else
+  always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       present_bit <= '0;
     end else if (client_write) begin
@@ -234,7 +267,11 @@ module lodm_engine
   assign present = {CLIENTS{port_accepted}} & present_bit;
   assign changed = (client_write & client_changed) ? (32'd1 << client_index) : 32'd0;
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge presence_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       client_live <= '0;
     end else begin
@@ -269,7 +306,35 @@ module lodm_engine
 
   assign round_next = round_after(round);
 
+`ifdef LODM_LOW_POWER
+  // LEAD CLOCK
+  // The leads move only when a slice publishes a new round or live flag, when the gate round moves (the
+  // stale flag follows every move) or when a list is done, which may change port_slices.
+  logic round_moved;
+  logic lead_clock;
+
   always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      round_moved <= 1'b1;
+    end else begin
+      round_moved <= (rd_round != round_in) | (rd_live != live_in);
+    end
+  end
+
+  lodm_clock_gate u_lead_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | round_moved | gate_stale_first | list_done),
+    .test_enable (scan_en),
+    .gated_clock (lead_clock)
+  );
+
+  assert property (@(posedge lead_clock) !rst_core_n_sync || round_moved || gate_stale_first || list_done)
+    else $error("low-power gate engine_lead: clock without enable");
+
+  always_ff @(posedge lead_clock) begin
+`else
+  always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       round_lead <= '0;
       slice_gated <= '0;
@@ -347,6 +412,58 @@ module lodm_engine
   assign stop_running = overrun_now | (running & gate_empty);
   assign start_running = ~running & resync_hit & drained;
 
+`ifdef LODM_LOW_POWER
+  // ROUND CLOCK
+  // The rounds move only at a start, which needs resync_hit, or at the end of an open round. A start never
+  // meets a stop, which needs a running engine, so the stop is tested only at the end of a round.
+  logic round_clock;
+
+  lodm_clock_gate u_round_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | round_open | resync_hit),
+    .test_enable (scan_en),
+    .gated_clock (round_clock)
+  );
+
+  assert property (@(posedge round_clock) !rst_core_n_sync || round_open || resync_hit)
+    else $error("low-power gate engine_round: clock without enable");
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      running <= 1'b0;
+      round_open <= 1'b0;
+      gate_stale_first <= 1'b1;
+      gate_stale <= 1'b1;
+    end else begin
+      gate_stale_first <= round_done | list_done | start_running;
+      gate_stale <= round_done | list_done | start_running | gate_stale_first;
+      if (stop_running) begin
+        running <= 1'b0;
+        round_open <= 1'b0;
+      end else if (start_running) begin
+        running <= 1'b1;
+        round_open <= 1'b0;
+      end else if (round_done) begin
+        round_open <= open_following;
+      end else if (open_current) begin
+        round_open <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge round_clock) begin
+    if (!rst_core_n_sync) begin
+      round <= '0;
+      gate_round <= 10'(GATE_DELAY);
+    end else if (start_running) begin
+      round <= '0;
+      gate_round <= 10'(GATE_DELAY);
+    end else if (round_done && !stop_running) begin
+      round <= round_next;
+      gate_round <= round_after(gate_round);
+    end
+  end
+`else
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       running <= 1'b0;
@@ -375,6 +492,7 @@ module lodm_engine
       end
     end
   end
+`endif
 
   // list hold, from a round boundary until the builder is done
   always_ff @(posedge clk_core) begin
@@ -423,7 +541,32 @@ module lodm_engine
     jc_seen_next = jc_seen_next & client_live & ~changed;
   end
 
+`ifdef LODM_LOW_POWER
+  // CLIENT STATE CLOCK
+  // The client sets move only while a running engine has a round open or about to open, on a JC report or
+  // an overrun, and in the two cycles after a client write or a change of rd_live.
+  logic client_event;
+  logic round_event;
+  logic state_clock;
+
+  assign client_event = jc_valid | client_write | list_done | live_update | live_refresh | overrun_now;
+  assign round_event = running & (round_open | (gate_current & ~gate_stale));
+
+  lodm_clock_gate u_state_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | client_event | round_event),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
+  assert property (@(posedge state_clock) !rst_core_n_sync || jc_valid || client_write || list_done || live_update
+                   || live_refresh || overrun_now || (running && (round_open || (gate_current && !gate_stale))))
+    else $error("low-power gate engine_state: clock without enable");
+
+  always_ff @(posedge state_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       remaining <= '0;
       released <= '0;
@@ -534,7 +677,26 @@ module lodm_engine
     end
   end
 
+`ifdef LODM_LOW_POWER
+  // STAGE CLOCK
+  // The stage registers are read only behind stage_valid, so they are clocked only where an operation can
+  // issue: on a JC report, or in an open round of a running engine.
+  logic stage_clock;
+
+  lodm_clock_gate u_stage_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | jc_valid | (running & round_open)),
+    .test_enable (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  assert property (@(posedge stage_clock) !rst_core_n_sync || jc_valid || (running && round_open))
+    else $error("low-power gate engine_stage: clock without enable");
+
+  always_ff @(posedge stage_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     stage_client <= issue_client;
     stage_round <= round;
     stage_first <= (round == 10'd0);
@@ -576,7 +738,26 @@ module lodm_engine
     end
   end
 
+`ifdef LODM_LOW_POWER
+  // RESULT CLOCK
+  // The result registers are read only behind result_valid and the forward selects, so they are clocked in
+  // the two cycles after an issue.
+  logic result_clock;
+
+  lodm_clock_gate u_result_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | stage_valid | result_valid),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  assert property (@(posedge result_clock) !rst_core_n_sync || stage_valid || result_valid)
+    else $error("low-power gate engine_result: clock without enable");
+
+  always_ff @(posedge result_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     result_client <= stage_client;
     result_round <= stage_round;
     result_context <= context_out;
@@ -612,7 +793,38 @@ module lodm_engine
   assign operation_space = operation_load < (COUNT_BITS+2)'(OPERATION_DEPTH);
   assign operation_pop = (~expand_valid | expand_finish) & (operation_count != '0) & ~overrun_now;
 
+`ifdef LODM_LOW_POWER
+  // QUEUE CLOCKS
+  // The pointers, the expander and the request register move only on a push, while operations wait or one
+  // is expanded, and on an overrun. An entry loads only on a push.
+  logic expand_clock;
+  logic operation_clock;
+
+  lodm_clock_gate u_expand_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | result_data | expand_valid | (operation_count != '0) | overrun_now),
+    .test_enable (scan_en),
+    .gated_clock (expand_clock)
+  );
+
+  assert property (@(posedge expand_clock) !rst_core_n_sync || result_data || expand_valid || (operation_count > '0)
+                   || overrun_now)
+    else $error("low-power gate engine_expand: clock without enable");
+
+  lodm_clock_gate u_operation_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | result_data),
+    .test_enable (scan_en),
+    .gated_clock (operation_clock)
+  );
+
+  assert property (@(posedge operation_clock) !rst_core_n_sync || result_data)
+    else $error("low-power gate engine_operation: clock without enable");
+
+  always_ff @(posedge expand_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       operation_write <= '0;
       operation_read <= '0;
@@ -632,7 +844,11 @@ module lodm_engine
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge operation_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (operation_push) begin
       operation_client[operation_write] <= result_client;
       operation_round[operation_write] <= result_round;
@@ -663,7 +879,11 @@ module lodm_engine
   assign first_index = first[head_client];
   assign following_index = expand_index + 5'd1;
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge expand_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       expand_valid <= 1'b0;
     end else if (overrun_now) begin
@@ -678,7 +898,11 @@ module lodm_engine
   // The last flag is looked up with the index it belongs to, at the push for
   // the first slot, so the pop does not wait for the slot list read. Lists
   // change only while the engine is drained.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge expand_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (operation_pop) begin
       expand_client <= head_client;
       expand_round <= operation_round[operation_read];
@@ -699,7 +923,11 @@ module lodm_engine
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge expand_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (request_load) begin
       request_slot <= expand_slot;
       request_client <= expand_client;
@@ -708,7 +936,24 @@ module lodm_engine
   end
 
   // credits: taken at the request register, back at the port or on a flush
+`ifdef LODM_LOW_POWER
+  logic credit_clock;
+
+  lodm_clock_gate u_credit_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | expand_valid | credit_return | (|queue_dropped)),
+    .test_enable (scan_en),
+    .gated_clock (credit_clock)
+  );
+
+  assert property (@(posedge credit_clock) !rst_core_n_sync || expand_valid || credit_return
+                   || (queue_dropped != 4'd0))
+    else $error("low-power gate engine_credit: clock without enable");
+
+  always_ff @(posedge credit_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       credit <= CREDIT_BITS'(OUTPUT_DEPTH);
     end else begin
@@ -727,7 +972,26 @@ module lodm_engine
   logic             overrun_detect;
   logic [3:0]       slice_ahead;
 
+`ifdef LODM_LOW_POWER
+  // OLDEST CLOCK
+  // The oldest round and its leads are read only through lead_valid, which follows running by two cycles,
+  // so they are clocked only while the engine runs and for two cycles after it stops.
+  logic oldest_clock;
+
+  lodm_clock_gate u_oldest_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | running | oldest_valid | lead_valid),
+    .test_enable (scan_en),
+    .gated_clock (oldest_clock)
+  );
+
+  assert property (@(posedge oldest_clock) !rst_core_n_sync || running || oldest_valid || lead_valid)
+    else $error("low-power gate engine_oldest: clock without enable");
+
+  always_ff @(posedge oldest_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       oldest_valid <= 1'b0;
       oldest_round <= '0;
@@ -751,7 +1015,11 @@ module lodm_engine
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge oldest_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       lead_valid <= 1'b0;
       oldest_lead <= '0;
@@ -783,7 +1051,23 @@ module lodm_engine
   assign jc_error_pulse = jc_valid & ~jc_ok;
 
   // COUNTERS
+`ifdef LODM_LOW_POWER
+  logic count_clock;
+
+  lodm_clock_gate u_count_gate (
+    .clk         (clk_core),
+    .enable      (~rst_core_n_sync | overrun_now | jc_error_pulse),
+    .test_enable (scan_en),
+    .gated_clock (count_clock)
+  );
+
+  assert property (@(posedge count_clock) !rst_core_n_sync || (running && overrun_detect) || (jc_valid && !jc_ok))
+    else $error("low-power gate engine_count: clock without enable");
+
+  always_ff @(posedge count_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       overrun_count <= '0;
       jc_error_count <= '0;
