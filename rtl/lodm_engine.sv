@@ -236,7 +236,10 @@ module lodm_engine
     .gated_clock (presence_clock)
   );
 
-  assert property (@(posedge presence_clock) !rst_core_n_sync || client_write || live_update)
+  // Each gate's assertion is off in reset, which is unknown at the start of a four-state run, and takes the
+  // sampled reset as an enable too, for the edge at which the reset ends.
+  assert property (@(posedge presence_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || client_write || live_update)
     else $error("low-power gate engine_presence: clock without enable");
 `endif
 
@@ -328,7 +331,8 @@ module lodm_engine
     .gated_clock (lead_clock)
   );
 
-  assert property (@(posedge lead_clock) !rst_core_n_sync || round_moved || gate_stale_first || list_done)
+  assert property (@(posedge lead_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || round_moved || gate_stale_first || list_done)
     else $error("low-power gate engine_lead: clock without enable");
 
   always_ff @(posedge lead_clock) begin
@@ -425,7 +429,8 @@ module lodm_engine
     .gated_clock (round_clock)
   );
 
-  assert property (@(posedge round_clock) !rst_core_n_sync || round_open || resync_hit)
+  assert property (@(posedge round_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || round_open || resync_hit)
     else $error("low-power gate engine_round: clock without enable");
 
   always_ff @(posedge clk_core) begin
@@ -559,7 +564,8 @@ module lodm_engine
     .gated_clock (state_clock)
   );
 
-  assert property (@(posedge state_clock) !rst_core_n_sync || jc_valid || client_write || list_done || live_update
+  assert property (@(posedge state_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || jc_valid || client_write || list_done || live_update
                    || live_refresh || overrun_now || (running && (round_open || (gate_current && !gate_stale))))
     else $error("low-power gate engine_state: clock without enable");
 
@@ -690,7 +696,8 @@ module lodm_engine
     .gated_clock (stage_clock)
   );
 
-  assert property (@(posedge stage_clock) !rst_core_n_sync || jc_valid || (running && round_open))
+  assert property (@(posedge stage_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || jc_valid || (running && round_open))
     else $error("low-power gate engine_stage: clock without enable");
 
   always_ff @(posedge stage_clock) begin
@@ -751,7 +758,8 @@ module lodm_engine
     .gated_clock (result_clock)
   );
 
-  assert property (@(posedge result_clock) !rst_core_n_sync || stage_valid || result_valid)
+  assert property (@(posedge result_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || stage_valid || result_valid)
     else $error("low-power gate engine_result: clock without enable");
 
   always_ff @(posedge result_clock) begin
@@ -807,7 +815,8 @@ module lodm_engine
     .gated_clock (expand_clock)
   );
 
-  assert property (@(posedge expand_clock) !rst_core_n_sync || result_data || expand_valid || (operation_count > '0)
+  assert property (@(posedge expand_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || result_data || expand_valid || (operation_count > '0)
                    || overrun_now)
     else $error("low-power gate engine_expand: clock without enable");
 
@@ -818,7 +827,8 @@ module lodm_engine
     .gated_clock (operation_clock)
   );
 
-  assert property (@(posedge operation_clock) !rst_core_n_sync || result_data)
+  assert property (@(posedge operation_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || result_data)
     else $error("low-power gate engine_operation: clock without enable");
 
   always_ff @(posedge expand_clock) begin
@@ -946,7 +956,8 @@ module lodm_engine
     .gated_clock (credit_clock)
   );
 
-  assert property (@(posedge credit_clock) !rst_core_n_sync || expand_valid || credit_return
+  assert property (@(posedge credit_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || expand_valid || credit_return
                    || (queue_dropped != 4'd0))
     else $error("low-power gate engine_credit: clock without enable");
 
@@ -985,7 +996,8 @@ module lodm_engine
     .gated_clock (oldest_clock)
   );
 
-  assert property (@(posedge oldest_clock) !rst_core_n_sync || running || oldest_valid || lead_valid)
+  assert property (@(posedge oldest_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || running || oldest_valid || lead_valid)
     else $error("low-power gate engine_oldest: clock without enable");
 
   always_ff @(posedge oldest_clock) begin
@@ -1061,7 +1073,8 @@ module lodm_engine
     .gated_clock (count_clock)
   );
 
-  assert property (@(posedge count_clock) !rst_core_n_sync || (running && overrun_detect) || (jc_valid && !jc_ok))
+  assert property (@(posedge count_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || (running && overrun_detect) || (jc_valid && !jc_ok))
     else $error("low-power gate engine_count: clock without enable");
 
   always_ff @(posedge count_clock) begin

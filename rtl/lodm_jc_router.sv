@@ -90,7 +90,10 @@ module lodm_jc_router (
     .gated_clock (pending_clock)
   );
 
-  assert property (@(posedge pending_clock) !rst_core_n_sync || (slice_jc_valid != 4'd0))
+  // Each gate's assertion is off in reset, which is unknown at the start of a four-state run, and takes the
+  // sampled reset as an enable too, for the edge at which the reset ends.
+  assert property (@(posedge pending_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || (slice_jc_valid != 4'd0))
     else $error("low-power gate jc_pending: clock without enable");
 
   lodm_clock_gate u_output_gate (
@@ -100,7 +103,8 @@ module lodm_jc_router (
     .gated_clock (output_clock)
   );
 
-  assert property (@(posedge output_clock) !rst_core_n_sync || (chosen_valid != 4'd0))
+  assert property (@(posedge output_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || (chosen_valid != 4'd0))
     else $error("low-power gate jc_output: clock without enable");
 
   always_ff @(posedge pending_clock) begin

@@ -218,7 +218,10 @@ module lodm_slotlist
     .gated_clock (pass_clock)
   );
 
-  assert property (@(posedge pass_clock) !rst_core_n_sync || rebuild || (phase == CHECK) || (phase == PREPARE)
+  // Each gate's assertion is off in reset, which is unknown at the start of a four-state run, and takes the
+  // sampled reset as an enable too, for the edge at which the reset ends.
+  assert property (@(posedge pass_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || rebuild || (phase == CHECK) || (phase == PREPARE)
                    || (phase == WAIT) || (phase == WRITE))
     else $error("low-power gate slotlist_pass: clock without enable");
 
@@ -229,7 +232,8 @@ module lodm_slotlist
     .gated_clock (visit_clock)
   );
 
-  assert property (@(posedge visit_clock) !rst_core_n_sync || (loaded && (phase == PREPARE)))
+  assert property (@(posedge visit_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || (loaded && (phase == PREPARE)))
     else $error("low-power gate slotlist_visit: clock without enable");
 
   lodm_clock_gate u_port_gate (
@@ -239,7 +243,8 @@ module lodm_slotlist
     .gated_clock (port_clock)
   );
 
-  assert property (@(posedge port_clock) !rst_core_n_sync || ((phase == WRITE) && !scan_more))
+  assert property (@(posedge port_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || ((phase == WRITE) && !scan_more))
     else $error("low-power gate slotlist_port: clock without enable");
 
   lodm_clock_gate u_robbed_gate (
@@ -249,7 +254,8 @@ module lodm_slotlist
     .gated_clock (robbed_clock)
   );
 
-  assert property (@(posedge robbed_clock) !rst_core_n_sync || ((phase == WRITE) && loaded))
+  assert property (@(posedge robbed_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || ((phase == WRITE) && loaded))
     else $error("low-power gate slotlist_robbed: clock without enable");
 
   lodm_clock_gate u_write_gate (
@@ -259,7 +265,8 @@ module lodm_slotlist
     .gated_clock (write_clock)
   );
 
-  assert property (@(posedge write_clock) !rst_core_n_sync || (phase == WRITE))
+  assert property (@(posedge write_clock) disable iff (!rst_core_n_sync)
+                   !rst_core_n_sync || (phase == WRITE))
     else $error("low-power gate slotlist_write: clock without enable");
 `endif
 
