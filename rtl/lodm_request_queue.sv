@@ -6,6 +6,10 @@ module lodm_request_queue
 ) (
   input  logic       clk_core,
   input  logic       rst_core_n_sync,
+`ifdef LODM_LOW_POWER
+  input  logic       scan_en,
+  output logic       occupied,           // holds a request
+`endif
 
   // from the engine
   input  logic       enqueue_valid,
@@ -87,6 +91,28 @@ module lodm_request_queue
   assign holds_one = count != '0;
   assign holds_two = count > COUNT_BITS'(1);
 
+`ifdef LODM_LOW_POWER
+  // QUEUE CLOCK
+  // The grants are decided too late for a gate enable, so the entries, the
+  // count, the head bank and the second candidate take the clock whenever the
+  // queue holds or takes a request, and keep their own selects. An empty
+  // queue with no request coming keeps its count and its clear valid bit, and
+  // nothing reads its other fields.
+  logic queue_clock;
+
+  assign occupied = holds_one;
+
+  lodm_clock_gate u_queue_gate (
+    .clk         (clk_core),
+    .enable      (!rst_core_n_sync | holds_one | enqueue_valid),
+    .test_enable (scan_en),
+    .gated_clock (queue_clock)
+  );
+
+  assert property (@(posedge queue_clock) disable iff (!rst_core_n_sync) !rst_core_n_sync || head_valid || enqueue_valid)
+    else $error("low-power gate queue_entries: clock without enable");
+
+`endif
   // ENTRIES
   // Every entry from the removed position on moves down by one, and the new
   // request lands just behind the last kept one.
@@ -120,12 +146,39 @@ module lodm_request_queue
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge queue_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     for (int i = 0; i < DEPTH; i++) begin
       entry[i] <= entry_next[i];
     end
   end
 
+`ifdef LODM_LOW_POWER
+  // The dropped count falls back to zero the cycle after a flush, when the
+  // queue is already empty, so it stays on the free clock.
+  always_ff @(posedge queue_clock) begin
+    if (!rst_core_n_sync) begin
+      count <= '0;
+    end else if (flush) begin
+      count <= '0;
+    end else begin
+      count <= count - COUNT_BITS'(removed) + COUNT_BITS'(enqueue_valid);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      dropped <= '0;
+    end else if (flush) begin
+      dropped <= 4'(count) - 4'(removed) + 4'(enqueue_valid);
+    end else begin
+      dropped <= '0;
+    end
+  end
+`else
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       count <= '0;
@@ -138,6 +191,7 @@ module lodm_request_queue
       dropped <= '0;
     end
   end
+`endif
 
   // HEAD
   logic [7:0] head_bank_stay;
@@ -158,7 +212,11 @@ module lodm_request_queue
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge queue_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     head_bank <= grant_head ? head_bank_advance : head_bank_stay;
   end
 
@@ -268,7 +326,13 @@ module lodm_request_queue
     end
   end
 
+`ifdef LODM_LOW_POWER
+  // A valid second candidate needs two entries, so an empty queue's one is
+  // already clear.
+  always_ff @(posedge queue_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       second.valid <= 1'b0;
     end else begin
@@ -276,7 +340,11 @@ module lodm_request_queue
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge queue_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     second.position <= second_next.position;
     second.bank <= second_next.bank;
     second.address <= second_next.address;

@@ -6,6 +6,9 @@ module lodm_scheduler
 ) (
   input  logic                  clk_core,
   input  logic                  rst_core_n_sync,
+`ifdef LODM_LOW_POWER
+  input  logic                  scan_en,
+`endif
 
   // engine requests
   input  logic [3:0]            enqueue_valid,
@@ -47,6 +50,9 @@ module lodm_scheduler
   logic [3:0][9:0] advance_rank;
   logic [3:0]      grant_head;
   logic [3:0]      grant_second;
+`ifdef LODM_LOW_POWER
+  logic [3:0]      queue_occupied;
+`endif
 
   for (genvar e = 0; e < 4; e++) begin : g_queue
     lodm_request_queue #(
@@ -71,6 +77,10 @@ module lodm_scheduler
       .second_client   (second_client[e]),
       .stay_rank       (stay_rank[e]),
       .advance_rank    (advance_rank[e]),
+`ifdef LODM_LOW_POWER
+      .scan_en         (scan_en),
+      .occupied        (queue_occupied[e]),
+`endif
       .grant_head      (grant_head[e]),
       .grant_second    (grant_second[e])
     );
@@ -78,6 +88,27 @@ module lodm_scheduler
 
   assign queue_valid = head_valid;
 
+`ifdef LODM_LOW_POWER
+  // PICK AND READ COMMAND CLOCKS
+  // The rank order and the read command are used only while a queue holds a
+  // request, and a request reaches a queue one cycle before the pick can take
+  // it, so these registers are clocked only while a queue holds or takes one.
+  // The grants themselves are too late for a gate enable. The selects for the
+  // crossbar are used one cycle after a grant.
+  logic pick_clock;
+  logic select_clock;
+
+  lodm_clock_gate u_pick_gate (
+    .clk         (clk_core),
+    .enable      (!rst_core_n_sync | (|queue_occupied) | (|enqueue_valid)),
+    .test_enable (scan_en),
+    .gated_clock (pick_clock)
+  );
+
+  assert property (@(posedge pick_clock) disable iff (!rst_core_n_sync) !rst_core_n_sync || (head_valid != '0) || (enqueue_valid != '0))
+    else $error("low-power gate scheduler_pick: clock without enable");
+
+`endif
   // RANKING
   // above[e][f]: engine e picks before engine f. It is registered from the
   // head rounds that the queues will show after this cycle's grants, so the
@@ -114,7 +145,11 @@ module lodm_scheduler
   assign rank_pairs_next[5] = before_option[5][{grant_head[3], grant_head[2]}];
 
   // ties go to the lower engine
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge pick_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       rank_pairs <= '1;
     end else begin
@@ -230,7 +265,11 @@ module lodm_scheduler
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge pick_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     bank_read_address <= read_address_next;
     for (int e = 0; e < 4; e++) begin
       picked_bank[e] <= granted_bank[e];
@@ -239,6 +278,18 @@ module lodm_scheduler
   end
 
   // edge 2: selects wait for the macro read data
+`ifdef LODM_LOW_POWER
+  lodm_clock_gate u_select_gate (
+    .clk         (clk_core),
+    .enable      (!rst_core_n_sync | (|picked_valid)),
+    .test_enable (scan_en),
+    .gated_clock (select_clock)
+  );
+
+  assert property (@(posedge select_clock) disable iff (!rst_core_n_sync) !rst_core_n_sync || (picked_valid != '0))
+    else $error("low-power gate scheduler_select: clock without enable");
+
+`endif
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       crossbar_valid <= '0;
@@ -247,7 +298,11 @@ module lodm_scheduler
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge select_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     crossbar_select <= picked_bank;
     crossbar_tag <= picked_tag;
   end

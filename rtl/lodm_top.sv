@@ -749,6 +749,9 @@ module lodm_top
   lodm_scheduler u_scheduler (
     .clk_core          (clk_core),
     .rst_core_n_sync   (rst_core_n_sync),
+`ifdef LODM_LOW_POWER
+    .scan_en           (scan_en),
+`endif
     .enqueue_valid     (enqueue_valid),
     .enqueue_slot      (enqueue_slot),
     .enqueue_client    (enqueue_client),
