@@ -2,6 +2,9 @@
 module lodm_crossbar (
   input  logic                  clk_core,
   input  logic                  rst_core_n_sync,
+`ifdef LODM_LOW_POWER
+  input  logic                  scan_en,
+`endif
 
   // bank read data
   input  logic [7:0][127:0]     bank_data,
@@ -38,9 +41,36 @@ module lodm_crossbar (
     end
   end
 
+`ifdef LODM_LOW_POWER
+  // A port's word and tag are clocked only when its select is valid.
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    logic         port_clock;
+    logic [127:0] data;
+    logic [6:0]   tag;
+
+    lodm_clock_gate u_port_gate (
+      .clk         (clk_core),
+      .enable      (!rst_core_n_sync | select_valid[p]),
+      .test_enable (scan_en),
+      .gated_clock (port_clock)
+    );
+
+    assert property (@(posedge port_clock) disable iff (!rst_core_n_sync) !rst_core_n_sync || select_valid[p])
+      else $error("low-power gate crossbar_port: clock without enable");
+
+    always_ff @(posedge port_clock) begin
+      data <= selected[p];
+      tag <= select_tag[p];
+    end
+
+    assign port_data[p] = data;
+    assign port_tag[p] = tag;
+  end
+`else
   always_ff @(posedge clk_core) begin
     port_data <= selected;
     port_tag <= select_tag;
   end
+`endif
 
 endmodule

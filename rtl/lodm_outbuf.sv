@@ -72,8 +72,30 @@ module lodm_outbuf
     end
   end
 
+`ifdef LODM_LOW_POWER
+  // HOLD CLOCK
+  // The pointers, the count and the head word change only while a word comes
+  // in or waits in the store. The gate leaves out the late fabric ready, and
+  // the head keeps its own select on it.
+  logic hold_clock;
+
+  lodm_clock_gate u_hold_gate (
+    .clk         (clk_core),
+    .enable      (!rst_core_n_sync | in_valid | ~store_empty),
+    .test_enable (scan_en),
+    .gated_clock (hold_clock)
+  );
+
+  assert property (@(posedge hold_clock) disable iff (!rst_core_n_sync) !rst_core_n_sync || in_valid || (filled != '0))
+    else $error("low-power gate outbuf_hold: clock without enable");
+
+`endif
   // POINTERS AND COUNT
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge hold_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n_sync) begin
       write_slot <= STORE'(1);
       read_slot <= STORE'(1);
@@ -102,7 +124,11 @@ module lodm_outbuf
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge hold_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (head_free) begin
       if (store_empty) begin
         fabric_data <= in_data;

@@ -775,6 +775,9 @@ module lodm_top
   lodm_crossbar u_crossbar (
     .clk_core        (clk_core),
     .rst_core_n_sync (rst_core_n_sync),
+`ifdef LODM_LOW_POWER
+    .scan_en         (scan_en),
+`endif
     .bank_data       (bank_read_data),
     .select_valid    (crossbar_valid),
     .select          (crossbar_select),
