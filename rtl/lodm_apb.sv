@@ -3,6 +3,9 @@ module lodm_apb (
   input  logic        clk_apb,
   input  logic        rst_apb_n,            // synchronized
   input  logic        rst_core_n,           // raw, sets the core-in-reset flag
+`ifdef LODM_LOW_POWER
+  input  logic        scan_en,
+`endif
 
   // APB
   input  logic        apb_psel,
@@ -78,6 +81,46 @@ module lodm_apb (
   // core reset that the core has already left when the sampled flag refuses it.
   assign raise = active && !request && !acknowledge_sync && !core_in_reset && core_running;
 
+`ifdef LODM_LOW_POWER
+  // ACCESS CLOCK
+  // The held access loads on a start and the read data returns to zero the
+  // cycle after the ready, so both are clocked only from the selection of an
+  // access to the cycle after its ready. The start needs the select from the
+  // port, which arrives with half the APB cycle to spare.
+  logic access_clock;
+
+  lodm_clock_gate u_access_gate (
+    .clk         (clk_apb),
+    .enable      (!rst_apb_n || apb_psel || busy || apb_pready),
+    .test_enable (scan_en),
+    .gated_clock (access_clock)
+  );
+
+  assert property (@(posedge access_clock) disable iff (!rst_apb_n) !rst_apb_n || start || busy || apb_pready)
+    else $error("low-power gate apb_access: clock without enable");
+
+  always_ff @(posedge clk_apb) begin
+    if (!rst_apb_n) begin
+      busy <= 1'b0;
+      request <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      busy <= active && !finish_error && !finish_ok;
+      request <= (request || raise) && !finish_error && !finish_ok;
+      apb_pready <= finish_error || finish_ok;
+      apb_pslverr <= finish_error || (finish_ok && response_error);
+    end
+  end
+
+  always_ff @(posedge access_clock) begin
+    if (!rst_apb_n) begin
+      apb_prdata <= '0;
+    end else begin
+      apb_prdata <= finish_ok ? response_data : '0;
+    end
+  end
+`else
   always_ff @(posedge clk_apb) begin
     if (!rst_apb_n) begin
       busy <= 1'b0;
@@ -93,11 +136,16 @@ module lodm_apb (
       apb_prdata <= finish_ok ? response_data : '0;
     end
   end
+`endif
 
   // HELD ACCESS
   // Loaded when the access starts and held until the next one, so the core side
   // samples a stable address and data whenever it sees the request.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge access_clock) begin
+`else
   always_ff @(posedge clk_apb) begin
+`endif
     if (start) begin
       request_address <= apb_paddr[11:2];
       request_write <= apb_pwrite;

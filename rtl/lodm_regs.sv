@@ -85,6 +85,25 @@ module lodm_regs
 
   assign start = request_sync && !request_seen;
 
+`ifdef LODM_LOW_POWER
+  // ACCESS CLOCK
+  // The capture, decode, read and response registers change only from the
+  // start of an access to its select stage.
+  logic access_clock;
+
+  lodm_clock_gate u_access_gate (
+    .clk         (clk_core),
+    .enable      (!rst_core_n || start || stage_decode || stage_access || stage_select),
+    .test_enable (scan_en),
+    .gated_clock (access_clock)
+  );
+
+  // The request is unknown in simulation until the APB reset has acted, which
+  // can end after the core reset, so only an enable known to be low fails.
+  assert property (@(posedge access_clock) disable iff (!rst_core_n) (!rst_core_n || (request_sync && !request_seen) || stage_decode || stage_access || stage_select) !== 1'b0)
+    else $error("low-power gate regs_access: clock without enable");
+
+`endif
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       stage_decode <= 1'b0;
@@ -110,7 +129,11 @@ module lodm_regs
   logic        access_write;
   logic [31:0] access_data;
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge access_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (start) begin
       access_address <= request_address;
       access_write <= request_write;
@@ -118,7 +141,11 @@ module lodm_regs
   end
 
   // The write data also clears in reset, because the gated tables load it then.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge access_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n) begin
       access_data <= '0;
     end else if (start) begin
@@ -154,7 +181,11 @@ module lodm_regs
   assign msi_range = access_address >= 10'h010 && access_address < 10'h030;
   assign msi_slice = 2'(access_address[5:3] - 3'd2);
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge access_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     for (int r = 0; r < SLOT_ROWS; r++) begin
       slot_row[r] <= slot_range && slot_offset[6:3] == 4'(r);
     end
@@ -268,8 +299,26 @@ module lodm_regs
     irq_enable <= access_data[IRQ_BITS-1:0];
   end
 
+`ifdef LODM_LOW_POWER
+  // The small words are clocked by any write, and by the reset, which clears
+  // them.
+  logic config_clock;
+
+  lodm_clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (!rst_core_n || write_strobe),
+    .test_enable (scan_en),
+    .gated_clock (config_clock)
+  );
+
+  assert property (@(posedge config_clock) disable iff (!rst_core_n) (!rst_core_n || (stage_access && access_write)) !== 1'b0)
+    else $error("low-power gate regs_config: clock without enable");
+
+  always_ff @(posedge config_clock) begin
+`else
   // Words of a few bits do not pay for a gate.
   always_ff @(posedge clk_core) begin
+`endif
     if (!rst_core_n) begin
       slice_enable <= '0;
       msi_select <= '0;
@@ -438,7 +487,11 @@ module lodm_regs
     end
   end
 
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge access_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     read_slot <= slot_value;
     read_client <= client_value;
     read_msi <= msi_value;
@@ -447,7 +500,11 @@ module lodm_regs
 
   // READ, SECOND STAGE
   // Held from the acknowledge until the next access, for the bridge to sample.
+`ifdef LODM_LOW_POWER
+  always_ff @(posedge access_clock) begin
+`else
   always_ff @(posedge clk_core) begin
+`endif
     if (stage_select) begin
       response_data <= 32'(read_slot) | 32'(read_client) | read_msi | read_small;
       response_error <= !address_hit;

@@ -902,6 +902,9 @@ module lodm_top
     .clk_apb         (clk_apb),
     .rst_apb_n       (rst_apb_n_sync),
     .rst_core_n      (rst_core_n),
+`ifdef LODM_LOW_POWER
+    .scan_en         (scan_en),
+`endif
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
