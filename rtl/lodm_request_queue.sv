@@ -362,5 +362,10 @@ module lodm_request_queue
   assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(grant_head && !head_valid));
   assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) head_valid == holds_one);
   assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(grant_second && !second_valid));
+`ifdef LODM_LOW_POWER
+  // The queue gate holds the valid bit of an empty queue's second candidate,
+  // which is right only while a valid second candidate means two entries.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) !(second_valid && !holds_two));
+`endif
 
 endmodule
