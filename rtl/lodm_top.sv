@@ -752,6 +752,9 @@ module lodm_top
   lodm_scheduler u_scheduler (
     .clk_core          (clk_core),
     .rst_core_n_sync   (rst_core_n_sync),
+`ifdef LODM_LOW_POWER
+    .scan_en           (scan_en),
+`endif
     .enqueue_valid     (enqueue_valid),
     .enqueue_slot      (enqueue_slot),
     .enqueue_client    (enqueue_client),
@@ -775,6 +778,9 @@ module lodm_top
   lodm_crossbar u_crossbar (
     .clk_core        (clk_core),
     .rst_core_n_sync (rst_core_n_sync),
+`ifdef LODM_LOW_POWER
+    .scan_en         (scan_en),
+`endif
     .bank_data       (bank_read_data),
     .select_valid    (crossbar_valid),
     .select          (crossbar_select),
@@ -899,6 +905,9 @@ module lodm_top
     .clk_apb         (clk_apb),
     .rst_apb_n       (rst_apb_n_sync),
     .rst_core_n      (rst_core_n),
+`ifdef LODM_LOW_POWER
+    .scan_en         (scan_en),
+`endif
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
