@@ -62,6 +62,8 @@ set lines {}
 # In the low-power derivative every register-file pin must hang on its clock gate.
 set gated_files [expr {[info exists ::env(TOP_REGISTER_FILE_GATES)] && $::env(TOP_REGISTER_FILE_GATES)}]
 set gate_of [dict create]
+set slew_of [dict create]
+set slew_limit [expr {[info exists ::env(OFFSET_SLEW_LIMIT_PS)] ? $::env(OFFSET_SLEW_LIMIT_PS) : 60.0}]
 # The intent holds at SS. At FF the tree is faster by the ratio of the mean arrivals, and so is the intent.
 set ff_scale [expr {[dict get $means fast] / [dict get $means slow]}]
 lappend lines [format "mean register arrival of clk_core: %.1f ps at SS, %.1f ps at FF; FF intent = SS intent x %.3f" \
@@ -103,6 +105,12 @@ dict for {name intent} $sinks {
   if {[dict exists $port_registers $cell]} {
     lappend faults "$name: offset on a port register"
   }
+  # The clock slew limit holds at the typical corner; the pins behind the gates are held to it at SS.
+  set slew [get_property $pin slew_max]
+  dict set slew_of $name $slew
+  if {$slew > $slew_limit} {
+    lappend faults [format "%s: clock slew %.1f ps at SS over %.0f ps" $name $slew $slew_limit]
+  }
   if {$gated_files} {
     set gate [register_file_gate [sta::sta_to_db_pin $pin]]
     if {$gate eq ""} {
@@ -138,7 +146,7 @@ if {![info exists ::env(REASONS)] || ![file readable $::env(REASONS)]} {
 }
 set table_lines [lrange $lines 0 2]
 set index 3
-lset table_lines end "[lindex $table_lines end]  class[expr {$gated_files ? {  gate} : {}}]"
+lset table_lines end "[lindex $table_lines end]  slew_ss  class[expr {$gated_files ? {  gate} : {}}]"
 dict for {name intent} $sinks {
   set line [lindex $lines $index]
   incr index
@@ -154,10 +162,11 @@ dict for {name intent} $sinks {
     lappend faults "$name: no reason for its offset"
     set class none
   }
+  set slew [expr {[dict exists $slew_of $name] ? [format %.1f [dict get $slew_of $name]] : {-}}]
   if {$gated_files} {
-    lappend table_lines "$line  $class  [expr {[dict exists $gate_of $name] ? [dict get $gate_of $name] : {no gate}}]"
+    lappend table_lines "$line  $slew  $class  [expr {[dict exists $gate_of $name] ? [dict get $gate_of $name] : {no gate}}]"
   } else {
-    lappend table_lines "$line  $class"
+    lappend table_lines "$line  $slew  $class"
   }
 }
 set lines $table_lines

@@ -373,5 +373,47 @@ proc ::attach::group {tree iterms target {buffer ""} {measured ""}} {
   replace_cell $buffer [lindex $result 2]
   set_dont_touch $buffer
   estimate_parasitics -placement
+  if {$measured ne $iterms && abs([group_latency $pins slow] - $target) > $::attach::tolerance} {
+    trim_gate_buffer $pins $target
+  }
   return [list [expr {[group_latency $pins slow] - $target}] [[lindex $result 1] getName] [lindex $result 2] $buffer]
+}
+
+# A gated group whose sizes in front of the gate leave it off its target is trimmed by the size of the
+# gate's own buffer, among those that keep the pins' clock slew under the margin at SS (design review, L2).
+namespace eval ::attach {
+  variable gate_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  variable slew_margin 50.0
+}
+
+proc ::attach::trim_gate_buffer {pins target {estimate -placement}} {
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match rf_gate_buf* [$driver getName]]} {
+    return
+  }
+  set buffer [get_cells [$driver getName]]
+  set original [get_property $buffer ref_name]
+  unset_dont_touch $buffer
+  set best ""
+  foreach cell $::attach::gate_cells {
+    replace_cell $buffer $cell
+    estimate_parasitics $estimate
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$slew > $::attach::slew_margin} {
+      continue
+    }
+    set error [expr {[group_latency $pins slow] - $target}]
+    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $cell]
+    }
+  }
+  replace_cell $buffer [expr {$best eq "" ? $original : [lindex $best 1]}]
+  set_dont_touch $buffer
+  estimate_parasitics $estimate
 }

@@ -11,8 +11,9 @@ set_wire_rc -clock -layer M5
 # Where a clock gate stands in front of a register file (the low-power derivative), the gate is taken off
 # instead, and the pins stay on the gate's output behind a buffer sized for them, so that every pin keeps
 # its gate. The gate's clock pin then becomes the offset sink. A bank gate drives two macro pins of 25 fF
-# each, a context gate one.
-set gate_buffers {1 BUFx4_ASAP7_75t_L 2 BUFx6f_ASAP7_75t_L}
+# each, a context gate one; BUFx6f into the two would give about 115 ps of slew at SS against the 60 ps
+# limit (design review, L1).
+set gate_buffers {1 BUFx6f_ASAP7_75t_L 2 BUFx12f_ASAP7_75t_L}
 set gates [register_file_gates]
 set block [ord::get_db_block]
 set count 0

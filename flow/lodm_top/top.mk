@@ -368,11 +368,11 @@ $(TB)/offset_table.txt: $(TB)/final.done $(TOP_OFFSET_LIST) $(TOP_OFFSET_REASONS
 offset-table-top: $(TB)/offset_table.txt
 
 # Held to their gates, the pins of a routed top without register-file gates (the compact derivative's) must
-# each fail: make test-offset-table-gates VARIANT=compact.
+# each fail: make test-offset-table-gates VARIANT=compact. The slew limit, cut to 20 ps, must refuse them too.
 .PHONY: test-offset-table-gates
 test-offset-table-gates: $(TB)/final.done
 	@log=$(TB)/test_offset_gates.log ; \
-	  if TOP_REGISTER_FILE_GATES=1 OFFSETS=$(TOP_OFFSET_LIST) TABLE=$(TB)/test_offset_gates.txt $(OFFSET_TABLE) > $$log 2>&1 ; then \
+	  if OFFSET_SLEW_LIMIT_PS=20 TOP_REGISTER_FILE_GATES=1 OFFSETS=$(TOP_OFFSET_LIST) TABLE=$(TB)/test_offset_gates.txt $(OFFSET_TABLE) > $$log 2>&1 ; then \
 	    echo "FAIL the offset table passed pins that have no gate" ; exit 1 ; \
 	  fi ; \
 	  count=$$(grep -c 'FAULT .*: not behind a clock gate' $(TB)/test_offset_gates.txt) ; \
@@ -380,7 +380,11 @@ test-offset-table-gates: $(TB)/final.done
 	  if [ "$$count" -eq 0 ] || [ "$$count" -ne "$$pins" ] ; then \
 	    echo "FAIL $$count of $$pins pins refused for want of a gate" ; exit 1 ; \
 	  fi ; \
-	  echo "ok   every one of $$pins register-file pins refused: not behind a clock gate"
+	  slews=$$(grep -c 'FAULT .*: clock slew .* over 20 ps' $(TB)/test_offset_gates.txt) ; \
+	  if [ "$$slews" -ne "$$pins" ] ; then \
+	    echo "FAIL $$slews of $$pins pins refused over a 20 ps slew limit" ; exit 1 ; \
+	  fi ; \
+	  echo "ok   every one of $$pins register-file pins refused: not behind a clock gate, clock slew over 20 ps"
 
 # Each case is an offset list that the routed top cannot meet; the table must refuse it with the fault named
 # in the case.
