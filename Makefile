@@ -283,3 +283,6 @@ include flow/corridor.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# POWER BY CLASS
+include flow/power.mk
