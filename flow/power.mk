@@ -77,7 +77,7 @@ POWER_TALLY = CLASSES=$(POWER_OUT)/classes/classes.tsv MACRO_LIBS='$(TOP_MACRO_L
 
 # $(1) span, $(2) its column in the tables
 power_span = $(2)_TABLE=$(POWER_OUT)/$(1)/instances.tsv $(2)_PINS=$(POWER_OUT)/$(1)/macro_pins.tsv \
-  $(2)_ANNOTATION=$(POWER_OUT)/$(1)/annotation.txt $(2)_TITLE="$$(tr '\n' ' ' < $(POWER_OUT)/$(1)/figures.txt)"
+  $(2)_ANNOTATION=$(POWER_OUT)/$(1)/annotation.txt $(2)_FIGURES=$(POWER_OUT)/$(1)/figures.txt
 
 power-classes-signoff:
 	@$(MAKE) --no-print-directory power-inputs SIGNOFF_ONLY=1

@@ -295,6 +295,7 @@ proc tally {name file scale scope rates} {
         add $name "rf leakage" $leakage
         add $name "rf fixed" [expr {[dict get $macro_mw $cell] * 1e-3}]
         add $name "rf clock pins" $clock_pins
+        add $name "rf internal" $internal
         add $name "rf total" $total
         bump $name "rf instances"
         bump $name "rf $cell"
@@ -385,7 +386,22 @@ foreach name {run window} {
     }
     lappend origins "$pins $origin"
   }
-  dict set sources $name "$::env(${upper}_TITLE); pins by source of activity: [join $origins {, }]"
+  set figures [dict create]
+  foreach line [read_lines $::env(${upper}_FIGURES) "simulation figures"] {
+    if {![regexp {^FIGURE (\S+) (\S+)$} $line -> figure value]} {
+      fail "unparsed line in $::env(${upper}_FIGURES): $line"
+    }
+    dict set figures $figure $value
+  }
+  foreach figure {activity_from_ns activity_to_ns nets nets_with_unknown_time} {
+    if {![dict exists $figures $figure]} {
+      fail "$::env(${upper}_FIGURES) gives no $figure"
+    }
+  }
+  dict with figures {
+    dict set sources $name "the netlists' activity from $activity_from_ns to $activity_to_ns ns,\
+      $nets_with_unknown_time of $nets nets with unknown time; pins by source of activity: [join $origins {, }]"
+  }
 }
 if {[llength $datasets] == 0} {
   fail "no power table given"
@@ -528,23 +544,46 @@ if {"signoff" in $datasets} {
   }
 }
 
-# THE WHOLE RUN BESIDE THE SIGN-OFF
-if {"run" in $datasets && "signoff" in $datasets} {
+# CLOCK PINS AGAINST THE INSTANCES
+# What the clock pins' energy leaves of the register files' internal power is the other pins' share.
+out ""
+out "REGISTER FILE CLOCK PINS AGAINST THE INSTANCES' INTERNAL POWER (mW)"
+out [format "%-44s %10s %10s %10s" "" "clock pins" internal "other pins"]
+foreach name $datasets {
+  set pins [sum $name "rf clock pins"]
+  set internal [sum $name "rf internal"]
+  out [format "%-44s %10.3f %10.3f %10.3f" $name [expr {$pins * 1e3}] [expr {$internal * 1e3}] \
+    [expr {($internal - $pins) * 1e3}]]
+}
+
+# THE WHOLE RUN BESIDE THE SIGN-OFF, AND THE WINDOW BESIDE THE WHOLE RUN
+proc beside {title first second} {
   out ""
-  out "WHOLE RUN BESIDE THE SIGN-OFF (mW)"
-  out [format "%-44s %10s %10s %10s %8s" "" sign-off run difference percent]
-  foreach {label key} {"all" "" "register files' clock pins" "rf clock pins" "register files' other pins and leakage" "rf total"
-    "partitions" "partition total" "top's own cells" "top cells"} {
+  out "$title (mW)"
+  out [format "%-44s %10s %10s %10s %8s" "" $first $second difference percent]
+  foreach {label key} {"all" "" "register files' clock pins" "rf clock pins"
+    "register files' other pins and leakage" "rf total" "partitions" "partition total" "top's own cells" "top cells"
+    "top's flops behind clock gates" "top flop_gated" "top's flops not behind clock gates" "top flop_ungated"
+    "top's clock network" "top group clock" "top's combinational" "top combinational"} {
     if {$key eq ""} {
-      set before [total signoff]
-      set after [total run]
+      set before [total $first]
+      set after [total $second]
+    } elseif {$key eq "top group clock"} {
+      set before [expr {[sum $first "top clock_buffer"] + [sum $first "top clock_gate"]}]
+      set after [expr {[sum $second "top clock_buffer"] + [sum $second "top clock_gate"]}]
     } else {
-      set before [sum signoff $key]
-      set after [sum run $key]
+      set before [sum $first $key]
+      set after [sum $second $key]
     }
     out [format "%-44s %10.3f %10.3f %10.3f %8.2f" $label [expr {$before * 1e3}] [expr {$after * 1e3}] \
       [expr {($after - $before) * 1e3}] [expr {$before == 0 ? 0 : 100.0 * ($after - $before) / $before}]]
   }
+}
+if {"run" in $datasets && "signoff" in $datasets} {
+  beside "WHOLE RUN BESIDE THE SIGN-OFF" signoff run
+}
+if {"window" in $datasets && "run" in $datasets} {
+  beside "TRAFFIC WINDOW BESIDE THE WHOLE RUN" run window
 }
 
 foreach name $datasets {
