@@ -405,12 +405,22 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 0
      - 11,443 top, 1,698 partition
+   * - L0
+     - both
+     - power by class and unit of R13's routed layouts, at the workload and in the traffic window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and
 clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``), the closure of both levels on the
 changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R14 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
 closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``), the compact derivative's first placed runs Q0 to Q2
-(``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``). C1 to C8 and D16 are runs of
+(``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``), and the low-power derivative's
+baseline L0 (``lp_baseline.rst``). C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.
