@@ -301,7 +301,7 @@ Estimated, left out and weak
 - Only the functional mode at SS was analysed. Scan shift, the other corners and the static IR drop at the
   window's power were not run.
 
-Time of each step (L0, 4 threads, on a machine shared with another long run):
+Time of each step (L0, 4 threads, beside another long run on the same machine):
 
 .. list-table::
    :header-rows: 1

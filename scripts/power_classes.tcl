@@ -1,6 +1,12 @@
 # Power of the top and its partitions by class and by unit, from per-instance power tables.
 package require json
 
+foreach setting {REPORT CLASSES MACRO_LIBS LIMITS} {
+  if {![info exists ::env($setting)]} {
+    puts "power_classes: FAIL no $setting given"
+    exit 1
+  }
+}
 set report $::env(REPORT)
 file mkdir [file dirname $report]
 file delete -force $report
@@ -210,7 +216,8 @@ proc rf_group {instance} {
   return $group
 }
 
-# $(1) dataset, $(2) table, $(3) scale, $(4) scope (top, partition or flat), $(5) pin rates
+# Arguments: the dataset, its table, the number of copies it stands for, its scope (top, partition or flat)
+# and the register files' pin rates.
 proc tally {name file scale scope rates} {
   global class_of unit_of level_of first_copy clock_energy macro_mw
   set lines [read_lines $file "power table"]
