@@ -291,3 +291,6 @@ include tools/lp_gates.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# POWER BY CLASS
+include flow/power.mk
