@@ -27,11 +27,23 @@ dict for {name iterms} $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set xs [lmap iterm $iterms {lindex [iterm_point $iterm] 0}]
   set ys [lmap iterm $iterms {lindex [iterm_point $iterm] 1}]
+  set x [mean_of $xs]
+  set y [mean_of $ys]
+  # Placement puts a gate by its enable's logic, up to 120 um from its macro (engine 3's context read gate
+  # in the first placed run), where the gated clock's wire then took a repair buffer and left the pin 107 ps
+  # off its intent. The gate moves beside its pins; the enable has hundreds of ps to spare, the clock none.
+  set dbu [$block getDbUnitsPerMicron]
+  $gate setLocation [expr {round(($x - 1.0) * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
   set cell [dict get $gate_buffers [llength $iterms]]
   set buffer [insert_buffer -buffer_cell $cell -net [$gated getName] \
-    -location [list [mean_of $xs] [mean_of $ys]] -buffer_name rf_gate_buf$count -net_name rf_gate_net$count]
+    -location [list $x $y] -buffer_name rf_gate_buf$count -net_name rf_gate_net$count]
   set_dont_touch $buffer
+  # No repair may buffer the gated clock's two short wires.
+  $gated setDoNotTouch 1
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setDoNotTouch 1
 }
+detailed_placement
 puts "cts: [dict size $gates] register file clock gates taken off clk_core, each with a buffer to its pins"
 
 set detached 0

@@ -146,6 +146,38 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 
+# OFFSETS AFTER THE REPAIR
+# The repair moves the mean and the routes again. Each register-file gate still off its target is sized once
+# more on the routes, by its buffer in front and the gate's buffer behind it, which keeps every wire; on the
+# low-power top the gated write clocks ended 11 to 41 ps late without this pass. Ungated sinks keep the
+# compact and base tops' flow as released.
+lassign [group_errors $groups] routed_mean routed_errors
+set resized 0
+foreach {buffer iterms offset measured} $groups routed $routed_errors {
+  if {$measured eq $iterms || abs($routed) <= $::attach::tolerance} {
+    continue
+  }
+  if {$resized == 0} {
+    global_route -start_incremental
+  }
+  set pins [lmap iterm $measured {sta_pin $iterm}]
+  unset_dont_touch $buffer
+  attach::size_buffer $buffer $pins [expr {$routed_mean + $offset}] -global_routing
+  set_dont_touch $buffer
+  if {$measured ne $iterms && abs([attach::group_latency $pins slow] - $routed_mean - $offset) > $::attach::tolerance} {
+    attach::trim_gate_buffer $pins [expr {$routed_mean + $offset}] -global_routing
+  }
+  incr resized
+}
+if {$resized > 0} {
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_sized.rpt
+  estimate_parasitics -global_routing
+}
+lassign [group_errors $groups] routed_mean routed_errors
+puts [format "offsets: %d groups sized again after the repair, mean %.1f ps, largest error %.1f ps" $resized \
+  $routed_mean [tcl::mathfunc::max {*}[lmap error $routed_errors {expr {abs($error)}}]]]
+
 # REPORTS ON GLOBAL ROUTES
 report_stage $::env(REPORTS_DIR)/5_grt_summary.rpt "global route"
 report_clock_tree $::env(REPORTS_DIR)/5_clock_tree.rpt $::env(TOP_OFFSETS)

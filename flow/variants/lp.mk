@@ -14,3 +14,6 @@ TOP_OFFSET_REASONS := flow/variants/lp_offset_reasons.txt
 # Every register-file clock pin hangs on its clock gate: the tree attaches the gates at the offsets, and the
 # offset table holds each pin to its gate.
 export TOP_REGISTER_FILE_GATES := 1
+# The gated groups move more between estimates than the compact top's sinks: three rounds of attaching again
+# on global routes, each only for the groups off by more than 15 ps.
+export TOP_OFFSET_ROUNDS := 3
