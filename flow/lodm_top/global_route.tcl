@@ -148,35 +148,96 @@ estimate_parasitics -global_routing
 
 # OFFSETS AFTER THE REPAIR
 # The repair moves the mean and the routes again. Each register-file gate still off its target is sized once
-# more on the routes, by its buffer in front and the gate's buffer behind it, which keeps every wire; on the
-# low-power top the gated write clocks ended 11 to 41 ps late without this pass. Ungated sinks keep the
-# compact and base tops' flow as released.
-lassign [group_errors $groups] routed_mean routed_errors
-set resized 0
-foreach {buffer iterms offset measured} $groups routed $routed_errors {
-  if {$measured eq $iterms || abs($routed) <= $::attach::tolerance} {
-    continue
-  }
-  if {$resized == 0} {
-    global_route -start_incremental
-  }
-  set pins [lmap iterm $measured {sta_pin $iterm}]
+# more on the routes, by its buffer in front and the gate's buffer behind it, which keeps every wire. On the
+# low-power top the gated write clocks ended 11 to 41 ps late without this step. A gate that sizing leaves
+# more than 12 ps off (a bank read clock at 20.1 ps, which ended 25.1 ps off once routed) tries the nearest
+# tree nets on the routes themselves, each routed and sized before it is judged, since attaching again on
+# placement estimates with their difference to the routes as a bias went wrong by up to 40 ps there. Ungated
+# sinks keep the compact and base tops' flow as released.
+proc ::size_on_routes {buffer pins target gated} {
   unset_dont_touch $buffer
-  attach::size_buffer $buffer $pins [expr {$routed_mean + $offset}] -global_routing
+  attach::size_buffer $buffer $pins $target -global_routing
   set_dont_touch $buffer
-  if {$measured ne $iterms && abs([attach::group_latency $pins slow] - $routed_mean - $offset) > $::attach::tolerance} {
-    attach::trim_gate_buffer $pins [expr {$routed_mean + $offset}] -global_routing
+  if {$gated && abs([attach::group_latency $pins slow] - $target) > $::attach::tolerance} {
+    attach::trim_gate_buffer $pins $target -global_routing
   }
-  incr resized
+  return [expr {[attach::group_latency $pins slow] - $target}]
 }
-if {$resized > 0} {
+
+proc ::attach_on_routes {tree buffer iterms measured target} {
+  set pins [lmap iterm $measured {sta_pin $iterm}]
+  set input [sta::sta_to_db_pin [get_pins $buffer/A]]
+  set start_net [$input getNet]
+  set start_latency [pin_latency [get_pins $buffer/A] clk_core slow]
+  set delay [expr {[attach::group_latency $pins slow] - $start_latency}]
+  set ranked {}
+  foreach candidate [attach::candidates $tree [iterm_point [lindex $iterms 0]]] {
+    lassign $candidate net latency distance
+    if {$net ne $start_net} {
+      lappend ranked [list [expr {abs($latency + $delay - $target)}] $net]
+    }
+  }
+  set best [list [expr {[attach::group_latency $pins slow] - $target}] $start_net [get_property [get_cells $buffer] ref_name]]
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 3] {
+    set net [lindex $item 1]
+    global_route -start_incremental
+    unset_dont_touch $buffer
+    $input disconnect
+    $input connect $net
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set error [size_on_routes $buffer $pins $target 1]
+    if {abs($error) < abs([lindex $best 0])} {
+      set best [list $error $net [get_property [get_cells $buffer] ref_name]]
+    }
+  }
+  global_route -start_incremental
+  unset_dont_touch $buffer
+  $input disconnect
+  $input connect [lindex $best 1]
+  replace_cell $buffer [lindex $best 2]
+  set_dont_touch $buffer
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  return [size_on_routes $buffer $pins $target 1]
+}
+
+lassign [group_errors $groups] routed_mean routed_errors
+set sized 0
+set moved 0
+foreach {buffer iterms offset measured} $groups routed $routed_errors {
+  if {$measured ne $iterms && abs($routed) > $::attach::tolerance} {
+    if {$sized == 0} {
+      global_route -start_incremental
+    }
+    size_on_routes $buffer [lmap iterm $measured {sta_pin $iterm}] [expr {$routed_mean + $offset}] 1
+    incr sized
+  }
+}
+if {$sized > 0} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_sized.rpt
   estimate_parasitics -global_routing
 }
 lassign [group_errors $groups] routed_mean routed_errors
-puts [format "offsets: %d groups sized again after the repair, mean %.1f ps, largest error %.1f ps" $resized \
-  $routed_mean [tcl::mathfunc::max {*}[lmap error $routed_errors {expr {abs($error)}}]]]
+set tree [tree_nets clk_core]
+foreach {buffer iterms offset measured} $groups routed $routed_errors {
+  if {$measured ne $iterms && abs($routed) > 12.0} {
+    set error [attach_on_routes $tree $buffer $iterms $measured [expr {$routed_mean + $offset}]]
+    puts [format "offsets: %-40s tried on the routes, error %+5.1f ps to %+5.1f ps" \
+      [get_full_name [sta_pin [lindex $measured 0]]] $routed $error]
+    incr moved
+  }
+}
+if {$moved > 0} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_tried.rpt
+  estimate_parasitics -global_routing
+}
+lassign [group_errors $groups] routed_mean routed_errors
+puts [format "offsets: after the repair %d gates sized and %d tried on the routes, mean %.1f ps, largest error %.1f ps" \
+  $sized $moved $routed_mean [tcl::mathfunc::max {*}[lmap error $routed_errors {expr {abs($error)}}]]]
 
 # REPORTS ON GLOBAL ROUTES
 report_stage $::env(REPORTS_DIR)/5_grt_summary.rpt "global route"
