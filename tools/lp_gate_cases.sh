@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/bin/bash
 # Low-power gate cases: each patch forces one gate's enable on in a copy of the RTL, and the workload run of
 # the locked testbench must then stop on that gate's assertion. The unpatched copy must pass first.
 # usage: lp_gate_cases.sh DESIGN_JSON OUT_DIR SEQ_MODEL PATCH...
@@ -28,7 +28,6 @@ run_case() {
     +period_ns=$period > "$out/$1.log" 2>&1
 }
 
-failed=0
 run_case unpatched ""
 status=$?
 if [ $status -ne 0 ] || grep -q "low-power gate" "$out/unpatched.log" || ! tail -1 "$out/unpatched.log" | grep -q "^BENCH PASS"; then
@@ -37,25 +36,45 @@ if [ $status -ne 0 ] || grep -q "low-power gate" "$out/unpatched.log" || ! tail 
 fi
 echo "lp gates: unpatched workload run passes with no gate assertion"
 
-for patch in "$@"; do
+# $1 patch; prints the case's verdict line and returns 1 if it was not caught
+judge_case() {
+  local patch=$1 name expect status
   name=$(basename "$patch" .patch)
   expect=$(sed -n 's/^# expect: //p' "$patch" | head -1)
   if [ -z "$expect" ]; then
     echo "lp gates: $patch has no expect line"
-    failed=$((failed + 1))
-    continue
+    return 1
   fi
   run_case "$name" "$patch"
   status=$?
   if [ $status -eq 99 ]; then
-    failed=$((failed + 1))
+    return 1
   elif [ $status -ne 0 ] && grep -q "ERROR: .*$expect" "$out/$name.log"; then
     echo "lp gates: $name fails as expected: $(grep -m1 "ERROR: .*$expect" "$out/$name.log")"
   else
     echo "lp gates: $name was not caught (exit $status, see $out/$name.log)"
-    failed=$((failed + 1))
+    return 1
   fi
+}
+
+# The cases run LP_GATE_JOBS at a time; their verdicts are printed in the cases' order.
+jobs=${LP_GATE_JOBS:-1}
+index=0
+for patch in "$@"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  ( judge_case "$patch" > "$out/verdict.$index" 2>&1; echo $? > "$out/status.$index" ) &
+  index=$((index + 1))
 done
+wait
+
+failed=0
+for ((i = 0; i < index; i++)); do
+  cat "$out/verdict.$i"
+  [ "$(cat "$out/status.$i" 2>/dev/null)" = 0 ] || failed=$((failed + 1))
+done
+rm -f "$out"/verdict.* "$out"/status.*
 
 echo "lp gates: $# cases, $failed not caught"
 [ $# -gt 0 ] && [ $failed -eq 0 ]
