@@ -194,8 +194,9 @@ include flow/lodm_top/top.mk
 include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-# Two independent chains run side by side: the function checks of both levels, and the slice through
-# global and detailed placement followed by the top's synthesis, with the early sign-off of both levels.
+# Three independent chains run side by side: the function checks of both levels; the slice through global
+# and detailed placement followed by the top's synthesis, with the early sign-off of both levels, for the base
+# grade, ECO 1, the grade and the compact derivative; and the low-power derivative's gate cases and checks.
 CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF ?= signoff
 
@@ -205,24 +206,29 @@ SIGNOFF ?= signoff
 ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$! ; \
+	  $(MAKE) --no-print-directory ci-low-power > $(CI_OUT)/low_power.log 2>&1 & low_power_pid=$$! ; \
 	  $(MAKE) --no-print-directory ci-layout ; layout_status=$$? ; \
 	  wait $$function_pid ; function_status=$$? ; \
+	  wait $$low_power_pid ; low_power_status=$$? ; \
 	  echo "---- function checks" ; cat $(CI_OUT)/function.log ; \
-	  echo "ci: layout chain exit $$layout_status, function chain exit $$function_status" ; \
-	  [ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ]
+	  echo "---- low-power derivative" ; cat $(CI_OUT)/low_power.log ; \
+	  echo "ci: layout chain exit $$layout_status, function chain exit $$function_status, low-power chain exit $$low_power_status" ; \
+	  [ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ] && [ $$low_power_status -eq 0 ]
 
 ci-unit:
 	python3 -m unittest discover -s tests/model -q
 	$(MAKE) --no-print-directory -f tools/fifo_test.mk fifo-test
 
-# The low-power derivative's gate cases, lock, design and early checks follow the function checks, on a
-# chain that is otherwise shorter than the layout one.
 ci-function: ci-unit
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
-	$(MAKE) --no-print-directory test-lp-gates VARIANT=lp
-	@for variant in $(CI_FUNCTION_VARIANTS) ; do \
-	  $(MAKE) --no-print-directory ci-variant VARIANT=$$variant || exit 1 ; \
+
+# The low-power derivative's gate cases, then its lock, design, floorplan and early checks, as a third chain.
+.PHONY: ci-low-power
+ci-low-power:
+	$(MAKE) --no-print-directory test-lp-gates VARIANT=lp LP_GATE_JOBS=4
+	@for variant in $(CI_LOW_POWER_VARIANTS) ; do \
+	  $(MAKE) --no-print-directory ci-variant VARIANT=$$variant NUM_CORES=4 || exit 1 ; \
 	done
 
 ci-layout:
@@ -266,7 +272,7 @@ ci-grade:
 # cases, the top's floorplan with its failing cases, and the early sign-off of both levels on the partition's
 # global placement and the top's synthesized netlist. Its function is the base grade's, checked above.
 CI_VARIANTS := compact
-CI_FUNCTION_VARIANTS := lp
+CI_LOW_POWER_VARIANTS := lp
 
 .PHONY: ci-variants ci-variant
 ci-variants:
