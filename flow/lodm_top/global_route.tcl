@@ -150,7 +150,8 @@ estimate_parasitics -global_routing
 # The repair moves the mean and the routes again. Each register-file gate still off its target is sized once
 # more on the routes, by its buffer in front and the gate's buffer behind it, which keeps every wire. On the
 # low-power top the gated write clocks ended 11 to 41 ps late without this step. A gate that sizing leaves
-# more than 12 ps off (a bank read clock at 20.1 ps, which ended 25.1 ps off once routed) tries the nearest
+# more than 8 ps off (a bank read clock at 20.1 ps ended 25.1 ps off once routed, and detailed routing moved
+# the gated pins by -6 to +10 ps from their global routes) tries, in up to two passes, the nearest
 # tree nets on the routes themselves, each routed and sized before it is judged, since attaching again on
 # placement estimates with their difference to the routes as a bias went wrong by up to 40 ps there. Ungated
 # sinks keep the compact and base tops' flow as released.
@@ -219,21 +220,26 @@ if {$sized > 0} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_sized.rpt
   estimate_parasitics -global_routing
 }
-lassign [group_errors $groups] routed_mean routed_errors
 set tree [tree_nets clk_core]
-foreach {buffer iterms offset measured} $groups routed $routed_errors {
-  if {$measured ne $iterms && abs($routed) > 12.0} {
-    set error [attach_on_routes $tree $buffer $iterms $measured [expr {$routed_mean + $offset}]]
-    puts [format "offsets: %-40s tried on the routes, error %+5.1f ps to %+5.1f ps" \
-      [get_full_name [sta_pin [lindex $measured 0]]] $routed $error]
-    incr moved
+for {set pass 1} {$pass <= 2} {incr pass} {
+  lassign [group_errors $groups] routed_mean routed_errors
+  set tried 0
+  foreach {buffer iterms offset measured} $groups routed $routed_errors {
+    if {$measured ne $iterms && abs($routed) > 8.0} {
+      set error [attach_on_routes $tree $buffer $iterms $measured [expr {$routed_mean + $offset}]]
+      puts [format "offsets: %-40s tried on the routes, error %+5.1f ps to %+5.1f ps" \
+        [get_full_name [sta_pin [lindex $measured 0]]] $routed $error]
+      incr tried
+    }
   }
-}
-if {$moved > 0} {
+  if {$tried == 0} {
+    break
+  }
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_tried.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_tried_$pass.rpt
   estimate_parasitics -global_routing
+  incr moved $tried
 }
 lassign [group_errors $groups] routed_mean routed_errors
 puts [format "offsets: after the repair %d gates sized and %d tried on the routes, mean %.1f ps, largest error %.1f ps" \
