@@ -241,6 +241,24 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -global_routing
   incr moved $tried
 }
+# The gates' new latencies move the hold of the register files' inputs, which the repair above met on the
+# old ones (u_engine0's context write data missed by 0.9 ps at FF once routed), so hold is repaired once more
+# in both modes, and setup after it.
+if {$sized > 0 || $moved > 0} {
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold
+  read_sdc $::env(TOP_SHIFT_SDC)
+  estimate_parasitics -global_routing
+  repair_timing_helper -hold
+  read_sdc $::env(FLOW_SDC_SOURCE)
+  set_dont_use $hold_cells
+  estimate_parasitics -global_routing
+  repair_timing_helper -setup
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_hold.rpt
+  estimate_parasitics -global_routing
+}
 lassign [group_errors $groups] routed_mean routed_errors
 puts [format "offsets: after the repair %d gates sized and %d tried on the routes, mean %.1f ps, largest error %.1f ps" \
   $sized $moved $routed_mean [tcl::mathfunc::max {*}[lmap error $routed_errors {expr {abs($error)}}]]]
