@@ -496,7 +496,11 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
      - medium
      - Size the gate's buffer for its pins at TT (BUFx12 gives about 46 ps at a bank's two pins, BUFx6f about 40 ps
        at one). The offset table reports every register-file clock pin's slew at TT and fails above 60 ps.
-     - offset table of the first routed low-power top, with the slew column (to be written)
+       Done (7e081e9): BUFx12f into a bank's pins and BUFx6f into a context pin; the offset table gives each pin's
+       slew at SS, which is above its slew at TT, and refuses one over 60 ps; a trim of the gate's buffer keeps
+       the slew within 50 ps at SS.
+     - offset table of the routed low-power top (low-power closure record); case ``test-offset-table-gates``
+       (every pin of the compact top refused at a 20 ps slew limit)
    * - L2
      - The attach step sizes only the buffer in front of the gate, which drives the gate's 2 fF clock pin. There the
        six sizes span 27 to 40 ps at SS, against 44 to 96 ps into a 25 fF macro pin, so the error is left to the tree
@@ -516,7 +520,10 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
        Judge each gated group at SS and FF, and stop the clock-tree step when a group stays more than 20 ps off
        its intent at either corner.
      - attach lines of the first low-power clock tree; offset table of the first routed low-power top at both
-       corners (not run yet)
+       corners. Done in part: each gate and its buffer stand beside the pins (b6e0d30); a gated group is sized by
+       both buffers on global routes and, where still off, tries the nearest tree nets on the routes (b416998).
+       The flow does not stop on a group off by more than 20 ps; the routed offset table does. Runs L1 to L5 in
+       the low-power baseline record.
    * - L3
      - As written so far, class 2 puts the launch and capture registers of the closest paths behind different
        gates. Each request queue's entries, count, head bank and second candidate sit behind that queue's gate and

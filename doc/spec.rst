@@ -858,3 +858,161 @@ uncertainty in: the overflow map, the worst paths by class and the routed logic 
 the eight read-data buses converge on the crossbar at a logic density above the release's, hold at FF with shorter
 wires against the 8% and 10% hold-buffer shares, the fabric port strip on a shorter east edge, and IR over a mesh
 with fewer bumps.
+
+Low-power derivative
+--------------------
+
+The compact top signs off at 180.5 mW at the workload (SS), and a chip of twelve ports pays that twelve times
+on its hottest port. The low-power derivative is the compact derivative with its clock power recovered: the same
+outlines, floorplans, corridor, constraints, clocks, modes, ports, port budgets and targets, and the same
+function (the model and the testbench are unchanged). Its levels are ``lodm_slice_lp`` and ``lodm_top_lp``. The
+top adds two goals at the workload at SS: ``power_mw`` at most 100 and the top's own cells, ``cell_power_mw`` =
+``power_mw - macro_power_mw`` (the partitions count as macros there), at most 11.0 mW. The low-power RTL is
+selected by the define ``LODM_LOW_POWER``, which the derivative's design files set; without it every unit
+elaborates exactly as released. It builds with ``make ... VARIANT=lp`` in ``build/lp`` from
+``flow/variants/lp.mk``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The classes of the compact release at the workload, from the sign-off's per-instance power (low-power baseline
+record, L0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Class
+     - mW
+     - Cause
+   * - 16 bank register files, Liberty internal power
+     - 96.8
+     - 1.345 pJ on every edge of both port clocks, enabled or not, and both clocks run every core cycle
+   * - 4 context memories, Liberty internal power
+     - 24.2
+     - the same
+   * - register files' leakage and other pins
+     - 2.7
+     -
+   * - register files at the specification's figure
+     - 34.4
+     - 2.0 and 0.6 mW a macro, added by the sign-off; fixed
+   * - four partitions
+     - 8.6
+     - 660 of a partition's 3,243 flops ungated
+   * - top's own cells
+     - 13.8
+     - 6,014 of 15,962 flops ungated (6.5 mW), clock network 4.8 mW, combinational 1.7 mW, leakage 0.7 mW
+
+At the workload the bank write enables are high on 33% of core cycles, the read enables on 3.4% and the context
+enables on about 1%, and most of the read side holds its state until the clients are released.
+
+Register-file port clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port of a bank (its two macros together) and each port of a context memory has a clock gate of its own, 24
+in all. The macros keep their own enables, because the macro model corrupts a read that meets an enabled write
+of the same entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Gate
+     - Enable
+     - Driven from
+   * - ``g_bank_gate[b].u_write_gate``
+     - ``bw_we`` of slice b/2, round b mod 2
+     - the partition's write-enable register, which drives the macros' ``wen_in``
+   * - ``g_bank_gate[b].u_read_gate``
+     - ``bank_read_enable[b]``
+     - the scheduler's register, which drives ``ren_in``
+   * - ``u_engineN.u_context_write_gate``
+     - ``result_valid``
+     - the result register, which drives ``wen_in``
+   * - ``u_engineN.u_context_read_gate``
+     - ``jc_apply | (running & round_open & |mask)``
+     - registers; the issue condition without its space and collision terms
+
+The context read enable of the macro (``operation_issue & ~read_collision``) is decided late in the issue
+selection and cannot be registered a cycle earlier without a new stage in the context loop, so its gate takes
+the registered superset and the macro keeps its exact enable. The other three kinds take the very register that
+drives the macros' enables, so the gate and the macro cannot disagree.
+
+Idle flops
+~~~~~~~~~~
+
+Flops that hold their value on most cycles are clocked through gates whose enables come from registers: the
+load condition where it is early, or a registered superset of it where the exact condition is late. No enable
+comes from the scheduler's pick, the engines' context loop or ``fpN_ready``, and every enable includes its
+domain's synchronized reset, so every register still resets as the interface specification says. A flop behind
+a superset keeps its own select on D. Flops that load on most cycles stay on the free clock: the frame input
+register and the writer's bank-write registers in the partition, the input registers and one-bit flags of the
+engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Flops
+     - Gates and their enables (each with the synchronized reset)
+   * - request queues (4)
+     - 1,204
+     - one a queue on ``count != 0 | enqueue_valid``: entries, count, head bank, second candidate
+   * - scheduler
+     - 182
+     - read address, picked bank and tag, rank order on an occupied queue or a request; crossbar selects on a
+       pick of the cycle before
+   * - crossbar
+     - 540
+     - one a port on its select's valid
+   * - output buffers (4)
+     - 672
+     - one a buffer on an incoming or a stored word; ``fpN_ready`` is left out and the head keeps its select
+   * - registers, APB bridge
+     - 422
+     - access registers from an access's start to its select stage; client, slice and MSI selects on a
+       register write or the core reset; the bridge's held access on its select, busy or ready
+   * - engines (4)
+     - 2,128
+     - 11 a engine: presence, leads, rounds, client sets, stage, result, expander, operations, credits, oldest
+       round, error counters, each on its own load condition from registers
+   * - jc router, slot list
+     - 498
+     - pending reports and engine outputs on a report; the slot list's pass, visit, port, claim and output
+       registers on their phase
+   * - partition (each)
+     - 234
+     - eight gates: frame state, BIP-8 check, multiframe state, PSI capture, JC decode and state, published
+       round, status
+
+The enable of the bridge's access gate takes ``apb_psel`` from its port, since an access starts there; it has
+5 ns of the 10 ns APB period to spare (design review, L4). Registers behind a superset now hold their old value
+on cycles where the release reloaded them and nothing reads them, among them ``fpN_data`` and ``fpN_tag`` while
+``fpN_valid`` is low, which the interface defines only with valid.
+
+Every gate with logic of its own has an assertion beside it that restates its enable from other signals and
+fails when the gated clock rises without it. Each assertion has a failing case in ``tests/cases/lp_gates`` that
+forces the gate's enable on, and ``make test-lp-gates`` runs the workload once unpatched and once with each case,
+which must stop on that gate's assertion.
+
+Clock tree
+~~~~~~~~~~
+
+The register-file gates stand beside their macro pins, and each drives its pins through a clock buffer sized
+for them: BUFx12f into a bank's two pins of 25 fF, BUFx6f into a context pin (the kit's smallest gate straight
+into two pins would take about 310 ps at SS). The gates' clock pins are the offset sinks: each is attached to the
+tree at its pins' intent less the delay of the gate and its buffer, measured at the macro pins, and a group left
+off its target is trimmed by the size of the gate's buffer within 50 ps of slew. The offset list and table still
+name the macro pins, and the offset table refuses a pin that is not behind its gate or whose clock slew at SS is
+over 60 ps. The flop gates are sinks of the tree builder, which clusters the flops behind each gate and sizes
+their levels to the load, within the insertion limit of 595 ps and 100 ps of skew net of the offsets.
+
+Estimate
+~~~~~~~~
+
+Gating the register-file ports removes about 79 mW (banks) and 24 mW (context memories) of the Liberty power,
+leaving about 77 mW at the top; the flop gates and the clock network take the top's own cells from 13.8 to about
+9 mW, about 72.5 mW in all. The kit's register-file view charges an idle clock edge at full energy, which a real
+register file does not, so the register-file saving is an upper bound and the cells' saving is the firm part.

@@ -61,7 +61,7 @@ a class of its own, so the cell classes below are internal and switching power.
      - 3.026
      - 3.026
      - 3.026
-   * - register files' clock pins, all 48
+   * - register files' clock pins, all 40
      - 
      - 121.034
      - 121.048
@@ -326,3 +326,96 @@ Time of each step (L0, 4 threads, beside another long run on the same machine):
 
 ``make power-classes-signoff VARIANT=compact`` gives the signoff column alone in about 25 s, with no
 simulation.
+
+First placed runs of the low-power top
+--------------------------------------
+
+Every run is ``make ... VARIANT=lp NUM_CORES=8`` in ``build/lp``. The partition was built first, with the
+register-file gates alone in the RTL (commit ee8e029 onwards, no partition change): its DEF equals the compact
+partition's. A global placement of the top with the register-file gates alone (commit 5a2f3e8) was started
+before the design review and stopped at global placement; its results were deleted and nothing was read from it.
+The review (design review, low-power derivative, P1 to P5 and L1 to L5) came before the first placed top run
+below.
+
+- L1 (commit 7e081e9, all gates of both classes): synthesis, placement, tree and global route of the partition
+  with its eight gates and of the top. Same placement for L2, L3 and L5.
+- L2 (commit b6e0d30 in part): the register-file gates moved beside their pins before the tree, with the gated
+  clock's wires kept from repair; tree and global route again.
+- L3 (commit b6e0d30): the gated groups sized once more on global routes after the repair, three rounds of
+  attaching again; routed.
+- L4 (not committed): gated groups off by more than 10 ps after that sizing attached again on placement
+  estimates with the routes' difference as a bias, in two passes. Stopped in detailed routing: the largest error
+  on global routes rose from 20.1 to 36.9 ps, since each group attached again moved to a net whose bias was not
+  the one measured.
+- L5 (commit b416998): in its place, a gated group left more than 12 ps off tries the nearest tree nets on the
+  routes, each routed and sized before it is judged; routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact (Q2 placed and routed, Q3 recorded)
+     - Low-power
+   * - placed ``clk_core`` setup at SS (ideal clocks): WNS
+     - -43.7 ps (Q2)
+     - +9.4 ps (L1)
+   * - stages at placement: pick, context loop, context read, read address, read data
+     - -8.1, 21.7, 2.8, 564.3, 265.9 ps
+     - 25.5, 54.9, 62.6, 541.3, 292.2 ps (L1)
+   * - global-route overflow, tracks
+     - 135 (Q2)
+     - 213 (L1), 202 (L2), 202 (L3)
+   * - global route, ``clk_core`` setup at SS / hold at FF
+     - +24.4 / +10.2 ps (Q2)
+     - +26.3 / +10.1 (L1), +36.2 / +10.4 (L2), +25.4 / +10.4 (L3)
+   * - register-file pins, largest error against intent on global routes
+     - 16.0 ps (Q2)
+     - 107.0 (L1), 41.3 (L2), 20.1 (L3), 36.9 (L4), 15.5 ps (L5)
+   * - ``clk_core`` at SS on global routes: mean, skew, net skew
+     - 
+     - 411.7, 161.3, 156.0 ps (L1); 357.9, 131.7, 71.7 (L2); 369.3, 128.7, 76.1 (L3)
+   * - routed (flow's extraction): ``clk_core`` setup at SS / hold at FF
+     - +28.6 / +9.0 ps (Q2)
+     - +17.6 / +9.2 (L3), +14.6 / +0.0 ps (L5)
+   * - routed: register-file pins, largest error at SS
+     - 15.7 ps (Q3)
+     - 25.1 (L3, ``u_bank2_*`` read clocks), 21.4 ps (L5, ``u_engine2`` context read clock)
+   * - routed standard-cell area, hold cells
+     - 11,355.3 um2, 3,910 cells, 2.27% (Q3)
+     - 11,500.0 um2, 4,837 cells, 2.87% (L5)
+   * - synthesized top, cells and area with scan flops
+     - 49,356 cells, 9,451.1 um2
+     - 50,137 cells, 9,541.7 um2 (L1)
+   * - partition routed: ``clk_core`` / ``clk_sl`` setup at SS, hold at FF, area
+     - +104.9 / +317.4, +9.0 ps, 74.9% (Q0)
+     - +96.8 / +289.3, +9.8 ps, 1,707.6 um2 at 75.0% (L1)
+
+The placed stages gained on the compact top: the pick from -8.1 to +25.5 ps and the context read from 2.8 to
+62.6 ps. We did not trace why; the flops behind gates no longer hold through a multiplexer on D, which may shorten
+some of these paths. The stage report names no class of gate enables; those are timed by class on the routed
+top (below).
+
+Cause and fix of the register-file pins' errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In L1 the largest error at the pins was 107 ps (``u_engine3.u_context.u_macro/rclk``, 137 ps early). Placement
+had put that gate by its enable's logic at (144.0, 140.9) um, 120 um from its macro at (98.7, 17.9) um, and the
+repair on global routes buffered the long gated clock wire (``wire21502``, BUFx2). The bank gates stood 30 to
+35 um from their pins. Fix (L2): before the tree each register-file gate is moved beside its pins, next to its
+buffer, and both gated clock wires are marked so that no repair buffers them; the enables take the long wire,
+since they have hundreds of ps of setup. The largest error fell to 41.3 ps and the net skew from 156.0 to 71.7 ps.
+
+In L2 the gated write clocks ended 11 to 41 ps late after the repair on global routes, which moved the mean by
+-7 ps and the routes of the offset nets, some 60 to 75 um long from their tree nets. Fix (L3): the groups still
+off their target after the repair are sized again on the routes, by the buffer in front of the gate and the
+gate's own buffer, and the derivative attaches again in three rounds (largest error 20.1 ps on global routes).
+Routed, the bank 2 read clocks ended 25.1 ps off: detailed routing moved the gated pins by -6 to +10 ps from their
+global routes.
+
+L4's attempt to attach the remaining groups again on placement estimates diverged (36.9 ps) and was stopped. L5
+tries each group's nearest tree nets on the routes themselves, routing and sizing each before judging it. On
+global routes the largest error is 15.5 ps; routed, ``u_engine2``'s context read clock ends 21.4 ps early. The
+closure record carries on from L5.
+
+Power of the placed design was not computed: the power analysis reads a routed layout and its sign-off, so the
+first low-power figures are those of the routed L5.

@@ -135,3 +135,38 @@ lodm_top_g1200_eco1,setup_slack_ns,0.05056
 lodm_top_g1200_eco1,synth_cells,49400
 lodm_top_g1200_eco1,timed_endpoints,71232
 lodm_top_g1200_eco1,wire_length_um,768863
+lodm_top_lp,bench_cycles,33830
+lodm_top_lp,bench_measure_from_ns,27583
+lodm_top_lp,bench_measure_to_ns,29605
+lodm_top_lp,bench_out_gbps,446.3
+lodm_top_lp,cell_area_um2,11499.6
+lodm_top_lp,cell_power_mw,5.98673
+lodm_top_lp,core_area_um2,36263.1
+lodm_top_lp,die_area_um2,37091.5
+lodm_top_lp,excepted_endpoints,372
+lodm_top_lp,exceptions,16
+lodm_top_lp,hold_slack_ns,0.007291
+lodm_top_lp,max_delays_ns,0.8889
+lodm_top_lp,period_ns,0.8889
+lodm_top_lp,power_mw,68.5604
+lodm_top_lp,setup_slack_ns,0.026366
+lodm_top_lp,synth_cells,50137
+lodm_top_lp,timed_endpoints,71464
+lodm_top_lp,wire_length_um,720128
+lodm_slice_lp,bench_cycles,33830
+lodm_slice_lp,bench_measure_from_ns,27583
+lodm_slice_lp,bench_measure_to_ns,29605
+lodm_slice_lp,bench_out_gbps,446.3
+lodm_slice_lp,cell_area_um2,1707.55
+lodm_slice_lp,core_area_um2,2291.89
+lodm_slice_lp,die_area_um2,2508.49
+lodm_slice_lp,excepted_endpoints,1692
+lodm_slice_lp,exceptions,14
+lodm_slice_lp,hold_slack_ns,0.00982
+lodm_slice_lp,max_delays_ns,0.8889
+lodm_slice_lp,period_ns,0.8889
+lodm_slice_lp,power_mw,1.93067
+lodm_slice_lp,setup_slack_ns,0.11492
+lodm_slice_lp,synth_cells,6822
+lodm_slice_lp,timed_endpoints,13538
+lodm_slice_lp,wire_length_um,44121.5
