@@ -22,3 +22,12 @@ sdc = ["constraints/lodm_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lodm_top.shift.sdc", "constraints/lodm_top.shift_ports.sdc"]
+
+# EXTRA BENCH
+# Runs aimed at mutants that the released bench leaves alive in the low-power top: three slices reporting JC for
+# one engine in a cycle with a fourth just behind, a step of one on every slot of every slice, and a port of 25
+# one-slot clients for a full multiframe. A release counts only the design's own bench.
+[[extra_bench]]
+top = "lodm_tb_lowpower"
+files = ["tb/lodm_tb_pkg.sv", "tb/lodm_tb_source.sv", "tb/lodm_tb_port.sv", "tb/lodm_tb_apb.sv", "tb/lodm_tb_lowpower.sv"]
+plusargs = ["+test=jcqueue", "+test=port25"]
