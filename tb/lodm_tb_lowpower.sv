@@ -314,7 +314,7 @@ module lodm_tb_lowpower;
   // 6:5, so every bit of each slice's expected Cm is 0 on some stepping slots and 1 on others, and clients of
   // one slot number differ from slice to slice.
   function automatic int queue_base(int s, int ts);
-    return (ts % 2 == 0 ? 341 : 682) ^ ts ^ (s << 5);
+    return (ts % 2 == 0 ? 341 : 682) ^ (ts / 2) ^ (s << 5);
   endfunction
 
   // slots 4 to 19 have a decoded Cm from multiframe 1, so their steps of one in multiframe 2 are decoded
