@@ -444,7 +444,8 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
      - Each gate drives its pins through a buffer sized for them. The gates' clock pins are the offset sinks,
        attached after the tree at the pins' intent and judged at the pins, again after setup repair and on the
        global routes. The offset table holds every pin to a gate (6fbb392).
-     - offset table of the first routed low-power top (not run yet); gated activity at the macro pins in sign-off
+     - offset table of the routed low-power top L7 (every pin behind its gate, within 15.4 ps at SS and 12.3 ps at
+       FF); sign-off power of L7 with 100% of 289,909 pins annotated, the bank write clocks at 1.995 mW a pair; gated activity at the macro pins in sign-off
        power; case ``test-offset-table-gates`` (all 40 pins of the compact top refused, 1562247). The slew at
        the pins is not covered (L1).
    * - P2
@@ -456,7 +457,8 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
        and collision terms, from registers. The macro keeps its exact enable and the loop is unchanged. An
        assertion beside the gate restates its enable.
      - ``make test-lp-gates``, case ``context_read`` (caught); the sign-off bench with that case applied (all 12
-       runs stop on the assertion); setup at SS on the gate enable in the first routed low-power top (not run yet)
+       runs stop on the assertion); setup at SS on the gate enables of the routed top L7, +116.7 ps for the
+       register-file gates, the context loop +28.8 ps (path classes, low-power closure record)
    * - P3
      - The request-queue entries (4 x 12 x 22 = 1,056 flops) load on ``grant_head`` and ``grant_second`` from the
        four-step pick, which kept 8.5 ps on the compact placement. At a gate that enable is due about 80 ps before
@@ -466,7 +468,7 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
        (queue entries: ``count != 0 | enqueue_valid``, with the select kept on D). None comes from the pick, the
        context loop or ``fpN_ready``.
      - setup at SS on every gate enable by path class, gate enables being classes of their own, in the closure
-       record of the first placed low-power top (not run yet)
+       record: L7 routed, flop-gate enables +86.7 ps setup at SS and +59.7 ps hold at FF, the pick +19.5 ps
    * - P4
      - ``client_enable[127:0]`` resets to 0 and loads only on its APB write. Gated by that write alone, it gets no
        clock during ``rst_core_n``, so a core reset in traffic keeps the old enables and a power-up reset leaves
@@ -485,7 +487,8 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
        macro (``bw_we``, ``bank_read_enable``, ``result_valid``). A gate with logic of its own has an assertion
        beside it that restates its enable, and a patch in ``tests/cases/lp_gates/`` that forces the enable on. The
        derivative is selected by a define in its design file, since the bench sets no parameter.
-     - ``make test-lp-gates``; mutant check on ``lodm_top_lp`` and ``lodm_slice_lp`` (not run in this review)
+     - ``make test-lp-gates`` (35 cases caught); mutant check: ``lodm_slice_lp`` 30 of 30, ``lodm_top_lp`` 24 of
+       30 with the locked testbench (pending), 27 of 30 with the extra bench (M3, ``runs/lp_mutants.rst``)
    * - L1
      - The gate's buffer is BUFx6f into a bank's two 25 fF pins, 10.9 um apart, and BUFx4 into a context pin. By
        the kit's tables (estimate) that gives about 115 ps at SS and 75 ps at TT at a bank's pins, and 89 and 58 ps
@@ -543,7 +546,8 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
        branch's latency from that tree, and count paths whose ends sit behind different gates as a path class of
        their own.
      - sign-off clocks (port skew) and slack of the first routed low-power top and partition; closure record by
-       path class (not run yet)
+       path class. The port registers stayed behind their gates: L7's sign-off port skew of ``clk_core`` is 22.8 ps
+       against 44.4 ps, and the pick keeps +19.5 ps routed
    * - L4
      - The APB bridge's access gate takes ``apb_psel``, an input port, into its enable, where the plan asks for
        registers. At 100 MHz with the 5 ns input budget (2 ns while shifting) the enable keeps more than 2 ns against
@@ -551,7 +555,8 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
      - low
      - State the exception and its reason with the gate list in the specification. The bridge learns of an access
        no earlier than its select.
-     - setup on the bridge's gate enable in both modes in the first placed low-power top (not run yet)
+     - the exception stands in the specification (Low-power derivative, Idle flops); ``clk_apb`` setup in L7's
+       sign-off and flat timing (+732.1 ps at SS)
    * - L5
      - The variant's settings and both of its configurations cite the specification's section on the low-power
        derivative, which does not exist yet. The derivative's offset reasons are headed and worded as the compact
@@ -560,7 +565,9 @@ the wires left out, and are marked as estimates. Rows whose cover is a run not y
      - low
      - Write the section before the first placed top, with the gate list, the offsets behind the gates and the
        power figures as estimates, and head the reasons file as the derivative's own.
-     - none needed
+     - none needed. Done: the specification's section Low-power derivative, and the derivative's own headings and
+       reasons in ``flow/variants/lp_offsets.txt`` and ``lp_offset_reasons.txt``; the section came after the first
+       placed top (L1), not before it.
 
 Checked and found correct
 ~~~~~~~~~~~~~~~~~~~~~~~~~

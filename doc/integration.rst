@@ -599,6 +599,64 @@ power added, its worst VDD point at (97.6, 133.7) um; at the specification's mac
 in sign-off is the derivative's thinnest; a chip-level bump pattern that differs from the one above must be
 analysed again.
 
+Low-power derivative
+--------------------
+
+The low-power derivative (specification, Low-power derivative) is the compact derivative with its clocks gated
+by use: the same outline, pins, keep-out, corridor, supplies, budgets, clocks, resets, scan chains, registers and
+interface as the compact derivative above. ``make handoff VARIANT=lp`` writes its views into ``build/lp/handoff``
+with the same read-back checks, from its own routed top. It is not signed off yet (README); figures are from run
+L7 (layout commit dee45da) and its sign-off.
+
+- The register files' write clocks stay 60 ps early and the context read clocks 30 ps early at the macro pins,
+  now behind a clock gate each, so the offset table of the hand-off names the gate of every pin. Each pin is
+  within 15.4 ps of its intent at SS and 12.3 ps at FF, with a clock slew of at most 54.4 ps at SS.
+- ``fpN_data`` and ``fpN_tag`` hold their last word while ``fpN_valid`` is low, where the released design
+  followed the crossbar; the interface defines them only with valid.
+- The top's timing models are those of the low-power layout; its scan chains are the compact derivative's (17
+  at the top, 28,782 flops), every flop behind a gate shifting with ``scan_en`` high, which opens every gate.
+
+Power by class at SS (``make power-classes VARIANT=lp`` on L7's layout and sign-off): at the workload from the
+sign-off's per-instance tables, and over the testbench's traffic window (27,583 to 29,605 ns, clients flowing)
+from our own simulation of the routed netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Low-power, workload, mW
+     - Low-power, window, mW
+     - Compact, workload / window, mW
+   * - register files, Liberty (clock pins, other pins, leakage)
+     - 20.5 (clock pins 17.8)
+     - 42.8 (clock pins 39.9)
+     - 123.7 / 124.0
+   * - register files at the specification's figure
+     - 34.4
+     - 34.4
+     - 34.4 / 34.4
+   * - four partitions
+     - 7.7
+     - 8.0
+     - 8.6 / 9.0
+   * - top's own cells
+     - 6.0
+     - 15.5
+     - 13.8 / 18.7
+   * - total
+     - 68.6
+     - 100.7
+     - 180.5 / 186.1
+
+Twelve ports draw 822.7 mW at the workload against 2,166.5 mW for the compact derivative, and 1,208.8 mW with
+clients flowing in all of them. The static IR drop at the workload's power is 0.56% VDD and 0.53% VSS in sign-off,
+and 0.62% VDD and 0.58% VSS at the specification's macro power (own check), on the compact derivative's bumps.
+IR at the traffic window's power was not run: the window draws 47% more than the workload, so its drop is
+higher than the figures above by an amount not computed here. The kit's register-file view charges an idle clock edge at
+full energy, which a real register file does not, so the register-file saving is an upper bound and the saving
+in the cells is the firm part; a chip with real register files must take their own power.
+
 Open
 ----
 

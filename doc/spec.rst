@@ -1014,5 +1014,7 @@ Estimate
 
 Gating the register-file ports removes about 79 mW (banks) and 24 mW (context memories) of the Liberty power,
 leaving about 77 mW at the top; the flop gates and the clock network take the top's own cells from 13.8 to about
-9 mW, about 72.5 mW in all. The kit's register-file view charges an idle clock edge at full energy, which a real
+9 mW, about 72.5 mW in all. The routed top of run L7 signs off at 68.56 mW: 20.5 mW of register-file Liberty
+power, 34.4 mW at the specification's figure, 7.7 mW in the partitions and 6.0 mW in the top's own cells (README,
+Low-power derivative). The kit's register-file view charges an idle clock edge at full energy, which a real
 register file does not, so the register-file saving is an upper bound and the cells' saving is the firm part.

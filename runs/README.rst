@@ -414,6 +414,87 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 
      - 
+   * - U0
+     - top
+     - compact top rebuilt from synthesis with the register-file gates' flow scripts (no define): netlist and DEFs equal R13's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L1
+     - both
+     - low-power partition routed; top placed, tree, global route with both gate classes
+     - partition routed +96.8 / +289.3; top placed +9.4, global route +26.3
+     - 0
+     - +10.1 top, +9.8 partition
+     - 213
+     - 0 partition
+     - 1,707.6 partition
+   * - L2
+     - top
+     - register-file gates beside their pins; tree and global route
+     - global route +36.2
+     - 0
+     - +10.4
+     - 202
+     - 
+     - 
+   * - L3
+     - top
+     - gated groups sized again after the repair on global routes, three rounds; routed
+     - global route +25.4; routed +17.6
+     - 0
+     - +9.2
+     - 202
+     - 0
+     - 11,499.9
+   * - L4
+     - top
+     - gated groups attached again on placement estimates with a bias; stopped in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L5
+     - both
+     - gated groups tried on the routes; routed; partition and top signed off (``--record``), top failed hold and mutants
+     - sign-off setup: top +23.8, partition +114.9
+     - 0
+     - -1.5 top (21 endpoints), +9.8 partition
+     - 202
+     - 0
+     - 11,500.0 top
+   * - L6
+     - top
+     - tried on the routes at 8 ps in two passes; routed
+     - routed +20.9
+     - 0
+     - -0.9 (15 endpoints)
+     - 
+     - 0
+     - 11,500.1
+   * - L7
+     - top
+     - hold repaired again after the gates move; routed, signed off (``--record``): every check but mutants, own checks, offset table, hand-off
+     - sign-off setup +26.4
+     - 0
+     - +7.3
+     - 
+     - 0
+     - 11,499.6
+   * - U1
+     - both
+     - clean clone of dee45da without the define: base, g1200 and compact netlists synthesized, equal to releases 1.3 and 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and
@@ -421,6 +502,6 @@ clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``)
 changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R14 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
 closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``), the compact derivative's first placed runs Q0 to Q2
 (``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``), and the low-power derivative's
-baseline L0 (``lp_baseline.rst``) and the surviving mutants of its top (``lp_mutants.rst``, M3). C1 to C8 and D16 are runs of
+baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``). C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.
