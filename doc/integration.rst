@@ -669,6 +669,8 @@ Open
 - The models carry the reset bounds as clock checks (see Resets).
 - The compact derivative's top has 0.03% of VDD margin in sign-off's IR drop (1.97% against 2.0%, Compact
   derivative, Supplies); its other figures are in the README.
+- The low-power derivative is not signed off: its top's mutant check stands pending (Low-power derivative, and
+  the README). Its IR drop at the traffic window's power was not run.
 - The corridor's use by the chip (end rules at its ends, the coupling assumption and the placement on the
   track grid) is stated above and not verified here: no chip wire was drawn into the corridor and checked.
 - DRC and LVS of the handed-off GDS are sign-off's (R5: 0 violations and pass at both levels); the hand-off checks

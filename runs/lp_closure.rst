@@ -127,8 +127,9 @@ Rebuild checks
 - U0 (commit ae00267 with the offset table's gate case): the compact top rebuilt from synthesis with the new
   clock-tree scripts and the register-file gates in the RTL, without the define. Its synthesized netlist and the
   final DEF files of both levels are equal to R13's, and the offset table with the gate check on refuses all 40
-  of its pins (``make test-offset-table-gates VARIANT=compact``). The later changes to the flow touch only gated
-  groups.
+  of its pins (``make test-offset-table-gates VARIANT=compact``). The later changes to the flow (commits b6e0d30 to dee45da) act only on gated
+  groups, as read in the scripts; the compact top was not rebuilt after them, which release 1.4's run of the
+  compact derivative's ``make signoff`` will do.
 - U1 (a clean clone of commit dee45da, ``make final-slice views-slice synth-top`` at 4 threads, for the base
   grade, ``GRADE=g1200`` and ``VARIANT=compact``): all six synthesized netlists are byte-equal to those of their
   releases, the base grade's and the compact derivative's to release 1.3's (commit 300e336, R14 and R13), the
