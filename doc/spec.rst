@@ -175,18 +175,20 @@ Frame tracker
   A word counter runs 0 to 955 over valid words. Out of frame, the counter restarts at 0 on every word with
   ``in_sof``. At counter 0 the FAS is checked. Out of frame, two consecutive frames with a good FAS bring the slice
   in frame. In frame, ``in_sof`` is ignored and five consecutive frames with a bad FAS take it out of frame. Loss of
-  frame is raised after 8 consecutive frame periods out of frame (counted by the free-running counter) and cleared
-  after 8 consecutive frames in frame.
+  frame rises at the eighth consecutive frame period out of frame (counted by the free-running counter), counting
+  the period whose FAS check took the slice out of frame, and clears likewise at the eighth period in frame. A
+  slice reset leaves the slice out of frame with loss of frame set.
 
 OMFI tracker
   While in frame, the OMFI of each frame is read in row 4 and compared with the tracker's own count, which
   advances by one, modulo 20, at every frame start. Out of multiframe, two consecutive frames whose OMFI equals the
   count bring the slice in multiframe, and an OMFI that differs becomes the count. Values 20 to 31 are never
   consistent. In multiframe, five consecutive inconsistent frames take it out; in between, the tracker keeps its
-  own count. Out of frame also means out of multiframe, but the count goes on. After reset, or when the kept count
-  is wrong, three OMFI readings in frame are needed; when the count kept through a loss of frame still agrees, two
-  are enough. The OMFI of a frame is known only in its row 4, so each frame is tagged with the predicted OMFI
-  (previous plus one). The slice writes words only from the first frame that starts in multiframe.
+  own count. The reading that takes the slice out of multiframe becomes the count, and a value of 20 to 31 leaves
+  the count as it is. Out of frame also means out of multiframe, but the count goes on. The count is 0 after reset
+  and is kept like any other, so two readings in frame are enough when it agrees and three are needed when it does
+  not. The OMFI of a frame is known only in its row 4, so each frame is tagged with the predicted OMFI (previous
+  plus one). The slice writes words only from the first frame that starts in multiframe.
 
 Slot and round tags
   In multiframe, every payload word is tagged with ts and j as above.
@@ -197,9 +199,10 @@ BIP-8
   not wholly in frame are not checked.
 
 PSI and MSI
-  The PSI byte of the frame with MFAS m is PSI[m]. PSI[0] is the payload type. PSI[2] to PSI[41] are the MSI of
-  the OPUC slice, two bytes per tributary slot (ITU-T G.709, clause 20.4.1, OPUCn multiplex structure identifier):
-  slot ts uses PSI[2 + 2ts] and PSI[3 + 2ts]. In the first byte bit 7 is TS availability and bits 6:0 are bits
+  The PSI byte of the frame with MFAS m is PSI[m]. PSI[0] is the payload type, taken in every frame with MFAS 0
+  that is in frame, in or out of multiframe. PSI[2] to PSI[41] are the MSI of the OPUC slice, two bytes per
+  tributary slot (ITU-T G.709, clause 20.4.1, OPUCn multiplex structure identifier): slot ts uses PSI[2 + 2ts] and
+  PSI[3 + 2ts]. In the first byte bit 7 is TS availability and bits 6:0 are bits
   13:7 of the tributary port number. In the second byte bit 7 is TS occupation and bits 6:0 are bits 6:0 of the
   tributary port number, which LODM takes as the client number. The received value of a slot is the 16-bit
   ``{first byte, second byte}``. The first byte is held until the next frame, and the value is taken at the second
@@ -292,12 +295,15 @@ Slot lists
   The slot map (80 entries, client and used bit) and the client enables are programmed over APB. A list builder
   turns them into one slot list per engine: the used slots of each enabled client of that engine, clients in
   ascending number, each client's slots in ascending n. It also marks each client's last slot, counts the slots of
-  each port, and gives each engine the set of slices that its enabled clients use. A port is accepted with up to
-  26 slots. A port whose clients have more is flagged in its status and carries nothing until it is fixed. Any
+  each port (the used slots of the port's enabled clients), and gives each engine the set of slices that its enabled
+  clients use. A port is accepted with up to 26 of these slots. A port whose clients have more is flagged in its
+  status and carries nothing until it is fixed. While its port is flagged a client keeps its JC-valid state and
+  takes its JC reports, so the unchanged clients of a fixed port return at the first round 0 after the fix. Any
   write to the slot map or a client enable starts a rebuild. Every client is first checked against the lists in
-  place, in 129 core cycles, and each further write restarts the check. Then each engine with a changed client has
-  its list rewritten while it waits at a round boundary with its pipeline empty, for at most 55 core cycles, and
-  at most 29 when no client loses all its slots. Other engines are not held. Clients whose slots or enable changed
+  place, in 129 core cycles. Then the engines with a changed client are rewritten one at a time, lowest port first,
+  each while it waits at a round boundary with its pipeline empty, for at most 55 core cycles, and at most 29 when
+  no client loses all its slots. A write during a pass starts the check again at its end. Other engines are not
+  held. Clients whose slots or enable changed
   are squelched and lose their JC-valid state, so they restart like new clients; the others go on with no word
   lost, delayed only by that wait.
 
