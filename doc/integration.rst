@@ -328,8 +328,9 @@ Registers
 ---------
 
 The fields and the outcome of conflicting requests are in the interface document (Registers, Where requests
-meet). Every register is 32 bits wide at a byte address, bits 1:0 are ignored, and an access takes four
-``clk_apb`` cycles while the core runs. An address that is not listed completes with ``apb_pslverr``.
+meet). Every register is 32 bits wide at a byte address, bits 1:0 are ignored, and an access completes in its
+fourth access cycle (``apb_penable`` high), five ``clk_apb`` cycles with the setup cycle, when the core is running.
+An address that is not listed completes with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1

@@ -259,7 +259,8 @@ writes. An address that is not listed completes with ``apb_pslverr`` high and ``
 nothing. Writes to read-only registers are ignored without an error. Every register resets to 0 on ``rst_core_n``, except
 that the status registers of a slice read it down while its crossing's handshake runs: ``SLICE_STATUS`` reads
 0x00000002 and ``ACCEPTED_MSI`` 0x1F000000 until the first status after the handshake arrives. An access
-takes four ``clk_apb`` access cycles when the core is running.
+completes in its fourth access cycle (``apb_penable`` high), five ``clk_apb`` cycles with the setup cycle, when the
+core is running.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +281,8 @@ takes four ``clk_apb`` access cycles when the core is running.
        slice s (a slot's mismatch bit rose); bit 12+p bad JC report on port p; bit 16+s slice s stopped being
        live; bit 20+s FIFO overflow raised on slice s. Each bit is set by the event (an edge of the condition),
        not by its level, and stays set until written with 1; a cause that arrives in the cycle of its
-       clearing write stays set.
+       clearing write stays set. The causes of slice s are edges of its status as ``SLICE_STATUS`` shows it, so
+       the down status of its crossing handshake sets bit 4+s when loss of frame was clear.
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
@@ -324,8 +326,10 @@ takes four ``clk_apb`` access cycles when the core is running.
    * - 0x600 + 4p
      - ``PORT_STATUS[p]``
      - RO
-     - bit 0 slot list accepted (at most 26 slots; 0 until the first rebuild after reset), bit 1 rebuild in progress,
-       bits 12:8 slots on the port, saturating at 31
+     - bit 0 slot list accepted (at most 26 slots; 0 until the first rebuild after reset), bit 1 rebuild in progress
+       (set while the check runs and, for a port with a changed client, until its list is rewritten; the total
+       length is free), bits 12:8 slots on the port (the used slots of its enabled clients, the slots that the
+       limit of 26 counts), saturating at 31
    * - 0x610 + 4p
      - ``OVERRUN_COUNT[p]``
      - RO
@@ -363,7 +367,9 @@ Where requests meet
      - All are queued and applied in slice order.
    * - Slot map or client change during traffic
      - Unchanged clients go on with no word lost, delayed by at most the list wait (55 cycles). Changed clients are squelched and return like new clients, at the first
-       round 0 after a good JC report received after the change.
+       round 0 after a good JC report received after the change. While its port is flagged (more than 26 slots)
+       a client keeps its JC-valid state and takes its JC reports, so the unchanged clients of a fixed port return
+       at the first round 0 after the fix.
    * - Read of a round that the writers are overwriting (overrun)
      - Counted in ``OVERRUN_COUNT``, ``IRQ_STATUS`` bit p. The engine drops its queued requests, squelches its
        clients and restarts at the next multiframe. Words already granted still leave the port.
