@@ -194,26 +194,32 @@ include flow/lodm_top/top.mk
 include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-# Three independent chains run side by side: the function checks of both levels; the slice through global
+# Four independent chains run side by side: the function checks of both levels; the slice through global
 # and detailed placement followed by the top's synthesis, with the early sign-off of both levels, for the base
-# grade, ECO 1, the grade and the compact derivative; and the low-power derivative's gate cases and checks.
+# grade, ECO 1, the grade and the compact derivative; the low-power derivative's function checks; and its gate
+# cases and other checks.
 CI_OUT := $(BUILD_DIR)/ci
 SIGNOFF ?= signoff
 
 .PHONY: ci ci-function ci-layout ci-unit
 
-# The stock flow's steps must run one at a time, so the chains are two plain makes rather than one parallel one.
+# The stock flow's steps must run one at a time, so the chains are plain makes rather than one parallel one.
 ci:
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function_pid=$$! ; \
+	  $(MAKE) --no-print-directory ci-low-power-function > $(CI_OUT)/low_power_function.log 2>&1 & lp_function_pid=$$! ; \
 	  $(MAKE) --no-print-directory ci-low-power > $(CI_OUT)/low_power.log 2>&1 & low_power_pid=$$! ; \
 	  $(MAKE) --no-print-directory ci-layout ; layout_status=$$? ; \
 	  wait $$function_pid ; function_status=$$? ; \
+	  wait $$lp_function_pid ; lp_function_status=$$? ; \
 	  wait $$low_power_pid ; low_power_status=$$? ; \
 	  echo "---- function checks" ; cat $(CI_OUT)/function.log ; \
+	  echo "---- low-power derivative, function checks" ; cat $(CI_OUT)/low_power_function.log ; \
 	  echo "---- low-power derivative" ; cat $(CI_OUT)/low_power.log ; \
-	  echo "ci: layout chain exit $$layout_status, function chain exit $$function_status, low-power chain exit $$low_power_status" ; \
-	  [ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ] && [ $$low_power_status -eq 0 ]
+	  echo "ci: layout chain exit $$layout_status, function chain exit $$function_status," \
+	    "low-power function chain exit $$lp_function_status, low-power chain exit $$low_power_status" ; \
+	  [ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ] && [ $$lp_function_status -eq 0 ] && \
+	    [ $$low_power_status -eq 0 ]
 
 ci-unit:
 	python3 -m unittest discover -s tests/model -q
@@ -223,12 +229,21 @@ ci-function: ci-unit
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 
-# The low-power derivative's gate cases, then its lock, design, floorplan and early checks, as a third chain.
-.PHONY: ci-low-power
+# The low-power derivative's RTL differs from the base grade's: one chain runs the function checks of both of
+# its levels as ci-function does, another its gate cases and its lock, design, floorplan and early checks.
+.PHONY: ci-low-power ci-low-power-function
 ci-low-power:
 	$(MAKE) --no-print-directory test-lp-gates VARIANT=lp LP_GATE_JOBS=4
 	@for variant in $(CI_LOW_POWER_VARIANTS) ; do \
 	  $(MAKE) --no-print-directory ci-variant VARIANT=$$variant NUM_CORES=4 || exit 1 ; \
+	done
+
+ci-low-power-function:
+	@for variant in $(CI_LOW_POWER_VARIANTS) ; do \
+	  $(SIGNOFF) run signoff/lodm_top_$$variant.toml --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/top_$${variant}_function || exit 1 ; \
+	  $(SIGNOFF) run signoff/lodm_slice_$$variant.toml --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/slice_$${variant}_function || exit 1 ; \
 	done
 
 ci-layout:
