@@ -309,6 +309,7 @@ include flow/signoff.mk
 include flow/ir_check.mk
 include flow/corridor.mk
 include tools/lp_gates.mk
+include tools/extra_bench.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
