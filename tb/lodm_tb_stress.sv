@@ -201,8 +201,8 @@ module lodm_tb_stress;
 
   // HANDSHAKE OUTPUTS IN RESET
   // Every core edge at which rst_core_n is low, the first one included, must see every fpN_valid low, and
-  // every clk_apb edge at which rst_apb_n is low must see apb_pready low. Judged from the end of the
-  // reset at time 0, since the run's own resets are what these runs place.
+  // every clk_apb edge at which rst_apb_n is low must see apb_pready low. Judging starts once the resets of
+  // time 0 are released, because the design's state before any reset has acted is random at gate level.
   bit reset_watch = 0;
   realtime core_reset_fall = 0.0;
   realtime apb_reset_fall = 0.0;
@@ -221,11 +221,13 @@ module lodm_tb_stress;
       core_reset_edges++;
       for (int p = 0; p < PORTS; p++)
         if (fp_valid[p] !== 1'b0) begin
-          if (fp_ready[p] === 1'b1)
+          string outcome = "held";
+          if (fp_ready[p] === 1'b1) begin
             words_in_reset++;
-          fail($sformatf("fp%0d_valid is %b at the core edge %0.3f ns after rst_core_n fell, with fp%0d_ready %b%s",
-                         p, fp_valid[p], $realtime - core_reset_fall, p, fp_ready[p],
-                         fp_ready[p] === 1'b1 ? ": a word is taken in reset" : ""));
+            outcome = "taken in reset";
+          end
+          fail($sformatf("fp%0d_valid is %b at the core edge %0.3f ns after rst_core_n fell, fp%0d_ready %b: word %s",
+                         p, fp_valid[p], $realtime - core_reset_fall, p, fp_ready[p], outcome));
         end
     end
 
@@ -385,19 +387,12 @@ module lodm_tb_stress;
       end
   endtask
 
-  // the rising edge of clk_sl at which the slice takes the first word of a round, ts 0
-  task automatic wait_round_start(int s);
-    int ts;
-    do begin
-      @(negedge clk_sl[s]);
-      case (s)
-        0: ts = source0.column == 0 ? -1 : (952 * source0.omfi + 238 * source0.row + source0.column - 1) % 20;
-        1: ts = source1.column == 0 ? -1 : (952 * source1.omfi + 238 * source1.row + source1.column - 1) % 20;
-        2: ts = source2.column == 0 ? -1 : (952 * source2.omfi + 238 * source2.row + source2.column - 1) % 20;
-        default: ts = source3.column == 0 ? -1 : (952 * source3.omfi + 238 * source3.row + source3.column - 1) % 20;
-      endcase
-    end while (ts != 0);
-    @(posedge clk_sl[s]);
+  // the rising edge of clk_sl[0] at which source 0 puts out the first payload word of a round, ts 0
+  task automatic wait_round_start();
+    do
+      @(negedge clk_sl[0]);
+    while (source0.column == 0 || (952 * source0.omfi + 238 * source0.row + source0.column - 1) % 20 != 0);
+    @(posedge clk_sl[0]);
   endtask
 
   // Holds fpN_ready low at exactly this many consecutive core edges. The monitor drives ready at the edge
@@ -416,22 +411,37 @@ module lodm_tb_stress;
   endtask
 
   // MAPS
-  // A port of slot_count slots drawn at random as `clients` clients, numbered 32 port + 5 k + port. Each
-  // client's last slot is drawn first, at ts 16 to 19 of slices 1 to 3 (client 0 in slice 3), and every other
-  // slot goes to a client whose last slot lies above it.
-  function automatic void map_draw_port(int port, int clients, int slot_count);
-    int last [4];
-    int free_slots [$];
-    int placed;
+  // Ports of 25 slots drawn at random one after the other, port p as clients 32 p + 5 k + p. A port's clients
+  // first draw their last slots from the free ones at ts 16 to 19 of slices 1 to 3 (client 0 in the highest
+  // slice with one free), then the port takes free slots in a random order, each for a client whose last slot
+  // lies above it. Later ports get what earlier ones left, so their slots can crowd into the lower slices.
+  // A draw that leaves a port short is drawn again.
+  int drawn_last [PORTS][4];
+  int drawn_clients [PORTS];
+
+  function automatic bit map_draw_lasts(int port, int clients);
+    drawn_clients[port] = clients;
     for (int k = 0; k < clients; k++) begin
-      int n;
-      do begin
-        n = 20 * (k == 0 ? 3 : 1 + draw(3)) + 16 + draw(4);
-      end while (map_client[n] >= 0);
-      last[k] = n;
-      map_client[n] = 32 * port + 5 * k + port;
+      int options [$];
+      for (int s = SLICES - 1; s >= 1; s--) begin
+        for (int ts = 16; ts < SLOTS_PER_SLICE; ts++)
+          if (map_client[20 * s + ts] < 0)
+            options.push_back(20 * s + ts);
+        if (k == 0 && options.size() > 0)
+          break;
+      end
+      if (options.size() == 0)
+        return 0;
+      drawn_last[port][k] = options[draw(options.size())];
+      map_client[drawn_last[port][k]] = 32 * port + 5 * k + port;
       client_enable[32 * port + 5 * k + port] = 1;
     end
+    return 1;
+  endfunction
+
+  function automatic bit map_draw_fill(int port, int slot_count);
+    int free_slots [$];
+    int placed = drawn_clients[port];
     for (int n = 0; n < SLOTS; n++)
       if (map_client[n] < 0)
         free_slots.push_back(n);
@@ -441,21 +451,43 @@ module lodm_tb_stress;
       free_slots[i] = free_slots[j];
       free_slots[j] = slot;
     end
-    placed = clients;
     foreach (free_slots[i]) begin
       int candidates [$];
       if (placed == slot_count)
         break;
-      for (int k = 0; k < clients; k++)
-        if (last[k] > free_slots[i])
-          candidates.push_back(k);
+      for (int k = 0; k < drawn_clients[port]; k++)
+        if (drawn_last[port][k] > free_slots[i])
+          candidates.push_back(32 * port + 5 * k + port);
       if (candidates.size() > 0) begin
-        map_client[free_slots[i]] = 32 * port + 5 * candidates[draw(candidates.size())] + port;
+        map_client[free_slots[i]] = candidates[draw(candidates.size())];
         placed++;
       end
     end
-    if (placed != slot_count)
-      fail($sformatf("port %0d: only %0d of %0d slots could be drawn", port, placed, slot_count));
+    return placed == slot_count;
+  endfunction
+
+  // ports with the given clients each, 25 slots a port
+  task automatic map_draw(logic [3:0] ports, int clients [PORTS]);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      bit drawn = 1;
+      map_clear();
+      for (int p = 0; p < PORTS; p++)
+        if (drawn && ports[p] && !(map_draw_lasts(p, clients[p]) && map_draw_fill(p, 25)))
+          drawn = 0;
+      if (drawn)
+        return;
+    end
+    fail("no map drawn in 20 attempts");
+  endtask
+
+  function automatic void map_note();
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_enable[c]) begin
+        string slots = "";
+        foreach (client_slots[c][i])
+          slots = {slots, $sformatf(" %0d", client_slots[c][i])};
+        note($sformatf("port %0d client %0d, %0d slots:%s", c / 32, c, client_slots[c].size(), slots));
+      end
   endfunction
 
   function automatic void map_list(int client, int slots [$]);
@@ -498,18 +530,19 @@ module lodm_tb_stress;
 
   // STALL WITHOUT SKEW
   // One port carries 25 slots at Cm 952 with one word per slice clock on every slice, the most that the
-  // specification lets a port sustain, and the others carry nothing. Once every client flows, fpN_ready is
-  // held low for +stall cycles (100 unless given) at a phase that the seed draws.
+  // specification lets a port sustain, and the others carry nothing. The map is drawn from a seed of the port
+  // alone. Once every client flows, fpN_ready is held low for +stall cycles (100 unless given), starting
+  // +phase core cycles (drawn from the seed unless given) after source 0 puts out the first word of a round.
   task automatic test_stall();
     int port = plusarg_int("port", 0);
     int cycles = plusarg_int("stall", 100);
     watchdog(40000);
     map_clear();
     random_state = 32'h5EED_0100 ^ (port * 32'h0001_0DCD);
-    map_draw_port(port, 1 + (port + 3) % 4, 25);
+    map_draw(4'b0001 << port, '{1 + (port + 3) % 4, 1 + (port + 3) % 4, 1 + (port + 3) % 4, 1 + (port + 3) % 4});
     map_done();
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
-    note($sformatf("port %0d: %0d slots on %0d clients", port, port_slot_count(port), 1 + (port + 3) % 4));
+    map_note();
     release_resets();
     configure();
     start_sources(12);
@@ -517,7 +550,7 @@ module lodm_tb_stress;
     wait_release(10);
     wait_core(1500 + draw(1200));
     check_clients("before the stall", 1);
-    wait_round_start(0);
+    wait_round_start();
     wait_core(plusarg_int("phase", draw(26)));
     stall_port(port, cycles);
     wait_frames(3);
@@ -576,13 +609,10 @@ module lodm_tb_stress;
       map_full3();
     else begin
       random_state = 32'h5EED_0000 ^ (map_number * 32'h0001_0DCD);
-      map_draw_port(0, 1 + draw(4), 25);
-      map_draw_port(1, 1 + draw(4), 25);
-      map_draw_port(3, 1 + draw(4), 25);
+      map_draw(4'b1011, '{1 + draw(4), 1 + draw(4), 0, 1 + draw(4)});
     end
     map_done();
-    for (int p = 0; p < PORTS; p++)
-      note($sformatf("port %0d: %0d slots", p, port_slot_count(p)));
+    map_note();
     release_resets();
     configure();
     // the typed map has last slots at ts 2 to 4, whose JC is used only from the fifth frame, at OMFI 2
@@ -611,7 +641,9 @@ module lodm_tb_stress;
       for (int p = 0; p < PORTS; p++)
         if (fp_valid[p] === 1'b1) begin
           presenting = 1;
-          ports = {ports, $sformatf(" %0d%s", p, fp_ready[p] === 1'b1 ? " (ready)" : "")};
+          ports = {ports, $sformatf(" %0d", p)};
+          if (fp_ready[p] === 1'b1)
+            ports = {ports, " (ready)"};
         end
     end while (!presenting);
     #(CORE_PERIOD - 0.005 - before_edge);
@@ -638,7 +670,9 @@ module lodm_tb_stress;
   task automatic test_corereset();
     realtime offsets [3] = '{0.1, 0.45, 0.8};
     int edges_before;
-    watchdog(90000);
+    watchdog(100000);
+    // two port monitors and the reset check report each word in reset, so let a failing run reach its end
+    error_limit = 80;
     map_clear();
     map_reset_traffic();
     map_done();
