@@ -719,13 +719,22 @@ module lodm_tb_stress;
     realtime rise_edge;
     realtime sample_edge;
     realtime target;
+    string kind;
+    string edge_name;
+    kind = "read";
+    if (write)
+      kind = "write";
+    edge_name = "rising";
+    if (at_sample)
+      edge_name = "sampling";
 
     // reference access, started at the falling edge after this rising one
     @(posedge clk_apb);
     start = $realtime + APB_HALF;
     apb.access(write, write ? REG_IRQ_ENABLE : REG_ID, 32'h0, value, error, status);
     if (status != 0 || error)
-      fail($sformatf("reference %s: status %0d error %b", write ? "write" : "read", status, error));
+      fail($sformatf("reference %s: status %0d error %b", kind, status, error));
+    // the monitors of the last edge may run after the requester returns
     #1;
     rise_edge = APB_HALF + APB_PERIOD * $floor((pready_rise - APB_HALF) / APB_PERIOD + 0.001);
     sample_edge = pready_sample;
@@ -746,8 +755,7 @@ module lodm_tb_stress;
       end
     join
     if (status == 0)
-      fail($sformatf("%s with rst_apb_n low %0.1f ns before the %s edge completed", write ? "write" : "read",
-                     before_edge, at_sample ? "sampling" : "rising"));
+      fail($sformatf("%s with rst_apb_n low %0.1f ns before the %s edge completed", kind, before_edge, edge_name));
     repeat (3) @(posedge clk_apb);
   endtask
 
