@@ -596,6 +596,7 @@ module lodm_tb_stress;
   // the last release.
   task automatic test_full3();
     int map_number = plusarg_int("map", 0);
+    int clients [PORTS];
     int release_multiframe;
     watchdog(90000);
     map_clear();
@@ -603,7 +604,11 @@ module lodm_tb_stress;
       map_full3();
     else begin
       random_state = 32'h5EED_0000 ^ (map_number * 32'h0001_0DCD);
-      map_draw(4'b1011, '{1 + draw(4), 1 + draw(4), 0, 1 + draw(4)});
+      clients[0] = 1 + draw(4);
+      clients[1] = 1 + draw(4);
+      clients[2] = 0;
+      clients[3] = 1 + draw(4);
+      map_draw(4'b1011, clients);
     end
     map_done();
     map_note();
