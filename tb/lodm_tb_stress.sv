@@ -555,7 +555,7 @@ module lodm_tb_stress;
   // STALL WITH SKEW
   // 80 slots, 20 a port, at Cm 952. Slice +ahead starts +lead words before the other three, so its rounds
   // lead theirs by about lead / 20. Two multiframes with ready high, then a stall of 40 cycles on every port
-  // in turn, 4 us apart.
+  // in turn, 4 us apart, each from the start of a round on slice 0.
   task automatic test_skew();
     int lead = plusarg_int("lead", 60);
     int ahead = plusarg_int("ahead", 1);
@@ -581,7 +581,10 @@ module lodm_tb_stress;
     check_clients("two multiframes with ready high");
     for (int p = 0; p < PORTS; p++) begin
       fork
-        stall_port(p, 40);
+        begin
+          wait_round_start();
+          stall_port(p, 40);
+        end
         #4000;
       join
     end
