@@ -40,6 +40,9 @@ module lodm_apb (
   logic raise;
   logic finish_error;
   logic finish_ok;
+  logic apb_pready_held;
+  logic apb_pslverr_held;
+  logic [31:0] apb_prdata_held;
 
   // CORE RESET FLAG
   lodm_reset_sync u_reset_sync_core_flag (
@@ -71,7 +74,7 @@ module lodm_apb (
   // ACCESS CONTROL
   // An access starts in its setup phase, or in its access phase when its setup
   // phase fell in the last cycles of the bridge's own reset.
-  assign start = apb_psel && !busy && !apb_pready;
+  assign start = apb_psel && !busy && !apb_pready_held;
   assign active = start || busy;
   assign finish_error = active && core_in_reset;
   assign finish_ok = busy && request && acknowledge_sync && !core_in_reset;
@@ -91,33 +94,33 @@ module lodm_apb (
 
   lodm_clock_gate u_access_gate (
     .clk         (clk_apb),
-    .enable      (!rst_apb_n || apb_psel || busy || apb_pready),
+    .enable      (!rst_apb_n || apb_psel || busy || apb_pready_held),
     .test_enable (scan_en),
     .gated_clock (access_clock)
   );
 
-  assert property (@(posedge access_clock) disable iff (!rst_apb_n) !rst_apb_n || start || busy || apb_pready)
+  assert property (@(posedge access_clock) disable iff (!rst_apb_n) !rst_apb_n || start || busy || apb_pready_held)
     else $error("low-power gate apb_access: clock without enable");
 
   always_ff @(posedge clk_apb) begin
     if (!rst_apb_n) begin
       busy <= 1'b0;
       request <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      apb_pready_held <= 1'b0;
+      apb_pslverr_held <= 1'b0;
     end else begin
       busy <= active && !finish_error && !finish_ok;
       request <= (request || raise) && !finish_error && !finish_ok;
-      apb_pready <= finish_error || finish_ok;
-      apb_pslverr <= finish_error || (finish_ok && response_error);
+      apb_pready_held <= finish_error || finish_ok;
+      apb_pslverr_held <= finish_error || (finish_ok && response_error);
     end
   end
 
   always_ff @(posedge access_clock) begin
     if (!rst_apb_n) begin
-      apb_prdata <= '0;
+      apb_prdata_held <= '0;
     end else begin
-      apb_prdata <= finish_ok ? response_data : '0;
+      apb_prdata_held <= finish_ok ? response_data : '0;
     end
   end
 `else
@@ -125,18 +128,25 @@ module lodm_apb (
     if (!rst_apb_n) begin
       busy <= 1'b0;
       request <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata <= '0;
+      apb_pready_held <= 1'b0;
+      apb_pslverr_held <= 1'b0;
+      apb_prdata_held <= '0;
     end else begin
       busy <= active && !finish_error && !finish_ok;
       request <= (request || raise) && !finish_error && !finish_ok;
-      apb_pready <= finish_error || finish_ok;
-      apb_pslverr <= finish_error || (finish_ok && response_error);
-      apb_prdata <= finish_ok ? response_data : '0;
+      apb_pready_held <= finish_error || finish_ok;
+      apb_pslverr_held <= finish_error || (finish_ok && response_error);
+      apb_prdata_held <= finish_ok ? response_data : '0;
     end
   end
 `endif
+
+  // RESPONSE
+  // The synchronized APB reset falls as soon as the reset is asserted, while the response registers clear
+  // only at the next edge. The response is gated with it so that no access completes from the assertion on.
+  assign apb_pready = apb_pready_held & rst_apb_n;
+  assign apb_pslverr = apb_pslverr_held & rst_apb_n;
+  assign apb_prdata = apb_prdata_held & {32{rst_apb_n}};
 
   // HELD ACCESS
   // Loaded when the access starts and held until the next one, so the core side

@@ -38,6 +38,7 @@ module lodm_outbuf
   logic [STORE-1:0][134:0] store_word;
   logic [STORE-1:0]        entry_clock;
   logic [134:0]            store_head;
+  logic                    head_valid;           // head register, before the reset gate
 
   assign store_empty = ~filled[0];
   assign head_free = ~fabric_valid | fabric_ready;
@@ -118,11 +119,15 @@ module lodm_outbuf
   // HEAD
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
-      fabric_valid <= 1'b0;
+      head_valid <= 1'b0;
     end else if (head_free) begin
-      fabric_valid <= ~store_empty | in_valid;
+      head_valid <= ~store_empty | in_valid;
     end
   end
+
+  // The synchronized reset falls as soon as the core reset is asserted, while the head register clears
+  // only at the next edge. The valid is gated with it so that no word is offered from the assertion on.
+  assign fabric_valid = head_valid & rst_core_n_sync;
 
 `ifdef LODM_LOW_POWER
   always_ff @(posedge hold_clock) begin
