@@ -21,7 +21,7 @@ SCHEDULERS = (('K=1', 1, False, 0, False), ('K=2', 2, False, 0, False), ('K=3', 
               ('K=2 rotating', 2, True, 0, False), ('W=3 reorder', 0, False, 3, False),
               ('K=1 staggered', 1, False, 0, True), ('K=2 staggered', 2, False, 0, True),
               ('K=3 staggered', 3, False, 0, True))
-CHOSEN = 'K=2 staggered'
+CHOSEN = 'K=2'
 OB_DEPTHS = (7, 8, 10, 11, 12)
 DUTIES = (1.0, 0.99, 0.98, 0.975, 0.97, 0.965, 0.96, 0.955, 0.95, 0.945, 0.94)
 SKEWS = (0, 1, 2, 3, 3.5, 4, 4.5, 5, 5.5, 6)

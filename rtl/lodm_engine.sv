@@ -4,8 +4,7 @@ module lodm_engine
 #(
   parameter int OUTPUT_DEPTH = OB_DEPTH,
   parameter int LEAD_LIMIT = OVERRUN_LEAD,
-  parameter int OPERATION_DEPTH = 4,
-  parameter int GATE_DELAY = 0                 // rounds that the gating waits beyond the engine's round
+  parameter int OPERATION_DEPTH = 4
 ) (
   input  logic                   clk_core,
   input  logic                   rst_core_n_sync,
@@ -295,7 +294,6 @@ module lodm_engine
   logic             round_open;
   logic [9:0]       round;
   logic [9:0]       round_next;
-  logic [9:0]       gate_round;               // round that the slices must have published
   logic [3:0][10:0] round_lead;               // published minus current round
   logic [3:0]       slice_gated;
   logic             gate_current;
@@ -311,8 +309,8 @@ module lodm_engine
 
 `ifdef LODM_LOW_POWER
   // LEAD CLOCK
-  // The leads move only when a slice publishes a new round or live flag, when the gate round moves (the
-  // stale flag follows every move) or when a list is done, which may change port_slices.
+  // The leads move only when a slice publishes a new round or live flag, when the round moves (the stale
+  // flag follows every move) or when a list is done, which may change port_slices.
   logic round_moved;
   logic lead_clock;
 
@@ -344,7 +342,7 @@ module lodm_engine
       slice_gated <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        round_lead[s] <= round_difference(round_in[s], gate_round);
+        round_lead[s] <= round_difference(round_in[s], round);
       end
       slice_gated <= gate_set;
     end
@@ -459,13 +457,10 @@ module lodm_engine
   always_ff @(posedge round_clock) begin
     if (!rst_core_n_sync) begin
       round <= '0;
-      gate_round <= 10'(GATE_DELAY);
     end else if (start_running) begin
       round <= '0;
-      gate_round <= 10'(GATE_DELAY);
     end else if (round_done && !stop_running) begin
       round <= round_next;
-      gate_round <= round_after(gate_round);
     end
   end
 `else
@@ -474,7 +469,6 @@ module lodm_engine
       running <= 1'b0;
       round_open <= 1'b0;
       round <= '0;
-      gate_round <= 10'(GATE_DELAY);
       gate_stale_first <= 1'b1;
       gate_stale <= 1'b1;
     end else begin
@@ -487,10 +481,8 @@ module lodm_engine
         running <= 1'b1;
         round_open <= 1'b0;
         round <= '0;
-        gate_round <= 10'(GATE_DELAY);
       end else if (round_done) begin
         round <= round_next;
-        gate_round <= round_after(gate_round);
         round_open <= open_following;
       end else if (open_current) begin
         round_open <= 1'b1;

@@ -616,11 +616,7 @@ module lodm_top
     .jc_error_count   (jc_error_count[0])
   );
 
-  // Odd engines gate one round later, so that each bank parity is shared by two engines
-  // and in-order queue heads of engines on one round do not block each other.
-  lodm_engine #(
-    .GATE_DELAY (1)
-  ) u_engine1 (
+  lodm_engine u_engine1 (
     .clk_core         (clk_core),
     .rst_core_n_sync  (rst_core_n_sync),
     .scan_en          (scan_en),
@@ -700,11 +696,7 @@ module lodm_top
     .jc_error_count   (jc_error_count[2])
   );
 
-  // Odd engines gate one round later, so that each bank parity is shared by two engines
-  // and in-order queue heads of engines on one round do not block each other.
-  lodm_engine #(
-    .GATE_DELAY (1)
-  ) u_engine3 (
+  lodm_engine u_engine3 (
     .clk_core         (clk_core),
     .rst_core_n_sync  (rst_core_n_sync),
     .scan_en          (scan_en),

@@ -5,10 +5,20 @@ from .arith import (SLICES, SLOTS, PORTS, ROUNDS, HALF_ROUNDS, OVERRUN_LEAD,
 
 OB_DEPTH = 12
 K = 2
-OP_QUEUE = 2
 STALL_TIMEOUT = 64
 # a credit returned at a port transfer can be spent two steps later (credit register, then count)
 CREDIT_DELAY = 2
+# The engine pipeline of the RTL, in core cycles. A round published at edge t opens the gate for an
+# operation at t + GATE_DELAY (published round register, difference, window, round open). The operation
+# reaches the expander OPERATION_DELAY later (stage, result, operation queue), and its requests can be
+# picked REQUEST_DELAY after they take their credit (request register, queue head). The overrun compare
+# sees a published round OVERRUN_DELAY after it, against the oldest read of the previous cycle.
+GATE_DELAY = 5
+OPERATION_DELAY = 4
+REQUEST_DELAY = 2
+OVERRUN_DELAY = 3
+# operations issued and not yet taken by the expander
+OPERATION_DEPTH = 4
 
 
 class Client:
@@ -37,7 +47,11 @@ class Engine:
         self.round = 0
         self.index = 0
         self.op_queue = deque()
+        self.op_pipe = deque()
         self.op_slot = 0
+        self.expanding = []
+        self.turn = 0
+        self.request_pipe = deque()
         self.queue = []
         self.credits = ob_depth
         self.jc_pending = deque()
@@ -64,6 +78,7 @@ class Writer:
         self.expect = None
         self.run_start = None
         self.published = -10 ** 6
+        self.history = deque([-10 ** 6] * (GATE_DELAY + 1), maxlen=GATE_DELAY + 1)
         self.live = False
         self.last_complete = 0
         self.enabled = True
@@ -71,12 +86,14 @@ class Writer:
 
 class Core:
     def __init__(self, slot_map, slice_events, ob_depth=OB_DEPTH, k=K, rotate=False,
-                 ready=None, preset_cm=None, record=False, window=0, stagger=False):
+                 ready=None, preset_cm=None, record=False, window=0, stagger=False, interleave=False):
         self.slot_map = slot_map
         self.ob_depth = ob_depth
         self.k = k
         self.rotate = rotate
         self.stagger = stagger
+        # interleave: the expander takes two operations at once and alternates their requests
+        self.interleave = interleave
         # window > 0: any of the first `window` requests may be picked, and the output buffer
         # restores queue order from an entry reserved with the credit
         self.window = window
@@ -173,10 +190,20 @@ class Core:
     def gate(self, engine):
         return [s for s in engine.slices if self.writers[s].live]
 
+    def seen(self, writer, delay):
+        # published round as a register chain of the given length shows it
+        return writer.history[-1 - delay]
+
     def oldest_read(self, engine):
         oldest = engine.round
+        if engine.op_pipe:
+            oldest = min(oldest, engine.op_pipe[0][1])
         if engine.op_queue:
             oldest = min(oldest, engine.op_queue[0][1])
+        for item in engine.expanding:
+            oldest = min(oldest, item[1])
+        if engine.request_pipe:
+            oldest = min(oldest, engine.request_pipe[0][1][3])
         if engine.queue:
             oldest = min(oldest, engine.queue[0][3])
         if engine.granted_prev is not None:
@@ -190,9 +217,13 @@ class Core:
         engine.credits += len(engine.queue)
         for request in engine.queue:
             self.reserved[engine.port][request[7]] = None
+        engine.credits += len(engine.request_pipe)
         engine.queue = []
+        engine.request_pipe.clear()
         engine.op_queue.clear()
+        engine.op_pipe.clear()
         engine.op_slot = 0
+        engine.expanding = []
         for client in engine.clients:
             client.released = False
         self.resync(engine, newest)
@@ -206,6 +237,13 @@ class Core:
         self.apply_writes(t)
         writers = self.writers
         engines = self.engines
+        for writer in writers:
+            writer.history.append(writer.published)
+        for engine in engines:
+            while engine.op_pipe and engine.op_pipe[0][2] <= t:
+                engine.op_queue.append(engine.op_pipe.popleft()[:2])
+            while engine.request_pipe and engine.request_pipe[0][0] <= t:
+                engine.queue.append(engine.request_pipe.popleft()[1])
 
         # port transfers
         for p in range(PORTS):
@@ -257,7 +295,7 @@ class Core:
             gate = self.gate(engine)
             if not gate:
                 continue
-            published = [writers[s].published for s in gate]
+            published = [self.seen(writers[s], OVERRUN_DELAY) for s in gate]
             oldest = self.oldest_read(engine)
             lead = max(published) - oldest
             if lead > engine.worst_lead:
@@ -311,12 +349,12 @@ class Core:
                     if len(candidates) == self.k:
                         break
             order = (engine.port - self.rotation) % PORTS if self.rotate else engine.port
-            ranked.append((candidates[0][3], order, engine, candidates))
+            ranked.append(((candidates[0][3], order), engine, candidates))
         if self.rotate:
             self.rotation = (self.rotation + 1) % PORTS
-        ranked.sort(key=lambda item: (item[0], item[1]))
+        ranked.sort(key=lambda item: item[0])
         busy = set()
-        for _, _, engine, candidates in ranked:
+        for _, engine, candidates in ranked:
             for request in candidates:
                 if request[4] not in busy:
                     busy.add(request[4])
@@ -329,20 +367,45 @@ class Core:
 
     # REQUEST EXPANSION
     def expand(self, engine, t):
+        if self.interleave:
+            self.expand_two(engine, t)
+            return
         if not engine.op_queue or engine.credits <= 0:
             return
         client, r = engine.op_queue[0]
         s, ts = client.slots[engine.op_slot]
-        bank = 2 * s + (r & 1)
-        address = ((r % ROUNDS >> 1) & 3) << 5 | ts
-        engine.queue.append((client, s, ts, r, bank, address, t, self.tail[engine.port]))
-        self.tail[engine.port] += 1
-        engine.credits -= 1
-        engine.requests += 1
+        self.issue(engine, client, r, s, ts, t)
         engine.op_slot += 1
         if engine.op_slot == len(client.slots):
             engine.op_queue.popleft()
             engine.op_slot = 0
+
+    def expand_two(self, engine, t):
+        # engine.expanding holds up to two [client, round, next slot]; requests alternate between them
+        while len(engine.expanding) < (2 if self.interleave is True else self.interleave) and engine.op_queue:
+            client, r = engine.op_queue.popleft()
+            engine.expanding.append([client, r, 0])
+        if not engine.expanding or engine.credits <= 0:
+            return
+        index = engine.turn % len(engine.expanding)
+        item = engine.expanding[index]
+        client, r, slot = item
+        s, ts = client.slots[slot]
+        self.issue(engine, client, r, s, ts, t)
+        item[2] += 1
+        if item[2] == len(client.slots):
+            del engine.expanding[index]
+            engine.turn = index
+        else:
+            engine.turn = index + 1
+
+    def issue(self, engine, client, r, s, ts, t):
+        bank = 2 * s + (r & 1)
+        address = ((r % ROUNDS >> 1) & 3) << 5 | ts
+        engine.request_pipe.append((t + REQUEST_DELAY - 1, (client, s, ts, r, bank, address, t, self.tail[engine.port])))
+        self.tail[engine.port] += 1
+        engine.credits -= 1
+        engine.requests += 1
 
     # CONTEXT OPERATIONS
     def operate(self, engine, t):
@@ -360,7 +423,7 @@ class Core:
         if engine.state == 'resync':
             if not gate:
                 return
-            newest = max(self.writers[s].published for s in gate)
+            newest = max(self.seen(self.writers[s], GATE_DELAY) for s in gate)
             if newest >= engine.target:
                 engine.state = 'run'
                 engine.round = engine.target + 1
@@ -372,7 +435,10 @@ class Core:
             self.resync(engine, engine.round)
             return
 
-        if len(engine.op_queue) >= OP_QUEUE:
+        waiting = len(engine.op_pipe) + len(engine.op_queue) - (1 if engine.op_queue and engine.op_slot else 0)
+        if self.interleave:
+            waiting = len(engine.op_pipe) + len(engine.op_queue)
+        if waiting >= OPERATION_DEPTH:
             return
         if engine.index == len(engine.clients):
             engine.round += 1
@@ -381,7 +447,7 @@ class Core:
         # staggered gating: odd engines start a round one round later, so neighbours use opposite banks
         offset = engine.port & 1 if self.stagger else 0
         for s in gate:
-            if self.writers[s].published < r + offset:
+            if self.seen(self.writers[s], GATE_DELAY) < r + offset:
                 return
         j = r % ROUNDS
         clients = engine.clients
@@ -398,7 +464,7 @@ class Core:
                 client.cm = client.next_cm
             data, client.acc = gmp_step(client.acc, client.cm)
             if data:
-                engine.op_queue.append((client, r))
+                engine.op_pipe.append((client, r, t + OPERATION_DELAY))
             return
 
     def run(self, steps, start=0):
