@@ -10,22 +10,26 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lodm_model.arith import PORTS, SLICES, LINE_DUTY, SLICE_PERIOD_NS, CORE_PERIOD_NS
 from lodm_model.core import Core
-from lodm_model.slotmap import (random_map, review_r2_map, r2_full_map, workload_map, port26_map)
+from lodm_model.slotmap import (random_map, three_port_map, stall_map, even_map, defect_map, review_r2_map,
+                                r2_full_map, workload_map, port26_map)
 from lodm_model.timing import sweep_events, round_ns
 
-WORKERS = 4
+WORKERS = 6
 START_FRAME = 19
-FRAMES = 25
-# label, K distinct clients, rotating ties, reorder window, staggered gating
-SCHEDULERS = (('K=1', 1, False, 0, False), ('K=2', 2, False, 0, False), ('K=3', 3, False, 0, False),
-              ('K=2 rotating', 2, True, 0, False), ('W=3 reorder', 0, False, 3, False),
-              ('K=1 staggered', 1, False, 0, True), ('K=2 staggered', 2, False, 0, True),
-              ('K=3 staggered', 3, False, 0, True))
+FRAMES = 70
+# label: K distinct clients, rotating ties, reorder window, staggered gating, interleaved expansion
+SCHEDULERS = {
+    'K=2 staggered': dict(k=2, rotate=False, window=0, stagger=True, interleave=False),
+    'K=2': dict(k=2, rotate=False, window=0, stagger=False, interleave=False),
+    'K=2 interleaved': dict(k=2, rotate=False, window=0, stagger=False, interleave=True),
+    'K=3 interleaved': dict(k=3, rotate=False, window=0, stagger=False, interleave=True),
+}
 CHOSEN = 'K=2'
-OB_DEPTHS = (7, 8, 10, 11, 12)
-DUTIES = (1.0, 0.99, 0.98, 0.975, 0.97, 0.965, 0.96, 0.955, 0.95, 0.945, 0.94)
-SKEWS = (0, 1, 2, 3, 3.5, 4, 4.5, 5, 5.5, 6)
-STALLS = (40, 60, 80, 100, 120, 140, 160)
+DUTIES = (0.975, 0.97, 0.965, 0.95)
+SKEWS = (2, 3, 3.5, 4)
+STALLS = (80, 100, 120)
+SKEWED_STALLS = (20, 40, 60)
+STALL_START = 12000
 
 
 def slice_offsets(rng, skew, mode):
@@ -34,10 +38,10 @@ def slice_offsets(rng, skew, mode):
     return [rng.uniform(0, skew) for _ in range(SLICES)]
 
 
-def make_ready(rng, duty, stall):
+def make_ready(rng, duty, stall, stall_port):
     if stall:
-        # ready low once for `stall` cycles, half a multiframe in
-        return lambda p, t: not (12000 <= t < 12000 + stall)
+        # ready low once for `stall` cycles on one port, or on every port
+        return lambda p, t: not ((stall_port is None or p == stall_port) and STALL_START <= t < STALL_START + stall)
     if duty >= 1.0:
         return None
     return lambda p, t: rng.random() < duty
@@ -55,10 +59,10 @@ def run_case(job):
         phase = rng.uniform(0, SLICE_PERIOD_NS) + lead_ns
         events.append(sweep_events(START_FRAME, job.get('frames', FRAMES), phase, duty, rng.random(), rng))
     preset = {client: 952 for client in slot_map.client_numbers()}
-    ready = make_ready(random.Random(job['seed'] + 7), job.get('ready', 1.0), job.get('stall', 0))
-    core = Core(slot_map, events, ob_depth=job['ob'], k=job['k'], rotate=job['rotate'],
-                ready=ready, preset_cm=preset, window=job.get('window', 0),
-                stagger=job.get('stagger', False))
+    ready = make_ready(random.Random(job['seed'] + 7), job.get('ready', 1.0), job.get('stall', 0),
+                       job.get('stall_port'))
+    scheduler = SCHEDULERS[job['label']]
+    core = Core(slot_map, events, ob_depth=job['ob'], ready=ready, preset_cm=preset, **scheduler)
     core.run(min(e[-1][0] for e in events))
     ports = []
     for engine in core.engines:
@@ -87,65 +91,69 @@ def sweep_maps(count, seed):
     return maps
 
 
+def three_port_maps(count, seed):
+    rng = random.Random(seed)
+    return [(three_port_map(rng, name='T%02d' % index), False) for index in range(count)]
+
+
 def named_maps():
     return [(review_r2_map(), False), (review_r2_map(), True), (r2_full_map(), False), (r2_full_map(), True),
-            (workload_map(), False), (port26_map(), True)]
+            (workload_map(), False), (port26_map(), True), (defect_map(), False), (even_map(), False)]
 
 
 def jobs_for(args):
     maps = sweep_maps(args.maps, args.seed)
+    threes = three_port_maps(args.three, args.seed + 1)
     named = named_maps()
     jobs = []
 
-    chosen = next(item for item in SCHEDULERS if item[0] == CHOSEN)
-
-    def add(group, slot_map, line, seed, **extra):
+    def add(group, slot_map, line, seed, label=CHOSEN, **extra):
         job = dict(group=group, map=slot_map, line=line, duty=LINE_DUTY if line else 1.0, skew=args.skew,
-                   ob=12, label=CHOSEN, k=chosen[1], rotate=chosen[2], window=chosen[3], stagger=chosen[4],
-                   seed=seed)
+                   ob=12, label=label, seed=seed)
         job.update(extra)
         jobs.append(job)
 
-    # scheduler comparison at the planned depth
-    for label, k, rotate, window, stagger in SCHEDULERS:
-        for index, (slot_map, line) in enumerate(maps + named):
-            add('sched', slot_map, line, 1000 + index, k=k, rotate=rotate, window=window, stagger=stagger,
-                label=label)
+    # scheduler comparison: random maps with random skew, three-port maps and named maps aligned
+    for label in SCHEDULERS:
+        for index, (slot_map, line) in enumerate(maps):
+            add('sched', slot_map, line, 1000 + index, label=label)
+        for index, (slot_map, line) in enumerate(threes + named):
+            add('sched', slot_map, line, 1500 + index, label=label, skew=0.0)
 
-    # queue wait with credits out of the way
-    for index, (slot_map, line) in enumerate(maps + named):
-        add('wait', slot_map, line, 1000 + index, ob=64)
-
-    # output buffer depth
-    for depth in OB_DEPTHS[:-1]:
-        for index, (slot_map, line) in enumerate(maps + named):
-            add('depth', slot_map, line, 1000 + index, ob=depth)
+    # one ready-low stall on one port: a 25-slot port of one to four clients aligned, and 20 slots a port
+    # with slice 0 three rounds ahead
+    for label in ('K=2 staggered', CHOSEN):
+        for port in range(PORTS):
+            for clients in (1, 4):
+                for stall in STALLS:
+                    add('stall', stall_map(port, clients), False, 2000 + port, label=label, skew=0.0,
+                        stall=stall, stall_port=port)
+            for stall in SKEWED_STALLS:
+                add('stall', even_map(), False, 2100 + port, label=label, skew=3.0, skew_mode='one',
+                    stall=stall, stall_port=port)
 
     # ready duty on the fullest ports
     heavy = [(m, line) for m, line in maps if max(len(m.port_slots(p)) for p in range(PORTS)) >= 25][:8]
     heavy += [(workload_map(), False), (port26_map(), True)]
-    for duty in DUTIES[1:]:
+    for duty in DUTIES:
         for index, (slot_map, line) in enumerate(heavy):
-            add('ready', slot_map, line, 2000 + index, ready=duty)
-    for stall in STALLS:
-        for skew in (0.0, args.skew):
-            for index, (slot_map, line) in enumerate(heavy):
-                add('stall', slot_map, line, 2000 + index, stall=stall, skew=skew)
+            add('ready', slot_map, line, 3000 + index, ready=duty)
 
     # skew: slice 0 ahead of the others by a fixed amount
-    skewed = maps[:12] + named[4:]
+    skewed = maps[:12] + named[4:6]
     for skew in SKEWS:
         for index, (slot_map, line) in enumerate(skewed):
-            add('skew', slot_map, line, 3000 + index, skew=skew, skew_mode='one')
+            add('skew', slot_map, line, 4000 + index, skew=skew, skew_mode='one')
 
     # 26 slots at one word per slice clock must overrun
-    add('full26', port26_map(), False, 4000)
+    add('full26', port26_map(), False, 5000)
     return jobs
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--maps', type=int, default=150)
+    parser.add_argument('--maps', type=int, default=48)
+    parser.add_argument('--three', type=int, default=24, help='maps of three 25-slot ports')
     parser.add_argument('--seed', type=int, default=2024)
     parser.add_argument('--skew', type=float, default=3.0, help='random slice skew, rounds')
     parser.add_argument('--out', default='build/model/sweep.json')
@@ -168,15 +176,15 @@ def main():
 
 
 def trace(args):
-    slot_map, line = next((m, line) for m, line in sweep_maps(args.maps, args.seed) if m.name == args.trace)
+    found = [(m, line) for m, line in sweep_maps(args.maps, args.seed) + three_port_maps(args.three, args.seed + 1)
+             + named_maps() if m.name == args.trace]
+    slot_map, line = found[0]
     print(slot_map.describe())
-    for label, k, rotate, window, stagger in SCHEDULERS:
-        if label not in ('K=2', CHOSEN):
-            continue
+    for label in ('K=2 staggered', CHOSEN):
         duty = LINE_DUTY if line else 1.0
-        events = [sweep_events(START_FRAME, 40, 0.3 * s, duty, 0.1 * s, None) for s in range(SLICES)]
-        core = Core(slot_map, events, k=k, rotate=rotate, window=window, stagger=stagger,
-                    preset_cm={client: 952 for client in slot_map.client_numbers()})
+        events = [sweep_events(START_FRAME, FRAMES, 0.3 * s, duty, 0.1 * s, None) for s in range(SLICES)]
+        core = Core(slot_map, events, preset_cm={client: 952 for client in slot_map.client_numbers()},
+                    **SCHEDULERS[label])
         start = None
         lags = []
         for t in range(min(e[-1][0] for e in events)):
@@ -216,61 +224,50 @@ def summary(results):
 
 
 def report(results, args, seconds):
-    print('sweep: %d runs, %d random maps and %d named, skew up to %.1f rounds, %.0f s on %d workers'
-          % (len(results), args.maps, len(named_maps()), args.skew, seconds, args.workers))
+    print('sweep: %d runs, %d random maps, %d three-port maps and %d named, %d frames, %.0f s on %d workers'
+          % (len(results), args.maps, args.three, len(named_maps()), FRAMES, seconds, args.workers))
     ns_per_round = round_ns(1.0)
 
     print('\nScheduler comparison (OB_DEPTH 12, ready high)\n')
     rows = []
-    for label, _, _, _, _ in SCHEDULERS:
-        for line in (False, True):
-            group = [r for r in results if r['group'] == 'sched' and r['label'] == label and r['line'] == line]
+    for label in SCHEDULERS:
+        for kind in ('full', 'line', 'three', 'named'):
+            group = [r for r in results if r['group'] == 'sched' and r['label'] == label and kind_of(r) == kind]
             runs, failing, lead, lag, wait, corrupt = summary(group)
             latency = max(p['pick_to_port'] for r in group for p in r['ports'])
-            names = ' '.join(sorted({r['name'] for r in failing})[:4])
-            rows.append((label, 'line' if line else 'full', runs, len(failing), lead, lag, wait, latency, corrupt,
-                         names))
-    print(table(('scheduler', 'rate', 'maps', 'overrun', 'lead', 'lag', 'wait', 'latency', 'bad', 'failing maps'),
+            names = ' '.join(sorted({r['name'] for r in failing})[:6])
+            rows.append((label, kind, runs, len(failing), lead, lag, wait, latency, corrupt, names))
+    print(table(('scheduler', 'maps', 'runs', 'overrun', 'lead', 'lag', 'wait', 'latency', 'bad', 'failing maps'),
                 rows))
 
-    print('\nWorst lead / lag per port (rounds)\n')
+    print('\nWorst lead / lag per port, ready high (rounds)\n')
     rows = []
-    for label in ('K=2', CHOSEN):
-        for line in (False, True):
-            group = [r for r in results if r['group'] == 'sched' and r['label'] == label and r['line'] == line]
-            cells = []
-            for p in range(PORTS):
-                ports = [r['ports'][p] for r in group if r['ports'][p]['slots']]
-                cells.append('%d / %d' % (max(q['lead'] for q in ports), max(q['lag'] for q in ports)))
-            rows.append((label, 'line' if line else 'full') + tuple(cells))
-    print(table(('scheduler', 'rate', 'port 0', 'port 1', 'port 2', 'port 3'), rows))
+    for label in SCHEDULERS:
+        group = [r for r in results if r['group'] == 'sched' and r['label'] == label]
+        cells = []
+        for p in range(PORTS):
+            ports = [r['ports'][p] for r in group if r['ports'][p]['slots'] and not r['ports'][p]['overruns']]
+            cells.append('%d / %d' % (max(q['lead'] for q in ports), max(q['lag'] for q in ports)))
+        rows.append((label,) + tuple(cells))
+    print(table(('scheduler', 'port 0', 'port 1', 'port 2', 'port 3'), rows))
 
-    print('\nNamed maps: overruns / lead / wait per port\n')
+    print('\nOne ready-low stall on one port (OB_DEPTH 12): stalled ports that overran, and their worst lead\n')
     rows = []
-    for r in results:
-        if r['group'] == 'sched' and r['name'][0] not in 'FL' and r['label'] in ('K=2', 'K=2 rotating', CHOSEN):
-            cells = ['%d/%d/%d' % (p['overruns'], p['lead'], p['wait']) if p['slots'] else '-' for p in r['ports']]
-            rows.append((r['name'], 'line' if r['line'] else 'full', r['label']) + tuple(cells))
-    print(table(('map', 'rate', 'scheduler', 'port 0', 'port 1', 'port 2', 'port 3'), rows))
-
-    group = [r for r in results if r['group'] == 'wait']
-    runs, failing, lead, lag, wait, corrupt = summary(group)
-    print('\nQueue wait, %s, OB_DEPTH 64: worst %d cycles, overruns in %d of %d runs' % (CHOSEN, wait, len(failing), runs))
-
-    print('\nOutput buffer depth (%s, ready high)\n' % CHOSEN)
-    rows = []
-    for depth in OB_DEPTHS:
-        if depth == 12:
-            group = [r for r in results if r['group'] == 'sched' and r['label'] == CHOSEN]
-        else:
-            group = [r for r in results if r['group'] == 'depth' and r['ob'] == depth]
-        runs, failing, lead, lag, wait, corrupt = summary(group)
-        rows.append((depth, runs, len(failing), lead, lag, wait, ' '.join(sorted({r['name'] for r in failing})[:5])))
-    print(table(('OB_DEPTH', 'runs', 'overrun', 'lead', 'lag', 'wait', 'failing maps'), rows))
+    for label in ('K=2 staggered', CHOSEN):
+        for skew, stalls in ((0.0, STALLS), (3.0, SKEWED_STALLS)):
+            for stall in stalls:
+                cells = []
+                for p in range(PORTS):
+                    group = [r for r in results if r['group'] == 'stall' and r['label'] == label
+                             and r['stall'] == stall and r['skew'] == skew and r['stall_port'] == p]
+                    over = sum(1 for r in group if r['ports'][p]['overruns'])
+                    cells.append('%d of %d, %d' % (over, len(group), max(r['ports'][p]['lead'] for r in group)))
+                rows.append((label, '%g' % skew, stall) + tuple(cells))
+    print(table(('scheduler', 'skew', 'cycles', 'port 0', 'port 1', 'port 2', 'port 3'), rows))
 
     print('\nReady duty, random per cycle (%s, OB_DEPTH 12)\n' % CHOSEN)
     rows = []
-    for duty in DUTIES[1:]:
+    for duty in DUTIES:
         for slots, line in ((25, False), (26, True)):
             group = [r for r in results if r['group'] == 'ready' and r['ready'] == duty and r['line'] == line]
             failing = [p for r in group for p in r['ports'] if p['overruns'] and p['slots'] >= slots]
@@ -278,27 +275,14 @@ def report(results, args, seconds):
             rows.append((duty, slots, 'line' if line else 'full', len(group), len(failing), worst))
     print(table(('duty', 'slots', 'rate', 'runs', 'ports overrun', 'lead'), rows))
 
-    print('\nOne ready-low stall (%s, OB_DEPTH 12)\n' % CHOSEN)
-    rows = []
-    for stall in STALLS:
-        for slots, line in ((25, False), (26, True)):
-            cells = []
-            for skew in (0.0, args.skew):
-                group = [r for r in results if r['group'] == 'stall' and r['stall'] == stall and r['line'] == line
-                         and r['skew'] == skew]
-                failing = [p for r in group for p in r['ports'] if p['overruns'] and p['slots'] >= slots]
-                worst = max((p['lead'] for r in group for p in r['ports'] if p['slots'] >= slots), default='-')
-                cells += ['%d of %d' % (len(failing), len(group)), worst]
-            rows.append((stall, slots, 'line' if line else 'full') + tuple(cells))
-    print(table(('cycles', 'slots', 'rate', 'overrun, no skew', 'lead', 'overrun, skew', 'lead'), rows))
-
     print('\nSlice skew, slice 0 ahead of the others (%s, OB_DEPTH 12)\n' % CHOSEN)
     rows = []
     for skew in SKEWS:
         group = [r for r in results if r['group'] == 'skew' and r['skew'] == skew]
         runs, failing, lead, lag, wait, corrupt = summary(group)
-        rows.append((skew, '%.0f' % (skew * ns_per_round), runs, len(failing), lead, lag, corrupt))
-    print(table(('rounds', 'ns', 'runs', 'overrun', 'lead', 'lag', 'bad'), rows))
+        rows.append((skew, '%.0f' % (skew * ns_per_round), runs, len(failing), lead, lag, corrupt,
+                     ' '.join(sorted({r['name'] for r in failing})[:6])))
+    print(table(('rounds', 'ns', 'runs', 'overrun', 'lead', 'lag', 'bad', 'failing maps'), rows))
 
     for r in results:
         if r['group'] == 'full26':
@@ -306,6 +290,14 @@ def report(results, args, seconds):
                   % (CHOSEN, [p['overruns'] for p in r['ports']]))
     bad = sum(r['corrupt'] for r in results)
     print('reads of an overwritten or unwritten word, all runs: %d' % bad)
+
+
+def kind_of(result):
+    if result['name'].startswith('T'):
+        return 'three'
+    if result['name'][0] in 'FL' and result['name'][1:].isdigit():
+        return 'line' if result['line'] else 'full'
+    return 'named'
 
 
 if __name__ == '__main__':

@@ -49,6 +49,7 @@ module lodm_engine
   input  logic                   credit_return,
 
   // status
+  output logic                   urgent,
   output logic                   overrun_pulse,
   output logic [15:0]            overrun_count,
   output logic                   jc_error_pulse,
@@ -66,6 +67,7 @@ module lodm_engine
   // is (later - earlier) mod 952 in the given range without a second adder.
   localparam logic [10:0] NEGATIVE_HALF = 11'(2048 - (ROUNDS - HALF_ROUNDS) - 1);
   localparam logic [10:0] NEGATIVE_LEAD = 11'(2048 - ROUNDS + LEAD_LIMIT);
+  localparam logic [10:0] NEGATIVE_URGENT = 11'(2048 - ROUNDS + URGENT_LEAD);
 
   function automatic logic [10:0] round_difference(input logic [9:0] later, input logic [9:0] earlier);
     return {1'b0, later} - {1'b0, earlier};
@@ -93,6 +95,14 @@ module lodm_engine
       return (difference >= NEGATIVE_LEAD) && (difference <= NEGATIVE_HALF);
     end
     return (difference >= 11'(LEAD_LIMIT)) && (difference < 11'(HALF_ROUNDS));
+  endfunction
+
+  // distance URGENT_LEAD to 475: behind enough to rank by round
+  function automatic logic behind(input logic [10:0] difference);
+    if (difference[10]) begin
+      return (difference >= NEGATIVE_URGENT) && (difference <= NEGATIVE_HALF);
+    end
+    return (difference >= 11'(URGENT_LEAD)) && (difference < 11'(HALF_ROUNDS));
   endfunction
 
   function automatic logic [9:0] round_after(input logic [9:0] value);
@@ -786,12 +796,10 @@ module lodm_engine
   logic                            operation_push;
   logic                            operation_pop;
   logic                            expand_valid;
-  logic                            expand_finish;
 
   assign operation_push = result_data & running & ~overrun_now;
   assign operation_load = (COUNT_BITS+2)'(operation_count) + (COUNT_BITS+2)'(stage_group) + (COUNT_BITS+2)'(result_data);
   assign operation_space = operation_load < (COUNT_BITS+2)'(OPERATION_DEPTH);
-  assign operation_pop = (~expand_valid | expand_finish) & (operation_count != '0) & ~overrun_now;
 
 `ifdef LODM_LOW_POWER
   // QUEUE CLOCKS
@@ -859,27 +867,60 @@ module lodm_engine
   end
 
   // REQUEST EXPANDER
-  logic [4:0]             expand_client;
+  // Two operations of one round are expanded at once in two lanes whose requests alternate, so the request
+  // queue holds two clients and the scheduler has a second candidate when the bank of the head is taken.
+  // An operation of the next round waits until both lanes are done with the round, so the queue stays in
+  // round order and its head is the oldest read.
+  logic [1:0]             lane_valid;
+  logic [1:0][4:0]        lane_client;
+  logic [1:0][9:0]        lane_round;
+  logic [1:0][4:0]        lane_index;
+  logic [1:0]             lane_last;
+  logic [1:0]             lane_drop;
+  logic [1:0]             lane_finish;
+  logic [1:0]             lane_free;
+  logic                   lane_turn;                // lane that loads next when both hold an operation
+  logic                   emit;                     // lane that loads a request in this cycle
+  logic                   target;                   // lane that takes a popped operation
+  logic                   other_busy;
+  logic                   pop_round_ok;
   logic [9:0]             expand_round;
-  logic [4:0]             expand_index;
-  logic                   expand_drop;
   logic                   request_load;
   logic [6:0]             expand_slot;
-  logic                   expand_last;
+  logic [4:0]             emit_index;
   logic [4:0]             first_index;
   logic [4:0]             following_index;
   logic [4:0]             head_client;
+  logic [9:0]             head_round;
   logic [CREDIT_BITS-1:0] credit;
   logic                   credit_ok;
 
   assign head_client = operation_client[operation_read];
-  assign expand_drop = ~released[expand_client];
+  assign head_round = operation_round[operation_read];
   assign credit_ok = credit != '0;
-  assign request_load = expand_valid & ~expand_drop & credit_ok & ~overrun_now;
-  assign expand_finish = expand_valid & (expand_drop | (request_load & expand_last));
-  assign expand_slot = entry_table[expand_index][6:0];
+  assign expand_valid = |lane_valid;
+  assign emit = (&lane_valid) ? lane_turn : lane_valid[1];
+  assign request_load = lane_valid[emit] & ~lane_drop[emit] & credit_ok & ~overrun_now;
+  assign emit_index = lane_index[emit];
+  assign expand_slot = entry_table[emit_index][6:0];
   assign first_index = first[head_client];
-  assign following_index = expand_index + 5'd1;
+  assign following_index = emit_index + 5'd1;
+
+  // both lanes hold the same round, or only one holds any
+  assign expand_round = lane_valid[0] ? lane_round[0] : lane_round[1];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      lane_drop[k] = ~released[lane_client[k]];
+      lane_finish[k] = lane_valid[k] & (lane_drop[k] | (request_load & (emit == 1'(k)) & lane_last[k]));
+      lane_free[k] = ~lane_valid[k] | lane_finish[k];
+    end
+  end
+
+  assign target = ~lane_free[0];
+  assign other_busy = lane_valid[~target] & ~lane_finish[~target];
+  assign pop_round_ok = ~other_busy | (head_round == lane_round[~target]);
+  assign operation_pop = (|lane_free) & pop_round_ok & (operation_count != '0) & ~overrun_now;
 
 `ifdef LODM_LOW_POWER
   always_ff @(posedge expand_clock) begin
@@ -887,13 +928,21 @@ module lodm_engine
   always_ff @(posedge clk_core) begin
 `endif
     if (!rst_core_n_sync) begin
-      expand_valid <= 1'b0;
+      lane_valid <= '0;
+      lane_turn <= 1'b0;
     end else if (overrun_now) begin
-      expand_valid <= 1'b0;
-    end else if (operation_pop) begin
-      expand_valid <= 1'b1;
-    end else if (expand_finish) begin
-      expand_valid <= 1'b0;
+      lane_valid <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (operation_pop && (target == 1'(k))) begin
+          lane_valid[k] <= 1'b1;
+        end else if (lane_finish[k]) begin
+          lane_valid[k] <= 1'b0;
+        end
+      end
+      if (request_load) begin
+        lane_turn <= ~emit;
+      end
     end
   end
 
@@ -905,16 +954,22 @@ module lodm_engine
 `else
   always_ff @(posedge clk_core) begin
 `endif
-    if (operation_pop) begin
-      expand_client <= head_client;
-      expand_round <= operation_round[operation_read];
-      expand_index <= first_index;
-      expand_last <= operation_single[operation_read];
-    end else if (request_load) begin
-      expand_index <= following_index;
-      expand_last <= last_table[following_index];
+    for (int k = 0; k < 2; k++) begin
+      if (operation_pop && (target == 1'(k))) begin
+        lane_client[k] <= head_client;
+        lane_round[k] <= head_round;
+        lane_index[k] <= first_index;
+        lane_last[k] <= operation_single[operation_read];
+      end else if (request_load && (emit == 1'(k))) begin
+        lane_index[k] <= following_index;
+        lane_last[k] <= last_table[following_index];
+      end
     end
   end
+
+  // two lanes hold operations of one round and of two clients
+  assert property (@(posedge clk_core) disable iff (!rst_core_n_sync)
+                   !((&lane_valid) && ((lane_round[0] != lane_round[1]) || (lane_client[0] == lane_client[1]))));
 
   // request register, taken by the queue every cycle
   always_ff @(posedge clk_core) begin
@@ -932,8 +987,8 @@ module lodm_engine
 `endif
     if (request_load) begin
       request_slot <= expand_slot;
-      request_client <= expand_client;
-      request_round <= expand_round;
+      request_client <= lane_client[emit];
+      request_round <= lane_round[emit];
     end
   end
 
@@ -974,6 +1029,7 @@ module lodm_engine
   logic             lead_valid;
   logic             overrun_detect;
   logic [3:0]       slice_ahead;
+  logic [3:0]       slice_behind;
 
 `ifdef LODM_LOW_POWER
   // OLDEST CLOCK
@@ -1038,14 +1094,17 @@ module lodm_engine
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       slice_ahead[s] = slice_gated[s] & ahead(oldest_lead[s]);
+      slice_behind[s] = slice_gated[s] & behind(oldest_lead[s]);
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       overrun_detect <= 1'b0;
+      urgent <= 1'b0;
     end else begin
       overrun_detect <= lead_valid & (|slice_ahead);
+      urgent <= lead_valid & (|slice_behind);
     end
   end
 

@@ -16,6 +16,7 @@ module lodm_scheduler
   input  logic [3:0][4:0]       enqueue_client,
   input  logic [3:0][9:0]       enqueue_round,
   input  logic [3:0]            flush,
+  input  logic [3:0]            urgent,           // engine at least URGENT_LEAD rounds behind its slices
   output logic [3:0]            queue_valid,
   output logic [3:0][9:0]       queue_round,
   output logic [3:0][3:0]       queue_dropped,
@@ -110,32 +111,35 @@ module lodm_scheduler
 
 `endif
   // RANKING
-  // above[e][f]: engine e picks before engine f. It is registered from the
-  // head rounds that the queues will show after this cycle's grants, so the
-  // pick itself only reads it.
+  // above[e][f]: engine e picks before engine f. An urgent engine picks before one that is not, urgent
+  // engines pick in round order, older first, and otherwise the lower engine picks first. The fixed order
+  // lets the engines settle at offsets where their heads rarely meet, and the round order lets an engine
+  // that fell behind after a stall catch up. The order is registered from the head rounds that the queues
+  // will show after this cycle's grants, so the pick itself only reads it.
   logic [3:0][3:0] above;
   logic [3:0][3:0] above_me;
   logic [5:0][3:0] before_option;
   logic [5:0]      rank_pairs;
   logic [5:0]      rank_pairs_next;
 
-  // order of engines e and f for each pair of head outcomes
+  // order of the lower engine e and the higher engine f for each pair of head outcomes
   function automatic logic [3:0] order_options(input logic [9:0] stay_first, input logic [9:0] advance_first,
-                                               input logic [9:0] stay_second, input logic [9:0] advance_second);
+                                               input logic [9:0] stay_second, input logic [9:0] advance_second,
+                                               input logic urgent_first, input logic urgent_second);
     logic [3:0] options;
-    options[0] = not_later(stay_first, stay_second);
-    options[1] = not_later(advance_first, stay_second);
-    options[2] = not_later(stay_first, advance_second);
-    options[3] = not_later(advance_first, advance_second);
+    options[0] = ~urgent_second | (urgent_first & not_later(stay_first, stay_second));
+    options[1] = ~urgent_second | (urgent_first & not_later(advance_first, stay_second));
+    options[2] = ~urgent_second | (urgent_first & not_later(stay_first, advance_second));
+    options[3] = ~urgent_second | (urgent_first & not_later(advance_first, advance_second));
     return options;
   endfunction
 
-  assign before_option[0] = order_options(stay_rank[0], advance_rank[0], stay_rank[1], advance_rank[1]);
-  assign before_option[1] = order_options(stay_rank[0], advance_rank[0], stay_rank[2], advance_rank[2]);
-  assign before_option[2] = order_options(stay_rank[0], advance_rank[0], stay_rank[3], advance_rank[3]);
-  assign before_option[3] = order_options(stay_rank[1], advance_rank[1], stay_rank[2], advance_rank[2]);
-  assign before_option[4] = order_options(stay_rank[1], advance_rank[1], stay_rank[3], advance_rank[3]);
-  assign before_option[5] = order_options(stay_rank[2], advance_rank[2], stay_rank[3], advance_rank[3]);
+  assign before_option[0] = order_options(stay_rank[0], advance_rank[0], stay_rank[1], advance_rank[1], urgent[0], urgent[1]);
+  assign before_option[1] = order_options(stay_rank[0], advance_rank[0], stay_rank[2], advance_rank[2], urgent[0], urgent[2]);
+  assign before_option[2] = order_options(stay_rank[0], advance_rank[0], stay_rank[3], advance_rank[3], urgent[0], urgent[3]);
+  assign before_option[3] = order_options(stay_rank[1], advance_rank[1], stay_rank[2], advance_rank[2], urgent[1], urgent[2]);
+  assign before_option[4] = order_options(stay_rank[1], advance_rank[1], stay_rank[3], advance_rank[3], urgent[1], urgent[3]);
+  assign before_option[5] = order_options(stay_rank[2], advance_rank[2], stay_rank[3], advance_rank[3], urgent[2], urgent[3]);
 
   assign rank_pairs_next[0] = before_option[0][{grant_head[1], grant_head[0]}];
   assign rank_pairs_next[1] = before_option[1][{grant_head[2], grant_head[0]}];

@@ -571,6 +571,7 @@ module lodm_top
   logic [PORTS-1:0][9:0]         queue_round;
   logic [PORTS-1:0][3:0]         queue_dropped;
   logic [PORTS-1:0]              credit_return;
+  logic [PORTS-1:0]              engine_urgent;
   logic [PORTS-1:0]              overrun_pulse;
   logic [PORTS-1:0][15:0]        overrun_count;
   logic [PORTS-1:0]              jc_error_pulse;
@@ -610,6 +611,7 @@ module lodm_top
     .queue_round      (queue_round[0]),
     .queue_dropped    (queue_dropped[0]),
     .credit_return    (credit_return[0]),
+    .urgent           (engine_urgent[0]),
     .overrun_pulse    (overrun_pulse[0]),
     .overrun_count    (overrun_count[0]),
     .jc_error_pulse   (jc_error_pulse[0]),
@@ -650,6 +652,7 @@ module lodm_top
     .queue_round      (queue_round[1]),
     .queue_dropped    (queue_dropped[1]),
     .credit_return    (credit_return[1]),
+    .urgent           (engine_urgent[1]),
     .overrun_pulse    (overrun_pulse[1]),
     .overrun_count    (overrun_count[1]),
     .jc_error_pulse   (jc_error_pulse[1]),
@@ -690,6 +693,7 @@ module lodm_top
     .queue_round      (queue_round[2]),
     .queue_dropped    (queue_dropped[2]),
     .credit_return    (credit_return[2]),
+    .urgent           (engine_urgent[2]),
     .overrun_pulse    (overrun_pulse[2]),
     .overrun_count    (overrun_count[2]),
     .jc_error_pulse   (jc_error_pulse[2]),
@@ -730,6 +734,7 @@ module lodm_top
     .queue_round      (queue_round[3]),
     .queue_dropped    (queue_dropped[3]),
     .credit_return    (credit_return[3]),
+    .urgent           (engine_urgent[3]),
     .overrun_pulse    (overrun_pulse[3]),
     .overrun_count    (overrun_count[3]),
     .jc_error_pulse   (jc_error_pulse[3]),
@@ -752,6 +757,7 @@ module lodm_top
     .enqueue_client    (enqueue_client),
     .enqueue_round     (enqueue_round),
     .flush             (queue_flush),
+    .urgent            (engine_urgent),
     .queue_valid       (queue_valid),
     .queue_round       (queue_round),
     .queue_dropped     (queue_dropped),

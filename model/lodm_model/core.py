@@ -3,6 +3,9 @@ from collections import deque
 from .arith import (SLICES, SLOTS, PORTS, ROUNDS, HALF_ROUNDS, OVERRUN_LEAD,
                     gmp_step)
 
+# an engine at least this many rounds behind its newest slice ranks by round, before the others
+URGENT_LEAD = 3
+
 OB_DEPTH = 12
 K = 2
 STALL_TIMEOUT = 64
@@ -86,14 +89,18 @@ class Writer:
 
 class Core:
     def __init__(self, slot_map, slice_events, ob_depth=OB_DEPTH, k=K, rotate=False,
-                 ready=None, preset_cm=None, record=False, window=0, stagger=False, interleave=False):
+                 ready=None, preset_cm=None, record=False, window=0, stagger=False, interleave=True,
+                 urgent_lead=URGENT_LEAD):
         self.slot_map = slot_map
         self.ob_depth = ob_depth
         self.k = k
         self.rotate = rotate
         self.stagger = stagger
-        # interleave: the expander takes two operations at once and alternates their requests
+        # interleave: the expander takes two operations of one round at once and alternates their requests
         self.interleave = interleave
+        # Urgent engines, whose lead is urgent_lead or more, rank by the round of their oldest candidate, then
+        # engine order, ahead of the others, which rank by engine order alone. With 0 every engine is urgent.
+        self.urgent_lead = urgent_lead
         # window > 0: any of the first `window` requests may be picked, and the output buffer
         # restores queue order from an entry reserved with the credit
         self.window = window
@@ -349,7 +356,10 @@ class Core:
                     if len(candidates) == self.k:
                         break
             order = (engine.port - self.rotation) % PORTS if self.rotate else engine.port
-            ranked.append(((candidates[0][3], order), engine, candidates))
+            if self.urgent(engine):
+                ranked.append(((0, candidates[0][3], order), engine, candidates))
+            else:
+                ranked.append(((1, 0, order), engine, candidates))
         if self.rotate:
             self.rotation = (self.rotation + 1) % PORTS
         ranked.sort(key=lambda item: item[0])
@@ -364,6 +374,13 @@ class Core:
                     if wait > engine.worst_wait:
                         engine.worst_wait = wait
                     break
+
+    def urgent(self, engine):
+        gate = self.gate(engine)
+        if engine.state != 'run' or not gate:
+            return self.urgent_lead == 0
+        newest = max(self.seen(self.writers[s], OVERRUN_DELAY) for s in gate)
+        return newest - self.oldest_read(engine) >= self.urgent_lead
 
     # REQUEST EXPANSION
     def expand(self, engine, t):
@@ -381,8 +398,10 @@ class Core:
             engine.op_slot = 0
 
     def expand_two(self, engine, t):
-        # engine.expanding holds up to two [client, round, next slot]; requests alternate between them
-        while len(engine.expanding) < (2 if self.interleave is True else self.interleave) and engine.op_queue:
+        # engine.expanding holds up to two [client, round, next slot] of one round; requests alternate
+        # between them, so the queue holds two clients and stays in round order
+        while (len(engine.expanding) < 2 and engine.op_queue
+               and (not engine.expanding or engine.op_queue[0][1] == engine.expanding[0][1])):
             client, r = engine.op_queue.popleft()
             engine.expanding.append([client, r, 0])
         if not engine.expanding or engine.credits <= 0:

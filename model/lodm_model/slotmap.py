@@ -123,6 +123,57 @@ def random_map(rng, line_rate=False, name=''):
     return slot_map
 
 
+def three_port_map(rng, name=''):
+    # three ports of 25 slots and one of 5 or none, clients of 4 to 25 slots on scattered slots
+    order = list(range(SLOT_COUNT))
+    rng.shuffle(order)
+    counts = [25, 25, 25]
+    counts.insert(rng.randrange(PORTS), 5 if rng.random() < 0.5 else 0)
+    slot_map = SlotMap(name=name)
+    position = 0
+    for port, count in enumerate(counts):
+        port_slots = order[position:position + count]
+        position += count
+        numbers = rng.sample(range(CLIENTS_PER_PORT * port, CLIENTS_PER_PORT * (port + 1)), 32)
+        index = 0
+        while port_slots:
+            size = min(len(port_slots), rng.choice((4, 6, 7, 8, 9, 12, 13, 25)))
+            slot_map.assign(numbers[index], sorted(port_slots[:size]))
+            port_slots = port_slots[size:]
+            index += 1
+    return slot_map
+
+
+def stall_map(port, clients):
+    # one port of 25 slots as up to four clients, slot k on slice k mod 4
+    slot_map = SlotMap(name='stall%d-%d' % (port, clients))
+    for k in range(25):
+        client = CLIENTS_PER_PORT * port + k % clients
+        slot_map.assign(client, slot_map.slots(client) + [SLOTS * (k % 4) + k // 4])
+    return slot_map
+
+
+def even_map():
+    # 20 slots a port as five clients of four, each client on every slice
+    slot_map = SlotMap(name='even')
+    for n in range(SLOT_COUNT):
+        client = CLIENTS_PER_PORT * (n % 4) + (n // 4) % 5
+        slot_map.assign(client, slot_map.slots(client) + [n])
+    return slot_map
+
+
+def defect_map():
+    # three ports of 25 slots at Cm 952 that overran engine 3 with the one-round stagger
+    slot_map = SlotMap(name='three25')
+    plan = {1: [9, 17, 24, 34, 35, 41, 44, 49, 51, 68, 69, 72, 79], 4: [2, 6, 10, 13, 26, 38, 53, 60, 61, 66, 75, 76],
+            33: [0, 1, 30, 39, 42, 48, 58, 74, 77], 36: [16, 20, 23, 25, 37, 47, 50, 73],
+            39: [28, 31, 52, 54, 59, 67, 70, 78], 97: [5, 7, 12, 18, 27, 32, 63], 100: [29, 33, 40, 55, 56, 64],
+            103: [11, 19, 36, 43, 46, 62], 106: [3, 8, 14, 15, 22, 57]}
+    for client, slots in plan.items():
+        slot_map.assign(client, slots)
+    return slot_map
+
+
 # NAMED MAPS
 def review_r2_map():
     # port 0 client on slice 0 ts 0-10 and slice 2 ts 0-8, port 2 client on the rest of both slices

@@ -8,7 +8,7 @@ from lodm_model.arith import LINE_DUTY, payload_fields, tag, payload_index
 from lodm_model.block import simulate, check_outputs
 from lodm_model.core import Core
 from lodm_model.frames import SliceSource, SliceReceiver
-from lodm_model.slotmap import SlotMap, r1_map, review_r2_map, order_map
+from lodm_model.slotmap import SlotMap, r1_map, review_r2_map, order_map, defect_map, stall_map
 from lodm_model.timing import sweep_events
 from sweep import sweep_maps
 
@@ -116,23 +116,50 @@ class Scheduler(unittest.TestCase):
         core = self.run_r2(True)
         self.assertGreater(core.engines[0].overruns + core.engines[2].overruns, 0)
 
-    def run_f105(self, stagger):
-        slot_map = next(m for m, _ in sweep_maps(150, 2024) if m.name == 'F105')
-        events = [sweep_events(19, 36, 0.3 * s, 1.0, 0.1 * s, None) for s in range(4)]
-        core = Core(slot_map, events, stagger=stagger,
-                    preset_cm={client: 952 for client in slot_map.client_numbers()})
+    def run_map(self, slot_map, frames, **scheduler):
+        events = [sweep_events(19, frames, 0.3 * s, 1.0, 0.1 * s, None) for s in range(4)]
+        core = Core(slot_map, events, preset_cm={client: 952 for client in slot_map.client_numbers()}, **scheduler)
         core.run(min(e[-1][0] for e in events))
         return core
 
-    def test_same_round_clustering_overruns(self):
-        core = self.run_f105(False)
+    def f105(self):
+        return next(m for m, _ in sweep_maps(150, 2024) if m.name == 'F105')
+
+    def test_round_order_clusters_and_overruns(self):
+        # every engine ranked by round and expanding one operation at a time
+        core = self.run_map(self.f105(), 36, interleave=False, urgent_lead=0)
         self.assertGreater(sum(e.overruns for e in core.engines), 0)
         self.assertEqual(core.corrupt_reads, 0)
 
-    def test_staggered_gating_sustains(self):
-        core = self.run_f105(True)
+    def test_fixed_order_sustains_f105(self):
+        core = self.run_map(self.f105(), 36)
         self.assertEqual([e.overruns for e in core.engines], [0, 0, 0, 0])
         self.assertLessEqual(max(e.worst_gate_lag for e in core.engines), 2)
+
+    def test_three_ports_of_25_sustain(self):
+        core = self.run_map(defect_map(), 70)
+        self.assertEqual([e.overruns for e in core.engines], [0, 0, 0, 0])
+        self.assertLessEqual(max(e.worst_lead for e in core.engines), 3)
+        self.assertEqual(core.corrupt_reads, 0)
+
+    def test_stall_of_100_cycles_on_every_port(self):
+        for port in range(4):
+            events = [sweep_events(19, 30, 0.3 * s, 1.0, 0.1 * s, None) for s in range(4)]
+            slot_map = stall_map(port, 1)
+            ready = lambda p, t: not (12000 <= t < 12100)
+            core = Core(slot_map, events, ready=ready, preset_cm={client: 952 for client in slot_map.client_numbers()})
+            core.run(min(e[-1][0] for e in events))
+            self.assertEqual(core.engines[port].overruns, 0)
+            self.assertLessEqual(core.engines[port].worst_lead, 5)
+
+    def test_staggered_gating_costs_a_round_of_stall(self):
+        events = [sweep_events(19, 30, 0.3 * s, 1.0, 0.1 * s, None) for s in range(4)]
+        slot_map = stall_map(1, 1)
+        ready = lambda p, t: not (12000 <= t < 12120)
+        core = Core(slot_map, events, ready=ready, stagger=True, interleave=False, urgent_lead=0,
+                    preset_cm={client: 952 for client in slot_map.client_numbers()})
+        core.run(min(e[-1][0] for e in events))
+        self.assertEqual(core.engines[1].overruns, 1)
 
 
 class Overrun(unittest.TestCase):
