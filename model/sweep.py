@@ -10,25 +10,27 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lodm_model.arith import PORTS, SLICES, LINE_DUTY, SLICE_PERIOD_NS, CORE_PERIOD_NS
 from lodm_model.core import Core
-from lodm_model.slotmap import (random_map, three_port_map, stall_map, even_map, defect_map, review_r2_map,
+from lodm_model.slotmap import (random_map, three_port_map, stall_map, even_map, defect_map, single_map, review_r2_map,
                                 r2_full_map, workload_map, port26_map)
 from lodm_model.timing import sweep_events, round_ns
 
 WORKERS = 6
 START_FRAME = 19
 FRAMES = 70
-# label: K distinct clients, rotating ties, reorder window, staggered gating, interleaved expansion
+# label: K distinct clients, staggered gating, two expander lanes, urgent lead (0 ranks every engine by round)
 SCHEDULERS = {
-    'K=2 staggered': dict(k=2, rotate=False, window=0, stagger=True, interleave=False),
-    'K=2': dict(k=2, rotate=False, window=0, stagger=False, interleave=False),
-    'K=2 interleaved': dict(k=2, rotate=False, window=0, stagger=False, interleave=True),
-    'K=3 interleaved': dict(k=3, rotate=False, window=0, stagger=False, interleave=True),
+    'round order, staggered': dict(k=2, stagger=True, interleave=False, urgent_lead=0),
+    'round order': dict(k=2, stagger=False, interleave=False, urgent_lead=0),
+    'two lanes, round order': dict(k=2, stagger=False, interleave=True, urgent_lead=0),
+    'two lanes, fixed order': dict(k=2, stagger=False, interleave=True, urgent_lead=4),
 }
-CHOSEN = 'K=2'
+CHOSEN = 'two lanes, fixed order'
+FORMER = 'round order, staggered'
 DUTIES = (0.975, 0.97, 0.965, 0.95)
 SKEWS = (2, 3, 3.5, 4)
 STALLS = (80, 100, 120)
 SKEWED_STALLS = (20, 40, 60)
+LOADED_STALLS = (80, 100)
 STALL_START = 12000
 
 
@@ -98,7 +100,8 @@ def three_port_maps(count, seed):
 
 def named_maps():
     return [(review_r2_map(), False), (review_r2_map(), True), (r2_full_map(), False), (r2_full_map(), True),
-            (workload_map(), False), (port26_map(), True), (defect_map(), False), (even_map(), False)]
+            (workload_map(), False), (port26_map(), True), (defect_map(), False), (even_map(), False),
+            (single_map(), False)]
 
 
 def jobs_for(args):
@@ -122,7 +125,7 @@ def jobs_for(args):
 
     # one ready-low stall on one port: a 25-slot port of one to four clients aligned, and 20 slots a port
     # with slice 0 three rounds ahead
-    for label in ('K=2 staggered', CHOSEN):
+    for label in (FORMER, CHOSEN):
         for port in range(PORTS):
             for clients in (1, 4):
                 for stall in STALLS:
@@ -131,6 +134,13 @@ def jobs_for(args):
             for stall in SKEWED_STALLS:
                 add('stall', even_map(), False, 2100 + port, label=label, skew=3.0, skew_mode='one',
                     stall=stall, stall_port=port)
+        # the other ports loaded too: every 25-slot port of the first 8 three-port maps
+        for index, (slot_map, line) in enumerate(threes[:8] + [(single_map(), False)]):
+            for port in range(PORTS):
+                if len(slot_map.port_slots(port)) == 25:
+                    for stall in LOADED_STALLS:
+                        add('loaded', slot_map, line, 2200 + index, label=label, skew=0.0, stall=stall,
+                            stall_port=port)
 
     # ready duty on the fullest ports
     heavy = [(m, line) for m, line in maps if max(len(m.port_slots(p)) for p in range(PORTS)) >= 25][:8]
@@ -180,7 +190,7 @@ def trace(args):
              + named_maps() if m.name == args.trace]
     slot_map, line = found[0]
     print(slot_map.describe())
-    for label in ('K=2 staggered', CHOSEN):
+    for label in (FORMER, CHOSEN):
         duty = LINE_DUTY if line else 1.0
         events = [sweep_events(START_FRAME, FRAMES, 0.3 * s, duty, 0.1 * s, None) for s in range(SLICES)]
         core = Core(slot_map, events, preset_cm={client: 952 for client in slot_map.client_numbers()},
@@ -253,7 +263,7 @@ def report(results, args, seconds):
 
     print('\nOne ready-low stall on one port (OB_DEPTH 12): stalled ports that overran, and their worst lead\n')
     rows = []
-    for label in ('K=2 staggered', CHOSEN):
+    for label in (FORMER, CHOSEN):
         for skew, stalls in ((0.0, STALLS), (3.0, SKEWED_STALLS)):
             for stall in stalls:
                 cells = []
@@ -264,6 +274,24 @@ def report(results, args, seconds):
                     cells.append('%d of %d, %d' % (over, len(group), max(r['ports'][p]['lead'] for r in group)))
                 rows.append((label, '%g' % skew, stall) + tuple(cells))
     print(table(('scheduler', 'skew', 'cycles', 'port 0', 'port 1', 'port 2', 'port 3'), rows))
+
+    print('\nOne ready-low stall on one 25-slot port of a three-port map, aligned slices\n')
+    rows = []
+    for label in (FORMER, CHOSEN):
+        for stall in LOADED_STALLS:
+            cells = []
+            for p in range(PORTS):
+                group = [r for r in results if r['group'] == 'loaded' and r['label'] == label
+                         and r['stall'] == stall and r['stall_port'] == p]
+                over = sum(1 for r in group if r['ports'][p]['overruns'])
+                worst = max((r['ports'][p]['lead'] for r in group), default='-')
+                cells.append('%d of %d, %s' % (over, len(group), worst))
+            others = sum(1 for r in results if r['group'] == 'loaded' and r['label'] == label and r['stall'] == stall
+                         and any(q['overruns'] for i, q in enumerate(r['ports']) if i != r['stall_port']))
+            failing = ' '.join(sorted({r['name'] for r in results if r['group'] == 'loaded' and r['label'] == label
+                                       and r['stall'] == stall and any(q['overruns'] for q in r['ports'])}))
+            rows.append((label, stall) + tuple(cells) + (others, failing))
+    print(table(('scheduler', 'cycles', 'port 0', 'port 1', 'port 2', 'port 3', 'other ports', 'maps'), rows))
 
     print('\nReady duty, random per cycle (%s, OB_DEPTH 12)\n' % CHOSEN)
     rows = []

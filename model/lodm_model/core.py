@@ -4,7 +4,7 @@ from .arith import (SLICES, SLOTS, PORTS, ROUNDS, HALF_ROUNDS, OVERRUN_LEAD,
                     gmp_step)
 
 # an engine at least this many rounds behind its newest slice ranks by round, before the others
-URGENT_LEAD = 3
+URGENT_LEAD = 4
 
 OB_DEPTH = 12
 K = 2

@@ -174,6 +174,26 @@ def defect_map():
     return slot_map
 
 
+def single_map():
+    # three ports of 25 slots, port 1 as one client, so the other engines alone can avoid its banks
+    slot_map = SlotMap(name='single25')
+    plan = {
+        3: [6, 20, 25, 33, 50, 64, 68],
+        22: [0, 2, 9, 73],
+        23: [12, 14, 30, 56, 66],
+        27: [3, 10, 18, 27, 34, 35, 53, 61, 79],
+        39: [4, 5, 7, 15, 21, 22, 24, 26, 28, 29, 32, 36, 37, 44, 48, 54, 55, 57, 63, 65, 67, 70, 75, 76, 77],
+        72: [11, 38, 58, 71],
+        79: [43, 45, 47, 60, 72, 78],
+        84: [19, 31, 41, 46, 59, 62, 69],
+        90: [1, 13, 16, 17, 39, 42, 51, 52],
+        103: [8, 23, 40, 49, 74],
+    }
+    for client, slots in plan.items():
+        slot_map.assign(client, slots)
+    return slot_map
+
+
 # NAMED MAPS
 def review_r2_map():
     # port 0 client on slice 0 ts 0-10 and slice 2 ts 0-8, port 2 client on the rest of both slices
