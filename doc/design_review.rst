@@ -120,9 +120,10 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - With every engine on one round only the four banks of that round's parity are read, and in-order queue
        heads block each other; the specified scheduler overran 3 of 103 random full-rate maps in the model.
      - high
-     - Engines 1 and 3 gate one round later, so each bank parity is shared by two engines; K = 2 and 12 output
+     - Each engine expands two data groups of a round at once with alternating requests, so its queue offers a
+       second candidate, and engines rank in fixed order unless one is 4 rounds behind. K = 2 and 12 output
        entries kept.
-     - model sweep (all 156 maps sustained), bench ``workload``, ``r2``
+     - model sweep (scheduler sweep record), bench ``workload``, ``r2``
    * - F1
      - A line source that steps Cm by one sends Cm(t-1) with inverted C bits and II or DI set. The slice took the
        field as the whole Cm, so a good CRC gave a wrong Cm and the client's words were taken from the wrong

@@ -240,7 +240,9 @@ Fabric port
 -----------
 
 A word moves on a rising ``clk_core`` edge with ``fpN_valid`` and ``fpN_ready`` high. ``fpN_valid`` never falls
-without a transfer once raised, and ``fpN_data`` and ``fpN_tag`` hold while it waits. The words of one client leave
+without a transfer once raised, and ``fpN_data`` and ``fpN_tag`` hold while it waits, except at a core reset:
+``fpN_valid`` falls as soon as ``rst_core_n`` is asserted, so no word moves at the edges that follow the assertion,
+and the word that waited is dropped. The words of one client leave
 in slot order within each data group and in round order, with no word missing or repeated, from its release until
 it is squelched. Words of different clients on one port may interleave in any order. The port carries up to one
 word a cycle. Pick to port takes 3 cycles with an empty output buffer, and never more than 7 while ready is high.
@@ -361,8 +363,10 @@ Where requests meet
      - Both take effect: the group uses the current Cm and accumulator, the report changes only next Cm, which
        becomes Cm at the next round 0. The JC operation goes first when both are ready in one cycle.
    * - Two engines want one bank in one cycle
-     - The engine whose candidate has the older round wins; with equal rounds the lower engine number wins. The other
-       engine takes its second candidate if that bank is free, else waits.
+     - An engine whose slices have published a round 4 or more after its oldest read is urgent and wins against
+       one that is not. Between two urgent engines the older round wins, and with equal rounds the lower engine
+       number. Between two engines that are not urgent the lower engine number wins. The other engine takes its
+       second candidate if that bank is free, else waits.
    * - Several slices report JC for one engine in one cycle
      - All are queued and applied in slice order.
    * - Slot map or client change during traffic
@@ -386,7 +390,9 @@ Where requests meet
      - Completes normally; ``SLICE_STATUS`` of that slice reads it down until its crossing's handshake ends and it
        is in frame again.
    * - APB access during an APB reset
-     - No response. The access may or may not take effect in the core.
+     - No response. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` fall as soon as ``rst_apb_n`` is asserted,
+       also when the bridge would have completed the access at the next edge. The access may or may not take
+       effect in the core.
    * - Configuration write while the slice's crossing handshake runs
      - Held, and sent when the handshake completes.
    * - Slice input while the slice is in reset or its handshake runs

@@ -314,6 +314,12 @@ Justification engines
   the result back. A data group then issues one read request per slot of the client, in slot order. A stuffed group
   issues none. Operations are decoupled from the requests by a small queue, so a stuffed group costs one cycle.
 
+  The requests are issued by an expander with two lanes, one request a cycle. Each lane takes the next data group
+  from the queue and issues its requests in slot order, and while both lanes hold a group the two alternate, so
+  the request queue holds two clients and the scheduler finds a second candidate when the bank of the first is
+  taken. A lane takes a group of the next round only when the other lane holds none of the current round, so
+  requests enter the queue in round order and its first entry is the oldest read of the engine.
+
   The context read, the forwarding select, the add, the wrap compare and the write-back form a loop that takes one
   operation every cycle, also for one client in consecutive rounds. A read of the entry that is being written, or
   was written in the previous cycle, is served by forwarding from the result and write registers, never by the
@@ -344,10 +350,20 @@ Request queues and credits
 Scheduler
   For each engine the scheduler sees the oldest request of each of the first K distinct clients in its queue
   (K = 2), so a client's own words are never reordered. It grants up to four reads a cycle, at most one per engine,
-  on distinct banks. Engines are ranked by the round of their oldest candidate, older first, ties in engine order
-  0 to 3. In that order each engine takes its oldest candidate if the bank is free, else its other candidate if that
-  bank is free, else nothing. The candidates and the ranking are registered a cycle ahead, so the one-cycle loop
-  holds only the bank arbitration and the replacement of granted candidates.
+  on distinct banks. An engine is urgent while a slice of its gating set has published a round 4 or more after its
+  oldest read (``URGENT_LEAD``). Urgent engines rank first, by the round of their oldest candidate, older first, with
+  equal rounds in engine order. The other engines follow in engine order 0 to 3. In that order each engine takes its
+  oldest candidate if the bank is free, else its other candidate if that bank is free, else nothing. The candidates
+  and the ranking are registered a cycle ahead, so the one-cycle loop holds only the bank arbitration and the
+  replacement of granted candidates. The urgent flag comes from a register of the engine.
+
+  The fixed order is used because it is stable. A port of 25 slots at one word per slice clock needs 25 reads in
+  25.8 cycles, so its reads of one round fill the round and it can lose less than one grant a round. When every
+  engine ranked by round, the last reads of one engine's round took the bank from the first reads of the next
+  engine's round in a closed cycle of engines, each lost a grant every round, and all of them drifted to the
+  overrun lead within a multiframe. In fixed order engine 0 never loses and every other engine settles at an offset
+  where its reads meet those of higher engines rarely. The round order for urgent engines lets a port that fell
+  behind after a ready-low stall catch up.
 
 Read pipeline
   Edge 1 registers the grants and the per-bank read commands. Edge 2 is the macro's sampling edge. Edge 3 registers
@@ -356,22 +372,24 @@ Read pipeline
 
 Output buffers
   One per port, ``OB_DEPTH`` entries of data and tag, head registered onto ``fpN_data``, ``fpN_tag`` and
-  ``fpN_valid``. A credit comes back 7 cycles after it is taken (queue entry, pick, macro, crossbar register,
-  output buffer, port, credit register), so one word a cycle needs 7 entries. The deeper buffer also lets the
-  K = 2 lookahead see past blocked heads: in the model's sweep 11 entries sustained every map and 10 did not, so
-  ``OB_DEPTH`` is 12.
+  ``fpN_valid``. ``fpN_valid`` is the head's valid register gated with the synchronized core reset (see Resets). A
+  credit comes back 7 cycles after it is taken (queue entry, pick, macro, crossbar register, output buffer, port,
+  credit register), so one word a cycle needs 7 entries. The deeper buffer also lets the K = 2 lookahead see past
+  blocked heads. ``OB_DEPTH`` is 12, one entry above the 11 that an earlier sweep of the model found necessary with
+  every engine ranked by round and engines 1 and 3 a round later; the depth was not swept again for the present
+  scheduler.
 
 Round gating and overrun
   Round arithmetic is modulo 952: a is at or after b when ``(a - b) mod 952 < 476``. An engine's gating set is the
-  slices that its enabled clients use and that are live. The engine starts round j only when every slice of the set
-  has published a round at or after j, and engines 1 and 3 only when it has published j + 1. With every engine on
-  one round, only the four banks of that round's parity are read and in-order queue heads block each other; the
-  one-round stagger shares each bank parity between two engines. The model's sweep overran 3 of 103 full-rate maps
-  without it and none with it (scheduler sweep record). Slices that are in reset, out of frame, out of multiframe, stalled or
-  disabled are not live and leave the set at once. A slice that becomes live joins it three cycles after ``rd_live`` rises.
+  slices that its enabled clients use and that are live. Every engine starts round j only when every slice of the
+  set has published a round at or after j. No engine waits a round longer, because that round would be taken from
+  its margin before the overrun lead, and its port would tolerate a shorter ready-low stall. Slices that are in
+  reset, out of frame, out of multiframe, stalled or disabled are not live and leave the set at once. A slice that
+  becomes live joins it three cycles after ``rd_live`` rises.
 
   The oldest read of an engine is the round of its oldest operation result or request that has not yet reached its
-  macro, or the engine's current round when there is none. An overrun is declared when a slice of the gating set has
+  macro, or the engine's current round when there is none. The same compare, against 4 instead of 6, gives the
+  urgent flag of the scheduler. An overrun is declared when a slice of the gating set has
   published a round 6 or more after the oldest read, before any outstanding word can be overwritten. The macro word of round r is overwritten by round r + 8, and the
   writer starts round r + 8 at the earliest one cycle after it completes r + 7; the engine compares the published
   round with the oldest read three cycles after the writer completes its round, and reads in flight reach their
@@ -421,6 +439,16 @@ Each domain has its own active-low reset, asserted asynchronously and released t
 in its domain. Every other register uses a synchronous reset. The raw core and slice resets go into each partition,
 which synchronizes them itself.
 
+A synchronous reset clears a register only at the first clock edge after the reset is asserted, so a handshake
+output driven by a register alone would still be high at that edge. The handshake outputs are therefore the AND
+of their register and the synchronized reset of their domain, which falls as soon as the reset is asserted:
+
+* ``fpN_valid``, with the synchronized core reset. The credit return counts the gated ``fpN_valid``, so a word
+  offered at that edge is neither taken nor counted.
+* ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, with the synchronized APB reset.
+
+The slice inputs have no handshake output.
+
 .. list-table::
    :header-rows: 1
 
@@ -440,8 +468,8 @@ which synchronizes them itself.
      - an access in progress gets no response; whether it takes effect in the core is not defined
 
 No port accepts a transfer while the logic behind it is in reset: slice input words are dropped during a slice
-reset and its handshake, ``fpN_valid`` is low during a core reset, and APB accesses get an error response during a
-core reset and no response during an APB reset.
+reset and its handshake, ``fpN_valid`` is low from the assertion of the core reset on, and APB accesses get an
+error response during a core reset and no response from the assertion of the APB reset on.
 
 Each reset's minimum length is four cycles of its own clock (``rst_slN_n`` 4.6 ns, ``rst_core_n`` 3.6 ns,
 ``rst_apb_n`` 40 ns). Assertion is asynchronous and the synchronized reset lasts two more cycles after release;
@@ -499,21 +527,35 @@ required 421; the four ports can carry 576 Gb/s. An engine issues one request a 
 clock needs 1.008 and overruns within about one multiframe, which ``OVERRUN_COUNT`` shows. The register file
 accepts up to 26 slots per port.
 
+A port of 25 slots has 0.8 cycles of slack a round, less than one lost grant, so the figure rests on the scheduler
+(see Scheduler above). In the model's sweep (scheduler sweep record) every one of 81 maps ran 3.5 multiframes
+with Cm = 952 and no overrun, among them 24 random maps with three ports of 25 slots and a map whose 25-slot port
+is a single client. The worst lead was 4 and the worst lag behind the slowest slice 2.
+
 Slice skew and fabric ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slot buffer holds 8 rounds and an overrun is declared at a published lead of 6. In the model's sweep (scheduler
-sweep record) the gating tolerated a skew of 3 rounds between slices (69 ns at one word per slice clock, 73 ns at
-line rate); 3.5 rounds overran one run in 14. A port of 25 slots at one word per slice clock tolerates a fabric
-ready duty of 0.97 and a port of 26 at line rate 0.95, both just above their demand. A single ready-low stall of
-100 core cycles is tolerated with no skew, and 40 with 3 rounds of skew.
+The slot buffer holds 8 rounds and an overrun is declared at a published lead of 6. A port whose engine runs at a
+lead of 1 or 2 therefore has about 4 rounds (100 core cycles) in hand for a ready-low stall or a slice skew, and
+the two draw on the same margin. The figures below come from the model's sweep (scheduler sweep record), 3.5
+multiframes a run:
+
+* Slice skew: 3 rounds between slices are tolerated (69 ns at one word per slice clock, 73 ns at line rate). One
+  slice 4 rounds ahead passed all 14 runs, with a lead of 5.
+* Fabric ready duty: a port of 25 slots at one word per slice clock tolerates 0.97 and a port of 26 at line rate
+  0.95, both just above their demand.
+* A single ready-low stall of 100 core cycles on one port is tolerated with no skew, and 40 cycles with one slice
+  3 rounds ahead (every port, the other ports idle, where 120 cycles also passed). With two other ports at 25 slots
+  the 100 cycles passed on 26 of the 27 ports tried. The exception is known: port 2 of the map whose port 1 is a
+  single client of 25 slots runs at a lead of 2 before the stall and overran from 90 cycles on, in the model and in
+  an RTL probe.
 
 Output buffer and request queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``OB_DEPTH`` is 12 (see Output buffers above): 7 entries cover the credit round trip, and the sweep needed 11 to
-let the two-candidate lookahead pass blocked heads on every map. The request queue has the same depth, since it
-never holds more requests than the port has credits.
+``OB_DEPTH`` is 12 (see Output buffers above): 7 entries cover the credit round trip, and the rest lets the
+two-candidate lookahead pass blocked heads. The request queue has the same depth, since it never holds more
+requests than the port has credits.
 
 Two-clock FIFO
 ~~~~~~~~~~~~~~
