@@ -1,32 +1,105 @@
 Scheduler sweep
 ===============
 
-The reference model was run at full load over random fragmented slot maps to set the scheduler's candidate count
-K, the output buffer depth, and the slice skew and fabric ready duty that the round gating tolerates. The scheduler
-of the specification (K = 2, oldest round first, ties in engine order) overruns 3 of 103 maps at one word per
-slice clock, even without skew. The gating was therefore changed to a staggered one: odd engines start a round one
-round later. With K = 2 and ``OB_DEPTH`` 12 it sustains every map.
+The reference model was run at full load to choose the scheduler and to set the slice skew and fabric ready
+figures of the specification. The scheduler of the design expands two data groups of a round at once with
+alternating requests (two lanes), ranks the engines in fixed order, and ranks an engine by round ahead of the
+others once it is 4 rounds behind its slices (urgent). No engine gates a round later than another. It sustained
+all 81 maps of the sweep with ready high, where the former scheduler (every engine ranked by round, engines 1 and 3
+gated one round later) overran one map of three 25-slot ports and lost a round of stall margin on ports 1 and 3.
+
+Cause
+-----
+
+The RTL of the former design overran engine 3 about once a multiframe on a map of three ports of 25 slots at
+Cm 952 with aligned slices at one word per slice clock, which the model of that time sustained. Both were traced
+cycle by cycle over the same map, in the RTL by a probe in the simulator and in the model by its own step. Times
+are core cycles after the slowest slice published the round that opens the engine's round (for engines 1 and 3
+the round after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - RTL, round 2
+     - RTL, round 40
+     - Model, rounds 2 to 14
+     - Lost grants a round
+   * - 0
+     - first read +12
+     - +24 to +48
+     - +16 to +40
+     - RTL 1 (to engine 3, round j - 2), model 0.82
+   * - 1
+     - +10
+     - +16 to +40
+     - +9 to +33
+     - RTL 1 (to engine 0, equal round), model 0
+   * - 3
+     - +16
+     - +27 to +52
+     - +19 to +43
+     - RTL 1 (to engine 1, equal round), model 0.82
+
+A port of 25 slots needs 25 reads in 25.8 cycles, so its reads of one round fill the round, and it can lose less
+than one grant a round. In the RTL the engines delayed each other in a closed cycle: the last reads of engine 0's
+round j took the bank of engine 1's first reads of round j, engine 1's took engine 3's, and engine 3's reads of
+round j - 2 took engine 0's first of round j. Each engine lost one grant a round and all three drifted 0.2 cycles a
+round, until engine 3 reached the overrun lead. In the model engine 1 never lost a grant, so the chain was open and
+the others settled with 0.82 lost grants a round, within the 0.8 cycles of slack that the idle cycles of engine 1
+show. The two parted at the issue pipeline: the model issued an engine's first request 2 cycles after the
+publication and the RTL 10 (published round register, difference, window, round open, stage, result, operation
+queue, expander, request register, queue head). The offsets between engines moved by two or three cycles, and a
+bank conflict at one round boundary appeared that closed the cycle. The queue heads had no second candidate at
+those boundaries because each queue held requests of one client. The model now carries the RTL's latencies as
+constants.
+
+The one-round stagger did not keep the bank parities apart either: once a round of reads fills its period, engine 0
+still reads round j when engine 1 starts it. Its other effect was that engines 1 and 3 ran a round closer to the
+overrun lead, so their ports overran after a ready-low stall of about 90 cycles against the specification's 100,
+and after 40 cycles with a slice 60 words ahead.
+
+Fix
+---
+
+* Every engine gates on its own round, which gives ports 1 and 3 their round back.
+* Two expander lanes: while two groups of one round are expanded, the queue holds two clients and the scheduler
+  finds a second candidate. A group of the next round waits until both lanes are done, so the queue stays in round
+  order and its head remains the oldest read.
+* Fixed engine order, with urgent engines first by round. With every engine ranked by round and no stagger, 9 of
+  179 maps of a larger draw overran (5%), and 2 with the two lanes. Fixed order is stable because engine 0 never
+  loses and each lower engine settles where it rarely meets the higher ones. Ranking by queue length overran 22 of
+  47 maps of a smaller draw, and ranking by the requests left in the round 143 of 179. The urgent rank lets a port
+  catch up after a stall. From a lead of 3 it overran 1 of 48 single-port stalls of 100 cycles on 16 three-port
+  maps, because the catching up engine pushed the higher ones to a lead of 4 and 5, where they ranked by round
+  among themselves. From a lead of 4 none overran.
+
+The pick loop keeps its depth. The urgent flag is registered in the engine and folded into the four order options
+of each engine pair before the grant selects one. Synthesis of the top (``make synth-top``), timed in the static
+timer with ideal clocks and no wires at SS, gives the path from a queue's candidate through the pick to
+``rank_pairs`` 728.8 ps with 14 cells, against 718.9 ps and 14 cells for the former RTL; a synthesis of the same
+scheduler with the urgent rank from a lead of 3 gave 718.7 ps and 13 cells, so the difference is within what
+synthesis varies. Synthesis's own estimate of the layout meets the 889 ps clock with 1 ps to spare in both, its
+latest path now from a queue's second candidate through the pick to a queue entry, and before in an engine.
 
 Run
 ---
 
-``python3 model/sweep.py`` (defaults ``--maps 150 --seed 2024 --skew 3 --workers 4``) reproduces every figure
-here except the F105 trace, which names its own command. It made 2409 runs in 475 s on 4 processes and wrote
-``build/model/sweep.json``.
+``python3 model/sweep.py`` (defaults ``--maps 48 --three 24 --seed 2024 --skew 3 --workers 6``) reproduces every
+table below. It made 601 runs in 865 s on 3 processes and wrote ``build/model/sweep.json``.
 
-* Maps: 150 random maps with all 80 slots used and Cm 952 for every client. 100 run with every slice at one word
-  per slice clock (full rate) and at most 25 slots per port. 50 run at line rate (valid duty 0.9398) with one port
-  of 26 slots. A quarter of the maps give each port runs of neighbouring slots, the rest scatter them. Client sizes
-  are 1 to 26 slots. The named maps are the design review's R2 map (ports 0 and 2 only), the R2 pairs on all four
-  slices (``r2-full``), both at full and at line rate, the workload map at full rate and the 26-slot map at line
-  rate.
-* Each run lasts 25 frames from OMFI 19, about 31,000 core cycles or 1.2 multiframes after the first round 0.
-  Every slice has a random clock phase and valid phase, a capture that slips one core cycle at random within 50 ps
-  of an edge, and a random skew of 0 to 3 rounds against the others.
-* Lead is the newest published round of an engine's gating set minus its oldest outstanding read, the quantity
-  that declares an overrun at 6. Lag is the same against the slowest slice of the set, so it leaves out the skew. Wait is the
-  time a request sits in its queue beyond the one cycle minimum. Latency is pick to port with ready high. Bad
-  counts reads that found an overwritten or unwritten word.
+* Maps: 48 random maps with all 80 slots used, 32 at one word per slice clock (full rate) with at most 25 slots a
+  port, and 16 at line rate (valid duty 0.9398) with one port of 26. 24 maps with three ports of 25 slots and one of
+  5 or none, clients of 4 to 25 slots on scattered slots. Named maps: the design review's R2 map and its full form
+  at both rates, the workload map, the 26-slot map at line rate, the three-port map that overran the former RTL,
+  20 slots a port as clients on every slice, and a three-port map whose port 1 is a single client of 25 slots
+  (``single25``).
+* Every client at Cm 952. Each run lasts 70 frames from OMFI 19, 3.5 multiframes after the first round 0. Random
+  maps have a random skew of 0 to 3 rounds, the others aligned slices. Every slice has a random clock and valid
+  phase and a capture that slips one cycle at random within 50 ps of an edge.
+* Lead is the newest published round of an engine's gating set minus its oldest read, which declares an overrun at
+  6. Lag is the same against the slowest slice. Wait is the time a request sits in its queue beyond one cycle.
+  Latency is pick to port with ready high. Bad counts reads of an overwritten or unwritten word.
 
 Scheduler
 ---------
@@ -35,242 +108,138 @@ Scheduler
    :header-rows: 1
 
    * - Scheduler
-     - Full rate, overrun
-     - Full, lead / lag
-     - Line rate, overrun
-     - Line, lead / lag
+     - Full rate
+     - Line rate
+     - Three ports of 25
+     - Named
+     - Lead / lag
      - Latency
-   * - K = 1
-     - 4 of 103
-     - 6 / 4
-     - 0 of 53
-     - 4 / 2
-     - 3
-   * - K = 2
-     - 3 of 103
-     - 6 / 4
-     - 0 of 53
-     - 4 / 2
-     - 3
-   * - K = 3
-     - 3 of 103
-     - 6 / 4
-     - 1 of 53
-     - 6 / 3
-     - 3
-   * - K = 2, rotating ties
-     - 13 of 103
-     - 6 / 5
-     - 16 of 53
+   * - Round order, staggered (former)
+     - 0 of 32
+     - 0 of 16
+     - 1 of 24 (T15)
+     - 0 of 9
      - 6 / 5
      - 3
-   * - reorder window of 3
-     - 0 of 103
-     - 4 / 2
-     - 0 of 53
-     - 4 / 1
-     - 21
-   * - K = 1, staggered
-     - 2 of 103
-     - 6 / 4
-     - 0 of 53
-     - 4 / 2
+   * - Round order
+     - 0 of 32
+     - 0 of 16
+     - 0 of 24
+     - 1 of 9 (single25)
+     - 6 / 5
      - 3
-   * - K = 2, staggered
-     - 0 of 103
-     - 4 / 2
-     - 0 of 53
-     - 4 / 2
+   * - Two lanes, round order
+     - 1 of 32 (F031)
+     - 1 of 16 (L017)
+     - 0 of 24
+     - 1 of 9 (single25)
+     - 6 / 5
      - 3
-   * - K = 3, staggered
-     - 0 of 103
-     - 4 / 2
-     - 0 of 53
+   * - Two lanes, fixed order (design)
+     - 0 of 32
+     - 0 of 16
+     - 0 of 24
+     - 0 of 9
      - 4 / 2
      - 3
 
-No run of any scheduler read a bad word: every overrun was declared before a word was overwritten.
+No run read a bad word. Worst lead and lag per port of the design with ready high: 4 / 1, 4 / 2, 4 / 2 and 4 / 2.
+A map with one 26-slot port at one word per slice clock overran that port 4 times in the run, as specified.
 
-Rotating ties fail the review's map at both rates, as the review found. The two one-client ports want bank 0 and
-then bank 4 on the same round, rotation alternates them, and both ports stay on the same round, so neither gains
-the age priority. The fixed order runs the same map with a lead of 1.
+Fabric ready and slice skew
+---------------------------
 
-The unstaggered schedulers fail differently. When the engines are on the same round, only the four banks of that
-round's parity are read, and in-order queue heads block each other on them. The oldest-round-first rule pulls a
-lagging engine back onto the others' round, so the clustering persists and the lag keeps growing.
-``python3 model/sweep.py --trace F105`` runs map F105 (ports of 25, 24, 11 and 20 slots) without skew for two
-multiframes. With K = 2 the lag grows from 1 to 5 rounds over the first 600 rounds, three engines overrun after
-593 to 632 rounds, and the pattern repeats after the restart. With the staggered gating the lag stays at 1 or 2.
-A larger K does not help, because the blocked heads are single clients or the only client on their bank.
-
-Staggering the gating by one round for engines 1 and 3 puts them on the other parity, so each bank is shared by
-two engines. K = 1 still fails two maps, and K = 3 gains nothing over K = 2, so K = 2 stays. A reorder window
-(any of the first three requests, with the output buffer entry reserved at queue entry to restore the order) also
-sustains every map, but a word can then wait for an older one and pick to port reaches 21 cycles against the limit
-of 7, so it was rejected.
-
-The staggered gating costs the odd engines one round of lead. Worst lead and lag per port with ready high:
+One ready-low stall on one port, the other ports idle: the 25-slot port as one and as four clients with aligned
+slices, and 20 slots a port with slice 0 three rounds ahead. Each cell gives the stalled ports that overran and
+their worst lead.
 
 .. list-table::
    :header-rows: 1
 
-   * - Scheduler
-     - Rate
-     - Port 0
-     - Port 1
-     - Port 2
-     - Port 3
-   * - K = 2
-     - full
-     - 5 / 4
-     - 6 / 4
-     - 6 / 4
-     - 6 / 4
-   * - K = 2, staggered
-     - full
-     - 3 / 1
-     - 4 / 2
-     - 4 / 2
-     - 4 / 2
-   * - K = 2, staggered
-     - line
-     - 3 / 1
-     - 4 / 2
-     - 4 / 2
-     - 4 / 2
+   * - Stall
+     - Former, ports 0 / 2
+     - Former, ports 1 / 3
+     - Design, every port
+   * - 100 cycles, aligned
+     - 0 of 4, lead 4
+     - 0 of 4, lead 5
+     - 0 of 8, lead 4
+   * - 120 cycles, aligned
+     - 0 of 4, lead 5
+     - 4 of 4, lead 6
+     - 0 of 8, lead 5
+   * - 40 cycles, 3 rounds of skew
+     - 0 of 2, lead 5
+     - 2 of 2, lead 6
+     - 0 of 4, lead 5
+   * - 60 cycles, 3 rounds of skew
+     - 1 of 2, lead 6
+     - 2 of 2, lead 6
+     - 3 of 4, lead 6
 
-Output buffer depth
--------------------
-
-A credit comes back 7 cycles after it was taken (queue entry, pick, macro, crossbar register, output buffer, port,
-credit register), so a port needs at least 7 entries for one word a cycle. The worst queue wait at full load was 20
-cycles at depth 12, and 34 with the depth at 64 so that credits never limit the queue. Adding that wait to the
-round trip overstates the depth, because the long waits fall on requests queued well ahead of need. The depth also
-sets how far the K = 2 lookahead can see, which is what F105 needs.
+The model overran the former ports 1 and 3 only from 120 cycles, where the RTL probe had overrun them from about
+90. The same stall on one 25-slot port with two other ports at 25 slots, on the first 8 three-port maps and on
+``single25``:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``OB_DEPTH``
-     - Runs
-     - Overrun
-     - Lead / lag
-     - Worst wait
-   * - 7
-     - 156
-     - 1 (F105)
-     - 6 / 3
-     - 20
-   * - 8
-     - 156
-     - 1 (F105)
-     - 6 / 3
-     - 25
-   * - 10
-     - 156
-     - 1 (F105)
-     - 6 / 3
-     - 28
-   * - 11
-     - 156
+   * - Stall
+     - Former, stalled ports overrun
+     - Former, other ports overrun
+     - Design, stalled ports overrun
+     - Design, other ports overrun
+   * - 80 cycles
+     - 3 of 27
+     - 4 runs
+     - 0 of 27
      - 0
-     - 4 / 2
-     - 23
-   * - 12
-     - 156
+   * - 100 cycles
+     - 7 of 27
+     - 4 runs
+     - 1 of 27 (single25, port 2)
      - 0
-     - 4 / 2
-     - 20
 
-The smallest depth that sustains every map with ready high is 11. The design keeps 12, one entry above it.
+Ready dropped at random with a given duty on every port, on the random maps with a port of 25 or 26 slots and the
+workload and 26-slot maps (4 runs at full rate, 6 at line rate): a port of 25 slots at full rate passes 0.97
+(lead 3) and overran 3 runs at 0.965; a port of 26 at line rate passes 0.95 (lead 5). Slice 0 ahead of the others
+on 14 maps: 2, 3, 3.5 and 4 rounds passed every run, with leads of 3, 5, 5 and 5.
 
-Fabric ready
-------------
-
-Ready was dropped at random with the given duty on every port, on the first 8 random maps with a port of 25 slots
-or more and on the workload and 26-slot maps, with the random skew of up to 3 rounds. That gives 4 runs at full
-rate and 6 at line rate, and the table counts the ports of 25 (or 26) slots that overran. A port of 25 slots at
-full rate needs 0.968 words a cycle and a port of 26 at line rate 0.946.
+Before and after
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Ready duty
-     - 25 slots, full rate, overrun
-     - Lead
-     - 26 slots, line rate, overrun
-     - Lead
-   * - 0.975
-     - 0
-     - 3
-     - 0
-     - 4
-   * - 0.97
-     - 0
-     - 5
-     - 0
-     - 4
-   * - 0.965
+   * - Figure
+     - Former scheduler
+     - Design
+   * - Maps overrun, ready high (81)
      - 1
-     - 6
      - 0
-     - 4
-   * - 0.95
-     - 3
-     - 6
-     - 0
-     - 5
-   * - 0.945
-     - 3
-     - 6
-     - 4
-     - 6
-
-A port of 25 slots tolerates a ready duty of 0.97 and a port of 26 slots at line rate 0.95, a little above their
-demand. A single ready-low stall, once per run on every port, is tolerated for 100 cycles at both sizes without
-skew. At 120 cycles 1 port of 25 slots and 4 of 26 slots overran. With up to 3 rounds of skew only 40 cycles
-remain, and at 60 cycles 3 ports of 26 slots overran.
-
-Slice skew
-----------
-
-Slice 0 was set ahead of the other three by a fixed skew, on the first 12 random maps and the workload and 26-slot
-maps. A round lasts 22.95 ns at one word per slice clock and 24.42 ns at line rate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Skew, rounds
-     - Skew, ns at full rate
-     - Overrun
-     - Lead / lag
-   * - 2
-     - 46
-     - 0 of 14
+   * - Worst lead / lag, ready high
+     - 6 / 5
      - 4 / 2
-   * - 3
-     - 69
-     - 0 of 14
-     - 5 / 2
-   * - 3.5
-     - 80
-     - 1 of 14
-     - 6 / 2
-   * - 4
-     - 92
-     - 12 of 14
-     - 6 / 2
+   * - Stall tolerated, one port alone, aligned
+     - 100 cycles on ports 1 and 3 (RTL about 90)
+     - 120 cycles on every port
+   * - Stall tolerated with 3 rounds of skew
+     - 20 cycles on ports 1 and 3
+     - 40 cycles on every port
+   * - Slice skew passed in every run
+     - 3 rounds (earlier sweep, without the RTL's latencies)
+     - 4 rounds
 
-The lead is the skew plus the scheduling lag, which is at most 2 rounds with the staggered gating. An overrun is
-declared at 6, so the gating tolerates a slice skew of 3 rounds: 69 ns at one word per slice clock and 73 ns at
-line rate. The skew and a fabric stall draw on the same margin.
+Not covered
+-----------
 
-Other results
--------------
-
-* A 26-slot port at one word per slice clock overran once within the run, as the specification states.
-* The R2 map, the workload map and the 26-slot map run with no overrun under the staggered K = 2 scheduler at
-  both rates, with leads of 1 to 4.
-* Not covered: Cm below 952, JC reports during the sweep (every client starts with JC-valid set), slot map
-  changes, slice faults and resets. Runs are 1.2 multiframes long, so a drift slower than about one round per
-  thousand would not show.
+* ``OB_DEPTH`` was not swept again; 12 entries stayed as chosen in the earlier sweep.
+* Cm below 952, JC reports during the sweep (every client starts with JC-valid set), slot map changes, slice
+  faults and resets.
+* A stall of 100 cycles on port 2 of ``single25`` overran, in the model and in an RTL probe (80 cycles passed).
+  That engine runs at a lead of 2 before the stall, behind a port that is one client of 25 slots.
+* Runs last 3.5 multiframes, so a drift slower than about one round per 3,300 would not show. The 24 three-port
+  maps are a small draw. The larger draw of 179 maps named above (96 of them with three ports of 25 slots) ran
+  without an overrun with the two lanes and the urgent rank from a lead of 4, but it is not part of ``sweep.py``.
+* The RTL probes that reproduced the overruns and checked the mends (three-port maps, stalls on every port, a slice
+  60 words ahead with 40-cycle stalls) are not part of the testbench.
