@@ -205,6 +205,43 @@ workload and 26-slot maps (4 runs at full rate, 6 at line rate): a port of 25 sl
 (lead 3) and overran 3 runs at 0.965; a port of 26 at line rate passes 0.95 (lead 5). Slice 0 ahead of the others
 on 14 maps: 2, 3, 3.5 and 4 rounds passed every run, with leads of 3, 5, 5 and 5.
 
+RTL probes
+----------
+
+Probes in the simulator ran the RTL of both schedulers with the released testbench's sources, ports and scoreboard,
+every client at Cm 952 and every slice at one word per slice clock with aligned phases, for 3 multiframes after
+the release, and read ``OVERRUN_COUNT`` over APB. They are not part of the testbench. A line of each kind:
+
+.. code-block:: text
+
+   former, three-port map:   PROBE after multiframe 2 at 71415 ns mf 5: overruns 0 0 0 2 irq 1000
+   design, same map:         PROBE after multiframe 3 at 93275 ns mf 6: overruns 0 0 0 0 irq 0000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Former RTL
+     - Design
+   * - The three-port map that overran engine 3
+     - engine 3 overran in 2 of 3 multiframes
+     - no overrun
+   * - The 24 three-port maps of the sweep
+     - 2 overran, engine 3 three times each (T15, T21)
+     - no overrun
+   * - 100-cycle stall on one 25-slot port, the other ports idle
+     - ports 1 and 3 overran
+     - no overrun on any port
+   * - 40-cycle stall on each port in turn, 20 slots a port, slice 0 60 words ahead
+     - ports 1 and 3 overran
+     - no overrun
+   * - 100-cycle stall on one 25-slot port of the first 8 three-port maps (24 runs)
+     - 13 runs overran, 11 of them the stalled port
+     - no overrun
+   * - Stall on port 2 of ``single25``
+     - 100 cycles overran
+     - 80 cycles passed, 90 and 100 overran
+
 Before and after
 ----------------
 
