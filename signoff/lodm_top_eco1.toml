@@ -26,3 +26,17 @@ sdc = ["constraints/lodm_top.shift.sdc", "constraints/lodm_top.shift_ports.sdc"]
 start = "$build/final.def"
 keep = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO: the corridor's nets are routed again on the released cells, places, tree, ports and pins"
+
+# STRESS BENCH
+# Fabric stalls and slice skew at the specification's tolerances, three full ports, and resets just before the
+# edge that samples a handshake output (tb/lodm_tb_stress.rst). It counts for coverage and mutants at every run
+# but a release; make test-stress runs it on its own, also in CI and in make signoff.
+[[extra_bench]]
+top = "lodm_tb_stress"
+files = ["tb/lodm_tb_pkg.sv", "tb/lodm_tb_source.sv", "tb/lodm_tb_port.sv", "tb/lodm_tb_apb.sv", "tb/lodm_tb_stress.sv"]
+plusargs = ["+test=stall +port=0 +phase=0 +seed=1", "+test=stall +port=1 +phase=0 +seed=2",
+            "+test=stall +port=2 +phase=0 +seed=3", "+test=stall +port=3 +phase=0 +seed=4",
+            "+test=stall +port=1 +phase=12 +seed=5", "+test=stall +port=3 +phase=12 +seed=6",
+            "+test=skew +lead=60 +ahead=1 +seed=1", "+test=skew +lead=54 +ahead=2 +seed=2",
+            "+test=full3 +map=0 +seed=1", "+test=full3 +map=2 +seed=2",
+            "+test=corereset +seed=1", "+test=apbreset +seed=1"]
