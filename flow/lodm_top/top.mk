@@ -74,7 +74,10 @@ $(TB)/synth/netlist.v: $(TB)/synth.key
 synth-top: $(TB)/synth/netlist.v
 
 # FLOORPLAN
-# The outline is derived from the synthesized area, the register files and the partition views.
+# The outline is derived from the synthesized area, the register files and the partition views. The base grade
+# takes the synthesized top area of its release 1.0 layouts in um2, as the grade and the variants do, so that a
+# change of the RTL leaves the die, the pins and the supply points that the chip's floorplan holds.
+export TOP_OUTLINE_AREA ?= 9494.598
 $(TB)/outline.mk: $(TB)/synth/netlist.v flow/lodm_top/outline.tcl $(VARIANT_MK)
 	tclsh flow/lodm_top/outline.tcl $(TB)/synth/cell_area.txt $(TB)/synth/netlist.v $@ \
 	  $(TOP_VIEWS)/lodm_slice.lef $(TOP_MACRO_LEFS) | tee $(TB)/outline.log
