@@ -226,6 +226,7 @@ ci-unit:
 	$(MAKE) --no-print-directory -f tools/fifo_test.mk fifo-test
 
 ci-function: ci-unit
+	$(MAKE) --no-print-directory test-stress
 	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 
@@ -240,6 +241,7 @@ ci-low-power:
 
 ci-low-power-function:
 	@for variant in $(CI_LOW_POWER_VARIANTS) ; do \
+	  $(MAKE) --no-print-directory test-stress VARIANT=$$variant || exit 1 ; \
 	  $(SIGNOFF) run signoff/lodm_top_$$variant.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/top_$${variant}_function || exit 1 ; \
 	  $(SIGNOFF) run signoff/lodm_slice_$$variant.toml --only lock,design,bench,coverage,mutants \

@@ -1,7 +1,8 @@
 # SIGN-OFF
-# make signoff builds both levels to GDS, runs the sign-off command on each, then the offset table and the
-# project's own checks, and prints every verdict and figure. A step that fails does not stop the ones after
-# it. The run fails on any failed step, except an own check whose key stands in signoff/pending.
+# make signoff builds both levels to GDS, runs the sign-off command on each, the stress testbench (which the
+# command does not run at a release), then the offset table and the project's own checks, and prints every
+# verdict and figure. A step that fails does not stop the ones after it. The run fails on any failed step,
+# except an own check whose key stands in signoff/pending.
 include tools/own_checks.mk
 
 REPORTS := $(BUILD_DIR)/reports
@@ -64,6 +65,7 @@ signoff:
 	$(call signoff_step,signoff_lodm_slice,$(SIGNOFF) run $(SLICE_CONFIG_FILE) $(SIGNOFF_RUN_FLAGS) --out $(SLICE_SIGNOFF))
 	$(call signoff_step,build_lodm_top,$(SIGNOFF_MAKE) $(SIGNOFF_TOP_TARGETS))
 	$(call signoff_step,signoff_lodm_top,$(SIGNOFF) run $(TOP_CONFIG_FILE) $(SIGNOFF_RUN_FLAGS) --out $(TOP_SIGNOFF))
+	$(call signoff_step,stress_bench,$(SIGNOFF_MAKE) test-stress)
 	$(call signoff_step,offset_table,$(SIGNOFF_MAKE) $(SIGNOFF_OFFSET_TARGETS))
 	$(call run_own_checks)
 ifneq ($(ECO),)
