@@ -151,6 +151,11 @@ reset to one core period (888.9 ps) from its port to its synchronizers and check
      - north
      - 40 ns (4 ``clk_apb`` cycles)
 
+``fpN_valid`` and the APB response (``apb_pready``, ``apb_pslverr``, ``apb_prdata``) are gated with their domain's
+synchronized reset, so they fall as soon as ``rst_core_n`` or ``rst_apb_n`` is asserted, through the
+synchronizer's asynchronous clear, and no word or access completes at an edge that follows the assertion. A
+word that waited at a port when the core reset came is dropped.
+
 The timing model turns the reset bounds into setup and hold checks against the clocks, because it cannot carry
 an exception that ends inside the block. Those checks are tighter than the block's constraints; time the reset
 ports by the constraints.
@@ -670,8 +675,10 @@ Open
 - The models carry the reset bounds as clock checks (see Resets).
 - The compact derivative's top has 0.03% of VDD margin in sign-off's IR drop (1.97% against 2.0%, Compact
   derivative, Supplies); its other figures are in the README.
-- The low-power derivative is not signed off: its top's mutant check stands pending (Low-power derivative, and
-  the README). Its IR drop at the traffic window's power was not run.
+- The low-power derivative is not signed off: its top's mutant check misses its bar with the released testbench
+  (Low-power derivative, and the README). Its IR drop at the traffic window's power was not run.
+- The top's RTL was mended after release 1.3 (README, Status): the layouts and figures in these notes are those
+  of the released layouts of the earlier RTL until the mended layouts are signed off.
 - The corridor's use by the chip (end rules at its ends, the coupling assumption and the placement on the
   track grid) is stated above and not verified here: no chip wire was drawn into the corridor and checked.
 - DRC and LVS of the handed-off GDS are sign-off's (R5: 0 violations and pass at both levels); the hand-off checks

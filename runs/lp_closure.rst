@@ -68,8 +68,8 @@ signoff`` uses, after the partition's run had finished:
 The power check annotated 100% of 289,909 pins from the workload, the gated clock nets among them. IR drop
 0.56% VDD and 0.53% VSS (compact: 1.97% and 1.67%). Port skew of ``clk_core`` 22.8 ps at SS against 44.4 ps,
 the port registers behind the output buffers' gates included (design review, L3). The record
-(``runs/signoff.csv``) holds the partition's run and L7. The mutant item is pending (``signoff/pending``); the
-survivors are in ``runs/lp_mutants.rst``. With that row, a run of the configuration ends SIGNOFF OPEN at best,
+(``runs/signoff.csv``) holds the partition's run and L7. The mutant item stood in ``signoff/pending`` at that commit; the
+survivors are in ``runs/lp_mutants.rst``. With that row, a run of the configuration ended SIGNOFF OPEN at best,
 and the derivative is not signed off.
 
 Own checks on L7

@@ -1,0 +1,126 @@
+Top RTL mends
+=============
+
+Three defects of the top's RTL were found after release 1.3, and we mended them in the RTL of every
+configuration. The cause of the two overruns and the choice of the scheduler are in the scheduler sweep record
+(``model_sweep.rst``); this record holds the runs of the RTL and the layouts.
+
+- A single ready-low stall of 100 core cycles, which the specification tolerates, overran engines 1 and 3 from
+  about 90 cycles, and a 40-cycle stall with one slice three rounds ahead overran port 1. Engines 1 and 3 gated on
+  the round after their own, which cost them a round of margin before the overrun lead.
+- Three ports of 25 slots at one word per slice clock overran engine 3 about once a multiframe with ready always
+  high. The engines took each other's banks at the round boundaries in a closed cycle and each lost a grant a
+  round, where a 25-slot port can lose less than one.
+- ``fpN_valid`` and ``apb_pready`` (with ``apb_prdata`` and ``apb_pslverr``) came from registers with a synchronous
+  reset, so they were still high at the first edge after their reset was asserted, and a word or an access
+  completed there.
+
+The mends: every engine gates on its own round; each engine expands two data groups of a round at once in two
+lanes whose requests alternate, so its request queue offers a second client to the pick; the scheduler ranks
+engines in fixed order, and by round among engines whose slices are 4 rounds or more ahead of their oldest read
+(urgent); the handshake outputs are their registers ANDed with the synchronized reset of their domain, and the
+credit return counts the gated ``fpN_valid`` (specification, Justification engines, Scheduler, Round gating and
+overrun, Resets).
+
+Stress testbench
+----------------
+
+``tb/lodm_tb_stress.sv`` was written from the specification for the three defects (``tb/lodm_tb_stress.rst``). It
+is an extra bench of every top's sign-off configuration and runs on its own with ``make test-stress``, four runs
+at a time in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 21 21
+
+   * - Run
+     - RTL before the mends (V3)
+     - Mended RTL (V4)
+     - Mended, low-power (V4)
+   * - ``stall``, port 0 and port 2, phase 0
+     - pass
+     - pass
+     - pass
+   * - ``stall``, port 1 and port 3, phases 0 and 12
+     - fail: ``OVERRUN_COUNT`` 1
+     - pass
+     - pass
+   * - ``skew``, 60 words (slice 1) and 54 words (slice 2) ahead
+     - fail: ports 1 and 3 (60), port 1 (54)
+     - pass
+     - pass
+   * - ``full3``, the reported map and drawn map 2
+     - fail: ``OVERRUN_COUNT[3]`` 2, words lost
+     - pass
+     - pass
+   * - ``corereset``
+     - fail: ``fp2_valid`` 1 at the edge 0.135 ns after ``rst_core_n`` fell, word taken
+     - pass
+     - pass
+   * - ``apbreset``
+     - fail: ``apb_pready`` 1 at the edge 0.100 ns after ``rst_apb_n`` fell
+     - pass
+     - pass
+
+V3 ran the twelve runs on the RTL of commit 8068160 (without the define, the RTL of release 1.3 by its
+synthesized netlists, run U1) with the bench of commit 6964e92 (10 of 12 failed, 24 s for
+all of them); V4 ran ``make test-stress`` and ``make test-stress VARIANT=lp`` at commit 3c2b134 (0 of 12 failed
+each). A run passes on the simulator's exit 0 with ``BENCH PASS`` as its last line. Lines of V3::
+
+    ERROR 15715.0 ns: after a stall of 100 cycles on port 3: OVERRUN_COUNT[3] = 1, no overrun expected
+    ERROR 76325.0 ns: after a stall of 40 cycles on every port: OVERRUN_COUNT[1] = 1, no overrun expected
+    ERROR 51687.8 ns: client 97: expected multiframe 3 round 476 slot 18, received multiframe 4 round 0 slot 5
+    ERROR 12676.7 ns: fp2_valid is 1 at the core edge 0.135 ns after rst_core_n fell, fp2_ready 1: word taken in reset
+    ERROR 1375.0 ns: apb_pready is 1 at the clk_apb edge 0.100 ns after rst_apb_n fell, apb_pwrite 0
+
+Function checks
+---------------
+
+V1 and V2 are ``signoff run --only lock,design,bench,coverage,mutants`` of ``lodm_top`` and ``lodm_top_lp`` at commit
+3c2b134, with the stress testbench as an extra bench (and ``tb/lodm_tb_lowpower.sv`` for ``lodm_top_lp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lodm_top`` (V1)
+     - ``lodm_top_lp`` (V2)
+   * - Bench, coverage
+     - pass; lines 99.4%, branches 99.0% (released bench alone)
+     - pass; lines 99.3%, branches 98.4%
+   * - Mutants, all
+     - 25 of 30 (83.3% by the released bench alone)
+     - 24 of 30 (73.3% by the released bench alone)
+   * - Mutants, control
+     - 18 of 20 (the same by the released bench alone)
+     - 19 of 20 (18 by the released bench alone)
+   * - Survivors
+     - 6, 20, 27, 28, 31; 102, 108
+     - 6, 20, 26, 28, 29, 31; 109
+
+Release 1.3's RTL gave 27 of 30 at the top with the released bench (R14). The new survivors sit in the mended
+logic: the landing place and the last of the 12 entries of a request queue, which the released bench's ``ready``
+run no longer fills, the test for several clients at an engine's round end, and the round order between two
+urgent engines, which only two ports behind together reach. The stress testbench catches none of them. Both
+items stand in ``signoff/pending``; a release counts the released testbench alone, which is locked.
+
+First layout of the mended RTL
+------------------------------
+
+W0 built the base grade's partition and top (``make final-slice views-slice final-top``, 4 threads) from commit
+482e6e0, whose RTL had the reset gating and the engines gating on their own rounds but not yet the two lanes and
+the ranking, and ran the sign-off command on the top (8 threads, about 39 minutes with the machine busy). Setup
++34.6 ps at SS and hold +6.7 ps at FF, port skew 27.8 ps, 27 checks passed. Three failed: ``levels``, since no run
+of the partition's own had judged its GDS in that folder; ``record``, since the layout is new (power 171.8 mW
+against 181.0, wire length 769,366 um against 749,470); and ``ir``:
+
+.. code-block:: text
+
+    ERROR ir           1 of 2 items passed, 1607 s
+            error drop/VDD: power.sources: ['M9', 17.08, 216.08] lies on no wire of VDD
+
+The base grade's outline followed its synthesized top area, and the mended RTL's 9,438.6 um2 (9,494.6 before)
+gave a die of 197.316 x 217.080 um in place of the released 197.586 x 217.620 um, so a supply point of the
+committed bump pattern fell off the grid. The chip's floorplan holds the released outline, pins and bumps, so the
+base grade now takes the released synthesized area for its outline, as the grade g1200 and the variants already
+did (commit 5d2eab6).
