@@ -225,10 +225,20 @@ ci-unit:
 	python3 -m unittest discover -s tests/model -q
 	$(MAKE) --no-print-directory -f tools/fifo_test.mk fifo-test
 
+# The function checks of the two levels run side by side; $(1) top, $(2) partition configuration, $(3) name.
+define function_checks
+	@mkdir -p $(CI_OUT)
+	@$(SIGNOFF) run $(2) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_$(3) \
+	    > $(CI_OUT)/slice_$(3).log 2>&1 & slice_pid=$$! ; \
+	  $(SIGNOFF) run $(1) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_$(3) ; top_status=$$? ; \
+	  wait $$slice_pid ; slice_status=$$? ; \
+	  cat $(CI_OUT)/slice_$(3).log ; \
+	  [ $$top_status -eq 0 ] && [ $$slice_status -eq 0 ]
+endef
+
 ci-function: ci-unit
 	$(MAKE) --no-print-directory test-stress
-	$(SIGNOFF) run $(TOP_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
-	$(SIGNOFF) run $(SLICE_CONFIG_FILE) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	$(call function_checks,$(TOP_CONFIG_FILE),$(SLICE_CONFIG_FILE),function)
 
 # The low-power derivative's RTL differs from the base grade's: one chain runs the function checks of both of
 # its levels as ci-function does, another its gate cases and its lock, design, floorplan and early checks.
@@ -240,13 +250,8 @@ ci-low-power:
 	done
 
 ci-low-power-function:
-	@for variant in $(CI_LOW_POWER_VARIANTS) ; do \
-	  $(MAKE) --no-print-directory test-stress VARIANT=$$variant || exit 1 ; \
-	  $(SIGNOFF) run signoff/lodm_top_$$variant.toml --only lock,design,bench,coverage,mutants \
-	    --out $(CI_OUT)/top_$${variant}_function || exit 1 ; \
-	  $(SIGNOFF) run signoff/lodm_slice_$$variant.toml --only lock,design,bench,coverage,mutants \
-	    --out $(CI_OUT)/slice_$${variant}_function || exit 1 ; \
-	done
+	$(MAKE) --no-print-directory test-stress VARIANT=lp
+	$(call function_checks,signoff/lodm_top_lp.toml,signoff/lodm_slice_lp.toml,lp_function)
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
