@@ -312,7 +312,7 @@ module lodm_tb_sched;
   endtask
 
   // CHECKS
-  // the ports in overran must have counted an overrun and raised its cause, the others neither
+  // the ports set in overran must have counted an overrun and raised its cause, the others neither
   task automatic check_counters(string when, logic [3:0] overran = 4'h0);
     logic [31:0] value;
     for (int p = 0; p < PORTS; p++) begin
