@@ -35,3 +35,12 @@ plusargs = ["+test=stall +port=0 +phase=0 +seed=1", "+test=stall +port=1 +phase=
             "+test=skew +lead=60 +ahead=1 +seed=1", "+test=skew +lead=54 +ahead=2 +seed=2",
             "+test=full3 +map=0 +seed=1", "+test=full3 +map=2 +seed=2",
             "+test=corereset +seed=1", "+test=apbreset +seed=1"]
+
+# SCHEDULER BENCH
+# The corners of the engines, request queues and scheduler that steady traffic seldom reaches
+# (tb/lodm_tb_sched.rst); counted like the stress bench, and run on its own by make test-stress.
+[[extra_bench]]
+top = "lodm_tb_sched"
+files = ["tb/lodm_tb_pkg.sv", "tb/lodm_tb_source.sv", "tb/lodm_tb_port.sv", "tb/lodm_tb_apb.sv", "tb/lodm_tb_sched.sv"]
+plusargs = ["+test=single25 +port=1 +seed=1", "+test=single25 +port=3 +seed=2", "+test=fill +seed=1",
+            "+test=overrun26 +port=2 +seed=1", "+test=urgent +older=1 +stall=120 +shorter=106 +phase=0 +seed=1"]
