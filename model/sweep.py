@@ -18,14 +18,19 @@ WORKERS = 6
 START_FRAME = 19
 FRAMES = 70
 # label: K distinct clients, staggered gating, two expander lanes, urgent lead (0 ranks every engine by round)
+# and the lead at which an engine is no longer urgent (None: below the urgent lead), or rank by lead
 SCHEDULERS = {
     'round order, staggered': dict(k=2, stagger=True, interleave=False, urgent_lead=0),
     'round order': dict(k=2, stagger=False, interleave=False, urgent_lead=0),
     'two lanes, round order': dict(k=2, stagger=False, interleave=True, urgent_lead=0),
-    'two lanes, fixed order': dict(k=2, stagger=False, interleave=True, urgent_lead=4),
+    'two lanes, lead order': dict(k=2, stagger=False, interleave=True, rank='lead', lead_floor=1),
+    'two lanes, fixed order, urgent 4': dict(k=2, stagger=False, interleave=True, urgent_lead=4, urgent_clear=None),
+    'two lanes, fixed order, urgent 3 to 1': dict(k=2, stagger=False, interleave=True, urgent_lead=3,
+                                                 urgent_clear=1),
 }
-CHOSEN = 'two lanes, fixed order'
+CHOSEN = 'two lanes, fixed order, urgent 3 to 1'
 FORMER = 'round order, staggered'
+PREVIOUS = 'two lanes, fixed order, urgent 4'
 DUTIES = (0.975, 0.97, 0.965, 0.95)
 SKEWS = (2, 3, 3.5, 4)
 STALLS = (80, 100, 120)

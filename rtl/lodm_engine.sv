@@ -68,6 +68,7 @@ module lodm_engine
   localparam logic [10:0] NEGATIVE_HALF = 11'(2048 - (ROUNDS - HALF_ROUNDS) - 1);
   localparam logic [10:0] NEGATIVE_LEAD = 11'(2048 - ROUNDS + LEAD_LIMIT);
   localparam logic [10:0] NEGATIVE_URGENT = 11'(2048 - ROUNDS + URGENT_LEAD);
+  localparam logic [10:0] NEGATIVE_CLEAR = 11'(2048 - ROUNDS + URGENT_CLEAR + 1);
 
   function automatic logic [10:0] round_difference(input logic [9:0] later, input logic [9:0] earlier);
     return {1'b0, later} - {1'b0, earlier};
@@ -103,6 +104,14 @@ module lodm_engine
       return (difference >= NEGATIVE_URGENT) && (difference <= NEGATIVE_HALF);
     end
     return (difference >= 11'(URGENT_LEAD)) && (difference < 11'(HALF_ROUNDS));
+  endfunction
+
+  // distance URGENT_CLEAR + 1 to 475: not yet caught up
+  function automatic logic lagging(input logic [10:0] difference);
+    if (difference[10]) begin
+      return (difference >= NEGATIVE_CLEAR) && (difference <= NEGATIVE_HALF);
+    end
+    return (difference > 11'(URGENT_CLEAR)) && (difference < 11'(HALF_ROUNDS));
   endfunction
 
   function automatic logic [9:0] round_after(input logic [9:0] value);
@@ -1030,6 +1039,7 @@ module lodm_engine
   logic             overrun_detect;
   logic [3:0]       slice_ahead;
   logic [3:0]       slice_behind;
+  logic [3:0]       slice_lagging;
 
 `ifdef LODM_LOW_POWER
   // OLDEST CLOCK
@@ -1095,6 +1105,7 @@ module lodm_engine
     for (int s = 0; s < 4; s++) begin
       slice_ahead[s] = slice_gated[s] & ahead(oldest_lead[s]);
       slice_behind[s] = slice_gated[s] & behind(oldest_lead[s]);
+      slice_lagging[s] = slice_gated[s] & lagging(oldest_lead[s]);
     end
   end
 
@@ -1104,7 +1115,7 @@ module lodm_engine
       urgent <= 1'b0;
     end else begin
       overrun_detect <= lead_valid & (|slice_ahead);
-      urgent <= lead_valid & (|slice_behind);
+      urgent <= lead_valid & ((|slice_behind) | (urgent & (|slice_lagging)));
     end
   end
 

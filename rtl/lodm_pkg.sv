@@ -29,7 +29,8 @@ package lodm_pkg;
 
   // ROUND GATING
   localparam int OVERRUN_LEAD = 6;
-  localparam int URGENT_LEAD = 4;              // lead from which an engine ranks by round
+  localparam int URGENT_LEAD = 3;              // lead from which an engine ranks by round
+  localparam int URGENT_CLEAR = 1;             // lead at which it ranks in engine order again
   localparam int STALL_TIMEOUT = 64;
 
 endpackage

@@ -3,8 +3,10 @@ from collections import deque
 from .arith import (SLICES, SLOTS, PORTS, ROUNDS, HALF_ROUNDS, OVERRUN_LEAD,
                     gmp_step)
 
-# an engine at least this many rounds behind its newest slice ranks by round, before the others
-URGENT_LEAD = 4
+# An engine at least URGENT_LEAD rounds behind its newest slice ranks by round, before the others, until its
+# lead is back at URGENT_CLEAR.
+URGENT_LEAD = 3
+URGENT_CLEAR = 1
 
 OB_DEPTH = 12
 K = 2
@@ -90,7 +92,7 @@ class Writer:
 class Core:
     def __init__(self, slot_map, slice_events, ob_depth=OB_DEPTH, k=K, rotate=False,
                  ready=None, preset_cm=None, record=False, window=0, stagger=False, interleave=True,
-                 urgent_lead=URGENT_LEAD):
+                 urgent_lead=URGENT_LEAD, urgent_clear=URGENT_CLEAR, rank='fixed', lead_floor=0):
         self.slot_map = slot_map
         self.ob_depth = ob_depth
         self.k = k
@@ -98,9 +100,15 @@ class Core:
         self.stagger = stagger
         # interleave: the expander takes two operations of one round at once and alternates their requests
         self.interleave = interleave
-        # Urgent engines, whose lead is urgent_lead or more, rank by the round of their oldest candidate, then
-        # engine order, ahead of the others, which rank by engine order alone. With 0 every engine is urgent.
+        # Urgent engines rank by the round of their oldest candidate, then engine order, ahead of the others,
+        # which rank by engine order alone. An engine turns urgent at a lead of urgent_lead and stays so until
+        # its lead is urgent_clear or less (None: only while at urgent_lead). With 0 every engine is urgent.
+        # rank 'lead' ranks every engine by its lead, at least lead_floor, then engine order.
         self.urgent_lead = urgent_lead
+        self.urgent_clear = urgent_clear
+        self.urgent_state = [False] * PORTS
+        self.rank = rank
+        self.lead_floor = lead_floor
         # window > 0: any of the first `window` requests may be picked, and the output buffer
         # restores queue order from an entry reserved with the credit
         self.window = window
@@ -298,13 +306,19 @@ class Core:
         # overrun check
         for engine in engines:
             if engine.state != 'run':
+                self.urgent_state[engine.port] = False
                 continue
             gate = self.gate(engine)
             if not gate:
+                self.urgent_state[engine.port] = False
                 continue
             published = [self.seen(writers[s], OVERRUN_DELAY) for s in gate]
             oldest = self.oldest_read(engine)
             lead = max(published) - oldest
+            if lead >= self.urgent_lead:
+                self.urgent_state[engine.port] = True
+            elif self.urgent_clear is not None and lead <= self.urgent_clear:
+                self.urgent_state[engine.port] = False
             if lead > engine.worst_lead:
                 engine.worst_lead = lead
             lag = min(published) - oldest
@@ -356,7 +370,9 @@ class Core:
                     if len(candidates) == self.k:
                         break
             order = (engine.port - self.rotation) % PORTS if self.rotate else engine.port
-            if self.urgent(engine):
+            if self.rank == 'lead':
+                ranked.append(((-max(self.lead(engine), self.lead_floor), order), engine, candidates))
+            elif self.urgent(engine):
                 ranked.append(((0, candidates[0][3], order), engine, candidates))
             else:
                 ranked.append(((1, 0, order), engine, candidates))
@@ -375,12 +391,20 @@ class Core:
                         engine.worst_wait = wait
                     break
 
+    def lead(self, engine):
+        gate = self.gate(engine)
+        if engine.state != 'run' or not gate:
+            return 0
+        newest = max(self.seen(self.writers[s], OVERRUN_DELAY) for s in gate)
+        return newest - self.oldest_read(engine)
+
     def urgent(self, engine):
         gate = self.gate(engine)
         if engine.state != 'run' or not gate:
             return self.urgent_lead == 0
-        newest = max(self.seen(self.writers[s], OVERRUN_DELAY) for s in gate)
-        return newest - self.oldest_read(engine) >= self.urgent_lead
+        if self.urgent_clear is None:
+            return self.lead(engine) >= self.urgent_lead
+        return self.urgent_state[engine.port]
 
     # REQUEST EXPANSION
     def expand(self, engine, t):

@@ -22,13 +22,13 @@ def valid_times(count, phase_ns, duty, valid_phase):
     return times
 
 
-def write_edges(times, rng=None):
+def write_edges(times, rng=None, core_ns=CORE_PERIOD_NS):
     """Core edge at which the bank writer stores each word, one word per core cycle at most."""
     edges = []
     last = -1
     for time in times:
-        capture = math.ceil(time / CORE_PERIOD_NS)
-        if rng is not None and capture * CORE_PERIOD_NS - time < METASTABLE_NS and rng.random() < 0.5:
+        capture = math.ceil(time / core_ns)
+        if rng is not None and capture * core_ns - time < METASTABLE_NS and rng.random() < 0.5:
             capture += 1
         edge = max(capture + SYNC_EDGES, last + 1)
         edges.append(edge)
@@ -47,11 +47,11 @@ def tagged_positions(start_frame, frames):
     return tags
 
 
-def sweep_events(start_frame, frames, phase_ns, duty, valid_phase, rng):
+def sweep_events(start_frame, frames, phase_ns, duty, valid_phase, rng, core_ns=CORE_PERIOD_NS):
     """Bank write events (edge, ts, j, data, jc) of a slice that is in multiframe from its first word."""
     tags = tagged_positions(start_frame, frames)
     times = valid_times(len(tags), phase_ns, duty, valid_phase)
-    edges = write_edges(times, rng)
+    edges = write_edges(times, rng, core_ns)
     return [(edge, item[0], item[1], None, None) for edge, item in zip(edges, tags) if item is not None]
 
 
