@@ -363,8 +363,8 @@ Where requests meet
      - Both take effect: the group uses the current Cm and accumulator, the report changes only next Cm, which
        becomes Cm at the next round 0. The JC operation goes first when both are ready in one cycle.
    * - Two engines want one bank in one cycle
-     - An engine whose slices have published a round 4 or more after its oldest read is urgent and wins against
-       one that is not. Between two urgent engines the older round wins, and with equal rounds the lower engine
+     - An engine whose slices have published a round 3 or more after its oldest read turns urgent and stays so
+       until they are at most 1 round after it. An urgent engine wins against one that is not. Between two urgent engines the older round wins, and with equal rounds the lower engine
        number. Between two engines that are not urgent the lower engine number wins. The other engine takes its
        second candidate if that bank is free, else waits.
    * - Several slices report JC for one engine in one cycle

@@ -350,9 +350,10 @@ Request queues and credits
 Scheduler
   For each engine the scheduler sees the oldest request of each of the first K distinct clients in its queue
   (K = 2), so a client's own words are never reordered. It grants up to four reads a cycle, at most one per engine,
-  on distinct banks. An engine is urgent while a slice of its gating set has published a round 4 or more after its
-  oldest read (``URGENT_LEAD``). Urgent engines rank first, by the round of their oldest candidate, older first, with
-  equal rounds in engine order. The other engines follow in engine order 0 to 3. In that order each engine takes its
+  on distinct banks. An engine turns urgent when a slice of its gating set has published a round 3 or more after its
+  oldest read (``URGENT_LEAD``), and stays urgent until no slice of the set is more than 1 round ahead of it
+  (``URGENT_CLEAR``). Urgent engines rank first, by the round of their oldest candidate, older first, with equal
+  rounds in engine order. The other engines follow in engine order 0 to 3. In that order each engine takes its
   oldest candidate if the bank is free, else its other candidate if that bank is free, else nothing. The candidates
   and the ranking are registered a cycle ahead, so the one-cycle loop holds only the bank arbitration and the
   replacement of granted candidates. The urgent flag comes from a register of the engine.
@@ -363,7 +364,9 @@ Scheduler
   engine's round in a closed cycle of engines, each lost a grant every round, and all of them drifted to the
   overrun lead within a multiframe. In fixed order engine 0 never loses and every other engine settles at an offset
   where its reads meet those of higher engines rarely. The round order for urgent engines lets a port that fell
-  behind after a ready-low stall catch up.
+  behind after a ready-low stall catch up. It must hold until the port is back at a lead of 1, because a lower
+  engine that left the urgent rank at a lead of 2 or 3 stays there under the fixed order, and a second stall then
+  starts that much closer to the overrun lead.
 
 Read pipeline
   Edge 1 registers the grants and the per-bank read commands. Edge 2 is the macro's sampling edge. Edge 3 registers
@@ -388,8 +391,8 @@ Round gating and overrun
   becomes live joins it three cycles after ``rd_live`` rises.
 
   The oldest read of an engine is the round of its oldest operation result or request that has not yet reached its
-  macro, or the engine's current round when there is none. The same compare, against 4 instead of 6, gives the
-  urgent flag of the scheduler. An overrun is declared when a slice of the gating set has
+  macro, or the engine's current round when there is none. The same compare, against 3 to set and 2 to hold
+  instead of 6, gives the urgent flag of the scheduler. An overrun is declared when a slice of the gating set has
   published a round 6 or more after the oldest read, before any outstanding word can be overwritten. The macro word of round r is overwritten by round r + 8, and the
   writer starts round r + 8 at the earliest one cycle after it completes r + 7; the engine compares the published
   round with the oldest read three cycles after the writer completes its round, and reads in flight reach their

@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lodm_model.arith import PORTS, SLICES, LINE_DUTY, SLICE_PERIOD_NS, CORE_PERIOD_NS
 from lodm_model.core import Core
-from lodm_model.slotmap import (random_map, three_port_map, stall_map, even_map, defect_map, single_map, review_r2_map,
-                                r2_full_map, workload_map, port26_map)
+from lodm_model.slotmap import (SlotMap, random_map, three_port_map, stall_map, even_map, defect_map, single_map,
+                                review_r2_map, r2_full_map, workload_map, port26_map)
 from lodm_model.timing import sweep_events, round_ns
 
 WORKERS = 6
@@ -37,6 +37,9 @@ STALLS = (80, 100, 120)
 SKEWED_STALLS = (20, 40, 60)
 LOADED_STALLS = (80, 100)
 STALL_START = 12000
+# two ports stalled together ten times, as the grade testbench's ready run does
+PAIR_STALLS = (60, 90)
+PAIR_GAP = 350
 
 
 def slice_offsets(rng, skew, mode):
@@ -46,6 +49,15 @@ def slice_offsets(rng, skew, mode):
 
 
 def make_ready(rng, duty, stall, stall_port):
+    if stall == 'pair':
+        windows = []
+        start = STALL_START
+        for index in range(10):
+            start += PAIR_GAP + 41 * index
+            length = PAIR_STALLS[index % 2]
+            windows.append((start, start + length))
+            start += length
+        return lambda p, t: not (p in stall_port and any(a <= t < b for a, b in windows))
     if stall:
         # ready low once for `stall` cycles on one port, or on every port
         return lambda p, t: not ((stall_port is None or p == stall_port) and STALL_START <= t < STALL_START + stall)
@@ -64,7 +76,8 @@ def run_case(job):
         # a slice that is ahead by x rounds starts x rounds earlier on the common time line
         lead_ns = (job['skew'] - offsets[s]) * round_ns(duty)
         phase = rng.uniform(0, SLICE_PERIOD_NS) + lead_ns
-        events.append(sweep_events(START_FRAME, job.get('frames', FRAMES), phase, duty, rng.random(), rng))
+        events.append(sweep_events(START_FRAME, job.get('frames', FRAMES), phase, duty, rng.random(), rng,
+                                   job['core_ns']))
     preset = {client: 952 for client in slot_map.client_numbers()}
     ready = make_ready(random.Random(job['seed'] + 7), job.get('ready', 1.0), job.get('stall', 0),
                        job.get('stall_port'))
@@ -103,6 +116,15 @@ def three_port_maps(count, seed):
     return [(three_port_map(rng, name='T%02d' % index), False) for index in range(count)]
 
 
+def grade_ready_map():
+    # the grade testbench's ready run: ports of 20, 19, 12 and 20 slots, engines 0, 1 and 3 on slices 0 and 2
+    slot_map = SlotMap(name='ready')
+    for client, s, first, count in ((0, 0, 0, 5), (0, 2, 0, 11), (12, 1, 0, 4), (33, 0, 10, 10), (33, 2, 11, 9),
+                                    (64, 1, 4, 12), (100, 0, 5, 5), (100, 3, 0, 11), (101, 1, 16, 4)):
+        slot_map.assign(client, [20 * s + ts for ts in range(first, first + count)])
+    return slot_map
+
+
 def named_maps():
     return [(review_r2_map(), False), (review_r2_map(), True), (r2_full_map(), False), (r2_full_map(), True),
             (workload_map(), False), (port26_map(), True), (defect_map(), False), (even_map(), False),
@@ -117,12 +139,15 @@ def jobs_for(args):
 
     def add(group, slot_map, line, seed, label=CHOSEN, **extra):
         job = dict(group=group, map=slot_map, line=line, duty=LINE_DUTY if line else 1.0, skew=args.skew,
-                   ob=12, label=label, seed=seed)
+                   ob=12, label=label, seed=seed, core_ns=args.core_ns)
         job.update(extra)
         jobs.append(job)
 
+    labels = [label for label in SCHEDULERS if label in args.schedulers]
+    stalled = [label for label in (FORMER, PREVIOUS, CHOSEN) if label in labels]
+
     # scheduler comparison: random maps with random skew, three-port maps and named maps aligned
-    for label in SCHEDULERS:
+    for label in labels:
         for index, (slot_map, line) in enumerate(maps):
             add('sched', slot_map, line, 1000 + index, label=label)
         for index, (slot_map, line) in enumerate(threes + named):
@@ -130,7 +155,7 @@ def jobs_for(args):
 
     # one ready-low stall on one port: a 25-slot port of one to four clients aligned, and 20 slots a port
     # with slice 0 three rounds ahead
-    for label in (FORMER, CHOSEN):
+    for label in stalled:
         for port in range(PORTS):
             for clients in (1, 4):
                 for stall in STALLS:
@@ -146,6 +171,10 @@ def jobs_for(args):
                     for stall in LOADED_STALLS:
                         add('loaded', slot_map, line, 2200 + index, label=label, skew=0.0, stall=stall,
                             stall_port=port)
+        # ports 0 and 3 of the grade testbench's ready map stalled together
+        for seed in range(4):
+            add('pair', grade_ready_map(), False, 2300 + seed, label=label, skew=0.0, stall='pair',
+                stall_port=(0, 3))
 
     # ready duty on the fullest ports
     heavy = [(m, line) for m, line in maps if max(len(m.port_slots(p)) for p in range(PORTS)) >= 25][:8]
@@ -173,6 +202,9 @@ def main():
     parser.add_argument('--skew', type=float, default=3.0, help='random slice skew, rounds')
     parser.add_argument('--out', default='build/model/sweep.json')
     parser.add_argument('--workers', type=int, default=WORKERS)
+    parser.add_argument('--core-ns', type=float, default=CORE_PERIOD_NS, help='core clock period')
+    parser.add_argument('--schedulers', type=lambda text: text.split(','), default=list(SCHEDULERS),
+                        help='labels to run, separated by commas')
     parser.add_argument('--trace', help='print the lag of one random map over time, without skew')
     args = parser.parse_args()
 
@@ -242,10 +274,13 @@ def report(results, args, seconds):
     print('sweep: %d runs, %d random maps, %d three-port maps and %d named, %d frames, %.0f s on %d workers'
           % (len(results), args.maps, args.three, len(named_maps()), FRAMES, seconds, args.workers))
     ns_per_round = round_ns(1.0)
+    labels = [label for label in SCHEDULERS if any(r['label'] == label and r['group'] == 'sched' for r in results)]
+    stalled = [label for label in SCHEDULERS if any(r['label'] == label and r['group'] == 'stall' for r in results)]
+    print('core clock period %.4f ns' % args.core_ns)
 
     print('\nScheduler comparison (OB_DEPTH 12, ready high)\n')
     rows = []
-    for label in SCHEDULERS:
+    for label in labels:
         for kind in ('full', 'line', 'three', 'named'):
             group = [r for r in results if r['group'] == 'sched' and r['label'] == label and kind_of(r) == kind]
             runs, failing, lead, lag, wait, corrupt = summary(group)
@@ -257,7 +292,7 @@ def report(results, args, seconds):
 
     print('\nWorst lead / lag per port, ready high (rounds)\n')
     rows = []
-    for label in SCHEDULERS:
+    for label in labels:
         group = [r for r in results if r['group'] == 'sched' and r['label'] == label]
         cells = []
         for p in range(PORTS):
@@ -268,7 +303,7 @@ def report(results, args, seconds):
 
     print('\nOne ready-low stall on one port (OB_DEPTH 12): stalled ports that overran, and their worst lead\n')
     rows = []
-    for label in (FORMER, CHOSEN):
+    for label in stalled:
         for skew, stalls in ((0.0, STALLS), (3.0, SKEWED_STALLS)):
             for stall in stalls:
                 cells = []
@@ -282,7 +317,7 @@ def report(results, args, seconds):
 
     print('\nOne ready-low stall on one 25-slot port of a three-port map, aligned slices\n')
     rows = []
-    for label in (FORMER, CHOSEN):
+    for label in stalled:
         for stall in LOADED_STALLS:
             cells = []
             for p in range(PORTS):
@@ -297,6 +332,15 @@ def report(results, args, seconds):
                                        and r['stall'] == stall and any(q['overruns'] for q in r['ports'])}))
             rows.append((label, stall) + tuple(cells) + (others, failing))
     print(table(('scheduler', 'cycles', 'port 0', 'port 1', 'port 2', 'port 3', 'other ports', 'maps'), rows))
+
+    print('\nPorts 0 and 3 of the ready map stalled together ten times, 60 and 90 cycles\n')
+    rows = []
+    for label in stalled:
+        group = [r for r in results if r['group'] == 'pair' and r['label'] == label]
+        over = sum(1 for r in group if any(q['overruns'] for q in r['ports']))
+        worst = ' '.join(str(max(r['ports'][p]['lead'] for r in group)) for p in range(PORTS))
+        rows.append((label, len(group), over, worst))
+    print(table(('scheduler', 'runs', 'overrun', 'lead per port'), rows))
 
     print('\nReady duty, random per cycle (%s, OB_DEPTH 12)\n' % CHOSEN)
     rows = []
