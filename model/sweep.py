@@ -203,8 +203,8 @@ def main():
     parser.add_argument('--out', default='build/model/sweep.json')
     parser.add_argument('--workers', type=int, default=WORKERS)
     parser.add_argument('--core-ns', type=float, default=CORE_PERIOD_NS, help='core clock period')
-    parser.add_argument('--schedulers', type=lambda text: text.split(','), default=list(SCHEDULERS),
-                        help='labels to run, separated by commas')
+    parser.add_argument('--schedulers', type=lambda text: text.split(';'), default=list(SCHEDULERS),
+                        help='labels to run, separated by semicolons')
     parser.add_argument('--trace', help='print the lag of one random map over time, without skew')
     args = parser.parse_args()
 
