@@ -549,9 +549,11 @@ multiframes a run:
   0.95, both just above their demand.
 * A single ready-low stall of 100 core cycles on one port is tolerated with no skew, and 40 cycles with one slice
   3 rounds ahead (every port, the other ports idle, where 120 cycles also passed). With two other ports at 25 slots
-  the 100 cycles passed on 26 of the 27 ports tried. The exception is known: port 2 of the map whose port 1 is a
-  single client of 25 slots runs at a lead of 2 before the stall and overran from 90 cycles on, in the model and in
-  an RTL probe.
+  the 100 cycles passed on 26 of the 27 ports tried at 888.9 ps. The exception is known: port 2 of the map whose
+  port 1 is a single client of 25 slots runs at a lead of 2 before the stall and overran. On the same map a stall
+  of port 0 also overran port 2, which loses banks to port 0 while port 0 is urgent.
+* Two ports stalled together ten times for 60 and 90 cycles (ports 0 and 3 of the grade testbench's ready map)
+  passed, with a lead of 4.
 
 Output buffer and request queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

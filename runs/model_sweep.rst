@@ -82,11 +82,104 @@ scheduler with the urgent rank from a lead of 3 gave 718.7 ps and 13 cells, so t
 synthesis varies. Synthesis's own estimate of the layout meets the 889 ps clock with 1 ps to spare in both, its
 latest path now from a queue's second candidate through the pick to a queue entry, and before in an engine.
 
+Urgent rank with hysteresis
+---------------------------
+
+The grade testbench's ready run (core 833.3 ps) overran port 3 on the RTL with the urgent rank from a lead of 4.
+Its map has ports of 20, 19, 12 and 20 slots, and ports 0 and 3 stall together ten times for 60 and 90 cycles. An
+RTL probe of each engine's lead showed engine 3 at a lead of 3 at the end of the first 60-cycle stall. It was not
+urgent, ranked last in the fixed order and lost the banks of slices 0 and 1 to engines 0 and 1, so it stayed at a
+lead of 2 to 3 for the next 14 rounds with ready high. The next stall, of 90 cycles, started there and took it to
+6:
+
+.. code-block:: text
+
+   ERROR 37665.0 ns: OVERRUN_COUNT[3] = 1, no overrun expected
+   PROBE 32473000 engine3 lead 4 urgent 1 overrun 0
+   PROBE 32518000 engine3 lead 6 urgent 1 overrun 0
+
+An engine now turns urgent at a lead of 3 and stays urgent until its lead is back at 1. We compared the
+choices below in the model on the ready map (ports 0 and 3 stalled as in the testbench, 4 seeds), on the 24
+three-port maps and ``single25`` with ready high, and on 100-cycle stalls (35 runs: the 27 loaded stalls and the
+8 single-port ones) and 40-cycle stalls with 3 rounds of skew (4 runs). These probes ran a script outside
+``sweep.py``. Each cell gives the runs that overran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ranking
+     - Ready map, 833.3 / 888.9 ps
+     - 100 cycles, 833.3 ps
+     - 100 cycles, 888.9 ps
+     - Ready high, both clocks
+   * - Fixed order, urgent from 4 (previous)
+     - 4 / 4
+     - 0 of 35
+     - 1 of 35 (``single25`` port 2)
+     - 0 of 25
+   * - Fixed order, urgent from 3 until 1 (design)
+     - 0 / 0
+     - 0 of 35
+     - 2 of 35 (``single25`` stalled on port 0 or 2, port 2 overran)
+     - 0 of 25
+   * - Urgent from 3 until 0
+     - not run / 0
+     - not run
+     - 2 of 27 loaded (``single25`` port 0 stall overran ports 2 and 3, port 2 stall)
+     - not run
+   * - Urgent from 4 until 1
+     - not run / 4
+     - not run
+     - 1 of 27 loaded (``single25`` port 2)
+     - not run
+   * - Urgent from 3 until 2, or lead order with leads below 2 equal
+     - 4 / 4
+     - not run
+     - not run
+     - not run
+   * - Urgent from 2 (every engine at a lead of 2 or more by round)
+     - 0 / 0
+     - 0 of 35
+     - 7 of 35 (T03, T04, ``single25``)
+     - not run
+   * - Lead order, ties in engine order
+     - 0 / 0
+     - 0 of 35
+     - 9 of 35 (T01, T03, T04, ``single25``)
+     - not run
+   * - Lead order, leads below 1 equal
+     - 0 / 0
+     - 0 of 35
+     - 7 of 35 (T03, T04, ``single25``)
+     - not run
+   * - Fixed order rotated every cycle, urgent from 4
+     - 0 / 0
+     - 3 of 35 (T00, T03)
+     - 10 of 35
+     - not run
+
+No ranking that we tried holds every case. At 888.9 ps, port 2 of ``single25`` runs at a lead of 2 before the
+stall, and it overran a 100-cycle stall on it in every ranking. The design adds one miss there, where port 0 of
+the same map stalls and port 2 overruns while port 0 holds the urgent rank. A port of 25 slots has 0.8 cycles of
+slack a round, so once behind it regains a round in about 30 rounds at best, and any ranking that lets it lead
+pushes another full port behind. At 833.3 ps every case passed with the design.
+
 Run
 ---
 
-``python3 model/sweep.py`` (defaults ``--maps 48 --three 24 --seed 2024 --skew 3 --workers 6``) reproduces every
-table below. It made 601 runs in 865 s on 3 processes and wrote ``build/model/sweep.json``.
+``python3 model/sweep.py`` (defaults ``--maps 48 --three 24 --seed 2024 --skew 3 --workers 6``) reproduces the
+tables below, with every scheduler of ``SCHEDULERS``. The tables of the former schedulers come from a run of 601
+runs in 865 s on 3 processes, before the urgent hysteresis. The design's figures come from
+``python3 model/sweep.py --schedulers "two lanes, fixed order, urgent 3 to 1" --workers 4``, 272 runs in 272 s,
+whose lines are below, and from the same command with ``--core-ns 0.8333`` for the grade's clock.
+
+.. code-block:: text
+
+   two lanes, fixed order, urgent 3 to 1  three  24    0        2     2    33    3        0
+   two lanes, fixed order, urgent 3 to 1  0     100     0 of 2, 4  0 of 2, 4  0 of 2, 4  0 of 2, 4
+   two lanes, fixed order, urgent 3 to 1  3     40      0 of 1, 5  0 of 1, 5  0 of 1, 5  0 of 1, 5
+   two lanes, fixed order, urgent 3 to 1  100     0 of 8, 5  0 of 8, 5  1 of 7, 6  0 of 4, 5  1            single25
+   Ports 0 and 3 of the ready map stalled together: 4 runs, 0 overrun, lead per port 4 1 1 4
 
 * Maps: 48 random maps with all 80 slots used, 32 at one word per slice clock (full rate) with at most 25 slots a
   port, and 16 at line rate (valid duty 0.9398) with one port of 26. 24 maps with three ports of 25 slots and one of
@@ -135,7 +228,14 @@ Scheduler
      - 1 of 9 (single25)
      - 6 / 5
      - 3
-   * - Two lanes, fixed order (design)
+   * - Two lanes, fixed order, urgent from 4
+     - 0 of 32
+     - 0 of 16
+     - 0 of 24
+     - 0 of 9
+     - 4 / 2
+     - 3
+   * - Two lanes, fixed order, urgent from 3 until 1 (design)
      - 0 of 32
      - 0 of 16
      - 0 of 24
@@ -177,7 +277,7 @@ their worst lead.
      - 2 of 2, lead 6
      - 3 of 4, lead 6
 
-The model overran the former ports 1 and 3 only from 120 cycles, where the RTL probe had overrun them from about
+The design's single-port figures are the same with the urgent rank from 4 and from 3 until 1. The model overran the former ports 1 and 3 only from 120 cycles, where the RTL probe had overrun them from about
 90. The same stall on one 25-slot port with two other ports at 25 slots, on the first 8 three-port maps and on
 ``single25``:
 
@@ -198,7 +298,7 @@ The model overran the former ports 1 and 3 only from 120 cycles, where the RTL p
      - 7 of 27
      - 4 runs
      - 1 of 27 (single25, port 2)
-     - 0
+     - 1 run (single25, port 2 after a stall of port 0)
 
 Ready dropped at random with a given duty on every port, on the random maps with a port of 25 or 26 slots and the
 workload and 26-slot maps (4 runs at full rate, 6 at line rate): a port of 25 slots at full rate passes 0.97
@@ -273,8 +373,13 @@ Not covered
 * ``OB_DEPTH`` was not swept again; 12 entries stayed as chosen in the earlier sweep.
 * Cm below 952, JC reports during the sweep (every client starts with JC-valid set), slot map changes, slice
   faults and resets.
-* A stall of 100 cycles on port 2 of ``single25`` overran, in the model and in an RTL probe (80 cycles passed).
-  That engine runs at a lead of 2 before the stall, behind a port that is one client of 25 slots.
+* A stall of 100 cycles on port 2 of ``single25`` overran, in the model and in an RTL probe of the urgent rank from
+  4 (80 cycles passed). That engine runs at a lead of 2 before the stall, behind a port that is one client of 25
+  slots. With the urgent rank from 3 until 1, a stall of port 0 of the same map also overran port 2 in the model at
+  888.9 ps. Neither case was probed on the present RTL.
+* The hysteresis was chosen on model probes outside ``sweep.py`` (table above). Its RTL passed the grade
+  testbench's ready run at 833.3 and 888.9 ps, the released testbench, the stress and scheduler testbenches (base and
+  low-power) and the low-power gate cases. The top's mutant check and ``make synth-top`` were not run on it.
 * Runs last 3.5 multiframes, so a drift slower than about one round per 3,300 would not show. The 24 three-port
   maps are a small draw. The larger draw of 179 maps named above (96 of them with three ports of 25 slots) ran
   without an overrun with the two lanes and the urgent rank from a lead of 4, but it is not part of ``sweep.py``.
