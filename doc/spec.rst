@@ -554,6 +554,7 @@ multiframes a run:
   of port 0 also overran port 2, which loses banks to port 0 while port 0 is urgent.
 * Two ports stalled together ten times for 60 and 90 cycles (ports 0 and 3 of the grade testbench's ready map)
   passed, with a lead of 4.
+* At the grade's core clock of 833.3 ps every one of these stalls passed, the 27 loaded ones included.
 
 Output buffer and request queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -181,6 +181,12 @@ whose lines are below, and from the same command with ``--core-ns 0.8333`` for t
    two lanes, fixed order, urgent 3 to 1  100     0 of 8, 5  0 of 8, 5  1 of 7, 6  0 of 4, 5  1            single25
    Ports 0 and 3 of the ready map stalled together: 4 runs, 0 overrun, lead per port 4 1 1 4
 
+At 833.3 ps (136 s on 7 processes) every map ran with ready high and no overrun (worst lead 4, lag 2), every
+single-port and loaded 100-cycle stall passed (0 of 27 loaded, worst lead 5), 40 cycles with 3 rounds of skew
+passed (60 overran ports 2 and 3), the ready map with two ports stalled passed, a 25-slot port took a ready duty
+of 0.95, and a 26-slot port at one word per slice clock did not overrun, since a round lasts 27.5 core cycles
+there.
+
 * Maps: 48 random maps with all 80 slots used, 32 at one word per slice clock (full rate) with at most 25 slots a
   port, and 16 at line rate (valid duty 0.9398) with one port of 26. 24 maps with three ports of 25 slots and one of
   5 or none, clients of 4 to 25 slots on scattered slots. Named maps: the design review's R2 map and its full form
