@@ -304,16 +304,32 @@ proc ::attach::drive_from {net iterms point cell} {
     -buffer_name offset_buf$::attach::count -net_name offset_net$::attach::count]
 }
 
-# The best size for a buffer that stands, as {error cell}.
-proc ::attach::size_buffer {buffer pins target {estimate -placement}} {
+# The best size for a buffer that stands, as {error cell}, among the sizes that keep the clock slew at its own
+# loads within the margin at SS; the one with the least slew if none does. Sized by latency alone, a BUFx2 took
+# two bank pins to 118 ps.
+proc ::attach::size_buffer {buffer pins target {estimate -placement} {loads ""}} {
+  if {$loads eq ""} {
+    set loads $pins
+  }
   set best ""
+  set least ""
   foreach cell $::attach::cells {
     replace_cell $buffer $cell
     estimate_parasitics $estimate
     set error [expr {[group_latency $pins slow] - $target}]
+    set slew [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    if {$least eq "" || $slew < [lindex $least 0]} {
+      set least [list $slew $error $cell]
+    }
+    if {$slew > $::attach::slew_margin} {
+      continue
+    }
     if {$best eq "" || abs($error) < abs([lindex $best 0])} {
       set best [list $error $cell]
     }
+  }
+  if {$best eq ""} {
+    set best [lrange $least 1 2]
   }
   replace_cell $buffer [lindex $best 1]
   estimate_parasitics $estimate
@@ -358,7 +374,7 @@ proc ::attach::group {tree iterms target {buffer ""} {measured ""}} {
       $input disconnect
       $input connect $net
     }
-    lassign [size_buffer $buffer $pins $target] error cell
+    lassign [size_buffer $buffer $pins $target -placement [lmap iterm $iterms {sta_pin $iterm}]] error cell
     set delay [expr {$target + $error - $latency}]
     if {$result eq "" || abs($error) < abs([lindex $result 0])} {
       set result [list $error $net $cell]

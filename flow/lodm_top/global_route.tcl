@@ -60,7 +60,8 @@ foreach {buffer iterms offset measured} $groups routed $routed_errors {
   if {abs($routed) > $::attach::tolerance} {
     unset_dont_touch $buffer
     set pins [lmap iterm $measured {sta_pin $iterm}]
-    attach::size_buffer $buffer $pins [expr {$routed_mean + $offset}] -global_routing
+    attach::size_buffer $buffer $pins [expr {$routed_mean + $offset}] -global_routing \
+      [lmap iterm $iterms {sta_pin $iterm}]
     set_dont_touch $buffer
     incr resized
   }
@@ -155,9 +156,9 @@ estimate_parasitics -global_routing
 # tree nets on the routes themselves, each routed and sized before it is judged, since attaching again on
 # placement estimates with their difference to the routes as a bias went wrong by up to 40 ps there. Ungated
 # sinks keep the compact and base tops' flow as released.
-proc ::size_on_routes {buffer pins target gated} {
+proc ::size_on_routes {buffer pins target gated loads} {
   unset_dont_touch $buffer
-  attach::size_buffer $buffer $pins $target -global_routing
+  attach::size_buffer $buffer $pins $target -global_routing $loads
   set_dont_touch $buffer
   if {$gated && abs([attach::group_latency $pins slow] - $target) > $::attach::tolerance} {
     attach::trim_gate_buffer $pins $target -global_routing
@@ -167,6 +168,7 @@ proc ::size_on_routes {buffer pins target gated} {
 
 proc ::attach_on_routes {tree buffer iterms measured target} {
   set pins [lmap iterm $measured {sta_pin $iterm}]
+  set loads [lmap iterm $iterms {sta_pin $iterm}]
   set input [sta::sta_to_db_pin [get_pins $buffer/A]]
   set start_net [$input getNet]
   set start_latency [pin_latency [get_pins $buffer/A] clk_core slow]
@@ -187,7 +189,7 @@ proc ::attach_on_routes {tree buffer iterms measured target} {
     $input connect $net
     global_route -end_incremental
     estimate_parasitics -global_routing
-    set error [size_on_routes $buffer $pins $target 1]
+    set error [size_on_routes $buffer $pins $target 1 $loads]
     if {abs($error) < abs([lindex $best 0])} {
       set best [list $error $net [get_property [get_cells $buffer] ref_name]]
     }
@@ -200,7 +202,7 @@ proc ::attach_on_routes {tree buffer iterms measured target} {
   set_dont_touch $buffer
   global_route -end_incremental
   estimate_parasitics -global_routing
-  return [size_on_routes $buffer $pins $target 1]
+  return [size_on_routes $buffer $pins $target 1 $loads]
 }
 
 lassign [group_errors $groups] routed_mean routed_errors
@@ -211,7 +213,8 @@ foreach {buffer iterms offset measured} $groups routed $routed_errors {
     if {$sized == 0} {
       global_route -start_incremental
     }
-    size_on_routes $buffer [lmap iterm $measured {sta_pin $iterm}] [expr {$routed_mean + $offset}] 1
+    size_on_routes $buffer [lmap iterm $measured {sta_pin $iterm}] [expr {$routed_mean + $offset}] 1 \
+      [lmap iterm $iterms {sta_pin $iterm}]
     incr sized
   }
 }
