@@ -155,7 +155,8 @@ estimate_parasitics -global_routing
 # the gated pins by -6 to +10 ps from their global routes) tries, in up to two passes, the nearest
 # tree nets on the routes themselves, each routed and sized before it is judged, since attaching again on
 # placement estimates with their difference to the routes as a bias went wrong by up to 40 ps there. Ungated
-# sinks keep the compact and base tops' flow as released.
+# groups take the same steps: with their buffers held to the slew margin, the base top's read clocks ended up
+# to 22 ps off their intent without them.
 proc ::size_on_routes {buffer pins target gated loads} {
   unset_dont_touch $buffer
   attach::size_buffer $buffer $pins $target -global_routing $loads
@@ -189,7 +190,7 @@ proc ::attach_on_routes {tree buffer iterms measured target} {
     $input connect $net
     global_route -end_incremental
     estimate_parasitics -global_routing
-    set error [size_on_routes $buffer $pins $target 1 $loads]
+    set error [size_on_routes $buffer $pins $target [expr {$measured ne $iterms}] $loads]
     if {abs($error) < abs([lindex $best 0])} {
       set best [list $error $net [get_property [get_cells $buffer] ref_name]]
     }
@@ -202,18 +203,19 @@ proc ::attach_on_routes {tree buffer iterms measured target} {
   set_dont_touch $buffer
   global_route -end_incremental
   estimate_parasitics -global_routing
-  return [size_on_routes $buffer $pins $target 1 $loads]
+  return [size_on_routes $buffer $pins $target [expr {$measured ne $iterms}] $loads]
 }
 
 lassign [group_errors $groups] routed_mean routed_errors
 set sized 0
 set moved 0
 foreach {buffer iterms offset measured} $groups routed $routed_errors {
-  if {$measured ne $iterms && abs($routed) > $::attach::tolerance} {
+  if {abs($routed) > $::attach::tolerance} {
     if {$sized == 0} {
       global_route -start_incremental
     }
-    size_on_routes $buffer [lmap iterm $measured {sta_pin $iterm}] [expr {$routed_mean + $offset}] 1 \
+    size_on_routes $buffer [lmap iterm $measured {sta_pin $iterm}] [expr {$routed_mean + $offset}] \
+      [expr {$measured ne $iterms}] \
       [lmap iterm $iterms {sta_pin $iterm}]
     incr sized
   }
@@ -228,7 +230,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   lassign [group_errors $groups] routed_mean routed_errors
   set tried 0
   foreach {buffer iterms offset measured} $groups routed $routed_errors {
-    if {$measured ne $iterms && abs($routed) > 8.0} {
+    if {abs($routed) > 8.0} {
       set error [attach_on_routes $tree $buffer $iterms $measured [expr {$routed_mean + $offset}]]
       puts [format "offsets: %-40s tried on the routes, error %+5.1f ps to %+5.1f ps" \
         [get_full_name [sta_pin [lindex $measured 0]]] $routed $error]
