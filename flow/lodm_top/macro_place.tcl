@@ -343,3 +343,19 @@ foreach inst [$block getInsts] {
   set soft [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
   $soft setSoft
 }
+
+# EAST STRIP
+# The rows between a register file and the core's east edge lie farthest from the supply bumps, and logic
+# packed there dropped the most. Global placement keeps them free.
+foreach inst [$block getInsts] {
+  if {![regexp {^fakeregfile_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$core xMax] - [$box xMax] > [to_dbu 10.0]} {
+    continue
+  }
+  set soft [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+  $soft setSoft
+  puts "floorplan: east strip blocked beside [$inst getName]"
+}
