@@ -504,6 +504,15 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 
      - 
+   * - V5, V6
+     - top
+     - function checks of the RTL with the urgent rank from 3 until 1, with the stress and scheduler testbenches: ``lodm_top`` mutants 29 of 30, ``lodm_top_lp`` 28 of 30 (25 and 22 by the released testbench alone)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - V3, V4
      - top
      - stress testbench on the RTL before the mends (10 of 12 runs fail) and on the mended RTL, base and low-power (none fails)
@@ -529,6 +538,6 @@ clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``)
 changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R14 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
 closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``), the compact derivative's first placed runs Q0 to Q2
 (``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``), and the low-power derivative's
-baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V4 and W0 (``top_mends.rst``). C1 to C8 and D16 are runs of
+baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V6 and W0 to W2 (``top_mends.rst``). C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.

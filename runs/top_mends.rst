@@ -98,11 +98,44 @@ V1 and V2 are ``signoff run --only lock,design,bench,coverage,mutants`` of ``lod
      - 6, 20, 27, 28, 31; 102, 108
      - 6, 20, 26, 28, 29, 31; 109
 
-Release 1.3's RTL gave 27 of 30 at the top with the released bench (R14). The new survivors sit in the mended
+Release 1.3's RTL gave 27 of 30 at the top with the released bench (R14). The new survivors sat in the mended
 logic: the landing place and the last of the 12 entries of a request queue, which the released bench's ``ready``
 run no longer fills, the test for several clients at an engine's round end, and the round order between two
-urgent engines, which only two ports behind together reach. The stress testbench catches none of them. Both
-items stand in ``signoff/pending``; a release counts the released testbench alone, which is locked.
+urgent engines, which only two ports behind together reach. The stress testbench caught none of them, so the
+scheduler testbench ``tb/lodm_tb_sched.sv`` was written for them (``tb/lodm_tb_sched.rst``).
+
+The grade's bench then failed its ``ready`` run at 833.3 ps on this RTL (``OVERRUN_COUNT[3] = 1``, two ports
+stalled together for 60 and 90 cycles), where the RTL before the mends passed: after the first stall engine 3
+sat at a lead of 3, short of the urgent rank at 4 and last in the fixed order, and the second stall took it to 6.
+The urgent rank now starts at a lead of 3 and holds until the lead is back at 1 (scheduler sweep record). V5 and
+V6 are the same checks at commit 72e0117, with that change and the scheduler testbench beside the stress
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lodm_top`` (V5)
+     - ``lodm_top_lp`` (V6)
+   * - Bench
+     - pass (20 items)
+     - pass (20 items)
+   * - Mutants, all
+     - 29 of 30; 25 by the released bench alone
+     - 28 of 30; 22 by the released bench alone
+   * - Mutants, control
+     - 19 of 20; 18 by the released bench alone
+     - 19 of 20; 18 by the released bench alone
+   * - Survivors
+     - 6; 108
+     - 6, 26; 109
+
+Survivor 6 inverts a bit of the compare that places a request in entry 11 of engine 2's queue, which matters
+only when a request arrives at a full queue while another leaves, and the credits never allow that; 108 and 109
+drop the reset of the expander's lane turn, which only orders words of different clients, as the interface
+allows. Neither is proved equivalent by the command. In normal runs both checks pass, so ``signoff/pending`` is
+empty. At a release the released testbench alone counts, and it is locked: 25 of 30 at the top and 22 of 30 at
+the low-power top are below the bar of 26, so these tops cannot pass the release bars on the mended RTL.
 
 First layout of the mended RTL
 ------------------------------
