@@ -500,12 +500,14 @@ and the core and APB resets enter on the north edge, scan on the south edge. Par
 their supply pins on M6; the top routes signals on M1 to M7 and carries its power mesh on M8 and M9, fed at M9
 bumps 50 um apart for each rail. Macros, pins and blockages are placed by query from the synthesized design, and
 the floorplan script refuses any overlap of the keep-out, macros, halos, partitions and channels, or a channel over
-12 um.
+12 um. The rows between the odd-round banks and the east edge of the core, the farthest from the supply bumps,
+are kept free of logic in global placement, which holds the static drop there within its share.
 
 ``clk_core`` enters on the north edge and reaches the top's registers, the register files and each partition's
 ``clk_core`` pin on its east edge; the top's tree is balanced against the insertion that each partition's view
 reports, so that the flat domain stays within 100 ps of skew. The register files' clock pins are taken off the
-tree during its synthesis and hung back on it at their intended latency. Each ``clk_slN`` goes straight from its
+tree during its synthesis and hung back on it at their intended latency, each group through a buffer sized to
+keep its clock slew within 50 ps at SS. Each ``clk_slN`` goes straight from its
 west port to its partition. Scheduled offsets are allowed within 120 ps either way, never on port registers or
 synchronizers, and each is achieved within 20 ps of its intent; pick registers may only be made late, and macro
 read clocks early only where the read convergence needs it. The register files' write clocks are scheduled
