@@ -531,6 +531,24 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 0
      - 11,408
+   * - W1
+     - both
+     - base grade's make signoff of the mended RTL (``--record``): drop 2.04% on VDD, 14 register-file clock pins over 60 ps of slew
+     - setup +40.2 (flow)
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 11,555
+   * - W2a-W2c
+     - top
+     - east rows beside the odd banks kept free (drop 1.63%); attach buffers held to 50 ps of slew; every group sized again on the routes (offsets within 10.8 ps)
+     - setup +28.9 (flow)
+     - 0
+     - +6.3
+     - 
+     - 
+     - 11,544
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and

@@ -157,3 +157,32 @@ gave a die of 197.316 x 217.080 um in place of the released 197.586 x 217.620 um
 committed bump pattern fell off the grid. The chip's floorplan holds the released outline, pins and bumps, so the
 base grade now takes the released synthesized area for its outline, as the grade g1200 and the variants already
 did (commit 5d2eab6).
+
+W1 was ``make signoff`` of the base grade with ``--record`` from a clean clone of commit ee32430 (the RTL before
+the urgent rank's change, 8 threads for the flow and 12 for the command). The partition was signed off as
+released. The top came out at setup +40.2 ps and hold +9.7 ps in the flow's final report, every own check
+passed, ECO 1 was built on the new layout and its frozen items held, but three things failed:
+
+.. code-block:: text
+
+    FAIL  ir           1 of 2 items passed, 1410 s
+            fail drop/VDD: 2.0394 % (at most 2), 12.8 mV at clkbuf_leaf_30_clk_core (191.916, 183.87)
+    offset table: FAULT u_bank6_hi.u_macro/rclk: clock slew 117.9 ps at SS over 60 ps
+    offset table: 14 faults in 40 sinks
+
+and the mutant check stood at 25 of 30 (then pending). The ECO's configuration failed the same drop (2.0402%).
+
+The drop: the worst points lie in the 5.7 um of rows between the east register files (``u_bank1_lo`` to
+``u_bank7_lo``) and the core's east edge, 25 um beyond the last column of VDD bumps, where global placement had
+packed 2,987 cells of the scheduler, the output buffers and engine 2. Every cell there read 1.3% to 2.0%, the
+register files themselves at most 1.61%. Kept free in global placement (W2a, same netlist, floorplan to route),
+the top dropped 1.63% at 172.1 mW, and setup in the flow's final report went from +40.2 to +14.6 ps.
+
+The slew: the offset table's limit of 60 ps at SS was added with the low-power derivative's gates and had not
+been met on the base grade's layouts since. The attach step sized each register file's clock buffer by latency
+alone and chose a BUFx2 for two bank pins of 25 fF. Held to 50 ps at its own loads (W2b), no pin was over the
+limit, but five were off their intent by 21.6 to 24.8 ps once routed: the buffers left fewer sizes to tune with,
+and the groups that the repair moved were sized again on the routes only behind the low-power gates. With every
+group sized again and tried on the routes after the repair (W2c, the RTL of commit d3ffee6, both changes), every
+sink was within 10.8 ps of its intent at SS and 9.5 ps at FF, the flow's final report gave setup +28.9 ps and hold
++6.3 ps, and hold cells took 2.51% of the cell area.
