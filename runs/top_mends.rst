@@ -183,6 +183,6 @@ been met on the base grade's layouts since. The attach step sized each register 
 alone and chose a BUFx2 for two bank pins of 25 fF. Held to 50 ps at its own loads (W2b), no pin was over the
 limit, but five were off their intent by 21.6 to 24.8 ps once routed: the buffers left fewer sizes to tune with,
 and the groups that the repair moved were sized again on the routes only behind the low-power gates. With every
-group sized again and tried on the routes after the repair (W2c, the RTL of commit d3ffee6, both changes), every
+group sized again and tried on the routes after the repair (W2c, commit 06dcd22, both changes), every
 sink was within 10.8 ps of its intent at SS and 9.5 ps at FF, the flow's final report gave setup +28.9 ps and hold
 +6.3 ps, and hold cells took 2.51% of the cell area.
