@@ -34,7 +34,7 @@ include $(VARIANT_MK)
 else
 unexport SLICE_START_UTILIZATION SLICE_PLACE_DENSITY TOP_START_UTILIZATION TOP_CORE_SHAPE TOP_PIN_HALO \
   TOP_ODD_BANKS TOP_NORTH_PINS TOP_CORRIDOR_TRACKS TOP_PLACE_DENSITY TOP_LOGIC_START_MAX \
-  TOP_SLICE_INPUT_HOLD_MARGIN_PS
+  TOP_SLICE_INPUT_HOLD_MARGIN_PS TOP_OFFSET_ROUTE_NETS TOP_OFFSET_ROUTE_PASSES
 endif
 # The path reports of both levels read the routed layouts of this build, or of another build folder named
 # here (a released one timed with this grade's constraints, say), which they only read. PATHS_TIMER can be

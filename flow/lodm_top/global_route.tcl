@@ -182,7 +182,7 @@ proc ::attach_on_routes {tree buffer iterms measured target} {
     }
   }
   set best [list [expr {[attach::group_latency $pins slow] - $target}] $start_net [get_property [get_cells $buffer] ref_name]]
-  foreach item [lrange [lsort -real -index 0 $ranked] 0 3] {
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$::route_nets - 1}]] {
     set net [lindex $item 1]
     global_route -start_incremental
     unset_dont_touch $buffer
@@ -225,8 +225,12 @@ if {$sized > 0} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_offsets_sized.rpt
   estimate_parasitics -global_routing
 }
+# A variant may try more nets in more passes (TOP_OFFSET_ROUTE_NETS, TOP_OFFSET_ROUTE_PASSES): with four nets
+# in two passes, a context read clock of the compact top ended 20.5 ps off its intent.
+set ::route_nets [expr {[info exists ::env(TOP_OFFSET_ROUTE_NETS)] ? $::env(TOP_OFFSET_ROUTE_NETS) : 4}]
+set route_passes [expr {[info exists ::env(TOP_OFFSET_ROUTE_PASSES)] ? $::env(TOP_OFFSET_ROUTE_PASSES) : 2}]
 set tree [tree_nets clk_core]
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= $route_passes} {incr pass} {
   lassign [group_errors $groups] routed_mean routed_errors
   set tried 0
   foreach {buffer iterms offset measured} $groups routed $routed_errors {

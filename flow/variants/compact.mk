@@ -41,6 +41,10 @@ export TOP_CORRIDOR_TRACKS := 16
 # The slice inputs' hold is repaired on global routes with 15 ps more margin than the flow's 10 ps, since one
 # of them lost 22 ps from global to detailed routing (compact closure record).
 export TOP_SLICE_INPUT_HOLD_MARGIN_PS := 15
+# Register-file groups still off their intent after the repair try eight tree nets on the routes in up to three
+# passes (a context read clock ended 20.5 ps off with four nets in two).
+export TOP_OFFSET_ROUTE_NETS := 8
+export TOP_OFFSET_ROUTE_PASSES := 3
 FLOORPLAN_SUFFIX := _compact
 # The own utilization check's start values (its window is the floorplan check's, -3 to +8 points).
 OWN_SLICE_START_PCT := 68
