@@ -17,3 +17,7 @@ export TOP_REGISTER_FILE_GATES := 1
 # The gated groups move more between estimates than the compact top's sinks: three rounds of attaching again
 # on global routes, each only for the groups off by more than 15 ps.
 export TOP_OFFSET_ROUNDS := 3
+# Four tree nets in two passes on the routes, as the base grade: with the compact derivative's eight in three, a
+# gated context write clock ended 21.2 ps off its intent, with four in two 14.6 ps.
+export TOP_OFFSET_ROUTE_NETS := 4
+export TOP_OFFSET_ROUTE_PASSES := 2
