@@ -549,6 +549,15 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 
      - 11,544
+   * - W3
+     - both
+     - layouts of every top with the fixes; base grade's make signoff (``--record``): SIGNOFF PASS at the normal bars at both levels
+     - sign-off setup +39.8
+     - 0
+     - +5.5
+     - 
+     - 0
+     - 11,544
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and

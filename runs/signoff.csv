@@ -1,8 +1,8 @@
 name,figure,value
 lodm_slice,bench_cycles,33830
-lodm_slice,bench_measure_from_ns,27583
+lodm_slice,bench_measure_from_ns,27564
 lodm_slice,bench_measure_to_ns,29605
-lodm_slice,bench_out_gbps,446.3
+lodm_slice,bench_out_gbps,446.1
 lodm_slice,cell_area_um2,1698
 lodm_slice,core_area_um2,2687.33
 lodm_slice,die_area_um2,2926.21
@@ -50,23 +50,40 @@ lodm_slice_g1200,setup_slack_ns,0.080745
 lodm_slice_g1200,synth_cells,6792
 lodm_slice_g1200,timed_endpoints,13522
 lodm_slice_g1200,wire_length_um,47740.6
+lodm_slice_lp,bench_cycles,33830
+lodm_slice_lp,bench_measure_from_ns,27583
+lodm_slice_lp,bench_measure_to_ns,29605
+lodm_slice_lp,bench_out_gbps,446.3
+lodm_slice_lp,cell_area_um2,1707.55
+lodm_slice_lp,core_area_um2,2291.89
+lodm_slice_lp,die_area_um2,2508.49
+lodm_slice_lp,excepted_endpoints,1692
+lodm_slice_lp,exceptions,14
+lodm_slice_lp,hold_slack_ns,0.00982
+lodm_slice_lp,max_delays_ns,0.8889
+lodm_slice_lp,period_ns,0.8889
+lodm_slice_lp,power_mw,1.93067
+lodm_slice_lp,setup_slack_ns,0.11492
+lodm_slice_lp,synth_cells,6822
+lodm_slice_lp,timed_endpoints,13538
+lodm_slice_lp,wire_length_um,44121.5
 lodm_top,bench_cycles,33830
-lodm_top,bench_measure_from_ns,27583
+lodm_top,bench_measure_from_ns,27564
 lodm_top,bench_measure_to_ns,29605
-lodm_top,bench_out_gbps,446.3
-lodm_top,cell_area_um2,11443.1
+lodm_top,bench_out_gbps,446.1
+lodm_top,cell_area_um2,11544.1
 lodm_top,core_area_um2,42106.5
 lodm_top,die_area_um2,42998.7
 lodm_top,excepted_endpoints,372
 lodm_top,exceptions,16
-lodm_top,hold_slack_ns,0.00342
+lodm_top,hold_slack_ns,0.005488
 lodm_top,max_delays_ns,0.8889
 lodm_top,period_ns,0.8889
-lodm_top,power_mw,180.986
-lodm_top,setup_slack_ns,0.042285
-lodm_top,synth_cells,50060
-lodm_top,timed_endpoints,71232
-lodm_top,wire_length_um,749470
+lodm_top,power_mw,181.816
+lodm_top,setup_slack_ns,0.039802
+lodm_top,synth_cells,50656
+lodm_top,timed_endpoints,71520
+lodm_top,wire_length_um,764293
 lodm_top_compact,bench_cycles,33830
 lodm_top_compact,bench_measure_from_ns,27583
 lodm_top_compact,bench_measure_to_ns,29605
@@ -153,20 +170,3 @@ lodm_top_lp,setup_slack_ns,0.026366
 lodm_top_lp,synth_cells,50137
 lodm_top_lp,timed_endpoints,71464
 lodm_top_lp,wire_length_um,720128
-lodm_slice_lp,bench_cycles,33830
-lodm_slice_lp,bench_measure_from_ns,27583
-lodm_slice_lp,bench_measure_to_ns,29605
-lodm_slice_lp,bench_out_gbps,446.3
-lodm_slice_lp,cell_area_um2,1707.55
-lodm_slice_lp,core_area_um2,2291.89
-lodm_slice_lp,die_area_um2,2508.49
-lodm_slice_lp,excepted_endpoints,1692
-lodm_slice_lp,exceptions,14
-lodm_slice_lp,hold_slack_ns,0.00982
-lodm_slice_lp,max_delays_ns,0.8889
-lodm_slice_lp,period_ns,0.8889
-lodm_slice_lp,power_mw,1.93067
-lodm_slice_lp,setup_slack_ns,0.11492
-lodm_slice_lp,synth_cells,6822
-lodm_slice_lp,timed_endpoints,13538
-lodm_slice_lp,wire_length_um,44121.5

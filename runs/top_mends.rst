@@ -186,3 +186,60 @@ and the groups that the repair moved were sized again on the routes only behind 
 group sized again and tried on the routes after the repair (W2c, commit 06dcd22, both changes), every
 sink was within 10.8 ps of its intent at SS and 9.5 ps at FF, the flow's final report gave setup +28.9 ps and hold
 +6.3 ps, and hold cells took 2.51% of the cell area.
+
+Layouts of every top
+--------------------
+
+W3 built each configuration's partition and top from clean clones with these fixes (4 threads; the base grade
+as the start of ``make signoff`` with 8): the base grade at commit d3ffee6, the grade g1200 at d3ffee6, the
+compact derivative at 4531397 (after its first build at d3ffee6 left a context read clock 20.5 ps off its
+intent, so that it now tries eight tree nets in three passes on the routes) and the low-power derivative at the
+commit that keeps it at four in two. Figures are the flow's final report and the offset table on the routed
+tops; none of them is signed off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Setup SS / hold FF, ps
+     - Cells
+     - Hold cells
+     - Worst offset error SS / FF, ps
+   * - base grade
+     - +28.9 / +6.3
+     - 71,137
+     - 2.51%
+     - 10.8 / 9.5
+   * - g1200 (833.3 ps)
+     - +26.2 / +10.6
+     - 71,045
+     - 1.72%
+     - 7.7 / 5.1
+   * - compact
+     - +26.9 / +9.1
+     - 70,280
+     - 2.19%
+     - 14.1 / 9.0
+   * - low-power
+     - +25.9 / +9.9
+     - 71,398
+     - 2.97%
+     - 14.6 / 7.5
+
+The base grade's ``make signoff --record`` (W3, clean clone of commit d3ffee6, 8 threads for the flow and 12
+for the command) gave SIGNOFF PASS for the partition (27 checks) and for the top (29 checks) at the bars of
+normal runs, and wrote both records into ``runs/signoff.csv``. The stress and scheduler testbenches passed and the
+offset table passed; the own checks and ECO 1 were still running when the session's time ran out, and are not
+recorded here.
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 1727 s
+    PASS  ir           2 of 2 items passed, 2365 s
+    PASS  mutants      2 of 2 items passed, 3023 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+    figures: bench_out_gbps=446.1 ... power_mw=181.8 ir_drop_pct=1.69 setup_slack_ns=0.0398 hold_slack_ns=0.0055
+    SIGNOFF PASS lodm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Port skew 38.5 ps and flat clock skew 62 ps in the same run. At the release bars the mutant item counts the
+released testbench alone (25 of 30) and fails, so the base grade's mended top is not signed off.
