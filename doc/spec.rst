@@ -786,7 +786,10 @@ Port registers and synchronizers stay at the mean, as every register does. The o
 ``flow/grades/g1200_offsets.txt``, and the grade's offset table reports each register-file clock pin with its
 intent and achieved latency at SS and FF. The review also found a read clock 33.4 ps off its intent after
 routing in N1 (SG6), so the grade attaches again, on the global routes, only the groups off by more than 15 ps, in
-up to four rounds.
+up to four rounds. An attach buffer loads the tree net that it hangs on and delays every register below that
+net's driver, while the grade's port registers must stay within 41.7 ps (5% of its period) of the mean. On the
+global routes the grade therefore sizes up each tree buffer that drives attach buffers while its registers sit
+more than 20 ps behind the mean.
 
 Compact derivative
 ------------------

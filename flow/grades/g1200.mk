@@ -16,6 +16,10 @@ IR_MACRO_MW := fakeregfile_128x64 2.14 fakeregfile_32x46 0.64
 # Offsets on global routes: only the groups off by more than 15 ps are attached again, in up to four rounds.
 export TOP_OFFSET_ROUNDS := 4
 
+# Tree drivers under attach buffers are sized up while their registers sit more than 20 ps behind the mean,
+# since the port registers of the grade must stay within 41.7 ps of it.
+export TOP_TREE_DRIVER_BOUND_PS := 20
+
 # Outlines: the base grade's, from its synthesized areas in um2 (runs of the release 1.0 layouts), so that the
 # grade keeps the die sizes, the partition column and the supply points of the sign-off configurations.
 export SLICE_OUTLINE_AREA := 1558.179

@@ -52,6 +52,104 @@ proc ::group_errors {groups} {
 
 set groups [offset_groups $offsets]
 
+# TREE DRIVERS UNDER ATTACH BUFFERS
+# An attach buffer loads the tree net that it hangs on, so every register below that net's driver arrives
+# later. Four of them on a BUFx4 of the grade g1200 put 292 registers, 99 of fabric port 0 among them, 41.6 ps
+# behind the mean at sign-off, over the grade's port skew bound of 41.7 ps. With TOP_TREE_DRIVER_BOUND_PS set,
+# such a driver is sized up when its registers' mean is later than the bound behind the domain's mean; the
+# groups are sized on the routes after it.
+proc ::registers_below {net latencies} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [sta_pin $iterm]
+      if {[dict exists $latencies [get_full_name $pin]]} {
+        lappend found $pin
+        continue
+      }
+      if {[string match offset_buf* [$inst getName]] || [string match rf_gate* [$inst getName]]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      foreach {pattern output} {BUFx* Y ICG* GCLK} {
+        if {[string match $pattern $master]} {
+          set next [[$inst findITerm $output] getNet]
+          if {$next ne "NULL"} {
+            lappend pending $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc ::size_tree_drivers {tree bound} {
+  set latencies [domain_latencies clk_core slow]
+  set mean [mean_of [dict values $latencies]]
+  set count 0
+  foreach {net driver} $tree {
+    if {[string match *dbBTerm* $driver] || [string match offset_buf* [[$driver getInst] getName]]} {
+      continue
+    }
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match offset_buf* [[$iterm getInst] getName]]} {
+        set loaded 1
+      }
+    }
+    if {!$loaded} {
+      continue
+    }
+    set pins [registers_below $net $latencies]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set late [expr {[attach::group_latency $pins slow] - $mean}]
+    set cell [get_cells [[$driver getInst] getName]]
+    set original [get_property $cell ref_name]
+    set larger [lrange $::attach::cells [expr {[lsearch -exact $::attach::cells $original] + 1}] end]
+    if {$late <= $bound || [lsearch -exact $::attach::cells $original] < 0 || [llength $larger] == 0} {
+      continue
+    }
+    if {$count == 0} {
+      global_route -start_incremental
+    }
+    set best [list $late $original]
+    foreach size $larger {
+      replace_cell $cell $size
+      estimate_parasitics -global_routing
+      set error [expr {[attach::group_latency $pins slow] - $mean}]
+      if {abs($error) < abs([lindex $best 0])} {
+        set best [list $error $size]
+      }
+    }
+    replace_cell $cell [lindex $best 1]
+    estimate_parasitics -global_routing
+    puts [format "tree drivers: %s %s to %s, %d registers below it %+.1f ps to %+.1f ps from the mean" \
+      [get_full_name $cell] $original [lindex $best 1] [llength $pins] $late [lindex $best 0]]
+    incr count
+  }
+  if {$count > 0} {
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_tree_drivers.rpt
+    estimate_parasitics -global_routing
+  }
+  puts "tree drivers: $count sized"
+  return $count
+}
+
+set drivers_sized 0
+if {[info exists ::env(TOP_TREE_DRIVER_BOUND_PS)] && $::env(TOP_TREE_DRIVER_BOUND_PS) ne ""} {
+  set drivers_sized [size_tree_drivers [tree_nets clk_core] $::env(TOP_TREE_DRIVER_BOUND_PS)]
+}
+
 # A group off its target on the routes is first sized again on the routes themselves, which keeps its
 # wires.
 lassign [group_errors $groups] routed_mean routed_errors
@@ -253,7 +351,7 @@ for {set pass 1} {$pass <= $route_passes} {incr pass} {
 # The gates' new latencies move the hold of the register files' inputs, which the repair above met on the
 # old ones (u_engine0's context write data missed by 0.9 ps at FF once routed), so hold is repaired once more
 # in both modes, and setup after it.
-if {$sized > 0 || $moved > 0} {
+if {$sized > 0 || $moved > 0 || $drivers_sized > 0} {
   global_route -start_incremental
   unset_dont_use $hold_cells
   repair_timing_helper -hold

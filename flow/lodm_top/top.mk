@@ -235,7 +235,7 @@ cts-top: $(TB)/cts.done
 
 # GLOBAL ROUTE
 $(TB)/grt.key: $(TB)/cts.done FORCE
-	$(call content_key,$(TB)/cts.key flow/lodm_top/global_route.tcl tools/top_route_setup.tcl,$(TOP_SLICE_INPUT_HOLD_MARGIN_PS) $(TOP_OFFSET_ROUNDS) $(TOP_OFFSET_ROUTE_NETS) $(TOP_OFFSET_ROUTE_PASSES))
+	$(call content_key,$(TB)/cts.key flow/lodm_top/global_route.tcl tools/top_route_setup.tcl,$(TOP_SLICE_INPUT_HOLD_MARGIN_PS) $(TOP_OFFSET_ROUNDS) $(TOP_OFFSET_ROUTE_NETS) $(TOP_OFFSET_ROUTE_PASSES) $(TOP_TREE_DRIVER_BOUND_PS))
 
 $(TB)/grt.done: $(TB)/grt.key
 	$(TOP_BACK_FLOW) do-5_1_grt
