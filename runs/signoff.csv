@@ -17,9 +17,9 @@ lodm_slice,synth_cells,6817
 lodm_slice,timed_endpoints,13522
 lodm_slice,wire_length_um,47757.3
 lodm_slice_compact,bench_cycles,33830
-lodm_slice_compact,bench_measure_from_ns,27583
+lodm_slice_compact,bench_measure_from_ns,27564
 lodm_slice_compact,bench_measure_to_ns,29605
-lodm_slice_compact,bench_out_gbps,446.3
+lodm_slice_compact,bench_out_gbps,446.1
 lodm_slice_compact,cell_area_um2,1705.67
 lodm_slice_compact,core_area_um2,2291.89
 lodm_slice_compact,die_area_um2,2508.49
@@ -34,9 +34,9 @@ lodm_slice_compact,synth_cells,6817
 lodm_slice_compact,timed_endpoints,13522
 lodm_slice_compact,wire_length_um,45874.6
 lodm_slice_g1200,bench_cycles,36091
-lodm_slice_g1200,bench_measure_from_ns,27578
+lodm_slice_g1200,bench_measure_from_ns,27558
 lodm_slice_g1200,bench_measure_to_ns,29605
-lodm_slice_g1200,bench_out_gbps,447
+lodm_slice_g1200,bench_out_gbps,446.4
 lodm_slice_g1200,cell_area_um2,1707.74
 lodm_slice_g1200,core_area_um2,2687.33
 lodm_slice_g1200,die_area_um2,2926.21
@@ -51,9 +51,9 @@ lodm_slice_g1200,synth_cells,6792
 lodm_slice_g1200,timed_endpoints,13522
 lodm_slice_g1200,wire_length_um,47740.6
 lodm_slice_lp,bench_cycles,33830
-lodm_slice_lp,bench_measure_from_ns,27583
+lodm_slice_lp,bench_measure_from_ns,27564
 lodm_slice_lp,bench_measure_to_ns,29605
-lodm_slice_lp,bench_out_gbps,446.3
+lodm_slice_lp,bench_out_gbps,446.1
 lodm_slice_lp,cell_area_um2,1707.55
 lodm_slice_lp,core_area_um2,2291.89
 lodm_slice_lp,die_area_um2,2508.49
@@ -85,56 +85,56 @@ lodm_top,synth_cells,50656
 lodm_top,timed_endpoints,71520
 lodm_top,wire_length_um,764293
 lodm_top_compact,bench_cycles,33830
-lodm_top_compact,bench_measure_from_ns,27583
+lodm_top_compact,bench_measure_from_ns,27564
 lodm_top_compact,bench_measure_to_ns,29605
-lodm_top_compact,bench_out_gbps,446.3
-lodm_top_compact,cell_area_um2,11355.3
+lodm_top_compact,bench_out_gbps,446.1
+lodm_top_compact,cell_area_um2,11458.6
 lodm_top_compact,core_area_um2,36263.1
 lodm_top_compact,die_area_um2,37091.5
 lodm_top_compact,excepted_endpoints,372
 lodm_top_compact,exceptions,16
-lodm_top_compact,hold_slack_ns,0.008728
+lodm_top_compact,hold_slack_ns,0.006824
 lodm_top_compact,max_delays_ns,0.8889
 lodm_top_compact,period_ns,0.8889
-lodm_top_compact,power_mw,180.545
-lodm_top_compact,setup_slack_ns,0.038142
-lodm_top_compact,synth_cells,49356
-lodm_top_compact,timed_endpoints,71232
-lodm_top_compact,wire_length_um,714776
+lodm_top_compact,power_mw,180.939
+lodm_top_compact,setup_slack_ns,0.036717
+lodm_top_compact,synth_cells,50294
+lodm_top_compact,timed_endpoints,71520
+lodm_top_compact,wire_length_um,705666
 lodm_top_eco1,bench_cycles,33830
-lodm_top_eco1,bench_measure_from_ns,27583
+lodm_top_eco1,bench_measure_from_ns,27564
 lodm_top_eco1,bench_measure_to_ns,29605
-lodm_top_eco1,bench_out_gbps,446.3
-lodm_top_eco1,cell_area_um2,11443.1
+lodm_top_eco1,bench_out_gbps,446.1
+lodm_top_eco1,cell_area_um2,11544.1
 lodm_top_eco1,core_area_um2,42106.5
 lodm_top_eco1,die_area_um2,42998.7
 lodm_top_eco1,excepted_endpoints,372
 lodm_top_eco1,exceptions,16
-lodm_top_eco1,hold_slack_ns,0.00342
+lodm_top_eco1,hold_slack_ns,0.005492
 lodm_top_eco1,max_delays_ns,0.8889
 lodm_top_eco1,period_ns,0.8889
-lodm_top_eco1,power_mw,180.986
-lodm_top_eco1,setup_slack_ns,0.041332
-lodm_top_eco1,synth_cells,50060
-lodm_top_eco1,timed_endpoints,71232
-lodm_top_eco1,wire_length_um,749276
+lodm_top_eco1,power_mw,181.817
+lodm_top_eco1,setup_slack_ns,0.039828
+lodm_top_eco1,synth_cells,50656
+lodm_top_eco1,timed_endpoints,71520
+lodm_top_eco1,wire_length_um,764010
 lodm_top_g1200,bench_cycles,36091
-lodm_top_g1200,bench_measure_from_ns,27578
+lodm_top_g1200,bench_measure_from_ns,27558
 lodm_top_g1200,bench_measure_to_ns,29605
-lodm_top_g1200,bench_out_gbps,447
-lodm_top_g1200,cell_area_um2,11435.7
+lodm_top_g1200,bench_out_gbps,446.4
+lodm_top_g1200,cell_area_um2,11549.4
 lodm_top_g1200,core_area_um2,42106.5
 lodm_top_g1200,die_area_um2,42998.7
 lodm_top_g1200,excepted_endpoints,372
 lodm_top_g1200,exceptions,16
-lodm_top_g1200,hold_slack_ns,0.003281
+lodm_top_g1200,hold_slack_ns,0.005854
 lodm_top_g1200,max_delays_ns,0.8333
 lodm_top_g1200,period_ns,0.8333
-lodm_top_g1200,power_mw,192.57
-lodm_top_g1200,setup_slack_ns,0.049882
-lodm_top_g1200,synth_cells,49400
-lodm_top_g1200,timed_endpoints,71232
-lodm_top_g1200,wire_length_um,768888
+lodm_top_g1200,power_mw,192.56
+lodm_top_g1200,setup_slack_ns,0.040158
+lodm_top_g1200,synth_cells,50558
+lodm_top_g1200,timed_endpoints,71520
+lodm_top_g1200,wire_length_um,762353
 lodm_top_g1200_eco1,bench_cycles,36091
 lodm_top_g1200_eco1,bench_measure_from_ns,27578
 lodm_top_g1200_eco1,bench_measure_to_ns,29605
@@ -153,20 +153,20 @@ lodm_top_g1200_eco1,synth_cells,49400
 lodm_top_g1200_eco1,timed_endpoints,71232
 lodm_top_g1200_eco1,wire_length_um,768863
 lodm_top_lp,bench_cycles,33830
-lodm_top_lp,bench_measure_from_ns,27583
+lodm_top_lp,bench_measure_from_ns,27564
 lodm_top_lp,bench_measure_to_ns,29605
-lodm_top_lp,bench_out_gbps,446.3
-lodm_top_lp,cell_area_um2,11499.6
-lodm_top_lp,cell_power_mw,5.98673
+lodm_top_lp,bench_out_gbps,446.1
+lodm_top_lp,cell_area_um2,11586.3
+lodm_top_lp,cell_power_mw,6.02765
 lodm_top_lp,core_area_um2,36263.1
 lodm_top_lp,die_area_um2,37091.5
 lodm_top_lp,excepted_endpoints,372
 lodm_top_lp,exceptions,16
-lodm_top_lp,hold_slack_ns,0.007291
+lodm_top_lp,hold_slack_ns,0.004432
 lodm_top_lp,max_delays_ns,0.8889
 lodm_top_lp,period_ns,0.8889
-lodm_top_lp,power_mw,68.5604
-lodm_top_lp,setup_slack_ns,0.026366
-lodm_top_lp,synth_cells,50137
-lodm_top_lp,timed_endpoints,71464
-lodm_top_lp,wire_length_um,720128
+lodm_top_lp,power_mw,68.607
+lodm_top_lp,setup_slack_ns,0.02984
+lodm_top_lp,synth_cells,51262
+lodm_top_lp,timed_endpoints,71752
+lodm_top_lp,wire_length_um,711568

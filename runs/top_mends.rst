@@ -245,3 +245,184 @@ layout; its sign-off was still running when the session's time ran out and is no
 
 Port skew 38.5 ps and flat clock skew 62 ps in the same run. At the release bars the mutant item counts the
 released testbench alone (25 of 30) and fails, so the base grade's mended top is not signed off.
+
+Sign-off of every configuration
+-------------------------------
+
+W4 ran the sign-off command with ``--record`` on W3's layouts of every other configuration, from the build
+folders of W3 (partitions 4 threads, tops 12 threads, 8 for the grade g1200's second top while the low-power top
+ran beside it), then ``make test-stress``, the offset table and the own checks (4 threads). ECO 1 of the base
+grade was built on W3's top and run the same way. Figures are the command's, at the bars of normal runs; the
+mutant column gives the catch with the extra benches and, in brackets, by the design's own testbench alone,
+which is what a release counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Layout commit
+     - Verdict
+     - Setup SS / hold FF, ps
+     - Power, mW
+     - Drop, VDD
+     - Port skew, ps
+     - Mutants of 30
+   * - base grade, ECO 1
+     - d3ffee6
+     - PASS (30)
+     - +39.8 / +5.5
+     - 181.8
+     - 1.69%
+     - 39.2
+     - 29 (25)
+   * - g1200, partition
+     - d3ffee6
+     - PASS (27)
+     - +80.7 / +6.5
+     - 2.3
+     - 0.49%
+     - 6.6
+     - 30 (27)
+   * - g1200, top
+     - d3ffee6
+     - FAIL (clocks)
+     - +35.1 / +4.3
+     - 192.6
+     - 1.79%
+     - 46.3
+     - 29 (25)
+   * - g1200, top
+     - 063fe6e
+     - PASS (29)
+     - +40.2 / +5.9
+     - 192.6
+     - 1.72%
+     - 23.6
+     - 29 (25)
+   * - compact, partition
+     - 4531397
+     - PASS (27)
+     - +122.2 / +8.6
+     - 2.2
+     - 0.41%
+     - 4.6
+     - 30
+   * - compact, top
+     - 4531397
+     - PASS (29)
+     - +36.7 / +6.8
+     - 180.9
+     - 1.74%
+     - 33.8
+     - 29 (25)
+   * - low-power, partition
+     - 99e6551
+     - PASS (27)
+     - +114.9 / +9.8
+     - 1.93
+     - 0.42%
+     - 5.1
+     - 30
+   * - low-power, top
+     - 99e6551
+     - PASS (29)
+     - +29.8 / +4.4
+     - 68.6
+     - 0.63%
+     - 17.9
+     - 28 (22)
+
+The low-power top met both power goals (68.6 mW against 100, its own cells 6.03 mW against 11.0). Every top's
+mutant item passes in these runs and fails at the release bars, where the catch by the design's own testbench
+must reach 26: the released testbench for the base grade, ECO 1 and both derivatives, the grade bench for g1200.
+
+The grade g1200's first top failed one item:
+
+.. code-block:: text
+
+    FAIL  clocks       15 of 16 items passed, 2234 s
+            fail port_skew/func/SS/clk_core: 0.046274 ns (at most 0.041665), u_outbuf0.fabric_data[10]$_DFFE_PP_/CLK
+            at 0.3474, mean 0.3011; 51 of 682 port registers over
+
+All 292 registers below ``clkbuf_5_5__f_clk_core`` arrived at 340.9 to 347.4 ps against a mean of 301.1 ps, 99 of
+them port registers of fabric port 0 (``fabric_data``, ``fabric_tag``, ``write_slot``, ``credit_return``). Their
+tree buffer ``clkbuf_4_16_0_clk_core`` is a BUFx4 that the tree step sized for that one load, and the offset step
+then hung four attach buffers of register-file clocks on its net. The attach step judges only the attached
+group, so nothing saw the registers that the extra load delayed. The base grade has the same structure with its
+bound of 44.4 ps and measured 38.5 ps; the compact and low-power tops measured 33.8 and 17.9 ps.
+
+On the global routes the grade now sizes up every tree buffer that drives attach buffers while the registers
+below it sit more than 20 ps behind the domain's mean, before the groups are sized on the routes (commit
+063fe6e). Six buffers were sized, ``clkbuf_4_16_0_clk_core`` from BUFx4 to BUFx6f with its 292 registers from
++45.1 to +20.6 ps on the global routes:
+
+.. code-block:: text
+
+    tree drivers: clkbuf_leaf_16_clk_core BUFx4_ASAP7_75t_L to BUFx6f_ASAP7_75t_L, 32 registers below it +37.6 ps to +14.2 ps from the mean
+    tree drivers: clkbuf_4_16_0_clk_core BUFx4_ASAP7_75t_L to BUFx6f_ASAP7_75t_L, 292 registers below it +45.1 ps to +20.6 ps from the mean
+    tree drivers: clkbuf_leaf_128_clk_core BUFx6f_ASAP7_75t_L to BUFx12_ASAP7_75t_L, 32 registers below it +30.1 ps to +28.2 ps from the mean
+    tree drivers: 6 sized
+
+The port skew came down to 23.6 ps and the top passed. The register-file groups moved with their tree nets, and
+the offsets ended within 17.9 ps of their intent at SS and 10.4 ps at FF (7.7 and 5.1 ps before). The sizing
+runs at the grade alone: at the other tops it would change layouts that had passed their port skew, and it is
+not yet tried there. At commit 063fe6e the base grade's top was built again from global routing (4 threads) to the same
+final DEF file as at d3ffee6. The compact and low-power tops run the same code with the sizing off and were
+not built again at that commit.
+
+Own checks on the same layouts (``make own-checks``, the ECO's with ``make own-checks-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - base ECO 1
+     - g1200 (063fe6e)
+     - compact
+     - low-power
+   * - Flat timing, ``clk_core``, setup SS / hold FF
+     - +35.9 / +5.4
+     - +39.2 / +9.6
+     - +35.5 / +9.1
+     - +29.8 / +9.6
+   * - Insertion / skew net of offsets, ps
+     - 369.9 / 62.5
+     - 364.1 / 64.7
+     - 363.0 / 63.0
+     - 374.5 / 60.5
+   * - Offsets, worst error SS / FF, ps
+     - 10.7 / 9.4
+     - 17.9 / 10.4
+     - 14.1 / 9.0
+     - 14.6 / 7.5
+   * - Hold buffers, partition / top
+     - 2.51% (top)
+     - 2.63% / 1.88%
+     - 2.36% / 2.19%
+     - 2.23% / 2.97%
+   * - Top utilization, placed / routed
+     - 58.6% / 60.0%
+     - 58.7% / 60.0%
+     - 68.2% / 69.1% (window 57% to 68%)
+     - 67.3% / 69.7%
+   * - IR at the specification's macro power, VDD / VSS
+     - 
+     - 1.07% / 1.09%
+     - 1.53% / 1.40%
+     - 0.71% / 0.56%
+   * - Scan chains at the top, four-state samples unknown
+     - 17 shift
+     - 17 shift, 0
+     - 17 shift, 0
+     - 17 shift, 0
+   * - Corridor, free M6 / M7 tracks
+     - 16 / 16
+     - 
+     - 16 / 16
+     - 16 / 16
+
+Every own check passed but one: the compact top's placed utilization is 68.17% of its own area against the
+window of 57% to 68% around its start value of 60% (own check ``utilization_lodm_top``). The released compact
+top placed at 67.6% (Q3). The mended RTL synthesizes 56 um2 smaller (9,438.6 against 9,494.6 um2, W0), so the
+137 um2 more that it places come from the buffers and sizes that placement adds; what drives them was not
+analysed. The low-power top, on the same outline, placed at 67.34%. The miss stands in ``signoff/pending``. The stress and scheduler testbenches passed on every configuration (12 and 5 runs).
