@@ -678,7 +678,8 @@ Open
 - The low-power derivative is not signed off: its top's mutant check misses its bar with the released testbench
   (Low-power derivative, and the README). Its IR drop at the traffic window's power was not run.
 - The top's RTL was mended after release 1.3 (README, Status): the layouts and figures in these notes are those
-  of the released layouts of the earlier RTL until the mended layouts are signed off.
+  of the released layouts of the earlier RTL until a release carries the mended layouts, which pass the sign-off
+  command at the bars of normal runs and not yet at the release bars.
 - The corridor's use by the chip (end rules at its ends, the coupling assumption and the placement on the
   track grid) is stated above and not verified here: no chip wire was drawn into the corridor and checked.
 - DRC and LVS of the handed-off GDS are sign-off's (R5: 0 violations and pass at both levels); the hand-off checks

@@ -1,6 +1,50 @@
 LODM release notes
 ==================
 
+After release 1.3 (not released)
+--------------------------------
+
+The main branch mends three defects of the top's RTL in every configuration and lays every configuration out
+again. No release carries it yet: every level passes the sign-off command at the bars of normal runs, and no top
+passes the release bars (Open).
+
+What it holds
+~~~~~~~~~~~~~
+
+- RTL: every engine gates on its own round and expands two data groups of a round at once; the scheduler ranks
+  the engines in a fixed order, with engines 3 rounds behind their slices first until they are back within one;
+  ``fpN_valid`` and the APB response are gated with their synchronized resets, and a port's credit returns on
+  the gated valid (specification, Justification engines, Scheduler, Round gating and overrun, Resets).
+- Testbenches beside the locked one: the stress testbench (fabric stalls and slice skew at the specification's
+  tolerances on every port, three full 25-slot ports with ready high, resets just before a handshake edge) and the
+  scheduler testbench, extra benches of every top configuration and ``make test-stress``.
+- Flow: the base grade's outline fixed at its released area; the east rows beside the odd banks kept free of
+  logic for the static drop; register-file clock buffers held to 50 ps of slew and sized again on the routes;
+  the grade g1200 sizes up tree buffers that drive register-file attach buffers while their registers sit more
+  than 20 ps behind the mean.
+- CI: the low-power derivative's lock, design, bench, coverage and mutant checks at both levels, and the stress
+  runs of both RTL variants.
+
+Figures
+~~~~~~~
+
+- Runs W3 and W4 (``runs/top_mends.rst``), bars of normal runs: SIGNOFF PASS for every partition, every top and
+  ECO 1 of the base grade. Top setup at SS / hold at FF: base +39.8 / +5.5 ps, g1200 +40.2 / +5.9 ps, compact
+  +36.7 / +6.8 ps, low-power +29.8 / +4.4 ps; power 181.8, 192.6, 180.9 and 68.6 mW; drop 1.69%, 1.72%, 1.74%
+  and 0.63% of VDD.
+- Stress testbench: 10 of 12 runs fail on release 1.3's RTL, all pass on the mended RTL (V3, V4).
+
+Open
+~~~~
+
+- At the release bars the mutant check counts the design's own testbench alone: 25 of 30 at the base grade's,
+  ECO 1's, the compact and the g1200 tops, 22 of 30 at the low-power top, against 26. The released testbench is
+  locked.
+- The compact top places at 68.17% of its own area, over the window of 57% to 68% of its own check.
+- One map of 27 with two other ports at 25 slots overran a single 100-cycle stall in the model's sweep
+  (specification, Slice skew and fabric ready).
+- CI takes 24 min 6 s, over its aim of 20 minutes.
+
 Release 1.3
 -----------
 

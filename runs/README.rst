@@ -569,7 +569,7 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 11,459 to 11,586
    * - W4 (063fe6e)
      - top
-     - g1200's top with its tree buffers sized under the attach buffers: SIGNOFF PASS, port skew 23.6 ps
+     - g1200's top with its tree buffers sized under the attach buffers, and its ECO 1: SIGNOFF PASS, port skew 23.6 ps
      - sign-off setup +40.2
      - 0
      - +5.9

@@ -136,22 +136,22 @@ lodm_top_g1200,synth_cells,50558
 lodm_top_g1200,timed_endpoints,71520
 lodm_top_g1200,wire_length_um,762353
 lodm_top_g1200_eco1,bench_cycles,36091
-lodm_top_g1200_eco1,bench_measure_from_ns,27578
+lodm_top_g1200_eco1,bench_measure_from_ns,27558
 lodm_top_g1200_eco1,bench_measure_to_ns,29605
-lodm_top_g1200_eco1,bench_out_gbps,447
-lodm_top_g1200_eco1,cell_area_um2,11435.7
+lodm_top_g1200_eco1,bench_out_gbps,446.4
+lodm_top_g1200_eco1,cell_area_um2,11549.4
 lodm_top_g1200_eco1,core_area_um2,42106.5
 lodm_top_g1200_eco1,die_area_um2,42998.7
 lodm_top_g1200_eco1,excepted_endpoints,372
 lodm_top_g1200_eco1,exceptions,16
-lodm_top_g1200_eco1,hold_slack_ns,0.003281
+lodm_top_g1200_eco1,hold_slack_ns,0.005854
 lodm_top_g1200_eco1,max_delays_ns,0.8333
 lodm_top_g1200_eco1,period_ns,0.8333
-lodm_top_g1200_eco1,power_mw,192.572
-lodm_top_g1200_eco1,setup_slack_ns,0.05056
-lodm_top_g1200_eco1,synth_cells,49400
-lodm_top_g1200_eco1,timed_endpoints,71232
-lodm_top_g1200_eco1,wire_length_um,768863
+lodm_top_g1200_eco1,power_mw,192.562
+lodm_top_g1200_eco1,setup_slack_ns,0.040158
+lodm_top_g1200_eco1,synth_cells,50558
+lodm_top_g1200_eco1,timed_endpoints,71520
+lodm_top_g1200_eco1,wire_length_um,762331
 lodm_top_lp,bench_cycles,33830
 lodm_top_lp,bench_measure_from_ns,27564
 lodm_top_lp,bench_measure_to_ns,29605

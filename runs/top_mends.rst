@@ -251,8 +251,8 @@ Sign-off of every configuration
 
 W4 ran the sign-off command with ``--record`` on W3's layouts of every other configuration, from the build
 folders of W3 (partitions 4 threads, tops 12 threads, 8 for the grade g1200's second top while the low-power top
-ran beside it), then ``make test-stress``, the offset table and the own checks (4 threads). ECO 1 of the base
-grade was built on W3's top and run the same way. Figures are the command's, at the bars of normal runs; the
+ran beside it), then ``make test-stress``, the offset table and the own checks (4 threads). ECO 1 of each grade
+was built on the grade's final top (``make eco-top``) and run the same way, with ``make own-checks-eco``. Figures are the command's, at the bars of normal runs; the
 mutant column gives the catch with the extra benches and, in brackets, by the design's own testbench alone,
 which is what a release counts.
 
@@ -294,6 +294,14 @@ which is what a release counts.
    * - g1200, top
      - 063fe6e
      - PASS (29)
+     - +40.2 / +5.9
+     - 192.6
+     - 1.72%
+     - 23.6
+     - 29 (25)
+   * - g1200, ECO 1
+     - 063fe6e
+     - PASS (30)
      - +40.2 / +5.9
      - 192.6
      - 1.72%
@@ -417,11 +425,13 @@ Own checks on the same layouts (``make own-checks``, the ECO's with ``make own-c
      - 17 shift, 0
    * - Corridor, free M6 / M7 tracks
      - 16 / 16
-     - 
+     - 16 / 16 (its ECO 1)
      - 16 / 16
      - 16 / 16
 
-Every own check passed but one: the compact top's placed utilization is 68.17% of its own area against the
+ECO 1 of both grades rerouted 60 and 62 nets with no cell added, removed, resized or moved (``[frozen]`` held),
+and its own checks gave the same flat timing, insertion and skew as the top below it; its offset table was
+within 10.7 ps (base) and 17.9 ps (g1200) at SS. Every own check passed but one: the compact top's placed utilization is 68.17% of its own area against the
 window of 57% to 68% around its start value of 60% (own check ``utilization_lodm_top``). The released compact
 top placed at 67.6% (Q3). The mended RTL synthesizes 56 um2 smaller (9,438.6 against 9,494.6 um2, W0), so the
 137 um2 more that it places come from the buffers and sizes that placement adds; what drives them was not
