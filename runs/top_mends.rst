@@ -434,5 +434,7 @@ and its own checks gave the same flat timing, insertion and skew as the top belo
 within 10.7 ps (base) and 17.9 ps (g1200) at SS. Every own check passed but one: the compact top's placed utilization is 68.17% of its own area against the
 window of 57% to 68% around its start value of 60% (own check ``utilization_lodm_top``). The released compact
 top placed at 67.6% (Q3). The mended RTL synthesizes 56 um2 smaller (9,438.6 against 9,494.6 um2, W0), so the
-137 um2 more that it places come from the buffers and sizes that placement adds; what drives them was not
-analysed. The low-power top, on the same outline, placed at 67.34%. The miss stands in ``signoff/pending``. The stress and scheduler testbenches passed on every configuration (12 and 5 runs).
+137 um2 more that it places come from the buffers and sizes that placement adds. Its timing-driven repair
+inserted 1,303 buffers in 824 nets (1,295.9 um2, then 87.0 um2 more), against 795 in 448 nets (1,187.6 um2) on
+the low-power top, which placed at 67.34% on the same outline; why those nets needed them was not analysed, and
+the released top's log of the same step was not kept. The miss stands in ``signoff/pending``. The stress and scheduler testbenches passed on every configuration (12 and 5 runs).
