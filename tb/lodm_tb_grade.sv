@@ -1082,6 +1082,261 @@ module lodm_tb_grade;
     expect_reg(REG_IRQ_STATUS, 32'h0000_0F00, 32'h0, "no MSI cause from the slice resets");
   endtask
 
+  // SCHEDULER CORNERS
+  // Every Cm is 952 and every slice runs at one word per slice clock, so a round lasts 27.5 core cycles.
+  function automatic int plusarg_int(string name, int default_value);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value))
+      value = default_value;
+    return value;
+  endfunction
+
+  function automatic void set_ready(int p, int mode);
+    case (p)
+      0: port0.ready_mode = mode;
+      1: port1.ready_mode = mode;
+      2: port2.ready_mode = mode;
+      default: port3.ready_mode = mode;
+    endcase
+  endfunction
+
+  function automatic void map_list(int client, int slots [$]);
+    foreach (slots[i])
+      map_client[slots[i]] = client;
+    client_enable[client] = 1;
+  endfunction
+
+  // consecutive core edges with fpN_ready low, as the design samples it
+  int ready_low_run [PORTS];
+  int ready_last_stall [PORTS];
+  int ready_low_edges [PORTS];
+
+  always @(posedge clk_core)
+    for (int p = 0; p < PORTS; p++)
+      if (fp_ready[p] === 1'b0) begin
+        ready_low_run[p]++;
+        ready_low_edges[p]++;
+      end else begin
+        if (ready_low_run[p] > 0)
+          ready_last_stall[p] = ready_low_run[p];
+        ready_low_run[p] = 0;
+      end
+
+  // The monitor drives ready at the edge after its mode changes, so modes change at falling edges.
+  task automatic stall_port(int p, int cycles);
+    @(negedge clk_core);
+    set_ready(p, 3);
+    repeat (cycles) @(posedge clk_core);
+    @(negedge clk_core);
+    set_ready(p, 0);
+    wait_core(3);
+    if (ready_last_stall[p] != cycles)
+      fail($sformatf("port %0d: ready was low for %0d core edges, not %0d", p, ready_last_stall[p], cycles));
+  endtask
+
+  // the rising edge of clk_sl[0] at which source 0 puts out the first payload word of a round, ts 0
+  task automatic wait_round_start();
+    do
+      @(negedge clk_sl[0]);
+    while (source0.column == 0 || (952 * source0.omfi + 238 * source0.row + source0.column - 1) % 20 != 0);
+    @(posedge clk_sl[0]);
+  endtask
+
+  // IRQ_ENABLE holds the overrun causes of the ports that must not overrun, so apb_irq rises on their first one.
+  logic [3:0] irq_ports = 4'hF;
+  bit overrun_watch = 0;
+  bit overrun_seen = 0;
+
+  always @(posedge clk_apb)
+    if (overrun_watch && !overrun_seen && apb_irq === 1'b1) begin
+      overrun_seen = 1;
+      fail("apb_irq rose: an overrun cause of IRQ_STATUS is set");
+    end
+
+  task automatic watch_overruns(logic [3:0] may_overrun);
+    irq_ports = ~may_overrun;
+    apb.write(REG_IRQ_ENABLE, {28'h0, irq_ports});
+    overrun_watch = 1;
+  endtask
+
+  // exactly one overrun on the ports set in overran, none on the others, and the causes to match
+  task automatic check_overruns(string when, logic [3:0] overran);
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(reg_overrun_count(p), value);
+      if (value[15:0] != 16'(overran[p]))
+        fail($sformatf("%s: OVERRUN_COUNT[%0d] = %0d, expected %0d", when, p, value[15:0], overran[p]));
+    end
+    apb.read(REG_IRQ_STATUS, value);
+    if (value[3:0] != overran)
+      fail($sformatf("%s: IRQ_STATUS = %08h, overrun causes %b, expected %b", when, value, value[3:0], overran));
+  endtask
+
+  // every client is delivering, was released once and sent a word in the last 300 ns
+  task automatic check_clients(string when);
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_enable[c] && (!sb_delivering(c) || sb_releases[c] != 1 || $realtime - sb_last_ns[c] > 300.0))
+        fail($sformatf("%s: client %0d is not delivering (last multiframe %0d, releases %0d, last word %0.0f ns ago)",
+                       when, c, sb_multiframe[c], sb_releases[c], $realtime - sb_last_ns[c]));
+  endtask
+
+  // A slice reports JC from the fifth frame after its start, so a client whose last slot has a ts of at least
+  // first_omfi + 4 is released at the first multiframe boundary, 20 - first_omfi frames in, and any other one
+  // a multiframe later.
+  task automatic bring_up_corner(int first_omfi, int release_frames, logic [3:0] may_overrun);
+    map_done();
+    bring_up(first_omfi);
+    watch_overruns(may_overrun);
+    wait_release(release_frames);
+  endtask
+
+  // MANY ONE-SLOT CLIENTS
+  // Port +port carries 25 clients of one slot each, drawn from ts 13 to 19 of every slice, so its engine
+  // performs 25 operations in every round. A stall of 107 cycles (+stall) leaves it about 97 words behind,
+  // which it makes up in about 1,050 cycles at one operation a cycle, so four stalls (+stalls) 1,250 cycles
+  // apart (+gap) must pass with no overrun. An engine that spent a cycle more than its operations on each round
+  // would need about 1,800 cycles and fall further behind at every stall.
+  task automatic test_single25();
+    int port = plusarg_int("port", 1);
+    int stalls = plusarg_int("stalls", 4);
+    int stall = plusarg_int("stall", 107);
+    int gap = plusarg_int("gap", 1250);
+    int free_slots [$];
+    watchdog(60000);
+    map_clear();
+    for (int n = 0; n < SLOTS; n++)
+      if (n % 20 >= 13)
+        free_slots.push_back(n);
+    for (int i = free_slots.size() - 1; i > 0; i--) begin
+      int j = draw(i + 1);
+      int slot = free_slots[i];
+      free_slots[i] = free_slots[j];
+      free_slots[j] = slot;
+    end
+    for (int k = 0; k < 25; k++)
+      map_list(32 * port + k, '{free_slots[k]});
+    bring_up_corner(9, 13, 4'h0);
+    wait_core(300 + draw(300));
+    check_clients("before the stalls");
+    for (int i = 0; i < stalls; i++) begin
+      stall_port(port, stall);
+      wait_core(gap);
+      check_clients($sformatf("after stall %0d", i + 1));
+    end
+    check_overruns("after the stalls", 4'h0);
+  endtask
+
+  // QUEUE FILLED BEHIND A SHARED BANK
+  // Port 0 reads 14 slots of slice 0 and port 1 the other 6 ahead of 15 slots of slice 2, one client each. At
+  // the first round 0 both engines start together, engine 0 holds the bank of slice 0 for 14 cycles and engine
+  // 1, whose single client gives it no second candidate, queues requests until its 12 credits are taken. The
+  // twelfth entry is a read of slice 2.
+  task automatic test_fill();
+    watchdog(30000);
+    map_clear();
+    map_list(0, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 36});
+    map_list(32, '{14, 15, 16, 17, 18, 19, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 56});
+    bring_up_corner(12, 10, 4'h0);
+    wait_frames(2);
+    check_overruns("2 frames after the release", 4'h0);
+    check_clients("2 frames after the release");
+  endtask
+
+  // OVERRUN OF A PORT OF 26 SLOTS
+  // Port 2 carries one client of 26 slots, 0 to 24 and 40, which needs 0.944 words a core cycle at one word per
+  // slice clock. A stall of +stall cycles takes its engine near the overrun lead, and then fp2_ready is low at
+  // one edge in every +period, a duty of 0.9375, so the engine drifts back by about 0.2 cycles a round until
+  // it overruns. Its last read of each round is slot 40 (slice 2, ts 0), the first word that the writer puts
+  // out after it completes a round, so this read creeps up on the write of the same address in the other bank
+  // of slice 2. The overrun must be declared before any word is replaced and counted once, and at most the 12
+  // words that the port holds credits for may leave after it. The sources start at OMFI 16, so the JC of ts 0
+  // comes in the second multiframe and the client is released at the third.
+  bit ready_pattern_on = 0;
+
+  // fpN_ready low at one core edge in every period
+  task automatic ready_pattern(int p, int period);
+    while (ready_pattern_on) begin
+      @(negedge clk_core);
+      set_ready(p, 3);
+      @(negedge clk_core);
+      set_ready(p, 0);
+      wait_core(period - 1);
+    end
+  endtask
+
+  task automatic test_overrun26();
+    int period = plusarg_int("period", 16);
+    int client = 67;
+    int slots [$];
+    int low_before;
+    longint cycles_before;
+    int words_after;
+    int polls = 0;
+    logic [31:0] value;
+    watchdog(60000);
+    map_clear();
+    for (int n = 0; n < 25; n++)
+      slots.push_back(n);
+    slots.push_back(40);
+    map_list(client, slots);
+    bring_up_corner(16, 26, 4'b0100);
+    sb_allow_restart[client] = 1;
+    wait_core(200);
+    stall_port(2, plusarg_int("stall", 120));
+    cycles_before = core_cycles;
+    low_before = ready_low_edges[2];
+    ready_pattern_on = 1;
+    fork
+      ready_pattern(2, period);
+    join_none
+    do begin
+      #500;
+      apb.read(reg_overrun_count(2), value);
+      polls++;
+    end while (value[15:0] == 0 && polls < 40);
+    words_after = port_words[2];
+    note($sformatf("port 2 overran within %0d ns of the stall, ready low at %0d of %0d edges since", 500 * polls,
+                   ready_low_edges[2] - low_before, core_cycles - cycles_before));
+    if ((core_cycles - cycles_before) / period - (ready_low_edges[2] - low_before) > 1)
+      fail("port 2: ready low at fewer edges than the pattern gives");
+    #1000;
+    ready_pattern_on = 0;
+    if (port_words[2] - words_after > 12)
+      fail($sformatf("port 2: %0d words left after the overrun, at most 12 expected", port_words[2] - words_after));
+    check_overruns("after the overrun", 4'b0100);
+  endtask
+
+  // TWO URGENT ENGINES
+  // Ports 1 and 2 carry one client of 20 slots each on slices 0 and 1, 10 slots of each slice a port, so their
+  // reads of a round meet on the same banks. Port +older is held low for +stall core cycles and the other
+  // port for the last +shorter of them, so both engines fall behind by the urgent lead or more, the port held
+  // longer by more. Ranked by round, the engine further behind takes the shared banks first, and neither port
+  // may overrun.
+  task automatic test_urgent();
+    int older = plusarg_int("older", 1);
+    int long_stall = plusarg_int("stall", 128);
+    int short_stall = plusarg_int("shorter", 113);
+    watchdog(40000);
+    map_clear();
+    map_list(33, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 20, 21, 22, 23, 24, 25, 26, 27, 28, 36});
+    map_list(66, '{10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 29, 30, 31, 32, 33, 34, 35, 37, 38, 39});
+    bring_up_corner(12, 10, 4'h0);
+    wait_core(300 + draw(300));
+    check_clients("before the stalls");
+    wait_round_start();
+    wait_core(plusarg_int("phase", draw(28)));
+    fork
+      stall_port(older, long_stall);
+      begin
+        wait_core(long_stall - short_stall);
+        stall_port(3 - older, short_stall);
+      end
+    join
+    wait_frames(2);
+    check_overruns("after the stalls", 4'h0);
+    check_clients("after the stalls");
+  endtask
+
   // MAIN
   string test_name = "workload";
   int seed = 1;
@@ -1104,6 +1359,10 @@ module lodm_tb_grade;
       "singles": test_singles();
       "overflow": test_overflow();
       "ready": test_ready();
+      "single25": test_single25();
+      "fill": test_fill();
+      "overrun26": test_overrun26();
+      "urgent": test_urgent();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycles);
