@@ -1295,13 +1295,16 @@ module lodm_tb_grade;
       polls++;
     end while (value[15:0] == 0 && polls < 40);
     words_after = port_words[2];
-    note($sformatf("port 2 overran within %0d ns of the stall, ready low at %0d of %0d edges since", 500 * polls,
-                   ready_low_edges[2] - low_before, core_cycles - cycles_before));
     if ((core_cycles - cycles_before) / period - (ready_low_edges[2] - low_before) > 1)
       fail("port 2: ready low at fewer edges than the pattern gives");
+    if (value[15:0] == 0)
+      fail($sformatf("port 2: no overrun within %0d ns of the stall", 500 * polls));
+    else
+      note($sformatf("port 2 overran within %0d ns of the stall, ready low at %0d of %0d edges since", 500 * polls,
+                     ready_low_edges[2] - low_before, core_cycles - cycles_before));
     #1000;
     ready_pattern_on = 0;
-    if (port_words[2] - words_after > 12)
+    if (value[15:0] != 0 && port_words[2] - words_after > 12)
       fail($sformatf("port 2: %0d words left after the overrun, at most 12 expected", port_words[2] - words_after));
     check_overruns("after the overrun", 4'b0100);
   endtask
