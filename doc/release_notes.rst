@@ -24,6 +24,7 @@ What it holds
   than 20 ps behind the mean.
 - CI: the low-power derivative's lock, design, bench, coverage and mutant checks at both levels, and the stress
   runs of both RTL variants.
+- The grade bench of g1200: five runs at the grade's clocks for the scheduler's corners.
 
 Figures
 ~~~~~~~
@@ -37,9 +38,10 @@ Figures
 Open
 ~~~~
 
-- At the release bars the mutant check counts the design's own testbench alone: 25 of 30 at the base grade's,
-  ECO 1's, the compact and the g1200 tops, 22 of 30 at the low-power top, against 26. The released testbench is
-  locked.
+- At the release bars the mutant check counts the design's own testbench alone: the locked released testbench
+  catches 25 of 30 at the base grade's, ECO 1's and the compact tops and 22 of 30 at the low-power top, against
+  26. The grade g1200's grade bench, with five scheduler runs added, catches 29 of 30 alone (V7); the grade's
+  release run has not been made.
 - The compact top places at 68.17% of its own area, over the window of 57% to 68% of its own check.
 - One map of 27 with two other ports at 25 slots overran a single 100-cycle stall in the model's sweep
   (specification, Slice skew and fabric ready).

@@ -567,6 +567,15 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 0
      - 11,459 to 11,586
+   * - V7
+     - top
+     - g1200's function checks with five scheduler runs in the grade bench: 29 of 30 mutants by the grade bench alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - W4 (063fe6e)
      - top
      - g1200's top with its tree buffers sized under the attach buffers, and its ECO 1: SIGNOFF PASS, port skew 23.6 ps
@@ -583,6 +592,6 @@ clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``)
 changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R14 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
 closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``), the compact derivative's first placed runs Q0 to Q2
 (``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``), and the low-power derivative's
-baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V6 and W0 to W4 (``top_mends.rst``). C1 to C8 and D16 are runs of
+baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V7 and W0 to W4 (``top_mends.rst``). C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.

@@ -438,3 +438,24 @@ top placed at 67.6% (Q3). The mended RTL synthesizes 56 um2 smaller (9,438.6 aga
 inserted 1,303 buffers in 824 nets (1,295.9 um2, then 87.0 um2 more), against 795 in 448 nets (1,187.6 um2) on
 the low-power top, which placed at 67.34% on the same outline; why those nets needed them was not analysed, and
 the released top's log of the same step was not kept. The miss stands in ``signoff/pending``. The stress and scheduler testbenches passed on every configuration (12 and 5 runs).
+
+The grade's own bench at the release bars
+-----------------------------------------
+
+At a release the grade g1200's mutant check counts its grade bench alone, which caught 25 of 30 in W4: the
+request queue's last entry, an engine's round end with several clients, a 26-slot overrun beside the writer and
+the round order of two urgent engines were reached only by the scheduler testbench, whose clocks are the base
+grade's. Five runs at the grade's clocks now take those corners into the grade bench (``tb/lodm_tb_grade.rst``,
+commits 31ca0d0 and 5cc9a46). V7 is ``signoff run signoff/lodm_top_g1200.toml --only
+lock,design,bench,coverage,mutants`` at commit 31ca0d0 (4 threads):
+
+.. code-block:: text
+
+    PASS  bench        19 of 19 items passed, 591 s
+    PASS  mutants      2 of 2 items passed, 1566 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+So 29 of 30 and 19 of 20 by the grade bench alone, lines 99.6% and branches 99.2%, with the bench's runs taking
+30.4 s in all. The survivors are 6 and 108, as with the extra benches. The later commit 5cc9a46 changes only the
+message of a failing ``overrun26`` run. The grade's sign-off at the release bars has not been run.
