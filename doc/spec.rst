@@ -745,10 +745,14 @@ slice clock (25 at the base grade).
 The grade's throughput and its power activity come from a bench top of its own (``tb/lodm_tb_grade.sv``). It
 drives the released bench's sources, port monitors, scoreboard and APB requester with ``clk_core`` at the period
 that sign-off gives it (833.3 ps) and the released slice and APB clocks, runs the released workload with every
-delivered word checked, and fails below 421 Gb/s. Five more runs at the grade's clocks (alarms, MSI, one-slot
-clients with JC steps, FIFO overflow, ready patterns) check the slices, the engines and the registers, so that the
-grade bench alone reaches the mutant bars at both levels. The released testbench, at the base grade's clocks,
-stands beside it as a second bench of the same RTL in normal runs.
+delivered word checked, and fails below 421 Gb/s. Ten more runs at the grade's clocks check the slices, the
+engines, the scheduler and the registers, so that the grade bench alone reaches the mutant bars at both levels.
+Five of them (alarms, MSI, one-slot clients with JC steps, FIFO overflow, ready patterns) also judge the
+partition. The other five take the corners of the scheduler testbench to the grade's clock: 25 one-slot clients
+on port 1 and on port 3 with repeated stalls, a request queue filled to its last entry, a port of 26 slots driven
+into overrun, and two urgent engines. Stall lengths that the specification gives in core cycles of the base grade
+are kept as times there, so 100 cycles become 107. The released testbench, at the base grade's clocks, stands
+beside it as a second bench of the same RTL in normal runs.
 
 Scheduled offsets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
