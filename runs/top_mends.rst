@@ -447,7 +447,7 @@ request queue's last entry, an engine's round end with several clients, a 26-slo
 the round order of two urgent engines were reached only by the scheduler testbench, whose clocks are the base
 grade's. Five runs at the grade's clocks now take those corners into the grade bench (``tb/lodm_tb_grade.rst``,
 commits 31ca0d0 and 5cc9a46). V7 is ``signoff run signoff/lodm_top_g1200.toml --only
-lock,design,bench,coverage,mutants`` at commit 31ca0d0 (4 threads):
+lock,design,bench,coverage,mutants`` on the bench of commit 5cc9a46 (4 threads):
 
 .. code-block:: text
 
@@ -457,5 +457,6 @@ lock,design,bench,coverage,mutants`` at commit 31ca0d0 (4 threads):
             note: control: 95.0% by the design's own bench alone, which is what binds at a release
 
 So 29 of 30 and 19 of 20 by the grade bench alone, lines 99.6% and branches 99.2%, with the bench's runs taking
-30.4 s in all. The survivors are 6 and 108, as with the extra benches. The later commit 5cc9a46 changes only the
-message of a failing ``overrun26`` run. The grade's sign-off at the release bars has not been run.
+30.4 s in all. The survivors are 6 and 108, as with the extra benches, and each of the five mutants that only
+the scheduler testbench had caught fails its new grade run on its own. The grade's partition and its ECO 1
+configuration were not run with the new runs, and the grade's sign-off at the release bars has not been run.
