@@ -12,6 +12,8 @@ module lodm_engine
 
   // slice rounds
   input  logic [3:0][9:0]        rd_round,
+  input  logic [3:0][1:0]        bw_we,
+  input  logic [3:0][4:0]        bw_slot,
   input  logic [3:0]             rd_live,
 
   // routed JC reports
@@ -50,6 +52,7 @@ module lodm_engine
 
   // status
   output logic                   urgent,
+  output logic [2:0]             lead_level,
   output logic                   overrun_pulse,
   output logic [15:0]            overrun_count,
   output logic                   jc_error_pulse,
@@ -67,6 +70,7 @@ module lodm_engine
   // is (later - earlier) mod 952 in the given range without a second adder.
   localparam logic [10:0] NEGATIVE_HALF = 11'(2048 - (ROUNDS - HALF_ROUNDS) - 1);
   localparam logic [10:0] NEGATIVE_LEAD = 11'(2048 - ROUNDS + LEAD_LIMIT);
+  localparam logic [10:0] NEGATIVE_BEYOND = 11'(2048 - ROUNDS + LEAD_LIMIT + 1);
   localparam logic [10:0] NEGATIVE_URGENT = 11'(2048 - ROUNDS + URGENT_LEAD);
   localparam logic [10:0] NEGATIVE_CLEAR = 11'(2048 - ROUNDS + URGENT_CLEAR + 1);
 
@@ -90,7 +94,7 @@ module lodm_engine
     return (difference != 11'd0) && (difference <= 11'(HALF_ROUNDS));
   endfunction
 
-  // distance LEAD_LIMIT to 475: an overrun
+  // distance LEAD_LIMIT to 475: an overrun once the slice is late in its next round
   function automatic logic ahead(input logic [10:0] difference);
     if (difference[10]) begin
       return (difference >= NEGATIVE_LEAD) && (difference <= NEGATIVE_HALF);
@@ -98,7 +102,24 @@ module lodm_engine
     return (difference >= 11'(LEAD_LIMIT)) && (difference < 11'(HALF_ROUNDS));
   endfunction
 
-  // distance URGENT_LEAD to 475: behind enough to rank by round
+  // distance LEAD_LIMIT + 1 to 475: an overrun
+  function automatic logic beyond(input logic [10:0] difference);
+    if (difference[10]) begin
+      return (difference >= NEGATIVE_BEYOND) && (difference <= NEGATIVE_HALF);
+    end
+    return (difference > 11'(LEAD_LIMIT)) && (difference < 11'(HALF_ROUNDS));
+  endfunction
+
+  // distance 0 to 475, at most 7. 952 is a multiple of 8, so a distance below 8 is the difference's low bits,
+  // from a difference of 0 to 7 or of -952 to -945.
+  function automatic logic [2:0] level_of(input logic [10:0] difference);
+    if (difference[10:3] == 8'd0 || difference[10:3] == 8'(((2048 - ROUNDS) >> 3) & 255)) begin
+      return difference[2:0];
+    end
+    return reached(difference) ? 3'd7 : 3'd0;
+  endfunction
+
+  // distance URGENT_LEAD to 475: behind enough to be promoted
   function automatic logic behind(input logic [10:0] difference);
     if (difference[10]) begin
       return (difference >= NEGATIVE_URGENT) && (difference <= NEGATIVE_HALF);
@@ -177,6 +198,29 @@ module lodm_engine
     end else begin
       round_in <= rd_round;
       live_in <= rd_live;
+    end
+  end
+
+  // LATE FLAGS
+  // A slice is late once its writer has passed slot LATE_SLOT of the round after the published one. The flag
+  // follows the slice's bank writes, which the round register of the slice follows by one cycle, and is
+  // delayed once more to stand beside round_in.
+  logic [3:0] late_write;
+  logic [3:0] late_in;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      late_write <= '0;
+      late_in <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (bw_we[s] != 2'b00 && bw_slot[s] == 5'(SLOTS - 1)) begin
+          late_write[s] <= 1'b0;
+        end else if (bw_we[s] != 2'b00 && bw_slot[s] >= 5'(LATE_SLOT)) begin
+          late_write[s] <= 1'b1;
+        end
+      end
+      late_in <= late_write;
     end
   end
 
@@ -1035,6 +1079,8 @@ module lodm_engine
   logic [9:0]       oldest_round;
   logic             oldest_valid;
   logic [3:0][10:0] oldest_lead;              // published minus oldest read
+  logic [3:0]       oldest_late;              // late flag of the same published round
+  logic [2:0]       level_next;
   logic             lead_valid;
   logic             overrun_detect;
   logic [3:0]       slice_ahead;
@@ -1093,19 +1139,27 @@ module lodm_engine
     if (!rst_core_n_sync) begin
       lead_valid <= 1'b0;
       oldest_lead <= '0;
+      oldest_late <= '0;
     end else begin
       lead_valid <= oldest_valid & ~overrun_now;
       for (int s = 0; s < 4; s++) begin
         oldest_lead[s] <= round_difference(round_in[s], oldest_round);
       end
+      oldest_late <= late_in;
     end
   end
 
+  // A lead of LEAD_LIMIT overruns only once the slice has written slot LATE_SLOT of its next round, when the
+  // oldest read's words are still at least 20 - LATE_SLOT writes from being overwritten.
   always_comb begin
+    level_next = '0;
     for (int s = 0; s < 4; s++) begin
-      slice_ahead[s] = slice_gated[s] & ahead(oldest_lead[s]);
+      slice_ahead[s] = slice_gated[s] & (beyond(oldest_lead[s]) | (ahead(oldest_lead[s]) & oldest_late[s]));
       slice_behind[s] = slice_gated[s] & behind(oldest_lead[s]);
       slice_lagging[s] = slice_gated[s] & lagging(oldest_lead[s]);
+      if (slice_gated[s] && level_of(oldest_lead[s]) > level_next) begin
+        level_next = level_of(oldest_lead[s]);
+      end
     end
   end
 
@@ -1113,9 +1167,11 @@ module lodm_engine
     if (!rst_core_n_sync) begin
       overrun_detect <= 1'b0;
       urgent <= 1'b0;
+      lead_level <= '0;
     end else begin
       overrun_detect <= lead_valid & (|slice_ahead);
       urgent <= lead_valid & ((|slice_behind) | (urgent & (|slice_lagging)));
+      lead_level <= lead_valid ? level_next : 3'd0;
     end
   end
 

@@ -31,8 +31,6 @@ module lodm_request_queue
   output logic [4:0] second_client,
 
   // head round after this cycle, kept or advanced, as {half, round mod 476}
-  output logic [9:0] stay_rank,
-  output logic [9:0] advance_rank,
 
   // grants of this cycle
   input  logic       grant_head,
@@ -42,34 +40,19 @@ module lodm_request_queue
   localparam int POSITION_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // Rounds are held as the half of the multiframe and the round within that
-  // half, so the scheduler orders two rounds with one 9-bit compare. 476 is 4
-  // modulo 8, so round bits 1:0 are those of the rank and bit 2 is flipped by
-  // the half.
   typedef struct packed {
     logic [6:0] slot;
     logic [4:0] client;
-    logic [9:0] rank;
+    logic [9:0] round;
   } request_t;
-
-  function automatic logic [9:0] rank_of(input logic [9:0] round);
-    if (round >= 10'(HALF_ROUNDS)) begin
-      return {1'b1, 9'(round - 10'(HALF_ROUNDS))};
-    end
-    return {1'b0, round[8:0]};
-  endfunction
-
-  function automatic logic [9:0] round_of(input logic [9:0] rank);
-    return rank[9] ? 10'(rank[8:0]) + 10'(HALF_ROUNDS) : 10'(rank[8:0]);
-  endfunction
 
   // bank {slice, round[0]} and address {round[2:1], ts} follow from the slot and round
   function automatic logic [7:0] bank_of(input logic [1:0] slice, input logic round_odd);
     return 8'd1 << {slice, round_odd};
   endfunction
 
-  function automatic logic [6:0] address_of(input logic [4:0] ts, input logic half, input logic [2:1] low);
-    return {low[2] ^ half, low[1], ts};
+  function automatic logic [6:0] address_of(input logic [4:0] ts, input logic [2:1] round_low);
+    return {round_low, ts};
   endfunction
 
   request_t                 entry [DEPTH];
@@ -79,7 +62,7 @@ module lodm_request_queue
   logic [POSITION_BITS-1:0] second_position;
   logic                     removed;
 
-  assign incoming = '{slot: enqueue_slot, client: enqueue_client, rank: rank_of(enqueue_round)};
+  assign incoming = '{slot: enqueue_slot, client: enqueue_client, round: enqueue_round};
   assign removed = grant_head | grant_second;
 
   // COUNT SIDE FLAGS
@@ -198,7 +181,7 @@ module lodm_request_queue
   logic [7:0] head_bank_advance;
 
   assign head_bank_stay = head_valid ? head_bank : bank_of(enqueue_slot[6:5], enqueue_round[0]);
-  assign head_bank_advance = holds_two ? bank_of(entry[1].slot[6:5], entry[1].rank[0]) : bank_of(enqueue_slot[6:5], enqueue_round[0]);
+  assign head_bank_advance = holds_two ? bank_of(entry[1].slot[6:5], entry[1].round[0]) : bank_of(enqueue_slot[6:5], enqueue_round[0]);
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
@@ -220,11 +203,9 @@ module lodm_request_queue
     head_bank <= grant_head ? head_bank_advance : head_bank_stay;
   end
 
-  assign head_address = address_of(entry[0].slot[4:0], entry[0].rank[9], entry[0].rank[2:1]);
+  assign head_address = address_of(entry[0].slot[4:0], entry[0].round[2:1]);
   assign head_client = entry[0].client;
-  assign head_round = round_of(entry[0].rank);
-  assign stay_rank = head_valid ? entry[0].rank : incoming.rank;
-  assign advance_rank = holds_two ? entry[1].rank : incoming.rank;
+  assign head_round = entry[0].round;
 
   // SECOND CANDIDATE
   // Its replacement is prepared for each outcome of the pick before the
@@ -279,10 +260,10 @@ module lodm_request_queue
     found_after_second = '0;
     for (int i = 1; i < DEPTH; i++) begin
       if (first_after_head[i]) begin
-        found_after_head = found_after_head | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].rank[0]), address_of(entry[i].slot[4:0], entry[i].rank[9], entry[i].rank[2:1]), entry[i].client};
+        found_after_head = found_after_head | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].round[0]), address_of(entry[i].slot[4:0], entry[i].round[2:1]), entry[i].client};
       end
       if (first_after_second[i]) begin
-        found_after_second = found_after_second | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].rank[0]), address_of(entry[i].slot[4:0], entry[i].rank[9], entry[i].rank[2:1]), entry[i].client};
+        found_after_second = found_after_second | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].round[0]), address_of(entry[i].slot[4:0], entry[i].round[2:1]), entry[i].client};
       end
     end
   end

@@ -16,7 +16,8 @@ module lodm_scheduler
   input  logic [3:0][4:0]       enqueue_client,
   input  logic [3:0][9:0]       enqueue_round,
   input  logic [3:0]            flush,
-  input  logic [3:0]            urgent,           // engine at least URGENT_LEAD rounds behind its slices
+  input  logic [3:0]            urgent,           // engine behind its slices, from URGENT_LEAD to URGENT_CLEAR
+  input  logic [3:0][2:0]       lead_level,       // engine's lead on its slices, at most 7
   output logic [3:0]            queue_valid,
   output logic [3:0][9:0]       queue_round,
   output logic [3:0][3:0]       queue_dropped,
@@ -31,13 +32,6 @@ module lodm_scheduler
   output logic [3:0][6:0]       crossbar_tag
 );
 
-  // First round is at or before the second, modulo the multiframe, from their
-  // ranks {half, round mod 476}: within one half the lower one is earlier, and
-  // across the halves the higher one is.
-  function automatic logic not_later(input logic [9:0] first, input logic [9:0] second);
-    return (first[9] ^ second[9]) ^ (second[8:0] >= first[8:0]);
-  endfunction
-
   // REQUEST QUEUES
   logic [3:0]      head_valid;
   logic [3:0][7:0] head_bank;
@@ -47,8 +41,6 @@ module lodm_scheduler
   logic [3:0][7:0] second_bank;
   logic [3:0][6:0] second_address;
   logic [3:0][4:0] second_client;
-  logic [3:0][9:0] stay_rank;
-  logic [3:0][9:0] advance_rank;
   logic [3:0]      grant_head;
   logic [3:0]      grant_second;
 `ifdef LODM_LOW_POWER
@@ -76,8 +68,6 @@ module lodm_scheduler
       .second_bank     (second_bank[e]),
       .second_address  (second_address[e]),
       .second_client   (second_client[e]),
-      .stay_rank       (stay_rank[e]),
-      .advance_rank    (advance_rank[e]),
 `ifdef LODM_LOW_POWER
       .scan_en         (scan_en),
       .occupied        (queue_occupied[e]),
@@ -91,9 +81,9 @@ module lodm_scheduler
 
 `ifdef LODM_LOW_POWER
   // PICK AND READ COMMAND CLOCKS
-  // The rank order and the read command are used only while a queue holds a
-  // request, and a request reaches a queue one cycle before the pick can take
-  // it, so these registers are clocked only while a queue holds or takes one.
+  // The read command is used only while a queue holds a request, and a request
+  // reaches a queue one cycle before the pick can take it, so these registers
+  // are clocked only while a queue holds or takes one.
   // The grants themselves are too late for a gate enable. The selects for the
   // crossbar are used one cycle after a grant.
   logic pick_clock;
@@ -111,70 +101,59 @@ module lodm_scheduler
 
 `endif
   // RANKING
-  // above[e][f]: engine e picks before engine f. An urgent engine picks before one that is not, urgent
-  // engines pick in round order, older first, and otherwise the lower engine picks first. The fixed order
-  // lets the engines settle at offsets where their heads rarely meet, and the round order lets an engine
-  // that fell behind after a stall catch up. The order is registered from the head rounds that the queues
-  // will show after this cycle's grants, so the pick itself only reads it.
+  // At most one urgent engine is promoted and picks first, and the others pick in engine order. The fixed
+  // order is stable, since engine 0 never loses and each lower engine settles where it rarely meets the higher
+  // ones. The promoted engine, once behind after a stall, then catches up without a closed cycle of lost
+  // grants among engines that rank by age. It keeps its place while urgent, unless another urgent engine
+  // is PROMOTE_MARGIN rounds further behind.
+  logic [1:0]      promoted;
+  logic            promoted_valid;
+  logic [1:0]      best;
+  logic            best_valid;
+  logic            keep;
+  logic            displace;
   logic [3:0][3:0] above;
   logic [3:0][3:0] above_me;
-  logic [5:0][3:0] before_option;
-  logic [5:0]      rank_pairs;
-  logic [5:0]      rank_pairs_next;
 
-  // order of the lower engine e and the higher engine f for each pair of head outcomes
-  function automatic logic [3:0] order_options(input logic [9:0] stay_first, input logic [9:0] advance_first,
-                                               input logic [9:0] stay_second, input logic [9:0] advance_second,
-                                               input logic urgent_first, input logic urgent_second);
-    logic [3:0] options;
-    options[0] = ~urgent_second | (urgent_first & not_later(stay_first, stay_second));
-    options[1] = ~urgent_second | (urgent_first & not_later(advance_first, stay_second));
-    options[2] = ~urgent_second | (urgent_first & not_later(stay_first, advance_second));
-    options[3] = ~urgent_second | (urgent_first & not_later(advance_first, advance_second));
-    return options;
-  endfunction
+  always_comb begin
+    best = '0;
+    best_valid = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      if (urgent[e] && lead_level[e] >= 3'(URGENT_LEAD) && (!best_valid || lead_level[e] > lead_level[best])) begin
+        best = 2'(e);
+        best_valid = 1'b1;
+      end
+    end
+    keep = promoted_valid & urgent[promoted];
+    displace = best_valid & (~keep | ({1'b0, lead_level[best]} >= {1'b0, lead_level[promoted]} + 4'(PROMOTE_MARGIN)));
+  end
 
-  assign before_option[0] = order_options(stay_rank[0], advance_rank[0], stay_rank[1], advance_rank[1], urgent[0], urgent[1]);
-  assign before_option[1] = order_options(stay_rank[0], advance_rank[0], stay_rank[2], advance_rank[2], urgent[0], urgent[2]);
-  assign before_option[2] = order_options(stay_rank[0], advance_rank[0], stay_rank[3], advance_rank[3], urgent[0], urgent[3]);
-  assign before_option[3] = order_options(stay_rank[1], advance_rank[1], stay_rank[2], advance_rank[2], urgent[1], urgent[2]);
-  assign before_option[4] = order_options(stay_rank[1], advance_rank[1], stay_rank[3], advance_rank[3], urgent[1], urgent[3]);
-  assign before_option[5] = order_options(stay_rank[2], advance_rank[2], stay_rank[3], advance_rank[3], urgent[2], urgent[3]);
-
-  assign rank_pairs_next[0] = before_option[0][{grant_head[1], grant_head[0]}];
-  assign rank_pairs_next[1] = before_option[1][{grant_head[2], grant_head[0]}];
-  assign rank_pairs_next[2] = before_option[2][{grant_head[3], grant_head[0]}];
-  assign rank_pairs_next[3] = before_option[3][{grant_head[2], grant_head[1]}];
-  assign rank_pairs_next[4] = before_option[4][{grant_head[3], grant_head[1]}];
-  assign rank_pairs_next[5] = before_option[5][{grant_head[3], grant_head[2]}];
-
-  // ties go to the lower engine
-`ifdef LODM_LOW_POWER
-  always_ff @(posedge pick_clock) begin
-`else
   always_ff @(posedge clk_core) begin
-`endif
     if (!rst_core_n_sync) begin
-      rank_pairs <= '1;
-    end else begin
-      rank_pairs <= rank_pairs_next;
+      promoted_valid <= 1'b0;
+      promoted <= '0;
+    end else if (displace) begin
+      promoted_valid <= 1'b1;
+      promoted <= best;
+    end else if (!keep) begin
+      promoted_valid <= 1'b0;
     end
   end
 
   always_comb begin
-    above = '0;
-    above[0][1] = rank_pairs[0];
-    above[0][2] = rank_pairs[1];
-    above[0][3] = rank_pairs[2];
-    above[1][2] = rank_pairs[3];
-    above[1][3] = rank_pairs[4];
-    above[2][3] = rank_pairs[5];
-    above[1][0] = ~rank_pairs[0];
-    above[2][0] = ~rank_pairs[1];
-    above[3][0] = ~rank_pairs[2];
-    above[2][1] = ~rank_pairs[3];
-    above[3][1] = ~rank_pairs[4];
-    above[3][2] = ~rank_pairs[5];
+    for (int e = 0; e < 4; e++) begin
+      for (int f = 0; f < 4; f++) begin
+        if (e == f) begin
+          above[e][f] = 1'b0;
+        end else if (promoted_valid && promoted == 2'(e)) begin
+          above[e][f] = 1'b1;
+        end else if (promoted_valid && promoted == 2'(f)) begin
+          above[e][f] = 1'b0;
+        end else begin
+          above[e][f] = e < f;
+        end
+      end
+    end
     for (int e = 0; e < 4; e++) begin
       for (int f = 0; f < 4; f++) begin
         above_me[e][f] = above[f][e];

@@ -89,6 +89,7 @@ module lodm_top
   logic [SLICES-1:0][6:0]       slice_write_address;
   logic [SLICES-1:0][127:0]     slice_write_data;
   logic [SLICES-1:0][9:0]       rd_round;
+  logic [SLICES-1:0][4:0]       slice_write_slot;
   logic [SLICES-1:0]            rd_live;
   logic [SLICES-1:0]            slice_jc_valid;
   logic [SLICES-1:0][4:0]       slice_jc_ts;
@@ -110,6 +111,10 @@ module lodm_top
   logic [SLICES-1:0][15:0]      sts_msi_accepted;
   logic [SLICES-1:0]            sts_msi_accepted_valid;
   logic [SLICES-1:0][4:0]       sts_msi_accepted_slot;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_write_slot
+    assign slice_write_slot[s] = slice_write_address[s][4:0];
+  end
 
   // SLICE PARTITIONS
   // Chain c of slice s is top chain 3s + c.
@@ -572,6 +577,7 @@ module lodm_top
   logic [PORTS-1:0][3:0]         queue_dropped;
   logic [PORTS-1:0]              credit_return;
   logic [PORTS-1:0]              engine_urgent;
+  logic [PORTS-1:0][2:0]         engine_lead;
   logic [PORTS-1:0]              overrun_pulse;
   logic [PORTS-1:0][15:0]        overrun_count;
   logic [PORTS-1:0]              jc_error_pulse;
@@ -582,6 +588,8 @@ module lodm_top
     .rst_core_n_sync  (rst_core_n_sync),
     .scan_en          (scan_en),
     .rd_round         (rd_round),
+    .bw_we            (slice_write_enable),
+    .bw_slot          (slice_write_slot),
     .rd_live          (rd_live),
     .jc_valid         (engine_jc_valid[0]),
     .jc_client        (engine_jc_client[0]),
@@ -612,6 +620,7 @@ module lodm_top
     .queue_dropped    (queue_dropped[0]),
     .credit_return    (credit_return[0]),
     .urgent           (engine_urgent[0]),
+    .lead_level       (engine_lead[0]),
     .overrun_pulse    (overrun_pulse[0]),
     .overrun_count    (overrun_count[0]),
     .jc_error_pulse   (jc_error_pulse[0]),
@@ -623,6 +632,8 @@ module lodm_top
     .rst_core_n_sync  (rst_core_n_sync),
     .scan_en          (scan_en),
     .rd_round         (rd_round),
+    .bw_we            (slice_write_enable),
+    .bw_slot          (slice_write_slot),
     .rd_live          (rd_live),
     .jc_valid         (engine_jc_valid[1]),
     .jc_client        (engine_jc_client[1]),
@@ -653,6 +664,7 @@ module lodm_top
     .queue_dropped    (queue_dropped[1]),
     .credit_return    (credit_return[1]),
     .urgent           (engine_urgent[1]),
+    .lead_level       (engine_lead[1]),
     .overrun_pulse    (overrun_pulse[1]),
     .overrun_count    (overrun_count[1]),
     .jc_error_pulse   (jc_error_pulse[1]),
@@ -664,6 +676,8 @@ module lodm_top
     .rst_core_n_sync  (rst_core_n_sync),
     .scan_en          (scan_en),
     .rd_round         (rd_round),
+    .bw_we            (slice_write_enable),
+    .bw_slot          (slice_write_slot),
     .rd_live          (rd_live),
     .jc_valid         (engine_jc_valid[2]),
     .jc_client        (engine_jc_client[2]),
@@ -694,6 +708,7 @@ module lodm_top
     .queue_dropped    (queue_dropped[2]),
     .credit_return    (credit_return[2]),
     .urgent           (engine_urgent[2]),
+    .lead_level       (engine_lead[2]),
     .overrun_pulse    (overrun_pulse[2]),
     .overrun_count    (overrun_count[2]),
     .jc_error_pulse   (jc_error_pulse[2]),
@@ -705,6 +720,8 @@ module lodm_top
     .rst_core_n_sync  (rst_core_n_sync),
     .scan_en          (scan_en),
     .rd_round         (rd_round),
+    .bw_we            (slice_write_enable),
+    .bw_slot          (slice_write_slot),
     .rd_live          (rd_live),
     .jc_valid         (engine_jc_valid[3]),
     .jc_client        (engine_jc_client[3]),
@@ -735,6 +752,7 @@ module lodm_top
     .queue_dropped    (queue_dropped[3]),
     .credit_return    (credit_return[3]),
     .urgent           (engine_urgent[3]),
+    .lead_level       (engine_lead[3]),
     .overrun_pulse    (overrun_pulse[3]),
     .overrun_count    (overrun_count[3]),
     .jc_error_pulse   (jc_error_pulse[3]),
@@ -758,6 +776,7 @@ module lodm_top
     .enqueue_round     (enqueue_round),
     .flush             (queue_flush),
     .urgent            (engine_urgent),
+    .lead_level        (engine_lead),
     .queue_valid       (queue_valid),
     .queue_round       (queue_round),
     .queue_dropped     (queue_dropped),
