@@ -219,9 +219,11 @@ module lodm_slotlist
   );
 
   // Each gate's assertion is off in reset, which is unknown at the start of a four-state run, and takes the
-  // sampled reset as an enable too, for the edge at which the reset ends.
+  // sampled reset as an enable too, for the edge at which the reset ends. In a four-state run the rebuild
+  // pulse is unknown after a core reset that ends before the APB reset has acted, so only a rebuild known to be
+  // low counts against the pass gate.
   assert property (@(posedge pass_clock) disable iff (!rst_core_n_sync)
-                   !rst_core_n_sync || rebuild || (phase == CHECK) || (phase == PREPARE)
+                   !rst_core_n_sync || (rebuild !== 1'b0) || (phase == CHECK) || (phase == PREPARE)
                    || (phase == WAIT) || (phase == WRITE))
     else $error("low-power gate slotlist_pass: clock without enable");
 
