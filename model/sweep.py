@@ -11,26 +11,34 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lodm_model.arith import PORTS, SLICES, LINE_DUTY, SLICE_PERIOD_NS, CORE_PERIOD_NS
 from lodm_model.core import Core
 from lodm_model.slotmap import (SlotMap, random_map, three_port_map, stall_map, even_map, defect_map, single_map,
-                                review_r2_map, r2_full_map, workload_map, port26_map)
+                                review_r2_map, r2_full_map, workload_map, port26_map, SLOT_COUNT)
 from lodm_model.timing import sweep_events, round_ns
 
 WORKERS = 6
 START_FRAME = 19
 FRAMES = 70
-# label: K distinct clients, staggered gating, two expander lanes, urgent lead (0 ranks every engine by round)
-# and the lead at which an engine is no longer urgent (None: below the urgent lead), or rank by lead
+# label: K distinct clients, staggered gating, two expander lanes, ranking ('round': urgent engines by round,
+# urgent lead 0 ranks every engine by round; 'lead': every engine by lead; 'promote': one urgent engine ahead of
+# the engine order), urgent lead and the lead at which an engine is no longer urgent (None: below the urgent
+# lead), and the words of the slice's next round from which a lead of 6 overruns (None: at once)
+FORMER_OVERRUN = dict(late_words=None)
 SCHEDULERS = {
-    'round order, staggered': dict(k=2, stagger=True, interleave=False, urgent_lead=0),
-    'round order': dict(k=2, stagger=False, interleave=False, urgent_lead=0),
-    'two lanes, round order': dict(k=2, stagger=False, interleave=True, urgent_lead=0),
-    'two lanes, lead order': dict(k=2, stagger=False, interleave=True, rank='lead', lead_floor=1),
-    'two lanes, fixed order, urgent 4': dict(k=2, stagger=False, interleave=True, urgent_lead=4, urgent_clear=None),
-    'two lanes, fixed order, urgent 3 to 1': dict(k=2, stagger=False, interleave=True, urgent_lead=3,
-                                                 urgent_clear=1),
+    'round order, staggered': dict(k=2, stagger=True, interleave=False, rank='round', urgent_lead=0, **FORMER_OVERRUN),
+    'round order': dict(k=2, stagger=False, interleave=False, rank='round', urgent_lead=0, **FORMER_OVERRUN),
+    'two lanes, round order': dict(k=2, stagger=False, interleave=True, rank='round', urgent_lead=0, **FORMER_OVERRUN),
+    'two lanes, lead order': dict(k=2, stagger=False, interleave=True, rank='lead', lead_floor=1, **FORMER_OVERRUN),
+    'two lanes, fixed order, urgent 4': dict(k=2, stagger=False, interleave=True, rank='round', urgent_lead=4,
+                                             urgent_clear=None, **FORMER_OVERRUN),
+    'two lanes, fixed order, urgent 3 to 1': dict(k=2, stagger=False, interleave=True, rank='round', urgent_lead=3,
+                                                 urgent_clear=1, **FORMER_OVERRUN),
+    'urgent 3 to 1, late overrun': dict(k=2, stagger=False, interleave=True, rank='round', urgent_lead=3,
+                                        urgent_clear=1),
+    'promoted, former overrun': dict(k=2, stagger=False, interleave=True, **FORMER_OVERRUN),
+    'promoted, late overrun': dict(k=2, stagger=False, interleave=True),
 }
-CHOSEN = 'two lanes, fixed order, urgent 3 to 1'
+CHOSEN = 'promoted, late overrun'
 FORMER = 'round order, staggered'
-PREVIOUS = 'two lanes, fixed order, urgent 4'
+PREVIOUS = 'two lanes, fixed order, urgent 3 to 1'
 DUTIES = (0.975, 0.97, 0.965, 0.95)
 SKEWS = (2, 3, 3.5, 4)
 STALLS = (80, 100, 120)
@@ -45,10 +53,16 @@ PAIR_GAP = 350
 def slice_offsets(rng, skew, mode):
     if mode == 'one':
         return [skew, 0.0, 0.0, 0.0]
+    if isinstance(mode, int):
+        return [skew if s == mode else 0.0 for s in range(SLICES)]
     return [rng.uniform(0, skew) for _ in range(SLICES)]
 
 
 def make_ready(rng, duty, stall, stall_port):
+    if stall == 'windows':
+        # ready low on (port, first cycle, length) windows
+        windows = stall_port
+        return lambda p, t: not any(p == q and a <= t < a + n for q, a, n in windows)
     if stall == 'pair':
         windows = []
         start = STALL_START
@@ -90,6 +104,7 @@ def run_case(job):
             'slots': len(slot_map.port_slots(engine.port)),
             'overruns': engine.overruns,
             'lead': engine.worst_lead,
+            'words': engine.worst_words,
             'lag': engine.worst_gate_lag,
             'wait': engine.worst_wait,
             'sent': core.sent[engine.port],
@@ -100,6 +115,46 @@ def run_case(job):
     result.update(name=slot_map.name, ports=ports, corrupt=core.corrupt_reads,
                   skew_rounds=max(offsets) - min(offsets), steps=core.step_count)
     return result
+
+
+def twenty_map(rng, name):
+    # 20 slots a port as one to four clients on random slots
+    order = list(range(SLOT_COUNT))
+    rng.shuffle(order)
+    slot_map = SlotMap(name=name)
+    for port in range(PORTS):
+        port_slots = order[20 * port:20 * port + 20]
+        numbers = rng.sample(range(32 * port, 32 * port + 32), 32)
+        cuts = sorted(rng.sample(range(1, 20), rng.choice((1, 2, 3, 4)) - 1)) + [20]
+        first = 0
+        for index, cut in enumerate(cuts):
+            slot_map.assign(numbers[index], sorted(port_slots[first:cut]))
+            first = cut
+    return slot_map
+
+
+def three3_map():
+    # three ports of 25 slots whose port 3 overran a 100-cycle stall with the engines in fixed order
+    slot_map = SlotMap(name='three3')
+    plan = {2: [4, 12, 20, 21, 37, 39, 44, 53, 59, 60, 65, 68], 4: [7, 9, 17, 25, 27, 28, 40, 54, 70],
+            7: [6, 56, 66, 73], 34: [15, 19, 22, 23, 33, 45, 46, 51, 63], 36: [8, 16, 29, 30, 35, 42, 48, 58],
+            38: [11, 13, 18, 38, 50, 57, 62, 72], 67: [2, 10, 34, 43, 74], 98: [24, 32, 49, 55, 61, 75, 78],
+            100: [26, 52, 69, 76], 101: [0, 64, 67, 79], 105: [1, 3, 5, 14, 36, 47, 71, 77], 106: [31, 41]}
+    for client, slots in plan.items():
+        slot_map.assign(client, slots)
+    return slot_map
+
+
+def skew20_map():
+    # 20 slots a port whose ports 2 and 3 overran 40-cycle stalls with one slice 3 rounds ahead
+    slot_map = SlotMap(name='skew20')
+    plan = {1: [6, 7, 37, 41, 43, 47, 51, 54, 67, 72], 4: [3, 5, 8, 11, 15, 23, 33, 53, 58, 69],
+            33: [10, 18, 21, 55, 62, 63, 65], 36: [2, 9, 16, 40, 49, 60, 78], 39: [30, 31, 34, 38, 52, 75],
+            65: [13, 17, 19, 20, 39, 44, 64, 70, 71, 74], 68: [0, 12, 25, 27, 29, 36, 48, 73, 76, 79],
+            97: [4, 24, 26, 28, 32, 45, 46, 57, 59, 68], 100: [1, 14, 22, 35, 42, 50, 56, 61, 66, 77]}
+    for client, slots in plan.items():
+        slot_map.assign(client, slots)
+    return slot_map
 
 
 def sweep_maps(count, seed):
@@ -145,6 +200,7 @@ def jobs_for(args):
 
     labels = [label for label in SCHEDULERS if label in args.schedulers]
     stalled = [label for label in (FORMER, PREVIOUS, CHOSEN) if label in labels]
+    phased = [label for label in (PREVIOUS, CHOSEN) if label in labels]
 
     # scheduler comparison: random maps with random skew, three-port maps and named maps aligned
     for label in labels:
@@ -176,6 +232,29 @@ def jobs_for(args):
             add('pair', grade_ready_map(), False, 2300 + seed, label=label, skew=0.0, stall='pair',
                 stall_port=(0, 3))
 
+    # stalls at every phase of a round: a 100-cycle stall on each 25-slot port of 16 further three-port maps and
+    # of the two named three-port maps, and 40-cycle stalls on each port in turn with one slice 3 rounds ahead
+    # stall lengths are kept as times at another core clock
+    scale = CORE_PERIOD_NS / args.core_ns
+    long_stall, short_stall = round(100 * scale), round(40 * scale)
+    phase_rng = random.Random(args.seed + 35)
+    loaded = [three_port_map(phase_rng, name='P%02d' % index) for index in range(16)] + [single_map(), three3_map()]
+    twenty = [twenty_map(phase_rng, 'W%02d' % index) for index in range(11)] + [skew20_map()]
+    for label in phased:
+        for index, slot_map in enumerate(loaded):
+            for port in range(PORTS):
+                if len(slot_map.port_slots(port)) == 25:
+                    for repeat in range(2 if index >= 16 else 1):
+                        start = STALL_START + phase_rng.randrange(26)
+                        add('phase', slot_map, False, 2500 + index, label=label, skew=0.0, stall='windows',
+                            stall_port=[(port, start, long_stall)], stall_cycles=100, phase_port=port)
+        for index, slot_map in enumerate(twenty):
+            offsets = (0, 7, 13, 19)
+            windows = [(port, STALL_START + 6750 * port + offsets[(port + index) % 4], short_stall)
+                       for port in range(PORTS)]
+            add('phase', slot_map, False, 2600 + index, label=label, skew=3.0, skew_mode=index % SLICES,
+                stall='windows', stall_port=windows, stall_cycles=40, phase_port=None)
+
     # ready duty on the fullest ports
     heavy = [(m, line) for m, line in maps if max(len(m.port_slots(p)) for p in range(PORTS)) >= 25][:8]
     heavy += [(workload_map(), False), (port26_map(), True)]
@@ -205,11 +284,16 @@ def main():
     parser.add_argument('--core-ns', type=float, default=CORE_PERIOD_NS, help='core clock period')
     parser.add_argument('--schedulers', type=lambda text: text.split(';'), default=list(SCHEDULERS),
                         help='labels to run, separated by semicolons')
+    parser.add_argument('--report', action='store_true', help='report the runs of --out again')
     parser.add_argument('--trace', help='print the lag of one random map over time, without skew')
     args = parser.parse_args()
 
     if args.trace:
         trace(args)
+        return
+    if args.report:
+        with open(args.out) as handle:
+            report(json.load(handle), args, 0.0)
         return
 
     jobs = jobs_for(args)
@@ -276,6 +360,7 @@ def report(results, args, seconds):
     ns_per_round = round_ns(1.0)
     labels = [label for label in SCHEDULERS if any(r['label'] == label and r['group'] == 'sched' for r in results)]
     stalled = [label for label in SCHEDULERS if any(r['label'] == label and r['group'] == 'stall' for r in results)]
+    phased = [label for label in SCHEDULERS if any(r['label'] == label and r['group'] == 'phase' for r in results)]
     print('core clock period %.4f ns' % args.core_ns)
 
     print('\nScheduler comparison (OB_DEPTH 12, ready high)\n')
@@ -332,6 +417,23 @@ def report(results, args, seconds):
                                        and r['stall'] == stall and any(q['overruns'] for q in r['ports'])}))
             rows.append((label, stall) + tuple(cells) + (others, failing))
     print(table(('scheduler', 'cycles', 'port 0', 'port 1', 'port 2', 'port 3', 'other ports', 'maps'), rows))
+
+    print('\nStalls at every phase of a round: 100 cycles on one 25-slot port of a three-port map, and 40 cycles on '
+          'each port in turn with one slice 3 rounds ahead, as times of the base grade at other clocks. Words: the worst lead in words (rounds times 20 plus the '
+          'words of the next round), against %d for an overrun with the late rule and 120 without\n'
+          % (120 + 14))
+    rows = []
+    for label in phased:
+        for cycles in (100, 40):
+            group = [r for r in results if r['group'] == 'phase' and r['label'] == label and r['stall_cycles'] == cycles]
+            failing = [r for r in group if any(q['overruns'] for q in r['ports'])]
+            others = sum(1 for r in failing if r['phase_port'] is not None
+                         and any(q['overruns'] for i, q in enumerate(r['ports']) if i != r['phase_port']))
+            words = max(q['words'] for r in group for q in r['ports'] if q['slots'])
+            lead = max(q['lead'] for r in group for q in r['ports'] if q['slots'])
+            names = ' '.join(sorted({r['name'] for r in failing})[:6])
+            rows.append((label, cycles, len(group), len(failing), others, lead, words, names))
+    print(table(('scheduler', 'cycles', 'runs', 'overrun', 'other ports', 'lead', 'words', 'failing maps'), rows))
 
     print('\nPorts 0 and 3 of the ready map stalled together ten times, 60 and 90 cycles\n')
     rows = []

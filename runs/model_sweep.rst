@@ -3,10 +3,10 @@ Scheduler sweep
 
 The reference model was run at full load to choose the scheduler and to set the slice skew and fabric ready
 figures of the specification. The scheduler of the design expands two data groups of a round at once with
-alternating requests (two lanes), ranks the engines in fixed order, and ranks an engine by round ahead of the
-others once it is 4 rounds behind its slices (urgent). No engine gates a round later than another. It sustained
-all 81 maps of the sweep with ready high, where the former scheduler (every engine ranked by round, engines 1 and 3
-gated one round later) overran one map of three 25-slot ports and lost a round of stall margin on ports 1 and 3.
+alternating requests (two lanes), ranks the engines in fixed order, and promotes one urgent engine (3 rounds
+behind its slices, until back within 1) ahead of that order. An overrun at a published lead of 6 waits until the
+slice has written slot 13 of its next round. No engine gates a round later than another. The sections below
+record the choices in the order they were made; the last (runs X1 and X2) gives the present figures.
 
 Cause
 -----
@@ -391,3 +391,134 @@ Not covered
   without an overrun with the two lanes and the urgent rank from a lead of 4, but it is not part of ``sweep.py``.
 * The RTL probes that reproduced the overruns and checked the mends (three-port maps, stalls on every port, a slice
   60 words ahead with 40-cycle stalls) are not part of the testbench.
+
+Promotion and the late overrun (runs X1, X2)
+--------------------------------------------
+
+Three cases of the RTL with the urgent rank from 3 until 1 lost data, all with every client at Cm 952 and every
+slice at one word per slice clock, and the model of that scheduler showed each of them:
+
+* ``single25``, a 100-cycle stall of port 0: ports 2 and 3 overran about 7 us later with every ready high. Engine 0
+  turned urgent and pushed engines 1 to 3 to a lead of 3 and 4. Urgent too, they ranked by round among themselves,
+  the ranking whose closed cycle of lost grants had let three 25-slot ports drift before the two lanes, and the
+  hysteresis kept them urgent, since none got back to a lead of 1 under it.
+* ``single25`` port 2 and ``three3`` port 3, a 100-cycle stall: the stalled port overran. Under the fixed order
+  those engines settle at a lead of 2 on the other bank of each slice, and 2 plus the stall's 3.9 rounds plus the
+  restart reached 6.
+* ``skew20`` with slice 0 three rounds ahead, 40-cycle stalls of each port in turn: port 2 or 3 overran. Every
+  engine was urgent from the skew alone and ranked by round, and engine 3 ran at a lead of 4 to 5 on the leading
+  slice.
+
+A probe script outside ``sweep.py`` compared the rankings and overrun rules on 184 stalls (120 loaded 100-cycle
+stalls on 40 three-port maps at random phases, 36 on the named maps, 4 runs of eight 60-cycle stalls and 24
+skewed 40-cycle stall sequences on 20-slot maps). Each cell gives the runs that overran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ranking, overrun
+     - 100 cycles, three-port maps
+     - 100 cycles, named maps
+     - Eight 60-cycle stalls
+     - 40 cycles, skewed
+   * - Urgent by round from 3 until 1, at a lead of 6 (before)
+     - 5 of 120
+     - 13 of 36
+     - 2 of 4
+     - 12 of 24
+   * - Fixed order, lead 6 with 14 words of the next round
+     - 7 of 120
+     - 12 of 36
+     - 2 of 4
+     - 19 of 24
+   * - Urgent by round from 3 until 1, lead 6 with 14 words
+     - 0 of 120
+     - 6 of 36
+     - 2 of 4
+     - 0 of 24
+   * - One promoted engine, margin 2, at a lead of 6
+     - 5 of 120
+     - 7 of 36
+     - 0 of 4
+     - 11 of 24
+   * - One promoted engine, margin 2, lead 6 with 14 words (design)
+     - 0 of 120
+     - 0 of 36
+     - 0 of 4
+     - 0 of 24
+   * - Same, lead 6 with 12 words
+     - 1 of 120
+     - 0 of 36
+     - 0 of 4
+     - 0 of 24
+   * - Same, promoted at a lead of 2
+     - 2 of 120
+     - 0 of 36
+     - 0 of 4
+     - 0 of 24
+
+With a margin of 1 instead of 2 the promotion moved at round boundaries, and 3 of 32 full-rate maps and 3 of 16
+line-rate maps overran with every ready high. Neither change alone holds every case: the promotion ends the
+cascade and lets a stalled lower engine catch up first, and the 14 words give the engine that settles at a lead
+of 2 the rest of its stall. The late flag costs one compare a slice in each engine and keeps every read safe
+(spec, Round gating and overrun); no run of the sweep read an overwritten word. On 480 further loaded stalls of
+the same probe (160 three-port maps) none overran and the worst lead was 132 words against 134, so the margin on
+the worst maps is 2 words.
+
+``python3 model/sweep.py --schedulers "two lanes, fixed order, urgent 3 to 1;promoted, late overrun" --workers 8``
+(run X1, 591 runs, 401 s) and ``--schedulers "promoted, late overrun" --core-ns 0.8333 --workers 6`` (run X2, 344
+runs, 354 s). The new group stalls at every phase of a round: 100 cycles at a random phase on each 25-slot port of
+16 further three-port maps and, twice, of ``single25`` and ``three3``, and 40 cycles on each port in turn at
+phases 0, 7, 13 and 19 of a round with one slice (in turn each) 3 rounds ahead on 11 random 20-slot maps and
+``skew20``. At 833.3 ps the stalls are kept as times, 107 and 43 cycles. Words are the worst lead in words, rounds
+times 20 plus the words of the slice's next round, against 134 for an overrun.
+
+.. code-block:: text
+
+   scheduler                              cycles  runs  overrun  other ports  lead  words  failing maps
+   two lanes, fixed order, urgent 3 to 1  100     60    4        2            6     120    single25
+   two lanes, fixed order, urgent 3 to 1  40      12    2        0            6     120    W01 skew20
+   promoted, late overrun                 100     60    0        0            6     128
+   promoted, late overrun                 40      12    0        0            6     120
+   promoted, late overrun (X2, 833.3 ps)  100     60    0        0            6     125
+   promoted, late overrun (X2, 833.3 ps)  40      12    0        0            5     119
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (X1, 888.9 ps)
+     - Urgent by round from 3 until 1
+     - Design
+   * - Maps overrun, ready high (81)
+     - 0
+     - 0
+   * - Worst lead / lag, ready high
+     - 4 / 2
+     - 4 / 2
+   * - Loaded stalls of 80 and 100 cycles (54), overran
+     - 2 (``single25`` port 2, and port 2 after a stall of port 0)
+     - 0, worst 127 words
+   * - Stalls at every phase (72), overran
+     - 6
+     - 0, worst 128 words
+   * - One port, the other ports idle, 120 cycles aligned / 60 cycles with 3 rounds of skew
+     - 0 of 8 / 3 of 4
+     - 0 of 8 / 0 of 4
+   * - Ready duty of a 25-slot port at full rate
+     - 0.97 passes, 0.965 overruns
+     - 0.97 passes, 0.965 overruns
+   * - Slice skew passed in every run
+     - 4 rounds
+     - 4 rounds
+
+At 833.3 ps (X2) every group passed: ready high, loaded and single-port stalls, the pair of ports of the ready
+map, skews up to 4 rounds, and a port of 26 slots at one word per slice clock did not overrun.
+
+In the RTL the design's testbench holds the three cases (ready run: ``single25`` ports 0 and 2, ``three3`` port 3;
+r2 run: ``skew20`` with each port stalled in turn). On the RTL before the mend the ready run fails with
+``OVERRUN_COUNT[2]`` and ``[3]`` after the stall of port 0, ``[2]`` after that of port 2 and ``[3]`` on ``three3``,
+and the r2 run with ``OVERRUN_COUNT[2]`` (seed 1, port 3 at seeds 2 and 3); on the mended RTL both pass (run X3).
+
+Not covered: the probe script and its 664 runs are not part of ``sweep.py``; runs last 3.5 multiframes; stalls
+of other lengths than 100 and 40 cycles at random phases were not drawn; the design's margin on the worst loaded
+maps is small (2 words in the probe, 6 in the sweep), so a map outside the draws may come closer.

@@ -3,10 +3,14 @@ from collections import deque
 from .arith import (SLICES, SLOTS, PORTS, ROUNDS, HALF_ROUNDS, OVERRUN_LEAD,
                     gmp_step)
 
-# An engine at least URGENT_LEAD rounds behind its newest slice ranks by round, before the others, until its
-# lead is back at URGENT_CLEAR.
+# An engine turns urgent at URGENT_LEAD rounds behind its newest slice and stays urgent until its lead is back
+# at URGENT_CLEAR. One urgent engine at a time is promoted ahead of the engine order; another urgent engine
+# displaces it when PROMOTE_MARGIN rounds further behind.
 URGENT_LEAD = 3
 URGENT_CLEAR = 1
+PROMOTE_MARGIN = 2
+# A lead of OVERRUN_LEAD overruns once the slice has written LATE_WORDS words of its next round.
+LATE_WORDS = 14
 
 OB_DEPTH = 12
 K = 2
@@ -66,6 +70,7 @@ class Engine:
         self.overruns = 0
         self.first_overrun = None
         self.worst_lead = -99
+        self.worst_words = -999
         self.worst_gate_lag = -99
         self.worst_wait = 0
         self.jc_errors = 0
@@ -84,6 +89,9 @@ class Writer:
         self.run_start = None
         self.published = -10 ** 6
         self.history = deque([-10 ** 6] * (GATE_DELAY + 1), maxlen=GATE_DELAY + 1)
+        # words written of the round after the published one
+        self.position = 0
+        self.position_history = deque([0] * (GATE_DELAY + 1), maxlen=GATE_DELAY + 1)
         self.live = False
         self.last_complete = 0
         self.enabled = True
@@ -92,7 +100,8 @@ class Writer:
 class Core:
     def __init__(self, slot_map, slice_events, ob_depth=OB_DEPTH, k=K, rotate=False,
                  ready=None, preset_cm=None, record=False, window=0, stagger=False, interleave=True,
-                 urgent_lead=URGENT_LEAD, urgent_clear=URGENT_CLEAR, rank='fixed', lead_floor=0):
+                 urgent_lead=URGENT_LEAD, urgent_clear=URGENT_CLEAR, rank='promote', lead_floor=0,
+                 promote_margin=PROMOTE_MARGIN, late_words=LATE_WORDS):
         self.slot_map = slot_map
         self.ob_depth = ob_depth
         self.k = k
@@ -100,15 +109,22 @@ class Core:
         self.stagger = stagger
         # interleave: the expander takes two operations of one round at once and alternates their requests
         self.interleave = interleave
-        # Urgent engines rank by the round of their oldest candidate, then engine order, ahead of the others,
-        # which rank by engine order alone. An engine turns urgent at a lead of urgent_lead and stays so until
-        # its lead is urgent_clear or less (None: only while at urgent_lead). With 0 every engine is urgent.
-        # rank 'lead' ranks every engine by its lead, at least lead_floor, then engine order.
+        # rank 'promote': one urgent engine at a lead of urgent_lead or more is promoted ahead of the engine
+        # order, and another urgent engine displaces it at promote_margin rounds further behind. rank 'round':
+        # urgent engines rank by the round of their oldest candidate, then engine order, ahead of the others,
+        # which rank by engine order alone (urgent_lead 0: every engine urgent). rank 'lead' ranks every engine
+        # by its lead, at least lead_floor, then engine order. An engine turns urgent at a lead of urgent_lead
+        # and stays so until its lead is urgent_clear or less (None: only while at urgent_lead).
+        # late_words: a lead of OVERRUN_LEAD overruns once that many words of the slice's next round are
+        # written (None: at once).
         self.urgent_lead = urgent_lead
         self.urgent_clear = urgent_clear
         self.urgent_state = [False] * PORTS
         self.rank = rank
         self.lead_floor = lead_floor
+        self.promote_margin = promote_margin
+        self.promoted = None
+        self.late_words = late_words
         # window > 0: any of the first `window` requests may be picked, and the output buffer
         # restores queue order from an entry reserved with the credit
         self.window = window
@@ -173,6 +189,8 @@ class Core:
         if ts == 0 and writer.run_start is None:
             writer.run_start = absolute
         writer.expect = (absolute, ts + 1) if ts < SLOTS - 1 else (absolute + 1, 0)
+        following = writer.run_start is not None and absolute == writer.published + 1
+        writer.position = ts + 1 if following and ts < SLOTS - 1 else 0
         if ts == SLOTS - 1 and writer.run_start is not None and writer.run_start <= absolute:
             writer.published = absolute
             writer.last_complete = edge
@@ -254,6 +272,7 @@ class Core:
         engines = self.engines
         for writer in writers:
             writer.history.append(writer.published)
+            writer.position_history.append(writer.position)
         for engine in engines:
             while engine.op_pipe and engine.op_pipe[0][2] <= t:
                 engine.op_queue.append(engine.op_pipe.popleft()[:2])
@@ -324,7 +343,16 @@ class Core:
             lag = min(published) - oldest
             if lag > engine.worst_gate_lag:
                 engine.worst_gate_lag = lag
-            if lead >= OVERRUN_LEAD:
+            # lead in words: rounds ahead times 20 plus the words of the slice's next round
+            words = [(self.seen(writers[s], OVERRUN_DELAY) - oldest) * SLOTS
+                     + writers[s].position_history[-1 - OVERRUN_DELAY] for s in gate]
+            if max(words) > engine.worst_words:
+                engine.worst_words = max(words)
+            if self.late_words is None:
+                over = lead >= OVERRUN_LEAD
+            else:
+                over = max(words) >= OVERRUN_LEAD * SLOTS + self.late_words
+            if over:
                 self.overrun(engine, t, max(published))
 
         self.schedule(t)
@@ -352,6 +380,8 @@ class Core:
     # SCHEDULER
     def schedule(self, t):
         ranked = []
+        if self.rank == 'promote':
+            self.promote()
         for engine in self.engines:
             if not engine.queue:
                 continue
@@ -370,7 +400,9 @@ class Core:
                     if len(candidates) == self.k:
                         break
             order = (engine.port - self.rotation) % PORTS if self.rotate else engine.port
-            if self.rank == 'lead':
+            if self.rank == 'promote':
+                ranked.append(((0 if engine.port == self.promoted else 1, order), engine, candidates))
+            elif self.rank == 'lead':
                 ranked.append(((-max(self.lead(engine), self.lead_floor), order), engine, candidates))
             elif self.urgent(engine):
                 ranked.append(((0, candidates[0][3], order), engine, candidates))
@@ -390,6 +422,19 @@ class Core:
                     if wait > engine.worst_wait:
                         engine.worst_wait = wait
                     break
+
+    def promote(self):
+        leads = [self.lead(engine) for engine in self.engines]
+        promoted = self.promoted
+        if promoted is not None and not self.urgent_state[promoted]:
+            promoted = None
+        best = None
+        for p in range(PORTS):
+            if self.urgent_state[p] and leads[p] >= self.urgent_lead and (best is None or leads[p] > leads[best]):
+                best = p
+        if best is not None and (promoted is None or leads[best] >= leads[promoted] + self.promote_margin):
+            promoted = best
+        self.promoted = promoted
 
     def lead(self, engine):
         gate = self.gate(engine)

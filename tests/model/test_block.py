@@ -8,7 +8,7 @@ from lodm_model.arith import LINE_DUTY, payload_fields, tag, payload_index
 from lodm_model.block import simulate, check_outputs
 from lodm_model.core import Core
 from lodm_model.frames import SliceSource, SliceReceiver
-from lodm_model.slotmap import SlotMap, r1_map, review_r2_map, order_map, defect_map, stall_map
+from lodm_model.slotmap import SlotMap, r1_map, review_r2_map, order_map, defect_map, single_map, stall_map
 from lodm_model.timing import sweep_events
 from sweep import sweep_maps
 
@@ -100,10 +100,10 @@ class CreditLoop(unittest.TestCase):
 
 
 class Scheduler(unittest.TestCase):
-    def run_r2(self, rotate):
+    def run_r2(self, rotate, **scheduler):
         slot_map = review_r2_map()
         events = [sweep_events(19, 8, phase, LINE_DUTY, 0.0, None) for phase in (0.1, 0.5, 0.2, 0.9)]
-        core = Core(slot_map, events, rotate=rotate, preset_cm={0: 952, 64: 952})
+        core = Core(slot_map, events, rotate=rotate, preset_cm={0: 952, 64: 952}, **scheduler)
         core.run(min(e[-1][0] for e in events))
         return core
 
@@ -113,7 +113,7 @@ class Scheduler(unittest.TestCase):
         self.assertEqual(core.corrupt_reads, 0)
 
     def test_rotating_order_overruns_review_map(self):
-        core = self.run_r2(True)
+        core = self.run_r2(True, rank='round', late_words=None)
         self.assertGreater(core.engines[0].overruns + core.engines[2].overruns, 0)
 
     def run_map(self, slot_map, frames, **scheduler):
@@ -127,7 +127,7 @@ class Scheduler(unittest.TestCase):
 
     def test_round_order_clusters_and_overruns(self):
         # every engine ranked by round and expanding one operation at a time
-        core = self.run_map(self.f105(), 36, interleave=False, urgent_lead=0)
+        core = self.run_map(self.f105(), 36, interleave=False, rank='round', urgent_lead=0, late_words=None)
         self.assertGreater(sum(e.overruns for e in core.engines), 0)
         self.assertEqual(core.corrupt_reads, 0)
 
@@ -156,10 +156,35 @@ class Scheduler(unittest.TestCase):
         events = [sweep_events(19, 30, 0.3 * s, 1.0, 0.1 * s, None) for s in range(4)]
         slot_map = stall_map(1, 1)
         ready = lambda p, t: not (12000 <= t < 12120)
-        core = Core(slot_map, events, ready=ready, stagger=True, interleave=False, urgent_lead=0,
-                    preset_cm={client: 952 for client in slot_map.client_numbers()})
+        core = Core(slot_map, events, ready=ready, stagger=True, interleave=False, rank='round', urgent_lead=0,
+                    late_words=None, preset_cm={client: 952 for client in slot_map.client_numbers()})
         core.run(min(e[-1][0] for e in events))
         self.assertEqual(core.engines[1].overruns, 1)
+
+
+    def stall_single25(self, port, **scheduler):
+        events = [sweep_events(19, 70, 0.05 * s, 1.0, 0.1 * s, None) for s in range(4)]
+        slot_map = single_map()
+        ready = lambda p, t: not (p == port and 30000 <= t < 30100)
+        core = Core(slot_map, events, ready=ready, preset_cm={client: 952 for client in slot_map.client_numbers()},
+                    **scheduler)
+        core.run(min(e[-1][0] for e in events))
+        return core
+
+    def test_promoted_engine_recovers_without_overrunning_others(self):
+        # a stall of port 0 on the map whose port 1 is one client of 25 slots
+        core = self.stall_single25(0)
+        self.assertEqual([e.overruns for e in core.engines], [0, 0, 0, 0])
+        self.assertEqual(core.corrupt_reads, 0)
+        former = self.stall_single25(0, rank='round', late_words=None)
+        self.assertGreater(sum(e.overruns for e in former.engines[1:]), 0)
+
+    def test_stall_of_a_port_at_a_lead_of_2(self):
+        core = self.stall_single25(2)
+        self.assertEqual([e.overruns for e in core.engines], [0, 0, 0, 0])
+        self.assertEqual(core.corrupt_reads, 0)
+        former = self.stall_single25(2, rank='round', late_words=None)
+        self.assertEqual(former.engines[2].overruns, 1)
 
 
 class Overrun(unittest.TestCase):
