@@ -364,9 +364,10 @@ Where requests meet
        becomes Cm at the next round 0. The JC operation goes first when both are ready in one cycle.
    * - Two engines want one bank in one cycle
      - An engine whose slices have published a round 3 or more after its oldest read turns urgent and stays so
-       until they are at most 1 round after it. An urgent engine wins against one that is not. Between two urgent engines the older round wins, and with equal rounds the lower engine
-       number. Between two engines that are not urgent the lower engine number wins. The other engine takes its
-       second candidate if that bank is free, else waits.
+       until they are at most 1 round after it. At most one urgent engine is promoted: the one furthest behind
+       when none is, and it stays promoted while it is urgent, unless another urgent engine falls 2 rounds
+       further behind. The promoted engine wins, and between two other engines the lower engine number wins. The
+       other engine takes its second candidate if that bank is free, else waits.
    * - Several slices report JC for one engine in one cycle
      - All are queued and applied in slice order.
    * - Slot map or client change during traffic
@@ -375,7 +376,8 @@ Where requests meet
        a client keeps its JC-valid state and takes its JC reports, so the unchanged clients of a fixed port return
        at the first round 0 after the fix.
    * - Read of a round that the writers are overwriting (overrun)
-     - Counted in ``OVERRUN_COUNT``, ``IRQ_STATUS`` bit p. The engine drops its queued requests, squelches its
+     - Declared when a slice of the engine's set has published a round 7 or more after its oldest read, or 6
+       and has written slot 13 of the next round. Counted in ``OVERRUN_COUNT``, ``IRQ_STATUS`` bit p. The engine drops its queued requests, squelches its
        clients and restarts at the next multiframe. Words already granted still leave the port.
    * - Slice stops (clock or valid) without reset
      - After 64 core cycles without a completed round the slice stops being live: clients on it are squelched,

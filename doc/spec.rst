@@ -350,23 +350,29 @@ Request queues and credits
 Scheduler
   For each engine the scheduler sees the oldest request of each of the first K distinct clients in its queue
   (K = 2), so a client's own words are never reordered. It grants up to four reads a cycle, at most one per engine,
-  on distinct banks. An engine turns urgent when a slice of its gating set has published a round 3 or more after its
-  oldest read (``URGENT_LEAD``), and stays urgent until no slice of the set is more than 1 round ahead of it
-  (``URGENT_CLEAR``). Urgent engines rank first, by the round of their oldest candidate, older first, with equal
-  rounds in engine order. The other engines follow in engine order 0 to 3. In that order each engine takes its
-  oldest candidate if the bank is free, else its other candidate if that bank is free, else nothing. The candidates
-  and the ranking are registered a cycle ahead, so the one-cycle loop holds only the bank arbitration and the
-  replacement of granted candidates. The urgent flag comes from a register of the engine.
+  on distinct banks. The engines pick in engine order 0 to 3, except that one engine may be promoted to pick
+  first. In that order each engine takes its oldest candidate if the bank is free, else its other candidate if
+  that bank is free, else nothing. The candidates are registered a cycle ahead and the order comes from a
+  register, so the one-cycle loop holds only the bank arbitration and the replacement of granted candidates.
+
+  An engine turns urgent when a slice of its gating set has published a round 3 or more after its oldest read
+  (``URGENT_LEAD``), and stays urgent until no slice of the set is more than 1 round ahead of it
+  (``URGENT_CLEAR``). The engine also reports its lead, 0 to 7. When no engine is promoted, the urgent engine with
+  the largest lead of 3 or more is promoted, the lower one on equal leads. It stays promoted while it is urgent,
+  unless another urgent engine's lead is 2 or more above its own (``PROMOTE_MARGIN``), which is then promoted
+  instead. The urgent flags, the leads and the promotion are registers.
 
   The fixed order is used because it is stable. A port of 25 slots at one word per slice clock needs 25 reads in
-  25.8 cycles, so its reads of one round fill the round and it can lose less than one grant a round. When every
-  engine ranked by round, the last reads of one engine's round took the bank from the first reads of the next
-  engine's round in a closed cycle of engines, each lost a grant every round, and all of them drifted to the
-  overrun lead within a multiframe. In fixed order engine 0 never loses and every other engine settles at an offset
-  where its reads meet those of higher engines rarely. The round order for urgent engines lets a port that fell
-  behind after a ready-low stall catch up. It must hold until the port is back at a lead of 1, because a lower
-  engine that left the urgent rank at a lead of 2 or 3 stays there under the fixed order, and a second stall then
-  starts that much closer to the overrun lead.
+  25.8 cycles, so its reads of one round fill the round and it can lose less than one grant a round. In fixed
+  order engine 0 never loses and every other engine settles at an offset where its reads meet those of higher
+  engines rarely, if need be a round later, on the other bank of each slice. An engine that fell behind after a
+  ready-low stall must win nearly every bank it wants until it has caught up, since it gains only 0.8 cycles a
+  round. Promotion gives it that and keeps the other engines in fixed order among themselves. Ranking every
+  engine behind its slices by round instead lets the last reads of one engine's round take the bank of the first
+  reads of the next engine's round in a closed cycle of engines: each loses a grant every round, and all of them
+  drift to the overrun lead, also with every ready high once a catching-up engine has pushed the others to a lead
+  of 3. The margin of 2 rounds keeps the promotion with the stalled engine while the engines that it pushes back
+  reach a lead of 3 or 4, and hands it on to an engine that a second stall puts further behind.
 
 Read pipeline
   Edge 1 registers the grants and the per-bank read commands. Edge 2 is the macro's sampling edge. Edge 3 registers
@@ -391,15 +397,21 @@ Round gating and overrun
   becomes live joins it three cycles after ``rd_live`` rises.
 
   The oldest read of an engine is the round of its oldest operation result or request that has not yet reached its
-  macro, or the engine's current round when there is none. The same compare, against 3 to set and 2 to hold
-  instead of 6, gives the urgent flag of the scheduler. An overrun is declared when a slice of the gating set has
-  published a round 6 or more after the oldest read, before any outstanding word can be overwritten. The macro word of round r is overwritten by round r + 8, and the
-  writer starts round r + 8 at the earliest one cycle after it completes r + 7; the engine compares the published
-  round with the oldest read three cycles after the writer completes its round, and reads in flight reach their
-  macro within two more, far less than the 20 cycles the writer needs to complete round r + 7. At a published lead of 6 every outstanding read
-  is therefore still unharmed, and the overrun is declared before any damage. The engine also waits in this way after the core reset and whenever its gating set is empty, without counting
-  an overrun. On an overrun the engine counts it, raises its interrupt cause, drops its queued operations and requests (returning their
-  credits), squelches all its clients and resynchronizes: it waits until a slice of its gating set publishes round
+  macro, or the engine's current round when there is none. The same compare, against 3 to set and 1 to clear,
+  gives the urgent flag of the scheduler. The macro word of round r is overwritten by round r + 8. An overrun is
+  declared when a slice of the gating set has published a round 7 or more after the oldest read, or 6 and has
+  written slot 13 (``LATE_SLOT``) of the next round, r + 7. The engine keeps a late flag of each slice from the
+  slice's bank write port, which the published round follows by one cycle. Let edge e load slot 13 of round
+  r + 7 into the writer's output register. The writer takes one word a cycle at most, so slot 0 of round r + 8
+  is written into the macro at edge e + 8 at the earliest. The engine's late flag rises at e + 1, is compared
+  with the oldest read at e + 3 and declares the overrun at e + 4. The last read granted before the flush reaches
+  its macro at e + 6, so no outstanding word is overwritten before the overrun is declared. The published round
+  alone would declare it at 6, 14 words earlier, and the late flag gives a port that much more of a ready-low
+  stall or a slice skew.
+
+  The engine also waits in this way after the core reset and whenever its gating set is empty, without counting an
+  overrun. On an overrun the engine counts it, raises its interrupt cause, drops its queued operations and
+  requests (returning their credits), squelches all its clients and resynchronizes: it waits until a slice of its gating set publishes round
   951, then restarts at round 0. Reads already granted still reach the port.
 
 APB bridge and registers
@@ -540,23 +552,30 @@ is a single client. The worst lead was 4 and the worst lag behind the slowest sl
 Slice skew and fabric ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slot buffer holds 8 rounds and an overrun is declared at a published lead of 6. A port whose engine runs at a
-lead of 1 or 2 therefore has about 4 rounds (100 core cycles) in hand for a ready-low stall or a slice skew, and
-the two draw on the same margin. The figures below come from the model's sweep (scheduler sweep record), 3.5
-multiframes a run:
+The slot buffer holds 8 rounds, and an overrun is declared at a published lead of 6 once the slice has written 14
+words of its next round (see Round gating and overrun), a lead of 6.7 rounds. A port whose engine runs at a lead
+of 1 or 2 therefore has 4 to 5 rounds (100 to 130 core cycles) in hand for a ready-low stall or a slice skew, and the
+two draw on the same margin. Under the fixed order a lower engine of a full map settles at a lead of 2, on the
+other bank of each slice, and its stall starts from there. The figures below come from the model's sweep
+(scheduler sweep record), 3.5 multiframes a run, every client at Cm 952:
 
 * Slice skew: 3 rounds between slices are tolerated (69 ns at one word per slice clock, 73 ns at line rate). One
   slice 4 rounds ahead passed all 14 runs, with a lead of 5.
 * Fabric ready duty: a port of 25 slots at one word per slice clock tolerates 0.97 and a port of 26 at line rate
   0.95, both just above their demand.
-* A single ready-low stall of 100 core cycles on one port is tolerated with no skew, and 40 cycles with one slice
-  3 rounds ahead (every port, the other ports idle, where 120 cycles also passed). With two other ports at 25 slots
-  the 100 cycles passed on 26 of the 27 ports tried at 888.9 ps. The exception is known: port 2 of the map whose
-  port 1 is a single client of 25 slots runs at a lead of 2 before the stall and overran. On the same map a stall
-  of port 0 also overran port 2, which loses banks to port 0 while port 0 is urgent.
+* A single ready-low stall of 100 core cycles on one port is tolerated with no skew, whatever the other ports
+  carry, and 40 cycles with one slice 3 rounds ahead. A stall of one port overran no other port. With the other
+  ports idle 120 cycles also passed, and 60 cycles with a slice 3 rounds ahead. The loaded stalls were 80 and
+  100 cycles on each of the 27 ports of 25 slots of 8 three-port maps and the map whose port 1 is a single
+  client, 100 cycles at a random phase of a round on each 25-slot port of 16 further three-port maps and, twice,
+  of two named ones (60 runs), and 40 cycles on each port in turn, at four phases of a round, with one slice 3
+  rounds ahead on 12 maps of 20 slots a port. The worst lead was 128 words (6 rounds and 8 words), against 134 for
+  an overrun.
 * Two ports stalled together ten times for 60 and 90 cycles (ports 0 and 3 of the grade testbench's ready map)
-  passed, with a lead of 4.
-* At the grade's core clock of 833.3 ps every one of these stalls passed, the 27 loaded ones included.
+  passed, with a lead of 5.
+* At the grade's core clock of 833.3 ps every one of these runs passed, with the stalls at every phase of a round
+  kept as times (107 and 43 cycles) and a worst lead of 125 words. A port of 26 slots at one word per slice clock
+  did not overrun there, since a round lasts 27.5 core cycles.
 
 Output buffer and request queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1024,9 +1043,9 @@ engines.
      - 1,204
      - one a queue on ``count != 0 | enqueue_valid``: entries, count, head bank, second candidate
    * - scheduler
-     - 182
-     - read address, picked bank and tag, rank order on an occupied queue or a request; crossbar selects on a
-       pick of the cycle before
+     - 176
+     - read address, picked bank and tag on an occupied queue or a request; crossbar selects on a pick of the
+       cycle before
    * - crossbar
      - 540
      - one a port on its select's valid
@@ -1038,9 +1057,9 @@ engines.
      - access registers from an access's start to its select stage; client, slice and MSI selects on a
        register write or the core reset; the bridge's held access on its select, busy or ready
    * - engines (4)
-     - 2,128
+     - 2,144
      - 11 a engine: presence, leads, rounds, client sets, stage, result, expander, operations, credits, oldest
-       round, error counters, each on its own load condition from registers
+       round and its leads, error counters, each on its own load condition from registers
    * - jc router, slot list
      - 498
      - pending reports and engine outputs on a report; the slot list's pass, visit, port, claim and output
