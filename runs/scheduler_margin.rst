@@ -1,0 +1,141 @@
+Scheduler margins
+=================
+
+After the top's mends, three cases still lost data, each with every client at Cm 952 and every slice at one
+word per slice clock:
+
+* Map ``single25`` (port 1 one client of 25 slots, ports 0 and 2 of 25 slots, port 3 of 5), a single 100-cycle
+  ready-low stall of port 0: ports 2 and 3, whose ready stayed high, overran about 7 us later.
+* The same map with port 2 stalled, and map ``three3`` with port 3 stalled, 100 cycles: the stalled port overran.
+* Map ``skew20`` (20 slots a port) with slice 0 three rounds ahead, 40-cycle stalls of each port in turn: port 2
+  or 3 overran after its own stall.
+
+The model of that scheduler showed all three, and the causes and the choice of the mend are in the scheduler sweep
+record (``runs/model_sweep.rst``, Promotion and the late overrun, runs X1 and X2): urgent engines ranked by round
+among themselves drifted in a closed cycle of lost grants once a catching-up engine had pushed them to a lead of
+3, and a lower engine that the fixed order keeps at a lead of 2 had too little margin left for the stall.
+
+Mend
+----
+
+Commit f812882. At most one urgent engine is promoted ahead of the fixed engine order: the one with the largest
+lead of 3 or more when none is, kept while urgent unless another urgent engine's lead is 2 or more above its own.
+An overrun at a published lead of 6 now waits until the slice has written slot 13 of its next round, which each
+engine follows from the slices' bank writes; the last granted read reaches its macro two cycles before the first
+write that can replace it (specification, Scheduler, Round gating and overrun). The ranking no longer depends on
+the grants, so the rank registers and the queues' rank outputs are gone and the queues hold plain rounds.
+
+Synthesis of the base top (``make synth-top``, ideal clocks, SS), before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 57042a6
+     - Commit f812882
+   * - Cells / area of the top's own logic
+     - 50,656 / 8,414.7 um2
+     - 50,321 / 8,382.8 um2
+   * - Scheduler
+     - 8,320 cells, 1,110.7 um2
+     - 7,475 cells, 1,032.4 um2
+   * - Engine (each, about)
+     - 3,860 cells, 616 um2
+     - 3,900 cells, 624 um2
+   * - SLVT cells
+     - 2.7%
+     - 1.6%
+   * - Worst path of the estimate
+     - +0.8 ps (engine 1 lane)
+     - +0.4 ps (slot list compare)
+
+Tests (X3)
+----------
+
+The design's own testbench holds the three cases (``tb/README.rst``): the ready run loads ``single25`` after a
+core reset and stalls port 0, then port 2, then loads ``three3`` and stalls port 3, 100 cycles each, and the r2 run
+loads ``skew20`` with slice 0 held 60 words ahead and stalls each port for 40 cycles at 0, 7, 13 and 19 cycles
+after a round start of the leading slice. Each step checks ``OVERRUN_COUNT``, the overrun causes and ``apb_irq``,
+and that every client keeps delivering. On the RTL before the mend (commit 57042a6) in the simulator, seed 1:
+
+.. code-block:: text
+
+   ERROR 82825.0 ns: apb_irq rose: an overrun cause is set, 6940 ns after the stall of port 0 ended
+   ERROR 88775.0 ns: single25, 12 frames after the stall of port 0: OVERRUN_COUNT[2] = 1, no overrun expected
+   ERROR 88835.0 ns: single25, 12 frames after the stall of port 0: OVERRUN_COUNT[3] = 1, no overrun expected
+   ERROR 97515.0 ns: apb_irq rose: an overrun cause is set, 46 ns after the stall of port 2 ended
+   ERROR 106265.0 ns: single25, 8 frames after the stall of port 2: OVERRUN_COUNT[2] = 2, no overrun expected
+   ERROR 141475.0 ns: apb_irq rose: an overrun cause is set, 32 ns after the stall of port 3 ended
+   ERROR 154405.0 ns: three3, 12 frames after the stall of port 3: OVERRUN_COUNT[3] = 1, no overrun expected
+   r2: ERROR 117805.0 ns: apb_irq rose: an overrun cause is set, 29 ns after the stall of port 2 ended
+   r2: ERROR 123285.0 ns: skew20, 6000 core cycles after the stall of port 2: OVERRUN_COUNT[2] = 1, no overrun expected
+
+Seeds 2 and 3 fail the same way (r2 on port 3). On the mended RTL every run of the design's testbench passes, at
+the base grade and under ``LODM_LOW_POWER``, as do the stress testbench (12 runs), the scheduler testbench (5),
+the grade testbench at 833.3 ps (11) and the low-power testbench. The ready run's simulated time grew from 33 to
+154 us and the r2 run's from 21 to 133 us; the sign-off's bench check took 69 s of runs in all, against 52 s.
+
+The reset sweep of the low-power RTL had stopped on the slot list's pass-gate assertion 9.3 ns into the run, where
+the APB request is still unknown after the power-up reset and makes the rebuild flag unknown for a cycle. The gate's
+enable misses no case there, so the assertion now counts only a rebuild known to be low against the gate (commit
+f30d9a2), as the register file's gate assertions already did; the 35 forced-gate cases still fail on their bad
+inputs.
+
+Function checks (X4)
+--------------------
+
+``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 7`` on commit c28833c (the mend with the new
+testbench steps), in the sign-off's two-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Bench items
+     - Lines / branches, own bench
+     - Mutants, own bench alone (bar 26 of 30)
+     - Control, own bench alone (bar 14 of 20)
+     - With the extra benches
+   * - ``lodm_top``
+     - 20 of 20
+     - 99.4% / 99.1%
+     - 26 of 30
+     - 18 of 20
+     - 29 of 30, 19 of 20
+   * - ``lodm_top_lp``
+     - 20 of 20
+     - 99.3% / 98.5%
+     - 23 of 30
+     - 18 of 20
+     - 28 of 30, 19 of 20
+
+At the base top the scheduler testbench alone catches mutants 20 (bank 5's upper write enable held on), 27
+(engine 3's round end) and 28 (an entry bit of a request queue), and 102 in control logic; survivors are 6 and 108
+(``tb/lodm_tb_grade.rst`` says why). At the low-power top the low-power and scheduler testbenches alone catch 10,
+13, 20, 28, 29 and 103, and 6 and 26 survive, so the low-power top misses the release bar of 26 by three. The
+mended RTL with the testbench before its new steps (commit f812882, -j 6, 14 min 31 s) gave the same 26 of 30 at
+the base top: the new steps now catch first several mutants that later runs caught before, and no further one.
+
+The design's own testbench at the release bars (X5)
+---------------------------------------------------
+
+A release counts the design's testbench alone. Its jcstep, port26, drift and ready runs now take the corners
+that only the extra benches reached (commits 34fd3bb to 2c8734c, ``tb/README.rst``): slots 9 to 16 of slices 1
+to 3 stepping their Cm with slice 2 a word behind, port 2 throttled to 60% ready until it overruns, port 3 as 25
+one-slot clients with a 100-cycle stall, and the map whose engine 1 request queue fills in its first round after
+the release. The twelve runs' simulated time grew by 1.7%. X5 is the same function check on the RTL of commit
+ed798ba with that testbench (-j 6):
+
+.. code-block:: text
+
+   lodm_top     note: all: 96.7% by the design's own bench alone, which is what binds at a release
+                note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   lodm_top_lp  note: all: 93.3% by the design's own bench alone, which is what binds at a release
+                note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+So 29 of 30 at the base top and 28 of 30 at the low-power top by the design's testbench alone, 18 of 20 in
+control logic at both (bar 14), lines 99.4% at both and branches 99.1% and 98.7%. Mutant 102 (103 in the low-power draw),
+engine 1's round end, is still caught only by the extra benches, and 108 (109) survives every bench: it needs 25 one-slot clients on port 1 at full
+rate, which no run of the design's testbench has. The port26 catch depends on the ready draw (56% to 64% caught it,
+66% to 69% gave no overrun within 30 frames), and the jcstep catch of the low-power mutant 13 on the slices
+sharing one clock phase.
