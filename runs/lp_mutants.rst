@@ -99,9 +99,11 @@ at 1, and commit 8667d4a mended the base values before M3.
 Open
 ----
 
-- A release counts the design's own bench alone, which catches 25 of 30 in M3, so a release run of
-  ``lodm_top_lp`` still fails the mutant bar of 26. The released bench is locked, and the two runs would have
-  to move into it to count there. It already holds 12 runs, the most that the command takes.
+- A release counts the design's own bench alone, which caught 25 of 30 in M3, below the mutant bar of 26. The
+  design's testbench file is no longer locked, and its jcstep, port26, drift and ready runs now take the
+  corners of these runs and of the scheduler testbench (commits 34fd3bb to 2c8734c): on the RTL of commit
+  ed798ba, with its own draw, it catches 28 of 30 alone at the low-power top (run X5,
+  ``runs/scheduler_margin.rst``).
 - The released runs took 65 s in M3, over the 40 s that the command asks for; the new runs add 7.7 s.
 - jcqueue meets three reports in one cycle only because the slice clocks share one phase. port25 catches
   104 only because 25 one-slot clients at one word per slice clock leave the engine 0.8 cycles a round.
