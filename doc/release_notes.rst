@@ -4,48 +4,56 @@ LODM release notes
 After release 1.3 (not released)
 --------------------------------
 
-The main branch mends three defects of the top's RTL in every configuration and lays every configuration out
-again. No release carries it yet: every level passes the sign-off command at the bars of normal runs, and no top
-passes the release bars (Open).
+The main branch mends the top's RTL twice in every configuration and lays every configuration out again. No
+release carries it yet: the base grade's partition and top pass the sign-off command at the release bars, and
+the rest is open (below).
 
 What it holds
 ~~~~~~~~~~~~~
 
-- RTL: every engine gates on its own round and expands two data groups of a round at once; the scheduler ranks
-  the engines in a fixed order, with engines 3 rounds behind their slices first until they are back within one;
+- RTL, first mend: every engine gates on its own round and expands two data groups of a round at once;
   ``fpN_valid`` and the APB response are gated with their synchronized resets, and a port's credit returns on
-  the gated valid (specification, Justification engines, Scheduler, Round gating and overrun, Resets).
-- Testbenches beside the locked one: the stress testbench (fabric stalls and slice skew at the specification's
-  tolerances on every port, three full 25-slot ports with ready high, resets just before a handshake edge) and the
-  scheduler testbench, extra benches of every top configuration and ``make test-stress``.
+  the gated valid (specification, Justification engines, Resets).
+- RTL, second mend: the scheduler ranks the engines in fixed order with one urgent engine promoted ahead of it,
+  and an overrun at a published lead of 6 waits until the slice has written slot 13 of its next round, so that a
+  ready-low stall of 100 cycles is tolerated on any 25-slot port whatever the other ports carry, and 40 cycles
+  with a slice 3 rounds ahead (specification, Scheduler, Round gating and overrun, Slice skew and fabric ready).
+  The register interface is unchanged.
+- The design's testbench: its ready and r2 runs hold the three cases that the second mend answers, and its
+  jcstep, port26, drift and ready runs the corners that only the extra benches had reached, still in twelve runs.
+- Testbenches beside it: the stress testbench and the scheduler testbench, extra benches of every top
+  configuration and ``make test-stress``.
+- The model: the promoted engine and the late overrun as its defaults, and a sweep group of stalls at every phase
+  of a round.
 - Flow: the base grade's outline fixed at its released area; the east rows beside the odd banks kept free of
   logic for the static drop; register-file clock buffers held to 50 ps of slew and sized again on the routes;
   the grade g1200 sizes up tree buffers that drive register-file attach buffers while their registers sit more
   than 20 ps behind the mean.
 - CI: the low-power derivative's lock, design, bench, coverage and mutant checks at both levels, and the stress
   runs of both RTL variants.
-- The grade bench of g1200: five runs at the grade's clocks for the scheduler's corners.
 
 Figures
 ~~~~~~~
 
-- Runs W3 and W4 (``runs/top_mends.rst``), bars of normal runs: SIGNOFF PASS for every partition, every top and
-  ECO 1 of the base grade. Top setup at SS / hold at FF: base +39.8 / +5.5 ps, g1200 +40.2 / +5.9 ps, compact
-  +36.7 / +6.8 ps, low-power +29.8 / +4.4 ps; power 181.8, 192.6, 180.9 and 68.6 mW; drop 1.69%, 1.72%, 1.74%
-  and 0.63% of VDD.
-- Stress testbench: 10 of 12 runs fail on release 1.3's RTL, all pass on the mended RTL (V3, V4).
+- Run X7 (``runs/scheduler_margin.rst``), release bars, layouts of commit 201cee2: SIGNOFF PASS for the base
+  grade's partition (28 checks) and top (30 checks, setup +30.3 ps at SS, hold +9.4 ps at FF, 180.7 mW, drop
+  1.63%, port skew 17.3 ps), and for the grade g1200's partition. Every own check passed on both grades' tops.
+- The design's testbench alone catches 29 of 30 mutants at the base top and 28 of 30 at the low-power top (X5).
+- The model's sweep: no overrun in 591 runs at 888.9 ps and 344 at 833.3 ps, worst lead 128 words against 134
+  (X1, X2).
 
 Open
 ~~~~
 
-- At the release bars the mutant check counts the design's own testbench alone: the locked released testbench
-  catches 25 of 30 at the base grade's, ECO 1's and the compact tops and 22 of 30 at the low-power top, against
-  26. The grade g1200's grade bench, with five scheduler runs added, catches 29 of 30 alone (V7); the grade's
-  release run has not been made.
-- The compact top places at 68.17% of its own area, over the window of 57% to 68% of its own check.
-- One map of 27 with two other ports at 25 slots overran a single 100-cycle stall in the model's sweep
-  (specification, Slice skew and fabric ready).
-- CI takes 24 min 6 s, over its aim of 20 minutes.
+- The grade g1200's top: its first release run failed only its record check, on a power figure that a partial
+  run had recorded without the partitions; its second run, with the record taken again, had not ended
+- The compact and low-power tops of the mended RTL are laid out but not signed off, and neither grade's ECO 1 on
+  the mended tops has passed the release bars (the base grade's release run of it was stopped short of its end).
+- The base top's release run counted the testbench of commit 201cee2, which catches 26 of 30 mutants alone; the
+  present testbench catches 29 (X5) but has not been through a release run.
+- The compact top placed at 68.17% of its own area on its earlier layout, over the window of 57% to 68% of its own
+  check; its new layout was not checked.
+- CI takes over its aim of 20 minutes.
 
 Release 1.3
 -----------

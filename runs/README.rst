@@ -585,6 +585,51 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 0
      - 11,549
+   * - X1, X2
+     - model
+     - scheduler sweep of the promoted engine and the late overrun at 888.9 and 833.3 ps: no overrun in 591 and 344 runs, worst lead 128 and 125 words against 134
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X3
+     - top
+     - the design's testbench with the margin cases: ready and r2 fail on the RTL before the mend, every run passes on the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X4, X5
+     - top
+     - function checks of the mended RTL: 26 and 23 of 30 mutants by the design's testbench alone (base, low-power), then 29 and 28 with its corners added
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - X6
+     - both
+     - every configuration laid out again at commit 201cee2; partitions equal to their earlier layouts
+     - flow setup +24.9 (base) to +44.3 (compact)
+     - 0
+     - +9.4
+     - 
+     - 
+     - 11,420 to 11,667
+   * - X7
+     - both
+     - release bars: SIGNOFF PASS for the base grade's partition and top and the grade's partition
+     - sign-off setup +30.3 (base), +35.6 (g1200)
+     - 0
+     - +1.9
+     - 
+     - 0
+     - 11,491 to 11,537
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and
@@ -592,6 +637,6 @@ clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``)
 changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R14 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
 closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``), the compact derivative's first placed runs Q0 to Q2
 (``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``), and the low-power derivative's
-baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V7 and W0 to W4 (``top_mends.rst``). C1 to C8 and D16 are runs of
+baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V7 and W0 to W4 (``top_mends.rst``) and X3 to X7 (``scheduler_margin.rst``), with X1 and X2 in ``model_sweep.rst``. C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.

@@ -139,3 +139,137 @@ engine 1's round end, is still caught only by the extra benches, and 108 (109) s
 rate, which no run of the design's testbench has. The port26 catch depends on the ready draw (56% to 64% caught it,
 66% to 69% gave no overrun within 30 frames), and the jcstep catch of the low-power mutant 13 on the slices
 sharing one clock phase.
+
+Layouts of the mended RTL (X6)
+------------------------------
+
+Each configuration was built again at commit 201cee2 with 4 threads in its earlier build folder. The content
+keys rebuilt every partition from synthesis, since the package file changed, and each came out with the same
+final DEF file as before. The tops were built from synthesis; an 8-thread build of the base grade's top in a
+clean folder gave the same final DEF file. The flow's final reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Setup SS / hold FF, ps
+     - Cells, standard-cell area
+     - Utilization of its own area
+     - Hold cells
+     - Build
+   * - base grade
+     - +24.9 / +9.7
+     - 70,658, 11,537.0 um2
+     - 60.0%
+     - 2.00%
+     - 12 min 52 s
+   * - g1200
+     - +26.4 / +10.0
+     - 70,647, 11,490.9 um2
+     - 59.8%
+     - 1.83%
+     - 17 min 3 s
+   * - compact
+     - +44.3 / +10.2
+     - 70,043, 11,419.9 um2
+     - 69.0%
+     - 2.02%
+     - 15 min 42 s
+   * - low-power
+     - +42.8 / +9.4
+     - 72,475, 11,666.9 um2
+     - 70.0%
+     - 3.43%
+     - 16 min 38 s
+
+ECO 1 rerouted 64 nets of the base grade's top and 61 of the grade's (two clock nets among them), with no
+violation left. The offset tables gave every sink within 13.3 ps of its intent at SS and 9.4 ps at FF (base) and
+11.9 and 10.0 ps (g1200).
+
+The record check of a release compares the main figures with ``runs/signoff.csv`` within 2%. The base top's wire
+length had moved by 3.0% (741,590 against 764,293 um), so ``signoff run CONFIG --record --only
+size,placement,routing,power,slack,exceptions,constrained,corners,parasitics`` renewed the figures of the four
+tops of both grades (the ECOs without the last two checks). Three of those runs overlapped too far: the routing
+checks of two tops were stopped by the machine's memory limit (``openroad exited with -9``), and their wire
+lengths were taken again by ``--only routing`` alone. The top's power check adds the four partitions' power from
+the partition's sign-off. Where the partition's sign-off was being run again, or where ``--out`` did not lie
+beside the partition's folder, it added none and gave no note: the base top read 172.0 mW and the grade's
+183.6 mW, 8.7 and 9.3 mW (four partitions) below the 180.7 and 192.9 mW of runs beside a finished partition.
+Both were taken again with ``--out`` in the build's sign-off folder. The grade's first release run (below) met
+the wrong figure and failed its record check on power alone.
+
+Sign-off at the release bars (X7)
+---------------------------------
+
+``signoff run CONFIG --release -j 2`` or ``-j 3`` on the partitions and tops of commit 201cee2, with the renewed
+record, each in the folder that ``make signoff`` uses, then ``make own-checks`` and ``make offset-table-top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+   * - ``lodm_slice``
+     - SIGNOFF PASS, 28 checks
+     - 40 min 22 s
+   * - ``lodm_slice_g1200``
+     - SIGNOFF PASS, 28 checks
+     - 27 min 8 s
+   * - ``lodm_top``
+     - SIGNOFF PASS, 30 checks
+     - 85 min 32 s
+   * - ``lodm_top_g1200``, first run
+     - SIGNOFF FAIL, 29 of 30: record, power 192.9 mW against the wrong 183.6 in the record
+     - 71 min
+   * - ``lodm_top_g1200``, second run
+     - started with the power record taken again; it had not ended when this record was written
+     -
+   * - ``lodm_top_eco1``
+     - stopped after 46 min, its checks so far passing (last ``ir``), when a watch on the machine's free
+       memory ended it during a CI trial; not run again
+     -
+
+.. code-block:: text
+
+   SIGNOFF PASS lodm_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lodm_slice_g1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lodm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL lodm_top_g1200 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The base top: setup +30.3 ps at SS, hold +9.4 ps at FF, 180.7 mW, drop 1.63%, port skew 17.3 ps, clock skew
+51.1 ps, no DRC violation; mutants 26 of 30 and 18 of 20 by the testbench of commit 201cee2 alone (survivors 6,
+20, 27, 28 and 102, 108). The grade's top in its first run: setup +35.6 ps, hold +1.9 ps, 192.9 mW, drop 1.74%,
+port skew 32.9 ps, mutants 29 of 30 and 19 of 20 by its grade bench alone. Own checks of both tops, no step
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Base grade
+     - g1200
+   * - Flat ``clk_core`` setup SS / hold FF, ps
+     - +27.0 / +9.4
+     - +35.5 / +9.6
+   * - Insertion / skew net of offsets, ps
+     - 348.4 / 51.2
+     - 346.5 / 55.9
+   * - Hold buffers, top / partition
+     - 2.00% / 1.91%
+     - 1.83% / 2.63%
+   * - SLVT cells, top / partition
+     - 1.90% / 0.16%
+     - 3.32% / 3.23%
+   * - Placed utilization of the top's own area
+     - 58.39%
+     - 59.58%
+   * - Drop at the specification's macro power, VDD / VSS
+     - 1.08% / 0.94%
+     - 1.18% / 0.80%
+   * - Scan chains, four-state control samples
+     - 17 of 17 shift, 349,610 known
+     - 17 of 17 shift, 349,610 known
+
+Not run in this round: the sign-off of the compact and low-power layouts, ECO 1 of the grade g1200 and the
+own checks on the ECOs' layouts; the release run as one ``make release`` from a clean clone.
