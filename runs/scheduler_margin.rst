@@ -196,7 +196,10 @@ the partition's sign-off. Where the partition's sign-off was being run again, or
 beside the partition's folder, it added none and gave no note: the base top read 172.0 mW and the grade's
 183.6 mW, 8.7 and 9.3 mW (four partitions) below the 180.7 and 192.9 mW of runs beside a finished partition.
 Both were taken again with ``--out`` in the build's sign-off folder. The grade's first release run (below) met
-the wrong figure and failed its record check on power alone.
+the wrong figure and failed its record check on power alone. The same partial run on the compact top, beside its
+partition's sign-off of the RTL before the mend, gave 171.9 mW with its partitions left out (its report notes
+that a partition's power is only what its Liberty view and ``power.macro_mw`` state), so the compact and
+low-power records were not renewed in this round.
 
 Sign-off at the release bars (X7)
 ---------------------------------
