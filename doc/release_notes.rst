@@ -5,7 +5,7 @@ After release 1.3 (not released)
 --------------------------------
 
 The main branch mends the top's RTL twice in every configuration and lays every configuration out again. No
-release carries it yet: the base grade's partition and top pass the sign-off command at the release bars, and
+release carries it yet: the partitions and tops of both grades pass the sign-off command at the release bars, and
 the rest is open (below).
 
 What it holds
@@ -37,7 +37,8 @@ Figures
 
 - Run X7 (``runs/scheduler_margin.rst``), release bars, layouts of commit 201cee2: SIGNOFF PASS for the base
   grade's partition (28 checks) and top (30 checks, setup +30.3 ps at SS, hold +9.4 ps at FF, 180.7 mW, drop
-  1.63%, port skew 17.3 ps), and for the grade g1200's partition. Every own check passed on both grades' tops.
+  1.63%, port skew 17.3 ps), and for the grade g1200's partition (28) and top (30 checks, setup +35.6 ps, hold
+  +1.9 ps, 192.9 mW, drop 1.74%, port skew 32.9 ps). Every own check passed on both tops.
 - The design's testbench alone catches 29 of 30 mutants at the base top and 28 of 30 at the low-power top (X5).
 - The model's sweep: no overrun in 591 runs at 888.9 ps and 344 at 833.3 ps, worst lead 128 words against 134
   (X1, X2).
@@ -45,8 +46,6 @@ Figures
 Open
 ~~~~
 
-- The grade g1200's top: its first release run failed only its record check, on a power figure that a partial
-  run had recorded without the partitions; its second run, with the record taken again, had not ended
 - The compact and low-power tops of the mended RTL are laid out but not signed off, and neither grade's ECO 1 on
   the mended tops has passed the release bars (the base grade's release run of it was stopped short of its end).
 - The base top's release run counted the testbench of commit 201cee2, which catches 26 of 30 mutants alone; the

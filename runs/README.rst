@@ -623,7 +623,7 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 11,420 to 11,667
    * - X7
      - both
-     - release bars: SIGNOFF PASS for the base grade's partition and top and the grade's partition
+     - release bars: SIGNOFF PASS for the partitions and tops of both grades (the grade's top in its second run, after a record fault)
      - sign-off setup +30.3 (base), +35.6 (g1200)
      - 0
      - +1.9

@@ -225,9 +225,9 @@ record, each in the folder that ``make signoff`` uses, then ``make own-checks`` 
    * - ``lodm_top_g1200``, first run
      - SIGNOFF FAIL, 29 of 30: record, power 192.9 mW against the wrong 183.6 in the record
      - 71 min
-   * - ``lodm_top_g1200``, second run
-     - started with the power record taken again; it had not ended when this record was written
-     -
+   * - ``lodm_top_g1200``, second run, the power record taken again
+     - SIGNOFF PASS, 30 checks
+     - 78 min 27 s
    * - ``lodm_top_eco1``
      - stopped after 46 min, its checks so far passing (last ``ir``), when a watch on the machine's free
        memory ended it during a CI trial; not run again
@@ -239,11 +239,13 @@ record, each in the folder that ``make signoff`` uses, then ``make own-checks`` 
    SIGNOFF PASS lodm_slice_g1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS lodm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF FAIL lodm_top_g1200 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lodm_top_g1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The base top: setup +30.3 ps at SS, hold +9.4 ps at FF, 180.7 mW, drop 1.63%, port skew 17.3 ps, clock skew
 51.1 ps, no DRC violation; mutants 26 of 30 and 18 of 20 by the testbench of commit 201cee2 alone (survivors 6,
 20, 27, 28 and 102, 108). The grade's top in its first run: setup +35.6 ps, hold +1.9 ps, 192.9 mW, drop 1.74%,
-port skew 32.9 ps, mutants 29 of 30 and 19 of 20 by its grade bench alone. Own checks of both tops, no step
+port skew 32.9 ps, mutants 29 of 30 and 19 of 20 by its grade bench alone; its second run gave the same figures
+and SIGNOFF PASS. Own checks of both tops, no step
 failed:
 
 .. list-table::
