@@ -630,6 +630,7 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 0
      - 11,491 to 11,537
+
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
 (``top_backend.rst``), the slice's sign-off (``slice_signoff.rst``), the top's sign-off (``top_signoff.rst``) and the top's hold cells and
