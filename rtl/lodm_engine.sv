@@ -51,8 +51,8 @@ module lodm_engine
   input  logic                   credit_return,
 
   // status
+  output logic [31:0]            client_released,
   output logic                   urgent,
-  output logic [2:0]             lead_level,
   output logic                   overrun_pulse,
   output logic [15:0]            overrun_count,
   output logic                   jc_error_pulse,
@@ -71,8 +71,6 @@ module lodm_engine
   localparam logic [10:0] NEGATIVE_HALF = 11'(2048 - (ROUNDS - HALF_ROUNDS) - 1);
   localparam logic [10:0] NEGATIVE_LEAD = 11'(2048 - ROUNDS + LEAD_LIMIT);
   localparam logic [10:0] NEGATIVE_BEYOND = 11'(2048 - ROUNDS + LEAD_LIMIT + 1);
-  localparam logic [10:0] NEGATIVE_URGENT = 11'(2048 - ROUNDS + URGENT_LEAD);
-  localparam logic [10:0] NEGATIVE_CLEAR = 11'(2048 - ROUNDS + URGENT_CLEAR + 1);
 
   function automatic logic [10:0] round_difference(input logic [9:0] later, input logic [9:0] earlier);
     return {1'b0, later} - {1'b0, earlier};
@@ -119,20 +117,11 @@ module lodm_engine
     return reached(difference) ? 3'd7 : 3'd0;
   endfunction
 
-  // distance URGENT_LEAD to 475: behind enough to be promoted
-  function automatic logic behind(input logic [10:0] difference);
-    if (difference[10]) begin
-      return (difference >= NEGATIVE_URGENT) && (difference <= NEGATIVE_HALF);
-    end
-    return (difference >= 11'(URGENT_LEAD)) && (difference < 11'(HALF_ROUNDS));
-  endfunction
-
-  // distance URGENT_CLEAR + 1 to 475: not yet caught up
-  function automatic logic lagging(input logic [10:0] difference);
-    if (difference[10]) begin
-      return (difference >= NEGATIVE_CLEAR) && (difference <= NEGATIVE_HALF);
-    end
-    return (difference > 11'(URGENT_CLEAR)) && (difference < 11'(HALF_ROUNDS));
+  // lead in words: rounds of at most 7 times 20, plus the words of the next round written
+  function automatic logic [7:0] words_of(input logic [10:0] difference, input logic [4:0] position);
+    logic [2:0] level;
+    level = level_of(difference);
+    return {1'b0, level, 4'd0} + {3'd0, level, 2'd0} + {3'd0, position};
   endfunction
 
   function automatic logic [9:0] round_after(input logic [9:0] value);
@@ -205,22 +194,32 @@ module lodm_engine
   // A slice is late once its writer has passed slot LATE_SLOT of the round after the published one. The flag
   // follows the slice's bank writes, which the round register of the slice follows by one cycle, and is
   // delayed once more to stand beside round_in.
-  logic [3:0] late_write;
-  logic [3:0] late_in;
+  // The position counts the words of that round written so far, for the lag below.
+  logic [3:0]      late_write;
+  logic [3:0]      late_in;
+  logic [3:0][4:0] late_position;
+  logic [3:0][4:0] late_position_in;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       late_write <= '0;
       late_in <= '0;
+      late_position <= '0;
+      late_position_in <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (bw_we[s] != 2'b00 && bw_slot[s] == 5'(SLOTS - 1)) begin
           late_write[s] <= 1'b0;
-        end else if (bw_we[s] != 2'b00 && bw_slot[s] >= 5'(LATE_SLOT)) begin
-          late_write[s] <= 1'b1;
+          late_position[s] <= '0;
+        end else if (bw_we[s] != 2'b00) begin
+          late_position[s] <= bw_slot[s] + 5'd1;
+          if (bw_slot[s] >= 5'(LATE_SLOT)) begin
+            late_write[s] <= 1'b1;
+          end
         end
       end
       late_in <= late_write;
+      late_position_in <= late_position;
     end
   end
 
@@ -350,14 +349,15 @@ module lodm_engine
   assign gate_set = port_slices & live_in;
 
   // ROUND GATING
-  // The published rounds are compared in two steps, a difference per slice and
-  // then its window, so gate results are two cycles old and are ignored for two
-  // cycles after the round or the list changes.
+  // A round opens once every slice of the gating set has published the round before it, so the slices are
+  // writing it, and the scheduler takes each word only once it is written. The published rounds are compared
+  // in two steps, a difference per slice and then its window, so gate results are two cycles old and are
+  // ignored for two cycles after the round or the list changes.
   logic             running;
   logic             round_open;
   logic [9:0]       round;
   logic [9:0]       round_next;
-  logic [3:0][10:0] round_lead;               // published minus current round
+  logic [3:0][10:0] round_lead;               // round being written minus current round
   logic [3:0]       slice_gated;
   logic             gate_current;
   logic             gate_following;
@@ -405,7 +405,7 @@ module lodm_engine
       slice_gated <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        round_lead[s] <= round_difference(round_in[s], round);
+        round_lead[s] <= round_difference(round_after(round_in[s]), round);
       end
       slice_gated <= gate_set;
     end
@@ -462,6 +462,7 @@ module lodm_engine
 
   assign jc_apply = jc_valid & jc_ok;
   assign mask = remaining & released;
+  assign client_released = released;
   assign lowest = lowest_index(mask[30:0]);
   assign mask_rest = mask & ~(32'd1 << lowest);
   assign group_ready = running & round_open & operation_space;
@@ -1080,12 +1081,15 @@ module lodm_engine
   logic             oldest_valid;
   logic [3:0][10:0] oldest_lead;              // published minus oldest read
   logic [3:0]       oldest_late;              // late flag of the same published round
-  logic [2:0]       level_next;
+  logic [3:0][4:0]  oldest_position;          // words of the next round written
   logic             lead_valid;
   logic             overrun_detect;
   logic [3:0]       slice_ahead;
-  logic [3:0]       slice_behind;
-  logic [3:0]       slice_lagging;
+  logic [7:0]       lag_next;
+  logic [7:0]       lead_words;               // lag behind the gating slices, in words
+  logic             lead_words_valid;
+  logic [5:0]       above_count;              // cycles with the lag above FLOOR_WORDS
+  logic [5:0]       above_count_next;
 
 `ifdef LODM_LOW_POWER
   // OLDEST CLOCK
@@ -1140,38 +1144,63 @@ module lodm_engine
       lead_valid <= 1'b0;
       oldest_lead <= '0;
       oldest_late <= '0;
+      oldest_position <= '0;
     end else begin
       lead_valid <= oldest_valid & ~overrun_now;
       for (int s = 0; s < 4; s++) begin
         oldest_lead[s] <= round_difference(round_in[s], oldest_round);
       end
       oldest_late <= late_in;
+      oldest_position <= late_position_in;
     end
   end
 
   // A lead of LEAD_LIMIT overruns only once the slice has written slot LATE_SLOT of its next round, when the
   // oldest read's words are still at least 20 - LATE_SLOT writes from being overwritten.
+  // The lag is taken to the slice of the gating set that is furthest behind, so that a slice skew alone does not
+  // make an engine urgent: it measures how far the engine is behind the rounds that it may read.
   always_comb begin
-    level_next = '0;
+    lag_next = 8'hff;
     for (int s = 0; s < 4; s++) begin
       slice_ahead[s] = slice_gated[s] & (beyond(oldest_lead[s]) | (ahead(oldest_lead[s]) & oldest_late[s]));
-      slice_behind[s] = slice_gated[s] & behind(oldest_lead[s]);
-      slice_lagging[s] = slice_gated[s] & lagging(oldest_lead[s]);
-      if (slice_gated[s] && level_of(oldest_lead[s]) > level_next) begin
-        level_next = level_of(oldest_lead[s]);
+      if (slice_gated[s] && words_of(oldest_lead[s], oldest_position[s]) < lag_next) begin
+        lag_next = words_of(oldest_lead[s], oldest_position[s]);
       end
+    end
+  end
+
+  // An engine turns urgent once its lag has stayed above FLOOR_WORDS for HOLD_CYCLES, a round and more, so the
+  // lag of its oldest round at the end of that round does not count, only a lag that no round completion brings
+  // down. It stays urgent until its lag is CLEAR_WORDS or less.
+  always_comb begin
+    if (!lead_words_valid || lead_words <= 8'(FLOOR_WORDS)) begin
+      above_count_next = '0;
+    end else if (above_count == 6'(HOLD_CYCLES)) begin
+      above_count_next = above_count;
+    end else begin
+      above_count_next = above_count + 6'd1;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       overrun_detect <= 1'b0;
+      lead_words_valid <= 1'b0;
+      lead_words <= '0;
+      above_count <= '0;
       urgent <= 1'b0;
-      lead_level <= '0;
     end else begin
       overrun_detect <= lead_valid & (|slice_ahead);
-      urgent <= lead_valid & ((|slice_behind) | (urgent & (|slice_lagging)));
-      lead_level <= lead_valid ? level_next : 3'd0;
+      lead_words_valid <= lead_valid & (slice_gated != '0);
+      lead_words <= lag_next;
+      above_count <= above_count_next;
+      if (!lead_words_valid) begin
+        urgent <= 1'b0;
+      end else if (above_count_next == 6'(HOLD_CYCLES)) begin
+        urgent <= 1'b1;
+      end else if (lead_words <= 8'(CLEAR_WORDS)) begin
+        urgent <= 1'b0;
+      end
     end
   end
 

@@ -30,9 +30,9 @@ package lodm_pkg;
   // ROUND GATING
   localparam int OVERRUN_LEAD = 6;
   localparam int LATE_SLOT = 13;               // next round's slot from which a lead of OVERRUN_LEAD overruns
-  localparam int URGENT_LEAD = 3;              // lead from which an engine may be promoted
-  localparam int URGENT_CLEAR = 1;             // lead at which it is no longer urgent
-  localparam int PROMOTE_MARGIN = 2;           // lead by which an urgent engine displaces the promoted one
+  localparam int FLOOR_WORDS = 30;             // lag in words that an urgent engine stayed above
+  localparam int HOLD_CYCLES = 32;             // for this many cycles, a round and more
+  localparam int CLEAR_WORDS = 20;             // lag in words at which it is no longer urgent
   localparam int STALL_TIMEOUT = 64;
 
 endpackage

@@ -19,22 +19,30 @@ module lodm_request_queue
   input  logic       flush,
   output logic [3:0] dropped,
 
+  // slice writers: low bits of the round being written, its words written, stopped
+  input  logic [3:0][3:0] writing_round,
+  input  logic [3:0][4:0] writing_position,
+  input  logic [3:0]      writing_stopped,
+
   // candidates
   output logic       head_valid,
+  output logic       head_ready,         // word written, or slice not live
   output logic [7:0] head_bank,
   output logic [6:0] head_address,
   output logic [4:0] head_client,
   output logic [9:0] head_round,
   output logic       second_valid,
+  output logic       second_ready,
   output logic [7:0] second_bank,
   output logic [6:0] second_address,
   output logic [4:0] second_client,
 
-  // head round after this cycle, kept or advanced, as {half, round mod 476}
-
   // grants of this cycle
   input  logic       grant_head,
-  input  logic       grant_second
+  input  logic       grant_second,
+  input  logic       drop_head,          // client dropped since a word of it was not written
+  input  logic       drop_second,
+  output logic       grant_void          // the granted word is dropped
 );
 
   localparam int POSITION_BITS = $clog2(DEPTH);
@@ -53,6 +61,16 @@ module lodm_request_queue
 
   function automatic logic [6:0] address_of(input logic [4:0] ts, input logic [2:1] round_low);
     return {round_low, ts};
+  endfunction
+
+  // A word of the round that a slice is writing is read only once it is written. Once a slice that is not live
+  // has stopped writing, a word of it that is not written is taken at once and dropped (see the grants below).
+  function automatic logic [1:0] state_of(input logic [1:0] slice, input logic [3:0] round_low, input logic [4:0] ts,
+                                          input logic [3:0][3:0] writing_round, input logic [3:0][4:0] writing_position,
+                                          input logic [3:0] writing_stopped);
+    logic written;
+    written = (round_low != writing_round[slice]) | (ts < writing_position[slice]);
+    return {~written, written | writing_stopped[slice]};
   endfunction
 
   request_t                 entry [DEPTH];
@@ -140,8 +158,9 @@ module lodm_request_queue
   end
 
 `ifdef LODM_LOW_POWER
-  // The dropped count falls back to zero the cycle after a flush, when the
-  // queue is already empty, so it stays on the free clock.
+  // The dropped count, the credits of a flush or of a dropped grant, falls
+  // back to zero after it while the queue may be empty, so it stays on the
+  // free clock.
   always_ff @(posedge queue_clock) begin
     if (!rst_core_n_sync) begin
       count <= '0;
@@ -156,9 +175,9 @@ module lodm_request_queue
     if (!rst_core_n_sync) begin
       dropped <= '0;
     end else if (flush) begin
-      dropped <= 4'(count) - 4'(removed) + 4'(enqueue_valid);
+      dropped <= 4'(count) - 4'(removed) + 4'(enqueue_valid) + 4'(grant_void);
     end else begin
-      dropped <= '0;
+      dropped <= 4'(grant_void);
     end
   end
 `else
@@ -168,10 +187,10 @@ module lodm_request_queue
       dropped <= '0;
     end else if (flush) begin
       count <= '0;
-      dropped <= 4'(count) - 4'(removed) + 4'(enqueue_valid);
+      dropped <= 4'(count) - 4'(removed) + 4'(enqueue_valid) + 4'(grant_void);
     end else begin
       count <= count - COUNT_BITS'(removed) + COUNT_BITS'(enqueue_valid);
-      dropped <= '0;
+      dropped <= 4'(grant_void);
     end
   end
 `endif
@@ -180,8 +199,21 @@ module lodm_request_queue
   logic [7:0] head_bank_stay;
   logic [7:0] head_bank_advance;
 
+  logic [1:0] head_state;                    // {void, ready}
+  logic [1:0] head_state_stay;
+  logic [1:0] head_state_advance;
+  logic [1:0] enqueued_state;
+
   assign head_bank_stay = head_valid ? head_bank : bank_of(enqueue_slot[6:5], enqueue_round[0]);
   assign head_bank_advance = holds_two ? bank_of(entry[1].slot[6:5], entry[1].round[0]) : bank_of(enqueue_slot[6:5], enqueue_round[0]);
+
+  // The head's state is taken again every cycle, since the slice writes on, and for each outcome of the pick
+  // before the grant is known. It is a cycle old when used, which only delays a read.
+  assign enqueued_state = state_of(enqueue_slot[6:5], enqueue_round[3:0], enqueue_slot[4:0], writing_round, writing_position, writing_stopped);
+  assign head_state_stay = head_valid ? state_of(entry[0].slot[6:5], entry[0].round[3:0], entry[0].slot[4:0], writing_round, writing_position, writing_stopped)
+                                      : enqueued_state;
+  assign head_state_advance = holds_two ? state_of(entry[1].slot[6:5], entry[1].round[3:0], entry[1].slot[4:0], writing_round, writing_position, writing_stopped)
+                                        : enqueued_state;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
@@ -201,7 +233,10 @@ module lodm_request_queue
   always_ff @(posedge clk_core) begin
 `endif
     head_bank <= grant_head ? head_bank_advance : head_bank_stay;
+    head_state <= grant_head ? head_state_advance : head_state_stay;
   end
+
+  assign head_ready = head_state[0];
 
   assign head_address = address_of(entry[0].slot[4:0], entry[0].round[2:1]);
   assign head_client = entry[0].client;
@@ -216,6 +251,8 @@ module lodm_request_queue
     logic [7:0]               bank;
     logic [6:0]               address;
     logic [4:0]               client;
+    logic [1:0]               slice;
+    logic [3:0]               round_low;
   } candidate_t;
 
   logic [DEPTH-1:0] after_head_taken;
@@ -232,6 +269,11 @@ module lodm_request_queue
   candidate_t       second_second_taken;
   candidate_t       second_next;
   candidate_t       second;
+  logic [1:0]       second_state;             // {void, ready}
+  logic [1:0]       second_state_next;
+  logic [1:0]       second_state_keep;
+  logic [1:0]       second_state_head_taken;
+  logic [1:0]       second_state_second_taken;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -256,14 +298,16 @@ module lodm_request_queue
     enqueued.bank = bank_of(enqueue_slot[6:5], enqueue_round[0]);
     enqueued.address = {enqueue_round[2:1], enqueue_slot[4:0]};
     enqueued.client = enqueue_client;
+    enqueued.slice = enqueue_slot[6:5];
+    enqueued.round_low = enqueue_round[3:0];
     found_after_head = '0;
     found_after_second = '0;
     for (int i = 1; i < DEPTH; i++) begin
       if (first_after_head[i]) begin
-        found_after_head = found_after_head | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].round[0]), address_of(entry[i].slot[4:0], entry[i].round[2:1]), entry[i].client};
+        found_after_head = found_after_head | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].round[0]), address_of(entry[i].slot[4:0], entry[i].round[2:1]), entry[i].client, entry[i].slot[6:5], entry[i].round[3:0]};
       end
       if (first_after_second[i]) begin
-        found_after_second = found_after_second | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].round[0]), address_of(entry[i].slot[4:0], entry[i].round[2:1]), entry[i].client};
+        found_after_second = found_after_second | {1'b1, POSITION_BITS'(i - 1), bank_of(entry[i].slot[6:5], entry[i].round[0]), address_of(entry[i].slot[4:0], entry[i].round[2:1]), entry[i].client, entry[i].slot[6:5], entry[i].round[3:0]};
       end
     end
   end
@@ -297,15 +341,22 @@ module lodm_request_queue
     // late select by the grant
     if (grant_head) begin
       second_next = second_head_taken;
+      second_state_next = second_state_head_taken;
     end else if (grant_second) begin
       second_next = second_second_taken;
+      second_state_next = second_state_second_taken;
     end else begin
       second_next = second_keep;
+      second_state_next = second_state_keep;
     end
     if (flush) begin
       second_next.valid = 1'b0;
     end
   end
+
+  assign second_state_keep = state_of(second_keep.slice, second_keep.round_low, second_keep.address[4:0], writing_round, writing_position, writing_stopped);
+  assign second_state_head_taken = state_of(second_head_taken.slice, second_head_taken.round_low, second_head_taken.address[4:0], writing_round, writing_position, writing_stopped);
+  assign second_state_second_taken = state_of(second_second_taken.slice, second_second_taken.round_low, second_second_taken.address[4:0], writing_round, writing_position, writing_stopped);
 
 `ifdef LODM_LOW_POWER
   // A valid second candidate needs two entries, so an empty queue's one is
@@ -330,7 +381,13 @@ module lodm_request_queue
     second.bank <= second_next.bank;
     second.address <= second_next.address;
     second.client <= second_next.client;
+    second.slice <= second_next.slice;
+    second.round_low <= second_next.round_low;
+    second_state <= second_state_next;
   end
+
+  assign second_ready = second_state[0];
+  assign grant_void = (grant_head & (head_state[1] | drop_head)) | (grant_second & (second_state[1] | drop_second));
 
   assign second_valid = second.valid;
   assign second_bank = second.bank;

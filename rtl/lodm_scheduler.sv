@@ -16,8 +16,14 @@ module lodm_scheduler
   input  logic [3:0][4:0]       enqueue_client,
   input  logic [3:0][9:0]       enqueue_round,
   input  logic [3:0]            flush,
-  input  logic [3:0]            urgent,           // engine behind its slices, from URGENT_LEAD to URGENT_CLEAR
-  input  logic [3:0][2:0]       lead_level,       // engine's lead on its slices, at most 7
+  input  logic [3:0]            urgent,           // engine held behind its slices, until CLEAR_WORDS
+  input  logic [3:0][31:0]      client_released,
+
+  // slice writers
+  input  logic [3:0][9:0]       rd_round,
+  input  logic [3:0]            rd_live,
+  input  logic [3:0][1:0]       bw_we,
+  input  logic [3:0][4:0]       bw_slot,
   output logic [3:0]            queue_valid,
   output logic [3:0][9:0]       queue_round,
   output logic [3:0][3:0]       queue_dropped,
@@ -32,8 +38,86 @@ module lodm_scheduler
   output logic [3:0][6:0]       crossbar_tag
 );
 
+  // SLICE WRITERS
+  // The round that each slice is writing and its words written so far. While the slice is live the round follows
+  // the published one, which follows the write of the round's last word by a cycle, so for a cycle the old round
+  // is taken with no word written, which only delays a read. While it is not live the round moves on with the
+  // writes, so that the words that it still writes in order are read. A write out of order (a slot skipped or a
+  // new start) breaks the sequence: the round and words written up to it are kept until the slice turns live
+  // again, and the slice has stopped, as it has when it is not live and has written nothing for STOP_CYCLES.
+  localparam int STOP_CYCLES = 16;
+
+  logic [3:0][9:0] writing_round_full;
+  logic [3:0][4:0] writing_position;
+  logic [3:0]      writing_broken;
+  logic [3:0][3:0] broken_round;
+  logic [3:0][4:0] broken_position;
+  logic [3:0][4:0] writing_idle;
+  logic [3:0]      write_seen;
+  logic [3:0]      write_in_order;
+  logic [3:0][3:0] writing_round;
+  logic [3:0][4:0] written_position;
+  logic [3:0]      writing_stopped;
+  logic [3:0]      writing_live;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      write_seen[s] = bw_we[s] != 2'b00;
+      write_in_order[s] = bw_slot[s] == writing_position[s];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      writing_round_full <= '0;
+      writing_position <= '0;
+      writing_broken <= '1;
+      broken_round <= '0;
+      broken_position <= '0;
+      writing_idle <= '0;
+      writing_round <= '0;
+      written_position <= '0;
+      writing_stopped <= '1;
+      writing_live <= '0;
+    end else begin
+      writing_live <= rd_live;
+      for (int s = 0; s < 4; s++) begin
+        if (rd_live[s]) begin
+          writing_round_full[s] <= (rd_round[s] == 10'(ROUNDS - 1)) ? 10'd0 : rd_round[s] + 10'd1;
+        end else if (write_seen[s] && bw_slot[s] == 5'(SLOTS - 1)) begin
+          writing_round_full[s] <= (writing_round_full[s] == 10'(ROUNDS - 1)) ? 10'd0 : writing_round_full[s] + 10'd1;
+        end
+        if (write_seen[s] && bw_slot[s] == 5'(SLOTS - 1)) begin
+          writing_position[s] <= '0;
+        end else if (write_seen[s]) begin
+          writing_position[s] <= bw_slot[s] + 5'd1;
+        end
+        if (rd_live[s] && !writing_live[s]) begin
+          writing_broken[s] <= 1'b0;
+        end else if (write_seen[s] && !write_in_order[s] && !writing_broken[s]) begin
+          writing_broken[s] <= 1'b1;
+          broken_round[s] <= writing_round_full[s][3:0];
+          broken_position[s] <= writing_position[s];
+        end
+        if (write_seen[s]) begin
+          writing_idle[s] <= '0;
+        end else if (writing_idle[s] != 5'(STOP_CYCLES)) begin
+          writing_idle[s] <= writing_idle[s] + 5'd1;
+        end
+        writing_round[s] <= writing_broken[s] ? broken_round[s] : writing_round_full[s][3:0];
+        written_position[s] <= writing_broken[s] ? broken_position[s] : writing_position[s];
+        writing_stopped[s] <= writing_broken[s] | (~rd_live[s] & (writing_idle[s] == 5'(STOP_CYCLES)));
+      end
+    end
+  end
+
   // REQUEST QUEUES
   logic [3:0]      head_valid;
+  logic [3:0]      head_ready;
+  logic [3:0]      second_ready;
+  logic [3:0]      grant_void;
+  logic [3:0]      drop_head;
+  logic [3:0]      drop_second;
   logic [3:0][7:0] head_bank;
   logic [3:0][6:0] head_address;
   logic [3:0][4:0] head_client;
@@ -59,12 +143,17 @@ module lodm_scheduler
       .enqueue_round   (enqueue_round[e]),
       .flush           (flush[e]),
       .dropped         (queue_dropped[e]),
+      .writing_round    (writing_round),
+      .writing_position (written_position),
+      .writing_stopped  (writing_stopped),
       .head_valid      (head_valid[e]),
+      .head_ready      (head_ready[e]),
       .head_bank       (head_bank[e]),
       .head_address    (head_address[e]),
       .head_client     (head_client[e]),
       .head_round      (queue_round[e]),
       .second_valid    (second_valid[e]),
+      .second_ready    (second_ready[e]),
       .second_bank     (second_bank[e]),
       .second_address  (second_address[e]),
       .second_client   (second_client[e]),
@@ -73,7 +162,10 @@ module lodm_scheduler
       .occupied        (queue_occupied[e]),
 `endif
       .grant_head      (grant_head[e]),
-      .grant_second    (grant_second[e])
+      .grant_second    (grant_second[e]),
+      .drop_head       (drop_head[e]),
+      .drop_second     (drop_second[e]),
+      .grant_void      (grant_void[e])
     );
   end
 
@@ -100,63 +192,82 @@ module lodm_scheduler
     else $error("low-power gate scheduler_pick: clock without enable");
 
 `endif
-  // RANKING
-  // At most one urgent engine is promoted and picks first, and the others pick in engine order. The fixed
-  // order is stable, since engine 0 never loses and each lower engine settles where it rarely meets the higher
-  // ones. The promoted engine, once behind after a stall, then catches up without a closed cycle of lost
-  // grants among engines that rank by age. It keeps its place while urgent, unless another urgent engine
-  // is PROMOTE_MARGIN rounds further behind.
-  logic [1:0]      promoted;
-  logic            promoted_valid;
-  logic [1:0]      best;
-  logic            best_valid;
-  logic            keep;
-  logic            displace;
-  logic [3:0][3:0] above;
-  logic [3:0][3:0] above_me;
-
-  always_comb begin
-    best = '0;
-    best_valid = 1'b0;
-    for (int e = 0; e < 4; e++) begin
-      if (urgent[e] && lead_level[e] >= 3'(URGENT_LEAD) && (!best_valid || lead_level[e] > lead_level[best])) begin
-        best = 2'(e);
-        best_valid = 1'b1;
-      end
-    end
-    keep = promoted_valid & urgent[promoted];
-    displace = best_valid & (~keep | ({1'b0, lead_level[best]} >= {1'b0, lead_level[promoted]} + 4'(PROMOTE_MARGIN)));
-  end
+  // DROPPED CLIENTS
+  // Once a word of a client is dropped, every later word of it is dropped too until it is released again, so
+  // that its words stop at that word and never resume after a gap.
+  logic [3:0][31:0] dropping;
+  logic [3:0][31:0] released_before;
+  logic [3:0][4:0]  void_client;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
-      promoted_valid <= 1'b0;
-      promoted <= '0;
-    end else if (displace) begin
-      promoted_valid <= 1'b1;
-      promoted <= best;
-    end else if (!keep) begin
-      promoted_valid <= 1'b0;
+      dropping <= '0;
+      released_before <= '0;
+    end else begin
+      released_before <= client_released;
+      for (int e = 0; e < 4; e++) begin
+        for (int c = 0; c < 32; c++) begin
+          if (client_released[e][c] && !released_before[e][c]) begin
+            dropping[e][c] <= 1'b0;
+          end else if (grant_void[e] && void_client[e] == 5'(c)) begin
+            dropping[e][c] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      drop_head[e] = dropping[e][head_client[e]];
+      drop_second[e] = dropping[e][second_client[e]];
+      void_client[e] = grant_head[e] ? head_client[e] : second_client[e];
+    end
+  end
+
+  // RANKING
+  // The engines pick in an order that is kept in a register. An engine that turns urgent moves to the front and
+  // the others keep their order among themselves, on equal turns the lower engine first. The order is stable,
+  // since the first engine never loses and each later one settles where it rarely meets the earlier ones. An
+  // engine that fell behind after a stall catches up ahead of the others, and the engines that it pushes back
+  // turn urgent in turn and move ahead of it once they are as far behind, so no engine is left behind.
+  logic [3:0]      order_urgent;
+  logic [3:0]      rise;
+  logic [3:0][3:0] order_above;               // engine e picks before engine f
+  logic [3:0][3:0] above_me;
+
+  assign rise = urgent & ~order_urgent;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      order_urgent <= '0;
+      for (int e = 0; e < 4; e++) begin
+        for (int f = 0; f < 4; f++) begin
+          order_above[e][f] <= e < f;
+        end
+      end
+    end else begin
+      order_urgent <= urgent;
+      for (int e = 0; e < 4; e++) begin
+        for (int f = 0; f < 4; f++) begin
+          if (e == f) begin
+            order_above[e][f] <= 1'b0;
+          end else if (rise[e] && rise[f]) begin
+            order_above[e][f] <= e < f;
+          end else if (rise[e]) begin
+            order_above[e][f] <= 1'b1;
+          end else if (rise[f]) begin
+            order_above[e][f] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       for (int f = 0; f < 4; f++) begin
-        if (e == f) begin
-          above[e][f] = 1'b0;
-        end else if (promoted_valid && promoted == 2'(e)) begin
-          above[e][f] = 1'b1;
-        end else if (promoted_valid && promoted == 2'(f)) begin
-          above[e][f] = 1'b0;
-        end else begin
-          above[e][f] = e < f;
-        end
-      end
-    end
-    for (int e = 0; e < 4; e++) begin
-      for (int f = 0; f < 4; f++) begin
-        above_me[e][f] = above[f][e];
+        above_me[e][f] = order_above[f][e];
       end
     end
   end
@@ -204,10 +315,16 @@ module lodm_scheduler
     end
   end
 
-  assign step_one = pick_step(8'd0, above_me, head_valid, second_valid, same_head_head, same_head_second, same_second_head, same_second_second);
-  assign step_two = pick_step(step_one, above_me, head_valid, second_valid, same_head_head, same_head_second, same_second_head, same_second_second);
-  assign step_three = pick_step(step_two, above_me, head_valid, second_valid, same_head_head, same_head_second, same_second_head, same_second_second);
-  assign step_four = pick_step(step_three, above_me, head_valid, second_valid, same_head_head, same_head_second, same_second_head, same_second_second);
+  logic [3:0] head_pickable;
+  logic [3:0] second_pickable;
+
+  assign head_pickable = head_valid & head_ready;
+  assign second_pickable = second_valid & second_ready;
+
+  assign step_one = pick_step(8'd0, above_me, head_pickable, second_pickable, same_head_head, same_head_second, same_second_head, same_second_second);
+  assign step_two = pick_step(step_one, above_me, head_pickable, second_pickable, same_head_head, same_head_second, same_second_head, same_second_second);
+  assign step_three = pick_step(step_two, above_me, head_pickable, second_pickable, same_head_head, same_head_second, same_second_head, same_second_second);
+  assign step_four = pick_step(step_three, above_me, head_pickable, second_pickable, same_head_head, same_head_second, same_second_head, same_second_second);
 
   assign grant_head = step_four[3:0];
   assign grant_second = step_four[7:4];
@@ -226,7 +343,7 @@ module lodm_scheduler
       granted_bank[e] = ({8{grant_head[e]}} & head_bank[e]) | ({8{grant_second[e]}} & second_bank[e]);
       granted_address[e] = grant_head[e] ? head_address[e] : second_address[e];
       granted_client[e] = grant_head[e] ? head_client[e] : second_client[e];
-      read_enable_next = read_enable_next | granted_bank[e];
+      read_enable_next = read_enable_next | (granted_bank[e] & {8{~grant_void[e]}});
       for (int b = 0; b < 8; b++) begin
         read_address_next[b] = read_address_next[b] | ({7{granted_bank[e][b]}} & granted_address[e]);
       end
@@ -244,7 +361,7 @@ module lodm_scheduler
       picked_valid <= '0;
     end else begin
       bank_read_enable <= read_enable_next;
-      picked_valid <= grant_head | grant_second;
+      picked_valid <= (grant_head | grant_second) & ~grant_void;
     end
   end
 
@@ -291,6 +408,12 @@ module lodm_scheduler
   end
 
   // CHECKS
+  for (genvar e = 0; e < 4; e++) begin : g_order_check
+    for (genvar f = e + 1; f < 4; f++) begin : g_pair
+      assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) order_above[e][f] != order_above[f][e]);
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_check
     assert property (@(posedge clk_core) disable iff (!rst_core_n_sync) $onehot0({granted_bank[3][b], granted_bank[2][b], granted_bank[1][b], granted_bank[0][b]}));
   end

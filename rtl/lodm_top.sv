@@ -577,7 +577,7 @@ module lodm_top
   logic [PORTS-1:0][3:0]         queue_dropped;
   logic [PORTS-1:0]              credit_return;
   logic [PORTS-1:0]              engine_urgent;
-  logic [PORTS-1:0][2:0]         engine_lead;
+  logic [PORTS-1:0][31:0]        engine_released;
   logic [PORTS-1:0]              overrun_pulse;
   logic [PORTS-1:0][15:0]        overrun_count;
   logic [PORTS-1:0]              jc_error_pulse;
@@ -619,8 +619,8 @@ module lodm_top
     .queue_round      (queue_round[0]),
     .queue_dropped    (queue_dropped[0]),
     .credit_return    (credit_return[0]),
+    .client_released  (engine_released[0]),
     .urgent           (engine_urgent[0]),
-    .lead_level       (engine_lead[0]),
     .overrun_pulse    (overrun_pulse[0]),
     .overrun_count    (overrun_count[0]),
     .jc_error_pulse   (jc_error_pulse[0]),
@@ -663,8 +663,8 @@ module lodm_top
     .queue_round      (queue_round[1]),
     .queue_dropped    (queue_dropped[1]),
     .credit_return    (credit_return[1]),
+    .client_released  (engine_released[1]),
     .urgent           (engine_urgent[1]),
-    .lead_level       (engine_lead[1]),
     .overrun_pulse    (overrun_pulse[1]),
     .overrun_count    (overrun_count[1]),
     .jc_error_pulse   (jc_error_pulse[1]),
@@ -707,8 +707,8 @@ module lodm_top
     .queue_round      (queue_round[2]),
     .queue_dropped    (queue_dropped[2]),
     .credit_return    (credit_return[2]),
+    .client_released  (engine_released[2]),
     .urgent           (engine_urgent[2]),
-    .lead_level       (engine_lead[2]),
     .overrun_pulse    (overrun_pulse[2]),
     .overrun_count    (overrun_count[2]),
     .jc_error_pulse   (jc_error_pulse[2]),
@@ -751,8 +751,8 @@ module lodm_top
     .queue_round      (queue_round[3]),
     .queue_dropped    (queue_dropped[3]),
     .credit_return    (credit_return[3]),
+    .client_released  (engine_released[3]),
     .urgent           (engine_urgent[3]),
-    .lead_level       (engine_lead[3]),
     .overrun_pulse    (overrun_pulse[3]),
     .overrun_count    (overrun_count[3]),
     .jc_error_pulse   (jc_error_pulse[3]),
@@ -776,7 +776,11 @@ module lodm_top
     .enqueue_round     (enqueue_round),
     .flush             (queue_flush),
     .urgent            (engine_urgent),
-    .lead_level        (engine_lead),
+    .client_released   (engine_released),
+    .rd_round          (rd_round),
+    .rd_live           (rd_live),
+    .bw_we             (slice_write_enable),
+    .bw_slot           (slice_write_slot),
     .queue_valid       (queue_valid),
     .queue_round       (queue_round),
     .queue_dropped     (queue_dropped),

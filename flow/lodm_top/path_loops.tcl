@@ -39,7 +39,7 @@ foreach queue {0 1 2 3} {
     q$queue.state     "^$unit"
 }
 lappend group_patterns \
-  scheduler.promotion {^u_scheduler\.promoted} \
+  scheduler.order     {^u_scheduler\.order_} \
   scheduler.bank_read {^u_scheduler\.bank_read_} \
   scheduler.picked    {^u_scheduler\.picked_} \
   scheduler.crossbar  {^u_scheduler\.crossbar_} \
