@@ -19,9 +19,11 @@ START_FRAME = 19
 FRAMES = 70
 # label: K distinct clients, staggered gating, two expander lanes, ranking ('round': urgent engines by round,
 # urgent lead 0 ranks every engine by round; 'lead': every engine by lead; 'promote': one urgent engine ahead of
-# the engine order), urgent lead and the lead at which an engine is no longer urgent (None: below the urgent
+# the engine order; 'order', the default: a kept order, urgent engines moved to its front), rounds opened while
+# the slices write them (cut, the default) or once published, urgent lead and the lead at which an engine is no
+# longer urgent (None: below the urgent
 # lead), and the words of the slice's next round from which a lead of 6 overruns (None: at once)
-FORMER_OVERRUN = dict(late_words=None)
+FORMER_OVERRUN = dict(late_words=None, cut=False)
 SCHEDULERS = {
     'round order, staggered': dict(k=2, stagger=True, interleave=False, rank='round', urgent_lead=0, **FORMER_OVERRUN),
     'round order': dict(k=2, stagger=False, interleave=False, rank='round', urgent_lead=0, **FORMER_OVERRUN),
@@ -32,19 +34,24 @@ SCHEDULERS = {
     'two lanes, fixed order, urgent 3 to 1': dict(k=2, stagger=False, interleave=True, rank='round', urgent_lead=3,
                                                  urgent_clear=1, **FORMER_OVERRUN),
     'urgent 3 to 1, late overrun': dict(k=2, stagger=False, interleave=True, rank='round', urgent_lead=3,
-                                        urgent_clear=1),
-    'promoted, former overrun': dict(k=2, stagger=False, interleave=True, **FORMER_OVERRUN),
-    'promoted, late overrun': dict(k=2, stagger=False, interleave=True),
+                                        urgent_clear=1, cut=False),
+    'promoted, former overrun': dict(k=2, stagger=False, interleave=True, rank='promote', **FORMER_OVERRUN),
+    'promoted, late overrun': dict(k=2, stagger=False, interleave=True, rank='promote', cut=False),
+    'moved to front, words as written': dict(k=2, stagger=False, interleave=True),
 }
-CHOSEN = 'promoted, late overrun'
+CHOSEN = 'moved to front, words as written'
 FORMER = 'round order, staggered'
-PREVIOUS = 'two lanes, fixed order, urgent 3 to 1'
+PREVIOUS = 'promoted, late overrun'
 DUTIES = (0.975, 0.97, 0.965, 0.95)
 SKEWS = (2, 3, 3.5, 4)
 STALLS = (80, 100, 120)
 SKEWED_STALLS = (20, 40, 60)
 LOADED_STALLS = (80, 100)
 STALL_START = 12000
+# stalls a multiframe and more apart, in runs of about 4.4 multiframes
+SERIES_GAP = 27000
+SERIES_START = 20000
+SERIES_FRAMES = 95
 # two ports stalled together ten times, as the grade testbench's ready run does
 PAIR_STALLS = (60, 90)
 PAIR_GAP = 350
@@ -157,6 +164,32 @@ def skew20_map():
     return slot_map
 
 
+def trade_map():
+    # ports 1 and 3 of 25 slots whose engines traded the promotion after a stall of port 1
+    slot_map = SlotMap(name='trade')
+    plan = {1: [7, 36, 51, 72], 2: [10], 34: [8, 12, 17, 37, 47, 52, 54, 61, 76],
+            35: [2, 4, 11, 18, 22, 24, 26, 28, 43, 50, 55, 56, 62, 70, 71, 79], 67: [21, 29, 34, 46, 53, 60, 66, 68],
+            69: [9, 16, 19, 25, 27, 31, 38, 45, 48, 49, 64, 65, 75], 70: [6, 30, 39, 44],
+            98: [0, 5, 33, 57, 67, 69, 73], 102: [3, 23, 42, 77],
+            105: [1, 13, 14, 15, 20, 32, 35, 40, 41, 58, 59, 63, 74, 78]}
+    for client, slots in plan.items():
+        slot_map.assign(client, slots)
+    return slot_map
+
+
+def skew25_map():
+    # three ports of 25 slots whose port 1 overran after a 40-cycle stall of port 0 with slice 2 ahead
+    slot_map = SlotMap(name='skew25')
+    plan = {0: [1, 29, 31, 33, 34, 37, 56, 74], 4: [0, 12, 20, 25, 35, 36, 39, 44, 46, 58, 62, 72, 79],
+            7: [14, 21, 75, 78], 33: [2, 3, 4, 5, 6, 8, 9, 10, 13, 17, 22, 24, 32, 41, 42, 48, 51, 52, 53, 57, 59,
+                                      67, 68, 71, 73],
+            67: [11, 30, 40, 49, 54, 55, 77], 69: [18, 26, 47, 76], 70: [16, 19, 27, 38, 43, 45, 63, 69, 70],
+            74: [7, 15, 23, 61, 64]}
+    for client, slots in plan.items():
+        slot_map.assign(client, slots)
+    return slot_map
+
+
 def sweep_maps(count, seed):
     rng = random.Random(seed)
     maps = []
@@ -254,6 +287,23 @@ def jobs_for(args):
                        for port in range(PORTS)]
             add('phase', slot_map, False, 2600 + index, label=label, skew=3.0, skew_mode=index % SLICES,
                 stall='windows', stall_port=windows, stall_cycles=40, phase_port=None)
+
+    # single stalls a multiframe apart: 100 cycles on each 25-slot port in turn with aligned slices, and 40
+    # cycles with one slice 3 rounds ahead, on 24 further three-port maps and the named maps trade and skew25
+    series_rng = random.Random(args.seed + 38)
+    series = [three_port_map(series_rng, name='S%02d' % index) for index in range(24)] + [trade_map(), skew25_map()]
+    gap = round(SERIES_GAP * scale)
+    for label in phased:
+        for index, slot_map in enumerate(series):
+            full = [port for port in range(PORTS) if len(slot_map.port_slots(port)) == 25]
+            for skewed in (False, True):
+                start = SERIES_START if skewed else STALL_START
+                windows = [(port, start + gap * number + series_rng.randrange(26), short_stall if skewed else long_stall)
+                           for number, port in enumerate(full)]
+                mode = 2 if slot_map.name == 'skew25' else series_rng.randrange(SLICES)
+                add('series', slot_map, False, 2700 + index, label=label, skew=3.0 if skewed else 0.0,
+                    skew_mode=mode if skewed else 'one', stall='windows', stall_port=windows,
+                    stall_cycles=40 if skewed else 100, frames=SERIES_FRAMES, phase_port=None)
 
     # ready duty on the fullest ports
     heavy = [(m, line) for m, line in maps if max(len(m.port_slots(p)) for p in range(PORTS)) >= 25][:8]
@@ -434,6 +484,21 @@ def report(results, args, seconds):
             names = ' '.join(sorted({r['name'] for r in failing})[:6])
             rows.append((label, cycles, len(group), len(failing), others, lead, words, names))
     print(table(('scheduler', 'cycles', 'runs', 'overrun', 'other ports', 'lead', 'words', 'failing maps'), rows))
+
+    print('\nSingle stalls a multiframe apart on each 25-slot port in turn: 100 cycles with aligned slices and 40 cycles '
+          'with one slice 3 rounds ahead, on 24 three-port maps and the maps trade and skew25\n')
+    rows = []
+    for label in phased:
+        for cycles in (100, 40):
+            group = [r for r in results if r['group'] == 'series' and r['label'] == label
+                     and r['stall_cycles'] == cycles]
+            if not group:
+                continue
+            failing = [r for r in group if any(q['overruns'] for q in r['ports'])]
+            words = max(q['words'] for r in group for q in r['ports'] if q['slots'])
+            names = ' '.join(sorted({r['name'] for r in failing})[:8])
+            rows.append((label, cycles, len(group), len(failing), words, names))
+    print(table(('scheduler', 'cycles', 'runs', 'overrun', 'words', 'failing maps'), rows))
 
     print('\nPorts 0 and 3 of the ready map stalled together ten times, 60 and 90 cycles\n')
     rows = []

@@ -3,9 +3,18 @@ from collections import deque
 from .arith import (SLICES, SLOTS, PORTS, ROUNDS, HALF_ROUNDS, OVERRUN_LEAD,
                     gmp_step)
 
-# An engine turns urgent at URGENT_LEAD rounds behind its newest slice and stays urgent until its lead is back
-# at URGENT_CLEAR. One urgent engine at a time is promoted ahead of the engine order; another urgent engine
-# displaces it when PROMOTE_MARGIN rounds further behind.
+# The engines pick in an order of their own. The lag of an engine is its distance behind the slices of its gating
+# set in words (rounds behind the slice furthest behind, times 20, plus the words of that slice's next round).
+# An engine turns urgent once its lag has stayed above FLOOR_WORDS for HOLD_CYCLES and moves to the front of the
+# order; it stays urgent until its lag is back at CLEAR_WORDS.
+FLOOR_WORDS = 30
+HOLD_CYCLES = 32
+CLEAR_WORDS = 20
+# A round opens once the slices have published the round before it, and a word of the round that a slice is
+# writing is picked only once written, as the scheduler sees the writes READY_DELAY cycles late.
+READY_DELAY = 3
+# Former schedulers: an engine urgent at URGENT_LEAD rounds behind its newest slice until URGENT_CLEAR, and one
+# urgent engine promoted ahead of the engine order, displaced by another urgent one PROMOTE_MARGIN rounds behind.
 URGENT_LEAD = 3
 URGENT_CLEAR = 1
 PROMOTE_MARGIN = 2
@@ -100,8 +109,9 @@ class Writer:
 class Core:
     def __init__(self, slot_map, slice_events, ob_depth=OB_DEPTH, k=K, rotate=False,
                  ready=None, preset_cm=None, record=False, window=0, stagger=False, interleave=True,
-                 urgent_lead=URGENT_LEAD, urgent_clear=URGENT_CLEAR, rank='promote', lead_floor=0,
-                 promote_margin=PROMOTE_MARGIN, late_words=LATE_WORDS):
+                 urgent_lead=URGENT_LEAD, urgent_clear=URGENT_CLEAR, rank='order', lead_floor=0,
+                 promote_margin=PROMOTE_MARGIN, late_words=LATE_WORDS, floor_words=FLOOR_WORDS,
+                 hold_cycles=HOLD_CYCLES, clear_words=CLEAR_WORDS, cut=True):
         self.slot_map = slot_map
         self.ob_depth = ob_depth
         self.k = k
@@ -109,6 +119,9 @@ class Core:
         self.stagger = stagger
         # interleave: the expander takes two operations of one round at once and alternates their requests
         self.interleave = interleave
+        # rank 'order': engines pick in a kept order, and an engine whose lag stays above floor_words for
+        # hold_cycles moves to the front, on equal turns the lower engine first; it is urgent until its lag is
+        # clear_words or less.
         # rank 'promote': one urgent engine at a lead of urgent_lead or more is promoted ahead of the engine
         # order, and another urgent engine displaces it at promote_margin rounds further behind. rank 'round':
         # urgent engines rank by the round of their oldest candidate, then engine order, ahead of the others,
@@ -124,6 +137,15 @@ class Core:
         self.lead_floor = lead_floor
         self.promote_margin = promote_margin
         self.promoted = None
+        self.floor_words = floor_words
+        self.hold_cycles = hold_cycles
+        self.clear_words = clear_words
+        self.above_count = [0] * PORTS
+        # cut: rounds open while the slices write them (False: once published)
+        self.cut = cut
+        self.dropping = [set() for _ in range(PORTS)]
+        self.order = list(range(PORTS))
+        self.order_urgent = [False] * PORTS
         self.late_words = late_words
         # window > 0: any of the first `window` requests may be picked, and the output buffer
         # restores queue order from an entry reserved with the credit
@@ -326,17 +348,19 @@ class Core:
         for engine in engines:
             if engine.state != 'run':
                 self.urgent_state[engine.port] = False
+                self.above_count[engine.port] = 0
                 continue
             gate = self.gate(engine)
             if not gate:
                 self.urgent_state[engine.port] = False
+                self.above_count[engine.port] = 0
                 continue
             published = [self.seen(writers[s], OVERRUN_DELAY) for s in gate]
             oldest = self.oldest_read(engine)
             lead = max(published) - oldest
-            if lead >= self.urgent_lead:
+            if self.rank != 'order' and lead >= self.urgent_lead:
                 self.urgent_state[engine.port] = True
-            elif self.urgent_clear is not None and lead <= self.urgent_clear:
+            elif self.rank != 'order' and self.urgent_clear is not None and lead <= self.urgent_clear:
                 self.urgent_state[engine.port] = False
             if lead > engine.worst_lead:
                 engine.worst_lead = lead
@@ -346,6 +370,14 @@ class Core:
             # lead in words: rounds ahead times 20 plus the words of the slice's next round
             words = [(self.seen(writers[s], OVERRUN_DELAY) - oldest) * SLOTS
                      + writers[s].position_history[-1 - OVERRUN_DELAY] for s in gate]
+            if self.rank == 'order':
+                lag = min(words)
+                count = self.above_count[engine.port] + 1 if lag > self.floor_words else 0
+                self.above_count[engine.port] = count
+                if count >= self.hold_cycles:
+                    self.urgent_state[engine.port] = True
+                elif lag <= self.clear_words:
+                    self.urgent_state[engine.port] = False
             if max(words) > engine.worst_words:
                 engine.worst_words = max(words)
             if self.late_words is None:
@@ -382,6 +414,8 @@ class Core:
         ranked = []
         if self.rank == 'promote':
             self.promote()
+        if self.rank == 'order':
+            self.reorder()
         for engine in self.engines:
             if not engine.queue:
                 continue
@@ -399,8 +433,12 @@ class Core:
                     candidates.append(request)
                     if len(candidates) == self.k:
                         break
+            if self.cut:
+                candidates = [request for request in candidates if self.written(request)]
             order = (engine.port - self.rotation) % PORTS if self.rotate else engine.port
-            if self.rank == 'promote':
+            if self.rank == 'order':
+                ranked.append((self.order.index(engine.port), engine, candidates))
+            elif self.rank == 'promote':
                 ranked.append(((0 if engine.port == self.promoted else 1, order), engine, candidates))
             elif self.rank == 'lead':
                 ranked.append(((-max(self.lead(engine), self.lead_floor), order), engine, candidates))
@@ -417,11 +455,42 @@ class Core:
                 if request[4] not in busy:
                     busy.add(request[4])
                     engine.queue.remove(request)
+                    number = request[0].number
+                    if self.cut and (number in self.dropping[engine.port]
+                                     or (not self.writers[request[1]].live and not self.was_written(request))):
+                        # dropped, with every later word of the client until it is released again: no read,
+                        # and its credit comes back
+                        self.dropping[engine.port].add(number)
+                        engine.credits += 1
+                        self.reserved[engine.port][request[7]] = None
+                        break
                     engine.granted_now = request
                     wait = t - request[6] - 1
                     if wait > engine.worst_wait:
                         engine.worst_wait = wait
                     break
+
+    def written(self, request):
+        # a word not written of a slice that is not live is taken and dropped
+        s, ts, r = request[1], request[2], request[3]
+        writer = self.writers[s]
+        published = self.seen(writer, READY_DELAY)
+        written = r <= published or (r == published + 1 and ts < writer.position_history[-1 - READY_DELAY])
+        return written or not writer.live
+
+    def was_written(self, request):
+        s, ts, r = request[1], request[2], request[3]
+        writer = self.writers[s]
+        published = self.seen(writer, READY_DELAY)
+        return r <= published or (r == published + 1 and ts < writer.position_history[-1 - READY_DELAY])
+
+    def reorder(self):
+        # engines that turned urgent move to the front, the lowest first
+        for p in reversed(range(PORTS)):
+            if self.urgent_state[p] and not self.order_urgent[p]:
+                self.order.remove(p)
+                self.order.insert(0, p)
+        self.order_urgent = list(self.urgent_state)
 
     def promote(self):
         leads = [self.lead(engine) for engine in self.engines]
@@ -535,7 +604,7 @@ class Core:
         # staggered gating: odd engines start a round one round later, so neighbours use opposite banks
         offset = engine.port & 1 if self.stagger else 0
         for s in gate:
-            if self.seen(self.writers[s], GATE_DELAY) < r + offset:
+            if self.seen(self.writers[s], GATE_DELAY) < r + offset - (1 if self.cut else 0):
                 return
         j = r % ROUNDS
         clients = engine.clients
@@ -545,6 +614,8 @@ class Core:
             if j == 0 and not client.released:
                 client.released = (client.jc_valid
                                    and all(self.writers[s].live for s in client.slices))
+                if client.released:
+                    self.dropping[engine.port].discard(client.number)
             if not client.released:
                 continue
             if j == 0:

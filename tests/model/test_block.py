@@ -113,7 +113,7 @@ class Scheduler(unittest.TestCase):
         self.assertEqual(core.corrupt_reads, 0)
 
     def test_rotating_order_overruns_review_map(self):
-        core = self.run_r2(True, rank='round', late_words=None)
+        core = self.run_r2(True, rank='round', late_words=None, cut=False)
         self.assertGreater(core.engines[0].overruns + core.engines[2].overruns, 0)
 
     def run_map(self, slot_map, frames, **scheduler):
@@ -127,7 +127,7 @@ class Scheduler(unittest.TestCase):
 
     def test_round_order_clusters_and_overruns(self):
         # every engine ranked by round and expanding one operation at a time
-        core = self.run_map(self.f105(), 36, interleave=False, rank='round', urgent_lead=0, late_words=None)
+        core = self.run_map(self.f105(), 36, interleave=False, rank='round', urgent_lead=0, late_words=None, cut=False)
         self.assertGreater(sum(e.overruns for e in core.engines), 0)
         self.assertEqual(core.corrupt_reads, 0)
 
@@ -157,7 +157,7 @@ class Scheduler(unittest.TestCase):
         slot_map = stall_map(1, 1)
         ready = lambda p, t: not (12000 <= t < 12120)
         core = Core(slot_map, events, ready=ready, stagger=True, interleave=False, rank='round', urgent_lead=0,
-                    late_words=None, preset_cm={client: 952 for client in slot_map.client_numbers()})
+                    late_words=None, cut=False, preset_cm={client: 952 for client in slot_map.client_numbers()})
         core.run(min(e[-1][0] for e in events))
         self.assertEqual(core.engines[1].overruns, 1)
 
@@ -176,14 +176,14 @@ class Scheduler(unittest.TestCase):
         core = self.stall_single25(0)
         self.assertEqual([e.overruns for e in core.engines], [0, 0, 0, 0])
         self.assertEqual(core.corrupt_reads, 0)
-        former = self.stall_single25(0, rank='round', late_words=None)
+        former = self.stall_single25(0, rank='round', late_words=None, cut=False)
         self.assertGreater(sum(e.overruns for e in former.engines[1:]), 0)
 
     def test_stall_of_a_port_at_a_lead_of_2(self):
         core = self.stall_single25(2)
         self.assertEqual([e.overruns for e in core.engines], [0, 0, 0, 0])
         self.assertEqual(core.corrupt_reads, 0)
-        former = self.stall_single25(2, rank='round', late_words=None)
+        former = self.stall_single25(2, rank='round', late_words=None, cut=False)
         self.assertEqual(former.engines[2].overruns, 1)
 
 
@@ -227,12 +227,13 @@ class Block(unittest.TestCase):
         # slice 1 loses frame from frame 34 and is back in multiframe at frame 40
         core, _ = simulate(slot_map, frames=100, bad_fas={1: range(30, 37)})
         report = check_outputs(core, slot_map)
+        # multiframe 4 ends with the run, complete or not by a few rounds
         for client in (2, 70):
-            self.assertEqual([m for m, _ in report[client]['complete']], [1, 2, 3])
+            self.assertEqual([m for m, _ in report[client]['complete']][:3], [1, 2, 3])
         for client in (40, 100):
             # cut in multiframe 1, a good JC report in multiframe 2, released at multiframe 3
             self.assertEqual([m for m, _ in report[client]['cut']], [1])
-            self.assertEqual([m for m, _ in report[client]['complete']], [3])
+            self.assertEqual([m for m, _ in report[client]['complete']][:1], [3])
         self.assertTrue(all(result['error'] is None for result in report.values()))
         self.assertEqual(core.corrupt_reads, 0)
 
