@@ -7,10 +7,13 @@ CONFIG_SUFFIX := _compact
 TOP_OFFSET_LIST := flow/variants/compact_offsets.txt
 TOP_OFFSET_REASONS := flow/variants/compact_offset_reasons.txt
 
-# Outlines from the released synthesized areas in um2 (runs of the release 1.0 layouts), as the grade does,
-# so that a slightly different top synthesis over the compact partition's views cannot move the outlines.
+# Outlines from set areas in um2, so that a slightly different top synthesis over the compact partition's views
+# cannot move them. The partition's is its released synthesized area (runs of the release 1.0 layouts). The top's
+# own cells synthesize to 10,264.4 um2 with the scheduler that reads rounds as they are written; the top takes the
+# least area, in steps of 30 um2, at which they start at no more than TOP_LOGIC_START_MAX of the area left to
+# logic (63.9%).
 export SLICE_OUTLINE_AREA := 1558.179
-export TOP_OUTLINE_AREA := 9494.598
+export TOP_OUTLINE_AREA := 9960.0
 
 # PARTITION
 # 68% at the start on the released 142-row height, since the east edge carries 405 pins at two M4 tracks;
