@@ -40,7 +40,7 @@ module lodm_request_queue
   // grants of this cycle
   input  logic       grant_head,
   input  logic       grant_second,
-  input  logic       drop_head,          // client dropped since a word of it was not written
+  input  logic       drop_head,          // client squelched
   input  logic       drop_second,
   output logic       grant_void          // the granted word is dropped
 );

@@ -17,7 +17,7 @@ module lodm_scheduler
   input  logic [3:0][9:0]       enqueue_round,
   input  logic [3:0]            flush,
   input  logic [3:0]            urgent,           // engine held behind its slices, until CLEAR_WORDS
-  input  logic [3:0][31:0]      client_released,
+  input  logic [3:0][31:0]      client_released,  // released clients of each engine
 
   // slice writers
   input  logic [3:0][9:0]       rd_round,
@@ -192,36 +192,14 @@ module lodm_scheduler
     else $error("low-power gate scheduler_pick: clock without enable");
 
 `endif
-  // DROPPED CLIENTS
-  // Once a word of a client is dropped, every later word of it is dropped too until it is released again, so
-  // that its words stop at that word and never resume after a gap.
-  logic [3:0][31:0] dropping;
-  logic [3:0][31:0] released_before;
-  logic [3:0][4:0]  void_client;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n_sync) begin
-      dropping <= '0;
-      released_before <= '0;
-    end else begin
-      released_before <= client_released;
-      for (int e = 0; e < 4; e++) begin
-        for (int c = 0; c < 32; c++) begin
-          if (client_released[e][c] && !released_before[e][c]) begin
-            dropping[e][c] <= 1'b0;
-          end else if (grant_void[e] && void_client[e] == 5'(c)) begin
-            dropping[e][c] <= 1'b1;
-          end
-        end
-      end
-    end
-  end
-
+  // SQUELCHED CLIENTS
+  // A word of a client that is no longer released is dropped with its credit, so a squelched client's words stop
+  // at once and never resume after a gap: once a slice stops being live its clients are squelched within three
+  // cycles, before the first word that it did not write can be taken.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      drop_head[e] = dropping[e][head_client[e]];
-      drop_second[e] = dropping[e][second_client[e]];
-      void_client[e] = grant_head[e] ? head_client[e] : second_client[e];
+      drop_head[e] = ~client_released[e][head_client[e]];
+      drop_second[e] = ~client_released[e][second_client[e]];
     end
   end
 
