@@ -143,7 +143,6 @@ class Core:
         self.above_count = [0] * PORTS
         # cut: rounds open while the slices write them (False: once published)
         self.cut = cut
-        self.dropping = [set() for _ in range(PORTS)]
         self.order = list(range(PORTS))
         self.order_urgent = [False] * PORTS
         self.late_words = late_words
@@ -455,12 +454,8 @@ class Core:
                 if request[4] not in busy:
                     busy.add(request[4])
                     engine.queue.remove(request)
-                    number = request[0].number
-                    if self.cut and (number in self.dropping[engine.port]
-                                     or (not self.writers[request[1]].live and not self.was_written(request))):
-                        # dropped, with every later word of the client until it is released again: no read,
-                        # and its credit comes back
-                        self.dropping[engine.port].add(number)
+                    if self.cut and not request[0].released:
+                        # a squelched client's word is dropped: no read, and its credit comes back
                         engine.credits += 1
                         self.reserved[engine.port][request[7]] = None
                         break
@@ -471,18 +466,12 @@ class Core:
                     break
 
     def written(self, request):
-        # a word not written of a slice that is not live is taken and dropped
+        # a word not written of a slice that is not live is taken, and dropped since its client is squelched
         s, ts, r = request[1], request[2], request[3]
         writer = self.writers[s]
         published = self.seen(writer, READY_DELAY)
         written = r <= published or (r == published + 1 and ts < writer.position_history[-1 - READY_DELAY])
         return written or not writer.live
-
-    def was_written(self, request):
-        s, ts, r = request[1], request[2], request[3]
-        writer = self.writers[s]
-        published = self.seen(writer, READY_DELAY)
-        return r <= published or (r == published + 1 and ts < writer.position_history[-1 - READY_DELAY])
 
     def reorder(self):
         # engines that turned urgent move to the front, the lowest first
@@ -614,8 +603,6 @@ class Core:
             if j == 0 and not client.released:
                 client.released = (client.jc_valid
                                    and all(self.writers[s].live for s in client.slices))
-                if client.released:
-                    self.dropping[engine.port].discard(client.number)
             if not client.released:
                 continue
             if j == 0:
