@@ -9,9 +9,9 @@ TOP_OFFSET_REASONS := flow/variants/compact_offset_reasons.txt
 
 # Outlines from set areas in um2, so that a slightly different top synthesis over the compact partition's views
 # cannot move them. The partition's is its released synthesized area (runs of the release 1.0 layouts). The top's
-# own cells synthesize to 10,264.4 um2 with the scheduler that reads rounds as they are written; the top takes the
-# least area, in steps of 30 um2, at which they start at no more than TOP_LOGIC_START_MAX of the area left to
-# logic (63.9%).
+# own cells synthesize to 10,139.0 um2 here and 10,184.9 um2 in the low-power derivative, which shares this outline,
+# with the scheduler that reads rounds as they are written; on 9,960 um2 they start at 62.9% and 63.5% of the area
+# left to logic, under TOP_LOGIC_START_MAX. The released 9,494.6 um2 would start them above it.
 export SLICE_OUTLINE_AREA := 1558.179
 export TOP_OUTLINE_AREA := 9960.0
 
