@@ -677,10 +677,11 @@ Open
   derivative, Supplies); its other figures are in the README.
 - The low-power derivative is not signed off: its top's mutant check misses its bar with the released testbench
   (Low-power derivative, and the README). Its IR drop at the traffic window's power was not run.
-- The top's RTL was mended twice after release 1.3 (README, Status): the engines' gating and expansion and the
-  handshake outputs' resets, then the scheduler's promotion of one urgent engine and the overrun after slot 13 of
-  the slice's next round, which give the stall and skew tolerances of the specification with any load on the
-  other ports. The layouts and figures in these notes are those of the released layouts of the earlier RTL until
+- The top's RTL was mended three times after release 1.3 (README, Status): the engines' gating and expansion and
+  the handshake outputs' resets, then the overrun after slot 13 of the slice's next round, then rounds read as the
+  slices write them and a kept engine order to whose front an engine that stays behind moves, which give the
+  stall and skew tolerances of the specification with any load on the other ports. A squelched client's words
+  that are not yet read are dropped, so its words stop at once (specification, Release and squelch). The layouts and figures in these notes are those of the released layouts of the earlier RTL until
   a release carries the mended layouts; the README's Status gives the mended layouts' sign-off state.
 - The corridor's use by the chip (end rules at its ends, the coupling assumption and the placement on the
   track grid) is stated above and not verified here: no chip wire was drawn into the corridor and checked.

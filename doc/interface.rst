@@ -363,11 +363,10 @@ Where requests meet
      - Both take effect: the group uses the current Cm and accumulator, the report changes only next Cm, which
        becomes Cm at the next round 0. The JC operation goes first when both are ready in one cycle.
    * - Two engines want one bank in one cycle
-     - An engine whose slices have published a round 3 or more after its oldest read turns urgent and stays so
-       until they are at most 1 round after it. At most one urgent engine is promoted: the one furthest behind
-       when none is, and it stays promoted while it is urgent, unless another urgent engine falls 2 rounds
-       further behind. The promoted engine wins, and between two other engines the lower engine number wins. The
-       other engine takes its second candidate if that bank is free, else waits.
+     - The engine earlier in the scheduler's order wins. The order is 0 to 3 after reset, and an engine moves to
+       its front when its lag behind the slowest slice of its set has stayed above 30 words (1.5 rounds) for 32
+       cycles; engines that do so in one cycle go first lowest first, and the others keep their order. The other
+       engine takes its second candidate if that bank is free, else waits.
    * - Several slices report JC for one engine in one cycle
      - All are queued and applied in slice order.
    * - Slot map or client change during traffic
@@ -381,7 +380,8 @@ Where requests meet
        clients and restarts at the next multiframe. Words already granted still leave the port.
    * - Slice stops (clock or valid) without reset
      - After 64 core cycles without a completed round the slice stops being live: clients on it are squelched,
-       other clients of the same engines go on.
+       other clients of the same engines go on. A squelched client's words that are not yet read are dropped,
+       among them those of the round that the slice did not write, so the client's words stop without a gap.
    * - APB access during a core reset
      - Completes in its first access cycle with ``apb_pslverr`` high and ``apb_prdata`` zero, and writes nothing.
        An access pending in the bridge when the core reset starts completes the same way.

@@ -4,9 +4,8 @@ LODM release notes
 After release 1.3 (not released)
 --------------------------------
 
-The main branch mends the top's RTL twice in every configuration and lays every configuration out again. No
-release carries it yet: the partitions and tops of both grades pass the sign-off command at the release bars, and
-the rest is open (below).
+The main branch mends the top's RTL three times in every configuration and lays the configurations out again.
+No release carries it yet (Open, below).
 
 What it holds
 ~~~~~~~~~~~~~
@@ -14,44 +13,53 @@ What it holds
 - RTL, first mend: every engine gates on its own round and expands two data groups of a round at once;
   ``fpN_valid`` and the APB response are gated with their synchronized resets, and a port's credit returns on
   the gated valid (specification, Justification engines, Resets).
-- RTL, second mend: the scheduler ranks the engines in fixed order with one urgent engine promoted ahead of it,
-  and an overrun at a published lead of 6 waits until the slice has written slot 13 of its next round, so that a
-  ready-low stall of 100 cycles is tolerated on any 25-slot port whatever the other ports carry, and 40 cycles
-  with a slice 3 rounds ahead (specification, Scheduler, Round gating and overrun, Slice skew and fabric ready).
-  The register interface is unchanged.
-- The design's testbench: its ready and r2 runs hold the three cases that the second mend answers, and its
-  jcstep, port26, drift and ready runs the corners that only the extra benches had reached, still in twelve runs.
+- RTL, second mend: an overrun at a published lead of 6 waits until the slice has written slot 13 of its next
+  round (specification, Round gating and overrun).
+- RTL, third mend: an engine opens a round once its slices have published the round before it, and the
+  scheduler takes each word of the round being written once it is written; the engines pick in a kept order to
+  whose front an engine moves when its lag behind its slowest slice has stayed above 30 words for 32 cycles,
+  which replaces the promotion of one urgent engine; a squelched client's unread words are dropped with their
+  credits. A ready-low stall of 100 cycles is tolerated on any 25-slot port whatever the other ports carry, and
+  40 cycles with a slice 3 rounds ahead, also when single stalls come a multiframe apart (specification,
+  Scheduler, Round gating and overrun, Release and squelch, Slice skew and fabric ready). The register interface
+  is unchanged.
+- The design's testbench: its ready and r2 runs hold the cases that the second and third mends answer (maps
+  single25, three3, skew20, trade and skew25), and its jcstep, port26, drift and ready runs the corners that only
+  the extra benches had reached, still in twelve runs.
 - Testbenches beside it: the stress testbench and the scheduler testbench, extra benches of every top
   configuration and ``make test-stress``.
-- The model: the promoted engine and the late overrun as its defaults, and a sweep group of stalls at every phase
-  of a round.
+- The model: the kept order and rounds read as written as its defaults, and sweep groups of stalls at every
+  phase of a round and of single stalls a multiframe apart.
 - Flow: the base grade's outline fixed at its released area; the east rows beside the odd banks kept free of
   logic for the static drop; register-file clock buffers held to 50 ps of slew and sized again on the routes;
   the grade g1200 sizes up tree buffers that drive register-file attach buffers while their registers sit more
-  than 20 ps behind the mean.
+  than 20 ps behind the mean; the compact and low-power tops on an outline of 9,960 um2 of own cells (die
+  37,895.3 um2, goal 38,000), since the mended scheduler's cells started above 64% of the released outline's
+  area left to logic.
 - CI: the low-power derivative's lock, design, bench, coverage and mutant checks at both levels, and the stress
   runs of both RTL variants.
 
 Figures
 ~~~~~~~
 
-- Run X7 (``runs/scheduler_margin.rst``), release bars, layouts of commit 201cee2: SIGNOFF PASS for the base
-  grade's partition (28 checks) and top (30 checks, setup +30.3 ps at SS, hold +9.4 ps at FF, 180.7 mW, drop
-  1.63%, port skew 17.3 ps), and for the grade g1200's partition (28) and top (30 checks, setup +35.6 ps, hold
-  +1.9 ps, 192.9 mW, drop 1.74%, port skew 32.9 ps). Every own check passed on both tops.
-- The design's testbench alone catches 29 of 30 mutants at the base top and 28 of 30 at the low-power top (X5).
-- The model's sweep: no overrun in 591 runs at 888.9 ps and 344 at 833.3 ps, worst lead 128 words against 134
-  (X1, X2).
+- Runs Y2 and Y3 (``runs/model_sweep.rst``): the model's sweep has no overrun in 695 runs at 888.9 ps and 396
+  at 833.3 ps, worst 126 and 121 words against 134; the promoted engine of the second mend overran 10 of the 52
+  runs of single stalls a multiframe apart.
+- Run Y4 (``runs/scheduler_order.rst``): the design's ready and r2 runs fail on the RTL before the third mend at
+  seeds 1 to 6 and every run passes on the mended RTL, as do the stress and scheduler testbenches.
+- Run Y5: every top laid out again at commit f4ff2f8, flow setup +18.4 ps (low-power) to +39.8 ps (compact) at
+  SS and hold +9.0 to +9.9 ps at FF; the partitions equal to their earlier layouts.
+- Run Y6: the sign-off command's ``--record`` runs on the base and g1200 tops had passed 24 and 25 checks, with
+  none failed, when the record was written; their verdicts are not recorded.
 
 Open
 ~~~~
 
-- The compact and low-power tops of the mended RTL are laid out but not signed off, and neither grade's ECO 1 on
-  the mended tops has passed the release bars (the base grade's release run of it was stopped short of its end).
-- The base top's release run counted the testbench of commit 201cee2, which catches 26 of 30 mutants alone; the
-  present testbench catches 29 (X5) but has not been through a release run.
-- The compact top placed at 68.17% of its own area on its earlier layout, over the window of 57% to 68% of its own
-  check; its new layout was not checked.
+- The mended tops are not signed off at the release bars, their partitions not again at the present commit, and
+  ECO 1 is not built on them; the compact and low-power tops are laid out but not signed off.
+- The base grade's and the grade's tops place over the own utilization check's window (60.68% and 60.28%
+  against 60%, ``signoff/pending``).
+- With one slice 3 rounds ahead the model's margin after a 40-cycle stall is 8 words.
 - CI takes over its aim of 20 minutes.
 
 Release 1.3

@@ -338,8 +338,10 @@ Release and squelch
   changed, or its engine overruns. JC-valid is cleared by the core reset, by a slice of the client not being live,
   and by a change of the client. A newly enabled or recovered client is therefore released at the first multiframe
   start after a good JC report, with next Cm from that report. A squelched client performs no operations and issues no
-  requests; requests that it had queued before (all of rounds its slices had completed) still leave the port.
-  Release is decided at the client's list position in round 0.
+  requests, and the scheduler drops, with their credits, the words that it had requested before and that are not
+  yet read, so its words stop at once and never resume after a gap. A slice that stops being live may leave words
+  of the round it was writing unwritten; its clients are squelched within three cycles, before the scheduler can
+  take such a word. Release is decided at the client's list position in round 0.
 
 Request queues and credits
   Each engine writes its read requests (bank, address, client, round) into a queue. Each port has a credit counter
@@ -349,30 +351,34 @@ Request queues and credits
 
 Scheduler
   For each engine the scheduler sees the oldest request of each of the first K distinct clients in its queue
-  (K = 2), so a client's own words are never reordered. It grants up to four reads a cycle, at most one per engine,
-  on distinct banks. The engines pick in engine order 0 to 3, except that one engine may be promoted to pick
-  first. In that order each engine takes its oldest candidate if the bank is free, else its other candidate if
-  that bank is free, else nothing. The candidates are registered a cycle ahead and the order comes from a
-  register, so the one-cycle loop holds only the bank arbitration and the replacement of granted candidates.
+  (K = 2), so a client's own words are never reordered. A request is a candidate once its word is written (see
+  Round gating and overrun). The scheduler grants up to four reads a cycle, at most one per engine, on distinct
+  banks. The engines pick in an order that is kept in a register, 0 to 3 after reset. In that order each engine
+  takes its oldest candidate if the bank is free, else its other candidate if that bank is free, else nothing.
+  The candidates and their written state are registered a cycle ahead and the order comes from a register, so
+  the one-cycle loop holds only the bank arbitration and the replacement of granted candidates.
 
-  An engine turns urgent when a slice of its gating set has published a round 3 or more after its oldest read
-  (``URGENT_LEAD``), and stays urgent until no slice of the set is more than 1 round ahead of it
-  (``URGENT_CLEAR``). The engine also reports its lead, 0 to 7. When no engine is promoted, the urgent engine with
-  the largest lead of 3 or more is promoted, the lower one on equal leads. It stays promoted while it is urgent,
-  unless another urgent engine's lead is 2 or more above its own (``PROMOTE_MARGIN``), which is then promoted
-  instead. The urgent flags, the leads and the promotion are registers.
+  The lag of an engine is how far its oldest read is behind the slice of its gating set that is furthest behind,
+  in words: the rounds that slice has published after the oldest read, times 20, plus the words of its next round
+  that it has written. An engine turns urgent once its lag has stayed above 30 words (``FLOOR_WORDS``) for 32
+  cycles (``HOLD_CYCLES``), and stays urgent until its lag is 20 words or less (``CLEAR_WORDS``). An engine that
+  turns urgent moves to the front of the order, and the others keep their order among themselves; engines that
+  turn urgent in the same cycle go to the front lowest first. The lag, the urgent flags and the order are
+  registers.
 
-  The fixed order is used because it is stable. A port of 25 slots at one word per slice clock needs 25 reads in
-  25.8 cycles, so its reads of one round fill the round and it can lose less than one grant a round. In fixed
-  order engine 0 never loses and every other engine settles at an offset where its reads meet those of higher
-  engines rarely, if need be a round later, on the other bank of each slice. An engine that fell behind after a
-  ready-low stall must win nearly every bank it wants until it has caught up, since it gains only 0.8 cycles a
-  round. Promotion gives it that and keeps the other engines in fixed order among themselves. Ranking every
-  engine behind its slices by round instead lets the last reads of one engine's round take the bank of the first
-  reads of the next engine's round in a closed cycle of engines: each loses a grant every round, and all of them
-  drift to the overrun lead, also with every ready high once a catching-up engine has pushed the others to a lead
-  of 3. The margin of 2 rounds keeps the promotion with the stalled engine while the engines that it pushes back
-  reach a lead of 3 or 4, and hands it on to an engine that a second stall puts further behind.
+  The lag falls by 20 words whenever the engine finishes its oldest round, once a round, so it stays above 30
+  words for a whole round only when the engine reads its rounds a round or more after they were written, where a
+  ready-low stall would find it with less than the stated margin. A kept order is used because it is stable. A
+  port of 25 slots at one word per slice clock needs 25 reads in 25.8 cycles, so its reads of one round fill the
+  round and it can lose less than one grant a round. The first engine of the order never loses and every later
+  engine settles at an offset where its reads meet those of the earlier ones rarely. An engine that fell behind
+  after a ready-low stall turns urgent and catches up ahead of the others, and an engine that it pushes back far
+  enough turns urgent in its turn and moves ahead of it, so every engine comes back to a lag of about a round and
+  no engine is left behind. The lag is taken to the slice furthest behind because a slice skew moves the words of
+  every engine alike: with one slice 3 rounds ahead every engine would otherwise be urgent all the time.
+  Ranking every engine behind its slices by round instead lets the last reads of one engine's round take the bank
+  of the first reads of the next engine's round in a closed cycle of engines: each loses a grant every round, and
+  all of them drift to the overrun lead.
 
 Read pipeline
   Edge 1 registers the grants and the per-bank read commands. Edge 2 is the macro's sampling edge. Edge 3 registers
@@ -390,9 +396,20 @@ Output buffers
 
 Round gating and overrun
   Round arithmetic is modulo 952: a is at or after b when ``(a - b) mod 952 < 476``. An engine's gating set is the
-  slices that its enabled clients use and that are live. Every engine starts round j only when every slice of the
-  set has published a round at or after j. No engine waits a round longer, because that round would be taken from
-  its margin before the overrun lead, and its port would tolerate a shorter ready-low stall. Slices that are in
+  slices that its enabled clients use and that are live. Every engine starts round j once every slice of the set
+  has published a round at or after j - 1, so the slices are writing round j or have written it. The scheduler
+  keeps the round that each slice is writing and the words of it written so far, from the slice's published round
+  and bank write port, and takes a request of that round only once its word is written. The published round
+  follows the write of a round's last word by a cycle, and the scheduler's view is registered, so a read waits a
+  cycle or two longer than it must, never less. Reading a round as it is written takes nearly a round from the
+  lag before a ready-low stall, which the stall and skew figures below need. No engine waits longer, because the
+  wait would be taken from its margin before the overrun lead, and its port would tolerate a shorter stall.
+
+  While a slice is not live the scheduler moves its round on with its writes in order, so that the words that it
+  still writes are read. A write out of order (a slot skipped, as a FIFO overflow makes it, or a new start) ends
+  that: the round and words written before it are kept until the slice turns live again, and a word that the
+  slice did not write by then is taken, as is one of a slice that is not live and has written nothing for 16
+  cycles, and dropped with its credit, since its client is squelched by then (see Release and squelch). Slices that are in
   reset, out of frame, out of multiframe, stalled or disabled are not live and leave the set at once. A slice that
   becomes live joins it three cycles after ``rd_live`` rises.
 
@@ -545,37 +562,41 @@ clock needs 1.008 and overruns within about one multiframe, which ``OVERRUN_COUN
 accepts up to 26 slots per port.
 
 A port of 25 slots has 0.8 cycles of slack a round, less than one lost grant, so the figure rests on the scheduler
-(see Scheduler above). In the model's sweep (scheduler sweep record) every one of 81 maps ran 3.5 multiframes
-with Cm = 952 and no overrun, among them 24 random maps with three ports of 25 slots and a map whose 25-slot port
-is a single client. The worst lead was 4 and the worst lag behind the slowest slice 2.
+(see Scheduler above). In the model's sweep (scheduler sweep record, run Y2) every one of 81 maps ran 3.5
+multiframes with Cm = 952 and no overrun, among them 24 random maps with three ports of 25 slots and a map whose
+25-slot port is a single client. The worst lead was 3 and the worst lag behind the slowest slice 2.
 
 Slice skew and fabric ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slot buffer holds 8 rounds, and an overrun is declared at a published lead of 6 once the slice has written 14
-words of its next round (see Round gating and overrun), a lead of 6.7 rounds. A port whose engine runs at a lead
-of 1 or 2 therefore has 4 to 5 rounds (100 to 130 core cycles) in hand for a ready-low stall or a slice skew, and the
-two draw on the same margin. Under the fixed order a lower engine of a full map settles at a lead of 2, on the
-other bank of each slice, and its stall starts from there. The figures below come from the model's sweep
-(scheduler sweep record), 3.5 multiframes a run, every client at Cm 952:
+words of its next round (see Round gating and overrun), a lead of 6.7 rounds or 134 words. An engine reads a
+round as its slices write it, so before a stall it is between about 5 and 30 words behind its slowest slice, and
+an engine pushed further back than 30 words for a round moves to the front of the order (see Scheduler). A
+ready-low stall of 100 core cycles costs about 78 words and a slice skew of 3 rounds 60, and the two draw on the
+same margin. The figures below come from the model's sweep (scheduler sweep record, run Y2), 3.5 multiframes a
+run, 4.4 for the stalls a multiframe apart, every client at Cm 952:
 
 * Slice skew: 3 rounds between slices are tolerated (69 ns at one word per slice clock, 73 ns at line rate). One
   slice 4 rounds ahead passed all 14 runs, with a lead of 5.
 * Fabric ready duty: a port of 25 slots at one word per slice clock tolerates 0.97 and a port of 26 at line rate
   0.95, both just above their demand.
 * A single ready-low stall of 100 core cycles on one port is tolerated with no skew, whatever the other ports
-  carry, and 40 cycles with one slice 3 rounds ahead. A stall of one port overran no other port. With the other
-  ports idle 120 cycles also passed, and 60 cycles with a slice 3 rounds ahead. The loaded stalls were 80 and
-  100 cycles on each of the 27 ports of 25 slots of 8 three-port maps and the map whose port 1 is a single
-  client, 100 cycles at a random phase of a round on each 25-slot port of 16 further three-port maps and, twice,
-  of two named ones (60 runs), and 40 cycles on each port in turn, at four phases of a round, with one slice 3
-  rounds ahead on 12 maps of 20 slots a port. The worst lead was 128 words (6 rounds and 8 words), against 134 for
-  an overrun.
+  carry, and 40 cycles with one slice 3 rounds ahead, whatever the other ports carry. A stall of one port overran
+  no other port, and stalls that come once the ports have been ready for a multiframe are each tolerated alike.
+  With the other ports idle 120 cycles also passed, and 60 cycles with a slice 3 rounds ahead. The loaded stalls
+  were 80 and 100 cycles on each of the 27 ports of 25 slots of 8 three-port maps and the map whose port 1 is a
+  single client, 100 cycles at a random phase of a round on each 25-slot port of 16 further three-port maps and,
+  twice, of two named ones (60 runs), 40 cycles on each port in turn, at four phases of a round, with one slice 3
+  rounds ahead on 12 maps of 20 slots a port, and on 24 further three-port maps and the named maps trade and
+  skew25, a stall on each 25-slot port in turn, 27,000 cycles (a multiframe and a quarter) apart: 100 cycles
+  with aligned slices and 40 cycles with one slice 3 rounds ahead (52 runs). The worst lead was 126 words (6
+  rounds and 6 words), with a slice 3 rounds ahead, against 134 for an overrun; with aligned slices it was 115.
 * Two ports stalled together ten times for 60 and 90 cycles (ports 0 and 3 of the grade testbench's ready map)
-  passed, with a lead of 5.
-* At the grade's core clock of 833.3 ps every one of these runs passed, with the stalls at every phase of a round
-  kept as times (107 and 43 cycles) and a worst lead of 125 words. A port of 26 slots at one word per slice clock
-  did not overrun there, since a round lasts 27.5 core cycles.
+  passed, with a lead of 3.
+* At the grade's core clock of 833.3 ps (run Y3) every one of these runs passed, with the stalls kept as times
+  (107 and 43 cycles) and a worst lead of 121 words. A port of 26 slots at one word per slice clock did not
+  overrun there, since a round lasts 27.5 core cycles.
 
 Output buffer and request queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -827,9 +848,12 @@ and 38,000 um2. It builds with ``make ... VARIANT=compact`` in ``build/compact``
 Outlines
 ~~~~~~~~
 
-Both outlines are derived, as the base grade's are, from the released synthesized areas: 1,558.179 um2 of cells
-in the partition and 9,494.598 um2 of the top's own cells, every flop counted as a scan flop, with 4,902.9 um2 of
-register files (16 x 8.36 x 33.6 and 4 x 6.08 x 16.8 um).
+Both outlines are derived from set areas, every flop counted as a scan flop: the partition's released
+synthesized area of 1,558.179 um2, and 9,960.0 um2 for the top's own cells, with 4,902.9 um2 of register files
+(16 x 8.36 x 33.6 and 4 x 6.08 x 16.8 um). With the scheduler that reads rounds as they are written the top's
+cells synthesize to 10,139.0 um2, and 10,184.9 um2 in the low-power derivative, which shares the outline (9,494.6
+um2 at release 1.3). On 9,960.0 um2 they start at 62.9% and 63.5% of the area left to logic, under the floorplan
+check's 64%; on the released area they would start above it.
 
 .. list-table::
    :header-rows: 1
@@ -843,14 +867,14 @@ register files (16 x 8.36 x 33.6 and 4 x 6.08 x 16.8 um).
      - 60% of its own area (core less partitions and the channels between them)
    * - core
      - 142 rows (38.340 um) x 59.778 um, 2,291.9 um2
-     - own area (9,494.6 + 4,902.9) / 0.60 = 23,995.9 um2, plus the column of 12,263.7 um2: 181.008 x
-       200.340 um
+     - own area (9,960.0 + 4,902.9) / 0.60 = 24,771.5 um2, plus the column of 12,263.7 um2: 37,035.2 um2,
+       183.492 x 201.960 um
    * - die (four rows of margin on each side)
      - 61.938 x 40.500 um, 2,508.5 um2
-     - 183.168 x 202.500 um, 37,091.5 um2
+     - 185.652 x 204.120 um, 37,895.3 um2 (183.168 x 202.500 um, 37,091.5 um2 at release 1.3)
    * - against the release
      - 72.252 x 40.500 um, 2,926.2 um2: 14.3% less
-     - 197.586 x 217.620 um, 42,998.7 um2: 13.7% less
+     - 197.586 x 217.620 um, 42,998.7 um2: 11.9% less
    * - die-area goal
      - 2,560 um2, which holds down to a start of about 66.6%
      - 38,000 um2

@@ -630,6 +630,51 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 0
      - 11,491 to 11,537
+   * - Y1
+     - model
+     - probe of schedulers on random three-port maps with stalls a multiframe apart and with a slice 3 rounds ahead; rounds read as written and the kept order chosen, 0 overruns in 668 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y2, Y3
+     - model
+     - scheduler sweep of the kept order with rounds read as written at 888.9 and 833.3 ps: no overrun in 695 and 396 runs, worst 126 and 121 words against 134
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y4
+     - top
+     - the design's testbench with maps trade and skew25: ready and r2 fail on the RTL before the mend, every run passes on the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Y5
+     - top
+     - every top laid out again at commit f4ff2f8; partitions equal to their earlier layouts
+     - flow setup +18.4 (low-power) to +39.8 (compact)
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 
+   * - Y6
+     - top
+     - sign-off --record of the base and g1200 tops of commit f4ff2f8: 24 and 25 checks passed, none failed, not finished when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
@@ -638,6 +683,7 @@ clock structure (``top_hold_and_clock.rst``), the top's IR drop (``top_ir.rst``)
 changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (``mutants.rst``, M1 and M2), the release runs R1 to R14 (``release.rst``), A1, R5's layout timed with the constraints of the speed grade g1200 (``g1200_baseline.rst``), and the grade's
 closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``), the compact derivative's first placed runs Q0 to Q2
 (``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``), and the low-power derivative's
-baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V7 and W0 to W4 (``top_mends.rst``) and X3 to X7 (``scheduler_margin.rst``), with X1 and X2 in ``model_sweep.rst``. C1 to C8 and D16 are runs of
+baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V7 and W0 to W4 (``top_mends.rst``) and X3 to X7 (``scheduler_margin.rst``), with X1 and X2 in ``model_sweep.rst``, and Y1 to Y6
+(``scheduler_order.rst``), with Y2 and Y3 also in ``model_sweep.rst``. C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.

@@ -3,10 +3,11 @@ Scheduler sweep
 
 The reference model was run at full load to choose the scheduler and to set the slice skew and fabric ready
 figures of the specification. The scheduler of the design expands two data groups of a round at once with
-alternating requests (two lanes), ranks the engines in fixed order, and promotes one urgent engine (3 rounds
-behind its slices, until back within 1) ahead of that order. An overrun at a published lead of 6 waits until the
-slice has written slot 13 of its next round. No engine gates a round later than another. The sections below
-record the choices in the order they were made; the last (runs X1 and X2) gives the present figures.
+alternating requests (two lanes), opens a round while the slices write it and takes each word once written,
+and lets the engines pick in a kept order to whose front an engine moves once its lag behind its slowest slice
+has stayed above 30 words for 32 cycles. An overrun at a published lead of 6 waits until the slice has written
+slot 13 of its next round. No engine gates a round later than another. The sections below record the choices in
+the order they were made; the last (runs Y2 and Y3) gives the present figures.
 
 Cause
 -----
@@ -522,3 +523,50 @@ and the r2 run with ``OVERRUN_COUNT[2]`` (seed 1, port 3 at seeds 2 and 3); on t
 Not covered: the probe script and its 664 runs are not part of ``sweep.py``; runs last 3.5 multiframes; stalls
 of other lengths than 100 and 40 cycles at random phases were not drawn; the design's margin on the worst loaded
 maps is small (2 words in the probe, 6 in the sweep), so a map outside the draws may come closer.
+
+Kept order, rounds read as written (Y2, Y3)
+-------------------------------------------
+
+The promoted engine left engines a round behind the others after a stall and, with a slice 3 rounds ahead, made
+every engine urgent, so that single stalls a multiframe apart and stalls with the skew overran three-port maps
+(``runs/scheduler_order.rst``, which also records the schedulers that were probed). The sweep gained the group
+``series``: on 24 further three-port maps and the maps trade and skew25, a stall on each 25-slot port in turn,
+27,000 cycles apart, of 100 cycles with aligned slices and of 40 cycles with one slice 3 rounds ahead, in runs of
+95 frames. ``python3 model/sweep.py --workers 12 --schedulers 'promoted, late overrun;moved to front, words as
+written'`` at commit 8d12301 (Y2, 695 runs, 426 s), and again at commit 6ac8826 with the same tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Promoted engine
+     - Kept order, rounds read as written
+   * - Ready high (81 maps), overran, worst lead / lag
+     - 0, 4 / 2
+     - 0, 3 / 2
+   * - Loaded stalls of 80 and 100 cycles (54), overran
+     - 0
+     - 0
+   * - Stalls at every phase (72), overran, worst words 100 / 40 cycles
+     - 0, 128 / 120
+     - 0, 106 / 118
+   * - Single stalls a multiframe apart (52), overran
+     - 6 of 26 at 100 cycles, 4 of 26 at 40 cycles with the skew
+     - 0, worst 115 / 126 words
+   * - One port, the other ports idle, 120 cycles aligned / 60 cycles with 3 rounds of skew
+     - 0 of 8 / 0 of 4
+     - 0 of 8 / 0 of 4
+   * - Ready duty of a 25-slot port at full rate
+     - 0.97 passes, 0.965 overruns
+     - 0.97 passes, 0.965 overruns
+   * - Slice skew passed in every run
+     - 4 rounds
+     - 4 rounds
+
+Pick to port stayed at 3 cycles with ready high, a port of 26 slots at one word per slice clock overran, and no
+run read an overwritten or unwritten word. At 833.3 ps (Y3, model of commit 8d12301, 396 runs, 417 s on 6
+processes) every group passed,
+worst 103 and 116 words at every phase and 103 and 121 for the stalls a multiframe apart.
+
+Not covered: runs last 3.5 multiframes (4.4 for the series); stalls of other lengths than 100 and 40 cycles at
+random phases were not drawn; with a slice 3 rounds ahead the worst margin is 8 words (126 against 134).
