@@ -19,7 +19,9 @@ START_FRAME = 19
 FRAMES = 70
 # label: K distinct clients, staggered gating, two expander lanes, ranking ('round': urgent engines by round,
 # urgent lead 0 ranks every engine by round; 'lead': every engine by lead; 'promote': one urgent engine ahead of
-# the engine order; 'order', the default: a kept order, urgent engines moved to its front), rounds opened while
+# the engine order; 'order', the default: a kept order, to whose front an engine moves when its least lag over
+# FLOOR_CYCLES is more than FRONT_MARGIN_WORDS beyond the first engine's, or with front_margin None when it turns
+# urgent), rounds opened while
 # the slices write them (cut, the default) or once published, urgent lead and the lead at which an engine is no
 # longer urgent (None: below the urgent
 # lead), and the words of the slice's next round from which a lead of 6 overruns (None: at once)
@@ -37,11 +39,12 @@ SCHEDULERS = {
                                         urgent_clear=1, cut=False),
     'promoted, former overrun': dict(k=2, stagger=False, interleave=True, rank='promote', **FORMER_OVERRUN),
     'promoted, late overrun': dict(k=2, stagger=False, interleave=True, rank='promote', cut=False),
-    'moved to front, words as written': dict(k=2, stagger=False, interleave=True),
+    'moved to front, words as written': dict(k=2, stagger=False, interleave=True, front_margin=None),
+    'moved to front by least lag': dict(k=2, stagger=False, interleave=True),
 }
-CHOSEN = 'moved to front, words as written'
+CHOSEN = 'moved to front by least lag'
 FORMER = 'round order, staggered'
-PREVIOUS = 'promoted, late overrun'
+PREVIOUS = 'moved to front, words as written'
 DUTIES = (0.975, 0.97, 0.965, 0.95)
 SKEWS = (2, 3, 3.5, 4)
 STALLS = (80, 100, 120)

@@ -5,8 +5,12 @@ from .arith import (SLICES, SLOTS, PORTS, ROUNDS, HALF_ROUNDS, OVERRUN_LEAD,
 
 # The engines pick in an order of their own. The lag of an engine is its distance behind the slices of its gating
 # set in words (rounds behind the slice furthest behind, times 20, plus the words of that slice's next round).
-# An engine turns urgent once its lag has stayed above FLOOR_WORDS for HOLD_CYCLES and moves to the front of the
-# order; it stays urgent until its lag is back at CLEAR_WORDS.
+# Every FLOOR_CYCLES the least lag of each engine over them is compared with that of the first engine, and an
+# engine more than FRONT_MARGIN_WORDS further behind moves to the front.
+FLOOR_CYCLES = 32
+FRONT_MARGIN_WORDS = 20
+# Previous scheduler: an engine urgent once its lag stayed above FLOOR_WORDS for HOLD_CYCLES moves to the front,
+# and is urgent until its lag is back at CLEAR_WORDS.
 FLOOR_WORDS = 30
 HOLD_CYCLES = 32
 CLEAR_WORDS = 20
@@ -111,7 +115,7 @@ class Core:
                  ready=None, preset_cm=None, record=False, window=0, stagger=False, interleave=True,
                  urgent_lead=URGENT_LEAD, urgent_clear=URGENT_CLEAR, rank='order', lead_floor=0,
                  promote_margin=PROMOTE_MARGIN, late_words=LATE_WORDS, floor_words=FLOOR_WORDS,
-                 hold_cycles=HOLD_CYCLES, clear_words=CLEAR_WORDS, cut=True):
+                 hold_cycles=HOLD_CYCLES, clear_words=CLEAR_WORDS, cut=True, front_margin=FRONT_MARGIN_WORDS):
         self.slot_map = slot_map
         self.ob_depth = ob_depth
         self.k = k
@@ -119,9 +123,10 @@ class Core:
         self.stagger = stagger
         # interleave: the expander takes two operations of one round at once and alternates their requests
         self.interleave = interleave
-        # rank 'order': engines pick in a kept order, and an engine whose lag stays above floor_words for
-        # hold_cycles moves to the front, on equal turns the lower engine first; it is urgent until its lag is
-        # clear_words or less.
+        # rank 'order': engines pick in a kept order. Every FLOOR_CYCLES an engine whose least lag over them is
+        # more than front_margin words beyond the first engine's moves to the front, on equal moves the lower
+        # engine first. With front_margin None, an engine whose lag stays above floor_words for hold_cycles
+        # moves to the front instead, and is urgent until its lag is clear_words or less.
         # rank 'promote': one urgent engine at a lead of urgent_lead or more is promoted ahead of the engine
         # order, and another urgent engine displaces it at promote_margin rounds further behind. rank 'round':
         # urgent engines rank by the round of their oldest candidate, then engine order, ahead of the others,
@@ -141,6 +146,9 @@ class Core:
         self.hold_cycles = hold_cycles
         self.clear_words = clear_words
         self.above_count = [0] * PORTS
+        self.front_margin = front_margin
+        self.lag_least = [None] * PORTS
+        self.lag_floor = [0] * PORTS
         # cut: rounds open while the slices write them (False: once published)
         self.cut = cut
         self.order = list(range(PORTS))
@@ -369,7 +377,11 @@ class Core:
             # lead in words: rounds ahead times 20 plus the words of the slice's next round
             words = [(self.seen(writers[s], OVERRUN_DELAY) - oldest) * SLOTS
                      + writers[s].position_history[-1 - OVERRUN_DELAY] for s in gate]
-            if self.rank == 'order':
+            if self.rank == 'order' and self.front_margin is not None:
+                lag = min(words)
+                least = self.lag_least[engine.port]
+                self.lag_least[engine.port] = lag if least is None else min(least, lag)
+            elif self.rank == 'order':
                 lag = min(words)
                 count = self.above_count[engine.port] + 1 if lag > self.floor_words else 0
                 self.above_count[engine.port] = count
@@ -413,7 +425,10 @@ class Core:
         ranked = []
         if self.rank == 'promote':
             self.promote()
-        if self.rank == 'order':
+        if self.rank == 'order' and self.front_margin is not None:
+            if t % FLOOR_CYCLES == FLOOR_CYCLES - 1:
+                self.move_to_front()
+        elif self.rank == 'order':
             self.reorder()
         for engine in self.engines:
             if not engine.queue:
@@ -472,6 +487,16 @@ class Core:
         published = self.seen(writer, READY_DELAY)
         written = r <= published or (r == published + 1 and ts < writer.position_history[-1 - READY_DELAY])
         return written or not writer.live
+
+    def move_to_front(self):
+        # an engine that is not running or has no gating slice counts as no lag
+        self.lag_floor = [least if least is not None else 0 for least in self.lag_least]
+        self.lag_least = [None] * PORTS
+        first = self.order[0]
+        moved = [p for p in range(PORTS)
+                 if p != first and self.lag_floor[p] > self.lag_floor[first] + self.front_margin]
+        if moved:
+            self.order = moved + [p for p in self.order if p not in moved]
 
     def reorder(self):
         # engines that turned urgent move to the front, the lowest first
