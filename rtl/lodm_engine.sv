@@ -52,7 +52,8 @@ module lodm_engine
 
   // status
   output logic [31:0]            client_released,
-  output logic                   urgent,
+  output logic                   lag_valid,
+  output logic [7:0]             lag_words,
   output logic                   overrun_pulse,
   output logic [15:0]            overrun_count,
   output logic                   jc_error_pulse,
@@ -1086,10 +1087,6 @@ module lodm_engine
   logic             overrun_detect;
   logic [3:0]       slice_ahead;
   logic [7:0]       lag_next;
-  logic [7:0]       lead_words;               // lag behind the gating slices, in words
-  logic             lead_words_valid;
-  logic [5:0]       above_count;              // cycles with the lag above FLOOR_WORDS
-  logic [5:0]       above_count_next;
 
 `ifdef LODM_LOW_POWER
   // OLDEST CLOCK
@@ -1158,7 +1155,7 @@ module lodm_engine
   // A lead of LEAD_LIMIT overruns only once the slice has written slot LATE_SLOT of its next round, when the
   // oldest read's words are still at least 20 - LATE_SLOT writes from being overwritten.
   // The lag is taken to the slice of the gating set that is furthest behind, so that a slice skew alone does not
-  // make an engine urgent: it measures how far the engine is behind the rounds that it may read.
+  // move an engine in the scheduler's order: it measures how far the engine is behind the rounds that it may read.
   always_comb begin
     lag_next = 8'hff;
     for (int s = 0; s < 4; s++) begin
@@ -1169,38 +1166,15 @@ module lodm_engine
     end
   end
 
-  // An engine turns urgent once its lag has stayed above FLOOR_WORDS for HOLD_CYCLES, a round and more, so the
-  // lag of its oldest round at the end of that round does not count, only a lag that no round completion brings
-  // down. It stays urgent until its lag is CLEAR_WORDS or less.
-  always_comb begin
-    if (!lead_words_valid || lead_words <= 8'(FLOOR_WORDS)) begin
-      above_count_next = '0;
-    end else if (above_count == 6'(HOLD_CYCLES)) begin
-      above_count_next = above_count;
-    end else begin
-      above_count_next = above_count + 6'd1;
-    end
-  end
-
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       overrun_detect <= 1'b0;
-      lead_words_valid <= 1'b0;
-      lead_words <= '0;
-      above_count <= '0;
-      urgent <= 1'b0;
+      lag_valid <= 1'b0;
+      lag_words <= '0;
     end else begin
       overrun_detect <= lead_valid & (|slice_ahead);
-      lead_words_valid <= lead_valid & (slice_gated != '0);
-      lead_words <= lag_next;
-      above_count <= above_count_next;
-      if (!lead_words_valid) begin
-        urgent <= 1'b0;
-      end else if (above_count_next == 6'(HOLD_CYCLES)) begin
-        urgent <= 1'b1;
-      end else if (lead_words <= 8'(CLEAR_WORDS)) begin
-        urgent <= 1'b0;
-      end
+      lag_valid <= lead_valid & (slice_gated != '0);
+      lag_words <= lag_next;
     end
   end
 

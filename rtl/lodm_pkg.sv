@@ -30,9 +30,10 @@ package lodm_pkg;
   // ROUND GATING
   localparam int OVERRUN_LEAD = 6;
   localparam int LATE_SLOT = 13;               // next round's slot from which a lead of OVERRUN_LEAD overruns
-  localparam int FLOOR_WORDS = 30;             // lag in words that an urgent engine stayed above
-  localparam int HOLD_CYCLES = 32;             // for this many cycles, a round and more
-  localparam int CLEAR_WORDS = 20;             // lag in words at which it is no longer urgent
   localparam int STALL_TIMEOUT = 64;
+
+  // ENGINE ORDER
+  localparam int FLOOR_CYCLES = 32;            // a round and more, over which an engine's least lag is taken
+  localparam int FRONT_MARGIN_WORDS = 20;      // floor beyond the first engine's that moves an engine to the front
 
 endpackage

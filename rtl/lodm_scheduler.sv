@@ -16,7 +16,8 @@ module lodm_scheduler
   input  logic [3:0][4:0]       enqueue_client,
   input  logic [3:0][9:0]       enqueue_round,
   input  logic [3:0]            flush,
-  input  logic [3:0]            urgent,           // engine held behind its slices, until CLEAR_WORDS
+  input  logic [3:0]            lag_valid,
+  input  logic [3:0][7:0]       lag_words,        // engine's lag behind its slowest gating slice
   input  logic [3:0][31:0]      client_released,  // released clients of each engine
 
   // slice writers
@@ -204,37 +205,94 @@ module lodm_scheduler
   end
 
   // RANKING
-  // The engines pick in an order that is kept in a register. An engine that turns urgent moves to the front and
-  // the others keep their order among themselves, on equal turns the lower engine first. The order is stable,
-  // since the first engine never loses and each later one settles where it rarely meets the earlier ones. An
-  // engine that fell behind after a stall catches up ahead of the others, and the engines that it pushes back
-  // turn urgent in turn and move ahead of it once they are as far behind, so no engine is left behind.
-  logic [3:0]      order_urgent;
-  logic [3:0]      rise;
+  // The engines pick in an order that is kept in a register. Once every FLOOR_CYCLES each engine's least lag over
+  // them is compared with that of the first engine, and an engine that is more than FRONT_MARGIN_WORDS further
+  // behind moves to the front. The others keep their order among themselves, on equal moves the lower engine
+  // first. The order is stable, since the first engine never loses and each later one settles where it rarely
+  // meets the earlier ones, a few words behind it. An engine that fell behind, or that another engine pushed
+  // back, moves ahead of the engines that it trails by the margin, so no engine is left more than the margin
+  // behind the first one.
+  logic [4:0]      floor_count;
+  logic            floor_done;
+  logic [3:0][7:0] lag_least;
+  logic [3:0][7:0] lag_least_next;
+  logic [3:0][7:0] lag_floor;                 // least lag of the last FLOOR_CYCLES
+  logic [3:0]      front;
+  logic [7:0]      front_floor;
+  logic [3:0]      promote;
   logic [3:0][3:0] order_above;               // engine e picks before engine f
   logic [3:0][3:0] above_me;
 
-  assign rise = urgent & ~order_urgent;
+  // An engine that is not running or has no gating slice counts as no lag.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      lag_least_next[e] = lag_least[e];
+      if (lag_valid[e] && lag_words[e] < lag_least[e]) begin
+        lag_least_next[e] = lag_words[e];
+      end
+      if (floor_count == 5'(FLOOR_CYCLES - 1) && (!lag_valid[e] || lag_least_next[e] == '1)) begin
+        lag_least_next[e] = '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
-      order_urgent <= '0;
+      floor_count <= '0;
+      floor_done <= 1'b0;
+      lag_least <= '1;
+      lag_floor <= '0;
+    end else begin
+      floor_count <= floor_count + 5'd1;
+      floor_done <= floor_count == 5'(FLOOR_CYCLES - 1);
+      for (int e = 0; e < 4; e++) begin
+        if (floor_count == 5'(FLOOR_CYCLES - 1)) begin
+          lag_floor[e] <= lag_least_next[e];
+          lag_least[e] <= '1;
+        end else begin
+          lag_least[e] <= lag_least_next[e];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    front_floor = '0;
+    for (int e = 0; e < 4; e++) begin
+      front[e] = ~|above_me[e];
+      if (front[e]) begin
+        front_floor = front_floor | lag_floor[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      promote <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        promote[e] <= floor_done & ~front[e] & (9'(lag_floor[e]) > 9'(front_floor) + 9'(FRONT_MARGIN_WORDS));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
       for (int e = 0; e < 4; e++) begin
         for (int f = 0; f < 4; f++) begin
           order_above[e][f] <= e < f;
         end
       end
     end else begin
-      order_urgent <= urgent;
       for (int e = 0; e < 4; e++) begin
         for (int f = 0; f < 4; f++) begin
           if (e == f) begin
             order_above[e][f] <= 1'b0;
-          end else if (rise[e] && rise[f]) begin
+          end else if (promote[e] && promote[f]) begin
             order_above[e][f] <= e < f;
-          end else if (rise[e]) begin
+          end else if (promote[e]) begin
             order_above[e][f] <= 1'b1;
-          end else if (rise[f]) begin
+          end else if (promote[f]) begin
             order_above[e][f] <= 1'b0;
           end
         end

@@ -576,7 +576,8 @@ module lodm_top
   logic [PORTS-1:0][9:0]         queue_round;
   logic [PORTS-1:0][3:0]         queue_dropped;
   logic [PORTS-1:0]              credit_return;
-  logic [PORTS-1:0]              engine_urgent;
+  logic [PORTS-1:0]              engine_lag_valid;
+  logic [PORTS-1:0][7:0]         engine_lag_words;
   logic [PORTS-1:0][31:0]        engine_released;
   logic [PORTS-1:0]              overrun_pulse;
   logic [PORTS-1:0][15:0]        overrun_count;
@@ -620,7 +621,8 @@ module lodm_top
     .queue_dropped    (queue_dropped[0]),
     .credit_return    (credit_return[0]),
     .client_released  (engine_released[0]),
-    .urgent           (engine_urgent[0]),
+    .lag_valid        (engine_lag_valid[0]),
+    .lag_words        (engine_lag_words[0]),
     .overrun_pulse    (overrun_pulse[0]),
     .overrun_count    (overrun_count[0]),
     .jc_error_pulse   (jc_error_pulse[0]),
@@ -664,7 +666,8 @@ module lodm_top
     .queue_dropped    (queue_dropped[1]),
     .credit_return    (credit_return[1]),
     .client_released  (engine_released[1]),
-    .urgent           (engine_urgent[1]),
+    .lag_valid        (engine_lag_valid[1]),
+    .lag_words        (engine_lag_words[1]),
     .overrun_pulse    (overrun_pulse[1]),
     .overrun_count    (overrun_count[1]),
     .jc_error_pulse   (jc_error_pulse[1]),
@@ -708,7 +711,8 @@ module lodm_top
     .queue_dropped    (queue_dropped[2]),
     .credit_return    (credit_return[2]),
     .client_released  (engine_released[2]),
-    .urgent           (engine_urgent[2]),
+    .lag_valid        (engine_lag_valid[2]),
+    .lag_words        (engine_lag_words[2]),
     .overrun_pulse    (overrun_pulse[2]),
     .overrun_count    (overrun_count[2]),
     .jc_error_pulse   (jc_error_pulse[2]),
@@ -752,7 +756,8 @@ module lodm_top
     .queue_dropped    (queue_dropped[3]),
     .credit_return    (credit_return[3]),
     .client_released  (engine_released[3]),
-    .urgent           (engine_urgent[3]),
+    .lag_valid        (engine_lag_valid[3]),
+    .lag_words        (engine_lag_words[3]),
     .overrun_pulse    (overrun_pulse[3]),
     .overrun_count    (overrun_count[3]),
     .jc_error_pulse   (jc_error_pulse[3]),
@@ -775,7 +780,8 @@ module lodm_top
     .enqueue_client    (enqueue_client),
     .enqueue_round     (enqueue_round),
     .flush             (queue_flush),
-    .urgent            (engine_urgent),
+    .lag_valid         (engine_lag_valid),
+    .lag_words         (engine_lag_words),
     .client_released   (engine_released),
     .rd_round          (rd_round),
     .rd_live           (rd_live),

@@ -21,7 +21,7 @@ foreach engine {0 1 2 3} {
     e$engine.write     "^${unit}write_context" \
     e$engine.operation "^${unit}operation_" \
     e$engine.request   "^$unit\(expand_|request_|credit\)" \
-    e$engine.round     "^$unit\(running|round|gate_|slice_gated|resync_hit|oldest_|lead_|late_|urgent|overrun_detect|live_in|list_held\)" \
+    e$engine.round     "^$unit\(running|round|gate_|slice_gated|resync_hit|oldest_|lead_|late_|lag_|overrun_detect|live_in|list_held\)" \
     e$engine.lists     "^$unit\(g_entry|g_client|present_bit|client_live|jc_seen\)" \
     e$engine.counters  "^$unit"
 }
@@ -39,7 +39,7 @@ foreach queue {0 1 2 3} {
     q$queue.state     "^$unit"
 }
 lappend group_patterns \
-  scheduler.order     {^u_scheduler\.order_} \
+  scheduler.order     {^u_scheduler\.(order_|promote|settle_|lag_|floor_)} \
   scheduler.bank_read {^u_scheduler\.bank_read_} \
   scheduler.picked    {^u_scheduler\.picked_} \
   scheduler.crossbar  {^u_scheduler\.crossbar_} \
