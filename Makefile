@@ -317,6 +317,7 @@ include flow/ir_check.mk
 include flow/corridor.mk
 include tools/lp_gates.mk
 include tools/extra_bench.mk
+include tools/seed_sweep.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
