@@ -122,9 +122,10 @@ that covers it. Run names are the testbench's ``+test=`` values, the model's swe
      - high
      - Each engine expands two data groups of a round at once with alternating requests, so its queue offers a
        second candidate. The engines read a round as their slices write it and pick in a kept order, to whose
-       front an engine moves once its lag has stayed above 30 words for a round. K = 2 and 12 output entries
-       kept.
-     - model sweep (scheduler sweep record, runs Y2 and Y3), bench ``workload``, ``r2``, ``ready``
+       front an engine moves when its least lag over 32 cycles is more than 20 words beyond the first engine's.
+       K = 2 and 12 output entries kept.
+     - model sweep (scheduler sweep record, run Z2), bench ``workload``, ``r2`` (step ``skewturns``), ``ready``
+       (steps ``restall`` and ``stallpair``), RTL probe Z1
    * - F1
      - A line source that steps Cm by one sends Cm(t-1) with inverted C bits and II or DI set. The slice took the
        field as the whole Cm, so a good CRC gave a wrong Cm and the client's words were taken from the wrong

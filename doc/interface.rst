@@ -363,10 +363,11 @@ Where requests meet
      - Both take effect: the group uses the current Cm and accumulator, the report changes only next Cm, which
        becomes Cm at the next round 0. The JC operation goes first when both are ready in one cycle.
    * - Two engines want one bank in one cycle
-     - The engine earlier in the scheduler's order wins. The order is 0 to 3 after reset, and an engine moves to
-       its front when its lag behind the slowest slice of its set has stayed above 30 words (1.5 rounds) for 32
-       cycles; engines that do so in one cycle go first lowest first, and the others keep their order. The other
-       engine takes its second candidate if that bank is free, else waits.
+     - The engine earlier in the scheduler's order wins. The order is 0 to 3 after reset. Every 32 cycles an
+       engine moves to its front when its least lag behind the slowest slice of its set over those cycles is more
+       than 20 words (a round) above that of the first engine; engines that do so at once go first lowest first,
+       and the others keep their order. The other engine takes its second candidate if that bank is free, else
+       waits.
    * - Several slices report JC for one engine in one cycle
      - All are queued and applied in slice order.
    * - Slot map or client change during traffic

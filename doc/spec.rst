@@ -360,25 +360,30 @@ Scheduler
 
   The lag of an engine is how far its oldest read is behind the slice of its gating set that is furthest behind,
   in words: the rounds that slice has published after the oldest read, times 20, plus the words of its next round
-  that it has written. An engine turns urgent once its lag has stayed above 30 words (``FLOOR_WORDS``) for 32
-  cycles (``HOLD_CYCLES``), and stays urgent until its lag is 20 words or less (``CLEAR_WORDS``). An engine that
-  turns urgent moves to the front of the order, and the others keep their order among themselves; engines that
-  turn urgent in the same cycle go to the front lowest first. The lag, the urgent flags and the order are
-  registers.
+  that it has written. Every 32 cycles (``FLOOR_CYCLES``) the scheduler takes each engine's least lag over those
+  cycles, its floor; an engine that is not running or has no gating slice has a floor of 0. An engine whose floor
+  is more than 20 words (``FRONT_MARGIN_WORDS``) above the first engine's moves to the front of the order, and the
+  others keep their order among themselves; engines that move at the same time go to the front lowest first. The
+  lags, the floors and the order are registers, and a move takes effect two cycles after the floors are taken.
 
-  The lag falls by 20 words whenever the engine finishes its oldest round, once a round, so it stays above 30
-  words for a whole round only when the engine reads its rounds a round or more after they were written, where a
-  ready-low stall would find it with less than the stated margin. A kept order is used because it is stable. A
-  port of 25 slots at one word per slice clock needs 25 reads in 25.8 cycles, so its reads of one round fill the
-  round and it can lose less than one grant a round. The first engine of the order never loses and every later
-  engine settles at an offset where its reads meet those of the earlier ones rarely. An engine that fell behind
-  after a ready-low stall turns urgent and catches up ahead of the others, and an engine that it pushes back far
-  enough turns urgent in its turn and moves ahead of it, so every engine comes back to a lag of about a round and
-  no engine is left behind. The lag is taken to the slice furthest behind because a slice skew moves the words of
-  every engine alike: with one slice 3 rounds ahead every engine would otherwise be urgent all the time.
-  Ranking every engine behind its slices by round instead lets the last reads of one engine's round take the bank
-  of the first reads of the next engine's round in a closed cycle of engines: each loses a grant every round, and
-  all of them drift to the overrun lead.
+  The lag falls by 20 words whenever the engine finishes its oldest round, once a round, so the floor leaves out
+  the rise of the lag within a round and tells how many rounds after they were written the engine reads its
+  rounds. A kept order is used because it is stable. A port of 25 slots at one word per slice clock needs 25
+  reads in 25.8 cycles, so its reads of one round fill the round and it can lose less than one grant a round. The
+  first engine of the order never loses and every later engine settles at an offset where its reads meet those of
+  the earlier ones rarely. With three such ports the later engines settle with floors about 5 and 15 words above
+  the first one's, within the margin, so the order does not move while the ports are ready.
+
+  An engine that fell behind after a ready-low stall, or that another engine pushed back, trails the first engine
+  by more than the margin and moves to the front, where it catches up. An engine that it pushes back in turn moves
+  ahead of it once that one trails it by the margin, so no engine stays more than the margin behind the first one
+  for longer than a few floor periods, and once every engine has caught up the order settles again. This covers an
+  engine that sits a round behind its place in the order, whose lag falls below any fixed threshold once a round
+  but whose floor stays a round above its settled one. The lag is taken
+  to the slice furthest behind because a slice skew moves the words of every engine alike. Ranking every engine
+  behind its slices by round instead lets the last reads of one engine's round take the bank of the first reads of
+  the next engine's round in a closed cycle of engines: each loses a grant every round, and all of them drift to
+  the overrun lead.
 
 Read pipeline
   Edge 1 registers the grants and the per-bank read commands. Edge 2 is the macro's sampling edge. Edge 3 registers
@@ -414,17 +419,16 @@ Round gating and overrun
   becomes live joins it three cycles after ``rd_live`` rises.
 
   The oldest read of an engine is the round of its oldest operation result or request that has not yet reached its
-  macro, or the engine's current round when there is none. The same compare, against 3 to set and 1 to clear,
-  gives the urgent flag of the scheduler. The macro word of round r is overwritten by round r + 8. An overrun is
-  declared when a slice of the gating set has published a round 7 or more after the oldest read, or 6 and has
-  written slot 13 (``LATE_SLOT``) of the next round, r + 7. The engine keeps a late flag of each slice from the
-  slice's bank write port, which the published round follows by one cycle. Let edge e load slot 13 of round
-  r + 7 into the writer's output register. The writer takes one word a cycle at most, so slot 0 of round r + 8
-  is written into the macro at edge e + 8 at the earliest. The engine's late flag rises at e + 1, is compared
-  with the oldest read at e + 3 and declares the overrun at e + 4. The last read granted before the flush reaches
-  its macro at e + 6, so no outstanding word is overwritten before the overrun is declared. The published round
-  alone would declare it at 6, 14 words earlier, and the late flag gives a port that much more of a ready-low
-  stall or a slice skew.
+  macro, or the engine's current round when there is none. The macro word of round r is overwritten by round r + 8.
+  An overrun is declared when a slice of the gating set has published a round 7 or more after the oldest read, or 6
+  and has written slot 13 (``LATE_SLOT``) of the next round, r + 7. The engine keeps a late flag of each slice from
+  the slice's bank write port, which the published round follows by one cycle. Let edge e load slot 13 of round
+  r + 7 into the writer's output register. The writer takes one word a cycle at most, so slot 0 of round r + 8 is
+  written into the macro at edge e + 8 at the earliest. The engine's late flag rises at e + 1, is compared with the
+  oldest read at e + 3 and declares the overrun at e + 4. The last read granted before the flush reaches its macro
+  at e + 6, so no outstanding word is overwritten before the overrun is declared. The published round alone would
+  declare it at 6, 14 words earlier, and the late flag gives a port that much more of a ready-low stall or a slice
+  skew.
 
   The engine also waits in this way after the core reset and whenever its gating set is empty, without counting an
   overrun. On an overrun the engine counts it, raises its interrupt cause, drops its queued operations and
@@ -572,7 +576,8 @@ Slice skew and fabric ready
 The slot buffer holds 8 rounds, and an overrun is declared at a published lead of 6 once the slice has written 14
 words of its next round (see Round gating and overrun), a lead of 6.7 rounds or 134 words. An engine reads a
 round as its slices write it, so before a stall it is between about 5 and 30 words behind its slowest slice, and
-an engine pushed further back than 30 words for a round moves to the front of the order (see Scheduler). A
+an engine whose floor is more than 20 words above the first engine's moves to the front of the order (see
+Scheduler). A
 ready-low stall of 100 core cycles costs about 78 words and a slice skew of 3 rounds 60, and the two draw on the
 same margin. The figures below come from the model's sweep (scheduler sweep record, run Y2), 3.5 multiframes a
 run, 4.4 for the stalls a multiframe apart, every client at Cm 952:
@@ -790,7 +795,7 @@ engines, the scheduler and the registers, so that the grade bench alone reaches 
 Five of them (alarms, MSI, one-slot clients with JC steps, FIFO overflow, ready patterns) also judge the
 partition. The other five take the corners of the scheduler testbench to the grade's clock: 25 one-slot clients
 on port 1 and on port 3 with repeated stalls, a request queue filled to its last entry, a port of 26 slots driven
-into overrun, and two urgent engines. Stall lengths that the specification gives in core cycles of the base grade
+into overrun, and two engines behind together. Stall lengths that the specification gives in core cycles of the base grade
 are kept as times there, so 100 cycles become 107. The released testbench, at the base grade's clocks, stands
 beside it as a second bench of the same RTL in normal runs.
 

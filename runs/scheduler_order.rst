@@ -34,7 +34,7 @@ with the stalls 6,000 cycles apart; and ready high with and without the skew. Ov
    * - promoted engine (commit f812882)
      - 8 of 34
      - B 4 of 34, E 2 of 100
-     - the cases of the issue at hand
+     - the two cases above
    * - promotion on the lag to the slowest slice
      - 7 of 34
      - B 14 of 34
