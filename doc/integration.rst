@@ -677,12 +677,16 @@ Open
   derivative, Supplies); its other figures are in the README.
 - The low-power derivative is not signed off: its top's mutant check misses its bar with the released testbench
   (Low-power derivative, and the README). Its IR drop at the traffic window's power was not run.
-- The top's RTL was mended three times after release 1.3 (README, Status): the engines' gating and expansion and
+- The top's RTL was mended four times after release 1.3 (README, Status): the engines' gating and expansion and
   the handshake outputs' resets, then the overrun after slot 13 of the slice's next round, then rounds read as the
-  slices write them and a kept engine order to whose front an engine that stays behind moves, which give the
-  stall and skew tolerances of the specification with any load on the other ports. A squelched client's words
-  that are not yet read are dropped, so its words stop at once (specification, Release and squelch). The layouts and figures in these notes are those of the released layouts of the earlier RTL until
-  a release carries the mended layouts; the README's Status gives the mended layouts' sign-off state.
+  slices write them in a kept engine order, and last the order's rule: an engine whose least lag behind its
+  slowest slice over 32 cycles is more than 20 words beyond the first engine's moves to the front. A squelched
+  client's words that are not yet read are dropped, so its words stop at once (specification, Release and
+  squelch). With one slice 3 rounds ahead, single 40-cycle stalls overran 6 of 48 random maps of three full ports
+  in an RTL probe, so a chip that runs three ports of 25 slots with that skew has less margin than the
+  specification states (README, Status). The layouts and figures in these notes are those of the released
+  layouts of the earlier RTL until a release carries the mended layouts; the README's Status gives the mended
+  layouts' sign-off state.
 - The corridor's use by the chip (end rules at its ends, the coupling assumption and the placement on the
   track grid) is stated above and not verified here: no chip wire was drawn into the corridor and checked.
 - DRC and LVS of the handed-off GDS are sign-off's (R5: 0 violations and pass at both levels); the hand-off checks

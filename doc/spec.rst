@@ -579,8 +579,8 @@ round as its slices write it, so before a stall it is between about 5 and 30 wor
 an engine whose floor is more than 20 words above the first engine's moves to the front of the order (see
 Scheduler). A
 ready-low stall of 100 core cycles costs about 78 words and a slice skew of 3 rounds 60, and the two draw on the
-same margin. The figures below come from the model's sweep (scheduler sweep record, run Y2), 3.5 multiframes a
-run, 4.4 for the stalls a multiframe apart, every client at Cm 952:
+same margin. The figures below come from the model's sweep (scheduler sweep record, run Z2), 3.5 multiframes a
+run, 4.4 for the stalls a multiframe apart, every client at Cm 952, and from runs of the RTL:
 
 * Slice skew: 3 rounds between slices are tolerated (69 ns at one word per slice clock, 73 ns at line rate). One
   slice 4 rounds ahead passed all 14 runs, with a lead of 5.
@@ -595,12 +595,15 @@ run, 4.4 for the stalls a multiframe apart, every client at Cm 952:
   twice, of two named ones (60 runs), 40 cycles on each port in turn, at four phases of a round, with one slice 3
   rounds ahead on 12 maps of 20 slots a port, and on 24 further three-port maps and the named maps trade and
   skew25, a stall on each 25-slot port in turn, 27,000 cycles (a multiframe and a quarter) apart: 100 cycles
-  with aligned slices and 40 cycles with one slice 3 rounds ahead (52 runs). The worst lead was 126 words (6
-  rounds and 6 words), with a slice 3 rounds ahead, against 134 for an overrun; with aligned slices it was 115.
+  with aligned slices and 40 cycles with one slice 3 rounds ahead (52 runs). The worst lead with aligned slices
+  was 106 words against 134 for an overrun. With a slice 3 rounds ahead one run overran (map S10), and in an RTL
+  probe of 48 random maps of three 25-slot ports with two turns of such stalls 25 us apart 6 overran, none with
+  aligned slices (engine order record, run Z1), so the 40-cycle figure with a slice 3 rounds ahead is not met
+  on every map of three full ports (README, Status).
 * Two ports stalled together ten times for 60 and 90 cycles (ports 0 and 3 of the grade testbench's ready map)
   passed, with a lead of 3.
-* At the grade's core clock of 833.3 ps (run Y3) every one of these runs passed, with the stalls kept as times
-  (107 and 43 cycles) and a worst lead of 121 words. A port of 26 slots at one word per slice clock did not
+* At the grade's core clock of 833.3 ps (run Z2) every one of these model runs passed, with the stalls kept as
+  times (107 and 43 cycles) and a worst lead of 122 words. A port of 26 slots at one word per slice clock did not
   overrun there, since a round lasts 27.5 core cycles.
 
 Output buffer and request queue

@@ -570,3 +570,51 @@ worst 103 and 116 words at every phase and 103 and 121 for the stalls a multifra
 
 Not covered: runs last 3.5 multiframes (4.4 for the series); stalls of other lengths than 100 and 40 cycles at
 random phases were not drawn; with a slice 3 rounds ahead the worst margin is 8 words (126 against 134).
+
+Engine order by least lag (Z2)
+------------------------------
+
+The order now moves an engine to the front when its least lag over 32 cycles is more than 20 words beyond the
+first engine's (``runs/scheduler_front.rst``). ``python3 model/sweep.py --schedulers 'moved to front by least
+lag;moved to front, words as written' --workers 4`` at the model of commit 9ab5477 (Z2, 695 runs, 1,724 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Kept order, urgent at 30 words
+     - Kept order, by least lag (design)
+   * - Ready high (81 maps), overran, worst lead / lag
+     - 0, 3 / 2
+     - 0, 3 / 3
+   * - Loaded stalls of 80 and 100 cycles (54), overran
+     - 0
+     - 0
+   * - Stalls at every phase (72), overran, worst words 100 / 40 cycles
+     - 0, 106 / 118
+     - 0, 106 / 117
+   * - Single stalls a multiframe apart (52), overran, worst words 100 / 40 cycles
+     - 0, 115 / 126
+     - 1 (S10, 40 cycles with the skew), 106 / 134
+   * - One port, the other ports idle, 120 cycles aligned / 60 cycles with 3 rounds of skew
+     - 0 of 8 / 0 of 4
+     - 0 of 8 / 0 of 4
+   * - Ready duty of a 25-slot port at full rate
+     - 0.97 passes, 0.965 overruns
+     - 0.97 passes, 0.965 overruns
+   * - Slice skew passed in every run
+     - 4 rounds
+     - 4 rounds
+
+Pick to port stayed at 3 cycles with ready high, a port of 26 slots at one word per slice clock overran, and no
+run read an overwritten or unwritten word. At 833.3 ps (``--core-ns 0.8333``, 396 runs in 626 s on 4 processes)
+every group passed with the stalls kept as times: worst 103 and 116 words at every phase of a round and 103 and
+122 for the stalls a multiframe apart, and a port of 26 slots at one word per slice clock did not overrun. The
+model shows the three cases that the RTL lost only in part: a
+script outside ``sweep.py`` ran them at six phase sets each with the former order, and only map single25 with
+three stalls of port 2 overran, at one of the six. The RTL probe of Z1 also found the former order overran 10 of
+48 aligned series like those that the model passed, so the model's figures bound the design's tolerances less
+closely than the RTL's runs. Map S10 with a slice 3 rounds ahead overran in the model as in the RTL probe.
+
+Not covered: runs last 3.5 multiframes (4.4 for the series); stalls of other lengths than 100 and 40 cycles at
+random phases were not drawn.

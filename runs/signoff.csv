@@ -68,22 +68,22 @@ lodm_slice_lp,synth_cells,6822
 lodm_slice_lp,timed_endpoints,13538
 lodm_slice_lp,wire_length_um,44121.5
 lodm_top,bench_cycles,33830
-lodm_top,bench_measure_from_ns,27564
+lodm_top,bench_measure_from_ns,27543
 lodm_top,bench_measure_to_ns,29605
-lodm_top,bench_out_gbps,446.1
-lodm_top,cell_area_um2,11537
+lodm_top,bench_out_gbps,446.2
+lodm_top,cell_area_um2,12223
 lodm_top,core_area_um2,42106.5
 lodm_top,die_area_um2,42998.7
 lodm_top,excepted_endpoints,372
 lodm_top,exceptions,16
-lodm_top,hold_slack_ns,0.009443
+lodm_top,hold_slack_ns,0.005328
 lodm_top,max_delays_ns,0.8889
 lodm_top,period_ns,0.8889
-lodm_top,power_mw,180.733
-lodm_top,setup_slack_ns,0.030259
-lodm_top,synth_cells,50321
-lodm_top,timed_endpoints,71748
-lodm_top,wire_length_um,741590
+lodm_top,power_mw,182.079
+lodm_top,setup_slack_ns,0.030737
+lodm_top,synth_cells,54754
+lodm_top,timed_endpoints,73976
+lodm_top,wire_length_um,789349
 lodm_top_compact,bench_cycles,33830
 lodm_top_compact,bench_measure_from_ns,27564
 lodm_top_compact,bench_measure_to_ns,29605
@@ -119,22 +119,22 @@ lodm_top_eco1,synth_cells,50321
 lodm_top_eco1,timed_endpoints,71520
 lodm_top_eco1,wire_length_um,741103
 lodm_top_g1200,bench_cycles,36091
-lodm_top_g1200,bench_measure_from_ns,27558
+lodm_top_g1200,bench_measure_from_ns,27538
 lodm_top_g1200,bench_measure_to_ns,29605
 lodm_top_g1200,bench_out_gbps,446.4
-lodm_top_g1200,cell_area_um2,11490.9
+lodm_top_g1200,cell_area_um2,12281.1
 lodm_top_g1200,core_area_um2,42106.5
 lodm_top_g1200,die_area_um2,42998.7
 lodm_top_g1200,excepted_endpoints,372
 lodm_top_g1200,exceptions,16
-lodm_top_g1200,hold_slack_ns,0.00189
+lodm_top_g1200,hold_slack_ns,0.005852
 lodm_top_g1200,max_delays_ns,0.8333
 lodm_top_g1200,period_ns,0.8333
-lodm_top_g1200,power_mw,192.897
-lodm_top_g1200,setup_slack_ns,0.035618
-lodm_top_g1200,synth_cells,50508
-lodm_top_g1200,timed_endpoints,71748
-lodm_top_g1200,wire_length_um,762448
+lodm_top_g1200,power_mw,195.412
+lodm_top_g1200,setup_slack_ns,0.029561
+lodm_top_g1200,synth_cells,55206
+lodm_top_g1200,timed_endpoints,73976
+lodm_top_g1200,wire_length_um,791483
 lodm_top_g1200_eco1,bench_cycles,36091
 lodm_top_g1200_eco1,bench_measure_from_ns,27558
 lodm_top_g1200_eco1,bench_measure_to_ns,29605
