@@ -4,7 +4,7 @@ LODM release notes
 After release 1.3 (not released)
 --------------------------------
 
-The main branch mends the top's RTL three times in every configuration and lays the configurations out again.
+The main branch mends the top's RTL four times in every configuration and lays the configurations out again.
 No release carries it yet (Open, below).
 
 What it holds
@@ -16,50 +16,61 @@ What it holds
 - RTL, second mend: an overrun at a published lead of 6 waits until the slice has written slot 13 of its next
   round (specification, Round gating and overrun).
 - RTL, third mend: an engine opens a round once its slices have published the round before it, and the
-  scheduler takes each word of the round being written once it is written; the engines pick in a kept order to
-  whose front an engine moves when its lag behind its slowest slice has stayed above 30 words for 32 cycles,
+  scheduler takes each word of the round being written once it is written; the engines pick in a kept order,
   which replaces the promotion of one urgent engine; a squelched client's unread words are dropped with their
-  credits. A ready-low stall of 100 cycles is tolerated on any 25-slot port whatever the other ports carry, and
-  40 cycles with a slice 3 rounds ahead, also when single stalls come a multiframe apart (specification,
-  Scheduler, Round gating and overrun, Release and squelch, Slice skew and fabric ready). The register interface
-  is unchanged.
-- The design's testbench: its ready and r2 runs hold the cases that the second and third mends answer (maps
-  single25, three3, skew20, trade and skew25), and its jcstep, port26, drift and ready runs the corners that only
-  the extra benches had reached, still in twelve runs.
+  credits (specification, Round gating and overrun, Release and squelch).
+- RTL, fourth mend: every 32 cycles an engine whose least lag behind its slowest slice is more than 20 words
+  beyond the first engine's moves to the front of the order, in place of the urgent flag that moved an engine
+  once its lag had stayed above 30 words (specification, Scheduler, Slice skew and fabric ready). An engine that
+  fell behind is no longer left behind engines that turned urgent after it, and an engine a round behind its
+  place is moved. The register interface is unchanged.
+- The design's testbench: its ready and r2 runs hold the cases that the second to fourth mends answer (maps
+  single25, three3, skew20, trade, skew25, single0 and lead2, with single25 stalled three times), and its jcstep,
+  port26, drift and ready runs the corners that only the extra benches had reached, still in twelve runs.
+  ``make test-seed-sweep`` runs the stall steps of the fourth mend at seeds 1 to N.
 - Testbenches beside it: the stress testbench and the scheduler testbench, extra benches of every top
   configuration and ``make test-stress``.
-- The model: the kept order and rounds read as written as its defaults, and sweep groups of stalls at every
-  phase of a round and of single stalls a multiframe apart.
+- The model: the kept order by least lag and rounds read as written as its defaults, and sweep groups of stalls
+  at every phase of a round and of single stalls a multiframe apart.
 - Flow: the base grade's outline fixed at its released area; the east rows beside the odd banks kept free of
   logic for the static drop; register-file clock buffers held to 50 ps of slew and sized again on the routes;
   the grade g1200 sizes up tree buffers that drive register-file attach buffers while their registers sit more
   than 20 ps behind the mean; the compact and low-power tops on an outline of 9,960 um2 of own cells (die
   37,895.3 um2, goal 38,000), since the mended scheduler's cells started above 64% of the released outline's
-  area left to logic.
+  area left to logic, with the feed points of that outline.
 - CI: the low-power derivative's lock, design, bench, coverage and mutant checks at both levels, and the stress
   runs of both RTL variants.
 
 Figures
 ~~~~~~~
 
-- Runs Y2 and Y3 (``runs/model_sweep.rst``): the model's sweep has no overrun in 695 runs at 888.9 ps and 396
-  at 833.3 ps, worst 126 and 121 words against 134; the promoted engine of the second mend overran 10 of the 52
-  runs of single stalls a multiframe apart.
-- Run Y4 (``runs/scheduler_order.rst``): the design's ready and r2 runs fail on the RTL before the third mend at
-  seeds 1 to 6 and every run passes on the mended RTL, as do the stress and scheduler testbenches.
-- Run Y5: every top laid out again at commit f4ff2f8, flow setup +18.4 ps (low-power) to +39.8 ps (compact) at
-  SS and hold +9.0 to +9.9 ps at FF; the partitions equal to their earlier layouts.
-- Run Y6: the sign-off command's ``--record`` runs on the base and g1200 tops had passed 24 and 25 checks, with
-  none failed, when the record was written; their verdicts are not recorded.
+- Run Z1 (``runs/scheduler_front.rst``): an RTL probe of engine orders. With the order by least lag the three
+  cases of the fourth mend pass at seeds 1 to 4, and of 48 random maps of three 25-slot ports with two turns of
+  single stalls 25 us apart none overran with aligned slices (10 with the former order) and 6 overran with a
+  slice 3 rounds ahead (2 with the former order).
+- Run Z2 (``runs/model_sweep.rst``): the model's sweep overran 1 of 695 runs at 888.9 ps (map S10, a slice 3
+  rounds ahead) and none of 396 at 833.3 ps.
+- Run Z3: the testbench's three new steps fail at 16, 14 and 14 of seeds 1 to 16 on the RTL before the mend and
+  pass at all 16 after it; the r2 run's step on map skew25 overran at seed 12.
+- Run Z4: every top laid out again from the RTL of commit ee24be1, flow setup +21.2 ps (g1200) to +43.1 ps
+  (compact) at SS and hold +6.0 to +9.8 ps at FF; the partitions equal to their earlier layouts.
+- Run Z5: the partitions of all four configurations and the tops of both grades give SIGNOFF PASS at the release
+  bars (base grade setup +30.7 ps, hold +5.3 ps, 182.1 mW; g1200 +29.6 ps, +5.9 ps, 195.4 mW); the compact and low-power tops and the grade's ECO 1 are not signed off.
+- Run Z6: every own check of the base and g1200 tops passes but the tops' placed utilization (60.97% and
+  60.75%, ``signoff/pending``).
 
 Open
 ~~~~
 
-- The mended tops are not signed off at the release bars, their partitions not again at the present commit, and
-  ECO 1 is not built on them; the compact and low-power tops are laid out but not signed off.
-- The base grade's and the grade's tops place over the own utilization check's window (60.68% and 60.28%
+- With one slice 3 rounds ahead, single 40-cycle stalls overran 6 of 48 random maps of three 25-slot ports in the
+  RTL probe and one run of the model's sweep, so that figure is not met on every map; the r2 run's step on map
+  skew25 overran at seed 12 of 16.
+- The base grade's ECO 1 is not built on the mended top: its reroute's length rule stopped on one net (35.8 to
+  46.7 um). The grade's ECO 1 is built on its mended top and not signed off.
+- The compact top is laid out but not signed off at the present commit; its partition passes the release bars. The
+  low-power top is laid out and not signed off either; its partition passes the release bars.
+- The base grade's and the grade's tops place over the own utilization check's window (60.97% and 60.75%
   against 60%, ``signoff/pending``).
-- With one slice 3 rounds ahead the model's margin after a 40-cycle stall is 8 words.
 - CI takes over its aim of 20 minutes.
 
 Release 1.3

@@ -675,6 +675,60 @@ them has run. Area is standard-cell area with every flop counted as a scan flop.
      - 
      - 
      - 
+   * - Z1
+     - top
+     - RTL probe of engine orders: the three cases at seeds 1 to 4 and single stalls on 48 random three-port maps; the order by least lag chosen, 0 of 48 aligned and 6 of 48 skewed maps overran (10 and 2 with the former order)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Z2
+     - model
+     - scheduler sweep of the order by least lag: 1 of 695 runs overran at 888.9 ps (S10, 40 cycles with a slice 3 rounds ahead), none of 396 at 833.3 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Z3
+     - top
+     - the testbench's steps restall, stallpair and skewturns at seeds 1 to 16: fail at 16, 14 and 14 seeds before the mend, pass at 16 after; r2's skew25 step overran at seed 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Z4
+     - top
+     - every top laid out again from the RTL of commit ee24be1; partitions equal to their earlier layouts; ECO 1 built on the grade's top, stopped on the base grade's at its length rule
+     - flow setup +21.2 (g1200) to +43.1 (compact)
+     - 0
+     - +5.0
+     - 
+     - 
+     - 12,196 to 12,330
+   * - Z5
+     - both
+     - sign-off of the RTL of commit ee24be1: partitions of all four configurations and tops of both grades SIGNOFF PASS at the release bars; compact and low-power tops and the grade's ECO 1 not signed off (runs stopped for memory or unfinished)
+     - sign-off setup +30.7 (base), +29.6 (g1200)
+     - 0
+     - +5.3
+     - 
+     - 0
+     - 12,223 (base), 12,281 (g1200)
+   * - Z6
+     - both
+     - own checks of the base and g1200 layouts of Z4: all pass but the top's placed utilization (60.97% and 60.75%, pending)
+     - flat +30.5 (base), +29.2 (g1200)
+     - 
+     - +7.2
+     - 
+     - 
+     - 
 
 Records: first synthesis and the FIFO depth (``first_synthesis.rst``), the scheduler sweep (``model_sweep.rst``),
 the top's area (``top_area.rst``), the top's placed timing (``top_placement.rst``), the top's back end
@@ -684,6 +738,7 @@ changed partition (``closure.rst``, B14 and F4 to F10), the surviving mutants (`
 closure N1 to N3 (``g1200_closure.rst``), ECO 1's runs E0 to E2 (``eco1.rst``), the compact derivative's first placed runs Q0 to Q2
 (``compact_baseline.rst``) and its closure to Q3 (``compact_closure.rst``), and the low-power derivative's
 baseline L0 with its first placed runs L1 to L5 (``lp_baseline.rst``), its closure L5 to L7 (``lp_closure.rst``), the surviving mutants of its top (``lp_mutants.rst``, M3), and the rebuild checks U0 and U1 (``lp_closure.rst``), and the top's RTL mends after release 1.3, V1 to V7 and W0 to W4 (``top_mends.rst``) and X3 to X7 (``scheduler_margin.rst``), with X1 and X2 in ``model_sweep.rst``, and Y1 to Y6
-(``scheduler_order.rst``), with Y2 and Y3 also in ``model_sweep.rst``. C1 to C8 and D16 are runs of
+(``scheduler_order.rst``), with Y2 and Y3 also in ``model_sweep.rst``, and Z1 to Z6 (``scheduler_front.rst``),
+with Z2 also in ``model_sweep.rst``. C1 to C8 and D16 are runs of
 ``make place-slice``, B13 of the slice back end; P7 and T0 to T2 of ``make place-top``, G1 to G7, F2, H1, H2 and K1 of the top
 back end. Hold is the worst hold slack at FF in ps; the routed areas are standard-cell area after repair.
