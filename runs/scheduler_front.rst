@@ -282,7 +282,7 @@ low-power top's third run was stopped unfinished, with 9 checks passed, to leave
      - 
      - 
    * - ``lodm_top_g1200_eco1``
-     - not signed off: the whole ``--record`` run stopped unfinished, 18 checks passed (frozen among them), none
+     - not signed off: the whole ``--record`` run stopped unfinished, 22 checks passed (frozen among them), none
        failed
      - 
      - 
